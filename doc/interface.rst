@@ -1,0 +1,698 @@
+=================================
+tenorite-gbdt interface reference
+=================================
+
+The card meets the outside world at three RGMII ports, a 16-bit SDR SDRAM, a USB FIFO
+bridge and a few board pins. Ports A and B receive the feed, port C sends orders, and
+the host reaches every register, the model image window and the journal through the
+bridge. All multi-byte fields on the wire are big-endian unless stated otherwise.
+
+Pins
+====
+
+The pin and bank plan is fixed. The PHYs sit on the left side (banks 6 and 7, 2.5 V),
+the SDRAM on the right (banks 2 and 3, 3.3 V) and everything else on the bottom (banks
+4 and 8, 3.3 V). The receive clocks enter on the PCLK pins PCLKT6_0 (A), PCLKT6_1 (B)
+and PCLKT7_0 (C), with each port's receive data in the bank of its clock. The bank 8
+pins avoid the quad-SPI configuration flash (CSN, D0 to D3, HOLDN and the dedicated
+MCLK). They use the slave-parallel pins D4 to D7, CS1N, WRITEN and DOUT/CSON, which are
+user I/O after a master SPI configuration, and the two inputs sit on pins that are
+inputs during configuration.
+
+The table below is generated from constraints/tenorite.lpf by
+``tools/check_pins.py --table``, and the check fails when the two differ.
+
+.. pin table begin
+
+================  =========  ===============================================================  ====  ===========
+port              direction  pins (bit 0 first)                                               bank  IO standard
+================  =========  ===============================================================  ====  ===========
+clk_25m           in         AC2                                                              8     LVCMOS33
+rst_btn_n         in         AD3                                                              8     LVCMOS33
+led[3:0]          out        AA1 AB1 AC1 AB3                                                  8     LVCMOS33
+rgmii_a_rxc       in         H2                                                               6     LVCMOS25
+rgmii_a_rx_ctl    in         H1                                                               6     LVCMOS25
+rgmii_a_rxd[3:0]  in         K2 J1 K3 L3                                                      6     LVCMOS25
+rgmii_b_rxc       in         H3                                                               6     LVCMOS25
+rgmii_b_rx_ctl    in         J3                                                               6     LVCMOS25
+rgmii_b_rxd[3:0]  in         L2 M1 K1 L1                                                      6     LVCMOS25
+rgmii_a_txc       out        P4                                                               6     LVCMOS25
+rgmii_a_tx_ctl    out        P5                                                               6     LVCMOS25
+rgmii_a_txd[3:0]  out        P6 N4 R4 T5                                                      6     LVCMOS25
+rgmii_b_txc       out        R6                                                               6     LVCMOS25
+rgmii_b_tx_ctl    out        T4                                                               6     LVCMOS25
+rgmii_b_txd[3:0]  out        V4 U5 U6 U4                                                      6     LVCMOS25
+rgmii_c_rxc       in         N6                                                               7     LVCMOS25
+rgmii_c_rx_ctl    in         N5                                                               7     LVCMOS25
+rgmii_c_rxd[3:0]  in         K4 L4 M6 M4                                                      7     LVCMOS25
+rgmii_c_txc       out        F5                                                               7     LVCMOS25
+rgmii_c_tx_ctl    out        F4                                                               7     LVCMOS25
+rgmii_c_txd[3:0]  out        H6 J6 K6 H4                                                      7     LVCMOS25
+phy_mdc           out        F2                                                               7     LVCMOS25
+phy_mdio          inout      F1                                                               7     LVCMOS25
+phy_rst_n[2:0]    out        E4 F3 E3                                                         7     LVCMOS25
+sdram_clk         out        M23                                                              2     LVCMOS33
+sdram_cke         out        J23                                                              2     LVCMOS33
+sdram_cs_n        out        J21                                                              2     LVCMOS33
+sdram_ras_n       out        K21                                                              2     LVCMOS33
+sdram_cas_n       out        H23                                                              2     LVCMOS33
+sdram_we_n        out        L22                                                              2     LVCMOS33
+sdram_ba[1:0]     out        F23 H21                                                          2     LVCMOS33
+sdram_a[12:0]     out        D23 D24 B26 B24 D25 E26 E24 D26 F25 F26 E23 F24 F22              2     LVCMOS33
+sdram_dq[15:0]    inout      P23 P22 P21 N23 R23 T22 R21 T23 T24 U24 R24 P24 P25 P26 T25 R26  3     LVCMOS33
+sdram_dqm[1:0]    out        V23 V26                                                          3     LVCMOS33
+usb_clkout        in         AA26                                                             4     LVCMOS33
+usb_data[7:0]     inout      AA22 AA23 AB24 AA24 AB25 AA25 AE25 AD25                          4     LVCMOS33
+usb_rxf_n         in         AF25                                                             4     LVCMOS33
+usb_txe_n         in         AE26                                                             4     LVCMOS33
+usb_rd_n          out        AD26                                                             4     LVCMOS33
+usb_wr_n          out        AC26                                                             4     LVCMOS33
+usb_oe_n          out        AB26                                                             4     LVCMOS33
+usb_siwu_n        out        AD1                                                              8     LVCMOS33
+================  =========  ===============================================================  ====  ===========
+
+.. pin table end
+
+======================  ===============================================
+pin                     behaviour
+======================  ===============================================
+led[0], led[1], led[2]  high while feed A, feed B and port C are up
+led[3]                  high while orders are enabled (CONTROL bit 0)
+usb_siwu_n              held high, send-immediate is not used
+phy_rst_n[2:0]          PHY A, B, C reset, driven from the PHY register
+phy_mdc, phy_mdio       management bus of all three PHYs, driven from
+                        the PHY register
+rst_btn_n               global reset while low
+======================  ===============================================
+
+USB framing
+===========
+
+The bridge is a synchronous 245-style FIFO, 8 bits at 60 MHz. The host sends commands
+back to back, and the card answers each one in command order.
+
+======  =====  =================================  ==================================
+opcode  bytes  layout                             meaning
+======  =====  =================================  ==================================
+0x01    8      opcode, address[23:0], data[31:0]  register write
+0x02    4      opcode, address[23:0]              register read
+other   1      opcode                             answered with status 0x02, ignored
+======  =====  =================================  ==================================
+
+The card sends three kinds of frame, and never interleaves the bytes of two frames. A
+response that is ready goes out before the next journal frame.
+
+===  =====  =================================  ==============
+tag  bytes  layout                             meaning
+===  =====  =================================  ==============
+A1   6      tag, status, data[31:0]            read response
+A2   2      tag, status                        write response
+A3   33     tag, journal record bytes 0 to 31  journal record
+===  =====  =================================  ==============
+
+======  ============================================================
+status  meaning
+======  ============================================================
+0x00    done
+0x01    refused: unmapped address, write to a read-only register, a
+        write refused by its owner, or a crossing or domain in reset
+0x02    unknown opcode
+======  ============================================================
+
+A refused command has no effect, and a refused read returns data 0. A register write
+is answered once it has taken effect, so a later read sees it. Records enter the
+journal while CONTROL bit 1 is set, and are discarded without being counted while it
+is clear. Journal frames flow whenever the journal holds records.
+
+Registers
+=========
+
+Addresses are word addresses of 24 bits, and every register is 32 bits wide. Reset
+values are those after a core reset. Access is RO (read only), RW, or WO (write only,
+reads return 0). The bus takes one request at a time and answers it before it takes
+the next.
+
+Every counter is 32 bits wide, free-running, and wraps at 2^32. The host never clears
+a counter and takes differences. A reset of the domain that keeps a counter clears it,
+and reading a counter kept in a receive domain that is in reset is refused.
+
+Control and status
+------------------
+
+========  =============  ======  ==========  ========================================
+address   name           access  reset       content
+========  =============  ======  ==========  ========================================
+0x000000  ID             RO      0x544E4744  "TNGD"
+0x000001  CONTROL        RW      0           [0] order enable, [1] journal enable
+0x000002  STATUS         RO      0           see below
+0x000003  DATA_HI        RW      0           [3:0] bits 35:32 of the next node words
+0x000004  IMAGE_CRC      RW      0           W: expected CRC, runs the check.
+                                             R: CRC of the image writes so far
+0x000005  SWAP           WO                  swaps the banks
+0x000006  IMAGE_RESTART  WO                  restarts the CRC, check state none
+0x000007  TREE_COUNT     RO      0           [9:0] tree count of the active bank
+0x000008  TIMESTAMP      RO                  ts, 8 ns per count, as seen in core
+0x000009  RESET          RW      0           W: 1 resets that domain. R: 1 while
+                                             that domain is in reset
+0x00000A  IMAGE_WRITES   RO      0           image writes accepted since the last
+                                             restart or swap
+0x00000B  CHECK_RESULT   RO      0           causes of the last failed check: [0] CRC
+                                             differs, [1] a buy trigger at or below
+                                             its sell trigger, [2] a class above 28
+0x00000C  PHY            RW      0x00000070  see below
+0x00000D  JOURNAL_LEVEL  RO      0           records held in the journal
+========  =============  ======  ==========  ========================================
+
+DATA_HI keeps its value until it is written again. IMAGE_CRC reads the CRC of the
+image writes since the last restart, 0 before the first one. SWAP and IMAGE_RESTART
+ignore their data.
+
+===  =================================================
+bit  STATUS
+===  =================================================
+0    active bank
+2:1  check state: 0 none, 1 passed, 2 failed
+3    former bank draining, loader writes to it refused
+4    feed A up
+5    feed B up
+6    port C up
+7    receive clock of A lost
+8    receive clock of B lost
+9    receive clock of C lost
+10   feed A timed out
+11   feed B timed out
+12   journal path full
+===  =================================================
+
+===  =====  ==============================
+bit  RESET  PHY
+===  =====  ==============================
+0    rx_a   phy_mdc level
+1    rx_b   phy_mdio output value
+2    rx_c   phy_mdio output enable
+3    tx     phy_mdio pin value (read only)
+4    core   phy_rst_n[0] level
+5    sdram  phy_rst_n[1] level
+6    usb    phy_rst_n[2] level
+===  =====  ==============================
+
+A RESET write holds each selected domain in reset for 16 cycles of the 25 MHz
+oscillator (640 ns) and releases it through that domain's own synchronizer. The write
+is answered with status 0x00, except a write that resets core, which is answered 0x01,
+and a write that resets usb, which is not answered. The tx bit also covers tx_90, and
+the sdram bit covers sdram_rd.
+
+Network settings
+----------------
+
+========  ================  ======  =====  ==============================================
+address   name              access  reset  content
+========  ================  ======  =====  ==============================================
+0x000010  FEED_GROUP_IP     RW      0      IPv4 multicast group of the feed (ports A, B)
+0x000011  FEED_UDP_PORT     RW      0      [15:0] UDP destination port of the feed
+0x000012  PORT_C_IP         RW      0      card IPv4 address accepted on port C
+0x000013  PORT_C_UDP_PORT   RW      0      [15:0] UDP destination port accepted on port C
+0x000018  ORDER_SRC_MAC_HI  RW      0      [15:0] card MAC bits 47:32
+0x000019  ORDER_SRC_MAC_LO  RW      0      card MAC bits 31:0
+0x00001A  ORDER_DST_MAC_HI  RW      0      [15:0] destination MAC bits 47:32
+0x00001B  ORDER_DST_MAC_LO  RW      0      destination MAC bits 31:0
+0x00001C  ORDER_SRC_IP      RW      0      IPv4 source address of orders
+0x00001D  ORDER_DST_IP      RW      0      IPv4 destination address of orders
+0x00001E  ORDER_SRC_PORT    RW      0      [15:0] UDP source port of orders
+0x00001F  ORDER_DST_PORT    RW      0      [15:0] UDP destination port of orders
+========  ================  ======  =====  ==============================================
+
+MAC bits 47:40 are the first byte on the wire. Ports A and B accept a frame whose
+destination MAC is the multicast MAC of FEED_GROUP_IP (01:00:5E followed by the
+group's low 23 bits), whose IPv4 destination is FEED_GROUP_IP and whose UDP
+destination port is FEED_UDP_PORT. Port C accepts a frame addressed to the card MAC,
+PORT_C_IP and PORT_C_UDP_PORT, and counts it. A changed setting reaches the receive
+and transmit domains within a few microseconds. A frame in reception while the setting
+changes may be judged by the old or the new value.
+
+Counters
+--------
+
+========  =================  =============================================
+address   name               counts
+========  =================  =============================================
+0x000100  A_FRAMES_GOOD      frames with a good FCS
+0x000101  A_FCS_ERRORS       frames with a bad FCS
+0x000102  A_FILTERED         good frames dropped by the filter
+0x000103  A_LENGTH_ERRORS    runt and oversize frames
+0x000104  A_FIFO_OVERFLOW    frames dropped whole because they did not fit
+0x000105  A_BAD_HEADER       feed packets dropped by the header check
+0x000108  B_FRAMES_GOOD ...  port B, same layout as port A
+0x000110  C_FRAMES_GOOD ...  port C, same layout, 0x000115 reads 0
+0x000120  ARB_DUPLICATES_A   heads of A dropped as duplicates
+0x000121  ARB_DUPLICATES_B   heads of B dropped as duplicates
+0x000122  ARB_GAPS           unrecovered gaps, timeouts included
+0x000123  ARB_GAP_WAITS      waits started for the other feed
+0x000124  ARB_TIMEOUTS       waits that expired
+0x000125  ARB_RESTARTS       session restarts
+0x000126  ARB_STALE          heads of an older session dropped
+0x000128  SCHED_REQUESTS     evaluation requests
+0x000129  SCHED_CONFLATED    requests conflated
+0x00012A  SCHED_ADMITTED     evaluations admitted
+0x00012C  ORDERS_SENT        orders sent
+0x00012D  ORDERS_LIMITED     orders blocked by the position limit
+0x00012E  ORDERS_BLOCKED     orders blocked by a gap, a disable, an empty
+                             opposite level or tx reset
+0x000130  JOURNAL_WRITTEN    records accepted into the journal path
+0x000131  JOURNAL_DROPPED    records dropped because the path was full
+========  =================  =============================================
+
+The port counters are kept in the receive domains and read through a snapshot. The
+book counters are listed with the rebuild registers. Addresses of the two counter
+blocks that are not listed read 0.
+
+Rebuild
+-------
+
+====================  =====================  ======  =====================================
+address               name                   access  content
+====================  =====================  ======  =====================================
+0x000200 to 0x000218  REBUILD_ROW0 to 24     RW      staging words 0 to 24 of the row
+0x000220              REBUILD_OPEN           RW      W: [7:0] instrument. R: [7:0]
+                                                     instrument, [8] open
+0x000221              REBUILD_COMMIT         WO      S, the row's instrument sequence
+                                                     number
+0x000222              REBUILD_ABORT          WO      closes the rebuild, instrument gapped
+0x000223              REBUILD_STATUS         RO      see below
+0x000224              REBUILD_FIRST          RO      first buffered instrument sequence
+                                                     number
+0x000225              REBUILD_LAST           RO      last buffered instrument sequence
+                                                     number
+0x000228              BOOK_OUT_OF_SEQUENCE   RO      messages below the expected number
+0x000229              BOOK_GAP_MARKS         RO      messages that marked an instrument
+                                                     gapped
+0x00022A              BOOK_REBUILDS_CLEARED  RO      rebuilds that cleared the mark
+0x00022B              BOOK_REBUILDS_FAILED   RO      rebuilds that left the mark
+====================  =====================  ======  =====================================
+
+The commit writes words 0 to 24 from staging, with bits 31 and 30 of word 24 replaced
+by the book. The book sets word 25 to S + 1, keeps word 26 (set to S if no message of
+the instrument has passed since the last reset or restart) and keeps words 27 to 29.
+A staging write while a commit is pending is refused. REBUILD_OPEN is refused while a
+rebuild is open, REBUILD_COMMIT unless a rebuild is open and not yet committed, and
+REBUILD_ABORT unless a rebuild is open.
+
+=====  ===========================================================
+bit    REBUILD_STATUS
+=====  ===========================================================
+0      open
+1      committed
+2      buffer overflowed
+3      replay found a missing number
+4      closed, bits 5 to 9 describe the result
+5      mark cleared
+6      last applied number fell short of the highest passed number
+7      aborted
+8      session restart during the rebuild
+9      buffer used, REBUILD_FIRST and REBUILD_LAST valid
+23:16  messages in the buffer
+31:24  instrument
+=====  ===========================================================
+
+Bits 2, 3 and 6 to 9 are cleared at every open.
+
+Limits and instrument counters
+------------------------------
+
+For instrument i (0 to 255):
+
+=================  ==============  ======  =====  ===================================
+address            name            access  reset  content
+=================  ==============  ======  =====  ===================================
+0x001000 + 4i      LIMIT_ENABLE    RW      0      [0] orders enabled for i
+0x001000 + 4i + 1  ORDER_QUANTITY  RW      0      [23:0] quantity of every order
+0x001000 + 4i + 2  POSITION_LIMIT  RW      0      largest absolute position, unsigned
+0x001000 + 4i + 3  POSITION        RW      0      R: signed position. W: clears it
+0x002000 + i       CONFLATED       RO      0      requests of i conflated
+=================  ==============  ======  =====  ===================================
+
+Model image window
+------------------
+
+The window is write-only, and reads of it are refused. Every write goes to the shadow
+bank through the loader, which executes image writes, checks and swaps in bus order.
+
+====================================  ================  ===========================
+address                               item              data
+====================================  ================  ===========================
+0x100000 + 256 feature + slot         split table slot  [15:0] split value or class
+0x104000 + feature                    feature kind      [0] categorical
+0x108000 + 512 lane + 32 tree + node  node word         [31:0] bits 31:0, bits
+                                                        35:32 from DATA_HI
+0x10C000 + 512 lane + 32 tree + leaf  leaf              [17:0] signed, LSB 2^-16
+0x110000 + 2 instrument + which       trigger           [27:0] signed, which 0 buy,
+                                                        1 sell
+0x110200                              base score        [27:0] signed, LSB 2^-16
+0x110201                              tree count        [9:0] 1 to 512, not used
+                                                        by the scorer
+====================================  ================  ===========================
+
+Lane l holds trees 16l to 16l + 15 of the model. Node addresses use nodes 1 to 31
+(node 0 is unused) and leaf addresses leaves 0 to 31.
+
+Model image
+===========
+
+The host loads an image into the shadow bank, checks it and swaps.
+
+1. Write IMAGE_RESTART.
+2. Write every item of the image, writing DATA_HI before node words whose bits 35:32
+   differ from its current value.
+3. Write the expected CRC to IMAGE_CRC. The write is answered when the check is done
+   (about 270 cycles), whatever its result. STATUS bits 2:1 then show passed or
+   failed, and CHECK_RESULT the causes.
+4. Write SWAP.
+
+The CRC is the CRC-32 of IEEE 802.3, as zlib's crc32 computes it, over 7 bytes per
+write in write order: address bits 23:16, 15:8 and 7:0, then data bits 31:24, 23:16,
+15:8 and 7:0. It covers every accepted write to the image window and every DATA_HI
+write, and no refused write. It restarts at IMAGE_RESTART, at every swap and at a core
+reset. An image write after a check sets the check state back to none.
+
+The check also fails when an instrument's buy trigger in the shadow bank is at or below
+its sell trigger, or when a split slot written since the restart holds a class above 28
+for a feature that the shadow bank marks categorical. SWAP is refused unless the check
+state is passed and the former bank has drained (STATUS bit 3 clear). After a swap the
+check state is none.
+
+EBR contents are zero after configuration, but a bank is never cleared afterwards. An
+image must therefore write every entry that the bank's previous image may have set,
+including zero leaves of unused trees. The first image after configuration may skip
+entries that are zero.
+
+Feed packet
+===========
+
+Ports A and B take Ethernet II frames with IPv4 (version 4, header length 5, protocol
+17, no fragments) and UDP. The UDP checksum is not checked. The UDP payload is a
+packet header followed by n messages of 32 bytes.
+
+======  ====  ========================
+offset  size  field
+======  ====  ========================
+0       2     magic 0x544E ("TN")
+2       2     session number
+4       1     message count n, 1 to 45
+5       3     reserved, zero
+8+32k   32    message k
+======  ====  ========================
+
+A packet with a bad magic, a count of 0 or a count larger than the UDP length allows is
+dropped whole and counted. A frame is at most 45 messages (1,448 payload bytes, 1,514
+bytes plus FCS).
+
+======  ====  ===============================================================
+offset  size  message field
+======  ====  ===============================================================
+0       1     type: 0 heartbeat, 1 level, 2 trade, 3 clear, others unknown
+1       1     flags: [0] side (0 bid or buy, 1 ask or sell), [2:1] level 0 to
+              3, other bits zero
+2       2     instrument, 0 to 255 (higher numbers are sequenced only)
+4       8     channel sequence number
+12      4     instrument sequence number
+16      4     price, signed ticks
+20      4     quantity, unsigned
+24      8     source timestamp, ignored
+======  ====  ===============================================================
+
+A heartbeat carries only its channel sequence number. Unknown types and instruments
+above 255 advance the expected channel sequence number and touch no book.
+
+Book row
+========
+
+Each instrument's row has 32 words of 32 bits. Words 0 to 24 are written by the host
+through the rebuild staging registers.
+
+=====  ===================================================================
+word   content
+=====  ===================================================================
+0-3    bid price, levels 0 to 3, signed
+4-7    bid quantity, levels 0 to 3, saturated to 0xFFFFFF, 0 is empty
+8-11   ask price, levels 0 to 3
+12-15  ask quantity, levels 0 to 3
+16     last trade price
+17     last trade quantity, saturated to 0xFFFFFF
+18     previous trade price
+19     [15:0] update count, [31:16] trade count, both saturating at 0xFFFF
+20     buy volume EMA, unsigned, LSB 2^-8 quantity units
+21     sell volume EMA
+22     fast mid EMA, in units of twice the mid
+23     slow mid EMA
+24     status (below)
+25     expected instrument sequence number
+26     highest instrument sequence number passed
+27     as-of channel sequence number, low word
+28     as-of channel sequence number, high word
+29     [23:0] arrival timestamp of the last applied message
+30-31  reserved, zero
+=====  ===================================================================
+
+====  ==============================================
+bits  word 24
+====  ==============================================
+4:0   last update kind {type[1:0], side, level[1:0]}
+5     trade valid
+6     previous trade valid
+7     trade side
+8     mid EMA valid
+17:9  instrument class, 256 when unset
+30    sequence number known
+31    gapped
+====  ==============================================
+
+The clear row is all zero with class 256. While bit 30 is 0 the next message of the
+instrument is accepted at any instrument sequence number.
+
+Updates apply only at the expected number (or while it is unknown). Every applied
+message increments the update count (saturating), sets the last update kind, sets the
+expected number to its own number plus one, sets bit 30, raises the highest number and
+sets the as-of words and word 29. Arithmetic shifts (>>>) act on 32-bit signed values
+with results truncated to 32 bits.
+
+* Level: the price and quantity of the side and level are set. A quantity of 0 empties
+  the level and keeps the price. When the update is at level 0 and both level-0
+  quantities are then non-zero, with M2 = bid0 + ask0, the mid EMAs move by
+  fast += (M2 - fast) >>> 2 and slow += (M2 - slow) >>> 5 while mid EMA valid is set.
+  While it is clear, both EMAs take M2 and mid EMA valid is set.
+* Trade: the previous trade price and valid bit take the last trade's, the last trade
+  takes the message's price, saturated quantity and side, trade valid is set and the
+  trade count increments (saturating). The buy EMA moves by
+  b += ((side = 0 ? sat24(qty) << 8 : 0) - b) >>> 3, with the difference in 33 bits
+  and the sum truncated to 32 bits, and the sell EMA likewise for side 1.
+* Clear: words 0 to 23 and bits 8:5 of word 24 become zero, the class is kept. The
+  update count then reads 1 and the trade count 0.
+
+Order frame
+===========
+
+An order is an Ethernet II frame of 74 bytes plus FCS, built from the order template
+registers. It needs no padding.
+
+======  ====  =========================================================
+offset  size  field
+======  ====  =========================================================
+0       6     destination MAC (ORDER_DST_MAC)
+6       6     source MAC (ORDER_SRC_MAC)
+12      2     0x0800
+14      20    IPv4: 0x45, 0x00, total length 60, identification 0,
+              flags DF (0x4000), TTL 64, protocol 17, header checksum,
+              ORDER_SRC_IP, ORDER_DST_IP
+34      8     UDP: source port, destination port, length 40, checksum 0
+42      4     order id
+46      2     instrument
+48      1     side, 0 buy, 1 sell
+49      1     reserved, zero
+50      4     quantity
+54      4     price, ask0 for a buy, bid0 for a sell
+58      8     as-of channel sequence number
+66      4     score, sign-extended from 28 bits
+70      4     reserved, zero
+======  ====  =========================================================
+
+Order ids count from 1 after a core reset, one per order sent, and skip 0 when they
+wrap.
+
+Journal record
+==============
+
+A record is 32 bytes with little-endian fields. It travels to the host in an A3 frame
+in byte order.
+
+=====  ===================================================================
+bytes  field
+=====  ===================================================================
+0-7    as-of channel sequence number
+8-11   evaluation number, 0 for the first admission after a core reset
+12-15  score, sign-extended from 28 bits
+16-19  arrival timestamp (24 bits, zero-extended)
+20-23  completion timestamp, ts at the order decision
+24     instrument
+25     flags: [0] bank, [1] gapped, [2] buy triggered, [3] sell triggered,
+       [4] order sent, [5] blocked by the limit, [6] blocked by a gap, a
+       disable, an empty opposite level or tx reset
+26-27  reserved, zero
+28-31  order id, 0 when no order was sent
+=====  ===================================================================
+
+Features
+========
+
+The feature engine gives 64 signed 16-bit values. 0x8000 means missing, and every other
+value is saturated to -32,767 to 32,767. The operands come from the row and are at least
+34 bits wide.
+
+==========  ==================================  ===========================
+operand     value                               valid when
+==========  ==================================  ===========================
+BPi, APi    bid, ask price of level i (0 to 3)  that level's quantity > 0
+2BPi, 2APi  twice the price                     as above
+BQi, AQi    quantity of level i                 always
+CBk, CAk    sum of quantities of levels 0 to k  always
+M2          bid0 + ask0                         both level-0 quantities > 0
+TOPQ        bq0 + aq0                           always
+TP, TQ      last trade price, quantity          trade valid
+2TP         twice the last trade price          trade valid
+TPP         previous trade price                previous trade valid
+BV, SV      buy, sell volume EMA                always
+MEF, MES    fast, slow mid EMA                  mid EMA valid
+NUPD, NTRD  update count, trade count           always
+ZERO        0                                   always
+==========  ==================================  ===========================
+
+A feature is missing when any operand it uses is invalid. sat(v) clamps v to -32,767
+to 32,767.
+
+* DIFF(x, y, s) = sat((x - y) >>> s), where >>> is the arithmetic shift (floor
+  division by 2^s).
+* NORM(x, y) with t = x + y is missing when t <= 0, and otherwise
+  sat(((x - y) << 14) >>> n) with n = floor(log2(t)).
+* CAT(x) = x when x lies in 0 to 255, otherwise missing.
+
+The floating-point reference uses the same definitions in real arithmetic, with
+DIFF = (x - y) / 2^s and NORM = (x - y) x 2^14 / 2^n, no floor and no saturation.
+
+=====  ===========================================  =================
+index  definition                                   name
+=====  ===========================================  =================
+0-3    DIFF(APi, BPi, 0)                            spread_i
+4-7    DIFF(M2, 2BPi, 0)                            bid_gap_i
+8-11   DIFF(2APi, M2, 0)                            ask_gap_i
+12-15  DIFF(BQi, ZERO, 4)                           bid_qty_i
+16-19  DIFF(AQi, ZERO, 4)                           ask_qty_i
+20-23  NORM(BQi, AQi)                               level_imbalance_i
+24-26  NORM(CBk, CAk), k = 1 to 3                   depth_imbalance_k
+27     NORM(BV, SV)                                 flow_imbalance
+28     DIFF(2TP, M2, 0)                             trade_gap
+29     DIFF(TQ, ZERO, 4)                            trade_qty
+30     DIFF(TP, TPP, 0)                             trade_move
+31     DIFF(BV, SV, 8)                              net_flow
+32     DIFF(M2, MEF, 0)                             mid_vs_fast
+33     DIFF(M2, MES, 0)                             mid_vs_slow
+34     DIFF(MEF, MES, 0)                            fast_vs_slow
+35     DIFF(NUPD, ZERO, 0)                          update_count
+36     DIFF(NTRD, ZERO, 0)                          trade_count
+37-39  DIFF(BPi, BP(i+1), 0), i = 0 to 2            bid_step_i
+40-42  DIFF(AP(i+1), APi, 0), i = 0 to 2            ask_step_i
+43-46  DIFF(BQi, AQi, 4)                            size_diff_i
+47-49  DIFF(CBk, ZERO, 6), k = 1 to 3               bid_depth_k
+50-52  DIFF(CAk, ZERO, 6), k = 1 to 3               ask_depth_k
+53     DIFF(BV, ZERO, 8)                            buy_flow
+54     DIFF(SV, ZERO, 8)                            sell_flow
+55     NORM(BQ0, BQ1)                               bid_concentration
+56     NORM(AQ0, AQ1)                               ask_concentration
+57     NORM(TQ, TOPQ)                               trade_vs_top
+58     CAT(last update kind)                        last_kind
+59     CAT(5 nb + na), nb and na non-empty levels   level_pattern
+60     CAT(instrument number)                       instrument
+61     CAT(trade side), missing unless trade valid  trade_side
+62     CAT(instrument class), 256 is missing        instrument_class
+63     DIFF(NUPD, NTRD, 0)                          quote_count
+=====  ===========================================  =================
+
+Features 58 to 62 are meant to be marked categorical in the model image. The engine
+computes every feature the same way whatever its kind.
+
+Bin code and node word
+======================
+
+A bin code has 9 bits. Bit 8 marks a missing feature. For a numeric feature, bits 7:0
+count the slots s in 0 to 254 whose split value is at or below the feature (signed
+16-bit compare), found by an 8-step binary search:
+pos = 0, then for b = 7 down to 0, pos += 2^b when table[pos + 2^b - 1] <= value.
+Split values are sorted ascending and distinct in slots 0 to n - 1, and slots n to 255
+hold 0x7FFF. For a categorical feature a value of 0 to 255 reads its slot, and the code
+is the class held there (0 to 28). Any other value, and 0x8000, gives code 0x100.
+
+=====  ===================================================================
+bits   node word
+=====  ===================================================================
+35     categorical
+34     missing goes right
+33:28  feature
+27:0   numeric: split index in 7:0, bits 27:8 zero, left when code[7:0] is
+       at or below it. Categorical: bit c set sends class c left
+=====  ===================================================================
+
+A numeric node with split index k goes left exactly when the feature is below split
+value k. A missing code goes right when bit 34 is set and left otherwise. Trees are
+complete with depth 5 in heap order: node n has children 2n and 2n + 1, and n = 32 to
+63 is leaf n - 32. A shallower branch is padded with numeric nodes of index 255 and
+missing left, which always go left, with the leaf repeated below them.
+
+Leaves are signed 18-bit values with an LSB of 2^-16. A lane adds its 16 leaves in
+22 bits, and the score is sat28(base + the sum of the 32 lane sums). A buy fires when
+the score is at or above the buy trigger, a sell when it is at or below the sell
+trigger.
+
+Requests that meet
+==================
+
+Where two requests reach one address or resource, the outcome is fixed as below, or
+the order is free and either outcome is correct.
+
+=========================================  ======================================================
+requests                                   outcome
+=========================================  ======================================================
+feed update and rebuild of one instrument  From the open on, every passed message of the
+                                           instrument goes to the buffer and none is applied
+                                           directly. A message handled before the open is
+                                           applied or marks the gap as usual. Which side of the
+                                           open a message falls on is free, but no message is
+                                           both applied and buffered.
+row read and book update or commit         The 8 beats show the row entirely before or entirely
+                                           after any write, and include every update whose
+                                           request was raised before the read started.
+loader write and swap                      The ordered queue decides. A write queued before the
+                                           swap lands in the bank that becomes active, and one
+                                           queued after goes to the new shadow and is refused
+                                           while that bank drains.
+loader write and evaluation                A write reaches only the shadow bank, in a cycle in
+                                           which the owner's read ports do not need the RAM. An
+                                           evaluation never sees a partly written image.
+swap and evaluation                        Every evaluation admitted before the swap answer uses
+                                           the old bank, every later one the new bank.
+limit write and order decision             A decision in the same cycle uses the old value. The
+                                           write lands after it.
+position clear and order decision          The decision's position change lands first, then the
+                                           clear, so the position reads 0.
+journal write and drain when full          The DMA waits for the drain, and no record is ever
+                                           overwritten. A slot freed by the drain is usable
+                                           from the next cycle, and records that meet a full
+                                           path are dropped and counted.
+domain reset and traffic                   Ports into the domain refuse transfers, data in
+                                           its crossings is discarded, and requests in flight
+                                           end with status 0x01.
+register read and core reset               A read in flight or arriving during the reset or the
+                                           sweep is answered 0x01 with data 0.
+counter read and counted event             Whether an event of the same cycle is in the value
+                                           read is free.
+setting write and frame in reception       The frame is judged by the old or the new value, free.
+two rebuild opens                          The second is refused while the first is open.
+session restart during a rebuild           The rebuild closes with the instrument gapped.
+=========================================  ======================================================
