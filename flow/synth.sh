@@ -1,0 +1,13 @@
+#!/usr/bin/env bash
+# synthesis of the whole design for the LFE5U-85F
+set -euo pipefail
+
+primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
+mkdir -p build/synth
+
+yosys -q -l build/synth/yosys.log -p "
+read_slang -v $primitives -f rtl/files.f --top tenorite_top
+hierarchy -check -top tenorite_top
+synth_ecp5 -nowidelut -top tenorite_top -json build/synth/tenorite.json
+tee -q -o build/synth/utilization.txt stat
+"
