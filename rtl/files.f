@@ -1,0 +1,30 @@
+rtl/common/tenorite_pkg.sv
+rtl/common/reset_sync.sv
+rtl/common/sync_bits.sv
+rtl/common/crossing_reset_side.sv
+rtl/common/crossing_reset.sv
+rtl/common/async_fifo.sv
+rtl/common/gray_counter_sync.sv
+rtl/common/handshake_sync.sv
+rtl/common/config_sync.sv
+rtl/common/counter_bank.sv
+rtl/common/clock_watchdog.sv
+rtl/mac/crc32_byte.sv
+rtl/mac/rgmii_rx.sv
+rtl/mac/rgmii_tx.sv
+rtl/mac/mac_rx.sv
+rtl/mac/mac_tx.sv
+rtl/mac/feed_decoder.sv
+rtl/mac/feed_fifo.sv
+rtl/mac/feed_rx_path.sv
+rtl/mac/feed_port.sv
+rtl/mac/order_tx.sv
+rtl/mac/order_tx_path.sv
+rtl/mac/order_port.sv
+rtl/host/usb_bridge.sv
+rtl/host/host_master.sv
+rtl/top/clock_gen.sv
+rtl/top/reset_ctrl.sv
+rtl/top/usb_io.sv
+rtl/top/sdram_idle_io.sv
+rtl/top/tenorite_top.sv

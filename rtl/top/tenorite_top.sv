@@ -1,0 +1,341 @@
+module tenorite_top (
+  input  logic        clk_25m,
+  input  logic        rst_btn_n,
+  output logic [3:0]  led,
+  output logic        usb_siwu_n,
+
+  input  logic        rgmii_a_rxc,
+  input  logic        rgmii_a_rx_ctl,
+  input  logic [3:0]  rgmii_a_rxd,
+  output logic        rgmii_a_txc,
+  output logic        rgmii_a_tx_ctl,
+  output logic [3:0]  rgmii_a_txd,
+
+  input  logic        rgmii_b_rxc,
+  input  logic        rgmii_b_rx_ctl,
+  input  logic [3:0]  rgmii_b_rxd,
+  output logic        rgmii_b_txc,
+  output logic        rgmii_b_tx_ctl,
+  output logic [3:0]  rgmii_b_txd,
+
+  input  logic        rgmii_c_rxc,
+  input  logic        rgmii_c_rx_ctl,
+  input  logic [3:0]  rgmii_c_rxd,
+  output logic        rgmii_c_txc,
+  output logic        rgmii_c_tx_ctl,
+  output logic [3:0]  rgmii_c_txd,
+
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic [2:0]  phy_rst_n,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_dqm,
+  inout  wire  [15:0] sdram_dq,
+
+  input  logic        usb_clkout,
+  inout  wire  [7:0]  usb_data,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n
+);
+
+  localparam int RX_A = 0;
+  localparam int RX_B = 1;
+  localparam int RX_C = 2;
+  localparam int TX = 3;
+  localparam int CORE = 4;
+  localparam int SDRAM = 5;
+  localparam int USB = 6;
+
+  // clocks
+  logic clk_rx_a, clk_rx_b, clk_rx_c, clk_usb;
+  logic clk_tx, clk_tx90, clk_core, clk_sdram, clk_sdram_rd;
+  logic locked_main, locked_sdram;
+
+  assign clk_rx_a = rgmii_a_rxc;
+  assign clk_rx_b = rgmii_b_rxc;
+  assign clk_rx_c = rgmii_c_rxc;
+  assign clk_usb = usb_clkout;
+
+  clock_gen clocks (
+    .clk_25m, .clk_tx, .clk_tx90, .clk_core, .clk_sdram, .clk_sdram_rd,
+    .locked_main, .locked_sdram
+  );
+
+  // resets
+  logic [6:0] reset_async;
+  logic       reset_global;
+  logic [6:0] reset_request;
+  logic [6:0] reset_pulse;
+  logic [6:0] reset_state_core;
+  logic       rst_rx_a, rst_rx_b, rst_rx_c, rst_tx, rst_core, rst_sdram, rst_usb;
+  logic       lost_a, lost_b, lost_c;
+
+  reset_ctrl #(.DOMAINS(7)) resets (
+    .clk_25m, .rst_btn_n, .locked(locked_main && locked_sdram),
+    .request(reset_request), .reset_async, .reset_global
+  );
+
+  // a host request is held for 32 core cycles so that the oscillator domain sees it;
+  // the stretch has no reset because it must outlive a reset of the core itself
+  logic [5:0] request_hold [7] = '{default: '0};
+
+  for (genvar domain = 0; domain < 7; domain++) begin : request_stretch
+    always_ff @(posedge clk_core)
+      if (reset_pulse[domain]) request_hold[domain] <= 6'd32;
+      else if (request_hold[domain] != '0) request_hold[domain] <= request_hold[domain] - 6'd1;
+
+    assign reset_request[domain] = request_hold[domain] != '0;
+  end
+
+  reset_sync sync_rx_a (.clk(clk_rx_a), .rst_in(reset_async[RX_A] || lost_a), .rst_out(rst_rx_a));
+  reset_sync sync_rx_b (.clk(clk_rx_b), .rst_in(reset_async[RX_B] || lost_b), .rst_out(rst_rx_b));
+  reset_sync sync_rx_c (.clk(clk_rx_c), .rst_in(reset_async[RX_C] || lost_c), .rst_out(rst_rx_c));
+  reset_sync sync_tx (.clk(clk_tx), .rst_in(reset_async[TX]), .rst_out(rst_tx));
+  reset_sync sync_core (.clk(clk_core), .rst_in(reset_async[CORE]), .rst_out(rst_core));
+  reset_sync sync_sdram (.clk(clk_sdram), .rst_in(reset_async[SDRAM]), .rst_out(rst_sdram));
+  reset_sync sync_usb (.clk(clk_usb), .rst_in(reset_async[USB]), .rst_out(rst_usb));
+
+  sync_bits #(.WIDTH(7), .RESET_VALUE('1)) reset_state_sync (
+    .clk(clk_core), .rst(1'b0),
+    .d({rst_usb, rst_sdram, rst_core, rst_tx, rst_rx_c, rst_rx_b, rst_rx_a}),
+    .q(reset_state_core)
+  );
+
+  // receive clock watchdogs
+  clock_watchdog watchdog_a (.watched_clk(clk_rx_a), .clk(clk_core), .rst(rst_core), .clock_lost(lost_a));
+  clock_watchdog watchdog_b (.watched_clk(clk_rx_b), .clk(clk_core), .rst(rst_core), .clock_lost(lost_b));
+  clock_watchdog watchdog_c (.watched_clk(clk_rx_c), .clk(clk_core), .rst(rst_core), .clock_lost(lost_c));
+
+  // timestamp, 8 ns per count
+  logic [31:0] ts_tx, ts_rx_a, ts_rx_b, ts_core;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) ts_tx <= '0;
+    else ts_tx <= ts_tx + 32'd1;
+
+  gray_counter_sync #(.WIDTH(32)) ts_to_rx_a (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_count(ts_tx),
+    .dst_clk(clk_rx_a), .dst_rst(rst_rx_a), .dst_count(ts_rx_a)
+  );
+
+  gray_counter_sync #(.WIDTH(32)) ts_to_rx_b (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_count(ts_tx),
+    .dst_clk(clk_rx_b), .dst_rst(rst_rx_b), .dst_count(ts_rx_b)
+  );
+
+  gray_counter_sync #(.WIDTH(32)) ts_to_core (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_count(ts_tx),
+    .dst_clk(clk_core), .dst_rst(rst_core), .dst_count(ts_core)
+  );
+
+  // configuration from the core
+  logic [31:0] cfg_feed_a_ip, cfg_feed_b_ip, cfg_src_ip, cfg_dst_ip;
+  logic [15:0] cfg_feed_a_port, cfg_feed_b_port, cfg_src_port, cfg_dst_port;
+  logic [47:0] cfg_card_mac, cfg_dst_mac, cfg_src_mac;
+  logic [47:0] feed_a_filter, feed_b_filter;
+  logic [47:0] card_mac_rx_c;
+  logic [191:0] template_tx;
+
+  config_sync #(.WIDTH(48)) filter_a (
+    .src_clk(clk_core), .src_rst(rst_core), .src_value({cfg_feed_a_ip, cfg_feed_a_port}),
+    .dst_clk(clk_rx_a), .dst_rst(rst_rx_a), .dst_value(feed_a_filter), .dst_loaded()
+  );
+
+  config_sync #(.WIDTH(48)) filter_b (
+    .src_clk(clk_core), .src_rst(rst_core), .src_value({cfg_feed_b_ip, cfg_feed_b_port}),
+    .dst_clk(clk_rx_b), .dst_rst(rst_rx_b), .dst_value(feed_b_filter), .dst_loaded()
+  );
+
+  config_sync #(.WIDTH(48)) card_mac (
+    .src_clk(clk_core), .src_rst(rst_core), .src_value(cfg_card_mac),
+    .dst_clk(clk_rx_c), .dst_rst(rst_rx_c), .dst_value(card_mac_rx_c), .dst_loaded()
+  );
+
+  config_sync #(.WIDTH(192)) order_template (
+    .src_clk(clk_core), .src_rst(rst_core),
+    .src_value({cfg_dst_mac, cfg_src_mac, cfg_src_ip, cfg_dst_ip, cfg_src_port, cfg_dst_port}),
+    .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_value(template_tx), .dst_loaded()
+  );
+
+  // feed ports
+  logic        feed_a_valid, feed_a_ready, feed_b_valid, feed_b_ready;
+  logic [71:0] feed_a_data, feed_b_data;
+  logic        link_a, link_b, link_c;
+  logic [2:0]  link_core;
+
+  logic        snap_a_req_valid, snap_a_req_ready, snap_a_resp_valid, snap_a_resp_error;
+  logic        snap_b_req_valid, snap_b_req_ready, snap_b_resp_valid, snap_b_resp_error;
+  logic        snap_c_req_valid, snap_c_req_ready, snap_c_resp_valid, snap_c_resp_error;
+  logic [2:0]  snap_a_req_index, snap_b_req_index, snap_c_req_index;
+  logic [31:0] snap_a_resp_data, snap_b_resp_data, snap_c_resp_data;
+
+  feed_port port_a (
+    .rx_clk(clk_rx_a), .rx_rst(rst_rx_a),
+    .rgmii_rxd(rgmii_a_rxd), .rgmii_rx_ctl(rgmii_a_rx_ctl),
+    .group_ip(feed_a_filter[47:16]), .udp_port(feed_a_filter[15:0]),
+    .ts(ts_rx_a[23:0]), .link_up(link_a),
+    .core_clk(clk_core), .core_rst(rst_core),
+    .msg_valid(feed_a_valid), .msg_ready(feed_a_ready), .msg_data(feed_a_data),
+    .snap_req_valid(snap_a_req_valid), .snap_req_ready(snap_a_req_ready), .snap_req_index(snap_a_req_index),
+    .snap_resp_valid(snap_a_resp_valid), .snap_resp_data(snap_a_resp_data), .snap_resp_error(snap_a_resp_error)
+  );
+
+  feed_port port_b (
+    .rx_clk(clk_rx_b), .rx_rst(rst_rx_b),
+    .rgmii_rxd(rgmii_b_rxd), .rgmii_rx_ctl(rgmii_b_rx_ctl),
+    .group_ip(feed_b_filter[47:16]), .udp_port(feed_b_filter[15:0]),
+    .ts(ts_rx_b[23:0]), .link_up(link_b),
+    .core_clk(clk_core), .core_rst(rst_core),
+    .msg_valid(feed_b_valid), .msg_ready(feed_b_ready), .msg_data(feed_b_data),
+    .snap_req_valid(snap_b_req_valid), .snap_req_ready(snap_b_req_ready), .snap_req_index(snap_b_req_index),
+    .snap_resp_valid(snap_b_resp_valid), .snap_resp_data(snap_b_resp_data), .snap_resp_error(snap_b_resp_error)
+  );
+
+  sync_bits #(.WIDTH(3)) link_sync (
+    .clk(clk_core), .rst(rst_core), .d({link_c, link_b, link_a}), .q(link_core)
+  );
+
+  // order port
+  logic         order_valid, order_ready;
+  logic [255:0] order_payload;
+
+  order_port port_c (
+    .rx_clk(clk_rx_c), .rx_rst(rst_rx_c),
+    .rgmii_rxd(rgmii_c_rxd), .rgmii_rx_ctl(rgmii_c_rx_ctl),
+    .card_mac(card_mac_rx_c), .link_up(link_c),
+    .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_rst(rst_tx),
+    .dst_mac(template_tx[191:144]), .src_mac(template_tx[143:96]),
+    .src_ip(template_tx[95:64]), .dst_ip(template_tx[63:32]),
+    .src_port(template_tx[31:16]), .dst_port(template_tx[15:0]),
+    .rgmii_txd(rgmii_c_txd), .rgmii_tx_ctl(rgmii_c_tx_ctl), .rgmii_txc(rgmii_c_txc),
+    .frame_sent(),
+    .core_clk(clk_core), .core_rst(rst_core),
+    .order_valid, .order_ready, .order_payload,
+    .snap_req_valid(snap_c_req_valid), .snap_req_ready(snap_c_req_ready), .snap_req_index(snap_c_req_index),
+    .snap_resp_valid(snap_c_resp_valid), .snap_resp_data(snap_c_resp_data), .snap_resp_error(snap_c_resp_error)
+  );
+
+  // feed ports transmit nothing, their phys still get a running clock
+  rgmii_tx idle_a (
+    .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_valid(1'b0), .tx_error(1'b0), .tx_data(8'd0),
+    .rgmii_txd(rgmii_a_txd), .rgmii_tx_ctl(rgmii_a_tx_ctl), .rgmii_txc(rgmii_a_txc)
+  );
+
+  rgmii_tx idle_b (
+    .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_valid(1'b0), .tx_error(1'b0), .tx_data(8'd0),
+    .rgmii_txd(rgmii_b_txd), .rgmii_tx_ctl(rgmii_b_tx_ctl), .rgmii_txc(rgmii_b_txc)
+  );
+
+  // host path
+  logic        rb_valid, rb_ready, rb_write, rb_rvalid, rb_rerr;
+  logic [23:0] rb_addr;
+  logic [31:0] rb_wdata, rb_rdata;
+
+  logic        cmd_usb_valid, cmd_usb_ready, cmd_core_valid, cmd_core_ready, cmd_in_reset;
+  logic [57:0] cmd_usb_data, cmd_core_data;
+  logic        rsp_core_valid, rsp_core_ready, rsp_usb_valid, rsp_usb_ready;
+  logic [34:0] rsp_core_data, rsp_usb_data;
+
+  logic         jrec_valid, jrec_ready, journal_usb_valid, journal_usb_ready;
+  logic [255:0] jrec, journal_usb_data;
+
+  logic [7:0] usb_data_in, usb_data_next;
+  logic       usb_rxf_sample, usb_txe_sample;
+  logic       usb_drive_next, usb_rd_n_next, usb_wr_n_next, usb_oe_n_next;
+
+  usb_io usb_pins (
+    .clk(clk_usb), .rst(rst_usb),
+    .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n,
+    .data_in(usb_data_in), .rxf_n(usb_rxf_sample), .txe_n(usb_txe_sample),
+    .data_next(usb_data_next), .drive_next(usb_drive_next),
+    .rd_n_next(usb_rd_n_next), .wr_n_next(usb_wr_n_next), .oe_n_next(usb_oe_n_next)
+  );
+
+  usb_bridge bridge (
+    .clk(clk_usb), .rst(rst_usb),
+    .pin_data_in(usb_data_in), .pin_rxf_n(usb_rxf_sample), .pin_txe_n(usb_txe_sample),
+    .pin_data_next(usb_data_next), .pin_drive_next(usb_drive_next),
+    .pin_rd_n_next(usb_rd_n_next), .pin_wr_n_next(usb_wr_n_next), .pin_oe_n_next(usb_oe_n_next),
+    .cmd_valid(cmd_usb_valid), .cmd_ready(cmd_usb_ready), .cmd_data(cmd_usb_data), .cmd_in_reset,
+    .rsp_valid(rsp_usb_valid), .rsp_ready(rsp_usb_ready), .rsp_data(rsp_usb_data),
+    .journal_valid(journal_usb_valid), .journal_ready(journal_usb_ready), .journal_data(journal_usb_data),
+    .unknown_opcodes(), .write_retries()
+  );
+
+  async_fifo #(.WIDTH(58), .DEPTH_LOG2(4)) command_crossing (
+    .wr_clk(clk_usb), .wr_rst(rst_usb),
+    .wr_valid(cmd_usb_valid), .wr_ready(cmd_usb_ready), .wr_data(cmd_usb_data),
+    .rd_clk(clk_core), .rd_rst(rst_core),
+    .rd_valid(cmd_core_valid), .rd_ready(cmd_core_ready), .rd_data(cmd_core_data),
+    .wr_in_reset(cmd_in_reset), .rd_in_reset()
+  );
+
+  async_fifo #(.WIDTH(35), .DEPTH_LOG2(4)) response_crossing (
+    .wr_clk(clk_core), .wr_rst(rst_core),
+    .wr_valid(rsp_core_valid), .wr_ready(rsp_core_ready), .wr_data(rsp_core_data),
+    .rd_clk(clk_usb), .rd_rst(rst_usb),
+    .rd_valid(rsp_usb_valid), .rd_ready(rsp_usb_ready), .rd_data(rsp_usb_data),
+    .wr_in_reset(), .rd_in_reset()
+  );
+
+  host_master host (
+    .clk(clk_core), .rst(rst_core),
+    .cmd_valid(cmd_core_valid), .cmd_ready(cmd_core_ready), .cmd_data(cmd_core_data),
+    .rsp_valid(rsp_core_valid), .rsp_ready(rsp_core_ready), .rsp_data(rsp_core_data),
+    .rb_valid, .rb_ready, .rb_write, .rb_addr, .rb_wdata, .rb_rvalid, .rb_rdata, .rb_rerr
+  );
+
+  // journal, straight to the bridge until the sdram ring is in place
+  async_fifo #(.WIDTH(256), .DEPTH_LOG2(2)) journal_crossing (
+    .wr_clk(clk_core), .wr_rst(rst_core),
+    .wr_valid(jrec_valid), .wr_ready(jrec_ready), .wr_data(jrec),
+    .rd_clk(clk_usb), .rd_rst(rst_usb),
+    .rd_valid(journal_usb_valid), .rd_ready(journal_usb_ready), .rd_data(journal_usb_data),
+    .wr_in_reset(), .rd_in_reset()
+  );
+
+  assign usb_siwu_n = 1'b1;
+
+  // core
+  tenorite_core core (
+    .clk(clk_core), .rst(rst_core),
+    .feed_a_valid, .feed_a_ready, .feed_a_data,
+    .feed_b_valid, .feed_b_ready, .feed_b_data,
+    .feed_a_up(link_core[0] && !lost_a), .feed_b_up(link_core[1] && !lost_b), .port_c_up(link_core[2] && !lost_c),
+    .order_valid, .order_ready, .order_payload,
+    .jrec_valid, .jrec_ready, .jrec,
+    .rb_valid, .rb_ready, .rb_write, .rb_addr, .rb_wdata, .rb_rvalid, .rb_rdata, .rb_rerr,
+    .ts(ts_core),
+    .cfg_feed_a_ip, .cfg_feed_b_ip, .cfg_feed_a_port, .cfg_feed_b_port, .cfg_card_mac,
+    .cfg_dst_mac, .cfg_src_mac, .cfg_src_ip, .cfg_dst_ip, .cfg_src_port, .cfg_dst_port,
+    .rst_req(reset_pulse), .rst_state(reset_state_core),
+    .snap_a_req_valid, .snap_a_req_ready, .snap_a_req_index, .snap_a_resp_valid, .snap_a_resp_data, .snap_a_resp_error,
+    .snap_b_req_valid, .snap_b_req_ready, .snap_b_req_index, .snap_b_resp_valid, .snap_b_resp_data, .snap_b_resp_error,
+    .snap_c_req_valid, .snap_c_req_ready, .snap_c_req_index, .snap_c_resp_valid, .snap_c_resp_data, .snap_c_resp_error,
+    .led
+  );
+
+  // phy management is not driven; a host reset of one domain never resets a phy
+  assign phy_mdc = 1'b0;
+  assign phy_mdio = 1'bz;
+  assign phy_rst_n = {3{!reset_global}};
+
+  // sdram pins idle until the journal ring is in place
+  sdram_idle_io sdram_pins (
+    .clk(clk_sdram),
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+
+endmodule
