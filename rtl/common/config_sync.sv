@@ -1,0 +1,55 @@
+module config_sync #(
+  parameter int WIDTH = 32
+) (
+  input  logic             src_clk,
+  input  logic             src_rst,
+  input  logic [WIDTH-1:0] src_value,
+
+  input  logic             dst_clk,
+  input  logic             dst_rst,
+  output logic [WIDTH-1:0] dst_value,
+  output logic             dst_loaded
+);
+
+  logic [WIDTH-1:0] sent_value, sending_value;
+  logic sent, src_valid, src_ready, src_done, src_error, src_enabled;
+  logic dst_valid;
+  logic [WIDTH-1:0] dst_data;
+
+  // resend after any reset of the crossing
+  assign src_valid = src_enabled & ~src_done & (~sent | (src_value != sent_value));
+
+  always_ff @(posedge src_clk)
+    if (src_valid && src_ready)
+      sending_value <= src_value;
+
+  always_ff @(posedge src_clk or posedge src_rst)
+    if (src_rst)
+      sent <= 1'b0;
+    else if (!src_enabled || (src_done && src_error))
+      sent <= 1'b0;
+    else if (src_done)
+      sent <= 1'b1;
+
+  always_ff @(posedge src_clk)
+    if (src_done && !src_error)
+      sent_value <= sending_value;
+
+  handshake_sync #(.REQ_WIDTH(WIDTH), .RESP_WIDTH(1)) value_crossing (
+    .src_clk(src_clk), .src_rst(src_rst),
+    .src_valid(src_valid), .src_ready(src_ready), .src_data(src_value),
+    .src_done(src_done), .src_error(src_error), .src_result(), .src_enabled(src_enabled),
+    .dst_clk(dst_clk), .dst_rst(dst_rst),
+    .dst_valid(dst_valid), .dst_ready(1'b1), .dst_data(dst_data), .dst_result(1'b0)
+  );
+
+  always_ff @(posedge dst_clk or posedge dst_rst)
+    if (dst_rst) begin
+      dst_value <= '0;
+      dst_loaded <= 1'b0;
+    end else if (dst_valid) begin
+      dst_value <= dst_data;
+      dst_loaded <= 1'b1;
+    end
+
+endmodule

@@ -1,0 +1,241 @@
+module feed_decoder #(
+  parameter int MAX_MESSAGES = 45
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        frame_valid,
+  input  logic        frame_first,
+  input  logic [7:0]  frame_data,
+  input  logic        frame_end,
+  input  logic        frame_good,
+  output logic        frame_filtered,
+
+  input  logic [31:0] group_ip,
+  input  logic [15:0] udp_port,
+  input  logic [23:0] ts,
+
+  output logic        fifo_write,
+  output logic        fifo_first,
+  output logic [71:0] fifo_data,
+  output logic        fifo_commit,
+  output logic        fifo_abort,
+  output logic [23:0] fifo_ts,
+
+  output logic        count_bad_header
+);
+
+  localparam int PAYLOAD = 42;
+  localparam int FIRST_MESSAGE = PAYLOAD + 8;
+
+  // frame offset and captured header fields
+  logic [10:0] offset;
+  logic [15:0] udp_length, session;
+  logic [5:0]  message_count;
+  logic        filter_fail, header_bad;
+  logic [7:0]  previous_byte;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      offset <= '0;
+    else if (frame_valid && offset != '1)
+      offset <= frame_first ? 11'd1 : offset + 1'b1;
+
+  logic [10:0] position;
+  assign position = frame_first ? 11'd0 : offset;
+
+  always_ff @(posedge clk)
+    if (frame_valid)
+      previous_byte <= frame_data;
+
+  // field checks run one byte behind on registered copies, to keep the compares off the
+  // receive path. their results are needed at frame end only.
+  logic check_valid, check_first;
+  logic [10:0] check_position;
+  logic [7:0] check_byte;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      check_valid <= 1'b0;
+    else
+      check_valid <= frame_valid;
+
+  always_ff @(posedge clk) begin
+    check_first <= frame_first;
+    check_position <= position;
+    check_byte <= frame_data;
+  end
+
+  // filter against the group and port
+  logic [47:0] group_mac;
+  logic filter_miss;
+
+  assign group_mac = {24'h01_005E, 1'b0, group_ip[22:0]};
+
+  always_comb begin
+    filter_miss = 1'b0;
+    case (check_position)
+      11'd0:  filter_miss = check_byte != group_mac[47:40];
+      11'd1:  filter_miss = check_byte != group_mac[39:32];
+      11'd2:  filter_miss = check_byte != group_mac[31:24];
+      11'd3:  filter_miss = check_byte != group_mac[23:16];
+      11'd4:  filter_miss = check_byte != group_mac[15:8];
+      11'd5:  filter_miss = check_byte != group_mac[7:0];
+      11'd12: filter_miss = check_byte != 8'h08;
+      11'd13: filter_miss = check_byte != 8'h00;
+      11'd14: filter_miss = check_byte != 8'h45;
+      11'd20: filter_miss = check_byte[5:0] != 6'd0;
+      11'd21: filter_miss = check_byte != 8'h00;
+      11'd23: filter_miss = check_byte != 8'd17;
+      11'd30: filter_miss = check_byte != group_ip[31:24];
+      11'd31: filter_miss = check_byte != group_ip[23:16];
+      11'd32: filter_miss = check_byte != group_ip[15:8];
+      11'd33: filter_miss = check_byte != group_ip[7:0];
+      11'd36: filter_miss = check_byte != udp_port[15:8];
+      11'd37: filter_miss = check_byte != udp_port[7:0];
+      default: filter_miss = 1'b0;
+    endcase
+  end
+
+  // packet header
+  // the message count is checked one byte after it arrives, from its register.
+  logic header_miss, count_high;
+  logic [5:0] count_byte;
+  logic [11:0] needed_length;
+
+  assign count_byte = frame_data[5:0];
+  assign needed_length = {1'b0, message_count, 5'd0} + 12'd16;
+
+  always_comb begin
+    header_miss = 1'b0;
+    case (check_position)
+      11'(PAYLOAD):     header_miss = check_byte != 8'h54;
+      11'(PAYLOAD + 1): header_miss = check_byte != 8'h4E;
+      11'(PAYLOAD + 5): header_miss = count_high || message_count == 6'd0
+                                      || message_count > 6'(MAX_MESSAGES)
+                                      || {4'd0, needed_length} > udp_length;
+      default: header_miss = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      filter_fail <= 1'b0;
+      header_bad <= 1'b0;
+    end else if (check_valid) begin
+      filter_fail <= (check_first ? 1'b0 : filter_fail) | filter_miss;
+      header_bad <= (check_first ? 1'b0 : header_bad) | header_miss;
+    end
+
+  always_ff @(posedge clk) begin
+    if (frame_valid && position == 11'd39)
+      udp_length <= {previous_byte, frame_data};
+    if (frame_valid && position == 11'(PAYLOAD + 3))
+      session <= {previous_byte, frame_data};
+    if (frame_valid && position == 11'(PAYLOAD + 4)) begin
+      message_count <= count_byte;
+      count_high <= frame_data[7:6] != 2'd0;
+    end
+  end
+
+  // message assembly
+  // the first 24 bytes of a message are shifted in, and its three words are written in
+  // the three cycles after byte 23 while the unused source timestamp bytes go by.
+  logic [4:0] message_byte;
+  logic [5:0] messages_seen;
+  logic [191:0] message;
+  logic [1:0] write_step;
+  logic in_messages;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      in_messages <= 1'b0;
+    else if (frame_valid)
+      in_messages <= !frame_first && position == 11'(FIRST_MESSAGE - 1) ? 1'b1
+                     : frame_first ? 1'b0 : in_messages;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      message_byte <= '0;
+      messages_seen <= '0;
+    end else if (frame_valid) begin
+      if (frame_first) begin
+        message_byte <= '0;
+        messages_seen <= '0;
+      end else if (in_messages && messages_seen != message_count) begin
+        message_byte <= message_byte + 1'b1;
+        if (message_byte == 5'd31)
+          messages_seen <= messages_seen + 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (frame_valid && in_messages && message_byte < 5'd24)
+      message <= {message[183:0], frame_data};
+
+  logic write_armed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_step <= '0;
+      write_armed <= 1'b0;
+    end else begin
+      if (frame_valid && in_messages && messages_seen != message_count && message_byte == 5'd23
+          && !filter_fail && !header_bad) begin
+        write_armed <= 1'b1;
+        write_step <= '0;
+      end else if (write_armed) begin
+        write_step <= write_step + 1'b1;
+        if (write_step == 2'd2)
+          write_armed <= 1'b0;
+      end
+    end
+
+  // message fields, byte 0 of the message in bits 191:184
+  logic [7:0]  kind_byte;
+  logic        side;
+  logic [1:0]  level;
+  logic [15:0] instrument;
+  logic [63:0] chan_seq;
+  logic [31:0] inst_seq, price, quantity;
+  logic [3:0]  kind;
+
+  assign kind_byte = message[191:184];
+  assign side = message[176];
+  assign level = message[178:177];
+  assign {instrument, chan_seq, inst_seq, price, quantity} = message[175:0];
+  assign kind = kind_byte > 8'd15 ? 4'hF : kind_byte[3:0];
+
+  always_comb
+    case (write_step)
+      2'd0:    fifo_data = {chan_seq, kind, side, level, |instrument[15:8]};
+      2'd1:    fifo_data = {inst_seq, price, instrument[7:0]};
+      default: fifo_data = {quantity, session, 24'd0};
+    endcase
+
+  assign fifo_write = write_armed;
+  assign fifo_first = write_armed && write_step == 2'd0 && messages_seen == 6'd0;
+
+  // commit or abort at frame end
+  logic [23:0] last_ts;
+  logic complete;
+
+  always_ff @(posedge clk)
+    if (frame_valid)
+      last_ts <= ts;
+
+  // the last message ends at least four bytes before frame_end, so a registered copy of
+  // the frame state is already final when frame_end arrives.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      complete <= 1'b0;
+    else
+      complete <= !filter_fail && !header_bad && message_count != 6'd0
+                  && messages_seen == message_count && offset > 11'(PAYLOAD + 5);
+  assign frame_filtered = filter_fail;
+  assign fifo_commit = frame_end && frame_good && complete;
+  assign fifo_abort = frame_end && !(frame_good && complete);
+  assign fifo_ts = last_ts;
+  assign count_bad_header = frame_end && frame_good && !filter_fail && !complete;
+
+endmodule

@@ -1,0 +1,44 @@
+module feed_port (
+  input  logic        rx_clk,
+  input  logic        rx_rst,
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        rgmii_rx_ctl,
+  input  logic [31:0] group_ip,
+  input  logic [15:0] udp_port,
+  input  logic [23:0] ts,
+  output logic        link_up,
+
+  input  logic        core_clk,
+  input  logic        core_rst,
+  output logic        msg_valid,
+  input  logic        msg_ready,
+  output logic [71:0] msg_data,
+
+  input  logic        snap_req_valid,
+  output logic        snap_req_ready,
+  input  logic [2:0]  snap_req_index,
+  output logic        snap_resp_valid,
+  output logic [31:0] snap_resp_data,
+  output logic        snap_resp_error
+);
+
+  logic       rx_valid, rx_error;
+  logic [7:0] rx_data;
+
+  rgmii_rx rgmii (
+    .rx_clk(rx_clk), .rst(rx_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
+    .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data), .link_up(link_up)
+  );
+
+  feed_rx_path rx_path (
+    .clk(rx_clk), .rst(rx_rst),
+    .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data),
+    .group_ip(group_ip), .udp_port(udp_port), .ts(ts),
+    .core_clk(core_clk), .core_rst(core_rst),
+    .msg_valid(msg_valid), .msg_ready(msg_ready), .msg_data(msg_data),
+    .snap_req_valid(snap_req_valid), .snap_req_ready(snap_req_ready),
+    .snap_req_index(snap_req_index), .snap_resp_valid(snap_resp_valid),
+    .snap_resp_data(snap_resp_data), .snap_resp_error(snap_resp_error)
+  );
+
+endmodule

@@ -1,0 +1,40 @@
+module rgmii_rx (
+  input  logic       rx_clk,
+  input  logic       rst,
+  input  logic [3:0] rgmii_rxd,
+  input  logic       rgmii_rx_ctl,
+  output logic       rx_valid,
+  output logic       rx_error,
+  output logic [7:0] rx_data,
+  output logic       link_up
+);
+
+  logic [3:0] data_rise, data_fall;
+  logic ctl_rise, ctl_fall;
+
+  // input DDR registers
+  for (genvar i = 0; i < 4; i++) begin : data_ddr
+    IDDRX1F data_iddr (
+      .D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(data_rise[i]), .Q1(data_fall[i])
+    );
+  end
+
+  IDDRX1F ctl_iddr (
+    .D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall)
+  );
+
+  // byte, valid and error
+  always_ff @(posedge rx_clk) begin
+    rx_valid <= ctl_rise;
+    rx_error <= ctl_rise ^ ctl_fall;
+    rx_data <= {data_fall, data_rise};
+  end
+
+  // in-band link status, sent by the PHY between frames
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst)
+      link_up <= 1'b0;
+    else if (!ctl_rise && !ctl_fall)
+      link_up <= data_rise[0];
+
+endmodule

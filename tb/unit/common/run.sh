@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# builds and runs the clock-crossing unit tests; any missing PASS line is a failure
+set -euo pipefail
+cd "$(git -C "$(dirname "$0")" rev-parse --show-toplevel)"
+command -v verilator > /dev/null || { echo "FAIL: verilator not found"; exit 1; }
+
+out=build/front/unit/common
+mkdir -p "$out"
+status=0
+
+build() {
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$1" \
+    -f "tb/unit/common/$2.f" --Mdir "$out/$1" -o "$1" > "$out/$1.build.log" 2>&1 \
+    || { echo "FAIL: $1 does not build, see $out/$1.build.log"; status=1; return 1; }
+}
+
+check() {
+  local name=$1; shift
+  if timeout 600 "$@" > "$out/$name.log" 2>&1 && grep -q "^PASS" "$out/$name.log"; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name, see $out/$name.log"
+    status=1
+  fi
+}
+
+if build tb_async_fifo async_fifo; then
+  check async_fifo_125_94 "$out/tb_async_fifo/tb_async_fifo" +resets=200
+  check async_fifo_94_125 "$out/tb_async_fifo/tb_async_fifo" +wr_period=10.6667 +rd_period=8 +resets=200
+  check async_fifo_60_125 "$out/tb_async_fifo/tb_async_fifo" +wr_period=16.6667 +rd_period=8 +resets=200
+  check async_fifo_125_60 "$out/tb_async_fifo/tb_async_fifo" +wr_period=8 +rd_period=16.6667 +resets=200
+  check async_fifo_125_125 "$out/tb_async_fifo/tb_async_fifo" +wr_period=8 +rd_period=8.001 +resets=200
+fi
+
+if build tb_handshake handshake; then
+  check handshake "$out/tb_handshake/tb_handshake"
+fi
+
+exit $status
