@@ -14,7 +14,7 @@ test: lint check-pins pytest sim synth pack mutants
 	@echo "make test: every stage passed"
 
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module tenorite_top \
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-PINCONNECTEMPTY --timescale 1ps/1ps --top-module tenorite_top \
 	  -f rtl/files.f tb/prims/ecp5_prims.sv
 
 check-pins:

@@ -21,6 +21,21 @@ rtl/mac/feed_port.sv
 rtl/mac/order_tx.sv
 rtl/mac/order_tx_path.sv
 rtl/mac/order_port.sv
+rtl/arb/arbiter.sv
+rtl/book/book_tdp_ram.sv
+rtl/book/book_sdp_ram.sv
+rtl/book/book.sv
+rtl/book/scheduler.sv
+rtl/book/order_builder.sv
+rtl/feature/feature_engine.sv
+rtl/score/score_ram.sv
+rtl/score/binning.sv
+rtl/score/node_lane.sv
+rtl/score/leaf_adder.sv
+rtl/score/scorer.sv
+rtl/core/regbus.sv
+rtl/core/model_loader.sv
+rtl/core/tenorite_core.sv
 rtl/host/usb_bridge.sv
 rtl/host/host_master.sv
 rtl/top/clock_gen.sv

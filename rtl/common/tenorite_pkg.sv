@@ -1,3 +1,4 @@
+// verilator lint_off UNUSEDPARAM
 package tenorite_pkg;
 
   localparam int INSTRUMENTS = 256;

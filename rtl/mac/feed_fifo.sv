@@ -16,13 +16,16 @@ module feed_fifo #(
   input  logic        rd_rst,
   output logic        rd_valid,
   input  logic        rd_ready,
-  output logic [71:0] rd_data
+  output logic [71:0] rd_data,
+  output logic        rd_in_reset
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PTR = DEPTH_LOG2 + 1;
 
   logic wr_hold, wr_enable, rd_hold, rd_enable;
+
+  assign rd_in_reset = !rd_enable;
 
   crossing_reset reset_pair (
     .a_clk(wr_clk), .a_rst(wr_rst), .b_clk(rd_clk), .b_rst(rd_rst),

@@ -13,6 +13,7 @@ module feed_rx_path (
   output logic        msg_valid,
   input  logic        msg_ready,
   output logic [71:0] msg_data,
+  output logic        msg_in_reset,
 
   input  logic        snap_req_valid,
   output logic        snap_req_ready,
@@ -55,7 +56,8 @@ module feed_rx_path (
     .wr_commit(fifo_commit), .wr_abort(fifo_abort), .wr_ts(fifo_ts),
     .wr_overflow(events[6]), .wr_committed(events[7]),
     .rd_clk(core_clk), .rd_rst(core_rst),
-    .rd_valid(msg_valid), .rd_ready(msg_ready), .rd_data(msg_data)
+    .rd_valid(msg_valid), .rd_ready(msg_ready), .rd_data(msg_data),
+    .rd_in_reset(msg_in_reset)
   );
 
   counter_bank #(.COUNT(8)) counters (

@@ -12,7 +12,9 @@ module reset_ctrl #(
 
   logic [2:0] button_sync;
   logic       power_on;
+  /* verilator lint_off PROCASSINIT */
   logic [4:0] power_count = '0;
+  /* verilator lint_on PROCASSINIT */
 
   // power-on hold from configuration, released after 32 oscillator cycles
   always_ff @(posedge clk_25m)
@@ -38,7 +40,7 @@ module reset_ctrl #(
     reset_global <= power_on | button_sync[2] | !locked;
 
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : stretch
-    always_ff @(posedge clk_25m or posedge button_sync[2])
+    always_ff @(posedge clk_25m)
       if (button_sync[2]) hold_count[domain] <= '0;
       else if (request_sync[domain]) hold_count[domain] <= HOLD[$bits(hold_count[domain])-1:0];
       else if (hold_count[domain] != '0) hold_count[domain] <= hold_count[domain] - 1'b1;

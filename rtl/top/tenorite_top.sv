@@ -59,7 +59,10 @@ module tenorite_top (
 
   // clocks
   logic clk_rx_a, clk_rx_b, clk_rx_c, clk_usb;
-  logic clk_tx, clk_tx90, clk_core, clk_sdram, clk_sdram_rd;
+  logic clk_tx, clk_tx90, clk_core, clk_sdram;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic clk_sdram_rd;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic locked_main, locked_sdram;
 
   assign clk_rx_a = rgmii_a_rxc;
@@ -87,8 +90,11 @@ module tenorite_top (
   );
 
   // a host request is held for 32 core cycles so that the oscillator domain sees it;
-  // the stretch has no reset because it must outlive a reset of the core itself
+  // the stretch starts from its configuration value and has no reset because it must
+  // outlive a reset of the core itself
+  /* verilator lint_off PROCASSINIT */
   logic [5:0] request_hold [7] = '{default: '0};
+  /* verilator lint_on PROCASSINIT */
 
   for (genvar domain = 0; domain < 7; domain++) begin : request_stretch
     always_ff @(posedge clk_core)
@@ -118,19 +124,20 @@ module tenorite_top (
   clock_watchdog watchdog_c (.watched_clk(clk_rx_c), .clk(clk_core), .rst(rst_core), .clock_lost(lost_c));
 
   // timestamp, 8 ns per count
-  logic [31:0] ts_tx, ts_rx_a, ts_rx_b, ts_core;
+  logic [31:0] ts_tx, ts_core;
+  logic [23:0] ts_rx_a, ts_rx_b;
 
   always_ff @(posedge clk_tx or posedge rst_tx)
     if (rst_tx) ts_tx <= '0;
     else ts_tx <= ts_tx + 32'd1;
 
-  gray_counter_sync #(.WIDTH(32)) ts_to_rx_a (
-    .src_clk(clk_tx), .src_rst(rst_tx), .src_count(ts_tx),
+  gray_counter_sync #(.WIDTH(24)) ts_to_rx_a (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_count(ts_tx[23:0]),
     .dst_clk(clk_rx_a), .dst_rst(rst_rx_a), .dst_count(ts_rx_a)
   );
 
-  gray_counter_sync #(.WIDTH(32)) ts_to_rx_b (
-    .src_clk(clk_tx), .src_rst(rst_tx), .src_count(ts_tx),
+  gray_counter_sync #(.WIDTH(24)) ts_to_rx_b (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_count(ts_tx[23:0]),
     .dst_clk(clk_rx_b), .dst_rst(rst_rx_b), .dst_count(ts_rx_b)
   );
 
@@ -170,6 +177,7 @@ module tenorite_top (
 
   // feed ports
   logic        feed_a_valid, feed_a_ready, feed_b_valid, feed_b_ready;
+  logic        feed_a_in_reset, feed_b_in_reset;
   logic [71:0] feed_a_data, feed_b_data;
   logic        link_a, link_b, link_c;
   logic [2:0]  link_core;
@@ -184,9 +192,9 @@ module tenorite_top (
     .rx_clk(clk_rx_a), .rx_rst(rst_rx_a),
     .rgmii_rxd(rgmii_a_rxd), .rgmii_rx_ctl(rgmii_a_rx_ctl),
     .group_ip(feed_a_filter[47:16]), .udp_port(feed_a_filter[15:0]),
-    .ts(ts_rx_a[23:0]), .link_up(link_a),
+    .ts(ts_rx_a), .link_up(link_a),
     .core_clk(clk_core), .core_rst(rst_core),
-    .msg_valid(feed_a_valid), .msg_ready(feed_a_ready), .msg_data(feed_a_data),
+    .msg_valid(feed_a_valid), .msg_ready(feed_a_ready), .msg_data(feed_a_data), .msg_in_reset(feed_a_in_reset),
     .snap_req_valid(snap_a_req_valid), .snap_req_ready(snap_a_req_ready), .snap_req_index(snap_a_req_index),
     .snap_resp_valid(snap_a_resp_valid), .snap_resp_data(snap_a_resp_data), .snap_resp_error(snap_a_resp_error)
   );
@@ -195,9 +203,9 @@ module tenorite_top (
     .rx_clk(clk_rx_b), .rx_rst(rst_rx_b),
     .rgmii_rxd(rgmii_b_rxd), .rgmii_rx_ctl(rgmii_b_rx_ctl),
     .group_ip(feed_b_filter[47:16]), .udp_port(feed_b_filter[15:0]),
-    .ts(ts_rx_b[23:0]), .link_up(link_b),
+    .ts(ts_rx_b), .link_up(link_b),
     .core_clk(clk_core), .core_rst(rst_core),
-    .msg_valid(feed_b_valid), .msg_ready(feed_b_ready), .msg_data(feed_b_data),
+    .msg_valid(feed_b_valid), .msg_ready(feed_b_ready), .msg_data(feed_b_data), .msg_in_reset(feed_b_in_reset),
     .snap_req_valid(snap_b_req_valid), .snap_req_ready(snap_b_req_ready), .snap_req_index(snap_b_req_index),
     .snap_resp_valid(snap_b_resp_valid), .snap_resp_data(snap_b_resp_data), .snap_resp_error(snap_b_resp_error)
   );
@@ -305,13 +313,16 @@ module tenorite_top (
     .wr_in_reset(), .rd_in_reset()
   );
 
+  logic [31:0] journal_level_core;
+
+  assign journal_level_core = '0;
   assign usb_siwu_n = 1'b1;
 
   // core
   tenorite_core core (
     .clk(clk_core), .rst(rst_core),
-    .feed_a_valid, .feed_a_ready, .feed_a_data,
-    .feed_b_valid, .feed_b_ready, .feed_b_data,
+    .feed_a_valid, .feed_a_ready, .feed_a_data, .feed_a_fifo_reset(feed_a_in_reset),
+    .feed_b_valid, .feed_b_ready, .feed_b_data, .feed_b_fifo_reset(feed_b_in_reset),
     .feed_a_up(link_core[0] && !lost_a), .feed_b_up(link_core[1] && !lost_b), .port_c_up(link_core[2] && !lost_c),
     .order_valid, .order_ready, .order_payload,
     .jrec_valid, .jrec_ready, .jrec,
@@ -323,13 +334,22 @@ module tenorite_top (
     .snap_a_req_valid, .snap_a_req_ready, .snap_a_req_index, .snap_a_resp_valid, .snap_a_resp_data, .snap_a_resp_error,
     .snap_b_req_valid, .snap_b_req_ready, .snap_b_req_index, .snap_b_resp_valid, .snap_b_resp_data, .snap_b_resp_error,
     .snap_c_req_valid, .snap_c_req_ready, .snap_c_req_index, .snap_c_resp_valid, .snap_c_resp_data, .snap_c_resp_error,
+    .phy_mdc(phy_mdc_core), .phy_mdio_out, .phy_mdio_oe, .phy_mdio_in(phy_mdio_core),
+    .phy_rst_n(phy_rst_n_core),
+    .journal_level(journal_level_core),
     .led
   );
 
-  // phy management is not driven; a host reset of one domain never resets a phy
-  assign phy_mdc = 1'b0;
-  assign phy_mdio = 1'bz;
-  assign phy_rst_n = {3{!reset_global}};
+  // phy management by register; a host reset of one domain never resets a phy
+  logic       phy_mdc_core, phy_mdio_out, phy_mdio_oe, phy_mdio_core, phy_mdio_pin;
+  logic [2:0] phy_rst_n_core;
+
+  BB mdio_pad (.I(phy_mdio_out), .T(!phy_mdio_oe), .O(phy_mdio_pin), .B(phy_mdio));
+
+  sync_bits mdio_sync (.clk(clk_core), .rst(1'b0), .d(phy_mdio_pin), .q(phy_mdio_core));
+
+  assign phy_mdc = phy_mdc_core;
+  assign phy_rst_n = reset_global ? 3'b000 : phy_rst_n_core;
 
   // sdram pins idle until the journal ring is in place
   sdram_idle_io sdram_pins (

@@ -1,6 +1,9 @@
 // verilator lint_off DECLFILENAME
 // verilator lint_off UNUSEDSIGNAL
 // verilator lint_off UNUSEDPARAM
+// verilator lint_off BLKSEQ
+// verilator lint_off PROCASSINIT
+// verilator lint_off ZERODLY
 // behavioural models of the ECP5 primitives that the top level instantiates,
 // for simulation only; synthesis takes the black boxes from the Yosys library
 `timescale 1ps/1ps
