@@ -34,7 +34,7 @@ synth: build/synth/tenorite.json
 
 build/synth/tenorite.json: FORCE
 	mkdir -p build/synth
-	$(STAGE) synth --in $(RTL) rtl/files.f flow/synth.sh --out $@ -- flow/synth.sh
+	$(STAGE) synth --in $(RTL) rtl/files.f flow/synth.sh flow/io_cells.v --out $@ -- flow/synth.sh
 	$(PYTHON) tools/utilization.py build/synth/utilization.txt
 
 pack: synth

@@ -36,6 +36,10 @@ module host_master (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= IDLE;
+      rb_write <= 1'b0;
+      rb_addr <= '0;
+      rb_wdata <= '0;
+      rsp_data <= '0;
     end else begin
       case (state)
         IDLE:

@@ -65,6 +65,13 @@ module usb_bridge (
   always_ff @(posedge clk)
     if (rx_push) rx_fifo[rx_tail[3:0]] <= pin_data_in;
 
+  // responses owed
+  logic        owed_write [16];
+  logic [4:0]  owed_head, owed_tail;
+  logic [4:0]  owed_count;
+  logic        lost_pending;
+  logic        response_start;
+
   // command assembly
   logic [2:0]  field_count;
   logic [7:0]  opcode;
@@ -82,6 +89,9 @@ module usb_bridge (
       field_count <= '0;
       cmd_full <= 1'b0;
       unknown_opcodes <= '0;
+      opcode <= '0;
+      fields <= '0;
+      cmd_hold <= '0;
     end else begin
       if (cmd_valid && cmd_ready)
         cmd_full <= 1'b0;
@@ -116,23 +126,20 @@ module usb_bridge (
   assign cmd_data = cmd_hold;
 
   // responses owed, in command order; a reset of the crossing turns each into an error
-  logic        owed_write [16];
-  logic [4:0]  owed_head, owed_tail;
-  logic [4:0]  owed_count;
-  logic        lost_pending;
-  logic        response_start;
 
   assign owed_count = owed_tail - owed_head;
+
+  always_ff @(posedge clk)
+    if (cmd_valid && cmd_ready)
+      owed_write[owed_tail[3:0]] <= cmd_hold[57:56] != OP_READ;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       owed_tail <= '0;
       lost_pending <= 1'b0;
     end else begin
-      if (cmd_valid && cmd_ready) begin
-        owed_write[owed_tail[3:0]] <= cmd_hold[57:56] != OP_READ;
+      if (cmd_valid && cmd_ready)
         owed_tail <= owed_tail + 5'd1;
-      end
       if (cmd_in_reset)
         lost_pending <= 1'b1;
       else if (owed_count == '0)
@@ -157,6 +164,8 @@ module usb_bridge (
     if (rst) begin
       tx_active <= 1'b0;
       owed_head <= '0;
+      tx_left <= '0;
+      tx_frame <= '0;
     end else if (response_start) begin
       tx_active <= 1'b1;
       owed_head <= owed_head + 5'd1;
@@ -206,6 +215,7 @@ module usb_bridge (
       oe_at_next <= 1'b0;
       pin_drive_next <= 1'b0;
       write_retries <= '0;
+      last_byte <= '0;
     end else begin
       // rd and oe pass through their output registers a cycle later than wr
       rd_at_pin <= rd_at_next;

@@ -1,0 +1,557 @@
+module tenorite_core
+  import tenorite_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          feed_a_valid,
+  output logic          feed_a_ready,
+  input  logic [71:0]   feed_a_data,
+  input  logic          feed_a_fifo_reset,
+  input  logic          feed_b_valid,
+  output logic          feed_b_ready,
+  input  logic [71:0]   feed_b_data,
+  input  logic          feed_b_fifo_reset,
+  input  logic          feed_a_up,
+  input  logic          feed_b_up,
+  input  logic          port_c_up,
+
+  output logic          order_valid,
+  input  logic          order_ready,
+  output logic [255:0]  order_payload,
+
+  output logic          jrec_valid,
+  input  logic          jrec_ready,
+  output logic [255:0]  jrec,
+
+  input  logic          rb_valid,
+  output logic          rb_ready,
+  input  logic          rb_write,
+  input  logic [23:0]   rb_addr,
+  input  logic [31:0]   rb_wdata,
+  output logic          rb_rvalid,
+  output logic [31:0]   rb_rdata,
+  output logic          rb_rerr,
+
+  input  logic [31:0]   ts,
+
+  output logic [31:0]   cfg_feed_a_ip,
+  output logic [31:0]   cfg_feed_b_ip,
+  output logic [15:0]   cfg_feed_a_port,
+  output logic [15:0]   cfg_feed_b_port,
+  output logic [47:0]   cfg_card_mac,
+  output logic [47:0]   cfg_dst_mac,
+  output logic [47:0]   cfg_src_mac,
+  output logic [31:0]   cfg_src_ip,
+  output logic [31:0]   cfg_dst_ip,
+  output logic [15:0]   cfg_src_port,
+  output logic [15:0]   cfg_dst_port,
+
+  output logic [6:0]    rst_req,
+  input  logic [6:0]    rst_state,
+
+  output logic          phy_mdc,
+  output logic          phy_mdio_out,
+  output logic          phy_mdio_oe,
+  input  logic          phy_mdio_in,
+  output logic [2:0]    phy_rst_n,
+
+  input  logic [31:0]   journal_level,
+
+  output logic          snap_a_req_valid,
+  input  logic          snap_a_req_ready,
+  output logic [2:0]    snap_a_req_index,
+  input  logic          snap_a_resp_valid,
+  input  logic [31:0]   snap_a_resp_data,
+  input  logic          snap_a_resp_error,
+  output logic          snap_b_req_valid,
+  input  logic          snap_b_req_ready,
+  output logic [2:0]    snap_b_req_index,
+  input  logic          snap_b_resp_valid,
+  input  logic [31:0]   snap_b_resp_data,
+  input  logic          snap_b_resp_error,
+  output logic          snap_c_req_valid,
+  input  logic          snap_c_req_ready,
+  output logic [2:0]    snap_c_req_index,
+  input  logic          snap_c_resp_valid,
+  input  logic [31:0]   snap_c_resp_data,
+  input  logic          snap_c_resp_error,
+
+  output logic [3:0]    led
+);
+
+  // arbiter to book
+  logic          msg_valid;
+  logic          msg_ready;
+  msg_t          msg;
+  logic          session_restart;
+  logic [1:0]    feed_timed_out;
+  logic [31:0]   arb_counters [8];
+
+  arbiter u_arbiter (
+    .clk,
+    .rst,
+    .feed_a_valid,
+    .feed_a_ready,
+    .feed_a_data,
+    .feed_a_fifo_reset,
+    .feed_a_up,
+    .feed_b_valid,
+    .feed_b_ready,
+    .feed_b_data,
+    .feed_b_fifo_reset,
+    .feed_b_up,
+    .msg_valid,
+    .msg_ready,
+    .msg,
+    .session_restart,
+    // the book needs only the pulse, the new session reaches it with the next message
+    /* verilator lint_off PINCONNECTEMPTY */
+    .restart_session(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .timed_out(feed_timed_out),
+    .duplicates_a(arb_counters[0]),
+    .duplicates_b(arb_counters[1]),
+    .unrecovered_gaps(arb_counters[2]),
+    .gap_waits(arb_counters[3]),
+    .timeouts(arb_counters[4]),
+    .session_restarts(arb_counters[5]),
+    .stale_drops(arb_counters[6])
+  );
+
+  assign arb_counters[7] = '0;
+
+  // book and evaluation requests
+  logic          req_valid;
+  logic [7:0]    req_instrument;
+  logic          row_req_valid;
+  logic          row_req_ready;
+  logic [7:0]    row_req_instrument;
+  logic          row_valid;
+  logic [2:0]    row_beat;
+  logic [127:0]  row_data;
+  logic          book_reg_valid;
+  logic          book_reg_ready;
+  logic          book_reg_write;
+  logic [5:0]    book_reg_addr;
+  logic [31:0]   book_reg_wdata;
+  logic          book_reg_rvalid;
+  logic [31:0]   book_reg_rdata;
+  logic          book_reg_rerr;
+
+  book u_book (
+    .clk,
+    .rst,
+    .msg_valid,
+    .msg_ready,
+    .msg,
+    .session_restart,
+    .req_valid,
+    .req_instrument,
+    .row_req_valid,
+    .row_req_ready,
+    .row_req_instrument,
+    .row_valid,
+    .row_beat,
+    .row_data,
+    .reg_valid(book_reg_valid),
+    .reg_ready(book_reg_ready),
+    .reg_write(book_reg_write),
+    .reg_addr(book_reg_addr),
+    .reg_wdata(book_reg_wdata),
+    .reg_rvalid(book_reg_rvalid),
+    .reg_rdata(book_reg_rdata),
+    .reg_rerr(book_reg_rerr)
+  );
+
+  // admission
+  logic          adm_valid;
+  logic          adm_ready;
+  logic [7:0]    adm_instrument;
+  logic          adm_bank;
+  logic [31:0]   adm_eval_no;
+  logic          active_bank;
+  logic          sched_reg_valid;
+  logic          sched_reg_ready;
+  logic          sched_reg_write;
+  logic [8:0]    sched_reg_addr;
+  logic [31:0]   sched_reg_wdata;
+  logic          sched_reg_rvalid;
+  logic [31:0]   sched_reg_rdata;
+  logic          sched_reg_rerr;
+
+  scheduler u_scheduler (
+    .clk,
+    .rst,
+    .req_valid,
+    .req_instrument,
+    .active_bank,
+    .adm_valid,
+    .adm_ready,
+    .adm_instrument,
+    .adm_bank,
+    .adm_eval_no,
+    .reg_valid(sched_reg_valid),
+    .reg_ready(sched_reg_ready),
+    .reg_write(sched_reg_write),
+    .reg_addr(sched_reg_addr),
+    .reg_wdata(sched_reg_wdata),
+    .reg_rvalid(sched_reg_rvalid),
+    .reg_rdata(sched_reg_rdata),
+    .reg_rerr(sched_reg_rerr)
+  );
+
+  // features
+  logic          feat_valid;
+  logic          feat_ready;
+  logic [1023:0] feat_values;
+  eval_meta_t    feat_meta;
+  top_t          feat_top;
+
+  feature_engine u_feature_engine (
+    .clk,
+    .rst,
+    .adm_valid,
+    .adm_ready,
+    .adm_instrument,
+    .adm_bank,
+    .adm_eval_no,
+    .row_req_valid,
+    .row_req_ready,
+    .row_req_instrument,
+    .row_valid,
+    .row_beat,
+    .row_data,
+    .feat_valid,
+    .feat_ready,
+    .feat_values,
+    .feat_meta,
+    .feat_top
+  );
+
+  // scoring
+  logic          score_valid;
+  logic          score_ready;
+  logic [27:0]   score;
+  eval_meta_t    score_meta;
+  top_t          score_top;
+
+  logic          mw_valid;
+  logic          mw_ready;
+  logic [2:0]    mw_target;
+  logic          mw_bank;
+  logic [15:0]   mw_addr;
+  logic [35:0]   mw_data;
+  logic          scorer_mw_ready;
+  logic          order_mw_ready;
+  logic          trigger_write;
+
+  assign trigger_write = mw_target == MW_TRIGGER;
+  assign mw_ready = trigger_write ? order_mw_ready : scorer_mw_ready;
+
+  scorer u_scorer (
+    .clk,
+    .rst,
+    .feat_valid,
+    .feat_ready,
+    .feat_values,
+    .feat_meta,
+    .feat_top,
+    .score_valid,
+    .score_ready,
+    .score,
+    .score_meta,
+    .score_top,
+    .mw_valid(mw_valid && !trigger_write),
+    .mw_ready(scorer_mw_ready),
+    .mw_target,
+    .mw_bank,
+    .mw_addr,
+    .mw_data,
+    // the loader counts evaluations per bank itself
+    /* verilator lint_off PINCONNECTEMPTY */
+    .bank_busy()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // orders and journal
+  logic          order_enable;
+  logic          journal_enable;
+  logic          record_valid;
+  logic [255:0]  record;
+  logic          limit_reg_valid;
+  logic          limit_reg_ready;
+  logic          limit_reg_write;
+  logic [9:0]    limit_reg_addr;
+  logic [31:0]   limit_reg_wdata;
+  logic          limit_reg_rvalid;
+  logic [31:0]   limit_reg_rdata;
+  logic          limit_reg_rerr;
+  logic          ord_valid;
+  logic          ord_ready;
+  logic [31:0]   ord_data;
+  logic          ord_last;
+
+  order_builder u_order_builder (
+    .clk,
+    .rst,
+    .score_valid,
+    .score_ready,
+    .score,
+    .score_meta,
+    .score_top,
+    .mw_valid(mw_valid && trigger_write),
+    .mw_ready(order_mw_ready),
+    .mw_target,
+    .mw_bank,
+    .mw_addr,
+    .mw_data,
+    .order_enable,
+    .timestamp(ts),
+    .ord_valid,
+    .ord_ready,
+    .ord_data,
+    .ord_last,
+    .jrec_valid(record_valid),
+    .jrec(record),
+    .reg_valid(limit_reg_valid),
+    .reg_ready(limit_reg_ready),
+    .reg_write(limit_reg_write),
+    .reg_addr(limit_reg_addr),
+    .reg_wdata(limit_reg_wdata),
+    .reg_rvalid(limit_reg_rvalid),
+    .reg_rdata(limit_reg_rdata),
+    .reg_rerr(limit_reg_rerr)
+  );
+
+  // order words into one payload, first word in the top bits as the order fifo wants
+  logic [31:0] order_words [7];
+  logic [2:0]  order_word;
+
+  assign ord_ready = !order_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      order_valid <= 1'b0;
+      order_word <= '0;
+    end else begin
+      if (ord_valid && ord_ready) begin
+        order_word <= ord_last ? 3'd0 : order_word + 3'd1;
+        order_valid <= ord_last;
+      end else if (order_ready)
+        order_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (ord_valid && ord_ready) begin
+      if (ord_last)
+        order_payload <= {order_words[0], order_words[1], order_words[2], order_words[3],
+                          order_words[4], order_words[5], order_words[6], ord_data};
+      else
+        order_words[order_word] <= ord_data;
+    end
+
+  // records the crossing cannot take are dropped here and counted, because scoring
+  // never waits for the journal
+  logic [31:0] journal_written;
+  logic [31:0] journal_dropped;
+
+  assign jrec_valid = record_valid && journal_enable;
+  assign jrec = record;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      journal_written <= '0;
+      journal_dropped <= '0;
+    end else if (jrec_valid) begin
+      if (jrec_ready)
+        journal_written <= journal_written + 32'd1;
+      else
+        journal_dropped <= journal_dropped + 32'd1;
+    end
+
+  // model loader
+  logic          ld_valid;
+  logic          ld_ready;
+  logic          ld_write;
+  logic [23:0]   ld_addr;
+  logic [31:0]   ld_wdata;
+  logic          ld_rvalid;
+  logic [31:0]   ld_rdata;
+  logic          ld_rerr;
+  logic [1:0]    check_state;
+  logic          draining;
+
+  model_loader u_model_loader (
+    .clk,
+    .rst,
+    .ld_valid,
+    .ld_ready,
+    .ld_write,
+    .ld_addr,
+    .ld_wdata,
+    .ld_rvalid,
+    .ld_rdata,
+    .ld_rerr,
+    .mw_valid,
+    .mw_ready,
+    .mw_target,
+    .mw_bank,
+    .mw_addr,
+    .mw_data,
+    .admit_valid(adm_valid && adm_ready),
+    .admit_bank(adm_bank),
+    .retire_valid(score_valid && score_ready),
+    .retire_bank(score_meta.bank),
+    .active_bank,
+    .check_state,
+    .draining
+  );
+
+  // counters of other domains
+  logic          remote_req_valid;
+  logic          remote_req_ready;
+  logic [4:0]    remote_req_index;
+  logic          remote_resp_valid;
+  logic [31:0]   remote_resp_data;
+  logic          remote_resp_error;
+  logic          remote_none;
+  logic          remote_none_done;
+
+  assign snap_a_req_valid = remote_req_valid && remote_req_index[4:3] == 2'd0;
+  assign snap_b_req_valid = remote_req_valid && remote_req_index[4:3] == 2'd1;
+  assign snap_c_req_valid = remote_req_valid && remote_req_index[4:3] == 2'd2;
+  assign remote_none = remote_req_valid && remote_req_index[4:3] == 2'd3;
+  assign snap_a_req_index = remote_req_index[2:0];
+  assign snap_b_req_index = remote_req_index[2:0];
+  assign snap_c_req_index = remote_req_index[2:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      remote_none_done <= 1'b0;
+    else
+      remote_none_done <= remote_none && !remote_none_done;
+
+  always_comb begin
+    case (remote_req_index[4:3])
+      2'd0: remote_req_ready = snap_a_req_ready;
+      2'd1: remote_req_ready = snap_b_req_ready;
+      2'd2: remote_req_ready = snap_c_req_ready;
+      default: remote_req_ready = 1'b1;
+    endcase
+    remote_resp_valid = snap_a_resp_valid || snap_b_resp_valid || snap_c_resp_valid
+                        || remote_none_done;
+    remote_resp_data = snap_a_resp_valid ? snap_a_resp_data
+                     : snap_b_resp_valid ? snap_b_resp_data : snap_c_resp_data;
+    remote_resp_error = snap_a_resp_valid ? snap_a_resp_error
+                      : snap_b_resp_valid ? snap_b_resp_error
+                      : snap_c_resp_valid ? snap_c_resp_error : 1'b1;
+  end
+
+  // counters of this domain
+  localparam int CORE_COUNTERS = 32;
+
+  logic [31:0] core_counters [CORE_COUNTERS];
+
+  always_comb begin
+    for (int i = 0; i < CORE_COUNTERS; i++)
+      core_counters[i] = '0;
+    for (int i = 0; i < 8; i++)
+      core_counters[i] = arb_counters[i];
+    core_counters[20] = journal_written;
+    core_counters[21] = journal_dropped;
+  end
+
+  // phy management pins are driven by software through the PHY register
+  logic [5:0] phy_control;
+
+  assign {phy_rst_n, phy_mdio_oe, phy_mdio_out, phy_mdc} = phy_control;
+
+  // register bus
+  logic [31:0] feed_ip [2];
+  logic [15:0] feed_port [2];
+
+  assign cfg_feed_a_ip = feed_ip[0];
+  assign cfg_feed_b_ip = feed_ip[1];
+  assign cfg_feed_a_port = feed_port[0];
+  assign cfg_feed_b_port = feed_port[1];
+
+  regbus #(.CORE_COUNTERS(CORE_COUNTERS)) u_regbus (
+    .clk,
+    .rst,
+    .rb_valid,
+    .rb_ready,
+    .rb_write,
+    .rb_addr,
+    .rb_wdata,
+    .rb_rvalid,
+    .rb_rdata,
+    .rb_rerr,
+    .ld_valid,
+    .ld_ready,
+    .ld_write,
+    .ld_addr,
+    .ld_wdata,
+    .ld_rvalid,
+    .ld_rdata,
+    .ld_rerr,
+    .book_reg_valid,
+    .book_reg_ready,
+    .book_reg_write,
+    .book_reg_addr,
+    .book_reg_wdata,
+    .book_reg_rvalid,
+    .book_reg_rdata,
+    .book_reg_rerr,
+    .sched_reg_valid,
+    .sched_reg_ready,
+    .sched_reg_write,
+    .sched_reg_addr,
+    .sched_reg_wdata,
+    .sched_reg_rvalid,
+    .sched_reg_rdata,
+    .sched_reg_rerr,
+    .limit_reg_valid,
+    .limit_reg_ready,
+    .limit_reg_write,
+    .limit_reg_addr,
+    .limit_reg_wdata,
+    .limit_reg_rvalid,
+    .limit_reg_rdata,
+    .limit_reg_rerr,
+    .remote_req_valid,
+    .remote_req_ready,
+    .remote_req_index,
+    .remote_resp_valid,
+    .remote_resp_data,
+    .remote_resp_error,
+    .core_counters,
+    .active_bank,
+    .check_state,
+    .draining,
+    .feed_up({port_c_up, feed_b_up, feed_a_up}),
+    .feed_timed_out,
+    .journal_full(!jrec_ready),
+    .journal_level,
+    .domain_in_reset(rst_state),
+    .ts,
+    .phy_mdio_in,
+    .order_enable,
+    .journal_enable,
+    .reset_request(rst_req),
+    .phy_control,
+    .feed_ip,
+    .feed_port,
+    .card_mac(cfg_card_mac),
+    .order_src_mac(cfg_src_mac),
+    .order_dst_mac(cfg_dst_mac),
+    .order_src_ip(cfg_src_ip),
+    .order_dst_ip(cfg_dst_ip),
+    .order_src_port(cfg_src_port),
+    .order_dst_port(cfg_dst_port)
+  );
+
+  assign led = {order_enable, port_c_up, feed_b_up, feed_a_up};
+
+
+endmodule
