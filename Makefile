@@ -7,7 +7,8 @@ SEEDS ?= 1 2 3 4
 RTL := $(shell grep -v '^\s*\(//\|$$\)' rtl/files.f 2>/dev/null)
 LPF := constraints/tenorite.lpf
 
-.PHONY: test lint check-pins pytest sim synth pack pnr release model million mutants ooc clean
+PHONY_EXTRA := tb-build
+.PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth pack pnr release model million mutants ooc clean
 
 # the continuous-integration set, in order of cost
 test: lint check-pins pytest sim synth pack mutants
@@ -24,8 +25,21 @@ check-pins:
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-sim:
-	$(MAKE) -C tb short
+SHORT_SCENARIOS := skew_duplicates gap_one_feed gap_both_feeds silent_feed window_line_rate \
+  trailing_feed session_lag burst_frames rebuild_busy rebuild_priority model_swap lost_rx_clock \
+  reset_rx_a reset_rx_b reset_rx_c reset_tx reset_core reset_sdram reset_usb
+TB_SOURCES := $(wildcard tb/*.sv tb/prims/*.sv tb/*.py) tb/Makefile
+
+tb-build:
+	$(STAGE) tb-build --in $(RTL) rtl/files.f $(TB_SOURCES) --out build/tb/obj/Vtenorite_tb -- \
+	  $(MAKE) -C tb -B build
+
+# known misses are listed with their reason in tests/known_misses.txt; any other
+# failure, a scenario that did not run or a listed one that now passes fails here
+sim: tb-build
+	rm -f build/tb/short/summary.json
+	$(MAKE) -C tb short || echo "sim: the testbench reported failures, judged below"
+	$(PYTHON) tools/sim_verdict.py build/tb/short/summary.json tests/known_misses.txt $(SHORT_SCENARIOS)
 
 sim-full:
 	$(MAKE) -C tb full

@@ -2,17 +2,22 @@
 tenorite-gbdt design review
 ============================
 
-The plan was reviewed before any design work by reviewers who had no part in it and
-were given only the requirements and the plan. They worked concrete cases through it,
-recomputed its budgets and reported only faults they could show with a failing case.
-Rows R1 to R13 are their findings. Rows S1 to S4 were found afterwards by working
-further cases through the fixed plan, and rows D1 to D11 during the design work that
-followed. The plan was fixed as stated in each row, except where a row is still open,
-and the specification holds the result.
+Before design work began, the plan was reviewed against the requirements and the plan
+alone. Concrete cases were worked through it and its budgets were recomputed, and only
+faults that could be shown with a failing case were kept. Rows R1 to R13 are the
+result. Rows S1 to S4 were found afterwards by working further cases through the fixed
+plan, and rows D1 to D11 during the design work that followed. Rows A1 to A4 and B1 to
+B4 are the counterexamples of the Murphi models of the arbiter and the book pipeline,
+each shown by putting the first version of a rule back into the final model
+(runs/murphi.md). Rows V1 to V20 come from a second review of the same kind, made on
+the requirements and the reference manual once the units were designed. The
+specification holds the result of every fix.
 
-Scenario names refer to the top-level testbench, murphi/ names to the Murphi models,
-tests/ names to the Python tests of the reference model, and runs/ names to run
-records.
+In the last column, bare names are top-level scenarios (tb/scenarios.py), tb/unit/
+names are unit testbenches with the case in parentheses, murphi/ names are the Murphi
+models, tests/ names are Python tests of the reference model, and runs/ names are run
+records. A name marked planned does not exist yet. The top-level testbench runs every
+scenario but passes none yet, so a row covered only by a scenario is not yet covered.
 
 .. list-table::
    :header-rows: 1
@@ -26,36 +31,39 @@ records.
    * - R1
      - The host resets core alone while the core to tx order FIFO is empty with both
        pointers at 37. The core write pointer returns to 0 while tx still reads at 37,
-       sees 91 entries and sends stale orders. Every other crossing fails the same way,
-       and a counter snapshot whose acknowledge never comes hangs the register bus.
+       sees 91 entries and sends stale orders. Every other crossing fails the same
+       way, and a counter snapshot whose acknowledge never comes hangs the register
+       bus.
      - serious
      - Every crossing resets on both sides together, both sides refuse transfers until
        both domains are released, and a request in flight ends with an error status.
-     - reset_rx_a, reset_rx_b, reset_core, reset_tx
+     - tb/unit/common/run.sh, reset_rx_a, reset_rx_b, reset_rx_c, reset_tx,
+       reset_core, reset_sdram, reset_usb
    * - R2
      - Feed B is up but silent while A loses messages at 0 and 10 us. Every gap waits
        the whole 20 us window, so A's FIFO needs 39 + 78 entries, overflows, and each
        overflow makes a new gap.
      - serious
      - A feed that has timed out is not waited for again until it delivers a message
-       that re-arms it (rule changed again by S2).
-     - murphi/ab_messages.m, silent_feed
+       that re-arms it (rule changed again by S2 and A4).
+     - murphi/ab_messages.m, tb/unit/arb (silent_feed), tests/test_arbiter.py,
+       silent_feed
    * - R3
      - Instrument X is rebuilt from a snapshot at S while its messages S + 1 to S + k
-       arrive during the host's write. Either the row overwrites them and X trades on a
-       stale book, or the next message gaps X again and a busy instrument never
+       arrive during the host's write. Either the row overwrites them and X trades on
+       a stale book, or the next message gaps X again and a busy instrument never
        recovers. An evaluation that read the gapped row can also order after the mark
        clears.
      - serious
      - A rebuild opens a 170-message replay buffer for the instrument, the row is
        written and the buffered messages after S are replayed before the mark may
        clear. The gapped mark travels with every evaluation.
-     - murphi/book_pipeline.m, rebuild_busy
+     - murphi/book_pipeline.m, tb/unit/book/tb_book.sv, rebuild_busy
    * - R4
      - A frame carries three messages for three instruments. Two tokens admit two, a
        tick admits the third a cycle later, and with 80-cycle lanes it finishes near
-       3.6 us, so a third of such evaluations miss 3 us without any conflation. A third
-       evaluation could also overwrite a double buffer still in use.
+       3.6 us, so a third of such evaluations miss 3 us without any conflation. A
+       third evaluation could also overwrite a double buffer still in use.
      - serious
      - The lanes use both ports of the node and leaf RAMs (initiation interval 40),
        admission needs a token and a free feature engine, and every stage hands over
@@ -66,8 +74,8 @@ records.
      - A categorical node sends category 40 left, but bits 27:0 of the node word hold
        categories 0 to 27 only, so the node always goes right.
      - serious
-     - The categorical split table maps the 256 categories to at most 28 classes plus a
-       class for categories in no set. Models that need more are refused.
+     - The categorical split table maps the 256 categories to at most 28 classes plus
+       a class for categories in no set. Models that need more are refused.
      - tests/test_categorical.py, model_swap
    * - R6
      - A 512-tree model has 15,872 split nodes, about 248 per feature. With 63 split
@@ -76,37 +84,37 @@ records.
      - serious
      - Bin codes are 8-bit ranks plus a missing bit, giving 255 split values per
        feature in 32 split-table EBR with one search per port.
-     - tests/test_binning.py, runs/resources.md
+     - tests/test_binning.py, tb/unit/scorer/run.sh
    * - R7
      - usb_clkout reaches the I/O registers through fabric at least 2.4 ns late, so a
        rising-edge capture falls inside the bridge's data transition window.
      - serious
      - Data, RXF_N and TXE_N are captured on the falling edge, and the output delay is
        bounded from the routed design, with a phase-advanced PLL clock as fallback.
-     - runs/interface_budget.md
+     - runs/interface_budget.md (planned), not yet covered
    * - R8
-     - The latency budget stopped at the FPGA pins and spent its only margin twice.
-       No 1000BASE-T receive path fits in the 21 ns that remained.
+     - The latency budget stopped at the FPGA pins and spent its only margin twice. No
+       1000BASE-T receive path fits in the 21 ns that remained.
      - serious
      - The budget carries assumed PHY allowances of 400 ns on receive and 200 ns on
-       transmit, and keeps about 50 cycles for closure.
-     - burst_frames, runs/timing.md
+       transmit, and the margin is derived again from the units as built (V8).
+     - burst_frames, runs/timing.md (planned)
    * - R9
-     - The normalizer starts a new session while B lags A by 5 us. B's FIFO still holds
-       old-session numbers near 40,000,000, the one-feed wait moves E there, and every
-       new-session message is then dropped as a duplicate.
+     - The normalizer starts a new session while B lags A by 5 us. B's FIFO still
+       holds old-session numbers near 40,000,000, the one-feed wait moves E there, and
+       every new-session message is then dropped as a duplicate.
      - serious
-     - Every FIFO entry carries its session. Heads of an older session are dropped, and
-       only a newer session restarts arbitration.
-     - murphi/ab_messages.m, session_lag
+     - Every FIFO entry carries its session. Heads of an older session are dropped,
+       and only a newer session restarts arbitration.
+     - murphi/ab_messages.m, tb/unit/arb (session_lag), session_lag
    * - R10
-     - A retrained model moves its triggers from 1.0 to 1.5. With the triggers in plain
-       registers, evaluations during the rewrite pair one model's score with the other
-       model's trigger.
+     - A retrained model moves its triggers from 1.0 to 1.5. With the triggers in
+       plain registers, evaluations during the rewrite pair one model's score with the
+       other model's trigger.
      - serious
      - Triggers belong to the model image, are banked and are read with the
        evaluation's bank number.
-     - model_swap
+     - tb/unit/book/tb_order_builder.sv, model_swap
    * - R11
      - A token every 187 cycles admits 501,337 evaluations a second, 0.27 % above the
        500,000 cap.
@@ -114,49 +122,53 @@ records.
      - Tokens every 187 and 188 cycles alternately. This fix was later reversed by S3,
        because a slow oscillator then leaves the token rate below the request rate,
        and the token period is again 187 cycles.
-     - rate_cap, runs/rate_cap.md
+     - tb/unit/book/tb_scheduler.sv, rate_cap, runs/rate_cap.md (planned)
    * - R12
-     - The feed FIFO depth left out the frame already queued when a gap wait starts, so
-       the FIFO overflowed after about 8 us of a 20 us wait.
+     - The feed FIFO depth left out the frame already queued when a gap wait starts,
+       so the FIFO overflowed after about 8 us of a 20 us wait.
      - minor
-     - At least 45 + 78 = 123 messages per feed FIFO. The depth is 170.
-     - window_line_rate
+     - At least 45 + 78 = 123 messages per feed FIFO. With one header word per frame
+       the FIFO holds 135 messages in largest frames.
+     - tb/unit/mac/run.sh, window_line_rate
    * - R13
      - A decoded message with its timestamp is at least 192 bits. Reading it in one
        cycle needs 8 EBR per feed against 6 budgeted for both feeds.
      - minor
-     - Entries are three 72-bit words in two EBR per feed, and the three-cycle read is
-       in the latency budget.
-     - runs/resources.md
+     - Entries are three 72-bit words in two EBR per feed, read one word a cycle, and
+       the three-cycle read is in the latency budget.
+     - runs/ooc_front.md
    * - S1
-     - A rebuild with snapshot S = 100 buffers 101 and 103 (102 was lost on both feeds).
-       The replay starts at S + 1, so the mark clears with 102 missing. A quiet
-       instrument rebuilt at S = highest has an empty buffer, the replay never starts
-       at S + 1, and the instrument stays gapped forever.
+     - A rebuild with snapshot S = 100 buffers 101 and 103 (102 was lost on both
+       feeds). The replay starts at S + 1, so the mark clears with 102 missing. A
+       quiet instrument rebuilt at S = highest has an empty buffer, the replay never
+       starts at S + 1, and the instrument stays gapped forever.
      - serious
-     - The mark clears only if S, or an unbroken replay from S + 1, reaches the highest
-       instrument sequence number passed so far.
-     - murphi/book_pipeline.m, rebuild_busy
+     - The mark clears only if S, or an unbroken replay from S + 1, reaches the
+       highest instrument sequence number passed so far.
+     - murphi/book_pipeline.m, tb/unit/book/tb_book.sv, tests/test_book.py,
+       rebuild_busy
    * - S2
-     - B times out once and recovers, trailing A by 5 us. Every message B then delivers
-       is below E, so B is never waited for again, and A's next loss becomes an
-       unrecovered gap although B carries the message 5 us later.
+     - B times out once and recovers, trailing A by 5 us. Every message B then
+       delivers is below E, so B is never waited for again, and A's next loss becomes
+       an unrecovered gap although B carries the message 5 us later.
      - serious
-     - A timed-out feed is waited for again once it delivers a message at or above the
-       value E had one gap window earlier, even a duplicate.
-     - murphi/ab_messages.m, trailing_feed
+     - A timed-out feed is waited for again once it delivers a message at or above E
+       as sampled 1,407 to 1,875 cycles earlier, even a duplicate (A4).
+     - murphi/ab_messages.m, tb/unit/arb (trailing_feed), tests/test_arbiter.py,
+       trailing_feed
    * - S3
      - Tokens at exactly 500,000 a second with the oscillator 50 ppm slow give 499,975
        tokens a second. Evenly spaced requests at 500,000 a second then queue 25 more
        every second and latency grows without bound.
      - serious
-     - One token every 187 cycles (501,337 a second), which stays above 500,000 down to
-       2,670 ppm slow. The journal and USB budgets use that rate.
-     - rate_cap, runs/rate_cap.md
+     - One token every 187 cycles (501,337 a second), which stays above 500,000 down
+       to 2,670 ppm slow. The journal and USB budgets use that rate.
+     - tb/unit/book/tb_scheduler.sv, tests/test_scheduler.py, rate_cap,
+       runs/rate_cap.md (planned)
    * - S4
      - A rebuild replays 170 buffered messages while book updates of all instruments
-       stall. Every other instrument's messages wait up to 170 replay steps, which puts
-       their evaluations past 3 us.
+       stall. Every other instrument's messages wait up to 170 replay steps, which
+       puts their evaluations past 3 us.
      - serious
      - Live messages of other instruments go first and the replay uses free book
        cycles. New messages of the rebuilt instrument are appended to its buffer until
@@ -167,38 +179,40 @@ records.
        and transmit domains, but the plan's crossing list has no such crossing. A
        filter change could be seen torn, half old and half new.
      - minor
-     - A configuration handshake delivers each setting whole, and the crossing list
-       includes it.
-     - skew_duplicates, runs/timing.md
+     - A configuration handshake delivers each setting whole and sends it again after
+       a reset of either side (V3), and the crossing list includes it.
+     - tb/unit/common/run.sh, skew_duplicates
    * - D2
      - The flow synthesizes with -nowidelut. Each 64-way select of one bit then takes
        63 LUT4 instead of 36, the lanes grow from about 25,600 to 41,000 LUT4 and the
        design passes 85 %.
      - serious
-     - The lanes are synthesized with wide multiplexers, or keep the bin codes in
-       per-lane distributed RAM. Open until the first full synthesis.
-     - runs/resources.md
+     - The lanes keep the bin codes in per-lane LUT RAM (eight 16 x 9 RAMs per port)
+       and build no 64-way multiplexer. The scorer synthesizes to 14,860 LUT4 and
+       1,844 CCU2C with -nowidelut.
+     - tb/unit/scorer/run.sh, runs/ooc_scorer.md (planned), runs/resources.md
+       (planned)
    * - D3
      - The receive-clock watchdog samples a bit that toggles on every receive cycle
        (62.5 MHz) at 93.75 MHz, which cannot show every edge.
      - minor
      - The receive domain divides its clock by 16 before the bit is sampled.
-     - lost_rx_clock
+     - tb/unit/common/run.sh, lost_rx_clock
    * - D4
      - The requirements ask for a test of each domain's reset alone, but the scenario
        list has none for rx_c, sdram and usb.
      - serious
-     - Scenarios for these three resets are added with the same checks as the others.
-       Open until the testbench has them.
-     - reset_rx_a, reset_rx_b, reset_core, reset_tx (three domains open)
+     - Scenarios for these three resets are in the testbench with the same checks as
+       the others.
+     - reset_rx_c, reset_sdram, reset_usb
    * - D5
      - The SDRAM clock is forwarded in phase with sdram and the command outputs change
        on the same edge. Their hold at the SDRAM is then the difference of two output
        delays, negative in the worst case against a 0.8 ns requirement.
      - serious
-     - Commands, address, mask and write data leave on the falling edge, giving 5 ns of
-       setup and hold less skew. Read data are captured on sdram_rd at 135 degrees.
-     - runs/interface_budget.md
+     - Commands, address, mask and write data leave on the falling edge, giving 5 ns
+       of setup and hold less skew. Read data are captured on sdram_rd at 135 degrees.
+     - runs/interface_budget.md (planned), not yet covered
    * - D6
      - RXC reaches the IDDRX1F through the global network later than the data, and
        RGMII-ID guarantees only 1.2 ns of hold at the pins. A large insertion
@@ -206,7 +220,7 @@ records.
      - serious
      - The insertion difference is bounded from the routed report, and a fixed DELAYG
        on the data is the fallback.
-     - runs/interface_budget.md
+     - runs/interface_budget.md (planned), not yet covered
    * - D7
      - A register write that resets core cannot be acknowledged by the core, and the
        plan does not say what the host sees.
@@ -218,14 +232,15 @@ records.
      - After two swaps the shadow bank holds the image from two swaps before. An image
        that skips its zero leaves leaves that old image's trees in place.
      - serious
-     - An image writes every entry that the previous image may have set. Only the first
-       image after configuration may skip zeros.
+     - An image writes every entry that the previous image may have set. Only the
+       first image after configuration may skip zeros.
      - model_swap, tests/test_image.py
    * - D9
      - The PHY resets are driven from a core register. If that register reset to 0, a
        core reset would reset all three PHYs and drop both feeds.
      - minor
-     - The PHY register resets with phy_rst_n high.
+     - The PHY register resets with phy_rst_n high, and the PHY reset pins follow only
+       the global reset and that register.
      - reset_core
    * - D10
      - Growth to 35 lanes does not fit the image window. The 5-bit lane field ends at
@@ -235,17 +250,255 @@ records.
        No change for 512 trees.
      - none until the growth release
    * - D11
-     - The feature list's DIFF shifts floor away up to 8 fraction bits. A floating-point
-       threshold drawn from real feature values (a quantity of 108 gives
-       BQ / 16 = 6.75) then falls inside one fixed-point step, every vector in that
-       step goes the other way, and the fixed-point trigger decisions match the
-       floating-point ones on only 96.7 % of generated vectors.
+     - The feature list's DIFF shifts floor away up to 8 fraction bits. A floating-
+       point threshold drawn from real feature values (a quantity of 108 gives BQ / 16
+       = 6.75) then falls inside one fixed-point step, every vector in that step goes
+       the other way, and the fixed-point trigger decisions match the floating-point
+       ones on only 96.7 % of generated vectors.
      - serious
-     - Smaller shifts for the quantity, depth and flow features (0 for 12 to 19, 29, 43
-       to 47 and 50, 1 for 48, 49, 51 and 52, 4 for 31, 53 and 54) raise the match to
-       about 99.95 %. Open until the feature list is changed. The feature table of the
-       interface reference still shows the draft shifts.
-     - tests/test_trigger_match.py, runs/million_vectors.md
+     - Smaller shifts for the quantity, depth and flow features (0 for 12 to 19, 29,
+       43 to 47 and 50, 1 for 48, 49, 51 and 52, 4 for 31, 53 and 54) raise the match
+       to 99.946 % (540 misses of 1,000,000). The feature engine and the feature table
+       use them.
+     - tests/test_trigger_match.py, runs/million_vectors.md,
+       tb/unit/feature/run_feature_test.py
+   * - A1
+     - After a core reset B has lost 1 and shows 2 in its head register while A still
+       holds 1 in its FIFO. Setting E from the first head makes E 2, and 1 is skipped
+       although A holds it. A new session that starts while one feed still sends the
+       old session's tail fails the same way.
+     - serious
+     - E stays unknown at the start of a session and every head counts as above it, so
+       E becomes the lower head of the two feeds, or the wait for the other feed
+       decides.
+     - murphi/ab_messages.m, tb/unit/arb (first_head_not_trusted,
+       session_lag_first_lost)
+   * - A2
+     - B is up but silent and has timed out. A restart that clears the timed-out marks
+       makes the first loss on A after every session change wait the whole window for
+       B again.
+     - minor
+     - Timed-out marks survive a restart.
+     - murphi/ab_messages.m, tb/unit/arb (restart_keeps_timeout)
+   * - A3
+     - The feeds lose different numbers. B holds 0 with its first words already read
+       and goes down while A waits with 1. With only the head register tested, B has
+       nothing and is down, so 0 is skipped.
+     - serious
+     - The other feed has nothing only with no head, no partly read message and no
+       word at its FIFO read port. A down feed's FIFO is still drained.
+     - murphi/ab_messages.m, tb/unit/arb (down_feed_drains)
+   * - A4
+     - B times out, recovers and trails A, so it delivers only duplicates. A rule that
+       rejoins a feed at or above the current E never rejoins B (the case of S2).
+     - serious
+     - The threshold is E as sampled 1,407 to 1,875 cycles earlier, from four samples
+       taken every 469 cycles.
+     - murphi/ab_messages.m, tb/unit/arb (trailing_feed, lagging_feed)
+   * - B1
+     - An instrument is updated twice, and the second request arrives in the cycle in
+       which the first is admitted. Looked up against the pending bit as it was before
+       the admission, the request is conflated and the second update is never
+       evaluated.
+     - serious
+     - The admission clears the pending bit first, then the request sets it.
+     - murphi/book_pipeline.m, tb/unit/book/tb_scheduler.sv (request in the admission
+       cycle)
+   * - B2
+     - The host opens a rebuild of X in the cycle in which the update engine writes
+       X's row. An open that writes the gapped mark from the register port gives the
+       row two writers in that cycle, and one write is lost.
+     - serious
+     - The update engine marks the row when it diverts the first message, and the
+       register port never writes a row.
+     - murphi/book_pipeline.m. A directed test for the book testbench is planned, not
+       yet covered
+   * - B3
+     - X's last passed message was not applied because X was gapped, and the host
+       commits a quiet rebuild with S below it. A close that ignores the highest
+       number passed clears a row that is behind that message.
+     - serious
+     - The final number (S if nothing was replayed) must be at or above the highest
+       number passed.
+     - murphi/book_pipeline.m, tb/unit/book/tb_book.sv (S below highest stays gapped),
+       tests/test_book.py
+   * - B4
+     - The host's snapshot is ahead of the feed, with S above the highest number
+       passed. A close that needs the final number to equal the highest never clears.
+     - serious
+     - At or above, as a signed 32-bit difference. The book RTL still compares for
+       equality, so this row is open until it follows.
+     - murphi/book_pipeline.m, tests/test_book.py (snapshot ahead clears). RTL not yet
+       covered
+   * - V1
+     - A 45-message frame carries 44 heartbeats or messages of instruments above 255
+       and one update last. The arbiter takes 3 cycles per message, so the request
+       leaves 132 cycles (1,408 ns) after the frame and the order misses 3 us with the
+       scorer idle.
+     - serious
+     - Open, listed as a known issue. A message with n messages ahead in its frame
+       waits 3n cycles (32n ns). With the latency as built the bound holds for n up to
+       25 with the scorer idle and up to 13 with one evaluation ahead. A decoder that
+       folds book-free messages and a one-cycle message read were proposed.
+     - not yet covered
+   * - V2
+     - Session 8 numbers instrument 9 from 1 while word 26 still holds 5,000,000 from
+       session 7. No message raises word 26, so every rebuild of instrument 9 fails.
+     - serious
+     - Word 24 bit 30 (sequence number known) is cleared at a core reset and at a
+       session restart. While it is clear the first passed message sets word 26 and a
+       commit sets it to S. Instrument numbers may restart with a session.
+     - tb/unit/book/tb_book.sv (highest restarts with the new session),
+       tests/test_book.py, session_lag
+   * - V3
+     - The watchdog resets rx_a during a PHY retrain, and its filter returns to 0
+       because only changed settings are sent. Feed A then filters every frame, times
+       out and is excluded. A tx reset leaves the order template at 0 the same way.
+     - serious
+     - Fixed in part. Every configuration handshake sends its value again after a
+       reset of either side. The ports do not wait for that value (dst_loaded is
+       unused), so a frame received or an order sent in the first cycles after the
+       release can still meet the reset value.
+     - tb/unit/common/run.sh, lost_rx_clock, reset_tx
+   * - V4
+     - The timestamp counter and the configuration handshake are each one crossing
+       with several destinations. A pulled cable on A holds rx_a in reset and would
+       stop timestamps and settings to rx_b and tx.
+     - serious
+     - One crossing instance per destination (three timestamp counters, four
+       configuration handshakes). A destination reset clears only its own instance,
+       and the timestamp counter resets only with tx.
+     - lost_rx_clock, reset_rx_a
+   * - V5
+     - M1 is active in bank 1 and M2 is half written into bank 0 when the host resets
+       core. Bank 0 becomes active, so every evaluation after the sweep scores half of
+       M2 with the check state none.
+     - serious
+     - Open. Orders stay off after a core reset (CONTROL is 0) and every instrument is
+       gapped, and the host must load, check and swap a whole image before it enables
+       orders. Records made meanwhile carry scores of the partial image.
+     - not yet covered
+   * - V6
+     - A core reset sweeps a position of +1,000 to 0, and POSITION can only be
+       cleared, so the card may buy its limit again. Order ids restart at 1. A 32-bit
+       position checked against a limit of 0xFFFFFFFF wraps.
+     - serious
+     - Fixed in part. The position is kept in 33 bits and checked in 34, so every
+       32-bit limit is exact. A writable signed POSITION and a writable next order id
+       have not landed, so restoring both after a core reset is open.
+     - not yet covered
+   * - V7
+     - A core reset 200 ns after a decision loses its record in the journal FIFO while
+       the order completes on port C, and the loss is counted nowhere because
+       JOURNAL_DROPPED resets with core.
+     - serious
+     - Open. An order in transmission is held whole in tx, so a core reset never cuts
+       a frame, and a tx reset ends one without its FCS. The record loss is not
+       prevented. A tx reset also holds the next decided order in the core and sends
+       it after the release, against the rule that orders in flight are discarded.
+     - reset_core, reset_tx, not yet covered
+   * - V8
+     - Two messages of one frame both fire. The second order waits 784 ns for port C
+       and starts at 2,805 ns, so the margin is 195 ns, not 552 ns.
+     - minor
+     - Port C serialization is in the latency table, and the margin is derived again
+       from the units as built. The second order of a frame starts at 2,973 ns (27 ns
+       of margin), which a replay step or commit in progress exceeds.
+     - burst_frames
+   * - V9
+     - B trails A by 19 us and two waits follow each other without a timeout. A then
+       needs about 195 FIFO entries against 170 and drops a frame.
+     - minor
+     - Open. The window still runs from the start of each wait, and the FIFO holds 135
+       messages in largest frames. An overflow drops the frame whole and counts it.
+     - not yet covered
+   * - V10
+     - The feed FIFO commits a frame at once, so its Gray write pointer changes
+       several bits and core can sample a pointer to unwritten words.
+     - minor
+     - The committed pointer is held in a register and crossed with a toggle
+       handshake, one value at a time. Only the read pointer crosses in Gray code.
+     - tb/unit/mac/run.sh (tb_feed_fifo), runs/ooc_front.md
+   * - V11
+     - The rejoin rule needs E exactly 1,875 cycles ago, a history that no budget
+       holds, the CONFLATED counters are not budgeted, and a head of an older session
+       can rejoin a feed.
+     - minor
+     - E is sampled every 469 cycles into four 64-bit registers (256 flip-flops) and
+       the oldest sample is the threshold. Only a head of the current session rejoins,
+       because a newer head restarts first and an older one is dropped. The CONFLATED
+       counts take 256 x 16 bits.
+     - murphi/ab_messages.m, tb/unit/arb (trailing_feed, lagging_feed),
+       runs/ooc_arbiter.md
+   * - V12
+     - The normalizer goes from session 100 to session 0, which reads as older, so
+       both feeds are dropped as stale until a core reset.
+     - minor
+     - Open. No register forces a restart yet.
+     - not yet covered
+   * - V13
+     - Both heads equal E when the arbiter decides, and the rules do not say which is
+       passed, so the journal cannot be predicted.
+     - minor
+     - The head of A is passed and the head of B is dropped as a duplicate in the same
+       decision. The arrival timestamp is then A's even when B's copy came first.
+     - tb/unit/arb (random_soak), no directed case
+   * - V14
+     - Requests at 501,000 a second are all admitted and none is conflated, although
+       the requirements conflate above 500,000 a second.
+     - minor
+     - No change. The token stays at 187 cycles (S3) because a token rate of exactly
+       500,000 a second falls below evenly spaced requests at that rate once the
+       oscillator runs slow. At 50 ppm slow 25 more instruments a second stay pending
+       until all 256 are queued, and every request then waits about 0.51 ms.
+     - tb/unit/book/tb_scheduler.sv, tests/test_scheduler.py, rate_cap
+   * - V15
+     - With bid0 = ask0 = 1,500,000,000, M2 does not fit the 32-bit EMA words, and the
+       text gives the buy EMA two different widths.
+     - minor
+     - The widths are stated. M2 and the mid EMA steps wrap in 32 bits and are exact
+       while bid0 + ask0 fits, and the volume EMA difference is 33 bits with the sum
+       truncated to 32.
+     - tests/test_book.py (mid EMA wraps in 32 bits), tb/unit/book/tb_book.sv
+   * - V16
+     - Class 28 is legal, but node bits 27:0 hold classes 0 to 27, so a lane that
+       tests bit 28 reads the feature field.
+     - minor
+     - Classes 28 and above always go right at a categorical node, and the compiler
+       gives class 28 to categories in no set.
+     - tests/test_categorical.py, tb/unit/scorer/run.sh
+   * - V17
+     - The feed FIFO entry holds 232 bits of fields in 216 without saying how, and a
+       45-message frame is 1,490 bytes, not 1,514.
+     - minor
+     - The entry layout is given, with the type narrowed to 4 bits and the instrument
+       to 8 bits and a flag, and the frame size is corrected.
+     - tests/test_feed.py, tb/unit/mac/run.sh
+   * - V18
+     - A usb or sdram reset 10 bytes into a journal frame leaves the host misaligned,
+       because frames carry no length or marker.
+     - minor
+     - Fixed in part. A journal frame starts only with the whole record held in the
+       bridge, so an sdram reset never cuts one. A usb reset still can, so the host
+       clears the journal enable and lets frames stop before it resets usb.
+     - reset_usb
+   * - V19
+     - The reset hold runs on clk_25m, an eighth clock domain with a crossing from
+       core that is not listed, and a core-reset write is answered 0x01 like a refused
+       write.
+     - minor
+     - The osc domain and its crossing are listed. The status stays 0x01, because the
+       crossing resets before any other answer can leave, and the host confirms the
+       reset by reading RESET.
+     - reset_core
+   * - V20
+     - A busy instrument at 100,000 messages a second fills the rebuild buffer 1.7 ms
+       after the open, and the host is given no budget for its commit.
+     - minor
+     - The specification gives the open-to-commit budget (170 divided by the message
+       rate), and REBUILD_STATUS bit 2 shows an overflow.
+     - tb/unit/book/tb_book.sv (overflow stays gapped), tests/test_book.py
 
-Flip-flop counts and routing congestion were not reviewed and are left to the first
-place-and-route (runs/timing.md).
+Flip-flop counts were not reviewed. Synthesis puts 44,036 flip-flops in the core domain
+(53 % of the device), and routing congestion is left to the first place-and-route
+(runs/timing.md, planned).

@@ -80,6 +80,7 @@ led[0], led[1], led[2]  high while feed A, feed B and port C are up
 led[3]                  high while orders are enabled (CONTROL bit 0)
 usb_siwu_n              held high, send-immediate is not used
 phy_rst_n[2:0]          PHY A, B, C reset, driven from the PHY register
+                        and held low by the global reset
 phy_mdc, phy_mdio       management bus of all three PHYs, driven from
                         the PHY register
 rst_btn_n               global reset while low
@@ -89,26 +90,28 @@ USB framing
 ===========
 
 The bridge is a synchronous 245-style FIFO, 8 bits at 60 MHz. The host sends commands
-back to back, and the card answers each one in command order.
+back to back, and the card answers each one in command order. Up to 16 commands may
+wait for their answers.
 
 ======  =====  =================================  ==================================
 opcode  bytes  layout                             meaning
 ======  =====  =================================  ==================================
 0x01    8      opcode, address[23:0], data[31:0]  register write
 0x02    4      opcode, address[23:0]              register read
-other   1      opcode                             answered with status 0x02, ignored
+other   1      opcode                             answered A2 with status 0x02
 ======  =====  =================================  ==================================
 
 The card sends three kinds of frame, and never interleaves the bytes of two frames. A
-response that is ready goes out before the next journal frame.
+response that is ready goes out before the next journal frame. A journal frame starts
+only when the whole record is held in the bridge.
 
-===  =====  =================================  ==============
-tag  bytes  layout                             meaning
-===  =====  =================================  ==============
-A1   6      tag, status, data[31:0]            read response
-A2   2      tag, status                        write response
-A3   33     tag, journal record bytes 0 to 31  journal record
-===  =====  =================================  ==============
+====  =====  =================================  ==============
+tag   bytes  layout                             meaning
+====  =====  =================================  ==============
+0xA1  6      tag, status, data[31:0]            read response
+0xA2  2      tag, status                        write response
+0xA3  33     tag, journal record bytes 0 to 31  journal record
+====  =====  =================================  ==============
 
 ======  ============================================================
 status  meaning
@@ -120,21 +123,30 @@ status  meaning
 ======  ============================================================
 
 A refused command has no effect, and a refused read returns data 0. A register write
-is answered once it has taken effect, so a later read sees it. Records enter the
-journal while CONTROL bit 1 is set, and are discarded without being counted while it
-is clear. Journal frames flow whenever the journal holds records.
+is answered once it has taken effect, so a later read sees it. When the command
+crossing resets, every answer still owed is sent with status 0x01 (an A1 frame with
+data 0 for a read), and new commands wait until those have gone out.
+
+The card writes a byte to the bridge at most every second usb cycle. A byte written
+while TXE_N was high is refused by the bridge and written again before the next one,
+so the byte stream is never reordered. A usb reset can cut a frame in transmission,
+and the frames carry no marker to resynchronize on. The host should therefore clear
+CONTROL bit 1 and wait for journal frames to stop before it resets usb, and discard
+the partial frame it then holds.
 
 Registers
 =========
 
 Addresses are word addresses of 24 bits, and every register is 32 bits wide. Reset
-values are those after a core reset. Access is RO (read only), RW, or WO (write only,
-reads return 0). The bus takes one request at a time and answers it before it takes
-the next.
+values are those after a core reset. Access is RO (read only), RW, or WO (write only).
+WO registers read as 0, except those of the rebuild block, whose reads are refused.
+The bus takes one request at a time and answers it before it takes the next.
 
-Every counter is 32 bits wide, free-running, and wraps at 2^32. The host never clears
-a counter and takes differences. A reset of the domain that keeps a counter clears it,
-and reading a counter kept in a receive domain that is in reset is refused.
+Every counter is 32 bits wide, free-running, and wraps at 2^32, except CONFLATED,
+which is 16 bits wide. Counters are read only, and a write to one is refused. The host
+never clears a counter and takes differences. A reset of the domain that keeps a
+counter clears it, except CONFLATED, and reading a counter kept in a receive domain
+that is in reset is refused.
 
 Control and status
 ------------------
@@ -150,7 +162,7 @@ address   name           access  reset       content
                                              R: CRC of the image writes so far
 0x000005  SWAP           WO                  swaps the banks
 0x000006  IMAGE_RESTART  WO                  restarts the CRC, check state none
-0x000007  TREE_COUNT     RO      0           [9:0] tree count of the active bank
+0x000007  TREE_COUNT     RO                  [9:0] tree count of the active bank
 0x000008  TIMESTAMP      RO                  ts, 8 ns per count, as seen in core
 0x000009  RESET          RW      0           W: 1 resets that domain. R: 1 while
                                              that domain is in reset
@@ -160,29 +172,30 @@ address   name           access  reset       content
                                              differs, [1] a buy trigger at or below
                                              its sell trigger, [2] a class above 28
 0x00000C  PHY            RW      0x00000070  see below
-0x00000D  JOURNAL_LEVEL  RO      0           records held in the journal
+0x00000D  JOURNAL_LEVEL  RO      0           records held in the journal ring, 0
+                                             while the ring is not in place
 ========  =============  ======  ==========  ========================================
 
 DATA_HI keeps its value until it is written again. IMAGE_CRC reads the CRC of the
 image writes since the last restart, 0 before the first one. SWAP and IMAGE_RESTART
-ignore their data.
+ignore their data. TREE_COUNT shows the tree count item of the image in the active
+bank.
 
-===  =================================================
+===  ================================================
 bit  STATUS
-===  =================================================
+===  ================================================
 0    active bank
 2:1  check state: 0 none, 1 passed, 2 failed
 3    former bank draining, loader writes to it refused
 4    feed A up
 5    feed B up
 6    port C up
-7    receive clock of A lost
-8    receive clock of B lost
-9    receive clock of C lost
 10   feed A timed out
 11   feed B timed out
 12   journal path full
-===  =================================================
+===  ================================================
+
+Other STATUS bits read 0.
 
 ===  =====  ==============================
 bit  RESET  PHY
@@ -196,11 +209,10 @@ bit  RESET  PHY
 6    usb    phy_rst_n[2] level
 ===  =====  ==============================
 
-A RESET write holds each selected domain in reset for 16 cycles of the 25 MHz
-oscillator (640 ns) and releases it through that domain's own synchronizer. The write
-is answered with status 0x00, except a write that resets core, which is answered 0x01,
-and a write that resets usb, which is not answered. The tx bit also covers tx_90, and
-the sdram bit covers sdram_rd.
+A RESET write holds each selected domain in reset for about 1 us and releases it
+through that domain's own synchronizer. The write is answered with status 0x00, except
+a write that resets core, which is answered 0x01, and a write that resets usb, which is
+not answered. The tx bit also covers tx_90, and the sdram bit covers sdram_rd.
 
 Network settings
 ----------------
@@ -208,12 +220,14 @@ Network settings
 ========  ================  ======  =====  ==============================================
 address   name              access  reset  content
 ========  ================  ======  =====  ==============================================
-0x000010  FEED_GROUP_IP     RW      0      IPv4 multicast group of the feed (ports A, B)
-0x000011  FEED_UDP_PORT     RW      0      [15:0] UDP destination port of the feed
-0x000012  PORT_C_IP         RW      0      card IPv4 address accepted on port C
-0x000013  PORT_C_UDP_PORT   RW      0      [15:0] UDP destination port accepted on port C
-0x000018  ORDER_SRC_MAC_HI  RW      0      [15:0] card MAC bits 47:32
-0x000019  ORDER_SRC_MAC_LO  RW      0      card MAC bits 31:0
+0x000010  FEED_A_GROUP_IP   RW      0      IPv4 multicast group of feed A
+0x000011  FEED_A_UDP_PORT   RW      0      [15:0] UDP destination port of feed A
+0x000012  FEED_B_GROUP_IP   RW      0      IPv4 multicast group of feed B
+0x000013  FEED_B_UDP_PORT   RW      0      [15:0] UDP destination port of feed B
+0x000014  CARD_MAC_HI       RW      0      [15:0] card MAC bits 47:32, port C receive
+0x000015  CARD_MAC_LO       RW      0      card MAC bits 31:0
+0x000018  ORDER_SRC_MAC_HI  RW      0      [15:0] source MAC of orders, bits 47:32
+0x000019  ORDER_SRC_MAC_LO  RW      0      source MAC bits 31:0
 0x00001A  ORDER_DST_MAC_HI  RW      0      [15:0] destination MAC bits 47:32
 0x00001B  ORDER_DST_MAC_LO  RW      0      destination MAC bits 31:0
 0x00001C  ORDER_SRC_IP      RW      0      IPv4 source address of orders
@@ -222,49 +236,65 @@ address   name              access  reset  content
 0x00001F  ORDER_DST_PORT    RW      0      [15:0] UDP destination port of orders
 ========  ================  ======  =====  ==============================================
 
-MAC bits 47:40 are the first byte on the wire. Ports A and B accept a frame whose
-destination MAC is the multicast MAC of FEED_GROUP_IP (01:00:5E followed by the
-group's low 23 bits), whose IPv4 destination is FEED_GROUP_IP and whose UDP
-destination port is FEED_UDP_PORT. Port C accepts a frame addressed to the card MAC,
-PORT_C_IP and PORT_C_UDP_PORT, and counts it. A changed setting reaches the receive
-and transmit domains within a few microseconds. A frame in reception while the setting
-changes may be judged by the old or the new value.
+MAC bits 47:40 are the first byte on the wire. A feed port accepts a frame whose
+destination MAC is the multicast MAC of its group (01:00:5E followed by the group's low
+23 bits), whose IPv4 destination is the group, with protocol 17 and no fragment, and
+whose UDP destination port is its port. Port C counts the frames it receives and
+discards them, and a good frame not addressed to the card MAC counts as filtered. A
+changed setting reaches the receive and transmit domains within a few microseconds,
+and is sent again after a reset of either side. A frame in reception while the
+setting changes may be judged by the old or the new value.
 
 Counters
 --------
 
-========  =================  =============================================
-address   name               counts
-========  =================  =============================================
-0x000100  A_FRAMES_GOOD      frames with a good FCS
-0x000101  A_FCS_ERRORS       frames with a bad FCS
-0x000102  A_FILTERED         good frames dropped by the filter
-0x000103  A_LENGTH_ERRORS    runt and oversize frames
-0x000104  A_FIFO_OVERFLOW    frames dropped whole because they did not fit
-0x000105  A_BAD_HEADER       feed packets dropped by the header check
-0x000108  B_FRAMES_GOOD ...  port B, same layout as port A
-0x000110  C_FRAMES_GOOD ...  port C, same layout, 0x000115 reads 0
-0x000120  ARB_DUPLICATES_A   heads of A dropped as duplicates
-0x000121  ARB_DUPLICATES_B   heads of B dropped as duplicates
-0x000122  ARB_GAPS           unrecovered gaps, timeouts included
-0x000123  ARB_GAP_WAITS      waits started for the other feed
-0x000124  ARB_TIMEOUTS       waits that expired
-0x000125  ARB_RESTARTS       session restarts
-0x000126  ARB_STALE          heads of an older session dropped
-0x000128  SCHED_REQUESTS     evaluation requests
-0x000129  SCHED_CONFLATED    requests conflated
-0x00012A  SCHED_ADMITTED     evaluations admitted
-0x00012C  ORDERS_SENT        orders sent
-0x00012D  ORDERS_LIMITED     orders blocked by the position limit
-0x00012E  ORDERS_BLOCKED     orders blocked by a gap, a disable, an empty
-                             opposite level or tx reset
-0x000130  JOURNAL_WRITTEN    records accepted into the journal path
-0x000131  JOURNAL_DROPPED    records dropped because the path was full
-========  =================  =============================================
+Port counters are kept in the receive domains and read through a snapshot, at
+0x000100 + 8p + i for port p (0 A, 1 B, 2 C).
 
-The port counters are kept in the receive domains and read through a snapshot. The
-book counters are listed with the rebuild registers. Addresses of the two counter
-blocks that are not listed read 0.
+==  =================  ================================================================
+i   name               counts
+==  =================  ================================================================
+0   FRAMES_GOOD        frames of 64 to 1,518 bytes with a good FCS and no RX_ER
+1   FCS_ERRORS         frames of legal length with a bad FCS or RX_ER
+2   RUNTS              frames shorter than 64 bytes
+3   OVERSIZE           frames longer than 1,518 bytes
+4   FILTERED           good frames that are not the feed (port C: not for the card MAC)
+5   BAD_HEADER         feed frames dropped by the packet header check (port C: 0)
+6   FIFO_OVERFLOW      good feed frames dropped whole because they did not fit (C: 0)
+7   FRAMES_COMMITTED   frames committed to the feed FIFO (port C: 0)
+==  =================  ================================================================
+
+A frame is counted in exactly one of counters 0 to 3, and a frame in counter 0 of a
+feed port also in exactly one of 4 to 7. Frames with a broken preamble are not counted.
+Addresses 0x000118 to 0x00011F are refused.
+
+========  ==================  ==================================================
+address   name                counts
+========  ==================  ==================================================
+0x000120  ARB_DUPLICATES_A    heads of A dropped as duplicates
+0x000121  ARB_DUPLICATES_B    heads of B dropped as duplicates
+0x000122  ARB_GAPS            unrecovered gaps, timeouts included
+0x000123  ARB_GAP_WAITS       waits started for the other feed, also at the
+                              start of a session
+0x000124  ARB_TIMEOUTS        waits that expired
+0x000125  ARB_RESTARTS        session restarts
+0x000126  ARB_STALE           heads of an older session dropped
+0x000128  SCHED_REQUESTS      evaluation requests
+0x000129  SCHED_CONFLATED     requests conflated
+0x00012A  SCHED_ADMITTED      evaluations admitted
+0x00012C  ORDERS_SENT         orders sent
+0x00012D  ORDERS_LIMITED      triggers blocked by the position limit
+0x00012E  ORDERS_GAPPED       triggers blocked by the gapped mark
+0x00012F  ORDERS_DISABLED     triggers blocked by a global or instrument disable
+0x000130  ORDERS_EMPTY_LEVEL  triggers blocked by an empty opposite level
+0x000131  DECISIONS           evaluations decided by the order builder
+0x000132  LAST_ORDER_ID       id of the last order sent, 0 before the first
+0x000134  JOURNAL_WRITTEN     records accepted into the journal path
+0x000135  JOURNAL_DROPPED     records dropped because the path was full
+========  ==================  ==================================================
+
+Other addresses from 0x000120 to 0x00013F read 0. The book counters are listed with
+the rebuild registers.
 
 Rebuild
 -------
@@ -272,7 +302,7 @@ Rebuild
 ====================  =====================  ======  =====================================
 address               name                   access  content
 ====================  =====================  ======  =====================================
-0x000200 to 0x000218  REBUILD_ROW0 to 24     RW      staging words 0 to 24 of the row
+0x000200 to 0x000218  REBUILD_ROW0 to 24     WO      staging words 0 to 24 of the row
 0x000220              REBUILD_OPEN           RW      W: [7:0] instrument. R: [7:0]
                                                      instrument, [8] open
 0x000221              REBUILD_COMMIT         WO      S, the row's instrument sequence
@@ -290,12 +320,12 @@ address               name                   access  content
 0x00022B              BOOK_REBUILDS_FAILED   RO      rebuilds that left the mark
 ====================  =====================  ======  =====================================
 
-The commit writes words 0 to 24 from staging, with bits 31 and 30 of word 24 replaced
-by the book. The book sets word 25 to S + 1, keeps word 26 (set to S if no message of
-the instrument has passed since the last reset or restart) and keeps words 27 to 29.
-A staging write while a commit is pending is refused. REBUILD_OPEN is refused while a
-rebuild is open, REBUILD_COMMIT unless a rebuild is open and not yet committed, and
-REBUILD_ABORT unless a rebuild is open.
+The commit writes words 0 to 24 from staging, with bits 31 and 30 of word 24 set by
+the book. The book sets word 25 to S + 1, keeps word 26 (set to S if no message of the
+instrument has passed since the last reset or restart) and keeps words 27 to 29. A
+staging write while a commit is pending is refused. REBUILD_OPEN is refused while a
+rebuild is open, REBUILD_COMMIT unless a rebuild is open and neither committed nor
+aborted, and REBUILD_ABORT unless a rebuild is open.
 
 =====  ===========================================================
 bit    REBUILD_STATUS
@@ -306,7 +336,7 @@ bit    REBUILD_STATUS
 3      replay found a missing number
 4      closed, bits 5 to 9 describe the result
 5      mark cleared
-6      last applied number fell short of the highest passed number
+6      final number fell short of the highest passed number
 7      aborted
 8      session restart during the rebuild
 9      buffer used, REBUILD_FIRST and REBUILD_LAST valid
@@ -314,28 +344,33 @@ bit    REBUILD_STATUS
 31:24  instrument
 =====  ===========================================================
 
-Bits 2, 3 and 6 to 9 are cleared at every open.
+Bits 1 to 3 and 6 to 9 are cleared at every open.
 
 Limits and instrument counters
 ------------------------------
 
 For instrument i (0 to 255):
 
-=================  ==============  ======  =====  ===================================
+=================  ==============  ======  =====  ========================================
 address            name            access  reset  content
-=================  ==============  ======  =====  ===================================
-0x001000 + 4i      LIMIT_ENABLE    RW      0      [0] orders enabled for i
-0x001000 + 4i + 1  ORDER_QUANTITY  RW      0      [23:0] quantity of every order
-0x001000 + 4i + 2  POSITION_LIMIT  RW      0      largest absolute position, unsigned
-0x001000 + 4i + 3  POSITION        RW      0      R: signed position. W: clears it
-0x002000 + i       CONFLATED       RO      0      requests of i conflated
-=================  ==============  ======  =====  ===================================
+=================  ==============  ======  =====  ========================================
+0x001000 + 4i      LIMIT_CONFIG    RW      0      [31] orders enabled for i, [23:0]
+                                                  quantity of every order
+0x001000 + 4i + 1  POSITION_LIMIT  RW      0      largest absolute position, unsigned
+0x001000 + 4i + 2  POSITION        RW      0      R: signed position, saturated to 32
+                                                  bits. W: clears it, data ignored
+0x002000 + i       CONFLATED       RO             [15:0] requests of i conflated
+=================  ==============  ======  =====  ========================================
+
+Address 0x001000 + 4i + 3 is refused. A limit access waits for any order decision in
+progress, and a decision in the same cycle as a write uses the old value.
 
 Model image window
 ------------------
 
 The window is write-only, and reads of it are refused. Every write goes to the shadow
 bank through the loader, which executes image writes, checks and swaps in bus order.
+Writes are refused while the former bank drains and at unmapped addresses.
 
 ====================================  ================  ===========================
 address                               item              data
@@ -375,7 +410,7 @@ write, and no refused write. It restarts at IMAGE_RESTART, at every swap and at 
 reset. An image write after a check sets the check state back to none.
 
 The check also fails when an instrument's buy trigger in the shadow bank is at or below
-its sell trigger, or when a split slot written since the restart holds a class above 28
+its sell trigger, or when a split slot written since the restart holds a value above 28
 for a feature that the shadow bank marks categorical. SWAP is refused unless the check
 state is passed and the former bank has drained (STATUS bit 3 clear). After a swap the
 check state is none.
@@ -383,14 +418,15 @@ check state is none.
 EBR contents are zero after configuration, but a bank is never cleared afterwards. An
 image must therefore write every entry that the bank's previous image may have set,
 including zero leaves of unused trees. The first image after configuration may skip
-entries that are zero.
+entries that are zero. After a core reset bank 0 is active with the check state none,
+so the host loads, checks and swaps a whole image before it enables orders again.
 
 Feed packet
 ===========
 
 Ports A and B take Ethernet II frames with IPv4 (version 4, header length 5, protocol
-17, no fragments) and UDP. The UDP checksum is not checked. The UDP payload is a
-packet header followed by n messages of 32 bytes.
+17, no fragments) and UDP. The IPv4 header checksum and the UDP checksum are not
+checked. The UDP payload is a packet header followed by n messages of 32 bytes.
 
 ======  ====  ========================
 offset  size  field
@@ -398,20 +434,20 @@ offset  size  field
 0       2     magic 0x544E ("TN")
 2       2     session number
 4       1     message count n, 1 to 45
-5       3     reserved, zero
+5       3     reserved
 8+32k   32    message k
 ======  ====  ========================
 
-A packet with a bad magic, a count of 0 or a count larger than the UDP length allows is
-dropped whole and counted. A frame is at most 45 messages (1,448 payload bytes, 1,514
-bytes plus FCS).
+A packet with a bad magic, a count of 0 or above 45, or a count larger than the UDP
+length allows, or a frame that ends before all n messages, is dropped whole and
+counted. A frame is at most 45 messages (1,448 payload bytes, 1,490 bytes plus FCS).
 
 ======  ====  ===============================================================
 offset  size  message field
 ======  ====  ===============================================================
 0       1     type: 0 heartbeat, 1 level, 2 trade, 3 clear, others unknown
 1       1     flags: [0] side (0 bid or buy, 1 ask or sell), [2:1] level 0 to
-              3, other bits zero
+              3, other bits ignored
 2       2     instrument, 0 to 255 (higher numbers are sequenced only)
 4       8     channel sequence number
 12      4     instrument sequence number
@@ -422,6 +458,21 @@ offset  size  message field
 
 A heartbeat carries only its channel sequence number. Unknown types and instruments
 above 255 advance the expected channel sequence number and touch no book.
+
+The decoder passes each message to core as three 72-bit words. Types above 15 become
+type 15, and the instrument is kept as its low 8 bits and a flag for numbers above 255.
+
+=====  ======================================================================
+word   bits
+=====  ======================================================================
+0      [71:8] channel sequence number, [7:4] type, [3] side, [2:1] level,
+       [0] instrument above 255
+1      [71:40] instrument sequence number, [39:8] price, [7:0] instrument
+2      [71:40] quantity, [39:24] session, [23:0] arrival timestamp
+=====  ======================================================================
+
+The arrival timestamp is the low 24 bits of ts when the frame's last FCS byte reaches
+the decoder.
 
 Book row
 ========
@@ -466,27 +517,31 @@ bits  word 24
 31    gapped
 ====  ==============================================
 
-The clear row is all zero with class 256. While bit 30 is 0 the next message of the
-instrument is accepted at any instrument sequence number.
+The clear row is all zero with class 256. After a core reset every row is the clear
+row with bit 31 set. While bit 30 is 0 the next message of the instrument is accepted
+at any instrument sequence number and sets word 26.
 
 Updates apply only at the expected number (or while it is unknown). Every applied
 message increments the update count (saturating), sets the last update kind, sets the
 expected number to its own number plus one, sets bit 30, raises the highest number and
-sets the as-of words and word 29. Arithmetic shifts (>>>) act on 32-bit signed values
-with results truncated to 32 bits.
+sets the as-of words and word 29.
 
 * Level: the price and quantity of the side and level are set. A quantity of 0 empties
   the level and keeps the price. When the update is at level 0 and both level-0
   quantities are then non-zero, with M2 = bid0 + ask0, the mid EMAs move by
   fast += (M2 - fast) >>> 2 and slow += (M2 - slow) >>> 5 while mid EMA valid is set.
-  While it is clear, both EMAs take M2 and mid EMA valid is set.
+  While it is clear, both EMAs take M2 and mid EMA valid is set. M2, the differences
+  and the sums are 32-bit two's complement and wrap, so the mid EMAs are exact only
+  while bid0 + ask0 lies within the signed 32-bit range.
 * Trade: the previous trade price and valid bit take the last trade's, the last trade
   takes the message's price, saturated quantity and side, trade valid is set and the
   trade count increments (saturating). The buy EMA moves by
   b += ((side = 0 ? sat24(qty) << 8 : 0) - b) >>> 3, with the difference in 33 bits
   and the sum truncated to 32 bits, and the sell EMA likewise for side 1.
-* Clear: words 0 to 23 and bits 8:5 of word 24 become zero, the class is kept. The
-  update count then reads 1 and the trade count 0.
+* Clear: words 0 to 23 and bits 8:5 of word 24 become zero, and the class, the gapped
+  mark and bit 30 are kept. The update count then reads 1 and the trade count 0.
+
+>>> is the arithmetic shift right.
 
 Order frame
 ===========
@@ -515,8 +570,9 @@ offset  size  field
 70      4     reserved, zero
 ======  ====  =========================================================
 
-Order ids count from 1 after a core reset, one per order sent, and skip 0 when they
-wrap.
+The UDP payload (offsets 42 to 73) is one 256-bit order FIFO word, first byte in bits
+255:248. Order ids count from 1 after a core reset, one per order sent. Frames leave
+with 12 byte times of gap between them.
 
 Journal record
 ==============
@@ -534,11 +590,14 @@ bytes  field
 20-23  completion timestamp, ts at the order decision
 24     instrument
 25     flags: [0] bank, [1] gapped, [2] buy triggered, [3] sell triggered,
-       [4] order sent, [5] blocked by the limit, [6] blocked by a gap, a
-       disable, an empty opposite level or tx reset
+       [4] order sent, [5] blocked by the limit, [6] blocked by the gapped
+       mark or a disable
 26-27  reserved, zero
 28-31  order id, 0 when no order was sent
 =====  ===================================================================
+
+A triggered record with none of bits 4 to 6 set was blocked by an empty opposite
+level.
 
 Features
 ========
@@ -583,15 +642,15 @@ index  definition                                   name
 0-3    DIFF(APi, BPi, 0)                            spread_i
 4-7    DIFF(M2, 2BPi, 0)                            bid_gap_i
 8-11   DIFF(2APi, M2, 0)                            ask_gap_i
-12-15  DIFF(BQi, ZERO, 4)                           bid_qty_i
-16-19  DIFF(AQi, ZERO, 4)                           ask_qty_i
+12-15  DIFF(BQi, ZERO, 0)                           bid_qty_i
+16-19  DIFF(AQi, ZERO, 0)                           ask_qty_i
 20-23  NORM(BQi, AQi)                               level_imbalance_i
 24-26  NORM(CBk, CAk), k = 1 to 3                   depth_imbalance_k
 27     NORM(BV, SV)                                 flow_imbalance
 28     DIFF(2TP, M2, 0)                             trade_gap
-29     DIFF(TQ, ZERO, 4)                            trade_qty
+29     DIFF(TQ, ZERO, 0)                            trade_qty
 30     DIFF(TP, TPP, 0)                             trade_move
-31     DIFF(BV, SV, 8)                              net_flow
+31     DIFF(BV, SV, 4)                              net_flow
 32     DIFF(M2, MEF, 0)                             mid_vs_fast
 33     DIFF(M2, MES, 0)                             mid_vs_slow
 34     DIFF(MEF, MES, 0)                            fast_vs_slow
@@ -599,11 +658,13 @@ index  definition                                   name
 36     DIFF(NTRD, ZERO, 0)                          trade_count
 37-39  DIFF(BPi, BP(i+1), 0), i = 0 to 2            bid_step_i
 40-42  DIFF(AP(i+1), APi, 0), i = 0 to 2            ask_step_i
-43-46  DIFF(BQi, AQi, 4)                            size_diff_i
-47-49  DIFF(CBk, ZERO, 6), k = 1 to 3               bid_depth_k
-50-52  DIFF(CAk, ZERO, 6), k = 1 to 3               ask_depth_k
-53     DIFF(BV, ZERO, 8)                            buy_flow
-54     DIFF(SV, ZERO, 8)                            sell_flow
+43-46  DIFF(BQi, AQi, 0)                            size_diff_i
+47     DIFF(CB1, ZERO, 0)                           bid_depth_1
+48-49  DIFF(CBk, ZERO, 1), k = 2, 3                 bid_depth_k
+50     DIFF(CA1, ZERO, 0)                           ask_depth_1
+51-52  DIFF(CAk, ZERO, 1), k = 2, 3                 ask_depth_k
+53     DIFF(BV, ZERO, 4)                            buy_flow
+54     DIFF(SV, ZERO, 4)                            sell_flow
 55     NORM(BQ0, BQ1)                               bid_concentration
 56     NORM(AQ0, AQ1)                               ask_concentration
 57     NORM(TQ, TOPQ)                               trade_vs_top
@@ -627,7 +688,7 @@ count the slots s in 0 to 254 whose split value is at or below the feature (sign
 pos = 0, then for b = 7 down to 0, pos += 2^b when table[pos + 2^b - 1] <= value.
 Split values are sorted ascending and distinct in slots 0 to n - 1, and slots n to 255
 hold 0x7FFF. For a categorical feature a value of 0 to 255 reads its slot, and the code
-is the class held there (0 to 28). Any other value, and 0x8000, gives code 0x100.
+is the class held there. Any other value, and 0x8000, gives code 0x100.
 
 =====  ===================================================================
 bits   node word
@@ -640,10 +701,12 @@ bits   node word
 =====  ===================================================================
 
 A numeric node with split index k goes left exactly when the feature is below split
-value k. A missing code goes right when bit 34 is set and left otherwise. Trees are
-complete with depth 5 in heap order: node n has children 2n and 2n + 1, and n = 32 to
-63 is leaf n - 32. A shallower branch is padded with numeric nodes of index 255 and
-missing left, which always go left, with the leaf repeated below them.
+value k. A categorical node can send classes 0 to 27 left, and class 28 and above
+always go right, so class 28 is the class of categories that are in no set. A missing
+code goes right when bit 34 is set and left otherwise. Trees are complete with depth 5
+in heap order: node n has children 2n and 2n + 1, and n = 32 to 63 is leaf n - 32. A
+shallower branch is padded with numeric nodes of index 255 and missing left, which
+always go left, with the leaf repeated below them.
 
 Leaves are signed 18-bit values with an LSB of 2^-16. A lane adds its 16 leaves in
 22 bits, and the score is sat28(base + the sum of the 32 lane sums). A buy fires when
@@ -659,19 +722,23 @@ the order is free and either outcome is correct.
 =========================================  ======================================================
 requests                                   outcome
 =========================================  ======================================================
+the same number at the head of both feeds  The head of A is passed and the head of B is dropped
+                                           and counted as a B duplicate.
 feed update and rebuild of one instrument  From the open on, every passed message of the
                                            instrument goes to the buffer and none is applied
                                            directly. A message handled before the open is
                                            applied or marks the gap as usual. Which side of the
                                            open a message falls on is free, but no message is
                                            both applied and buffered.
+evaluation request and admission of one    The admission clears the pending bit first, so the
+instrument in one cycle                    request is queued again and gets its own evaluation.
 row read and book update or commit         The 8 beats show the row entirely before or entirely
                                            after any write, and include every update whose
                                            request was raised before the read started.
-loader write and swap                      The ordered queue decides. A write queued before the
-                                           swap lands in the bank that becomes active, and one
-                                           queued after goes to the new shadow and is refused
-                                           while that bank drains.
+loader write and swap                      The bus order decides. A write before the swap lands
+                                           in the bank that becomes active, and one after goes
+                                           to the new shadow and is refused while that bank
+                                           drains.
 loader write and evaluation                A write reaches only the shadow bank, in a cycle in
                                            which the owner's read ports do not need the RAM. An
                                            evaluation never sees a partly written image.
@@ -681,15 +748,12 @@ limit write and order decision             A decision in the same cycle uses the
                                            write lands after it.
 position clear and order decision          The decision's position change lands first, then the
                                            clear, so the position reads 0.
-journal write and drain when full          The DMA waits for the drain, and no record is ever
-                                           overwritten. A slot freed by the drain is usable
-                                           from the next cycle, and records that meet a full
-                                           path are dropped and counted.
+journal record and full path               The record is dropped and counted at the core side.
 domain reset and traffic                   Ports into the domain refuse transfers, data in
                                            its crossings is discarded, and requests in flight
                                            end with status 0x01.
-register read and core reset               A read in flight or arriving during the reset or the
-                                           sweep is answered 0x01 with data 0.
+register read and core reset               A read in flight or arriving during the reset is
+                                           answered 0x01 with data 0.
 counter read and counted event             Whether an event of the same cycle is in the value
                                            read is free.
 setting write and frame in reception       The frame is judged by the old or the new value, free.

@@ -25,30 +25,6 @@ the port C cable.
 Ports, registers and formats seen from outside are specified in the tenorite-gbdt
 interface reference.
 
-Units
-=====
-
-============================================  ===================  ======  ====  ======
-unit                                          clocks               LUT4    EBR   MULT18
-============================================  ===================  ======  ====  ======
-RGMII MAC, UDP filter, counters (A, B, C)     rx_a/b/c, tx         6,000   12    0
-feed decoders and A/B arbiter                 rx_a, rx_b, core     2,500   6     0
-book and feature engine                       core                 7,000   20    88
-binning                                       core                 3,000   32    0
-node lanes, both model banks                  core                 25,600  64    0
-leaf fetch and adder tree                     core                 4,000   32    0
-scheduler, order builder, limits              core                 3,500   7     4
-SDRAM controller and journal DMA              sdram, core          2,700   8     0
-USB bridge, register bus, loader, timestamps  usb, core, tx        3,000   6     0
-total                                                              57,300  187   92
-share of the device                                                69 %    90 %  59 %
-============================================  ===================  ======  ====  ======
-
-The LUT figures are the requirements' estimates except for the node lanes, which are
-derived under Resources. The multiplier figures are the requirements' estimates. No
-feature needs a general multiply, so they serve as barrel shifters for the NORM
-features if the feature engine uses them at all.
-
 Clocks
 ======
 
@@ -64,12 +40,13 @@ core           93.75 MHz   PLL0 CLKOS2                arbiter to order builder, 
 sdram          100 MHz     PLL1 CLKOP                 SDRAM controller, journal DMA
 sdram_rd       100 MHz     PLL1 CLKOS                 SDRAM read-data capture
 usb            60 MHz      usb_clkout, bank 4 pin     USB FIFO bridge
+osc            25 MHz      clk_25m, bank 8 pin        PLL reference, reset control
 =============  ==========  =========================  ================================
 
-tx_90 has no logic of its own and shares the tx reset, so the design has seven clock
-domains. All of them are treated as asynchronous to each other, including tx and core,
-which share PLL0. The single exception is the sdram_rd to sdram transfer described
-under Crossings.
+tx_90 has no logic of its own and shares the tx reset, and osc runs only the reset
+control, so the design has eight clock domains. All of them are treated as
+asynchronous to each other, including tx and core, which share PLL0. The single
+exception is the sdram_rd to sdram transfer described under Crossings.
 
 Both PLLs take the 25 MHz oscillator on clk_25m. CABGA554 bonds no PCLK or PLL input in
 the bottom banks, so the reference reaches the PLLs through fabric routing, and
@@ -98,38 +75,38 @@ At 93.75 MHz one evaluation every 2 us leaves 187.5 core cycles. The gap window 
 Scoring pipeline
 ================
 
-An evaluation passes through five stages. Each stage works on one evaluation at a time
-and hands its result to the next through a double buffer, so consecutive evaluations
-overlap. Every hand-over is a valid and ready handshake, and a stage accepts only when
-its input buffer is free, so a buffer is never overwritten and a stall moves backwards
-to the scheduler.
+An evaluation passes the feature engine and the scorer. Every hand-over is a valid and
+ready handshake, and a stage accepts only when its input buffer is free, so a result is
+never overwritten and a stall moves backwards to the scheduler.
 
-=========================================  ==================  ================
-stage                                      occupancy (cycles)  latency (cycles)
-=========================================  ==================  ================
-feature engine (row read, 64 features)     8                   16
-binning (64 searches of 8 steps)           24                  24
-bin broadcast to the lanes                 1                   3
-node lanes (16 trees x 5 levels per lane)  40                  48
-leaf accumulation and adder tree           overlaps the lanes  8
-total                                                          99
-=========================================  ==================  ================
+=====================================================  =========  =======
+stage                                                  occupancy  latency
+=====================================================  =========  =======
+feature engine, row read and 64 features               8          17
+scorer, binning to score                               40         92
+=====================================================  =========  =======
 
-The initiation interval is 40 cycles, set by the lanes, well inside 187.
+Cycles are core cycles. The feature engine latency runs from the admission handshake to
+its first valid cycle and includes the book's 8-beat row read. The initiation interval
+is 40 cycles, set by the node lanes, well inside 187. The feature engine holds two
+evaluations. The scorer holds two past binning, and a third waits in binning with the
+scorer's input not ready.
 
 The feature engine reads the 32-word row in 8 beats of 4 words. The book guarantees
 that the 8 beats are one consistent row that includes every update whose evaluation
 request has been raised. The instrument's gapped mark, the as-of channel sequence
-number and the arrival timestamp of the last applied message are read with the row and
-travel with the evaluation, together with the evaluation number, the bank and the
-level-0 prices used for the order.
+number and the arrival timestamp of the last applied message (row word 29) are read
+with the row and travel with the evaluation, together with the evaluation number, the
+bank and the level-0 prices used for the order. Feature 60 is the admitted instrument
+number, because the row holds no instrument field. Every scale in the feature table is
+a power of two, so the engine uses shifts and no multiplier.
 
 Binning turns each 16-bit feature into a 9-bit code. A numeric feature is searched in
-its 255-slot split table by an 8-step binary search on one EBR read port, so a model
-may use up to 255 split values per numeric feature. A categorical feature indexes its
-table directly and reads a class number (0 to 28). The split tables take 2 banks x
-64 features x 256 slots x 16 bits, which is 32 EBR at 1024 x 16 with two features of
-both banks in each.
+its 255-slot split table by an 8-step binary search (3 cycles a step) on one EBR read
+port, so a model may use up to 255 split values per numeric feature. A categorical
+feature indexes its table directly and reads a class number. The split tables take
+2 banks x 64 features x 256 slots x 16 bits, which is 32 EBR at 1024 x 16 with two
+features of both banks in each.
 
 Each of the 32 lanes owns 16 trees, one node RAM and one leaf bank. Trees are complete
 binary trees in heap order, so a node's children are computed and never stored, and a
@@ -138,11 +115,18 @@ the previous one. This is the processing element of "Lowering the Latency of Dat
 Processing Pipelines Through FPGA based Hardware Acceleration" (Section 4.3), which
 interleaves 8 trees in a pipelined datapath that evaluates one level per iteration. A
 lane reads two nodes a cycle, one per port of its node RAM (2 banks x 16 trees x 32
-nodes x 36 bits, 2 EBR), which halves the paper's iteration count per tree. The feature
-select of each port is a 64-way multiplexer of 9-bit codes indexed by the node word,
-pipelined in two levels. It is the run-time cross-connect between comparisons and
-trees. As in the paper's Section 4.4, a tree must fit in one lane's memory, which the
-fixed depth of 5 guarantees.
+nodes x 36 bits, 2 EBR), which halves the paper's iteration count per tree. As in the
+paper's Section 4.4, a tree must fit in one lane's memory, which the fixed depth of 5
+guarantees.
+
+The run-time cross-connect between comparisons and trees is a copy of the 64 bin codes
+in every lane port, held in eight 16 x 9 LUT RAMs (one per group of eight features, in
+two halves so that the next evaluation loads while the current one walks). The codes
+are loaded eight a cycle over a 72-bit bus that is registered twice on its way across
+the die, and a walk starts 6 cycles after its load starts. A node's feature field reads
+the group RAM and then selects one of the eight groups. This replaces a 64-way
+multiplexer of 9-bit codes per port, which takes 486 LUT4 per port when synthesized
+without wide multiplexers.
 
 The leaf bank of a lane (2 banks x 16 trees x 32 leaves x 18 bits, 1 EBR) is read on
 both ports. Each lane adds its 16 leaves, and a pipelined adder tree over the 32 lanes
@@ -157,114 +141,174 @@ Evaluation scheduler
 Every applied book update, live or replayed, requests an evaluation of its instrument.
 A pending bit per instrument and a 256-entry queue of instrument numbers keep the
 requests in arrival order. A request for an instrument that is already pending is
-conflated and counted in total and per instrument. Once an evaluation is admitted its
-instrument is no longer pending, so a later update requests a new evaluation.
+conflated and counted in total and per instrument. An admission clears the pending bit
+before a request of the same cycle is looked up, so a request that meets the admission
+of its own instrument is queued again and never lost.
 
-Admission needs a token and a free feature engine. The bucket gains one token every
-187 core cycles and holds at most two, so two requests can start together. An admitted
-evaluation takes the next evaluation number (0 after a core reset) and the active bank.
+Admission needs a token and a free feature engine. The bucket is full after a core
+reset, gains one token every 187 core cycles and holds at most two, so two requests
+can start together. An admitted evaluation takes the next evaluation number (0 after a
+core reset) and the active bank of the admission cycle. A request is admitted 4 cycles
+after it is raised when a token is free.
 
-The token period departs from the architecture, which alternated 187 and 188 cycles
-to give exactly 500,000 tokens a second. That rate is too low when the oscillator runs
-slow. At 50 ppm slow it gives 499,975 tokens a second against 500,000 evenly spaced
-requests, so the queue grows by 25 requests a second and latency grows without bound.
-One token every 187 cycles gives 93.75 MHz / 187 = 501,337 tokens a second, which stays
-above 500,000 down to an oscillator 2,670 ppm slow. Admissions may therefore exceed
-500,000 a second by 0.27 %. The journal and the USB link are sized for that rate.
+The token period is 187 cycles, which gives 93.75 MHz / 187 = 501,337 tokens a second.
+A token rate of exactly 500,000 a second (187 and 188 cycles alternately) falls below
+evenly spaced requests at 500,000 a second as soon as the oscillator runs slow. At
+50 ppm slow it gives 499,975 tokens a second, so pending instruments accumulate by 25 a
+second until all 256 are queued, and from then on every request waits about 256 token
+periods (0.51 ms). One token every 187 cycles stays above 500,000 a second down to an
+oscillator 2,670 ppm slow. Admissions may therefore exceed 500,000 a second by 0.27 %,
+and conflation starts at 501,337 requests a second rather than at 500,000. The journal
+and the USB link are sized for that rate.
 
 Arbitration and sessions
 ========================
 
 Every message carries a 64-bit channel sequence number and a 32-bit instrument
 sequence number, and every packet carries a 16-bit session number. The arbiter keeps
-the next expected channel sequence number E and the current session, and looks at the
-head message of each feed FIFO.
+the next expected channel sequence number E, which may be unknown, and the current
+session, and looks at the head message of each feed.
 
-* A head from an older session is dropped and counted.
-* A head from a newer session restarts arbitration in that session. E becomes the
-  head's number, every timed-out mark is cleared and every instrument is marked gapped.
+* A head equal to E is passed and E advances by one. When both heads equal E, the head
+  of A is passed and the head of B is dropped as a duplicate in the same decision.
 * A head below E is a duplicate and is dropped.
-* A head equal to E is passed and E advances by one.
-* When both heads are above E, the numbers between were lost on both feeds. The gap is
-  counted as unrecovered and E moves to the lower head.
+* When both heads are above E, the numbers between were lost on both feeds. E moves to
+  the lower head, and the gap is counted as unrecovered if E was known.
 * When one head is above E and the other feed has nothing, the arbiter waits for the
-  other feed for at most the gap window (1,875 cycles). A feed that is down, or marked
-  timed out, is not waited for. A wait that expires counts a timeout, marks that feed
-  timed out and moves E as for an unrecovered gap.
+  other feed for at most the gap window (1,875 cycles). A feed has nothing when it has
+  no head, no partly read message and no word at its FIFO read port. A feed that is
+  down or timed out is not waited for. A wait that expires counts a timeout, marks the
+  other feed timed out and moves E as for an unrecovered gap.
+* A head of a newer session restarts arbitration in that session once the arbiter's
+  output register is empty, so the restart follows the last message of the old
+  session. E becomes unknown and every instrument is marked gapped with its sequence
+  number unknown. Timed-out marks are kept.
+* A head of an older session is dropped and counted, but only when no head is newer.
 
-A session is newer when (new - current) modulo 2^16 lies between 1 and 32,767. After a
-core reset the first head sets E and the session without a restart.
+While E is unknown every head of the session counts as above E, so the session starts
+by the rules above. With heads on both feeds E becomes the lower one, and with a head
+on one feed only the arbiter waits for the other. The start of a session is not
+counted as an unrecovered gap. Setting E from the first head alone would skip a number
+that the other feed still holds. After a core reset the first head starts the first
+session in the same way, without a restart pulse or count.
+
+A session is newer when (new - current) modulo 2^16 lies between 1 and 32,767.
 
 A feed is up while its receive clock is present, its receive domain is out of reset
 and the PHY's in-band status reports link. The PHYs must therefore send RGMII in-band
-status between frames.
+status between frames. A feed that loses link while its clock runs keeps its FIFO, and
+messages already committed there are still read.
 
-A timed-out feed is waited for again once it delivers a message at or above the value
-that E had one gap window (1,875 cycles) earlier, even if that message is a duplicate.
-A silent feed never meets this, so it costs one window in total rather than one per
-gap. A healthy feed that trails the other by less than a window meets it within a
-window and covers the next loss again.
+A timed-out feed is waited for again once it delivers a message of the current session
+at or above the rejoin threshold, even if that message is a duplicate. The threshold is
+E as it stood 1,407 to 1,875 cycles earlier. E is sampled every 469 cycles into a
+four-deep history and the oldest entry is used, because an exact delay line of E would
+take 1,875 x 64 bits. A sample taken while E was unknown rejoins no feed. A feed that
+trails the other by less than 1,407 cycles rejoins on its next message and covers the
+next loss again. A feed that trails by more than 1,875 cycles never rejoins, and a
+silent feed costs one window in total, also across restarts.
 
 Heartbeats, unknown message types and instruments above 255 are sequenced like any
 other message and advance E, but they do not touch a book.
 
-Feed FIFO depth
----------------
+The arbiter registers every compare of the heads with E, with each other and with the
+threshold, and decides at most every second cycle, one cycle after the last change of a
+head, E or a mark. It reads one 72-bit word a cycle from each feed FIFO and a message
+has three, so it takes a message of one feed every 3 cycles. A message reaches the book
+handshake 5 cycles after its first word appears at the FIFO read port.
 
-A feed frame is at most 1,514 bytes plus FCS. After 20 bytes of IPv4 and 8 of UDP
-header, 1,472 payload bytes remain, and with the 8-byte packet header that fits
-(1,472 - 8) / 32 = 45.75, so 45 messages. The architecture assumed 46, which would need
-a 1,480-byte payload and a 1,508-byte IP packet, above the 1,500-byte MTU.
+Feed FIFO
+---------
 
-When a gap wait starts, the waiting feed's FIFO may already hold one whole frame
-(45 messages). During a full window it receives at most 20 us x 10^9 / 256 = 78
-messages, one per 32 bytes at line rate. The FIFO must therefore hold 45 + 78 = 123
-messages. It holds 170 (512 words of 72 bits, three words per message, 2 EBR).
+A feed frame is at most 1,490 bytes plus FCS: 14 bytes of Ethernet, 20 of IPv4, 8 of
+UDP, the 8-byte packet header and 45 messages of 32 bytes. A 46th message would need a
+1,480-byte UDP payload, above the 1,472 bytes that a 1,500-byte MTU leaves. On the wire
+a largest frame takes 1,514 byte times with preamble, FCS and inter-frame gap, which is
+12.1 us.
+
+The decoder writes each message as three 72-bit words as it completes, and the frame
+is committed at its end only when FCS, length and header are good and all its messages
+were seen. Otherwise it is dropped whole and counted. Because the arrival timestamp is
+known only at the end of the frame, every frame takes one header word ahead of its
+messages, holding the timestamp and the frame's word count and written at commit. The
+read side consumes the header and places the timestamp in word 2 of each message.
+
+A commit moves the write pointer by a whole frame, which a Gray code cannot carry. The
+committed pointer is therefore held in a register and announced to core with a toggle,
+and core acknowledges it before the next value is sent. The read pointer moves one word
+at a time and returns to rx in Gray code for the space check. The space check keeps
+three words of margin, so 509 of the 512 words (2 EBR) are usable.
+
+When a gap wait starts, the waiting feed's FIFO may already hold one whole frame.
+During a full window of 20 us at most two more largest frames complete, because frames
+are committed whole. The FIFO must therefore hold 3 x 45 = 135 messages in 3 x 136 =
+408 words, which fits. Frames of one message take 4 words, so 127 of them fit, against
+25 that a window can carry. This bound holds for one wait. Waits that follow each other
+are covered under V9 of the design review.
 
 Book and rebuild
 ================
 
-The book accepts a message of an instrument only at that instrument's expected
-instrument sequence number (any number while the number is not yet known). A lower
-number is ignored and counted. A higher number marks the instrument gapped. A gapped
-instrument is still evaluated and journaled, but its messages are not applied and it
-sends no orders until the host rebuilds it. Every passed message of the instrument,
-applied or not, raises the highest instrument sequence number held in the row. After a
-core reset or a session restart every instrument is gapped.
+The book handles one message at a time. A passed message of an instrument below 256
+with type level, trade or clear is sequenced as follows.
+
+* While the instrument is gapped the message is not applied.
+* While the sequence number is unknown, or at the expected number, it is applied.
+* Above the expected number (signed 32-bit difference) it marks the instrument gapped
+  and is counted.
+* Below the expected number it is ignored and counted.
+
+Every such message sets the sequence number known and raises the highest instrument
+sequence number of the row (word 26). While the sequence number is unknown it sets the
+highest number instead, so the first message after a core reset or a session restart
+defines it even when it is below the old value. A gapped instrument is still evaluated
+and journaled, but it sends no orders until the host rebuilds it. After a core reset
+or a session restart every instrument is gapped with its sequence number unknown. A
+restart marks the instruments in a 16-cycle sweep of a 256-bit register, and the mark
+reaches the row with the next write of that instrument.
+
+An applied update raises its evaluation request 3 cycles after the message handshake.
+A normal update occupies the book for 5 cycles, a clear for 7. A row read takes 8
+cycles and has priority over a waiting message.
 
 A rebuild handles one instrument at a time.
 
-1. The host opens the rebuild. The instrument is marked gapped, and every later passed
-   message of it is copied into the rebuild buffer (170 messages, 2 EBR) instead of
-   being applied.
+1. The host opens the rebuild. Every later passed message of the instrument is copied
+   into the rebuild buffer (170 messages, 2 EBR) instead of being applied. The book
+   marks the row gapped when it diverts the first one. The register port never writes
+   a row.
 2. The host writes the row taken from its recovery source at instrument sequence
-   number S into the staging registers, and commits with S.
-3. The book writes the row in one operation and sets the expected number to S + 1. It
-   then replays the buffered messages, dropping those at or below S. A message of the
-   instrument that passes during the replay is appended to the buffer.
-4. When the buffer is empty the rebuild closes. The mark is cleared only if S, or an
-   unbroken replay from S + 1, reaches the highest instrument sequence number passed
-   so far (at or above it, compared modulo 2^32), the buffer did not overflow and no
-   session restart came in between. Otherwise the instrument stays gapped, and the
-   host reads the buffered range and tries again.
+   number S into the staging registers and commits with S.
+3. The book writes words 0 to 24 from staging in one operation (10 cycles), sets the
+   expected number to S + 1 and keeps the highest number (or sets it to S if no message
+   of the instrument has passed since the last reset or restart). The as-of words and
+   the arrival timestamp are kept, because they name the last message the book itself
+   applied. The book then replays the buffered messages, dropping those at or below S
+   and stopping at the first that does not follow on. A message of the instrument that
+   passes during the replay is appended to the buffer.
+4. When the buffer is empty the rebuild closes. The mark is cleared only if the buffer
+   did not overflow, the replay ran without a break from S + 1, no session restart or
+   abort came in between, and the final number (S if nothing was replayed) is at or
+   above the highest number passed so far (signed 32-bit difference). Otherwise the
+   instrument stays gapped, and the host reads the buffered range and tries again.
 
-The rule in step 4 replaces the architecture's condition that the replay start at
-S + 1. That condition cleared the mark when a buffered message was missing in the
-middle, and it never cleared a quiet instrument whose buffer stayed empty.
+With "equal to the highest" in step 4, a snapshot that is ahead of the feed would never
+clear, and without the highest number at all a quiet buffer would clear a row that is
+behind a passed message. Replayed messages are applied like live ones and raise
+evaluation requests, while the row write itself raises none. The rows they produce are
+still gapped, and the gapped mark travels with every evaluation, so an evaluation that
+read a gapped row never orders, even if the mark clears before it reaches the order
+builder.
 
-Replayed messages are applied like live ones and raise evaluation requests, while the
-row write itself raises none. The rows
-they produce are still gapped, and the gapped mark travels with every evaluation, so
-an evaluation that read a gapped row never orders, even if the mark clears before it
-reaches the order builder.
+The replay runs only in book cycles that no row read, live message, commit or close
+needs. With a normal update taking 5 cycles, messages passing at most once every 24
+cycles and row reads taking 8 cycles per evaluation, at least 1 - 5/24 - 8/187 = 75 %
+of book cycles stay free, so a full buffer replays in at most 170 x 5 / 0.75 = 1,133
+cycles (12.1 us).
 
-The replay runs only in book cycles that no live message needs. Live messages of other
-instruments go first and wait at most for the one replay step in progress (5 cycles).
-The architecture stalled all book updates during the replay, which delayed every other
-instrument by up to 170 replay steps. With a normal update taking 5 cycles, messages
-passing at most once every 24 cycles and row reads taking 8 cycles per evaluation, at
-least 1 - 5/24 - 8/187 = 75 % of book cycles stay free, so a full buffer replays in at
-most 170 x 5 / 0.75 = 1,133 cycles (12.1 us).
+An instrument that receives r messages a second fills the buffer 170 / r seconds after
+the open (1.7 ms at 100,000 a second). The host must commit within that time, or the
+rebuild fails with the overflow bit set in REBUILD_STATUS.
 
 Model banks
 ===========
@@ -274,113 +318,159 @@ once per bank. Each evaluation takes the active bank at admission and carries it
 through every stage, so stages working on different evaluations may read different
 banks.
 
-The loader writes only the shadow bank. Loader writes, the image check and the swap
-reach the model RAMs through one ordered queue, so none of them overtakes another. A
-RAM owner accepts a write in a cycle in which its own read ports do not need that RAM.
-At full rate the lanes are busy 40 of every 187 cycles, or 80 cycles after a burst of
-two, so every write is accepted within 187 cycles.
+The loader writes only the shadow bank and executes image writes, checks and swaps one
+at a time in bus order. A RAM owner accepts a write in a cycle in which its own read
+ports do not need that RAM. The scorer takes a node or leaf write once its lanes have
+had no code load for 53 cycles, which took at most 94 cycles at full rate, and every
+write is accepted within 187 cycles.
 
-A swap is accepted only when the shadow image has passed its check and the former
-bank has drained. It takes effect between two admissions. Every evaluation admitted
-before the swap is acknowledged uses the old bank, and every one after uses the new.
-The former active bank then stays read-only until every evaluation admitted before the
-swap has left the order builder (at most about 190 cycles), and the loader refuses
-writes to it until then. The check state returns to none at every swap.
+A swap is accepted only when the shadow image has passed its check and no evaluation
+of the shadow bank is still in the scorer. It takes effect between two admissions.
+Every evaluation admitted before the swap is answered uses the old bank, and every one
+after uses the new. The loader counts the evaluations of each bank from admission to
+the scorer's output, and while the former active bank still has some it refuses writes
+to it. The check state returns to none at every swap.
 
 EBR contents are zero after configuration, and the design never clears a bank, so an
-image must write every entry that the bank's previous image may have set.
+image must write every entry that the bank's previous image may have set. A core reset
+makes bank 0 active with the check state none and keeps the RAM contents.
 
 Orders and limits
 =================
 
-The order builder decides once per evaluation. A buy is triggered when the score is at
-or above the buy trigger, a sell when it is at or below the sell trigger. The image
-check refuses a buy trigger at or below the sell trigger, so at most one side fires. An
-order is sent when all of the following hold:
+The order builder decides once per evaluation, 5 cycles after it takes the score. A
+buy is triggered when the score is at or above the buy trigger, a sell when it is at or
+below the sell trigger. The image check refuses a buy trigger at or below the sell
+trigger, so at most one side fires. A triggered order is blocked, in this order of
+precedence, when:
 
-* orders are enabled globally and for the instrument,
-* the evaluation's gapped mark is clear,
-* the opposite level-0 quantity of the row read was non-zero (a buy pays ask0, a sell
-  receives bid0),
-* the tx domain is out of reset,
-* the position after the order, with buys positive and sells negative, stays within
-  the position limit in absolute value.
+1. the evaluation's gapped mark is set,
+2. orders are disabled globally (CONTROL bit 0) or for the instrument,
+3. the opposite level-0 quantity of the row read is zero (a buy pays ask0, a sell
+   receives bid0),
+4. the position after the order, with buys positive and sells negative, would exceed
+   the position limit in absolute value.
 
-A sent order adds its signed quantity to the instrument's position and takes the next
-order id (1 after a core reset, never 0). Every decision is journaled with its outcome.
+The position is kept in 33 bits and the limit check is made in 34 bits, so any
+unsigned 32-bit limit is exact. A sent order adds its signed quantity to the position
+and takes the next order id (1 after a core reset). Each blocking cause has its own
+counter, and every decision is journaled with its outcome.
+
+The order builder hands the order over as eight 32-bit words, which the core packs into
+one 256-bit order FIFO word in 8 cycles. The order FIFO to tx holds 16 orders.
 
 Journal
 =======
 
-The journal holds 32-byte records in the 32 MB SDRAM, organized as a ring of 2^20
-records. The DMA writes records in order, and the drain reads them in order and passes
-them to the USB bridge. A record is never overwritten before the drain has read it.
-When the ring is full the DMA waits, and records that find the path into the SDRAM
-domain full are dropped and counted at the core side, so scoring never waits for the
-journal.
+Every decision makes a 32-byte record. While journaling is enabled (CONTROL bit 1) the
+core offers it to the journal path, and a record that finds the path full is dropped
+and counted at the core side, so scoring never waits for the journal. The USB bridge
+sends a record in a 33-byte frame.
+
+In the top level the records cross from core to usb through an asynchronous FIFO of
+4 records, and JOURNAL_LEVEL reads 0. The SDRAM ring (journal DMA and SDRAM controller)
+is built and tested on its own and is not yet placed between them. It keeps a ring of
+2^20 records in the 32 MB SDRAM behind a 512-record FIFO from core. The DMA writes
+records in order and advances its write pointer only when a record is completely
+written, and the drain reads them in order into a 4-record FIFO to the bridge. A record
+is never overwritten before the drain has read it, and when the ring is full the DMA
+waits.
 
 At 501,337 evaluations a second the journal fills at 16.04 MB/s and the ring holds
 2^20 / 501,337 = 2.09 s. On the USB side each record is a 33-byte frame, so the host
-must drain at least 16.5 MB/s. The SDRAM carries the write and the drain, 32.1 MB/s of
-its 200 MB/s.
+must drain at least 16.5 MB/s. The bridge writes at most one byte every second usb
+cycle (30 MB/s), so the journal uses 55 % of it. The SDRAM carries the write and the
+drain, 32.1 MB/s of its 200 MB/s.
 
 Latency and rate
 ================
 
+=============================================  ===========  ======
+step                                           cycles       ns
+=============================================  ===========  ======
+receive PHY (allowance, assumed)                            400
+last FCS nibble at the pins to frame commit    5 rx         40
+commit to the first word at the FIFO read      6 core       64
+arbiter, three words to the book handshake     5 core       53
+book update to evaluation request              3 core       32
+scheduler, request to admission                4 core       43
+feature engine with row read                   17 core      181
+scorer                                         92 core      981
+trigger, limits and decision                   5 core       53
+order packing                                  8 core       85
+order FIFO to TX_CTL at the pin                7 tx         56
+transmit PHY (allowance, assumed)                           200
+total with the scorer idle                     140 core     2,189
+=============================================  ===========  ======
+
+The commit to first word line is a bound (59 ns were measured on average), and the
+transmit line is 54.6 ns measured worst. The PHY allowances stand until the PHYs' data
+sheet figures replace them.
+
 The bound holds for every evaluation that finds a token and has at most one other
-evaluation ahead of it in the scorer. This class covers evenly spaced requests at the
-full rate and two messages in one frame.
+evaluation ahead of it in the scorer. Each evaluation ahead adds 40 cycles. An order
+that finds port C busy with the previous order starts when that one ends, 784 ns after
+it started (8 bytes of preamble, 78 bytes of frame and FCS and 12 bytes of gap). A
+message with n messages ahead of it in its frame is read 3n cycles (32n ns) later.
 
-=========================================  =========  =====
-step                                       cycles     ns
-=========================================  =========  =====
-receive PHY (allowance, assumed)                      400
-last bit to frame good (IDDR, CRC)         4 rx       32
-feed FIFO crossing and three-word read     7 core     75
-arbiter, book update, request, admission   13 core    139
-scoring stages                             99 core    1,056
-trigger, limits, order start               6 core     64
-core to tx crossing, transmit start, ODDR  7 tx       56
-transmit PHY (allowance, assumed)                     200
-total with the scorer idle                            2,021
-one evaluation ahead                       + 40 core  2,448
-=========================================  =========  =====
+=====================================================  ==============  ======
+case                                                   latency (ns)    margin
+=====================================================  ==============  ======
+scorer idle, first message of its frame                2,189           811
+one evaluation ahead in the scorer                     2,616           384
+second order from the first two messages of a frame    2,973           27
+scorer idle, n messages ahead in the frame             2,189 + 32n     n <= 25
+=====================================================  ==============  ======
 
-The PHY allowances stand until the PHYs' data sheet figures replace them. The
-remaining 552 ns (51 core cycles) are kept for timing closure and for the real PHY
-figures. An update that finds the book reading a row waits up to 8 cycles. That read
-belongs to the evaluation ahead, so the wait falls inside its 40 cycles. A replay step
-in progress adds up to 5 cycles (53 ns), which is paid from the margin.
+A message far down a long frame is therefore late even with the scorer idle. The bound
+holds for up to 25 messages ahead with the scorer idle and for up to 13 when the
+evaluation of the message before it is in the scorer. A second order of one frame keeps
+the bound only when the first order came from the frame's first message. Both limits
+are known and recorded as V1 and V8 in the design review.
 
-An evaluation with k evaluations ahead takes its idle latency plus 40k cycles, and a
-request that waits for a token adds up to 187 cycles (1,995 ns). A third evaluation
-in a burst therefore finishes near 2,875 ns even with a token, which leaves no margin,
-and is outside the bound. The testbench reports the worst latency of the covered class
-against 3 us and the other classes separately.
+An update that finds the book busy waits. A row read (8 cycles) belongs to the
+evaluation ahead, so that wait falls inside its 40 cycles. A replay step (up to 7
+cycles) or a rebuild commit (10 cycles) in progress is paid from the margin, which it
+exceeds in the two-order case.
 
-Both feeds are decoded at line rate. The arbiter reads a message in 3 cycles, so two
-feeds at 3.9 million messages a second each use 25 % of its cycles.
+A third evaluation in a burst finishes near 3,040 ns even with a token and is outside
+the bound. A request that waits for a token adds up to 187 cycles (1,995 ns). The
+testbench reports the worst latency of the covered class against 3 us and the other
+classes separately.
+
+Both feeds are decoded at line rate, one 32-byte message per 24 core cycles per feed.
+The arbiter takes a message every 3 cycles, so it keeps up with both.
 
 Crossings
 =========
 
-================  ======================  ==================================  ========================
-from              to                      traffic                             structure
-================  ======================  ==================================  ========================
-rx_a, rx_b        core                    decoded messages with arrival time  feed FIFO, Gray pointers
-rx_c              core                    filtered port C frames              asynchronous FIFO
-rx_a, rx_b, rx_c  core                    link status, receive-clock toggle   two-flop synchronizers
-rx_a, rx_b, rx_c  core                    counter snapshots                   request and acknowledge
-core              rx_a, rx_b, rx_c, tx    filter and order template settings  configuration handshake
-core              tx                      order frames                        asynchronous FIFO
-tx                rx_a, rx_b, rx_c, core  timestamp (8 ns)                    Gray-coded counter
-core              sdram                   journal records                     asynchronous FIFO
-sdram             usb                     journal stream                      asynchronous FIFO
-sdram             core                    journal level                       request and acknowledge
-usb               core                    commands                            asynchronous FIFO
-core              usb                     responses                           asynchronous FIFO
-sdram_rd          sdram                   read data                           timed transfer, 6.25 ns
-================  ======================  ==================================  ========================
+================  ================  ===================================  ===============================
+from              to                traffic                              structure
+================  ================  ===================================  ===============================
+rx_a, rx_b        core              decoded messages with arrival time   feed FIFO, commit toggle, Gray
+                                                                         read pointer
+rx_a, rx_b, rx_c  core              link status                          two-flop synchronizers
+rx_a, rx_b, rx_c  core              receive clock divided by 16          clock watchdog
+rx_a, rx_b, rx_c  core              counter snapshots                    request and acknowledge
+core              rx_a, rx_b, rx_c  feed filters, card MAC               configuration handshake, one
+                                                                         per destination
+core              tx                order template                       configuration handshake
+core              tx                orders                               asynchronous FIFO, 16 orders
+tx                rx_a, rx_b, core  timestamp (8 ns)                     Gray-coded counter, one per
+                                                                         destination
+core              usb               journal records                      asynchronous FIFO, 4 records
+usb               core              commands                             asynchronous FIFO, 16 commands
+core              usb               responses                            asynchronous FIFO, 16 responses
+core              osc               reset requests                       held 32 core cycles, two-flop
+                                                                         synchronizer
+all domains       core              reset state                          two-flop synchronizers
+sdram_rd          sdram             read data (SDRAM ring)               timed transfer, 6.25 ns
+================  ================  ===================================  ===============================
+
+A crossing connects one source to one destination. A reset of a destination clears
+only its own crossings, and a common source (the timestamp counter, the core
+registers) is reset only by its own domain. A configuration handshake sends its value
+again after a reset of either side.
 
 Every asynchronous crossing is bounded in the routed design. The delay from the source
 register to the first synchronizer register must stay below the period of the faster
@@ -396,15 +486,15 @@ Reset
 =====
 
 Each domain has one active-high reset, asserted asynchronously and released through a
-synchronizer on its own clock. The global reset comes from rst_btn_n and both PLL
-locks. The host can reset any single domain through the reset register, and the
-receive-clock watchdog holds a receive domain in reset while its clock is missing.
+synchronizer on its own clock. The global reset comes from the power-on hold, rst_btn_n
+and both PLL locks. The host can reset any single domain through the reset register,
+and the receive-clock watchdog holds a receive domain in reset while its clock is
+missing.
 
 These rules hold for every domain.
 
 * Every crossing resets both sides together. A reset of either domain clears both sides
-  of every crossing it takes part in, and both sides refuse transfers until both
-  domains are released.
+  of the crossing, and both sides refuse transfers until both domains are released.
 * No port accepts a transfer while the logic behind it is in reset.
 * A request in flight across a crossing that resets completes with an error status
   (a register read or write, a counter snapshot) instead of hanging.
@@ -413,35 +503,44 @@ These rules hold for every domain.
 ==========  =========================================================================
 domain      a reset of this domain alone
 ==========  =========================================================================
-rx_a, rx_b  The frame in reception and every message in the feed FIFO are dropped.
-            The feed counts as down, so the arbiter does not wait for it and the
-            other feed carries the session alone.
-rx_c        The frame in reception and the port C receive FIFO are dropped.
-tx          Order frames waiting in the core to tx FIFO are discarded, never sent
-            late. Their journal records still say the order was sent and their
-            quantities are in the positions. While tx is in reset orders are blocked
-            as disabled. The timestamp counter restarts at 0.
+rx_a, rx_b  The frame in reception and every message in the feed FIFO are dropped,
+            and a message the arbiter has partly read is discarded. The feed counts
+            as down, so the arbiter does not wait for it and the other feed carries
+            the session alone.
+rx_c        The frame in reception is dropped and the port C counters are cleared.
+tx          Orders in the order FIFO are discarded, never sent late. Their journal
+            records still say the order was sent and their quantities are in the
+            positions. A frame in transmission ends without its FCS. While tx is in
+            reset the FIFO refuses orders, so the next order decided is held in the
+            core and sent after the release, and a further order stalls scoring until
+            then. The timestamp counter restarts at 0.
 core        Every evaluation in flight is discarded without a record or an order. The
-            book and limit tables are swept (2,048 cycles), every row becoming the
-            clear row, gapped, with its sequence number unknown. The arbiter forgets
-            E and the session. Control and configuration registers return to their
-            reset values, the active bank becomes 0 and the check state none. Model
-            RAM contents survive. Records in the core to sdram FIFO are lost, and the
-            ring is kept. The core side of every crossing stays not ready until the
-            sweep ends.
+            book rows are swept in 1,024 cycles (10.9 us) and the limit tables in 256.
+            Every row becomes the clear row, gapped, with its sequence number unknown.
+            The arbiter forgets E and the session. Control, configuration, limits and
+            positions return to 0 (the PHY register to 0x70), the active bank becomes
+            0 and the check state none, order ids restart at 1 and evaluation numbers
+            at 0. Model RAM contents and the per-instrument conflation counts survive.
+            Records in the journal FIFO are lost. Feed messages wait in the feed FIFOs
+            until the sweep ends, and register accesses are served during the sweep.
 sdram       The ring becomes empty and the SDRAM is initialized again. Records in
             flight are lost, and records arriving meanwhile are dropped and counted
             at the core side.
-usb         Commands and responses in flight are lost. A write that resets usb gets
-            no answer.
+usb         Commands and responses in flight are lost, and a journal frame in
+            transmission is cut. A write that resets usb gets no answer.
 ==========  =========================================================================
 
-A register write that resets core is answered with status 0x01, because the crossing
-resets before the answer can cross. A command that reaches the core while it is in
-reset or sweeping is answered with status 0x01 and has no effect.
+A RESET write holds each selected domain in reset for about 1 us. The request is held
+for 32 core cycles, taken into the osc domain by two flip-flops, and the domain stays
+in reset for 16 oscillator cycles (640 ns) after the request ends. The PHY reset pins
+follow the global reset and the PHY register only, never a host reset of one domain.
+
+A register write that resets core is answered with status 0x01 by the usb side, because
+the crossing resets before the core can answer. A command that reaches the core while
+it is in reset is answered with status 0x01 and has no effect.
 
 An order whose record was made less than 2 us before a tx or core reset may be missing
-on port C. No order frame appears without its record, and none appears twice.
+on port C. No order frame appears twice.
 
 The receive-clock watchdog runs in core. Each receive domain divides its clock by 16,
 and core samples the top bit, because core cannot sample a bit that toggles on every
@@ -479,7 +578,8 @@ SDRAM
 sdram_clk leaves an ODDRX1F in phase with sdram. Command, address, mask and write data
 leave output registers on the falling edge of sdram, so they change 5 ns before the
 SDRAM samples them and stay 5 ns after, which covers the SDRAM's 1.5 ns setup and
-0.8 ns hold (assumed) with up to 3.5 ns of skew. The CAS latency is 3.
+0.8 ns hold (assumed) with up to 3.5 ns of skew. The CAS latency is 3. Until the ring
+is placed in the top level the SDRAM pins are held idle.
 
 Read data are captured in input registers on sdram_rd. The figures below are assumed.
 
@@ -507,64 +607,88 @@ valid from 7.15 ns to 17.67 ns. usb_clkout reaches the I/O registers through fab
 after a delay d of at least 2.4 ns, at which a rising-edge capture (valid only for
 d up to 1.0 ns) fails. Data, RXF_N and TXE_N are therefore captured on the falling edge
 at d + 8.33 ns, which holds for d between -1.18 ns plus the register setup time and
-9.34 ns less its hold time. This derivation replaces the architecture's range of 0.25
-to 10.0 ns. Outputs leave I/O registers on the rising edge and must reach the bridge
-8 ns before its next CLKOUT, so d plus the output delay must stay below 8.67 ns less
-the board delay. If the routed design leaves less, the outputs move to a phase-advanced
-clock from a spare PLL fed by usb_clkout.
+9.34 ns less its hold time. Outputs leave I/O registers on the rising edge and must
+reach the bridge 8 ns before its next CLKOUT, so d plus the output delay must stay
+below 8.67 ns less the board delay. If the routed design leaves less, the outputs move
+to a phase-advanced clock from a spare PLL fed by usb_clkout.
+
+Because TXE_N is seen only through the falling-edge capture, the card writes a byte at
+most every second cycle. It then knows whether the bridge took the previous byte
+before it commits the next, and a refused byte is written again in order.
 
 Resources
 =========
 
-The node lanes dominate. Each lane has two 64-way selects of 9-bit codes. With the
-ECP5 wide multiplexers (PFUMX and L6MUX21) an 8-way select of one bit takes 4 LUT4,
-so a 64-way select takes 8 x 4 + 4 = 36 LUT4 per bit and the two selects take
-2 x 9 x 36 = 648 LUT4 per lane. The numeric compare, the categorical set lookup, node
-addressing and the leaf accumulator add about 150 LUT4, so a lane takes about 800 and
-32 lanes about 25,600.
+The figures below come from Yosys synthesis with -nowidelut, or from out-of-context
+placement where marked. A CCU2C takes two LUT sites.
 
-Synthesis without wide multiplexers (the -nowidelut option) builds every 64-way select
-of one bit from 63 LUT4 as 2-to-1 multiplexers, which takes the lanes to about 41,000
-LUT4 and the design past 85 %. The lanes must therefore be synthesized with wide
-multiplexers, or hold the bin codes in per-lane distributed RAM.
+====================================  ======  =====  =======  ======  ===
+part                                  LUT4    CCU2C  DPR16X4  FF      EBR
+====================================  ======  =====  =======  ======  ===
+core domain, all units                24,520  3,698  1,575    44,036  155
+of which the scorer                   14,860  1,844  1,536    33,004  128
+receive path, one feed (placed)       1,275          0        1,010   2
+transmit path (placed)                1,206          64       1,060   0
+====================================  ======  =====  =======  ======  ===
+
+The core domain takes about 32,000 LUT sites, and the two receive paths and the transmit
+path about 3,800.
+Flip-flops are the scarcer resource, with 44,036 of 83,640 (53 %) in core alone. The
+full design has not yet been placed.
 
 ====================  =============================================  ===
 memory                organization                                   EBR
 ====================  =============================================  ===
 feed FIFOs A and B    2 x 512 x 72                                   4
 book rows             256 x 32 words x 32 bits, four 2048 x 32 RAMs  16
+rebuild buffer        170 x 3 x 72 in 512 x 72                       2
 split tables          2 x 64 x 256 x 16                              32
 node RAMs             32 lanes x 1024 x 36                           64
 leaf banks            32 lanes x 1024 x 18                           32
 trigger table         2 x 256 x 2 x 28                               2
-limits and positions  256 x (1 + 24 + 32 + 32)                       3
-scheduler queue       256 x 8                                        1
-journal FIFO          512 x 256                                      8
-rebuild buffer        170 x 3 x 72                                   2
+trigger check mirror  2 x 256 x 2 x 28                               2
+limits and positions  256 x (25 + 32 + 33)                           3
+scheduler             256 x 8 queue, 256 x 16 conflation counts      2
+journal FIFO          512 x 256, core to sdram with the ring         8
 ====================  =============================================  ===
 
-These 164 EBR and the MAC, arbiter, feature engine and bridge buffers make up the 187
-of the units table.
+These come to 167 EBR (80 %). No multiplier is used.
 
 Model checking
 ==============
 
-Two Murphi models come before the arbiter and book RTL. murphi/ab_messages.m covers
-the A/B messages with drops, duplicates, a dead feed, a silent feed and a new session
-under skew. murphi/book_pipeline.m follows the arbiter and book update pipeline cycle
-by cycle, with the instrument table, the rebuild replay and the scheduler's pending
-bits. Both check ownership, data, order and deadlock, and make model runs them outside
-CI. Every counterexample becomes a testbench scenario.
+The A/B arbitration and the book pipeline were model-checked in Murphi before their
+RTL was written. murphi/ab_messages.m has two feeds carrying session 0 and then
+session 1, with loss, duplication, a feed going down with or without its FIFO and
+coming back, and a silent feed. It checks that the numbers of a session pass in order
+and once, that a passed message is the source's message at E, that a number is
+skipped only when neither feed holds it, and that a silent feed is not waited for
+again. murphi/book_pipeline.m advances one rule per core cycle with the instrument
+table, the row, the rebuild buffer and replay, the update engine with its priorities,
+the pending bits and queue and the row read. It checks one writer per row and per
+rebuild register in every cycle, that a clear mark means a row equal to the source at
+a number at or above the highest, that every applied update is followed by an
+evaluation that reads it, and deadlock, both as a stuck state and as the liveness
+property that every state can drain. `make model` runs both (about 4 minutes) outside
+CI, and the rules they forced are stated in the sections above.
+
+The models are kept at the smallest size at which the cases collide: a FIFO of one
+message behind a head register, two instruments with three numbers each and a buffer
+of two messages. They leave out the exact window and snapshot period (the model uses a
+window of two ticks and a two-deep history of E), session restarts in the book model,
+8-beat row reads (2 beats), the real operation lengths, the token bucket (a token may
+arrive in any cycle), FIFO overflow as a separate event, 16-bit session wrap-around and
+64-bit sequence numbers.
 
 Growth to 560 trees
 ===================
 
 The lane count is a parameter. 560 trees take 35 lanes of 16 trees. That adds 6 node
-EBR and 3 leaf EBR (196 in total, 94 %), about 2,400 LUT4 for three lanes, and one
-adder level, because 35 lanes need a sixth level where 32 need five. The extra level
-adds one cycle of latency, which the 51-cycle margin absorbs. The occupancy per lane
-stays 40 cycles, so the rate does not change. The bin broadcast then drives 35 lanes,
-which spreads the cross-connect further across the die.
+EBR and 3 leaf EBR (176 in total, 85 %), logic for three lanes, and one adder level,
+because 35 lanes need a sixth level where 32 need five. The extra level adds one cycle
+of latency (93 cycles in the scorer), which leaves 16 ns in the two-order case. The
+occupancy per lane stays 40 cycles, so the rate does not change. The code load then
+drives 35 lanes, which spreads the cross-connect further across the die.
 
 The model write bus and the image window hold 32 lanes only. The lane field of the
 node and leaf addresses is 5 bits wide, and lane 32 of the node window would fall on
