@@ -38,8 +38,10 @@ rtl/core/model_loader.sv
 rtl/core/tenorite_core.sv
 rtl/host/usb_bridge.sv
 rtl/host/host_master.sv
+rtl/host/sdram_io.sv
+rtl/host/sdram_ctrl.sv
+rtl/host/journal_dma.sv
 rtl/top/clock_gen.sv
 rtl/top/reset_ctrl.sv
 rtl/top/usb_io.sv
-rtl/top/sdram_idle_io.sv
 rtl/top/tenorite_top.sv

@@ -59,10 +59,7 @@ module tenorite_top (
 
   // clocks
   logic clk_rx_a, clk_rx_b, clk_rx_c, clk_usb;
-  logic clk_tx, clk_tx90, clk_core, clk_sdram;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic clk_sdram_rd;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic clk_tx, clk_tx90, clk_core, clk_sdram, clk_sdram_rd;
   logic locked_main, locked_sdram;
 
   assign clk_rx_a = rgmii_a_rxc;
@@ -153,6 +150,7 @@ module tenorite_top (
   logic [47:0] feed_a_filter, feed_b_filter;
   logic [47:0] card_mac_rx_c;
   logic [191:0] template_tx;
+  logic         template_loaded;
 
   config_sync #(.WIDTH(48)) filter_a (
     .src_clk(clk_core), .src_rst(rst_core), .src_value({cfg_feed_a_ip, cfg_feed_a_port}),
@@ -172,8 +170,23 @@ module tenorite_top (
   config_sync #(.WIDTH(192)) order_template (
     .src_clk(clk_core), .src_rst(rst_core),
     .src_value({cfg_dst_mac, cfg_src_mac, cfg_src_ip, cfg_dst_ip, cfg_src_port, cfg_dst_port}),
-    .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_value(template_tx), .dst_loaded()
+    .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_value(template_tx), .dst_loaded(template_loaded)
   );
+
+  // Port C transmit stays in reset until the template has arrived and its header checksum
+  // has settled, so that no order leaves with a stale header after a tx reset. Orders
+  // decided meanwhile are discarded at the core side.
+  logic [3:0] template_age;
+  logic       rst_order_tx;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) template_age <= '0;
+    else if (!template_loaded) template_age <= '0;
+    else if (template_age != '1) template_age <= template_age + 4'd1;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx) rst_order_tx <= 1'b1;
+    else rst_order_tx <= template_age != '1;
 
   // feed ports
   logic        feed_a_valid, feed_a_ready, feed_b_valid, feed_b_ready;
@@ -215,21 +228,21 @@ module tenorite_top (
   );
 
   // order port
-  logic         order_valid, order_ready;
+  logic         order_valid, order_ready, order_in_reset;
   logic [255:0] order_payload;
 
   order_port port_c (
     .rx_clk(clk_rx_c), .rx_rst(rst_rx_c),
     .rgmii_rxd(rgmii_c_rxd), .rgmii_rx_ctl(rgmii_c_rx_ctl),
     .card_mac(card_mac_rx_c), .link_up(link_c),
-    .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_rst(rst_tx),
+    .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_rst(rst_order_tx),
     .dst_mac(template_tx[191:144]), .src_mac(template_tx[143:96]),
     .src_ip(template_tx[95:64]), .dst_ip(template_tx[63:32]),
     .src_port(template_tx[31:16]), .dst_port(template_tx[15:0]),
     .rgmii_txd(rgmii_c_txd), .rgmii_tx_ctl(rgmii_c_tx_ctl), .rgmii_txc(rgmii_c_txc),
     .frame_sent(),
     .core_clk(clk_core), .core_rst(rst_core),
-    .order_valid, .order_ready, .order_payload,
+    .order_valid, .order_ready, .order_payload, .order_in_reset,
     .snap_req_valid(snap_c_req_valid), .snap_req_ready(snap_c_req_ready), .snap_req_index(snap_c_req_index),
     .snap_resp_valid(snap_c_resp_valid), .snap_resp_data(snap_c_resp_data), .snap_resp_error(snap_c_resp_error)
   );
@@ -304,27 +317,38 @@ module tenorite_top (
     .rb_valid, .rb_ready, .rb_write, .rb_addr, .rb_wdata, .rb_rvalid, .rb_rdata, .rb_rerr
   );
 
-  // journal, straight to the bridge until the sdram ring is in place
-  async_fifo #(.WIDTH(256), .DEPTH_LOG2(2)) journal_crossing (
-    .wr_clk(clk_core), .wr_rst(rst_core),
-    .wr_valid(jrec_valid), .wr_ready(jrec_ready), .wr_data(jrec),
-    .rd_clk(clk_usb), .rd_rst(rst_usb),
-    .rd_valid(journal_usb_valid), .rd_ready(journal_usb_ready), .rd_data(journal_usb_data),
-    .wr_in_reset(), .rd_in_reset()
+  // journal ring in sdram
+  logic         sdram_write_request, sdram_write_accept, sdram_write_done;
+  logic         sdram_read_request, sdram_read_accept, sdram_read_valid;
+  logic [19:0]  sdram_write_address, sdram_read_address;
+  logic [255:0] sdram_write_record, sdram_read_record;
+  logic [20:0]  journal_level;
+  logic [31:0]  journal_level_core;
+
+  journal_dma journal (
+    .core_clk(clk_core), .core_rst(rst_core), .jrec_valid, .jrec_ready, .jrec, .journal_level,
+    .sdram_clk(clk_sdram), .sdram_rst(rst_sdram),
+    .write_request(sdram_write_request), .write_address(sdram_write_address),
+    .write_record(sdram_write_record), .write_accept(sdram_write_accept), .write_done(sdram_write_done),
+    .read_request(sdram_read_request), .read_address(sdram_read_address),
+    .read_accept(sdram_read_accept), .read_valid(sdram_read_valid), .read_record(sdram_read_record),
+    .usb_clk(clk_usb), .usb_rst(rst_usb),
+    .journal_valid(journal_usb_valid), .journal_ready(journal_usb_ready), .journal_data(journal_usb_data)
   );
 
-  logic [31:0] journal_level_core;
-
-  assign journal_level_core = '0;
+  assign journal_level_core = {11'd0, journal_level};
   assign usb_siwu_n = 1'b1;
 
   // core
+  logic       phy_mdc_core, phy_mdio_out, phy_mdio_oe, phy_mdio_core, phy_mdio_pin;
+  logic [2:0] phy_rst_n_core;
+
   tenorite_core core (
     .clk(clk_core), .rst(rst_core),
     .feed_a_valid, .feed_a_ready, .feed_a_data, .feed_a_fifo_reset(feed_a_in_reset),
     .feed_b_valid, .feed_b_ready, .feed_b_data, .feed_b_fifo_reset(feed_b_in_reset),
     .feed_a_up(link_core[0] && !lost_a), .feed_b_up(link_core[1] && !lost_b), .port_c_up(link_core[2] && !lost_c),
-    .order_valid, .order_ready, .order_payload,
+    .order_valid, .order_ready, .order_payload, .order_in_reset,
     .jrec_valid, .jrec_ready, .jrec,
     .rb_valid, .rb_ready, .rb_write, .rb_addr, .rb_wdata, .rb_rvalid, .rb_rdata, .rb_rerr,
     .ts(ts_core),
@@ -341,8 +365,6 @@ module tenorite_top (
   );
 
   // phy management by register; a host reset of one domain never resets a phy
-  logic       phy_mdc_core, phy_mdio_out, phy_mdio_oe, phy_mdio_core, phy_mdio_pin;
-  logic [2:0] phy_rst_n_core;
 
   BB mdio_pad (.I(phy_mdio_out), .T(!phy_mdio_oe), .O(phy_mdio_pin), .B(phy_mdio));
 
@@ -351,9 +373,29 @@ module tenorite_top (
   assign phy_mdc = phy_mdc_core;
   assign phy_rst_n = reset_global ? 3'b000 : phy_rst_n_core;
 
-  // sdram pins idle until the journal ring is in place
-  sdram_idle_io sdram_pins (
-    .clk(clk_sdram),
+  // sdram controller and pins
+  logic        sdram_cke_next, sdram_cs_n_next, sdram_ras_n_next, sdram_cas_n_next, sdram_we_n_next;
+  logic [1:0]  sdram_ba_next, sdram_dqm_next;
+  logic [12:0] sdram_a_next;
+  logic [15:0] sdram_write_data, sdram_read_data;
+  logic        sdram_write_enable;
+
+  sdram_ctrl sdram_controller (
+    .clk(clk_sdram), .rst(rst_sdram),
+    .write_request(sdram_write_request), .write_address(sdram_write_address),
+    .write_record(sdram_write_record), .write_accept(sdram_write_accept), .write_done(sdram_write_done),
+    .read_request(sdram_read_request), .read_address(sdram_read_address),
+    .read_accept(sdram_read_accept), .read_valid(sdram_read_valid), .read_record(sdram_read_record),
+    .cke(sdram_cke_next), .cs_n(sdram_cs_n_next), .ras_n(sdram_ras_n_next), .cas_n(sdram_cas_n_next),
+    .we_n(sdram_we_n_next), .ba(sdram_ba_next), .address(sdram_a_next), .dqm(sdram_dqm_next),
+    .write_data(sdram_write_data), .write_enable(sdram_write_enable), .read_data(sdram_read_data)
+  );
+
+  sdram_io sdram_pins (
+    .clk(clk_sdram), .clk_read(clk_sdram_rd), .rst(rst_sdram),
+    .cke(sdram_cke_next), .cs_n(sdram_cs_n_next), .ras_n(sdram_ras_n_next), .cas_n(sdram_cas_n_next),
+    .we_n(sdram_we_n_next), .ba(sdram_ba_next), .address(sdram_a_next), .dqm(sdram_dqm_next),
+    .write_data(sdram_write_data), .write_enable(sdram_write_enable), .read_data(sdram_read_data),
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
