@@ -1,0 +1,33 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(ROOT)/build/tb
+RTL_LIST ?= $(ROOT)/rtl/files.f
+JOBS ?= 15
+
+TB_SOURCES := $(ROOT)/tb/prims/ecp5_prims.sv $(addprefix $(ROOT)/tb/,tb_config.sv drift_clock.sv \
+	rgmii_source.sv rgmii_sink.sv usb_host.sv sdram_model.sv tenorite_tb.sv)
+RTL_SOURCES := $(shell test -f $(RTL_LIST) && sed -e 's/\#.*//' $(RTL_LIST) | grep -v '^\s*-' | sed -e 's|^\s*||' -e 's|^\([^/]\)|$(ROOT)/\1|')
+BINARY := $(BUILD)/obj/Vtenorite_tb
+
+.PHONY: short full selftest build clean
+
+short: $(BINARY)
+	python3 $(ROOT)/tb/run.py --binary $(BINARY) --runs $(BUILD)/short --jobs $(JOBS)
+
+full: $(BINARY)
+	python3 $(ROOT)/tb/run.py --binary $(BINARY) --runs $(BUILD)/full --full --jobs $(JOBS)
+
+# the checker on a run made from the reference, clean and with planted faults
+selftest:
+	python3 -m pytest -q -p no:cacheprovider $(ROOT)/tb/test_check.py
+
+build: $(BINARY)
+
+$(BINARY): $(TB_SOURCES) $(RTL_SOURCES) $(RTL_LIST)
+	mkdir -p $(BUILD)
+	cd $(ROOT) && verilator --binary --timing -O3 --top-module tenorite_tb \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN \
+		--timescale 1ns/1ps -CFLAGS -O2 --build-jobs $(JOBS) -Mdir $(BUILD)/obj \
+		-f $(RTL_LIST) $(TB_SOURCES)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,685 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pickle
+import struct
+import sys
+import zlib
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tb"))
+
+import tenorite_model as tm  # noqa: E402
+import regmap as rm  # noqa: E402
+import scenarios  # noqa: E402,F401  (the plan pickle refers to its classes)
+
+PHY_RECEIVE_NS = 400
+PHY_TRANSMIT_NS = 200
+BOUND_NS = 3000
+COVERED = ("idle", "one ahead")
+CLASSES = ("idle", "one ahead", "third of a burst", "token wait", "during replay")
+
+FLAG_BANK, FLAG_GAPPED, FLAG_BUY, FLAG_SELL = 1, 2, 4, 8
+FLAG_SENT, FLAG_LIMIT, FLAG_BLOCKED = 16, 32, 64
+RESET_TOLERANCE_PS = 2_000_000
+CORE_RESET_QUIET_PS = 10_000_000
+
+
+class Failure(Exception):
+    pass
+
+
+class Result:
+    def __init__(self, name):
+        self.name = name
+        self.errors = []
+        self.lines = []
+        self.summary = {}
+
+    def error(self, text):
+        self.errors.append(text)
+
+    def info(self, text):
+        self.lines.append(text)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def read_lines(path):
+    if not path.exists():
+        raise Failure(f"missing file {path}")
+    return [line.split() for line in path.read_text().splitlines() if line.strip()]
+
+
+def parse_int(token, where):
+    try:
+        return int(token, 0) if token.startswith("0x") else int(token)
+    except ValueError:
+        raise Failure(f"unparsable number {token!r} in {where}")
+
+
+# simulation logs
+
+def load_usb(path):
+    usb = dict(responses=[], journal=[], resets=[], marks={}, mark_lines={}, start=None, end=None, dropped=[])
+    for fields in read_lines(path):
+        tag = fields[0]
+        try:
+            if tag == "A":
+                usb["responses"].append(dict(line=int(fields[1]), kind=int(fields[2]), tag=int(fields[3], 16),
+                                             status=int(fields[4], 16), data=int(fields[5], 16),
+                                             time=int(fields[6])))
+            elif tag == "J":
+                record = bytes(int(b, 16) for b in fields[2:])
+                if len(record) != 32:
+                    raise ValueError
+                usb["journal"].append((int(fields[1]), record))
+            elif tag == "X":
+                usb["resets"].append((int(fields[1]), int(fields[2]), int(fields[3])))
+            elif tag == "M":
+                usb["marks"][int(fields[1])] = int(fields[2])
+                usb["mark_lines"][int(fields[1])] = int(fields[3])
+            elif tag == "D":
+                usb["dropped"].append((int(fields[1]), int(fields[2])))
+            elif tag == "G":
+                usb["start"] = int(fields[1])
+            elif tag == "E":
+                usb["end"] = int(fields[1])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise Failure(f"unparsable line in {path}: {' '.join(fields)}")
+    if usb["start"] is None:
+        raise Failure(f"{path}: the feeds never started")
+    if usb["end"] is None:
+        raise Failure(f"{path}: the host script did not finish")
+    return usb
+
+
+def load_sent(path):
+    sent = dict(last={}, first={}, release=[], cut={}, stops=[])
+    for fields in read_lines(path):
+        try:
+            if fields[0] == "L":
+                sent["first"][int(fields[1])] = int(fields[2])
+                sent["last"][int(fields[1])] = int(fields[3])
+            elif fields[0] == "R":
+                sent["release"].append((int(fields[1]), int(fields[2]), int(fields[3])))
+            elif fields[0] == "C":
+                sent["cut"][int(fields[1])] = int(fields[3])
+            elif fields[0] == "S":
+                sent["stops"].append((int(fields[1]), int(fields[2])))
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise Failure(f"unparsable line in {path}: {' '.join(fields)}")
+    return sent
+
+
+def load_probe(path):
+    probe = []
+    for fields in read_lines(path):
+        if fields[0] != "P" or len(fields) != 13:
+            raise Failure(f"unparsable line in {path}: {' '.join(fields)}")
+        values = [int(v) for v in fields[1:]]
+        probe.append(dict(time=values[0], eval_no=values[1], as_of=values[2], instrument=values[3],
+                          bank=values[4], gapped=values[5], score=values[6], bid0=values[7],
+                          ask0=values[8], bid0_ok=values[9], ask0_ok=values[10], arrival=values[11]))
+    return probe
+
+
+def load_tx(path):
+    frames = []
+    for fields in read_lines(path):
+        if fields[0] != "O":
+            raise Failure(f"unparsable line in {path}: {' '.join(fields)}")
+        data = bytes(int(b, 16) for b in fields[5:])
+        if len(data) != int(fields[4]):
+            raise Failure(f"{path}: frame length field disagrees with its bytes")
+        frames.append(dict(first=int(fields[1]), last=int(fields[2]), ok=fields[3] == "1", data=data))
+    return frames
+
+
+def parse_journal(record):
+    as_of, eval_no, score, arrival, completion, instrument, flags, order_id = \
+        struct.unpack("<QIiIIBBxxI", record)
+    return dict(as_of=as_of, eval_no=eval_no, score=score, arrival=arrival, completion=completion,
+                instrument=instrument, flags=flags, order_id=order_id, reserved=record[26:28])
+
+
+def ip_bytes(text):
+    return bytes(int(part) for part in text.split("."))
+
+
+def parse_order(frame, template, result):
+    data = frame["data"]
+    where = f"order frame at {frame['first']} ps"
+    if not frame["ok"]:
+        result.error(f"{where}: bad FCS or TX_ER")
+        return None
+    if len(data) != 78:
+        result.error(f"{where}: {len(data)} bytes with FCS, expected 78")
+        return None
+    body = data[:-4]
+    if struct.pack("<I", zlib.crc32(body) & 0xFFFFFFFF) != data[-4:]:
+        result.error(f"{where}: FCS wrong")
+    if body[0:6] != template["dst_mac"] or body[6:12] != template["src_mac"] or body[12:14] != b"\x08\x00":
+        result.error(f"{where}: Ethernet header {body[:14].hex()}")
+    header = body[14:34]
+    if tm.feed.ipv4_checksum(header) != 0:
+        result.error(f"{where}: IPv4 header checksum wrong ({header.hex()})")
+    version, tos, total, ident, flags, ttl, proto = struct.unpack(">BBHHHBB", header[:10])
+    if (version, tos, total, ident, flags, ttl, proto) != (0x45, 0, 60, 0, 0x4000, 64, 17):
+        result.error(f"{where}: IPv4 fields {header[:10].hex()}")
+    if header[12:16] != ip_bytes(template["src_ip"]) or header[16:20] != ip_bytes(template["dst_ip"]):
+        result.error(f"{where}: IPv4 addresses {header[12:20].hex()}")
+    src_port, dst_port, length, checksum = struct.unpack(">HHHH", body[34:42])
+    if (src_port, dst_port, length, checksum) != (template["src_port"], template["dst_port"], 40, 0):
+        result.error(f"{where}: UDP header {body[34:42].hex()}")
+    order_id, instrument, side, reserved, quantity, price, as_of, score, tail = \
+        struct.unpack(">IHBBIiQiI", body[42:74])
+    if reserved or tail:
+        result.error(f"{where}: reserved payload bytes are not zero")
+    return dict(order_id=order_id, instrument=instrument, side=side, quantity=quantity, price=price,
+                as_of=as_of, score=score, first=frame["first"], last=frame["last"])
+
+
+# the check of one scenario
+
+class Reference:
+    def __init__(self, plan):
+        self.plan = plan
+        self.features = {}
+        self.scores = {}
+
+    def row(self, instrument, as_of):
+        return self.plan.rows.get((instrument, as_of))
+
+    def prepare(self, keys):
+        """Scores many (instrument, as_of, bank) at once, since one call costs a pass over every tree."""
+        wanted = sorted({k for k in keys if k not in self.scores and self.row(k[0], k[1]) is not None
+                         and k[2] in self.plan.images})
+        for bank in {k[2] for k in wanted}:
+            group = [k for k in wanted if k[2] == bank]
+            rows = [self.row(i, a) for i, a, _ in group]
+            values = tm.features.compute(rows, [i for i, _, _ in group])
+            for key, features, score in zip(group, values, self.plan.images[bank].score_many(values)):
+                self.features[key[:2]] = [int(v) for v in features]
+                self.scores[key] = int(score)
+
+    def score(self, instrument, as_of, bank):
+        key = (instrument, as_of, bank)
+        if key not in self.scores:
+            if (instrument, as_of) not in self.features:
+                self.features[(instrument, as_of)] = tm.features.features(self.row(instrument, as_of), instrument)
+            self.scores[key] = self.plan.images[bank].score(self.features[(instrument, as_of)])
+        return self.scores[key]
+
+
+def check_scenario(run, result, planted=None):
+    plan = pickle.loads((run / "stim" / "plan.pickle").read_bytes())
+    out = run / "out"
+    log = run / "sim.log"
+    if not log.exists():
+        raise Failure(f"missing file {log}")
+    text = log.read_text(errors="replace")
+    for line in text.splitlines():
+        if line.startswith("TB ERROR") or "%Error" in line or "%Fatal" in line:
+            result.error(line.strip())
+    if "TB END" not in text:
+        raise Failure("simulation did not reach its end (see sim.log)")
+
+    usb = load_usb(out / "usb.txt")
+    sent = {port: load_sent(out / f"sent_{port}.txt") for port in "abc"}
+    probe = load_probe(out / "probe.txt")
+    tx = {port: load_tx(out / f"tx_{port}.txt") for port in "abc"}
+    reference = Reference(plan)
+    if planted == "score":
+        original = reference.score
+
+        def wrong(instrument, as_of, bank):
+            return original(instrument, as_of, bank) + 1
+        reference.score = wrong
+
+    for port in "ab":
+        if tx[port]:
+            result.error(f"port {port.upper()} transmitted {len(tx[port])} frames")
+
+    # reset events after the feeds started
+    core_resets = [t for d, v, t in usb["resets"] if d == rm.DOMAINS.index("core") and v == 1]
+    tx_resets = [t for d, v, t in usb["resets"] if d == rm.DOMAINS.index("tx") and v == 1]
+    releases = defaultdict(list)
+    for domain, value, time in usb["resets"]:
+        if value == 0:
+            releases[domain].append(time)
+    for domain in plan.reset_domains:
+        if not releases[rm.DOMAINS.index(domain)]:
+            result.error(f"domain {domain} was never reset and released during traffic")
+
+    if usb["dropped"] and "usb" not in plan.reset_domains:
+        result.error(f"{len(usb['dropped'])} answers lost without a usb reset")
+
+    # journal records may be lost with the ring or the usb side of its crossing
+    journal_loss = []
+    for domain in ("sdram", "usb"):
+        number = rm.DOMAINS.index(domain)
+        for time in (t for d, v, t in usb["resets"] if d == number and v == 1):
+            after = [t for d, v, t in usb["resets"] if d == number and v == 0 and t >= time]
+            journal_loss.append((time - 50_000_000, (after[0] if after else time) + 20_000_000))
+
+    def epoch_of(time):
+        return sum(1 for t in core_resets if t <= time)
+
+    # frame timing at the pins
+    def frame_last(frame_id):
+        times = [sent[p]["last"][frame_id] for p in "ab" if frame_id in sent[p]["last"]]
+        return min(times) if times else None
+
+    for port in "abc":
+        for frame_id, release, start in sent[port]["release"]:
+            cycles = (start - release) / 8000.0
+            result.info(f"port {port.upper()} frame {frame_id} started {cycles:.2f} rx cycles after reset release")
+            if start - release > 12_000:
+                result.error(f"port {port.upper()}: first frame after the reset started {cycles:.1f} cycles late")
+
+    # evaluations seen at the scorer output
+    evaluations = {}
+    for entry in probe:
+        key = (epoch_of(entry["time"]), entry["eval_no"])
+        if key in evaluations:
+            result.error(f"evaluation {key} scored twice")
+        evaluations[key] = entry
+
+    # journal records in order, a new epoch where the number restarts
+    journal = {}
+    epoch = 0
+    previous = None
+    for time, record in usb["journal"]:
+        entry = parse_journal(record)
+        entry["time"] = time
+        if previous is not None and entry["eval_no"] <= previous:
+            if entry["eval_no"] == 0 and epoch < len(core_resets):
+                epoch += 1
+            else:
+                result.error(f"journal record {entry['eval_no']} after {previous}: out of order or repeated")
+        previous = entry["eval_no"]
+        if entry["reserved"] != b"\0\0":
+            result.error(f"journal record {entry['eval_no']}: reserved bytes set")
+        journal[(epoch, entry["eval_no"])] = entry
+
+    counters = {}
+    if 99 in usb["mark_lines"]:
+        tail = [r for r in usb["responses"] if r["line"] > usb["mark_lines"][99] and r["kind"] == 2]
+        names = list(rm.COUNTERS)
+        if len(tail) < len(names):
+            result.error(f"only {len(tail)} of {len(names)} counter reads answered")
+        for name, response in zip(names, tail):
+            counters[name] = response["data"] if response["status"] == 0 else None
+    else:
+        result.error("counter reads missing")
+
+    positions = {}
+    lines = usb["mark_lines"]
+    if 98 in lines and 99 in lines:
+        reads = [r for r in usb["responses"] if lines[98] < r["line"] < lines[99] and r["kind"] == 2]
+        for instrument, response in zip(sorted(plan.limits), reads):
+            positions[instrument] = signed(response["data"], 32) if response["status"] == 0 else None
+
+    dropped = counters.get("JOURNAL_DROPPED") or 0
+    epochs = sorted({k[0] for k in evaluations} | {k[0] for k in journal} | {0})
+
+    # every score against the reference
+    reference.prepare([(e["instrument"], e["as_of"], e["bank"]) for e in evaluations.values()] +
+                      [(r["instrument"], r["as_of"], r["flags"] & 1) for r in journal.values()])
+    mismatches = 0
+    for key in sorted(set(evaluations) | set(journal)):
+        seen = evaluations.get(key)
+        record = journal.get(key)
+        if seen is None:
+            seen = dict(record, bank=record["flags"] & 1, gapped=(record["flags"] >> 1) & 1)
+        elif record is not None:
+            same = (record["as_of"], record["instrument"], signed(record["score"], 32), record["flags"] & 3) == \
+                (seen["as_of"], seen["instrument"], seen["score"], seen["bank"] | (seen["gapped"] << 1))
+            if not same:
+                result.error(f"evaluation {key}: journal {record} disagrees with the scorer output {seen}")
+        instrument, as_of, bank = seen["instrument"], seen["as_of"], seen["bank"]
+        if as_of not in plan.applied.get(key[0], ()):
+            result.error(f"evaluation {key}: instrument {instrument} as of {as_of}, an update the reference "
+                         f"never applied")
+            continue
+        if reference.row(instrument, as_of) is None or plan.messages[as_of].instrument != instrument:
+            result.error(f"evaluation {key}: as-of {as_of} is not an update of instrument {instrument}")
+            continue
+        if bank not in plan.images:
+            result.error(f"evaluation {key}: bank {bank} holds no image")
+            continue
+        expected = reference.score(instrument, as_of, bank)
+        if seen["score"] != expected:
+            mismatches += 1
+            if mismatches <= 5:
+                row = reference.row(instrument, as_of)
+                result.error(f"evaluation {key}: instrument {instrument} as of {as_of} bank {bank} scored "
+                             f"{seen['score']}, reference {expected}; features "
+                             f"{tm.features.features(row, instrument)}")
+        if "bid0" in seen:
+            top = tm.top(reference.row(instrument, as_of))
+            got = (seen["bid0"], seen["ask0"], bool(seen["bid0_ok"]), bool(seen["ask0_ok"]))
+            if got != top:
+                result.error(f"evaluation {key}: top of book {got}, reference {top}")
+        if seen["gapped"] and instrument not in plan.unsettled:
+            result.error(f"evaluation {key}: instrument {instrument} gapped without any loss")
+    if mismatches > 5:
+        result.error(f"{mismatches} score mismatches in all")
+
+    # nothing missing, nothing extra, nothing repeated
+    for epoch in epochs:
+        numbers = sorted(n for e, n in evaluations if e == epoch)
+        if numbers and numbers != list(range(numbers[-1] + 1)):
+            holes = sorted(set(range(numbers[-1] + 1)) - set(numbers))
+            result.error(f"epoch {epoch}: evaluation numbers missing at the scorer output: {holes[:10]}")
+        in_journal = [n for e, n in journal if e == epoch]
+        missing = sorted(set(numbers) - set(in_journal))
+        if epoch < len(core_resets):
+            limit = core_resets[epoch] - CORE_RESET_QUIET_PS
+            missing = [n for n in missing if evaluations[(epoch, n)]["time"] < limit]
+        missing = [n for n in missing if not any(start <= evaluations[(epoch, n)]["time"] <= end
+                                                 for start, end in journal_loss)]
+        if len(missing) > dropped:
+            result.error(f"epoch {epoch}: {len(missing)} evaluations have no journal record "
+                         f"({dropped} dropped and counted), first {missing[:5]}")
+        extra = sorted(set(in_journal) - set(numbers))
+        if extra:
+            result.error(f"epoch {epoch}: journal records without a score at the scorer output: {extra[:5]}")
+
+    position_of = {chan: k for k, chan in enumerate(plan.order)}
+    for (epoch, instrument), final in sorted(plan.final.items()):
+        evaluated = [e["as_of"] for (n, _), e in evaluations.items()
+                     if n == epoch and e["instrument"] == instrument and e["as_of"] in position_of]
+        required = final
+        if epoch < len(core_resets):
+            cutoff = core_resets[epoch] - CORE_RESET_QUIET_PS
+            candidates = [c for c in plan.applied[epoch] if plan.messages[c].instrument == instrument and
+                          frame_last(plan.carrier[c]) is not None and frame_last(plan.carrier[c]) < cutoff]
+            if not candidates:
+                continue
+            required = max(candidates, key=lambda c: position_of[c])
+        if not evaluated or max(position_of[c] for c in evaluated) < position_of[required]:
+            result.error(f"epoch {epoch}: instrument {instrument} never evaluated at or after its update "
+                         f"{required}")
+
+    # decisions, positions and order ids, journal against the reference
+    windows = []
+    tx_reset_spans = []
+    for time in tx_resets:
+        after = [t for t in releases[rm.DOMAINS.index("tx")] if t >= time]
+        tx_reset_spans.append((time, after[0] if after else time))
+        windows.append((time - RESET_TOLERANCE_PS, (after[0] if after else time) + RESET_TOLERANCE_PS))
+    for epoch in range(1, len(core_resets) + 1):
+        enabled = usb["marks"].get(2)
+        windows.append((core_resets[epoch - 1] - RESET_TOLERANCE_PS,
+                        (enabled or usb["end"]) + RESET_TOLERANCE_PS))
+
+    def in_window(time):
+        return any(start <= time <= end for start, end in windows)
+
+    # a record lost with the journal ring still decided an order, so the reference decides it
+    lost_records = {key for key, entry in evaluations.items() if key not in journal and
+                    any(start <= entry["time"] <= end for start, end in journal_loss)}
+
+    expected_orders = {}
+    for epoch in epochs:
+        position = defaultdict(int)
+        next_id = 1
+        for key in sorted(k for k in set(journal) | lost_records if k[0] == epoch):
+            record = journal.get(key)
+            lost = record is None
+            if lost:
+                seen = evaluations[key]
+                record = dict(instrument=seen["instrument"], as_of=seen["as_of"], score=seen["score"] & 0xFFFFFFFF,
+                              flags=seen["bank"] | (seen["gapped"] << 1), order_id=0, time=seen["time"])
+            else:
+                seen = evaluations.get(key, record)
+            instrument, as_of = record["instrument"], record["as_of"]
+            bank = record["flags"] & 1
+            if reference.row(instrument, as_of) is None or bank not in plan.images:
+                continue
+            score = signed(record["score"], 32)
+            buy_trigger, sell_trigger = (int(v) for v in plan.images[bank].triggers[instrument])
+            buy, sell = score >= buy_trigger, score <= sell_trigger
+            if lost:
+                record["flags"] |= (FLAG_BUY if buy else 0) | (FLAG_SELL if sell else 0)
+            flags = record["flags"]
+            where = f"journal record {key} (instrument {instrument}, as of {as_of})"
+            if bool(flags & FLAG_BUY) != buy or bool(flags & FLAG_SELL) != sell:
+                result.error(f"{where}: trigger flags {flags:#04x}, score {score} against buy {buy_trigger} "
+                             f"sell {sell_trigger}")
+                continue
+            outcome = flags & (FLAG_SENT | FLAG_LIMIT | FLAG_BLOCKED)
+            if not (buy or sell):
+                if outcome or record["order_id"]:
+                    result.error(f"{where}: outcome {flags:#04x} without a trigger")
+                continue
+            enable, quantity, limit = plan.limits.get(instrument, (0, 0, 0))
+            bid0, ask0, bid0_ok, ask0_ok = tm.top(reference.row(instrument, as_of))
+            blocked = bool(flags & FLAG_GAPPED) or not enable
+            empty_level = not (ask0_ok if buy else bid0_ok)
+            signed_quantity = quantity if buy else -quantity
+            limited = abs(position[instrument] + signed_quantity) > limit
+            # an empty opposite level sets none of the outcome bits
+            want = FLAG_BLOCKED if blocked else 0 if empty_level else FLAG_LIMIT if limited else FLAG_SENT
+            if lost:
+                outcome = want
+                record["order_id"] = next_id if want == FLAG_SENT else 0
+            allowed = {want}
+            if in_window(seen.get("time", record["time"])):
+                allowed.add(FLAG_BLOCKED)
+            if outcome not in allowed:
+                result.error(f"{where}: outcome {flags:#04x}, expected {want:#04x} (position "
+                             f"{position[instrument]}, quantity {quantity}, limit {limit})")
+                continue
+            if outcome == FLAG_SENT:
+                if record["order_id"] != next_id:
+                    result.error(f"{where}: order id {record['order_id']}, expected {next_id}")
+                next_id = record["order_id"] + 1
+                position[instrument] += signed_quantity
+                expected_orders[(epoch, record["order_id"])] = dict(
+                    instrument=instrument, side=0 if buy else 1, quantity=quantity,
+                    price=ask0 if buy else bid0, as_of=as_of, score=score,
+                    time=seen.get("time"), eval_no=key[1])
+            elif record["order_id"]:
+                result.error(f"{where}: order id {record['order_id']} without an order")
+
+    last_position = {}
+    last = max(epochs)
+    for (epoch, _), want in expected_orders.items():
+        if epoch == last:
+            last_position[want["instrument"]] = last_position.get(want["instrument"], 0) + \
+                (want["quantity"] if want["side"] == 0 else -want["quantity"])
+    for instrument, value in positions.items():
+        if value != last_position.get(instrument, 0):
+            result.error(f"POSITION of instrument {instrument} reads {value}, the journal's orders make "
+                         f"{last_position.get(instrument, 0)}")
+
+    # orders on the port C pins
+    wire = {}
+    for frame in tx["c"]:
+        order = parse_order(frame, plan.template, result)
+        if order is None:
+            continue
+        key = (epoch_of(order["first"]), order["order_id"])
+        if key in wire:
+            result.error(f"order id {order['order_id']} sent twice")
+        wire[key] = order
+    for key, order in sorted(wire.items()):
+        want = expected_orders.get(key)
+        if want is None:
+            result.error(f"order {key} on port C without a journal record that sent it")
+            continue
+        fields = ("instrument", "side", "quantity", "price", "as_of", "score")
+        if tuple(order[f] for f in fields) != tuple(want[f] for f in fields):
+            result.error(f"order {key}: {[order[f] for f in fields]}, expected {[want[f] for f in fields]}")
+    for key, want in sorted(expected_orders.items()):
+        if key in wire:
+            continue
+        time = want["time"]
+        # orders decided while the order fifo is held in reset are discarded, never sent late
+        excused = time is not None and (any(t - RESET_TOLERANCE_PS <= time <= t + 500_000 for t in core_resets)
+                                        or any(t - RESET_TOLERANCE_PS <= time <= release + 1_000_000
+                                               for t, release in tx_reset_spans))
+        if not excused:
+            result.error(f"order {key} (evaluation {want['eval_no']}) recorded as sent but not on port C")
+
+    # wire-to-wire latency
+    worst = {}
+    counts = defaultdict(int)
+    for key, order in wire.items():
+        if key not in expected_orders:
+            continue
+        chan = order["as_of"]
+        label = plan.latency_class.get(chan, "unclassified")
+        last = frame_last(plan.carrier.get(chan, -1))
+        if last is None:
+            continue
+        latency = (order["first"] - last) / 1000.0 + PHY_RECEIVE_NS + PHY_TRANSMIT_NS
+        counts[label] += 1
+        worst[label] = max(worst.get(label, 0.0), latency)
+    for label in CLASSES + ("unclassified",):
+        if label in worst:
+            pins = worst[label] - PHY_RECEIVE_NS - PHY_TRANSMIT_NS
+            result.info(f"latency {label:>16}: {counts[label]:4d} orders, worst {pins:6.0f} ns at the pins, "
+                        f"{worst[label]:6.0f} ns with PHY allowances")
+    missed = [c for c, label in plan.latency_class.items() if label in COVERED and
+              not any(o["as_of"] == c for o in wire.values())]
+    if missed:
+        result.error(f"{len(missed)} latency messages of the covered class produced no order, first {missed[:3]}")
+    covered = max((worst[label] for label in COVERED if label in worst), default=None)
+    if covered is not None:
+        result.summary["covered_ns"] = covered
+        result.info(f"covered class worst {covered:.0f} ns against {BOUND_NS} ns: "
+                    f"{'met' if covered <= BOUND_NS else 'missed'}")
+        if covered > BOUND_NS:
+            result.error(f"covered class worst latency {covered:.0f} ns exceeds {BOUND_NS} ns")
+    result.summary["latency"] = {label: [counts[label], worst[label]] for label in worst}
+
+    # delays after a loss
+    for check in plan.delay_checks:
+        base = usb["start"] + check["after"] * 1000
+        # a message of an instrument that a loss left gapped raises no evaluation
+        applied = set().union(*plan.applied.values()) if plan.applied else set()
+        chans = [c for c in plan.order if plan.carrier.get(c) and frame_last(plan.carrier[c]) is not None
+                 and frame_last(plan.carrier[c]) >= base and c in applied]
+        if not chans:
+            result.error(f"no traffic after {check['what']}")
+            continue
+        chan = chans[0]
+        done = [e["time"] for e in evaluations.values() if e["as_of"] in position_of
+                and position_of[e["as_of"]] >= position_of[chan]]
+        delay = (min(done) - frame_last(plan.carrier[chan])) / 1000.0 if done else None
+        result.info(f"delay after {check['what']}: {delay} ns")
+        if delay is None or delay > check["limit_ns"]:
+            result.error(f"{check['what']}: first evaluation after {delay} ns, limit {check['limit_ns']} ns")
+
+    # counters
+    last_epoch = max(epochs)
+    if counters:
+        result.info("counters: " + ", ".join(f"{k}={v}" for k, v in counters.items() if v))
+        requests, conflated, admitted = (counters.get(n) for n in
+                                         ("SCHED_REQUESTS", "SCHED_CONFLATED", "SCHED_ADMITTED"))
+        if None in (requests, conflated, admitted):
+            result.error("scheduler counters not readable")
+        else:
+            if requests != conflated + admitted:
+                result.error(f"requests {requests} != conflated {conflated} + admitted {admitted}")
+            scored = sum(1 for e, _ in evaluations if e == last_epoch)
+            if admitted != scored:
+                result.error(f"{admitted} admissions counted, {scored} evaluations seen")
+            applied = len(plan.applied.get(last_epoch, ()))
+            if requests != applied:
+                result.error(f"{requests} evaluation requests counted, the reference applied {applied} updates")
+        sent_count = sum(1 for e, _ in expected_orders if e == last_epoch)
+        if counters.get("ORDERS_SENT") != sent_count:
+            result.error(f"ORDERS_SENT {counters.get('ORDERS_SENT')}, journal shows {sent_count}")
+        for name, value in plan.checked_counters.items():
+            total = sum(counters.get(part) or 0 for part in name.split("+"))
+            if total != value:
+                result.error(f"counter {name} = {total}, expected {value}")
+    if counters:
+        frames_c = [t for t in sent["c"]["first"].values()]
+        rx_c_release = releases[rm.DOMAINS.index("rx_c")]
+        if rx_c_release:
+            frames_c = [t for t in frames_c if t > rx_c_release[-1]]
+        if counters.get("C_FRAMES_GOOD") != len(frames_c):
+            result.error(f"C_FRAMES_GOOD {counters.get('C_FRAMES_GOOD')}, {len(frames_c)} frames sent to port C "
+                         f"since its last reset")
+    if getattr(plan, "rate", None):
+        # admissions in the middle of the traffic, away from the full bucket at the start and the drain at the end
+        span = plan.rate["span_ns"] * 1000
+        start = usb["start"] + 5_000_000 + span // 10
+        end = usb["start"] + 5_000_000 + span * 9 // 10
+        count = sum(1 for e in evaluations.values() if start <= e["time"] < end)
+        rate = count / ((end - start) * 1e-12)
+        cap = 93.75e6 / 187
+        result.info(f"admissions {count} in {(end - start) / 1e9:.3f} ms = {rate:,.0f}/s against a cap of "
+                    f"{cap:,.0f}/s, conflated {counters.get('SCHED_CONFLATED')} of {counters.get('SCHED_REQUESTS')}")
+        result.summary["rate"] = rate
+        if abs(rate / cap - 1) > 0.005:
+            result.error(f"admission rate {rate:,.0f}/s is not at the cap")
+
+    result.summary.update(evaluations=len(evaluations), journal=len(journal), orders=len(wire),
+                          counters=counters)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", type=Path)
+    parser.add_argument("--plant", choices=["score"], help="corrupt the reference to show the check fails")
+    parser.add_argument("--summary", type=Path)
+    args = parser.parse_args()
+    passed = failed = 0
+    summary = {}
+    for run in args.runs:
+        result = Result(run.name)
+        try:
+            check_scenario(run, result, args.plant)
+        except Failure as problem:
+            result.error(str(problem))
+        except Exception as problem:
+            result.error(f"checker crashed: {type(problem).__name__}: {problem}")
+        for line in result.lines:
+            print(f"  {run.name}: {line}")
+        for line in result.errors[:20]:
+            print(f"  {run.name}: ERROR {line}")
+        if len(result.errors) > 20:
+            print(f"  {run.name}: ... {len(result.errors) - 20} more errors")
+        status = "FAIL" if result.errors else "PASS"
+        print(f"{status} {run.name}")
+        summary[run.name] = dict(status=status, errors=result.errors[:20], **result.summary)
+        if result.errors:
+            failed += 1
+        else:
+            passed += 1
+    table = defaultdict(lambda: [0, 0.0])
+    for entry in summary.values():
+        for label, (count, worst) in entry.get("latency", {}).items():
+            table[label][0] += count
+            table[label][1] = max(table[label][1], worst)
+    if table:
+        print("class             orders  worst at pins  worst with PHY allowances")
+        for label in CLASSES + ("unclassified",):
+            if label in table:
+                count, worst = table[label]
+                print(f"{label:<16}  {count:6d}  {worst - PHY_RECEIVE_NS - PHY_TRANSMIT_NS:10.0f} ns  {worst:10.0f} ns")
+    if args.summary:
+        args.summary.write_text(json.dumps(summary, indent=1, default=str))
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

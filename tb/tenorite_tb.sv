@@ -1,0 +1,148 @@
+`timescale 1ns / 1ps
+
+// probe points inside tenorite_top, one macro each
+`ifndef TB_SCORE_SCOPE
+`define TB_SCORE_SCOPE dut.core
+`endif
+`ifndef TB_RESET_SCOPE
+`define TB_RESET_SCOPE dut
+`endif
+
+module tenorite_tb;
+
+  import tenorite_pkg::*;
+
+  logic        clk_25m;
+  logic        rst_btn_n;
+  logic [3:0]  led;
+  logic        usb_siwu_n;
+
+  logic        rgmii_a_rxc, rgmii_a_rx_ctl, rgmii_a_txc, rgmii_a_tx_ctl;
+  logic [3:0]  rgmii_a_rxd, rgmii_a_txd;
+  logic        rgmii_b_rxc, rgmii_b_rx_ctl, rgmii_b_txc, rgmii_b_tx_ctl;
+  logic [3:0]  rgmii_b_rxd, rgmii_b_txd;
+  logic        rgmii_c_rxc, rgmii_c_rx_ctl, rgmii_c_txc, rgmii_c_tx_ctl;
+  logic [3:0]  rgmii_c_rxd, rgmii_c_txd;
+  logic        phy_mdc;
+  wire         phy_mdio;
+  logic [2:0]  phy_rst_n;
+
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba, sdram_dqm;
+  logic [12:0] sdram_a;
+  wire  [15:0] sdram_dq;
+
+  logic        usb_clkout, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
+  wire  [7:0]  usb_data;
+
+  logic [6:0]  domain_reset;
+  logic        go, finished;
+  logic        done_a, done_b, done_c;
+
+  // oscillator, 25 MHz with its own offset and wander
+  drift_clock #(.PERIOD_NS(40.0), .PPM(30.0), .WANDER_PPM(20.0), .WANDER_US(90.0), .PHASE_NS(7.0)) u_oscillator (
+    .clk(clk_25m)
+  );
+
+  tenorite_top dut (
+    .clk_25m(clk_25m), .rst_btn_n(rst_btn_n), .led(led), .usb_siwu_n(usb_siwu_n),
+    .rgmii_a_rxc(rgmii_a_rxc), .rgmii_a_rx_ctl(rgmii_a_rx_ctl), .rgmii_a_rxd(rgmii_a_rxd),
+    .rgmii_a_txc(rgmii_a_txc), .rgmii_a_tx_ctl(rgmii_a_tx_ctl), .rgmii_a_txd(rgmii_a_txd),
+    .rgmii_b_rxc(rgmii_b_rxc), .rgmii_b_rx_ctl(rgmii_b_rx_ctl), .rgmii_b_rxd(rgmii_b_rxd),
+    .rgmii_b_txc(rgmii_b_txc), .rgmii_b_tx_ctl(rgmii_b_tx_ctl), .rgmii_b_txd(rgmii_b_txd),
+    .rgmii_c_rxc(rgmii_c_rxc), .rgmii_c_rx_ctl(rgmii_c_rx_ctl), .rgmii_c_rxd(rgmii_c_rxd),
+    .rgmii_c_txc(rgmii_c_txc), .rgmii_c_tx_ctl(rgmii_c_tx_ctl), .rgmii_c_txd(rgmii_c_txd),
+    .phy_mdc(phy_mdc), .phy_mdio(phy_mdio), .phy_rst_n(phy_rst_n),
+    .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
+    .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
+    .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
+    .usb_clkout(usb_clkout), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n)
+  );
+
+  assign domain_reset = {`TB_RESET_SCOPE.rst_usb, `TB_RESET_SCOPE.rst_sdram, `TB_RESET_SCOPE.rst_core,
+                         `TB_RESET_SCOPE.rst_tx, `TB_RESET_SCOPE.rst_rx_c, `TB_RESET_SCOPE.rst_rx_b,
+                         `TB_RESET_SCOPE.rst_rx_a};
+
+  // feed PHYs, receive side of the card
+  rgmii_source #(.NAME("a"), .PPM(85.0), .WANDER_PPM(12.0), .PHASE_NS(1.3)) u_feed_a (
+    .go(go), .domain_reset(domain_reset[0]),
+    .rxc(rgmii_a_rxc), .rx_ctl(rgmii_a_rx_ctl), .rxd(rgmii_a_rxd), .done(done_a)
+  );
+  rgmii_source #(.NAME("b"), .PPM(-95.0), .WANDER_PPM(10.0), .PHASE_NS(2.9)) u_feed_b (
+    .go(go), .domain_reset(domain_reset[1]),
+    .rxc(rgmii_b_rxc), .rx_ctl(rgmii_b_rx_ctl), .rxd(rgmii_b_rxd), .done(done_b)
+  );
+  rgmii_source #(.NAME("c"), .PPM(40.0), .WANDER_PPM(15.0), .PHASE_NS(0.4)) u_feed_c (
+    .go(go), .domain_reset(domain_reset[2]),
+    .rxc(rgmii_c_rxc), .rx_ctl(rgmii_c_rx_ctl), .rxd(rgmii_c_rxd), .done(done_c)
+  );
+
+  // transmit side of the card
+  rgmii_sink #(.NAME("a")) u_tx_a (.txc(rgmii_a_txc), .tx_ctl(rgmii_a_tx_ctl), .txd(rgmii_a_txd));
+  rgmii_sink #(.NAME("b")) u_tx_b (.txc(rgmii_b_txc), .tx_ctl(rgmii_b_tx_ctl), .txd(rgmii_b_txd));
+  rgmii_sink #(.NAME("c")) u_tx_c (.txc(rgmii_c_txc), .tx_ctl(rgmii_c_tx_ctl), .txd(rgmii_c_txd));
+
+  usb_host #(.PPM(-60.0), .WANDER_PPM(25.0)) u_host (
+    .clkout(usb_clkout), .data(usb_data), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
+    .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n),
+    .domain_reset(domain_reset), .feeds_done(done_a && done_b && done_c), .go(go), .finished(finished)
+  );
+
+  sdram_model u_sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq),
+    .controller_reset(domain_reset[5])
+  );
+
+  // scorer output
+  int probe_fd;
+`ifndef TB_NO_SCORE_PROBE
+  always @(posedge `TB_RESET_SCOPE.clk_core)
+    if (`TB_SCORE_SCOPE.score_valid && `TB_SCORE_SCOPE.score_ready)
+      $fdisplay(probe_fd, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                longint'($realtime * 1000.0), `TB_SCORE_SCOPE.score_meta.eval_no, `TB_SCORE_SCOPE.score_meta.as_of,
+                `TB_SCORE_SCOPE.score_meta.instrument, `TB_SCORE_SCOPE.score_meta.bank,
+                `TB_SCORE_SCOPE.score_meta.gapped, $signed(`TB_SCORE_SCOPE.score),
+                $signed(`TB_SCORE_SCOPE.score_top.bid0), $signed(`TB_SCORE_SCOPE.score_top.ask0),
+                `TB_SCORE_SCOPE.score_top.bid0_ok, `TB_SCORE_SCOPE.score_top.ask0_ok,
+                `TB_SCORE_SCOPE.score_meta.arrival_ts);
+`endif
+
+  // reset pin, run control
+  initial begin
+    string out;
+    longint timeout_us;
+    int errors;
+    out = tb_config::out_dir();
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 20000;
+    probe_fd = $fopen({out, "/probe.txt"}, "w");
+    if (probe_fd == 0) $fatal(1, "tenorite_tb: cannot write %s/probe.txt", out);
+    rst_btn_n = 1'b0;
+    #(2000.0);
+    rst_btn_n = 1'b1;
+
+    fork
+      begin
+        wait (finished);
+        #(2000.0);
+      end
+      begin
+        #(real'(timeout_us) * 1000.0);
+        $display("TB ERROR tenorite_tb: time-out after %0d us, %0d bytes to the card and %0d answers outstanding",
+                 timeout_us, u_host.to_card.size(), u_host.outstanding.size());
+        $fflush();
+        $fatal(1, "tenorite_tb: time-out");
+      end
+    join_any
+
+    errors = u_host.errors + u_sdram.errors + u_tx_a.errors + u_tx_b.errors + u_tx_c.errors;
+    $fflush(probe_fd);
+    $display("TB END %0d ps, errors %0d (host %0d, sdram %0d, sinks %0d), sdram commands %0d refreshes %0d",
+             longint'($realtime * 1000.0), errors, u_host.errors, u_sdram.errors,
+             u_tx_a.errors + u_tx_b.errors + u_tx_c.errors, u_sdram.commands, u_sdram.refreshes);
+    if (errors != 0) $fatal(1, "tenorite_tb: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

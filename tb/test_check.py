@@ -1,0 +1,136 @@
+import struct
+import sys
+import zlib
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import check  # noqa: E402
+import regmap as rm  # noqa: E402
+import scenarios  # noqa: E402
+import tenorite_model as tm  # noqa: E402
+
+
+def ideal_run(folder, name, fault=None):
+    """Writes the logs that a correct card would leave for scenario name."""
+    builder = scenarios.BUILDERS[name](True, 3)
+    builder.write(folder / "stim")
+    plan = builder.plan
+    out = folder / "out"
+    out.mkdir(parents=True)
+    reference = check.Reference(plan)
+    start = 1_000_000_000
+
+    # frames at the pins, A and B at their scheduled times
+    sent = {"a": [], "b": [], "c": []}
+    last_bit = {}
+    for frame_id, frame in plan.frames.items():
+        for port, at in frame["times"].items():
+            first = start + at * 1000
+            last = first + (8 + frame["bytes"]) * 8000
+            sent[port].append(f"L {frame_id} {first} {last}")
+            last_bit[frame_id] = min(last_bit.get(frame_id, last), last)
+    for port, lines in sent.items():
+        (out / f"sent_{port}.txt").write_text("".join(line + "\n" for line in lines))
+
+    # one evaluation per applied update, 1.5 us after its frame
+    probe, journal, orders = [], [], []
+    position = {}
+    next_id = 1
+    chans = sorted(plan.applied[0], key=plan.order.index)
+    reference.prepare([(plan.messages[c].instrument, c, 1) for c in chans])
+    for eval_no, chan in enumerate(chans):
+        msg = plan.messages[chan]
+        instrument = msg.instrument
+        time = last_bit[plan.carrier[chan]] + 1_500_000
+        score = reference.score(instrument, chan, 1)
+        if fault == "score" and eval_no == 7:
+            score += 1
+        bid0, ask0, bid0_ok, ask0_ok = tm.top(reference.row(instrument, chan))
+        probe.append(f"P {time} {eval_no} {chan} {instrument} 1 0 {score} {bid0} {ask0} {int(bid0_ok)} "
+                     f"{int(ask0_ok)} 0")
+        buy_trigger, sell_trigger = (int(v) for v in plan.images[1].triggers[instrument])
+        buy, sell = score >= buy_trigger, score <= sell_trigger
+        flags = 1 | (4 if buy else 0) | (8 if sell else 0)
+        order_id = 0
+        if buy or sell:
+            enable, quantity, limit = plan.limits[instrument]
+            signed_quantity = quantity if buy else -quantity
+            if not enable:
+                flags |= 64
+            elif not (ask0_ok if buy else bid0_ok):
+                pass
+            elif abs(position.get(instrument, 0) + signed_quantity) > limit:
+                flags |= 32
+            else:
+                flags |= 16
+                position[instrument] = position.get(instrument, 0) + signed_quantity
+                order_id = next_id
+                next_id += 1
+                if fault != "lost order" or order_id != 2:
+                    payload = struct.pack(">IHBBIiQiI", order_id, instrument, 0 if buy else 1, 0, quantity,
+                                          ask0 if buy else bid0, chan, score, 0)
+                    frame = tm.feed.udp_frame(payload, plan.template["dst_mac"], plan.template["src_mac"],
+                                              plan.template["src_ip"], plan.template["dst_ip"],
+                                              plan.template["src_port"], plan.template["dst_port"])
+                    if fault == "checksum" and order_id == 1:
+                        frame = frame[:24] + bytes([frame[24] ^ 1]) + frame[25:-4]
+                        frame += struct.pack("<I", zlib.crc32(frame) & 0xFFFFFFFF)
+                    orders.append(f"O {time + 500_000} {time + 1_100_000} 1 {len(frame)} {frame.hex(' ')}")
+        record = struct.pack("<QIiIIBBxxI", chan, eval_no, score, 0, 0, instrument, flags, order_id)
+        journal.append(f"J {time + 900_000} " + record.hex(" "))
+    if fault == "extra evaluation":
+        probe.append(probe[-1].replace(f" {len(chans) - 1} ", f" {len(chans)} ", 1))
+    (out / "probe.txt").write_text("".join(line + "\n" for line in probe))
+    (out / "tx_c.txt").write_text("".join(line + "\n" for line in orders))
+    (out / "tx_a.txt").write_text("")
+    (out / "tx_b.txt").write_text("")
+
+    # host log: start, journal, counters, end
+    counters = dict.fromkeys(rm.COUNTERS, 0)
+    counters.update(SCHED_REQUESTS=len(chans), SCHED_ADMITTED=len(chans), ORDERS_SENT=next_id - 1,
+                    JOURNAL_WRITTEN=len(chans))
+    for name_sum, value in plan.checked_counters.items():
+        counters[name_sum.split("+")[0]] = value
+    end = start + 10**9
+    usb = [f"G {start}"] + journal + [f"M 99 {end} 1000"]
+    usb += [f"A {1001 + k} 2 a1 00 {counters[name]:08x} {end + k}" for k, name in enumerate(rm.COUNTERS)]
+    usb += [f"E {end + 1000} 0 {len(journal)}"]
+    (out / "usb.txt").write_text("".join(line + "\n" for line in usb))
+    (folder / "sim.log").write_text("TB END 0 ps, errors 0\n")
+
+
+def run_check(folder, planted=None):
+    result = check.Result(folder.name)
+    check.check_scenario(folder, result, planted)
+    return result
+
+
+@pytest.mark.parametrize("name", ["skew_duplicates", "burst_frames"])
+def test_ideal_run_passes(tmp_path, name):
+    ideal_run(tmp_path / name, name)
+    result = run_check(tmp_path / name)
+    assert result.errors == []
+
+
+@pytest.mark.parametrize("fault, text", [("score", "scored"), ("lost order", "not on port C"),
+                                         ("checksum", "checksum"), ("extra evaluation", "admissions")])
+def test_planted_fault_fails(tmp_path, fault, text):
+    ideal_run(tmp_path / "burst_frames", "burst_frames", fault)
+    result = run_check(tmp_path / "burst_frames")
+    assert any(text in error for error in result.errors), result.errors
+
+
+def test_wrong_reference_fails(tmp_path):
+    ideal_run(tmp_path / "burst_frames", "burst_frames")
+    result = run_check(tmp_path / "burst_frames", planted="score")
+    assert any("scored" in error for error in result.errors)
+
+
+def test_missing_log_fails(tmp_path):
+    ideal_run(tmp_path / "burst_frames", "burst_frames")
+    (tmp_path / "burst_frames" / "out" / "probe.txt").unlink()
+    with pytest.raises(check.Failure):
+        run_check(tmp_path / "burst_frames")
