@@ -1,0 +1,964 @@
+module book
+  import tenorite_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  msg_t         msg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         msg_valid,
+  output logic         msg_ready,
+  input  logic         session_restart,
+
+  output logic         req_valid,
+  output logic [7:0]   req_instrument,
+
+  input  logic         row_req_valid,
+  output logic         row_req_ready,
+  input  logic [7:0]   row_req_instrument,
+  output logic         row_valid,
+  output logic [2:0]   row_beat,
+  output logic [127:0] row_data,
+
+  input  logic         reg_valid,
+  output logic         reg_ready,
+  input  logic         reg_write,
+  input  logic [5:0]   reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_rvalid,
+  output logic [31:0]  reg_rdata,
+  output logic         reg_rerr
+);
+
+  localparam int BUFFER_ENTRIES = 170;
+  localparam int STAGING_WORDS = 25;
+  localparam logic [31:0] RESET_STATUS = 32'h8002_0000;
+
+  typedef struct packed {
+    logic [63:0] chan_seq;
+    logic [31:0] inst_seq;
+    logic [31:0] price;
+    logic [31:0] qty;
+    logic [23:0] arrival_ts;
+    logic [1:0]  kind;
+    logic        side;
+    logic [1:0]  level;
+  } update_t;
+
+  typedef enum logic [2:0] {IDLE, READ, LATCH, CALC, WRITE, ROW} state_t;
+  typedef enum logic [2:0] {OP_LIVE, OP_DIVERT, OP_REPLAY, OP_COMMIT, OP_CLOSE} op_t;
+  typedef enum logic [2:0] {
+    ACT_NONE, ACT_NOTE, ACT_LEVEL, ACT_TRADE, ACT_CLEAR, ACT_COMMIT, ACT_CLOSE
+  } action_t;
+
+  function automatic logic [1:0] rotation(input logic [2:0] beat);
+    return beat[2] ? 2'd0 : beat[1:0];
+  endfunction
+
+  function automatic logic [4:0] word_index(input logic [1:0] ram, input logic [2:0] beat);
+    return {beat, 2'(ram - rotation(beat))};
+  endfunction
+
+  function automatic logic [31:0] sat24(input logic [31:0] value);
+    return (value > 32'h00FF_FFFF) ? 32'h00FF_FFFF : value;
+  endfunction
+
+  // a after b in modulo-2^32 sequence order
+  function automatic logic later(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] difference;
+    difference = a - b;
+    return !difference[31] && difference != 32'd0;
+  endfunction
+
+  function automatic logic [31:0] counted(input logic [31:0] counts, input logic trade);
+    logic [15:0] updates, trades;
+    updates = (counts[15:0] == 16'hFFFF) ? counts[15:0] : counts[15:0] + 16'd1;
+    trades = (trade && counts[31:16] != 16'hFFFF) ? counts[31:16] + 16'd1 : counts[31:16];
+    return {trades, updates};
+  endfunction
+
+  state_t  state;
+  op_t     op;
+  action_t action;
+  logic [7:0] op_instrument;
+  update_t current;
+  logic [2:0] slot;
+  logic [2:0] last_slot;
+  logic [2:0] row_count;
+  logic       init_active;
+  logic [9:0] init_count;
+
+  // row RAMs
+
+  logic        a_write [4];
+  logic        b_write [4];
+  logic [2:0]  a_beat [4];
+  logic [2:0]  b_beat [4];
+  logic [31:0] a_wdata [4];
+  logic [31:0] b_wdata [4];
+  logic [31:0] a_rdata [4];
+  logic [31:0] b_rdata [4];
+  logic [7:0]  ram_instrument;
+
+  for (genvar r = 0; r < 4; r++) begin : g_row_ram
+    book_tdp_ram #(.WIDTH(32), .DEPTH(2048)) u_ram (
+      .clk,
+      .a_write(a_write[r]),
+      .a_addr({ram_instrument, a_beat[r]}),
+      .a_wdata(a_wdata[r]),
+      .a_rdata(a_rdata[r]),
+      .b_write(b_write[r]),
+      .b_addr({ram_instrument, b_beat[r]}),
+      .b_wdata(b_wdata[r]),
+      .b_rdata(b_rdata[r])
+    );
+  end
+
+  // rebuild state
+
+  logic        rebuild_open;
+  logic [7:0]  rebuild_instrument;
+  logic        commit_pending;
+  logic        rebuild_committed;
+  logic        rebuild_aborted;
+  logic        rebuild_restart;
+  logic        rebuild_overflow;
+  logic        rebuild_broken;
+  logic        rebuild_mismatch;
+  logic        rebuild_closed;
+  logic        rebuild_cleared;
+  logic        rebuild_used;
+  logic [31:0] rebuild_base;
+  logic [31:0] rebuild_last;
+  logic [31:0] rebuild_first_seq;
+  logic [31:0] rebuild_last_seq;
+  logic        doomed;
+  logic        open_write;
+
+  assign doomed = rebuild_aborted | rebuild_restart | rebuild_overflow | rebuild_broken;
+  assign open_write = reg_valid && reg_write && reg_addr == 6'h20 && !rebuild_open;
+
+  // staging row, one small RAM per row RAM so that a commit writes a beat a cycle
+
+  logic        staging_write;
+  logic [1:0]  staging_ram;
+  logic [2:0]  staging_beat;
+  logic [2:0]  staging_addr;
+  logic [31:0] staging_read [4];
+
+  assign staging_write = reg_valid && reg_write && reg_addr < 6'(STAGING_WORDS) && !commit_pending;
+  assign staging_beat = reg_addr[4:2];
+  assign staging_ram = 2'(reg_addr[1:0] + rotation(staging_beat));
+  assign staging_addr = (state == WRITE) ? slot : 3'd6;
+
+  for (genvar r = 0; r < 4; r++) begin : g_staging
+    logic [31:0] memory [8];
+
+    always_ff @(posedge clk)
+      if (staging_write && staging_ram == 2'(r))
+        memory[staging_beat] <= reg_wdata;
+
+    assign staging_read[r] = memory[staging_addr];
+  end
+
+  // restart marks, one bit per instrument, set by a 16-cycle sweep
+
+  logic [15:0] restart_marks [16];
+  logic        sweep_active;
+  logic [3:0]  sweep_word;
+  logic [15:0] mark_word;
+  logic        mark_bit;
+  logic        mark_clear;
+  logic        restart_during_op;
+  logic        pending_sample;
+
+  assign mark_word = restart_marks[op_instrument[7:4]];
+  assign mark_bit = mark_word[op_instrument[3:0]];
+
+  // rebuild buffer
+
+  logic [7:0]       buffer_count;
+  logic [8:0]       write_base;
+  logic [8:0]       read_base;
+  logic [1:0]       append_step;
+  update_t          append_update;
+  logic [2:0]       fetch_step;
+  logic             head_valid;
+  update_t          head;
+  logic [2:0][71:0] head_words;
+  logic [2:0][71:0] append_words;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [215:0]     head_flat;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             appended;
+  logic             fetched;
+  logic             buffer_full;
+  logic             buffer_write;
+  logic [8:0]       buffer_write_addr;
+  logic [71:0]      buffer_write_data;
+  logic             buffer_read;
+  logic [8:0]       buffer_read_addr;
+  logic [71:0]      buffer_read_data;
+
+  assign append_words = 216'(append_update);
+  assign head_flat = head_words;
+  assign head = head_flat[$bits(update_t)-1:0];
+
+  assign appended = append_step == 2'd3;
+  assign fetched = fetch_step == 3'd4;
+
+  // the fetched head still holds its place in the 170 entries
+  assign buffer_full = 9'(buffer_count) + 9'(head_valid) == 9'(BUFFER_ENTRIES);
+  assign buffer_write = append_step != 2'd0;
+  assign buffer_write_addr = write_base + 9'(append_step - 2'd1);
+  assign buffer_write_data = append_words[append_step - 2'd1];
+  assign buffer_read = fetch_step inside {3'd1, 3'd2, 3'd3};
+  assign buffer_read_addr = read_base + 9'(fetch_step - 3'd1);
+
+  book_sdp_ram #(.WIDTH(72), .DEPTH(512)) u_buffer (
+    .clk,
+    .write(buffer_write),
+    .write_addr(buffer_write_addr),
+    .write_data(buffer_write_data),
+    .read(buffer_read),
+    .read_addr(buffer_read_addr),
+    .read_data(buffer_read_data)
+  );
+
+  // operation select
+
+  logic ignorable;
+  logic idle;
+  logic diverted;
+  logic start_row;
+  logic start_live;
+  logic start_commit;
+  logic start_close;
+  logic start_replay;
+  logic start_op;
+  logic close_ready;
+  logic replay_ready;
+  logic head_stale;
+  logic head_checked;
+  logic head_after_base;
+  logic base_write;
+
+  assign ignorable = msg.inst_hi || !(msg.kind inside {KIND_LEVEL, KIND_TRADE, KIND_CLEAR});
+  assign idle = state == IDLE && !rst && !sweep_active && !init_active;
+  assign diverted = rebuild_open && msg.instrument == rebuild_instrument;
+  // the compare with S is registered and used one cycle after the head and S
+  // have settled, which keeps the 32-bit compare out of the start decision
+  assign base_write = reg_valid && reg_write && reg_addr == 6'h21;
+  assign head_stale = head_checked && (doomed
+                      || ((commit_pending || rebuild_committed) && !head_after_base));
+  assign close_ready = rebuild_open && (rebuild_committed || rebuild_aborted) && !commit_pending
+                       && buffer_count == 8'd0 && !head_valid && fetch_step == 3'd0
+                       && append_step == 2'd0;
+  assign replay_ready = head_checked && rebuild_committed && !head_stale;
+
+  assign start_row = idle && row_req_valid;
+  assign start_live = idle && !row_req_valid && msg_valid && !ignorable;
+  assign start_commit = idle && !row_req_valid && !msg_valid && commit_pending;
+  assign start_close = idle && !row_req_valid && !msg_valid && !commit_pending && close_ready;
+  assign start_replay = idle && !row_req_valid && !msg_valid && !commit_pending && !close_ready
+                        && replay_ready;
+  assign start_op = start_live || start_commit || start_close || start_replay;
+
+  assign row_req_ready = idle;
+  assign msg_ready = idle && !row_req_valid;
+
+  // read captures
+
+  logic [31:0] old_status;
+  logic [31:0] old_expected;
+  logic [31:0] old_highest;
+  logic [31:0] top_bid;
+  logic [31:0] top_bid_qty;
+  logic [31:0] top_ask;
+  logic [31:0] top_ask_qty;
+  logic [31:0] old_trade [16:19];
+  logic [31:0] old_volume [20:23];
+  logic        seq_equal;
+  logic        seq_ahead;
+  logic        seq_highest;
+  logic        close_match;
+
+  // write plan for the slots of level, trade, clear, gap and close writes
+
+  logic [3:0]  plan_write_a [4];
+  logic [3:0]  plan_write_b [4];
+  logic [2:0]  plan_beat_a [4][4];
+  logic [2:0]  plan_beat_b [4][4];
+  logic [3:0]  commit_mask;
+  logic        long_write;
+  logic        commit_write;
+  logic [1:0]  price_ram;
+  logic [31:0] new_price;
+  logic [31:0] new_qty;
+  logic [31:0] new_word [16:29];
+  logic        mid_update;
+  logic        mid_valid_old;
+  logic [31:0] mid_sum;
+  logic signed [32:0] buy_delta;
+  logic signed [32:0] sell_delta;
+
+  // update decision and new words
+
+  logic        eff_gapped;
+  logic        eff_known;
+  logic        in_sequence;
+  logic [31:0] new_highest;
+  logic [4:0]  kind_code;
+  action_t     next_action;
+  logic        count_low;
+  logic        count_gap;
+  logic        replay_break;
+  logic        close_clears;
+  logic [3:0]  next_write_a [4];
+  logic [3:0]  next_write_b [4];
+  logic [2:0]  next_beat_a [4][4];
+  logic [2:0]  next_beat_b [4][4];
+  logic [2:0]  next_last;
+  logic [1:0]  next_price_ram;
+  logic [31:0] next_word [16:29];
+  logic        next_mid_update;
+  logic [31:0] next_mid_sum;
+  logic signed [32:0] next_buy_delta;
+  logic signed [32:0] next_sell_delta;
+
+  always_comb begin
+    logic [31:0] status;
+    logic [31:0] bid0, bid0_qty, ask0, ask0_qty, quantity, target;
+    logic [1:0]  qty_ram;
+    logic        clearing;
+    action_t     apply_action;
+
+    eff_gapped = old_status[31] | pending_sample;
+    eff_known = old_status[30] & ~pending_sample;
+    in_sequence = seq_equal;
+    new_highest = (!eff_known || seq_highest) ? current.inst_seq : old_highest;
+    kind_code = {current.kind, current.side, current.level};
+    quantity = sat24(current.qty);
+    target = quantity << 8;
+    close_clears = !doomed && close_match;
+
+    case (current.kind)
+      2'd1: apply_action = ACT_LEVEL;
+      2'd2: apply_action = ACT_TRADE;
+      default: apply_action = ACT_CLEAR;
+    endcase
+
+    next_action = ACT_NONE;
+    count_low = 1'b0;
+    count_gap = 1'b0;
+    replay_break = 1'b0;
+    case (op)
+      OP_LIVE:
+        if (eff_gapped)
+          next_action = ACT_NOTE;
+        else if (!eff_known || in_sequence)
+          next_action = apply_action;
+        else if (seq_ahead) begin
+          next_action = ACT_NOTE;
+          count_gap = 1'b1;
+        end else
+          count_low = 1'b1;
+      OP_DIVERT: next_action = ACT_NOTE;
+      OP_REPLAY:
+        if (in_sequence)
+          next_action = apply_action;
+        else
+          replay_break = 1'b1;
+      OP_COMMIT: next_action = ACT_COMMIT;
+      default: next_action = ACT_CLOSE;
+    endcase
+
+    // top of book after a level update
+    bid0 = (!current.side && current.level == 2'd0) ? current.price : top_bid;
+    bid0_qty = (!current.side && current.level == 2'd0) ? quantity : top_bid_qty;
+    ask0 = (current.side && current.level == 2'd0) ? current.price : top_ask;
+    ask0_qty = (current.side && current.level == 2'd0) ? quantity : top_ask_qty;
+    next_mid_update = current.level == 2'd0 && bid0_qty != 32'd0 && ask0_qty != 32'd0;
+    next_mid_sum = bid0 + ask0;
+
+    // volume EMA differences
+    next_buy_delta = (current.side ? 33'sd0 : $signed({1'b0, target})) - $signed({1'b0, old_volume[20]});
+    next_sell_delta = (current.side ? $signed({1'b0, target}) : 33'sd0) - $signed({1'b0, old_volume[21]});
+
+    // status word of an applied message
+    status = {eff_gapped, 1'b1, old_status[29:5], kind_code};
+    case (apply_action)
+      ACT_LEVEL: status[8] = old_status[8] | next_mid_update;
+      ACT_TRADE: status[7:5] = {current.side, old_status[5], 1'b1};
+      default: status[8:5] = 4'd0;
+    endcase
+
+    // words 16..29, only those of the chosen action are written
+    clearing = apply_action == ACT_CLEAR;
+    next_word[16] = clearing ? 32'd0 : current.price;
+    next_word[17] = clearing ? 32'd0 : quantity;
+    next_word[18] = clearing ? 32'd0 : old_trade[16];
+    next_word[19] = clearing ? 32'd1 : counted(old_trade[19], apply_action == ACT_TRADE);
+    for (int w = 20; w < 24; w++)
+      next_word[w] = clearing ? 32'd0 : old_volume[w];
+    next_word[27] = current.chan_seq[31:0];
+    next_word[28] = current.chan_seq[63:32];
+    next_word[29] = {8'd0, current.arrival_ts};
+
+    case (next_action)
+      ACT_NOTE: next_word[24] = {2'b11, old_status[29:0]};
+      ACT_COMMIT: next_word[24] = {2'b11, staging_read[0][29:0]};
+      ACT_CLOSE: next_word[24] = {!close_clears, eff_known, old_status[29:0]};
+      default: next_word[24] = status;
+    endcase
+    next_word[25] = (op == OP_COMMIT) ? rebuild_base + 32'd1 : current.inst_seq + 32'd1;
+    next_word[26] = (op == OP_COMMIT) ? rebuild_base : new_highest;
+
+    // write plan
+    next_price_ram = 2'(current.level + {current.side, 1'b0});
+    qty_ram = 2'(current.level + {current.side, 1'b1});
+    next_last = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      next_write_a[s] = 4'b0000;
+      next_write_b[s] = 4'b0000;
+      for (int r = 0; r < 4; r++) begin
+        next_beat_a[s][r] = 3'd6;
+        next_beat_b[s][r] = 3'd7;
+      end
+    end
+
+    case (next_action)
+      ACT_NOTE:
+        next_write_a[0] = 4'b0101;
+      ACT_CLOSE:
+        next_write_a[0] = 4'b0001;
+      ACT_LEVEL: begin
+        next_last = 3'd1;
+        next_write_a[0] = 4'b1111;
+        next_write_b[0][next_price_ram] = 1'b1;
+        next_write_b[0][qty_ram] = 1'b1;
+        next_beat_b[0][next_price_ram] = {1'b0, current.side, 1'b0};
+        next_beat_b[0][qty_ram] = {1'b0, current.side, 1'b1};
+        next_write_a[1] = 4'b1100;
+        next_beat_a[1] = '{3'd5, 3'd5, 3'd5, 3'd5};
+        next_write_b[1] = 4'b1011;
+        next_beat_b[1][3] = 3'd4;
+      end
+      ACT_TRADE: begin
+        next_last = 3'd1;
+        next_write_a[0] = 4'b1111;
+        next_write_b[0] = 4'b1111;
+        next_beat_b[0] = '{3'd4, 3'd4, 3'd4, 3'd4};
+        next_write_a[1] = 4'b0011;
+        next_beat_a[1] = '{3'd5, 3'd5, 3'd5, 3'd5};
+        next_write_b[1] = 4'b0011;
+      end
+      ACT_CLEAR: begin
+        next_last = 3'd3;
+        for (int s = 0; s < 4; s++) begin
+          next_write_a[s] = 4'b1111;
+          next_write_b[s] = 4'b1111;
+          for (int r = 0; r < 4; r++) begin
+            next_beat_a[s][r] = 3'(2 * s);
+            next_beat_b[s][r] = 3'(2 * s + 1);
+          end
+        end
+      end
+      ACT_COMMIT:
+        next_last = 3'd6;
+      default: ;
+    endcase
+  end
+
+  // port addresses
+
+  always_comb begin
+    ram_instrument = op_instrument;
+    // same priority as the start signals, without their gating, which does not
+    // matter when no operation starts
+    if (state == IDLE)
+      ram_instrument = row_req_valid ? row_req_instrument
+                     : msg_valid ? msg.instrument
+                     : rebuild_instrument;
+
+    if (init_active)
+      ram_instrument = init_count[9:2];
+
+    for (int r = 0; r < 4; r++) begin
+      a_write[r] = 1'b0;
+      b_write[r] = 1'b0;
+      a_beat[r] = 3'd6;
+      b_beat[r] = 3'(r);
+      case (state)
+        IDLE:
+          if (start_row)
+            a_beat[r] = 3'd0;
+        READ: begin
+          a_beat[r] = 3'd5;
+          b_beat[r] = 3'd4;
+        end
+        ROW:
+          a_beat[r] = row_count;
+        WRITE:
+          if (commit_write) begin
+            a_beat[r] = slot;
+            a_write[r] = slot != 3'd6 || commit_mask[r];
+          end else begin
+            a_beat[r] = plan_beat_a[slot[1:0]][r];
+            b_beat[r] = plan_beat_b[slot[1:0]][r];
+            a_write[r] = plan_write_a[slot[1:0]][r];
+            b_write[r] = plan_write_b[slot[1:0]][r];
+          end
+        default: ;
+      endcase
+
+      // reset sweep, two beats a cycle
+      if (init_active) begin
+        a_write[r] = 1'b1;
+        b_write[r] = 1'b1;
+        a_beat[r] = {init_count[1:0], 1'b0};
+        b_beat[r] = {init_count[1:0], 1'b1};
+      end
+    end
+  end
+
+  // write data per RAM and slot
+
+  for (genvar r = 0; r < 4; r++) begin : g_write_data
+    always_comb begin
+      if (init_active)
+        a_wdata[r] = (r == 0 && init_count[1:0] == 2'd3) ? RESET_STATUS : 32'd0;
+      else if (commit_write)
+        a_wdata[r] = (slot == 3'd6) ? new_word[24 + r] : staging_read[r];
+      else if (long_write)
+        case (slot[1:0])
+          2'd2: a_wdata[r] = new_word[16 + r];
+          2'd3: a_wdata[r] = new_word[24 + r];
+          default: a_wdata[r] = 32'd0;
+        endcase
+      else
+        a_wdata[r] = slot[0] ? new_word[20 + r] : new_word[24 + r];
+
+      if (init_active)
+        b_wdata[r] = 32'd0;
+      else if (long_write)
+        case (slot[1:0])
+          2'd2: b_wdata[r] = new_word[20 + r];
+          2'd3: b_wdata[r] = (r < 2) ? new_word[28 + r] : 32'd0;
+          default: b_wdata[r] = 32'd0;
+        endcase
+      else if (slot[0])
+        b_wdata[r] = new_word[(r < 2) ? 28 + r : 19];
+      else if (action == ACT_LEVEL)
+        b_wdata[r] = (2'(r) == price_ram) ? new_price : new_qty;
+      else
+        b_wdata[r] = new_word[16 + r];
+    end
+  end
+
+  // engine
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state <= IDLE;
+      slot <= 3'd0;
+      row_count <= 3'd0;
+      init_active <= 1'b1;
+      init_count <= 10'd0;
+    end else begin
+      if (init_active) begin
+        init_count <= init_count + 10'd1;
+        if (init_count == 10'd1023)
+          init_active <= 1'b0;
+      end
+
+      case (state)
+        IDLE:
+          if (start_row) begin
+            state <= ROW;
+            row_count <= 3'd1;
+          end else if (start_op)
+            state <= READ;
+        READ: state <= LATCH;
+        LATCH: state <= CALC;
+        CALC: begin
+          state <= (next_action == ACT_NONE) ? IDLE : WRITE;
+          slot <= 3'd0;
+        end
+        WRITE: begin
+          slot <= slot + 3'd1;
+          if (slot == last_slot)
+            state <= IDLE;
+        end
+        ROW: begin
+          row_count <= row_count + 3'd1;
+          if (row_count == 3'd7)
+            state <= IDLE;
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // marks are sampled one cycle after the start, with the registered instrument
+    if (state == READ)
+      pending_sample <= mark_bit;
+
+    if (start_row)
+      op_instrument <= row_req_instrument;
+
+    if (start_live) begin
+      op <= diverted ? OP_DIVERT : OP_LIVE;
+      op_instrument <= msg.instrument;
+      current <= '{chan_seq: msg.chan_seq, inst_seq: msg.inst_seq, price: msg.price, qty: msg.qty,
+                   arrival_ts: msg.arrival_ts, kind: msg.kind[1:0], side: msg.side,
+                   level: msg.level};
+    end else if (start_replay) begin
+      op <= OP_REPLAY;
+      op_instrument <= rebuild_instrument;
+      current <= head;
+    end else if (start_commit) begin
+      op <= OP_COMMIT;
+      op_instrument <= rebuild_instrument;
+    end else if (start_close) begin
+      op <= OP_CLOSE;
+      op_instrument <= rebuild_instrument;
+    end
+
+    if (state == READ) begin
+      old_status <= a_rdata[0];
+      old_expected <= a_rdata[1];
+      old_highest <= a_rdata[2];
+      top_bid <= b_rdata[0];
+      top_bid_qty <= b_rdata[1];
+      top_ask <= b_rdata[2];
+      top_ask_qty <= b_rdata[3];
+    end
+
+    // sequence compares ahead of the decision
+    if (state == LATCH) begin
+      seq_equal <= current.inst_seq == old_expected;
+      seq_ahead <= later(current.inst_seq, old_expected);
+      seq_highest <= later(current.inst_seq, old_highest);
+      close_match <= !later(old_highest, rebuild_last);
+      for (int r = 0; r < 4; r++) begin
+        old_trade[16 + r] <= b_rdata[r];
+        old_volume[20 + r] <= a_rdata[r];
+      end
+    end
+
+    if (state == CALC) begin
+      action <= next_action;
+      new_word <= next_word;
+      plan_write_a <= next_write_a;
+      plan_write_b <= next_write_b;
+      plan_beat_a <= next_beat_a;
+      plan_beat_b <= next_beat_b;
+      last_slot <= next_last;
+      long_write <= next_action == ACT_CLEAR;
+      commit_write <= next_action == ACT_COMMIT;
+      commit_mask <= eff_known ? 4'b0011 : 4'b0111;
+      price_ram <= next_price_ram;
+      new_price <= current.price;
+      new_qty <= sat24(current.qty);
+      mid_update <= next_mid_update;
+      mid_valid_old <= old_status[8];
+      mid_sum <= next_mid_sum;
+      buy_delta <= next_buy_delta;
+      sell_delta <= next_sell_delta;
+    end
+
+    // second compute step, its words go out in slot 1
+    if (state == WRITE && slot == 3'd0) begin
+      logic signed [31:0] fast_step, slow_step;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [32:0] buy_step, sell_step;
+      /* verilator lint_on UNUSEDSIGNAL */
+      fast_step = $signed(mid_sum - new_word[22]) >>> 2;
+      slow_step = $signed(mid_sum - new_word[23]) >>> 5;
+      buy_step = buy_delta >>> 3;
+      sell_step = sell_delta >>> 3;
+      if (action == ACT_LEVEL && mid_update) begin
+        new_word[22] <= mid_valid_old ? new_word[22] + 32'(fast_step) : mid_sum;
+        new_word[23] <= mid_valid_old ? new_word[23] + 32'(slow_step) : mid_sum;
+      end
+      if (action == ACT_TRADE) begin
+        new_word[20] <= new_word[20] + buy_step[31:0];
+        new_word[21] <= new_word[21] + sell_step[31:0];
+      end
+    end
+  end
+
+  // requests
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      req_valid <= 1'b0;
+    else
+      req_valid <= state == CALC && next_action inside {ACT_LEVEL, ACT_TRADE, ACT_CLEAR};
+  end
+
+  always_ff @(posedge clk)
+    req_instrument <= op_instrument;
+
+  // restart marks
+
+  assign mark_clear = state == WRITE && slot == 3'd0 && !restart_during_op && !session_restart;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sweep_active <= 1'b1;
+      sweep_word <= 4'd0;
+      restart_during_op <= 1'b0;
+    end else begin
+      if (session_restart) begin
+        sweep_active <= 1'b1;
+        sweep_word <= 4'd0;
+      end else if (sweep_active) begin
+        sweep_word <= sweep_word + 4'd1;
+        if (sweep_word == 4'd15)
+          sweep_active <= 1'b0;
+      end
+
+      if (start_op)
+        restart_during_op <= session_restart;
+      else if (session_restart)
+        restart_during_op <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (sweep_active)
+      restart_marks[sweep_word] <= 16'hFFFF;
+    else if (mark_clear)
+      restart_marks[op_instrument[7:4]] <= mark_word & ~(16'd1 << op_instrument[3:0]);
+
+  // row read output
+
+  // the raw RAM outputs are registered before the lane rotation to keep the
+  // slow block RAM clock-to-output out of the mux path
+  logic        row_issue;
+  logic        row_raw_valid;
+  logic [2:0]  row_issue_beat;
+  logic [2:0]  row_raw_beat;
+  logic [31:0] row_raw [4];
+  logic        row_override;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      row_issue <= 1'b0;
+      row_raw_valid <= 1'b0;
+      row_valid <= 1'b0;
+    end else begin
+      row_issue <= start_row || state == ROW;
+      row_raw_valid <= row_issue;
+      row_valid <= row_raw_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_issue_beat <= (state == ROW) ? row_count : 3'd0;
+    row_raw_beat <= row_issue_beat;
+    row_raw <= a_rdata;
+    if (state == ROW && row_count == 3'd1)
+      row_override <= mark_bit;
+    row_beat <= row_raw_beat;
+    for (int j = 0; j < 4; j++)
+      row_data[32*j +: 32] <= row_raw[2'(j + rotation(row_raw_beat))];
+    if (row_raw_beat == 3'd6 && row_override)
+      row_data[31:30] <= 2'b10;
+  end
+
+  // rebuild buffer traffic
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      buffer_count <= 8'd0;
+      write_base <= 9'd0;
+      read_base <= 9'd0;
+      append_step <= 2'd0;
+      fetch_step <= 3'd0;
+      head_valid <= 1'b0;
+      head_checked <= 1'b0;
+    end else begin
+      if (start_live && diverted && !buffer_full)
+        append_step <= 2'd1;
+      else if (append_step != 2'd0)
+        append_step <= append_step + 2'd1;
+
+      if (appended)
+        write_base <= (write_base == 9'(3 * BUFFER_ENTRIES - 3)) ? 9'd0 : write_base + 9'd3;
+
+      if (fetch_step == 3'd0 && !head_valid && buffer_count != 8'd0)
+        fetch_step <= 3'd1;
+      else if (fetched)
+        fetch_step <= 3'd0;
+      else if (fetch_step != 3'd0)
+        fetch_step <= fetch_step + 3'd1;
+
+      if (fetched) begin
+        read_base <= (read_base == 9'(3 * BUFFER_ENTRIES - 3)) ? 9'd0 : read_base + 9'd3;
+        head_valid <= 1'b1;
+      end else if (start_replay || head_stale)
+        head_valid <= 1'b0;
+      head_checked <= head_valid && !start_replay && !head_stale && !base_write;
+
+      buffer_count <= buffer_count + 8'(appended) - 8'(fetched);
+
+      if (open_write) begin
+        buffer_count <= 8'd0;
+        write_base <= 9'd0;
+        read_base <= 9'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_live)
+      append_update <= '{chan_seq: msg.chan_seq, inst_seq: msg.inst_seq, price: msg.price,
+                         qty: msg.qty, arrival_ts: msg.arrival_ts, kind: msg.kind[1:0],
+                         side: msg.side, level: msg.level};
+    if (fetch_step inside {3'd2, 3'd3, 3'd4})
+      head_words[2'(fetch_step - 3'd2)] <= buffer_read_data;
+    head_after_base <= later(head.inst_seq, rebuild_base);
+  end
+
+  // rebuild control and host registers
+
+  logic [31:0] count_out_of_sequence;
+  logic [31:0] count_gap_marks;
+  logic [31:0] count_rebuilds_cleared;
+  logic [31:0] count_rebuilds_failed;
+  logic [31:0] rebuild_status;
+
+  assign rebuild_status = {rebuild_instrument, buffer_count, 6'd0, rebuild_used, rebuild_restart,
+                           rebuild_aborted, rebuild_mismatch, rebuild_cleared, rebuild_closed,
+                           rebuild_broken, rebuild_overflow, rebuild_committed | commit_pending,
+                           rebuild_open};
+  assign reg_ready = 1'b1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rebuild_open <= 1'b0;
+      rebuild_instrument <= 8'd0;
+      commit_pending <= 1'b0;
+      rebuild_committed <= 1'b0;
+      rebuild_aborted <= 1'b0;
+      rebuild_restart <= 1'b0;
+      rebuild_overflow <= 1'b0;
+      rebuild_broken <= 1'b0;
+      rebuild_mismatch <= 1'b0;
+      rebuild_closed <= 1'b0;
+      rebuild_cleared <= 1'b0;
+      rebuild_used <= 1'b0;
+      rebuild_base <= 32'd0;
+      rebuild_last <= 32'd0;
+      rebuild_first_seq <= 32'd0;
+      rebuild_last_seq <= 32'd0;
+      count_out_of_sequence <= 32'd0;
+      count_gap_marks <= 32'd0;
+      count_rebuilds_cleared <= 32'd0;
+      count_rebuilds_failed <= 32'd0;
+      reg_rvalid <= 1'b0;
+      reg_rerr <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      if (session_restart && rebuild_open)
+        rebuild_restart <= 1'b1;
+
+      // messages diverted into the buffer
+      if (start_live && diverted) begin
+        if (buffer_full)
+          rebuild_overflow <= 1'b1;
+        else begin
+          rebuild_last_seq <= msg.inst_seq;
+          if (!rebuild_used)
+            rebuild_first_seq <= msg.inst_seq;
+          rebuild_used <= 1'b1;
+        end
+      end
+
+      if (state == CALC) begin
+        if (count_low)
+          count_out_of_sequence <= count_out_of_sequence + 32'd1;
+        if (count_gap)
+          count_gap_marks <= count_gap_marks + 32'd1;
+        if (replay_break)
+          rebuild_broken <= 1'b1;
+        if (op == OP_COMMIT) begin
+          commit_pending <= 1'b0;
+          rebuild_committed <= 1'b1;
+        end
+        if (op == OP_REPLAY && next_action != ACT_NONE)
+          rebuild_last <= current.inst_seq;
+        if (op == OP_CLOSE) begin
+          rebuild_open <= 1'b0;
+          rebuild_closed <= 1'b1;
+          rebuild_cleared <= close_clears;
+          rebuild_mismatch <= !close_match;
+          if (close_clears)
+            count_rebuilds_cleared <= count_rebuilds_cleared + 32'd1;
+          else
+            count_rebuilds_failed <= count_rebuilds_failed + 32'd1;
+        end
+      end
+
+      // register port
+      reg_rvalid <= reg_valid;
+      reg_rerr <= 1'b0;
+      reg_rdata <= 32'd0;
+      if (reg_valid) begin
+        if (reg_write) begin
+          if (reg_addr < 6'(STAGING_WORDS))
+            reg_rerr <= commit_pending;
+          else
+            case (reg_addr)
+              6'h20:
+                if (rebuild_open)
+                  reg_rerr <= 1'b1;
+                else begin
+                  rebuild_open <= 1'b1;
+                  rebuild_instrument <= reg_wdata[7:0];
+                  rebuild_committed <= 1'b0;
+                  rebuild_aborted <= 1'b0;
+                  rebuild_restart <= 1'b0;
+                  rebuild_overflow <= 1'b0;
+                  rebuild_broken <= 1'b0;
+                  rebuild_mismatch <= 1'b0;
+                  rebuild_used <= 1'b0;
+                end
+              6'h21:
+                if (!rebuild_open || commit_pending || rebuild_committed || rebuild_aborted)
+                  reg_rerr <= 1'b1;
+                else begin
+                  commit_pending <= 1'b1;
+                  rebuild_base <= reg_wdata;
+                  rebuild_last <= reg_wdata;
+                end
+              6'h22:
+                if (!rebuild_open)
+                  reg_rerr <= 1'b1;
+                else
+                  rebuild_aborted <= 1'b1;
+              default: reg_rerr <= 1'b1;
+            endcase
+        end else begin
+          case (reg_addr)
+            6'h20: reg_rdata <= {23'd0, rebuild_open, rebuild_instrument};
+            6'h23: reg_rdata <= rebuild_status;
+            6'h24: reg_rdata <= rebuild_first_seq;
+            6'h25: reg_rdata <= rebuild_last_seq;
+            6'h28: reg_rdata <= count_out_of_sequence;
+            6'h29: reg_rdata <= count_gap_marks;
+            6'h2A: reg_rdata <= count_rebuilds_cleared;
+            6'h2B: reg_rdata <= count_rebuilds_failed;
+            default: reg_rerr <= 1'b1;
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,383 @@
+`timescale 1ns / 1ps
+
+module tb_book;
+  import tenorite_pkg::*;
+
+  `include "book_harness.svh"
+
+  logic [31:0] value;
+  logic [31:0] status;
+  logic        rerr;
+  int          earlier;
+
+  initial begin
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+
+    // reset sweep: every row clear, gapped, class unset
+    while (!msg_ready)
+      @(negedge clk);
+    read_row(77);
+    check_word(row[24], 32'h8002_0000, "row after reset is gapped with class 256");
+    check_word(row[0] | row[19] | row[25] | row[26] | row[27], 32'd0, "row after reset is clear");
+
+    // a message to a gapped instrument is held, not applied, no request
+    level(77, 0, 0, 500, 1234, 5);
+    read_row(77);
+    check_word(row[0], 32'd0, "held message not applied");
+    check_word(row[24], 32'hC002_0000, "held message sets seq_known");
+    check_word(row[26], 32'd500, "held message sets highest");
+    check(requests[77] == 0, "no request for a held message");
+
+    // quiet rebuild of 5 at S = 100 with class 7, nothing passed since reset
+    rebuild_clean(5, 32'd100, 7);
+    read_row(5);
+    check_word(row[24], 32'h4000_0E00, "rebuilt status");
+    check_word(row[25], 32'd101, "rebuilt expected = S + 1");
+    check_word(row[26], 32'd100, "highest = S when nothing passed");
+
+    // level updates and mid EMA, hand-computed
+    level(5, 0, 0, 101, 1000, 10);
+    read_row(5);
+    check_word(row[0], 32'd1000, "bid0 price");
+    check_word(row[4], 32'd10, "bid0 qty");
+    check_word(row[19], 32'd1, "update count 1");
+    check_word(row[24], 32'h4000_0E08, "status after bid level 0");
+    check_word(row[25], 32'd102, "expected");
+    check_word(row[26], 32'd101, "highest");
+    check_word(row[27], last_chan[31:0], "as-of low");
+    check_word(row[28], last_chan[63:32], "as-of high");
+    check_word(row[29], 32'd101, "arrival");
+    check_word(row[22] | row[23], 32'd0, "no mid EMA with one side empty");
+    check(requests[5] == 1, "request for an applied level");
+
+    level(5, 1, 0, 102, 1004, 32'h0200_0000);
+    read_row(5);
+    check_word(row[8], 32'd1004, "ask0 price");
+    check_word(row[12], 32'h00FF_FFFF, "ask0 qty saturated");
+    check_word(row[22], 32'd2004, "fast EMA starts at M2");
+    check_word(row[23], 32'd2004, "slow EMA starts at M2");
+    check_word(row[24], 32'h4000_0F0C, "mid EMA valid and kind");
+
+    level(5, 0, 0, 103, 1100, 5);
+    read_row(5);
+    check_word(row[22], 32'd2029, "fast EMA 2004 + (2104 - 2004) >>> 2");
+    check_word(row[23], 32'd2007, "slow EMA 2004 + (2104 - 2004) >>> 5");
+
+    level(5, 0, 0, 104, 900, 5);
+    read_row(5);
+    check_word(row[22], 32'd1997, "fast EMA 2029 + (-125 >>> 2)");
+    check_word(row[23], 32'd2003, "slow EMA 2007 + (-103 >>> 5)");
+
+    level(5, 1, 2, 105, 1010, 7);
+    read_row(5);
+    check_word(row[10], 32'd1010, "ask2 price");
+    check_word(row[14], 32'd7, "ask2 qty");
+    check_word(row[22], 32'd1997, "no EMA step below level 0");
+    check_word(row[24] & 32'h1F, 32'd14, "kind ask level 2");
+
+    level(5, 1, 2, 106, 1011, 0);
+    read_row(5);
+    check_word(row[10], 32'd1011, "empty level keeps the written price");
+    check_word(row[14], 32'd0, "quantity 0 empties the level");
+
+    // trades
+    send(5, 2, 0, 0, 107, 1003, 100, 24'h000AAA);
+    read_row(5);
+    check_word(row[16], 32'd1003, "trade price");
+    check_word(row[17], 32'd100, "trade qty");
+    check_word(row[18], 32'd0, "previous trade price");
+    check_word(row[19], 32'h0001_0007, "trade count 1, update count 7");
+    check_word(row[20], 32'd3200, "buy EMA (25600 - 0) >>> 3");
+    check_word(row[21], 32'd0, "sell EMA");
+    check_word(row[24] & 32'h1FF, 32'h130, "trade valid, buy side, mid valid, kind 16");
+    check_word(row[29], 32'h000AAA, "arrival of the trade");
+
+    send(5, 2, 1, 0, 108, 1001, 32'h0100_0000);
+    read_row(5);
+    check_word(row[16], 32'd1001, "second trade price");
+    check_word(row[17], 32'h00FF_FFFF, "trade qty saturated");
+    check_word(row[18], 32'd1003, "previous trade price");
+    check_word(row[19], 32'h0002_0008, "counts after second trade");
+    check_word(row[20], 32'd2800, "buy EMA 3200 + (-3200 >>> 3)");
+    check_word(row[21], 32'h1FFF_FFE0, "sell EMA 0xFFFFFF00 >>> 3");
+    check_word(row[24] & 32'h1FF, 32'h1F4, "previous valid, sell side, kind 20");
+
+    // clear keeps the class, count restarts at 1
+    send(5, 3, 0, 0, 109, 0, 0);
+    read_row(5);
+    earlier = 0;
+    for (int w = 0; w < 24; w++)
+      if (w != 19 && row[w] != 0)
+        earlier++;
+    check(earlier == 0, "clear zeroes words 0..23");
+    check_word(row[19], 32'd1, "update count 1 after clear");
+    check_word(row[24], 32'h4000_0E18, "status after clear");
+    check_word(row[25], 32'd110, "expected after clear");
+    check(requests[5] == 9, "one request per applied message, clear included");
+
+    // request 4 cycles after the message handshake
+    fork
+      level(5, 1, 3, 110, 1, 1);
+      begin
+        int cycles;
+        do @(posedge clk); while (!(msg_valid && msg_ready));
+        cycles = 0;
+        do begin
+          @(posedge clk);
+          cycles++;
+        end while (!req_valid && cycles < 20);
+        check(cycles == 4, $sformatf("request %0d cycles after the handshake", cycles));
+      end
+    join
+    read_row(5);
+    check_word(row[15], 32'd1, "ask level 3 quantity");
+
+    // heartbeat, unknown type and instrument >= 256 leave the book alone
+    earlier = request_count;
+    send(5, 0, 0, 0, 111, 0, 0);
+    send(5, 7, 0, 0, 111, 0, 0);
+    send(261, 1, 0, 0, 111, 0, 0);
+    read_row(5);
+    check_word(row[25], 32'd111, "ignored types do not sequence");
+    check(request_count == earlier, "no request for ignored messages");
+
+    // out of sequence below expected: ignored and counted
+    level(5, 0, 1, 108, 555, 1);
+    read_row(5);
+    check_word(row[1], 32'd0, "low message not applied");
+    reg_read(OUT_OF_SEQUENCE, value);
+    check_word(value, 32'd1, "out-of-sequence counter");
+
+    // gap: 113 after 110 marks the instrument gapped
+    level(5, 0, 1, 113, 777, 1);
+    read_row(5);
+    check_word(row[24], 32'hC000_0E0F, "gap marks the row");
+    check_word(row[26], 32'd113, "highest after the gap");
+    check_word(row[1], 32'd0, "gap message not applied");
+    reg_read(GAP_MARKS, value);
+    check_word(value, 32'd1, "gap mark counter");
+    level(5, 0, 1, 111, 778, 1);
+    read_row(5);
+    check_word(row[1], 32'd0, "gapped instrument takes nothing");
+    check_word(row[26], 32'd113, "highest keeps the larger number");
+    check(requests[5] == 10, "no request while gapped");
+
+    // rebuild of a quiet instrument with S equal to highest clears
+    rebuild_clean(11, 32'd0, 3);
+    level(11, 0, 0, 1, 200, 2);
+    level(11, 0, 0, 2, 201, 2);
+    level(11, 0, 0, 4, 202, 2);
+    read_row(11);
+    check(row[24][31] && row[26] == 32'd4, "instrument 11 gapped at 4");
+    clear_staging(3);
+    staging[0] = 32'd300;
+    staging[4] = 32'd9;
+    reg_write_ok(REBUILD_OPEN, 32'd11, "open 11");
+    stage_row();
+    reg_write_ok(REBUILD_COMMIT, 32'd4, "commit 11 at 4");
+    wait_closed(status);
+    check(status[4] && status[5] && !status[9], "quiet rebuild with S = highest clears");
+    read_row(11);
+    check_word(row[24], 32'h4000_0600, "mark cleared, class 3");
+    check_word(row[0], 32'd300, "row from staging");
+    check_word(row[25], 32'd5, "expected S + 1");
+    check_word(row[26], 32'd4, "highest kept");
+    level(11, 0, 0, 5, 301, 2);
+    read_row(11);
+    check_word(row[0], 32'd301, "live update after the rebuild");
+
+    // a snapshot ahead of the feed clears, later numbers up to S are old
+    level(11, 0, 0, 7, 302, 2);
+    reg_write_ok(REBUILD_OPEN, 32'd11, "open 11 ahead");
+    stage_row();
+    reg_write_ok(REBUILD_COMMIT, 32'd9, "commit 11 at 9");
+    wait_closed(status);
+    check(status[4] && status[5] && !status[6], "S above highest clears");
+    level(11, 0, 0, 9, 303, 2);
+    level(11, 0, 0, 10, 304, 2);
+    read_row(11);
+    check_word(row[0], 32'd304, "10 applied after a snapshot at 9");
+    reg_read(OUT_OF_SEQUENCE, value);
+    check_word(value, 32'd2, "9 counted as out of sequence");
+
+    // rebuild with S below highest stays gapped
+    level(11, 0, 0, 12, 302, 2);
+    reg_write_ok(REBUILD_OPEN, 32'd11, "open 11 again");
+    stage_row();
+    reg_write_ok(REBUILD_COMMIT, 32'd11, "commit 11 at 11");
+    wait_closed(status);
+    check(status[4] && !status[5] && status[6], "S below highest stays gapped");
+    read_row(11);
+    check(row[24][31], "instrument 11 still gapped");
+
+    // buffered 21, 22, 24 with S = 20: 21 and 22 replay, 24 breaks, stays gapped
+    earlier = requests[9];
+    reg_write_ok(REBUILD_OPEN, 32'd9, "open 9");
+    level(9, 0, 1, 21, 2100, 21);
+    level(9, 0, 1, 22, 2200, 22);
+    level(9, 0, 1, 24, 2400, 24);
+    clear_staging(1);
+    stage_row();
+    reg_write_ok(REBUILD_COMMIT, 32'd20, "commit 9 at 20");
+    wait_closed(status);
+    check(status[4] && !status[5] && status[3], "21, 22, 24 after S = 20 stays gapped");
+    reg_read(REBUILD_FIRST, value);
+    check_word(value, 32'd21, "first buffered number");
+    reg_read(REBUILD_LAST, value);
+    check_word(value, 32'd24, "last buffered number");
+    read_row(9);
+    check(row[24][31], "instrument 9 gapped");
+    check_word(row[1], 32'd2200, "21 and 22 replayed");
+    check_word(row[25], 32'd23, "expected after the replay");
+    check_word(row[26], 32'd24, "highest 24");
+    check(requests[9] == earlier + 2, "replayed messages request evaluations");
+
+    // busy instrument: messages earlier, between staging writes and during the replay
+    reg_write_ok(REBUILD_OPEN, 32'd13, "open 13");
+    level(13, 0, 2, 31, 310, 31);
+    level(13, 0, 2, 32, 320, 32);
+    clear_staging(2);
+    staging[2] = 32'd330;
+    staging[6] = 32'd33;
+    for (int w = 0; w < 25; w++) begin
+      reg_write_ok(6'(w), staging[w], "staging write");
+      if (w == 10)
+        level(13, 0, 2, 33, 330, 33);
+      if (w == 20)
+        level(13, 0, 2, 34, 340, 34);
+    end
+    level(13, 0, 2, 35, 350, 35);
+    earlier = requests[13];
+    reg_write_ok(REBUILD_COMMIT, 32'd33, "commit 13 at 33");
+    level(13, 0, 2, 36, 360, 36);
+    level(13, 0, 2, 37, 370, 37);
+    wait_closed(status);
+    check(status[4] && status[5], "busy instrument clears");
+    reg_read(REBUILD_FIRST, value);
+    check_word(value, 32'd31, "busy first");
+    reg_read(REBUILD_LAST, value);
+    check_word(value, 32'd37, "busy last");
+    read_row(13);
+    check_word(row[2], 32'd370, "replay reached 37");
+    check_word(row[6], 32'd37, "quantity of 37");
+    check_word(row[25], 32'd38, "expected 38");
+    check_word(row[26], 32'd37, "highest 37");
+    check_word(row[24], 32'h4000_040A, "mark cleared, kind of the last replayed level");
+    check(requests[13] == earlier + 4, "34 to 37 requested");
+    level(13, 0, 2, 38, 380, 38);
+    read_row(13);
+    check_word(row[2], 32'd380, "live after the busy rebuild");
+
+    // overflow: 171 messages during the rebuild
+    reg_write_ok(REBUILD_OPEN, 32'd15, "open 15");
+    for (int k = 1; k <= 171; k++)
+      level(15, 1, 3, k, k, 1);
+    clear_staging(0);
+    stage_row();
+    reg_write_ok(REBUILD_COMMIT, 32'd0, "commit 15");
+    wait_closed(status);
+    check(status[4] && !status[5] && status[2], "overflow stays gapped");
+
+    // exactly 170 messages fit
+    reg_write_ok(REBUILD_OPEN, 32'd16, "open 16");
+    for (int k = 1; k <= 170; k++)
+      level(16, 1, 3, k, k, 1);
+    stage_row();
+    reg_write_ok(REBUILD_COMMIT, 32'd0, "commit 16");
+    wait_closed(status);
+    check(status[4] && status[5] && !status[2], "170 buffered messages replay and clear");
+    read_row(16);
+    check_word(row[11], 32'd170, "170 replayed");
+
+    // refused register writes
+    reg_write_ok(REBUILD_OPEN, 32'd17, "open 17");
+    reg_access(1'b1, REBUILD_OPEN, 32'd18, value, rerr);
+    check(rerr, "second open refused");
+    reg_write_ok(REBUILD_ABORT, 32'd0, "abort");
+    wait_closed(status);
+    check(status[4] && !status[5] && status[7], "abort leaves the instrument gapped");
+    reg_access(1'b1, REBUILD_COMMIT, 32'd0, value, rerr);
+    check(rerr, "commit without open refused");
+    reg_access(1'b0, 6'h3F, 32'd0, value, rerr);
+    check(rerr, "unmapped address refused");
+    reg_read(REBUILDS_CLEARED, value);
+    check_word(value, 32'd6, "rebuilds cleared");
+    reg_read(REBUILDS_FAILED, value);
+    check_word(value, 32'd4, "rebuilds failed");
+
+    // atomic row read against a concurrent update stream, and the read after a request
+    rebuild_clean(20, 32'd0, 0);
+    fork
+      begin
+        for (int k = 1; k <= 60; k++)
+          level(20, 0, 1, k, 3 * k, k);
+      end
+      begin
+        logic [31:0] previous;
+        int changes;
+        previous = 32'd0;
+        changes = 0;
+        for (int n = 0; n < 25; n++) begin
+          read_row(20);
+          check(row[25] == row[5] + 1 && row[1] == 3 * row[5] && row[19] == row[5],
+                $sformatf("row %0d consistent at %0d", n, row[5]));
+          if (row[5] != previous)
+            changes++;
+          previous = row[5];
+        end
+        check(changes >= 10, $sformatf("row reads interleaved with updates (%0d)", changes));
+      end
+    join
+    begin
+      int seen;
+      seen = requests[20];
+      level(20, 0, 1, 61, 183, 61);
+      while (requests[20] == seen)
+        @(negedge clk);
+      read_row(20);
+      check_word(row[5], 32'd61, "row read after the request sees the update");
+    end
+
+    // session restart: every instrument gapped with seq_known clear at once
+    @(negedge clk);
+    session_restart = 1'b1;
+    @(negedge clk);
+    session_restart = 1'b0;
+    read_row(20);
+    check_word(row[24] & 32'hC000_0000, 32'h8000_0000, "restart shows gapped, seq_known clear");
+    level(20, 0, 1, 1, 9, 1);
+    read_row(20);
+    check_word(row[24] & 32'hC000_0000, 32'hC000_0000, "held after restart");
+    check_word(row[26], 32'd1, "highest restarts at 1 with the new session");
+    check_word(row[5], 32'd61, "nothing applied after restart");
+    level(20, 0, 1, 2, 9, 2);
+    rebuild_clean(20, 32'd2, 0);
+    level(20, 0, 1, 3, 12, 3);
+    read_row(20);
+    check_word(row[5], 32'd3, "applied after rebuild in the new session");
+
+    // restart during a rebuild fails it
+    reg_write_ok(REBUILD_OPEN, 32'd21, "open 21");
+    @(negedge clk);
+    session_restart = 1'b1;
+    @(negedge clk);
+    session_restart = 1'b0;
+    clear_staging(0);
+    stage_row();
+    reg_write_ok(REBUILD_COMMIT, 32'd0, "commit 21");
+    wait_closed(status);
+    check(status[4] && !status[5] && status[8], "restart during a rebuild stays gapped");
+
+    $display("book: %0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "book unit test failed");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $fatal(1, "book unit test timed out");
+  end
+
+endmodule
