@@ -142,7 +142,8 @@ def load_tx(path):
         data = bytes(int(b, 16) for b in fields[5:])
         if len(data) != int(fields[4]):
             raise Failure(f"{path}: frame length field disagrees with its bytes")
-        frames.append(dict(first=int(fields[1]), last=int(fields[2]), ok=fields[3] == "1", data=data))
+        frames.append(dict(first=int(fields[1]), last=int(fields[2]), ok=fields[3] == "1", cut=fields[3] == "2",
+                           data=data))
     return frames
 
 
@@ -509,6 +510,9 @@ def check_scenario(run, result, planted=None):
     # orders on the port C pins
     wire = {}
     for frame in tx["c"]:
+        if frame["cut"]:
+            result.info(f"order frame at {frame['first']} ps cut by a tx reset after {len(frame['data'])} bytes")
+            continue
         order = parse_order(frame, plan.template, result)
         if order is None:
             continue

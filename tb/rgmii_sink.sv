@@ -5,7 +5,8 @@ module rgmii_sink #(
 ) (
   input logic       txc,
   input logic       tx_ctl,
-  input logic [3:0] txd
+  input logic [3:0] txd,
+  input logic       tx_reset
 );
 
   int         errors = 0;
@@ -16,6 +17,7 @@ module rgmii_sink #(
   logic       enable;
   bit         in_frame;
   bit         coding_error;
+  bit         reset_seen;
   longint     rise_ps;
   longint     first_ps;
   longint     last_ps;
@@ -54,6 +56,16 @@ module rgmii_sink #(
     expected = crc32(start, data.size() - start - 4);
     received = {data[data.size() - 1], data[data.size() - 2], data[data.size() - 3], data[data.size() - 4]};
     fcs_ok = expected == received;
+
+    // a tx reset ends the frame in transmission without its FCS, which is logged as cut
+    if (!fcs_ok && reset_seen) begin
+      line = $sformatf("O %0d %0d 2 %0d", first_ps, last_ps, data.size() - start);
+      for (int i = start; i < data.size(); i++) line = {line, $sformatf(" %02x", data[i])};
+      $fdisplay(log_fd, "%s", line);
+      frames++;
+      return;
+    end
+
     if (!fcs_ok) begin
       $display("TB ERROR rgmii_sink %s: FCS %08x, expected %08x, frame at %0d ps", NAME, received, expected, first_ps);
       errors++;
@@ -84,14 +96,17 @@ module rgmii_sink #(
         if (!in_frame) begin
           in_frame = 1;
           coding_error = 0;
+          reset_seen = tx_reset;
           first_ps = rise_ps;
           data.delete();
         end
         data.push_back({txd, low});
+        reset_seen |= tx_reset;
         if (tx_ctl != enable) coding_error = 1;
         last_ps = now_ps();
       end else if (in_frame) begin
         in_frame = 0;
+        reset_seen |= tx_reset;
         finish();
       end
     end

@@ -79,9 +79,12 @@ module tenorite_tb;
   );
 
   // transmit side of the card
-  rgmii_sink #(.NAME("a")) u_tx_a (.txc(rgmii_a_txc), .tx_ctl(rgmii_a_tx_ctl), .txd(rgmii_a_txd));
-  rgmii_sink #(.NAME("b")) u_tx_b (.txc(rgmii_b_txc), .tx_ctl(rgmii_b_tx_ctl), .txd(rgmii_b_txd));
-  rgmii_sink #(.NAME("c")) u_tx_c (.txc(rgmii_c_txc), .tx_ctl(rgmii_c_tx_ctl), .txd(rgmii_c_txd));
+  rgmii_sink #(.NAME("a")) u_tx_a (.txc(rgmii_a_txc), .tx_ctl(rgmii_a_tx_ctl), .txd(rgmii_a_txd),
+                                   .tx_reset(domain_reset[3]));
+  rgmii_sink #(.NAME("b")) u_tx_b (.txc(rgmii_b_txc), .tx_ctl(rgmii_b_tx_ctl), .txd(rgmii_b_txd),
+                                   .tx_reset(domain_reset[3]));
+  rgmii_sink #(.NAME("c")) u_tx_c (.txc(rgmii_c_txc), .tx_ctl(rgmii_c_tx_ctl), .txd(rgmii_c_txd),
+                                   .tx_reset(domain_reset[3]));
 
   usb_host #(.PPM(-60.0), .WANDER_PPM(25.0)) u_host (
     .clkout(usb_clkout), .data(usb_data), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),

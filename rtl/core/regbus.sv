@@ -47,7 +47,7 @@ module regbus #(
   output logic        limit_reg_valid,
   input  logic        limit_reg_ready,
   output logic        limit_reg_write,
-  output logic [9:0]  limit_reg_addr,
+  output logic [10:0] limit_reg_addr,
   output logic [31:0] limit_reg_wdata,
   input  logic        limit_reg_rvalid,
   input  logic [31:0] limit_reg_rdata,
@@ -92,6 +92,7 @@ module regbus #(
   localparam logic [31:0] ID_VALUE = 32'h544e4744;
   localparam int RESET_CORE = 4;
   localparam logic [5:0] PHY_RELEASED = 6'h38;
+  localparam logic [23:0] NEXT_ORDER_ID = 24'h000133;
 
   typedef enum logic [2:0] {LOCAL, LOADER, BOOK, SCHEDULER, LIMITS, REMOTE} target_t;
   typedef enum logic [1:0] {IDLE, REQUEST, WAIT, ANSWER} state_t;
@@ -123,7 +124,7 @@ module regbus #(
     else if (rb_addr[23:8] == 16'h0020) begin
       decoded = SCHEDULER;
       unit_addr = {15'd0, 1'b1, rb_addr[7:0]};
-    end else if (rb_addr[23:10] == 14'h0004 && rb_addr[1:0] != 2'd3) begin
+    end else if (rb_addr[23:10] == 14'h0004) begin
       decoded = LIMITS;
       unit_addr = {14'd0, rb_addr[1:0], rb_addr[9:2]};
     end else if (rb_addr[23:5] == 19'h00008)
@@ -131,13 +132,14 @@ module regbus #(
     else if (rb_addr[23:5] == 19'h00009 && rb_addr[4:0] inside {[5'd8 : 5'd10]}) begin
       decoded = SCHEDULER;
       unit_addr = {19'd0, rb_addr[4:0] - 5'd8};
-    end else if (rb_addr[23:5] == 19'h00009 && rb_addr[4:0] inside {[5'd12 : 5'd18]}) begin
+    end else if (rb_addr[23:5] == 19'h00009 && rb_addr[4:0] inside {[5'd12 : 5'd19]}) begin
       decoded = LIMITS;
-      unit_addr = {14'd0, 2'd3, 3'd0, rb_addr[4:0] - 5'd12};
+      unit_addr = {13'd0, 1'b1, 7'd0, rb_addr[2:0] + 3'd4};
     end
 
-    // counters and the remote window are read-only, so their writes are refused here
-    if (rb_write && (decoded == REMOTE || rb_addr[23:5] == 19'h00009)) begin
+    // counters and the remote window are read-only, so their writes are refused here,
+    // except NEXT_ORDER_ID, which sits among the order counters
+    if (rb_write && (decoded == REMOTE || rb_addr[23:5] == 19'h00009) && rb_addr != NEXT_ORDER_ID) begin
       decoded = LOCAL;
       unit_addr = '1;
     end
@@ -243,7 +245,7 @@ module regbus #(
   assign sched_reg_addr = addr[8:0];
   assign sched_reg_wdata = wdata;
   assign limit_reg_write = write;
-  assign limit_reg_addr = addr[9:0];
+  assign limit_reg_addr = addr[10:0];
   assign limit_reg_wdata = wdata;
   assign remote_req_index = addr[4:0];
 

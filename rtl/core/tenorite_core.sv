@@ -19,6 +19,7 @@ module tenorite_core
   output logic          order_valid,
   input  logic          order_ready,
   output logic [255:0]  order_payload,
+  input  logic          order_in_reset,
 
   output logic          jrec_valid,
   input  logic          jrec_ready,
@@ -282,15 +283,13 @@ module tenorite_core
   logic          limit_reg_valid;
   logic          limit_reg_ready;
   logic          limit_reg_write;
-  logic [9:0]    limit_reg_addr;
+  logic [10:0]   limit_reg_addr;
   logic [31:0]   limit_reg_wdata;
   logic          limit_reg_rvalid;
   logic [31:0]   limit_reg_rdata;
   logic          limit_reg_rerr;
-  logic          ord_valid;
-  logic          ord_ready;
-  logic [31:0]   ord_data;
-  logic          ord_last;
+  logic          built_valid;
+  logic          built_ready;
 
   order_builder u_order_builder (
     .clk,
@@ -308,10 +307,9 @@ module tenorite_core
     .mw_data,
     .order_enable,
     .timestamp(ts),
-    .ord_valid,
-    .ord_ready,
-    .ord_data,
-    .ord_last,
+    .order_valid(built_valid),
+    .order_ready(built_ready),
+    .order_payload,
     .jrec_valid(record_valid),
     .jrec(record),
     .reg_valid(limit_reg_valid),
@@ -324,32 +322,18 @@ module tenorite_core
     .reg_rerr(limit_reg_rerr)
   );
 
-  // order words into one payload, first word in the top bits as the order fifo wants
-  logic [31:0] order_words [7];
-  logic [2:0]  order_word;
+  // An order that meets the order fifo in reset is taken from the builder and dropped,
+  // because holding it would send it late after the release.
+  logic [31:0] orders_discarded;
 
-  assign ord_ready = !order_valid;
+  assign order_valid = built_valid;
+  assign built_ready = order_ready || order_in_reset;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      order_valid <= 1'b0;
-      order_word <= '0;
-    end else begin
-      if (ord_valid && ord_ready) begin
-        order_word <= ord_last ? 3'd0 : order_word + 3'd1;
-        order_valid <= ord_last;
-      end else if (order_ready)
-        order_valid <= 1'b0;
-    end
-
-  always_ff @(posedge clk)
-    if (ord_valid && ord_ready) begin
-      if (ord_last)
-        order_payload <= {order_words[0], order_words[1], order_words[2], order_words[3],
-                          order_words[4], order_words[5], order_words[6], ord_data};
-      else
-        order_words[order_word] <= ord_data;
-    end
+    if (rst)
+      orders_discarded <= '0;
+    else if (built_valid && !order_ready && order_in_reset)
+      orders_discarded <= orders_discarded + 32'd1;
 
   // records the crossing cannot take are dropped here and counted, because scoring
   // never waits for the journal
@@ -460,6 +444,7 @@ module tenorite_core
       core_counters[i] = arb_counters[i];
     core_counters[20] = journal_written;
     core_counters[21] = journal_dropped;
+    core_counters[22] = orders_discarded;
   end
 
   // phy management pins are driven by software through the PHY register

@@ -25,6 +25,7 @@ module order_port (
   input  logic         order_valid,
   output logic         order_ready,
   input  logic [255:0] order_payload,
+  output logic         order_in_reset,
 
   input  logic         snap_req_valid,
   output logic         snap_req_ready,
@@ -94,6 +95,7 @@ module order_port (
     .src_port(src_port), .dst_port(dst_port),
     .core_clk(core_clk), .core_rst(core_rst),
     .order_valid(order_valid), .order_ready(order_ready), .order_payload(order_payload),
+    .order_in_reset(order_in_reset),
     .tx_valid(tx_valid), .tx_error(tx_error), .tx_data(tx_data), .frame_sent(frame_sent)
   );
 

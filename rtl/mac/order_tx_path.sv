@@ -13,6 +13,7 @@ module order_tx_path (
   input  logic         order_valid,
   output logic         order_ready,
   input  logic [255:0] order_payload,
+  output logic         order_in_reset,
 
   output logic         tx_valid,
   output logic         tx_error,
@@ -28,7 +29,7 @@ module order_tx_path (
     .wr_valid(order_valid), .wr_ready(order_ready), .wr_data(order_payload),
     .rd_clk(tx_clk), .rd_rst(tx_rst),
     .rd_valid(queued_valid), .rd_ready(queued_ready), .rd_data(queued_payload),
-    .wr_in_reset(), .rd_in_reset()
+    .wr_in_reset(order_in_reset), .rd_in_reset()
   );
 
   logic       out_valid, out_ready, out_last;
