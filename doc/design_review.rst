@@ -338,7 +338,7 @@ scenario but passes none yet, so a row covered only by a scenario is not yet cov
      - serious
      - Open, listed as a known issue. A message with n messages ahead in its frame
        waits 3n cycles (32n ns). With the latency as built the bound holds for n up to
-       25 with the scorer idle and up to 13 with one evaluation ahead. A decoder that
+       28 with the scorer idle and up to 14 with one evaluation ahead. A decoder that
        folds book-free messages and a one-cycle message read were proposed.
      - not yet covered
    * - V2
@@ -383,27 +383,28 @@ scenario but passes none yet, so a row covered only by a scenario is not yet cov
        cleared, so the card may buy its limit again. Order ids restart at 1. A 32-bit
        position checked against a limit of 0xFFFFFFFF wraps.
      - serious
-     - Fixed in part. The position is kept in 33 bits and checked in 34, so every
-       32-bit limit is exact. A writable signed POSITION and a writable next order id
-       have not landed, so restoring both after a core reset is open.
-     - not yet covered
+     - Fixed. The position is kept in 33 bits and checked in 34, so every 32-bit
+       limit is exact. POSITION takes a signed write and NEXT_ORDER_ID is writable, so
+       the host restores both after a core reset.
+     - tb/unit/book/tb_order_builder.sv (signed host write, NEXT_ORDER_ID); reset_core
+       restores neither yet
    * - V7
      - A core reset 200 ns after a decision loses its record in the journal FIFO while
        the order completes on port C, and the loss is counted nowhere because
        JOURNAL_DROPPED resets with core.
      - serious
-     - Open. An order in transmission is held whole in tx, so a core reset never cuts
-       a frame, and a tx reset ends one without its FCS. The record loss is not
-       prevented. A tx reset also holds the next decided order in the core and sends
-       it after the release, against the rule that orders in flight are discarded.
-     - reset_core, reset_tx, not yet covered
+     - Open in part. An order in transmission is held whole in tx, so a core reset
+       never cuts a frame, and a tx reset ends one without its FCS. An order decided
+       while the order FIFO is in reset is discarded and counted (ORDERS_DISCARDED),
+       never sent late. The record loss at a core reset is not prevented.
+     - reset_tx (orders discarded, none late); the record loss is not yet covered
    * - V8
      - Two messages of one frame both fire. The second order waits 784 ns for port C
        and starts at 2,805 ns, so the margin is 195 ns, not 552 ns.
      - minor
      - Port C serialization is in the latency table, and the margin is derived again
-       from the units as built. The second order of a frame starts at 2,973 ns (27 ns
-       of margin), which a replay step or commit in progress exceeds.
+       from the units as built. The second order of a frame starts at 2,888 ns (112 ns
+       of margin), which a replay step or commit in progress can use up.
      - burst_frames
    * - V9
      - B trails A by 19 us and two waits follow each other without a timeout. A then

@@ -289,8 +289,10 @@ address   name                counts
 0x000130  ORDERS_EMPTY_LEVEL  triggers blocked by an empty opposite level
 0x000131  DECISIONS           evaluations decided by the order builder
 0x000132  LAST_ORDER_ID       id of the last order sent, 0 before the first
+0x000133  NEXT_ORDER_ID       RW, id that the next order sent will carry
 0x000134  JOURNAL_WRITTEN     records accepted into the journal path
 0x000135  JOURNAL_DROPPED     records dropped because the path was full
+0x000136  ORDERS_DISCARDED    orders dropped at the order crossing during a tx reset
 ========  ==================  ==================================================
 
 Other addresses from 0x000120 to 0x00013F read 0. The book counters are listed with
@@ -354,15 +356,16 @@ For instrument i (0 to 255):
 =================  ==============  ======  =====  ========================================
 address            name            access  reset  content
 =================  ==============  ======  =====  ========================================
-0x001000 + 4i      LIMIT_CONFIG    RW      0      [31] orders enabled for i, [23:0]
-                                                  quantity of every order
-0x001000 + 4i + 1  POSITION_LIMIT  RW      0      largest absolute position, unsigned
-0x001000 + 4i + 2  POSITION        RW      0      R: signed position, saturated to 32
-                                                  bits. W: clears it, data ignored
+0x001000 + 4i      LIMIT_ENABLE    RW      0      [0] orders enabled for i
+0x001000 + 4i + 1  ORDER_QUANTITY  RW      0      [23:0] quantity of every order
+0x001000 + 4i + 2  POSITION_LIMIT  RW      0      largest absolute position, unsigned
+0x001000 + 4i + 3  POSITION        RW      0      R: signed position, saturated to 32
+                                                  bits. W: sets the signed position
 0x002000 + i       CONFLATED       RO             [15:0] requests of i conflated
 =================  ==============  ======  =====  ========================================
 
-Address 0x001000 + 4i + 3 is refused. A limit access waits for any order decision in
+The host restores POSITION and NEXT_ORDER_ID after a core reset, which clears both. A
+limit access waits for any order decision in
 progress, and a decision in the same cycle as a write uses the old value.
 
 Model image window

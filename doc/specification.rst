@@ -356,8 +356,8 @@ unsigned 32-bit limit is exact. A sent order adds its signed quantity to the pos
 and takes the next order id (1 after a core reset). Each blocking cause has its own
 counter, and every decision is journaled with its outcome.
 
-The order builder hands the order over as eight 32-bit words, which the core packs into
-one 256-bit order FIFO word in 8 cycles. The order FIFO to tx holds 16 orders.
+The order builder hands the whole 256-bit order to the order FIFO in one cycle. The
+order FIFO to tx holds 16 orders.
 
 Journal
 =======
@@ -397,10 +397,9 @@ scheduler, request to admission                4 core       43
 feature engine with row read                   17 core      181
 scorer                                         92 core      981
 trigger, limits and decision                   5 core       53
-order packing                                  8 core       85
 order FIFO to TX_CTL at the pin                7 tx         56
 transmit PHY (allowance, assumed)                           200
-total with the scorer idle                     140 core     2,189
+total with the scorer idle                     132 core     2,104
 =============================================  ===========  ======
 
 The commit to first word line is a bound (59 ns were measured on average), and the
@@ -416,14 +415,14 @@ message with n messages ahead of it in its frame is read 3n cycles (32n ns) late
 =====================================================  ==============  ======
 case                                                   latency (ns)    margin
 =====================================================  ==============  ======
-scorer idle, first message of its frame                2,189           811
-one evaluation ahead in the scorer                     2,616           384
-second order from the first two messages of a frame    2,973           27
-scorer idle, n messages ahead in the frame             2,189 + 32n     n <= 25
+scorer idle, first message of its frame                2,104           896
+one evaluation ahead in the scorer                     2,531           469
+second order from the first two messages of a frame    2,888           112
+scorer idle, n messages ahead in the frame             2,104 + 32n     n <= 28
 =====================================================  ==============  ======
 
 A message far down a long frame is therefore late even with the scorer idle. The bound
-holds for up to 25 messages ahead with the scorer idle and for up to 13 when the
+holds for up to 28 messages ahead with the scorer idle and for up to 14 when the
 evaluation of the message before it is in the scorer. A second order of one frame keeps
 the bound only when the first order came from the frame's first message. Both limits
 are known and recorded as V1 and V8 in the design review.
@@ -510,10 +509,11 @@ rx_a, rx_b  The frame in reception and every message in the feed FIFO are droppe
 rx_c        The frame in reception is dropped and the port C counters are cleared.
 tx          Orders in the order FIFO are discarded, never sent late. Their journal
             records still say the order was sent and their quantities are in the
-            positions. A frame in transmission ends without its FCS. While tx is in
-            reset the FIFO refuses orders, so the next order decided is held in the
-            core and sent after the release, and a further order stalls scoring until
-            then. The timestamp counter restarts at 0.
+            positions. A frame in transmission ends without its FCS. An order
+            decided while the order FIFO is in reset is discarded and counted
+            (ORDERS_DISCARDED), so scoring never stalls. Port C transmit stays in
+            reset until the order template has arrived after the release. The
+            timestamp counter restarts at 0.
 core        Every evaluation in flight is discarded without a record or an order. The
             book rows are swept in 1,024 cycles (10.9 us) and the limit tables in 256.
             Every row becomes the clear row, gapped, with its sequence number unknown.
