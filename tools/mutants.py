@@ -150,17 +150,42 @@ def tracked_files():
     return [name for name in listing.decode().split("\0") if name]
 
 
+def make_copy(name):
+    copy = os.path.join(WORK, name)
+    shutil.rmtree(copy, ignore_errors=True)
+    for path in tracked_files():
+        target = os.path.join(copy, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(path, target)
+    os.makedirs(os.path.join(copy, "build"), exist_ok=True)
+    return copy
+
+
+def run_checks(copy, checks, handle):
+    for check in checks:
+        result = subprocess.run(["make", "-C", copy, check, f"PYTHON={sys.executable}"],
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
+        if result.returncode != 0:
+            return check
+    return None
+
+
+def run_baseline(_row=None):
+    # the same checks on an unchanged copy must pass, or a catch means nothing
+    copy = make_copy("baseline")
+    log = os.path.join(WORK, "baseline.log")
+    with open(log, "w") as handle:
+        failed = run_checks(copy, CONSTRAINT_CHECKS + RTL_CHECKS, handle)
+    if failed:
+        return "baseline", False, f"the unchanged copy fails {failed}, see {log}"
+    return "baseline", True, "the unchanged copy passes every check"
+
+
 def run_row(row):
     index, how = locate(row)
     if index is None:
         return row["id"], False, f"cannot place: {how}"
-    copy = os.path.join(WORK, row["id"])
-    shutil.rmtree(copy, ignore_errors=True)
-    for name in tracked_files():
-        target = os.path.join(copy, name)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copy2(name, target)
-    os.makedirs(os.path.join(copy, "build"), exist_ok=True)
+    copy = make_copy(row["id"])
     with open(os.path.join(copy, row["file"])) as handle:
         lines = handle.read().split("\n")
     original = lines[index]
@@ -173,11 +198,9 @@ def run_row(row):
     log = os.path.join(WORK, row["id"] + ".log")
     with open(log, "w") as handle:
         handle.write(f"{row['file']}:{index + 1} ({how})\n- {original}\n+ {lines[index]}\n")
-        for check in checks:
-            result = subprocess.run(["make", "-C", copy, check, f"PYTHON={sys.executable}"],
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
-            if result.returncode != 0:
-                return row["id"], True, f"caught by {check} at {row['file']}:{index + 1} ({how})"
+        failed = run_checks(copy, checks, handle)
+    if failed:
+        return row["id"], True, f"caught by {failed} at {row['file']}:{index + 1} ({how})"
     return row["id"], False, f"survived {', '.join(checks)} at {row['file']}:{index + 1} ({how}), see {log}"
 
 
@@ -222,12 +245,18 @@ def run(arguments):
         if row["status"] != "active":
             print(f"{row['id']}: listed as {row['status']}, not run")
     os.makedirs(WORK, exist_ok=True)
-    with ThreadPoolExecutor(max_workers=min(len(active), 6) or 1) as pool:
+    with ThreadPoolExecutor(max_workers=min(len(active) + 1, 6)) as pool:
+        baseline = pool.submit(run_baseline)
         results = list(pool.map(run_row, active))
+        base_name, base_ok, base_message = baseline.result()
+    print(f"{base_name}: {base_message}")
     caught = 0
     for identifier, ok, message in results:
         print(f"{identifier}: {message}")
         caught += ok
+    if not base_ok:
+        print(f"0 passed, {len(results)} failed")
+        return 1
     print(f"{caught} passed, {len(results) - caught} failed")
     return 0 if caught == len(results) else 1
 

@@ -1,0 +1,211 @@
+module binning (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          in_valid,
+  output logic          in_ready,
+  input  logic [1023:0] in_values,
+  input  logic          in_bank,
+
+  output logic          busy,
+  output logic          done,
+  output logic          bank,
+  input  logic          take,
+  output logic [575:0]  codes,
+
+  output logic          split_ready,
+  input  logic          split_write,
+  input  logic          split_bank,
+  input  logic [13:0]   split_addr,
+  input  logic [15:0]   split_data,
+
+  input  logic          kind_write,
+  input  logic          kind_bank,
+  input  logic [5:0]    kind_feature,
+  input  logic          kind_value
+);
+
+  logic        searching;
+  logic [2:0]  step;
+  logic [1:0]  phase;
+  logic        accept;
+  logic        compare;
+  logic        reload;
+  logic [63:0] kinds0, kinds1;
+  logic [63:0] in_kinds;
+
+  logic        taken;
+  logic        write_valid;
+  logic [4:0]  write_pair;
+  logic [9:0]  write_addr;
+  logic [15:0] write_data;
+
+  // A held split write blocks the next evaluation for a cycle, so the accepting edge
+  // never has to load a port address register twice.
+  assign in_ready = !busy && !write_valid;
+  assign accept = in_valid && in_ready;
+  assign compare = searching && phase == 2'd2;
+  assign reload = compare && step != 3'd7;
+  assign done = busy && !searching && !taken;
+  assign split_ready = !write_valid;
+
+  // The release of the codes reaches every pair one cycle after the take, from a
+  // register, because the take itself is too late to cross the die.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) taken <= 1'b0;
+    else taken <= take;
+
+  // search sequence, 8 steps of 3 cycles
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      busy <= 1'b0;
+      searching <= 1'b0;
+      step <= '0;
+      phase <= '0;
+    end else if (accept) begin
+      busy <= 1'b1;
+      searching <= 1'b1;
+      step <= '0;
+      phase <= '0;
+    end else if (searching) begin
+      phase <= compare ? 2'd0 : phase + 2'd1;
+      if (compare) begin
+        step <= step + 3'd1;
+        if (step == 3'd7) searching <= 1'b0;
+      end
+    end else if (taken) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // split table write, lands on the first edge that loads no probe
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_valid <= 1'b0;
+    else if (split_write) write_valid <= 1'b1;
+    else if (!reload) write_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (split_write) begin
+      write_pair <= split_addr[13:9];
+      write_addr <= {split_bank, split_addr[8:0]};
+      write_data <= split_data;
+    end
+
+  always_ff @(posedge clk)
+    if (!busy) bank <= in_bank;
+
+  // feature kinds
+  always_ff @(posedge clk) begin
+    if (kind_write && !kind_bank) kinds0[kind_feature] <= kind_value;
+    if (kind_write && kind_bank) kinds1[kind_feature] <= kind_value;
+  end
+
+  assign in_kinds = in_bank ? kinds1 : kinds0;
+
+  for (genvar k = 0; k < 32; k++) begin : pair
+    logic        a_write;
+    logic [9:0]  a_addr, b_addr;
+    logic [15:0] a_rdata, b_rdata;
+    logic [1:0][7:0] first_probe;
+    logic [1:0][7:0] next_probe;
+    logic        local_busy, local_searching;
+    logic [2:0]  local_step;
+    logic [1:0]  local_phase;
+    logic        local_accept, local_compare, local_reload, local_write;
+
+    // Each pair runs its own copy of the sequencer and decides acceptance itself,
+    // because the search control would otherwise fan out across the whole die.
+    assign local_accept = in_valid && !local_busy && !write_valid;
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        local_busy <= 1'b0;
+        local_searching <= 1'b0;
+        local_step <= '0;
+        local_phase <= '0;
+      end else if (local_accept) begin
+        local_busy <= 1'b1;
+        local_searching <= 1'b1;
+        local_step <= '0;
+        local_phase <= '0;
+      end else if (local_searching) begin
+        local_phase <= local_compare ? 2'd0 : local_phase + 2'd1;
+        if (local_compare) begin
+          local_step <= local_step + 3'd1;
+          if (local_step == 3'd7) local_searching <= 1'b0;
+        end
+      end else if (taken) begin
+        local_busy <= 1'b0;
+      end
+    end
+
+    assign local_compare = local_searching && local_phase == 2'd2;
+    assign local_reload = local_compare && local_step != 3'd7;
+    assign local_write = write_valid && write_pair == k && !local_reload;
+
+    score_ram #(.WIDTH(16), .ADDR(10)) split_table (
+      .clk,
+      .a_write,
+      .a_addr,
+      .a_wdata(write_data),
+      .a_rdata,
+      .b_addr,
+      .b_rdata
+    );
+
+    for (genvar j = 0; j < 2; j++) begin : feature
+      localparam int F = 2 * k + j;
+
+      logic [15:0] value;
+      logic        categorical;
+      logic        missing;
+      logic [15:0] entry;
+      logic [7:0]  code;
+      logic [7:0]  code_next;
+      logic        le;
+
+      // Capture follows the input while idle, so the accepting edge needs no enable of
+      // its own on these registers.
+      always_ff @(posedge clk)
+        if (!local_busy) begin
+          value <= in_values[16*F +: 16];
+          categorical <= in_kinds[F];
+          missing <= in_kinds[F] ? in_values[16*F+8 +: 8] != 8'd0
+                                 : in_values[16*F +: 16] == 16'h8000;
+        end
+
+      always_ff @(posedge clk) entry <= j ? b_rdata : a_rdata;
+
+      assign le = $signed(entry) <= $signed(value);
+
+      always_comb begin
+        if (missing) code_next = '0;
+        else if (categorical) code_next = entry[7:0];
+        else code_next = code | (le ? 8'h80 >> local_step : 8'h00);
+      end
+
+      always_ff @(posedge clk)
+        if (!local_busy) code <= '0;
+        else if (local_compare) code <= code_next;
+
+      assign first_probe[j] = in_kinds[F] ? in_values[16*F +: 8] : 8'd127;
+      assign next_probe[j] = categorical ? value[7:0] : code_next | 8'h3F >> local_step;
+      assign codes[9*F +: 9] = {missing, code};
+    end
+
+    // port A reads the even feature and takes the loader's writes
+    always_ff @(posedge clk or posedge rst)
+      if (rst) a_write <= 1'b0;
+      else a_write <= local_write;
+
+    always_ff @(posedge clk)
+      if (local_write) a_addr <= write_addr;
+      else if (!local_busy) a_addr <= {in_bank, 1'b0, first_probe[0]};
+      else if (local_reload) a_addr <= {bank, 1'b0, next_probe[0]};
+
+    always_ff @(posedge clk)
+      if (!local_busy) b_addr <= {in_bank, 1'b1, first_probe[1]};
+      else if (local_reload) b_addr <= {bank, 1'b1, next_probe[1]};
+  end
+
+endmodule
