@@ -25,6 +25,8 @@ CLASSES = ("idle", "one ahead", "third of a burst", "token wait", "during replay
 FLAG_BANK, FLAG_GAPPED, FLAG_BUY, FLAG_SELL = 1, 2, 4, 8
 FLAG_SENT, FLAG_LIMIT, FLAG_BLOCKED = 16, 32, 64
 RESET_TOLERANCE_PS = 2_000_000
+# two token periods of 187 core cycles at 93.75 MHz, rounded up
+REPLAY_LOOKBACK_PS = 4_000_000
 CORE_RESET_QUIET_PS = 10_000_000
 
 
@@ -570,6 +572,42 @@ def check_scenario(run, result, planted=None):
         if covered > BOUND_NS:
             result.error(f"covered class worst latency {covered:.0f} ns exceeds {BOUND_NS} ns")
     result.summary["latency"] = {label: [counts[label], worst[label]] for label in worst}
+
+    # during a replay, an update of another instrument is held to the bound when its live traffic alone
+    # leaves it a token and at most one evaluation ahead. at most one other live update in the two
+    # token periods before it guarantees both. updates of rebuilt instruments do not count as live.
+    applied_all = set().union(*plan.applied.values()) if plan.applied else set()
+    live_arrivals = sorted(frame_last(plan.carrier[c]) for c in applied_all
+                           if plan.messages[c].instrument not in plan.unsettled
+                           and plan.carrier.get(c) is not None and frame_last(plan.carrier[c]) is not None)
+    replay_worst = None
+    qualified = 0
+    for chan, label in sorted(plan.latency_class.items()):
+        if label != "during replay" or plan.carrier.get(chan) is None:
+            continue
+        arrival = frame_last(plan.carrier[chan])
+        if arrival is None:
+            result.error(f"update {chan} during the replay never reached the card")
+            continue
+        earlier = sum(1 for t in live_arrivals if arrival - REPLAY_LOOKBACK_PS <= t <= arrival) - 1
+        if earlier > 1:
+            continue
+        qualified += 1
+        orders = [o for key, o in wire.items() if key in expected_orders and o["as_of"] == chan]
+        if not orders:
+            result.error(f"update {chan} during the replay, covered without it, produced no order")
+            continue
+        latency = (orders[0]["first"] - arrival) / 1000.0 + PHY_RECEIVE_NS + PHY_TRANSMIT_NS
+        replay_worst = max(replay_worst or 0.0, latency)
+    if replay_worst is not None:
+        result.summary["replay_covered_ns"] = replay_worst
+        result.info(f"during replay, covered without it: {qualified} updates, worst {replay_worst:.0f} ns against {BOUND_NS} ns: "
+                    f"{'met' if replay_worst <= BOUND_NS else 'missed'}")
+        if replay_worst > BOUND_NS:
+            result.error(f"update of another instrument during the replay: worst latency {replay_worst:.0f} ns "
+                         f"exceeds {BOUND_NS} ns")
+    elif "during replay" in plan.latency_class.values():
+        result.error("no update during the replay qualifies for the bound")
 
     # delays after a loss
     for check in plan.delay_checks:

@@ -13,6 +13,8 @@ module book
 
   output logic         req_valid,
   output logic [7:0]   req_instrument,
+  output logic         req_replay,
+  output logic         replay_active,
 
   input  logic         row_req_valid,
   output logic         row_req_ready,
@@ -700,8 +702,13 @@ module book
       req_valid <= state == CALC && next_action inside {ACT_LEVEL, ACT_TRADE, ACT_CLEAR};
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     req_instrument <= op_instrument;
+    req_replay <= op == OP_REPLAY;
+  end
+
+  // the scheduler holds requests of replayed updates until the rebuild closes
+  assign replay_active = rebuild_open;
 
   // restart marks
 

@@ -6,6 +6,8 @@ module scheduler
 
   input  logic        req_valid,
   input  logic [7:0]  req_instrument,
+  input  logic        req_replay,
+  input  logic        replay_active,
 
   input  logic        active_bank,
   output logic        adm_valid,
@@ -32,6 +34,10 @@ module scheduler
   logic         admit;
   logic         conflate;
   logic         enqueue;
+  logic         park;
+  logic         release_held;
+  logic         arrival;
+  logic [7:0]   arrival_instrument;
   logic         direct;
 
   // token bucket
@@ -85,8 +91,10 @@ module scheduler
   logic [7:0]  admitted_last_instrument;
   logic        enqueued_last;
   logic [7:0]  enqueued_last_instrument;
+  logic        lookup_replay;
   logic        decided_valid;
   logic        decided_conflate;
+  logic        decided_replay;
   logic [7:0]  decided_instrument;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -105,6 +113,8 @@ module scheduler
 
   always_ff @(posedge clk) begin
     lookup_instrument <= req_instrument;
+    lookup_replay <= req_replay;
+    decided_replay <= lookup_replay;
     lookup_group <= pending[16 * req_instrument[7:4] +: 16];
     admitted_last_instrument <= head;
     enqueued_last_instrument <= decided_instrument;
@@ -118,11 +128,45 @@ module scheduler
 
   assign conflate = decided_valid && decided_conflate;
   assign enqueue = decided_valid && !decided_conflate;
-  assign direct = enqueue && queued == 9'd0 && !fetch_pending && head_free;
+
+  // a replayed update leaves its instrument pending outside the queue, so later
+  // replayed updates conflate and take no token while other instruments trade.
+  // the instrument joins the queue once the rebuild has closed, even if the
+  // next rebuild opens at once.
+  logic       held;
+  logic       held_closed;
+  logic [7:0] held_instrument;
+
+  assign park = enqueue && decided_replay;
+  assign release_held = held_closed && !enqueue;
+  assign arrival = (enqueue && !park) || release_held;
+  assign arrival_instrument = release_held ? held_instrument : decided_instrument;
+  assign direct = arrival && queued == 9'd0 && !fetch_pending && head_free;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      held <= 1'b0;
+      held_closed <= 1'b0;
+    end else begin
+      if (park)
+        held <= 1'b1;
+      else if (release_held)
+        held <= 1'b0;
+
+      if (release_held)
+        held_closed <= 1'b0;
+      else if (held && !replay_active)
+        held_closed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (park)
+      held_instrument <= decided_instrument;
 
   always_ff @(posedge clk) begin
-    if (enqueue && !direct)
-      queue[write_ptr] <= decided_instrument;
+    if (arrival && !direct)
+      queue[write_ptr] <= arrival_instrument;
     if (fetch)
       fetch_data <= queue[read_ptr];
   end
@@ -142,18 +186,18 @@ module scheduler
       if (enqueue)
         pending[decided_instrument] <= 1'b1;
 
-      if (enqueue && !direct)
+      if (arrival && !direct)
         write_ptr <= write_ptr + 8'd1;
       if (fetch)
         read_ptr <= read_ptr + 8'd1;
-      queued <= queued + 9'(enqueue && !direct) - 9'(fetch);
+      queued <= queued + 9'(arrival && !direct) - 9'(fetch);
 
       fetch_pending <= fetch;
       if (fetch_pending) begin
         head <= fetch_data;
         head_valid <= 1'b1;
       end else if (direct) begin
-        head <= decided_instrument;
+        head <= arrival_instrument;
         head_valid <= 1'b1;
       end else if (admit)
         head_valid <= 1'b0;

@@ -125,6 +125,8 @@ module tenorite_core
   // book and evaluation requests
   logic          req_valid;
   logic [7:0]    req_instrument;
+  logic          req_replay;
+  logic          replay_active;
   logic          row_req_valid;
   logic          row_req_ready;
   logic [7:0]    row_req_instrument;
@@ -149,6 +151,8 @@ module tenorite_core
     .session_restart,
     .req_valid,
     .req_instrument,
+    .req_replay,
+    .replay_active,
     .row_req_valid,
     .row_req_ready,
     .row_req_instrument,
@@ -186,6 +190,8 @@ module tenorite_core
     .rst,
     .req_valid,
     .req_instrument,
+    .req_replay,
+    .replay_active,
     .active_bank,
     .adm_valid,
     .adm_ready,

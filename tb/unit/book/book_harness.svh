@@ -6,6 +6,8 @@
   logic         session_restart = 1'b0;
   logic         req_valid;
   logic [7:0]   req_instrument;
+  logic         req_replay;
+  logic         replay_active;
   logic         row_req_valid = 1'b0;
   logic         row_req_ready;
   logic [7:0]   row_req_instrument = 8'd0;
@@ -46,12 +48,15 @@
   // request monitor
 
   int requests [256];
+  int replay_requests [256];
   int request_count = 0;
   logic [7:0] request_log [$];
 
   always @(posedge clk)
     if (req_valid) begin
       requests[req_instrument]++;
+      if (req_replay)
+        replay_requests[req_instrument]++;
       request_count++;
       request_log.push_back(req_instrument);
     end

@@ -234,7 +234,9 @@ module tb_book;
     check(requests[9] == earlier + 2, "replayed messages request evaluations");
 
     // busy instrument: messages earlier, between staging writes and during the replay
+    check(!replay_active && replay_requests[13] == 0, "no rebuild open before 13");
     reg_write_ok(REBUILD_OPEN, 32'd13, "open 13");
+    check(replay_active, "rebuild of 13 open");
     level(13, 0, 2, 31, 310, 31);
     level(13, 0, 2, 32, 320, 32);
     clear_staging(2);
@@ -265,7 +267,11 @@ module tb_book;
     check_word(row[26], 32'd37, "highest 37");
     check_word(row[24], 32'h4000_040A, "mark cleared, kind of the last replayed level");
     check(requests[13] == earlier + 4, "34 to 37 requested");
+    check(replay_requests[13] == 4, "34 to 37 requested as replayed");
+    check(!replay_active, "rebuild of 13 closed");
     level(13, 0, 2, 38, 380, 38);
+    repeat (8) @(negedge clk);
+    check(requests[13] == earlier + 5 && replay_requests[13] == 4, "live 38 requested, not replayed");
     read_row(13);
     check_word(row[2], 32'd380, "live after the busy rebuild");
 

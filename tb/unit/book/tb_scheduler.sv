@@ -7,6 +7,8 @@ module tb_scheduler;
   logic        rst = 1'b1;
   logic        req_valid = 1'b0;
   logic [7:0]  req_instrument = 8'd0;
+  logic        req_replay = 1'b0;
+  logic        replay_active = 1'b0;
   logic        active_bank = 1'b0;
   logic        adm_valid;
   logic        adm_ready = 1'b0;
@@ -64,6 +66,16 @@ module tb_scheduler;
     req_valid = 1'b0;
   endtask
 
+  task automatic replayed(input int instrument);
+    @(negedge clk);
+    req_valid = 1'b1;
+    req_replay = 1'b1;
+    req_instrument = 8'(instrument);
+    @(negedge clk);
+    req_valid = 1'b0;
+    req_replay = 1'b0;
+  endtask
+
   task automatic reg_read(input logic [8:0] addr, output logic [31:0] value);
     @(negedge clk);
     reg_valid = 1'b1;
@@ -81,6 +93,9 @@ module tb_scheduler;
   logic [31:0] value;
   longint start;
   int     count;
+  int     base;
+  logic [31:0] conflated_before;
+  logic [31:0] held_before;
 
   initial begin
     repeat (4) @(negedge clk);
@@ -175,6 +190,50 @@ module tb_scheduler;
     check(count == 0, "full-rate admissions in request order");
     for (int k = 1; k < 212; k++)
       check(admit_eval[k] == admit_eval[k - 1] + 1, "evaluation numbers count admissions");
+
+    // replayed updates hold their instrument until the rebuild closes
+    while (dut.head_valid || dut.pending != '0)
+      @(negedge clk);
+    repeat (2 * 187) @(negedge clk);
+    base = admit_instrument.size();
+    reg_read(9'h001, value);
+    conflated_before = value;
+    reg_read(9'h100 + 9'd77, value);
+    held_before = value;
+    replay_active = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      replayed(77);
+      repeat (6) @(negedge clk);
+      if (n % 10 == 5)
+        request(100 + n);
+    end
+    start = cycle;
+    while (admit_instrument.size() < base + 4 && cycle < start + 4 * 187)
+      @(negedge clk);
+    repeat (2 * 187 + 8) @(negedge clk);
+    check(admit_instrument.size() == base + 4,
+          $sformatf("live updates admitted during the replay (%0d of 4)", admit_instrument.size() - base));
+    count = 0;
+    for (int k = base; k < admit_instrument.size(); k++)
+      if (admit_instrument[k] == 77)
+        count++;
+    check(count == 0, "replayed instrument not admitted during the replay");
+    check(!adm_valid && dut.tokens == 2'd2, "replayed instrument held out of the queue without a token");
+    reg_read(9'h001, value);
+    check(value - conflated_before == 39, $sformatf("replayed updates conflated (%0d of 39)",
+                                                   value - conflated_before));
+    reg_read(9'h100 + 9'd77, value);
+    check(value - held_before == 39, "replayed conflations counted per instrument");
+    replay_active = 1'b0;
+    repeat (8) @(negedge clk);
+    check(admit_instrument.size() == base + 5 && admit_instrument[base + 4] == 77,
+          "admitted at once after the close");
+    repeat (400) @(negedge clk);
+    check(admit_instrument.size() == base + 5, "one evaluation for the whole replay");
+    request(77);
+    repeat (8) @(negedge clk);
+    check(admit_instrument.size() == base + 6 && admit_instrument[base + 5] == 77,
+          "live update after the close requests again");
 
     // requests above the rate conflate
     for (int n = 0; n < 3; n++)

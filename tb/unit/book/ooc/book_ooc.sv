@@ -57,6 +57,8 @@ module book_ooc
 
   logic        req_valid;
   logic [7:0]  req_instrument;
+  logic        req_replay;
+  logic        replay_active;
   logic [2:0]  ready;
   logic [2:0]  rvalid;
   logic [2:0]  rerr;
@@ -64,15 +66,16 @@ module book_ooc
 
   book u_book (
     .clk, .rst, .msg, .msg_valid, .msg_ready, .session_restart, .req_valid, .req_instrument,
-    .row_req_valid, .row_req_ready, .row_req_instrument, .row_valid, .row_beat, .row_data,
+    .req_replay, .replay_active, .row_req_valid, .row_req_ready, .row_req_instrument, .row_valid,
+    .row_beat, .row_data,
     .reg_valid(reg_valid && reg_select[0]), .reg_ready(ready[0]), .reg_write,
     .reg_addr(reg_addr[5:0]), .reg_wdata, .reg_rvalid(rvalid[0]), .reg_rdata(rdata[0]),
     .reg_rerr(rerr[0])
   );
 
   scheduler u_scheduler (
-    .clk, .rst, .req_valid, .req_instrument, .active_bank, .adm_valid, .adm_ready,
-    .adm_instrument, .adm_bank, .adm_eval_no,
+    .clk, .rst, .req_valid, .req_instrument, .req_replay, .replay_active, .active_bank,
+    .adm_valid, .adm_ready, .adm_instrument, .adm_bank, .adm_eval_no,
     .reg_valid(reg_valid && reg_select[1]), .reg_ready(ready[1]), .reg_write,
     .reg_addr(reg_addr[8:0]), .reg_wdata, .reg_rvalid(rvalid[1]), .reg_rdata(rdata[1]),
     .reg_rerr(rerr[1])
