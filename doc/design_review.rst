@@ -17,7 +17,7 @@ In the last column, bare names are top-level scenarios (tb/scenarios.py), tb/uni
 names are unit testbenches with the case in parentheses, murphi/ names are the Murphi
 models, tests/ names are Python tests of the reference model, and runs/ names are run
 records. A name marked planned does not exist yet. The top-level testbench runs every
-scenario but passes none yet, so a row covered only by a scenario is not yet covered.
+scenario, and all 19 short scenarios pass.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +172,11 @@ scenario but passes none yet, so a row covered only by a scenario is not yet cov
      - serious
      - Live messages of other instruments go first and the replay uses free book
        cycles. New messages of the rebuilt instrument are appended to its buffer until
-       the replay catches up.
-     - rebuild_priority
+       the replay catches up. The replay's evaluation requests are held until the
+       close, because at one request every 80 ns they took every second token and
+       delayed other instruments to 6.7 us.
+     - rebuild_priority (other instruments held to 3 us during the replay, 2,194 ns
+       worst), tb/unit/book/tb_scheduler.sv (replay hold)
    * - D1
      - The feed filter and order template are written in core and used in the receive
        and transmit domains, but the plan's crossing list has no such crossing. A

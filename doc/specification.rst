@@ -139,6 +139,9 @@ Evaluation scheduler
 ====================
 
 Every applied book update, live or replayed, requests an evaluation of its instrument.
+A request raised by a replayed update sets the pending bit of its instrument but does
+not enter the queue. The instrument joins the queue once when the rebuild closes, so a
+replay takes no token while it runs and never delays other instruments' admissions.
 A pending bit per instrument and a 256-entry queue of instrument numbers keep the
 requests in arrival order. A request for an instrument that is already pending is
 conflated and counted in total and per instrument. An admission clears the pending bit
@@ -295,7 +298,8 @@ A rebuild handles one instrument at a time.
 With "equal to the highest" in step 4, a snapshot that is ahead of the feed would never
 clear, and without the highest number at all a quiet buffer would clear a row that is
 behind a passed message. Replayed messages are applied like live ones and raise
-evaluation requests, while the row write itself raises none. The rows they produce are
+evaluation requests, which the scheduler holds until the close, while the row write
+itself raises none. The rows they produce are
 still gapped, and the gapped mark travels with every evaluation, so an evaluation that
 read a gapped row never orders, even if the mark clears before it reaches the order
 builder.
