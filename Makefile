@@ -7,11 +7,11 @@ SEEDS ?= 1 2 3 4
 RTL := $(shell grep -v '^\s*\(//\|$$\)' rtl/files.f 2>/dev/null)
 LPF := constraints/tenorite.lpf
 
-PHONY_EXTRA := tb-build
+PHONY_EXTRA := tb-build unit
 .PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth pack pnr release model million mutants ooc clean
 
 # the continuous-integration set, in order of cost
-test: lint check-pins pytest sim synth pack mutants
+test: lint check-pins pytest unit sim synth pack mutants
 	@echo "make test: every stage passed"
 
 lint:
@@ -29,6 +29,9 @@ SHORT_SCENARIOS := skew_duplicates gap_one_feed gap_both_feeds silent_feed windo
   trailing_feed session_lag burst_frames rebuild_busy rebuild_priority model_swap lost_rx_clock \
   reset_rx_a reset_rx_b reset_rx_c reset_tx reset_core reset_sdram reset_usb
 TB_SOURCES := $(wildcard tb/*.sv tb/prims/*.sv tb/*.py) tb/Makefile
+
+unit:
+	PYTHON=$(PYTHON) tools/run_units.sh
 
 tb-build:
 	$(STAGE) tb-build --in $(RTL) rtl/files.f $(TB_SOURCES) --out build/tb/obj/Vtenorite_tb -- \

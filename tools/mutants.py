@@ -42,7 +42,7 @@ CONSTRAINT_OPERATORS = {
     "io-type": (r"IO_TYPE=LVCMOS(25|33)", None),
     "halve-frequency": (r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([\d.]+) MHz", None),
 }
-RTL_CHECKS = ["lint", "sim"]
+RTL_CHECKS = ["lint", "unit", "sim"]
 CONSTRAINT_CHECKS = ["check-pins"]
 
 
@@ -158,6 +158,8 @@ def make_copy(name):
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(path, target)
     os.makedirs(os.path.join(copy, "build"), exist_ok=True)
+    # unit scripts find the tree's root through git
+    subprocess.run(["git", "init", "-q", copy], check=True)
     return copy
 
 
