@@ -16,6 +16,7 @@ declare -A units=(
   [core]="$python tb/unit/core/run_core_test.py"
   [scorer]="bash tb/unit/scorer/run.sh"
   [sdram]="bash tb/unit/sdram/run.sh"
+  [usb]="bash tb/unit/usb/run.sh"
 )
 
 for name in "${!units[@]}"; do

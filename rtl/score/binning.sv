@@ -40,8 +40,8 @@ module binning (
   logic [9:0]  write_addr;
   logic [15:0] write_data;
 
-  // A held split write blocks the next evaluation for a cycle, so the accepting edge
-  // never has to load a port address register twice.
+  // a held split write holds off acceptance for a cycle, so the accepting edge never
+  // loads a port address register twice
   assign in_ready = !busy && !write_valid;
   assign accept = in_valid && in_ready;
   assign compare = searching && phase == 2'd2;
@@ -49,8 +49,8 @@ module binning (
   assign done = busy && !searching && !taken;
   assign split_ready = !write_valid;
 
-  // The release of the codes reaches every pair one cycle after the take, from a
-  // register, because the take itself is too late to cross the die.
+  // the release reaches the pairs a cycle after the take, from a register, because
+  // the take itself arrives too late to cross the die
   always_ff @(posedge clk or posedge rst)
     if (rst) taken <= 1'b0;
     else taken <= take;
@@ -113,8 +113,8 @@ module binning (
     logic [1:0]  local_phase;
     logic        local_accept, local_compare, local_reload, local_write;
 
-    // Each pair runs its own copy of the sequencer and decides acceptance itself,
-    // because the search control would otherwise fan out across the whole die.
+    // each pair runs its own sequencer copy and decides acceptance itself, because the
+    // search control would otherwise fan out across the whole die
     assign local_accept = in_valid && !local_busy && !write_valid;
 
     (* keep *) always_ff @(posedge clk or posedge rst) begin
@@ -164,8 +164,7 @@ module binning (
       logic [7:0]  code_next;
       logic        le;
 
-      // Capture follows the input while idle, so the accepting edge needs no enable of
-      // its own on these registers.
+      // follows the input while idle, so acceptance needs no wide enable
       always_ff @(posedge clk)
         if (!local_busy) begin
           value <= in_values[16*F +: 16];

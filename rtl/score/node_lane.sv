@@ -76,8 +76,11 @@ module node_lane (
   logic  [1:0][17:0] leaf2;
   logic [18:0] pair_sum;
 
+  // every lane runs the same control, so its registers are kept to stop synthesis
+  // from sharing one copy across the die
+
   // root issue for 8 cycles after start
-  always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rooting <= 1'b0;
       root_pair <= '0;
@@ -89,7 +92,7 @@ module node_lane (
       if (root_pair == 3'd7) rooting <= 1'b0;
     end
 
-  always_ff @(posedge clk)
+  (* keep *) always_ff @(posedge clk)
     if (start) begin
       root_bank <= start_bank;
       root_buffer <= start_buffer;
@@ -109,7 +112,7 @@ module node_lane (
     (* keep *) always_ff @(posedge clk) set_addr[p] <= {load_buffer, load_index};
   end
 
-  always_ff @(posedge clk) set_data <= load_data;
+  (* keep *) always_ff @(posedge clk) set_data <= load_data;
 
   // loader writes
   always_ff @(posedge clk or posedge rst)
@@ -143,11 +146,11 @@ module node_lane (
       end
     end
 
-    always_ff @(posedge clk or posedge rst)
+    (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst) live[p] <= '0;
       else live[p] <= {live[p][6:0], issue_valid[p]};
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       a0[p] <= issue[p];
       t1[p] <= a0[p];
       p0[p] <= t1[p];
@@ -169,13 +172,13 @@ module node_lane (
         node_addr[p] <= {issue[p].bank, issue[p].tree, issue[p].node};
     end
 
-    // The RAM output is slow, so it goes into one register next to the RAM first.
+    // the RAM output is slow, so it goes into one register next to the RAM first
     always_ff @(posedge clk) begin
       word0[p] <= node_rdata[p];
       word1[p] <= word0[p];
     end
 
-    // Every set RAM gets its own copy of the read address to keep the fanout small.
+    // read address copy per set RAM
     for (genvar g = 0; g < 8; g++) begin : low
       (* keep *) always_ff @(posedge clk) low_select[p][g] <= {p0[p].buffer, word0[p][30:28]};
     end
@@ -264,7 +267,7 @@ module node_lane (
   );
 
   // leaf accumulation, one tree pair a cycle
-  always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) begin
       leaf_valid1 <= 1'b0;
       leaf_valid2 <= 1'b0;
@@ -279,7 +282,7 @@ module node_lane (
       sum_valid <= pair_valid && pair_index == 3'd7;
     end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     leaf_pair1 <= p5[0].tree[3:1];
     leaf_pair2 <= leaf_pair1;
     leaf_pair3 <= leaf_pair2;

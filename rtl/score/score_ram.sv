@@ -13,8 +13,8 @@ module score_ram #(
   output logic [WIDTH-1:0] b_rdata
 );
 
-  // Reads and writes never meet on one address because the loader only writes a
-  // drained bank, so the collision check is switched off to keep bypass logic out.
+  // reads and writes never meet on one address because the loader only writes a
+  // drained bank, so the collision check is off to keep bypass logic out
   (* no_rw_check *) logic [WIDTH-1:0] mem [2**ADDR];
 
   always_ff @(posedge clk) begin

@@ -33,8 +33,7 @@ module scorer
   localparam int GROUP = 4;
   localparam int GROUPS = (LANES + GROUP - 1) / GROUP;
 
-  // A walk starts LOAD_LEAD cycles after its bin codes start to load, issues node reads
-  // for 40 cycles and reads leaves for 8 more.
+  // walk timing after the code load
   localparam int LOAD_LEAD = 5;
   localparam int WALK_CYCLES = 40;
   localparam int RAM_CYCLES = LOAD_LEAD + 48;
@@ -46,7 +45,8 @@ module scorer
   eval_meta_t    bin_meta;
   top_t          bin_top;
 
-  logic          load_next, loading;
+  logic          load_next, loading, room, credit, popped;
+  logic [1:0]    meta_write;
   logic [2:0]    load_index;
   logic [5:0]    since_load;
   logic [7:0][71:0] rows;
@@ -78,7 +78,7 @@ module scorer
   top_t          [1:0] top_mem;
   logic [1:0][27:0]    score_mem;
 
-  // Both inputs stay not-ready until the first cycle after reset.
+  // inputs held off until the first cycle after reset
   always_ff @(posedge clk or posedge rst)
     if (rst) running <= 1'b0;
     else running <= 1'b1;
@@ -117,8 +117,19 @@ module scorer
     end
 
   // bin code load, then walk start
+  // room and credit are registered to keep load_next one gate deep
   assign held = meta_wptr - read_ptr;
-  assign load_next = bin_done && since_load >= 6'(WALK_CYCLES - 1) && held != 2'd2;
+  assign popped = score_valid && score_ready;
+  assign load_next = bin_done && room && credit;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      room <= 1'b1;
+      credit <= 1'b1;
+    end else begin
+      room <= !load_next && (room || since_load >= 6'(WALK_CYCLES - 2));
+      credit <= held + 2'(load_next) - 2'(popped) != 2'd2;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -146,9 +157,14 @@ module scorer
   always_ff @(posedge clk)
     if (load_next) walk_bank <= bin_bank;
 
-  // Row i holds features i, 8 + i, .. 56 + i and leaves first. The rows follow the
-  // binning codes whenever no load is running, which keeps the wide load enable off
-  // the path from load_next, and each row has its own copy of the shift enable.
+  // the result entry is claimed on the load edge and filled a cycle later, while the
+  // binning stage still holds the metadata
+  always_ff @(posedge clk or posedge rst)
+    if (rst) meta_write <= '0;
+    else meta_write <= {load_next && meta_wptr[0], load_next && !meta_wptr[0]};
+
+  // row i holds features i, 8 + i, .. 56 + i and leaves first; the rows follow the
+  // codes while no load runs, so load_next drives no wide enable
   for (genvar i = 0; i < 8; i++) begin : row
     logic shift;
 
@@ -169,9 +185,9 @@ module scorer
   assign base_write = pending && pending_target == MW_BASE;
   assign split_write = pending && pending_target == MW_SPLIT && split_ready;
 
-  // The lanes share their RAM ports between walks and loader writes, so a write goes out
-  // only once the last walk has finished its leaf reads. A walk that follows starts at
-  // least LOAD_LEAD cycles later.
+  // the lanes share their RAM ports between walks and loader writes, so a write goes
+  // out only after the last walk's leaf reads; a later walk starts LOAD_LEAD cycles
+  // after its own load
   assign lane_write = pending && pending_target inside {MW_NODE, MW_LEAF}
                       && since_load >= 6'(RAM_CYCLES - 1);
 
@@ -224,7 +240,9 @@ module scorer
     logic [9:0]         write_addr;
     logic [35:0]        write_data;
 
-    always_ff @(posedge clk or posedge rst)
+    // the group registers are identical, so keep stops synthesis from merging them
+    // back into one register that drives every lane
+    (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst) begin
         start <= 1'b0;
         load_write <= 1'b0;
@@ -239,7 +257,7 @@ module scorer
         end
       end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       start_bank <= walk_bank;
       start_buffer <= buffer;
       load_buffer <= buffer;
@@ -294,10 +312,11 @@ module scorer
     end
 
   always_ff @(posedge clk) begin
-    if (load_next) begin
-      meta_mem[meta_wptr[0]] <= bin_meta;
-      top_mem[meta_wptr[0]] <= bin_top;
-    end
+    for (int i = 0; i < 2; i++)
+      if (meta_write[i]) begin
+        meta_mem[i] <= bin_meta;
+        top_mem[i] <= bin_top;
+      end
     if (total_valid) score_mem[score_wptr[0]] <= total;
   end
 
@@ -306,12 +325,13 @@ module scorer
   assign score_meta = meta_mem[read_ptr[0]];
   assign score_top = top_mem[read_ptr[0]];
 
-  // banks with an evaluation inside the scorer
+  // banks with an evaluation inside; an entry still being filled is covered by the
+  // binning stage, which lets go of the evaluation a cycle later
   always_comb begin
     bank_busy = '0;
     if (bin_busy) bank_busy[bin_bank] = 1'b1;
-    if (held != 2'd0) bank_busy[meta_mem[read_ptr[0]].bank] = 1'b1;
-    if (held == 2'd2) bank_busy[meta_mem[!read_ptr[0]].bank] = 1'b1;
+    if (held != 2'd0 && !meta_write[read_ptr[0]]) bank_busy[meta_mem[read_ptr[0]].bank] = 1'b1;
+    if (held == 2'd2 && !meta_write[!read_ptr[0]]) bank_busy[meta_mem[!read_ptr[0]].bank] = 1'b1;
   end
 
 endmodule

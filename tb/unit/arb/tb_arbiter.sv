@@ -343,6 +343,29 @@ module tb_arbiter;
     range(expected, 1, 20);
     expect_numbers(expected);
     expect_count("unrecovered gaps", unrecovered_gaps, 0);
+    expect_count("gap waits", gap_waits, 1);
+    if (feed_of(1) != 0) fail("1 not taken from A");
+    finish_test();
+  endtask
+
+  // reset with both feeds up: neither is timed out, so a lone head on either side waits
+  task automatic reset_waits_for_both(int lone);
+    longint expected [$];
+    int other = 1 - lone;
+    start($sformatf("reset_waits_for_%s", other == 0 ? "a" : "b"));
+    if (timed_out != 2'b00) fail($sformatf("timed-out marks %b right after reset", timed_out));
+    for (int n = 2; n <= 20; n++) send(lone, n, 1, 20 + LINE * n);
+    for (int n = 1; n <= 20; n++) send(other, n, 1, WINDOW / 2 + LINE * n);
+    run_until(WINDOW + 1000);
+    range(expected, 1, 20);
+    expect_numbers(expected);
+    if (feed_of(1) != other) fail("1 not taken from the later feed");
+    if (at_of(1) - (WINDOW / 2 + LINE) > LATENCY + 2)
+      fail($sformatf("1 passed %0d cycles after it became visible", at_of(1) - (WINDOW / 2 + LINE)));
+    expect_count("gap waits", gap_waits, 1);
+    expect_count("timeouts", timeouts, 0);
+    expect_count("unrecovered gaps", unrecovered_gaps, 0);
+    if (timed_out != 2'b00) fail($sformatf("timed-out marks %b after the wait", timed_out));
     finish_test();
   endtask
 
@@ -442,6 +465,8 @@ module tb_arbiter;
     session_lag(0);
     session_lag(1);
     first_head_not_trusted();
+    reset_waits_for_both(1);
+    reset_waits_for_both(0);
     restart_keeps_timeout();
     down_feed_drains();
     dead_feed();

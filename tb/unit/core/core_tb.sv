@@ -37,7 +37,7 @@ module core_tb;
     .feed_a_valid, .feed_a_ready, .feed_a_data, .feed_a_fifo_reset(1'b0),
     .feed_b_valid(1'b0), .feed_b_ready, .feed_b_data(72'd0), .feed_b_fifo_reset(1'b0),
     .feed_a_up(1'b1), .feed_b_up(1'b0), .port_c_up(1'b1),
-    .order_valid, .order_ready, .order_payload,
+    .order_valid, .order_ready, .order_payload, .order_in_reset(1'b0),
     .jrec_valid, .jrec_ready(1'b1), .jrec,
     .rb_valid, .rb_ready, .rb_write, .rb_addr, .rb_wdata, .rb_rvalid, .rb_rdata, .rb_rerr,
     .ts,
@@ -183,6 +183,11 @@ module core_tb;
             $display("line %0d: poll %06x read %08x, wanted %08x mask %08x", line, a, rdata, b, c);
             errors++;
           end
+        end
+        "R": begin
+          void'($fscanf(in_file, "%h %d", a, line));
+          bus(1'b0, a[23:0], 32'd0, rdata, rerr);
+          $fwrite(out_file, "R %0d %06x %08x %0d\n", line, a[23:0], rdata, rerr);
         end
         "F": begin
           void'($fscanf(in_file, "%d", line));

@@ -48,7 +48,7 @@ module regbus_tb;
   logic        limit_reg_valid;
   logic        limit_reg_ready;
   logic        limit_reg_write;
-  logic [9:0]  limit_reg_addr;
+  logic [10:0] limit_reg_addr;
   logic [31:0] limit_reg_wdata;
   logic        limit_reg_rvalid;
   logic [31:0] limit_reg_rdata;
@@ -133,6 +133,8 @@ module regbus_tb;
 
   // unit stubs
   int mw_rate;
+  logic [10:0] limit_last_addr = '1;
+  logic [31:0] limit_last_data = '0;
   int out_file;
 
   always_ff @(posedge clk) begin
@@ -148,6 +150,10 @@ module regbus_tb;
     limit_reg_rdata <= 32'h11a0_0000 | 32'(limit_reg_addr);
     limit_reg_rerr <= 1'b0;
     limit_reg_ready <= $urandom_range(1) == 0;
+    if (limit_reg_valid && limit_reg_ready && limit_reg_write) begin
+      limit_last_addr <= limit_reg_addr;
+      limit_last_data <= limit_reg_wdata;
+    end
 
     mw_ready <= $urandom_range(99) < mw_rate;
     if (mw_valid && mw_ready)
@@ -276,6 +282,14 @@ module regbus_tb;
           bus(1'b1, a[23:0], b, rdata, rerr, answered, 50);
           if (answered) begin
             $display("line %0d: write %06x %08x was answered", line, a, b);
+            errors++;
+          end
+        end
+        "L": begin
+          void'($fscanf(in_file, "%h %h %d", a, b, line));
+          if (limit_last_addr !== a[10:0] || limit_last_data !== b) begin
+            $display("line %0d: last limits write %03x %08x, expected %03x %08x",
+                     line, limit_last_addr, limit_last_data, a[10:0], b);
             errors++;
           end
         end

@@ -44,6 +44,9 @@ class Script:
     def silent(self, addr, data):
         self._add(f"S {addr:06x} {data:08x}")
 
+    def limits_written(self, unit_addr, data):
+        self._add(f"L {unit_addr:03x} {data & ALL:08x}")
+
     def reset_seen(self, bits):
         self._add(f"Q {bits:02x}")
 
@@ -127,13 +130,21 @@ def scenario(rng, trees):
     for index in range(32):
         if 8 <= index <= 10:
             s.read(0x000120 + index, 0x5C4E0000 + index - 8)
-        elif 12 <= index <= 18:
-            s.read(0x000120 + index, 0x11A00300 + index - 12)
+        elif 12 <= index <= 19:
+            s.read(0x000120 + index, 0x11A00400 + index - 12)
         else:
             s.read(0x000120 + index, 0x100 + index)
     s.write(0x000120, 5, error=1)
     s.write(0x000129, 5, error=1)
-    s.write(0x00012C, 5, error=1)
+    for addr in range(0x00012C, 0x000133):
+        s.write(addr, 5, error=1)
+    s.write(0x000134, 5, error=1)
+    s.write(0x000136, 5, error=1)
+    s.write(0x00013F, 5, error=1)
+
+    # NEXT_ORDER_ID is the one writable counter address
+    s.write(0x000133, 0x1234ABCD)
+    s.limits_written(0x407, 0x1234ABCD)
     s.read(0x000205, 0xB00C0005)
     s.write(0x000207, 1)
     s.read(0x000231, error=1)
@@ -145,8 +156,18 @@ def scenario(rng, trees):
     s.read(0x001005, 0x11A00101)
     s.read(0x0013FE, 0x11A002FF)
     s.read(0x001000 + 4 * 77, 0x11A0004D)
-    s.read(0x001003, error=1)
+    s.read(0x001003, 0x11A00300)
+    s.read(0x0013FF, 0x11A003FF)
     s.write(0x001000, 7)
+    s.limits_written(0x000, 7)
+
+    # limits window, 0x001000 + 4i + k goes to the order builder as {k, i}
+    for instrument, field in ((0, 1), (1, 2), (77, 3), (128, 0), (255, 3), (254, 1)):
+        value = rng.getrandbits(32) if field != 3 else (-rng.randrange(1, 1 << 31)) & ALL
+        s.write(0x001000 + 4 * instrument + field, value)
+        s.limits_written((field << 8) | instrument, value)
+    s.write(0x0013FF, 0x80000000)
+    s.limits_written(0x3FF, 0x80000000)
     for index in (0, 7, 8, 21):
         s.read(0x000100 + index, 0xC0000000 | index)
     s.read(0x000118, error=1)

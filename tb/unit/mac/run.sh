@@ -36,5 +36,8 @@ fi
 if build tb_order_tx order_tx; then
   check order_tx "$out/tb_order_tx/tb_order_tx"
 fi
+if build tb_order_rx order_rx; then
+  check order_rx "$out/tb_order_rx/tb_order_rx"
+fi
 
 exit $status

@@ -217,7 +217,7 @@ module scorer_tb;
     for (int t = 0; t < TREES; t++)
       for (int n = 0; n < 32; n++) begin
         w.target = MW_NODE;
-        w.addr = 16'({t[8:4], t[3:0], n[4:0]});
+        w.addr = 16'({t[9:4], t[3:0], n[4:0]});
         w.data = node_word[bank][t][n];
         write_queue.push_back(w);
         w.target = MW_LEAF;
