@@ -101,13 +101,24 @@ module tenorite_top (
     assign reset_request[domain] = request_hold[domain] != '0;
   end
 
-  reset_sync sync_rx_a (.clk(clk_rx_a), .rst_in(reset_async[RX_A] || lost_a), .rst_out(rst_rx_a));
-  reset_sync sync_rx_b (.clk(clk_rx_b), .rst_in(reset_async[RX_B] || lost_b), .rst_out(rst_rx_b));
-  reset_sync sync_rx_c (.clk(clk_rx_c), .rst_in(reset_async[RX_C] || lost_c), .rst_out(rst_rx_c));
-  reset_sync sync_tx (.clk(clk_tx), .rst_in(reset_async[TX]), .rst_out(rst_tx));
-  reset_sync sync_core (.clk(clk_core), .rst_in(reset_async[CORE]), .rst_out(rst_core));
-  reset_sync sync_sdram (.clk(clk_sdram), .rst_in(reset_async[SDRAM]), .rst_out(rst_sdram));
+  logic rst_rx_a_local, rst_rx_b_local, rst_rx_c_local, rst_tx_local, rst_core_local, rst_sdram_local;
+
+  reset_sync sync_rx_a (.clk(clk_rx_a), .rst_in(reset_async[RX_A] || lost_a), .rst_out(rst_rx_a_local));
+  reset_sync sync_rx_b (.clk(clk_rx_b), .rst_in(reset_async[RX_B] || lost_b), .rst_out(rst_rx_b_local));
+  reset_sync sync_rx_c (.clk(clk_rx_c), .rst_in(reset_async[RX_C] || lost_c), .rst_out(rst_rx_c_local));
+  reset_sync sync_tx (.clk(clk_tx), .rst_in(reset_async[TX]), .rst_out(rst_tx_local));
+  reset_sync sync_core (.clk(clk_core), .rst_in(reset_async[CORE]), .rst_out(rst_core_local));
+  reset_sync sync_sdram (.clk(clk_sdram), .rst_in(reset_async[SDRAM]), .rst_out(rst_sdram_local));
   reset_sync sync_usb (.clk(clk_usb), .rst_in(reset_async[USB]), .rst_out(rst_usb));
+
+  // domain resets ride spare global networks: nextpnr times the reset pins like data,
+  // and the core reset alone reaches about 45,000 flip-flops across the die
+  DCCA global_rst_rx_a (.CLKI(rst_rx_a_local), .CE(1'b1), .CLKO(rst_rx_a));
+  DCCA global_rst_rx_b (.CLKI(rst_rx_b_local), .CE(1'b1), .CLKO(rst_rx_b));
+  DCCA global_rst_rx_c (.CLKI(rst_rx_c_local), .CE(1'b1), .CLKO(rst_rx_c));
+  DCCA global_rst_tx (.CLKI(rst_tx_local), .CE(1'b1), .CLKO(rst_tx));
+  DCCA global_rst_core (.CLKI(rst_core_local), .CE(1'b1), .CLKO(rst_core));
+  DCCA global_rst_sdram (.CLKI(rst_sdram_local), .CE(1'b1), .CLKO(rst_sdram));
 
   sync_bits #(.WIDTH(7), .RESET_VALUE('1)) reset_state_sync (
     .clk(clk_core), .rst(1'b0),
