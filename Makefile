@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
 RTL := $(shell grep -v '^\s*\(//\|$$\)' rtl/files.f 2>/dev/null)
 LPF := constraints/tenorite.lpf
 
-PHONY_EXTRA := tb-build unit
+PHONY_EXTRA := tb-build unit coverage netlist-sim xcheck
 .PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth pack pnr release model million mutants ooc clean
 
 # the continuous-integration set, in order of cost
@@ -74,8 +74,19 @@ pnr: synth
 bitstream: pnr
 	ecppack --compress build/pnr/seed1/tenorite.config build/pnr/seed1/tenorite.bit
 
-release: test sim-full pnr bitstream million
+release: test sim-full pnr bitstream million coverage netlist-sim xcheck
 	@echo "make release: every stage passed"
+
+# release checks: line coverage of rtl/ under the short scenarios, the smoke scenario on
+# the synthesized netlist, and a four-state run of the top level in Icarus
+coverage:
+	flow/coverage.sh
+
+netlist-sim: synth
+	flow/netlist_sim.sh build/synth/tenorite.json
+
+xcheck:
+	tb/xcheck/run.sh
 
 model:
 	$(MAKE) -C murphi
