@@ -45,7 +45,8 @@ write_verilog -noattr $out/tenorite_gates.v
 python3 tools/netlist_shell.py --json $out/gates.json --out $out/tenorite_shell.sv
 
 # the yosys cell models come in as a library, so the behavioural pll and io models of
-# tb/prims/ecp5_prims.sv take precedence
+# tb/prims/ecp5_prims.sv take precedence. the library leaves DP16KD as an empty black box,
+# so tb/prims/ecp5_bram_sim.sv supplies it; without it every block ram reads zero.
 library=$(yosys-config --datdir)/ecp5
 cat > $out/netlist.f <<EOF
 -DTB_SCORE_SCOPE=dut
@@ -53,6 +54,7 @@ cat > $out/netlist.f <<EOF
 -Wno-SPECIFYIGN
 -I$library
 -v $library/cells_sim.v
+$PWD/tb/prims/ecp5_bram_sim.sv
 $PWD/rtl/common/tenorite_pkg.sv
 $out/tenorite_shell.sv
 $out/tenorite_gates.v

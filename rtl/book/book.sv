@@ -215,7 +215,7 @@ module book
   assign buffer_write = append_step != 2'd0;
   assign buffer_write_addr = write_base + 9'(append_step - 2'd1);
   assign buffer_write_data = append_words[append_step - 2'd1];
-  assign buffer_read = fetch_step inside {3'd1, 3'd2, 3'd3};
+  assign buffer_read = fetch_step >= 3'd1 && fetch_step <= 3'd3;
   assign buffer_read_addr = read_base + 9'(fetch_step - 3'd1);
 
   book_sdp_ram #(.WIDTH(72), .DEPTH(512)) u_buffer (
@@ -246,7 +246,8 @@ module book
   logic head_after_base;
   logic base_write;
 
-  assign ignorable = msg.inst_hi || !(msg.kind inside {KIND_LEVEL, KIND_TRADE, KIND_CLEAR});
+  assign ignorable = msg.inst_hi
+                     || !(msg.kind == KIND_LEVEL || msg.kind == KIND_TRADE || msg.kind == KIND_CLEAR);
   assign idle = state == IDLE && !rst && !sweep_active && !init_active;
   assign diverted = rebuild_open && msg.instrument == rebuild_instrument;
   // the compare with S is registered and used one cycle after the head and S
@@ -614,9 +615,8 @@ module book
     if (start_live) begin
       op <= diverted ? OP_DIVERT : OP_LIVE;
       op_instrument <= msg.instrument;
-      current <= '{chan_seq: msg.chan_seq, inst_seq: msg.inst_seq, price: msg.price, qty: msg.qty,
-                   arrival_ts: msg.arrival_ts, kind: msg.kind[1:0], side: msg.side,
-                   level: msg.level};
+      current <= {msg.chan_seq, msg.inst_seq, msg.price, msg.qty, msg.arrival_ts, msg.kind[1:0],
+                  msg.side, msg.level};
     end else if (start_replay) begin
       op <= OP_REPLAY;
       op_instrument <= rebuild_instrument;
@@ -699,7 +699,8 @@ module book
     if (rst)
       req_valid <= 1'b0;
     else
-      req_valid <= state == CALC && next_action inside {ACT_LEVEL, ACT_TRADE, ACT_CLEAR};
+      req_valid <= state == CALC
+                   && (next_action == ACT_LEVEL || next_action == ACT_TRADE || next_action == ACT_CLEAR);
   end
 
   always_ff @(posedge clk) begin
@@ -824,10 +825,9 @@ module book
 
   always_ff @(posedge clk) begin
     if (start_live)
-      append_update <= '{chan_seq: msg.chan_seq, inst_seq: msg.inst_seq, price: msg.price,
-                         qty: msg.qty, arrival_ts: msg.arrival_ts, kind: msg.kind[1:0],
-                         side: msg.side, level: msg.level};
-    if (fetch_step inside {3'd2, 3'd3, 3'd4})
+      append_update <= {msg.chan_seq, msg.inst_seq, msg.price, msg.qty, msg.arrival_ts,
+                        msg.kind[1:0], msg.side, msg.level};
+    if (fetch_step >= 3'd2 && fetch_step <= 3'd4)
       head_words[2'(fetch_step - 3'd2)] <= buffer_read_data;
     head_after_base <= later(head.inst_seq, rebuild_base);
   end

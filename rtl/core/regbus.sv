@@ -117,7 +117,8 @@ module regbus #(
     unit_addr = rb_addr;
     if (rb_addr[23:20] == 4'h1)
       decoded = LOADER;
-    else if (rb_addr[23:5] == 19'h00000 && rb_addr[4:0] inside {[5'h03 : 5'h07], 5'h0a, 5'h0b})
+    else if (rb_addr[23:5] == 19'h00000 && (rb_addr[4:0] >= 5'h03 && rb_addr[4:0] <= 5'h07
+                                            || rb_addr[4:0] == 5'h0a || rb_addr[4:0] == 5'h0b))
       decoded = LOADER;
     else if (rb_addr[23:6] == 18'h00008)
       decoded = BOOK;
@@ -129,10 +130,10 @@ module regbus #(
       unit_addr = {14'd0, rb_addr[1:0], rb_addr[9:2]};
     end else if (rb_addr[23:5] == 19'h00008)
       decoded = REMOTE;
-    else if (rb_addr[23:5] == 19'h00009 && rb_addr[4:0] inside {[5'd8 : 5'd10]}) begin
+    else if (rb_addr[23:5] == 19'h00009 && rb_addr[4:0] >= 5'd8 && rb_addr[4:0] <= 5'd10) begin
       decoded = SCHEDULER;
       unit_addr = {19'd0, rb_addr[4:0] - 5'd8};
-    end else if (rb_addr[23:5] == 19'h00009 && rb_addr[4:0] inside {[5'd12 : 5'd19]}) begin
+    end else if (rb_addr[23:5] == 19'h00009 && rb_addr[4:0] >= 5'd12 && rb_addr[4:0] <= 5'd19) begin
       decoded = LIMITS;
       unit_addr = {13'd0, 1'b1, 7'd0, rb_addr[2:0] + 3'd4};
     end
@@ -179,7 +180,8 @@ module regbus #(
         5'h1f: local_rdata = {16'd0, order_dst_port};
         default: local_rerr = 1'b1;
       endcase
-    if (write && addr[23:5] == '0 && addr[4:0] inside {5'h00, 5'h02, 5'h08, 5'h0d})
+    if (write && addr[23:5] == '0
+        && (addr[4:0] == 5'h00 || addr[4:0] == 5'h02 || addr[4:0] == 5'h08 || addr[4:0] == 5'h0d))
       local_rerr = 1'b1;
   end
 
@@ -189,8 +191,10 @@ module regbus #(
       journal_enable <= 1'b0;
       reset_request <= '0;
       phy_control <= PHY_RELEASED;
-      feed_ip <= '{default: '0};
-      feed_port <= '{default: '0};
+      feed_ip[0] <= '0;
+      feed_ip[1] <= '0;
+      feed_port[0] <= '0;
+      feed_port[1] <= '0;
       card_mac <= '0;
       order_src_mac <= '0;
       order_dst_mac <= '0;

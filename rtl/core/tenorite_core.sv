@@ -237,8 +237,9 @@ module tenorite_core
   );
 
   // scoring
-  logic          score_valid;
-  logic          score_ready;
+  // keep the handshake nets by name, because the gate-level testbench probes them
+  (* keep *) logic score_valid;
+  (* keep *) logic score_ready;
   logic [27:0]   score;
   eval_meta_t    score_meta;
   top_t          score_top;

@@ -60,7 +60,7 @@ module feature_engine
   endfunction
 
   function automatic partial_t category(input logic [15:0] value, input logic ok);
-    return '{choice: ok ? PASS : ABSENT, value: value};
+    return {ok ? PASS : ABSENT, value};
   endfunction
 
   function automatic logic [15:0] finish(input partial_t result);

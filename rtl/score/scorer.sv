@@ -179,7 +179,8 @@ module scorer
 
   // model writes
   assign mw_ready = running && !pending
-                    && mw_target inside {MW_SPLIT, MW_KIND, MW_NODE, MW_LEAF, MW_BASE};
+                    && (mw_target == MW_SPLIT || mw_target == MW_KIND || mw_target == MW_NODE
+                        || mw_target == MW_LEAF || mw_target == MW_BASE);
 
   assign kind_write = pending && pending_target == MW_KIND;
   assign base_write = pending && pending_target == MW_BASE;
@@ -188,7 +189,7 @@ module scorer
   // the lanes share their RAM ports between walks and loader writes, so a write goes
   // out only after the last walk's leaf reads; a later walk starts LOAD_LEAD cycles
   // after its own load
-  assign lane_write = pending && pending_target inside {MW_NODE, MW_LEAF}
+  assign lane_write = pending && (pending_target == MW_NODE || pending_target == MW_LEAF)
                       && since_load >= 6'(RAM_CYCLES - 1);
 
   assign execute = kind_write || base_write || split_write || lane_write;

@@ -90,7 +90,7 @@ module tenorite_top (
   // the stretch starts from its configuration value and has no reset because it must
   // outlive a reset of the core itself
   /* verilator lint_off PROCASSINIT */
-  logic [5:0] request_hold [7] = '{default: '0};
+  logic [5:0] request_hold [7] = '{6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0, 6'd0};
   /* verilator lint_on PROCASSINIT */
 
   for (genvar domain = 0; domain < 7; domain++) begin : request_stretch

@@ -1,0 +1,170 @@
+// verilator lint_off DECLFILENAME
+// verilator lint_off UNUSEDSIGNAL
+// verilator lint_off UNUSEDPARAM
+// verilator lint_off MULTIDRIVEN
+// block ram model for gate-level runs. the yosys cell library declares DP16KD as an empty
+// black box, so without this model every block ram of a netlist reads zero.
+`timescale 1ps/1ps
+
+module DP16KD #(
+  parameter integer DATA_WIDTH_A = 18,
+  parameter integer DATA_WIDTH_B = 18,
+  parameter REGMODE_A = "NOREG",
+  parameter REGMODE_B = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_A = "0b000",
+  parameter CSDECODE_B = "0b000",
+  parameter WRITEMODE_A = "NORMAL",
+  parameter WRITEMODE_B = "NORMAL",
+  parameter CLKAMUX = "CLKA",
+  parameter CLKBMUX = "CLKB",
+  parameter GSR = "ENABLED",
+  parameter [319:0] INITVAL_00 = 320'h0, INITVAL_01 = 320'h0, INITVAL_02 = 320'h0, INITVAL_03 = 320'h0,
+  parameter [319:0] INITVAL_04 = 320'h0, INITVAL_05 = 320'h0, INITVAL_06 = 320'h0, INITVAL_07 = 320'h0,
+  parameter [319:0] INITVAL_08 = 320'h0, INITVAL_09 = 320'h0, INITVAL_0A = 320'h0, INITVAL_0B = 320'h0,
+  parameter [319:0] INITVAL_0C = 320'h0, INITVAL_0D = 320'h0, INITVAL_0E = 320'h0, INITVAL_0F = 320'h0,
+  parameter [319:0] INITVAL_10 = 320'h0, INITVAL_11 = 320'h0, INITVAL_12 = 320'h0, INITVAL_13 = 320'h0,
+  parameter [319:0] INITVAL_14 = 320'h0, INITVAL_15 = 320'h0, INITVAL_16 = 320'h0, INITVAL_17 = 320'h0,
+  parameter [319:0] INITVAL_18 = 320'h0, INITVAL_19 = 320'h0, INITVAL_1A = 320'h0, INITVAL_1B = 320'h0,
+  parameter [319:0] INITVAL_1C = 320'h0, INITVAL_1D = 320'h0, INITVAL_1E = 320'h0, INITVAL_1F = 320'h0,
+  parameter [319:0] INITVAL_20 = 320'h0, INITVAL_21 = 320'h0, INITVAL_22 = 320'h0, INITVAL_23 = 320'h0,
+  parameter [319:0] INITVAL_24 = 320'h0, INITVAL_25 = 320'h0, INITVAL_26 = 320'h0, INITVAL_27 = 320'h0,
+  parameter [319:0] INITVAL_28 = 320'h0, INITVAL_29 = 320'h0, INITVAL_2A = 320'h0, INITVAL_2B = 320'h0,
+  parameter [319:0] INITVAL_2C = 320'h0, INITVAL_2D = 320'h0, INITVAL_2E = 320'h0, INITVAL_2F = 320'h0,
+  parameter [319:0] INITVAL_30 = 320'h0, INITVAL_31 = 320'h0, INITVAL_32 = 320'h0, INITVAL_33 = 320'h0,
+  parameter [319:0] INITVAL_34 = 320'h0, INITVAL_35 = 320'h0, INITVAL_36 = 320'h0, INITVAL_37 = 320'h0,
+  parameter [319:0] INITVAL_38 = 320'h0, INITVAL_39 = 320'h0, INITVAL_3A = 320'h0, INITVAL_3B = 320'h0,
+  parameter [319:0] INITVAL_3C = 320'h0, INITVAL_3D = 320'h0, INITVAL_3E = 320'h0, INITVAL_3F = 320'h0,
+  parameter INIT_DATA = "STATIC"
+) (
+  input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  CEA, OCEA, CLKA, WEA, RSTA,
+  input  CSA2, CSA1, CSA0,
+  output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+
+  input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  CEB, OCEB, CLKB, WEB, RSTB,
+  input  CSB2, CSB1, CSB0,
+  output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+
+  // supported modes
+  initial begin
+    if (!(DATA_WIDTH_A inside {9, 18, 36}) || !(DATA_WIDTH_B inside {9, 18, 36})
+        || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36))
+      $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
+      $fatal(1, "DP16KD %m: output registers are not modelled");
+    if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
+      $fatal(1, "DP16KD %m: chip select decode is not modelled");
+  end
+
+  wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+  wire [13:0] ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+  wire [17:0] dib = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+  wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+
+  // 2,048 units of 9 bits, an 18-bit word w in units 2w and 2w+1
+  logic [8:0] memory [2048];
+
+  localparam logic [319:0] INITVAL [64] = '{
+    INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06, INITVAL_07,
+    INITVAL_08, INITVAL_09, INITVAL_0A, INITVAL_0B, INITVAL_0C, INITVAL_0D, INITVAL_0E, INITVAL_0F,
+    INITVAL_10, INITVAL_11, INITVAL_12, INITVAL_13, INITVAL_14, INITVAL_15, INITVAL_16, INITVAL_17,
+    INITVAL_18, INITVAL_19, INITVAL_1A, INITVAL_1B, INITVAL_1C, INITVAL_1D, INITVAL_1E, INITVAL_1F,
+    INITVAL_20, INITVAL_21, INITVAL_22, INITVAL_23, INITVAL_24, INITVAL_25, INITVAL_26, INITVAL_27,
+    INITVAL_28, INITVAL_29, INITVAL_2A, INITVAL_2B, INITVAL_2C, INITVAL_2D, INITVAL_2E, INITVAL_2F,
+    INITVAL_30, INITVAL_31, INITVAL_32, INITVAL_33, INITVAL_34, INITVAL_35, INITVAL_36, INITVAL_37,
+    INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B, INITVAL_3C, INITVAL_3D, INITVAL_3E, INITVAL_3F
+  };
+
+  initial
+    for (int w = 0; w < 1024; w++)
+      {memory[2*w+1], memory[2*w]} = INITVAL[w / 16][20 * (w % 16) +: 18];
+
+  function automatic logic [10:0] unit_index(input int width, input logic [13:0] ad, input int lane);
+    case (width)
+      9: return ad[13:3];
+      18: return {ad[13:4], 1'(lane)};
+      default: return {ad[13:5], 2'(lane)};
+    endcase
+  endfunction
+
+  function automatic logic [3:0] lanes(input int width, input logic [13:0] ad);
+    case (width)
+      9: return 4'b0001;
+      18: return {2'b00, ad[1:0]};
+      default: return ad[3:0];
+    endcase
+  endfunction
+
+  function automatic logic [35:0] fetch(input int width, input logic [13:0] ad);
+    logic [35:0] word = '0;
+    for (int lane = 0; lane < width / 9; lane++)
+      word[9*lane +: 9] = memory[unit_index(width, ad, lane)];
+    return word;
+  endfunction
+
+  // a write in the x36 mode takes its upper half from the b data pins
+  wire [35:0] write_a = DATA_WIDTH_A == 36 ? {dib, dia} : {18'd0, dia};
+  wire [35:0] write_b = {18'd0, dib};
+
+  wire clock_a = CLKAMUX == "INV" ? !CLKA : CLKA;
+  wire clock_b = CLKBMUX == "INV" ? !CLKB : CLKB;
+  wire clear_a = RESETMODE == "ASYNC" && RSTA;
+  wire clear_b = RESETMODE == "ASYNC" && RSTB;
+  wire select_a = {CSA2, CSA1, CSA0} == 3'b000;
+  wire select_b = {CSB2, CSB1, CSB0} == 3'b000;
+
+  logic [35:0] out_a;
+  logic [35:0] out_b;
+
+  // port a
+  always @(posedge clock_a or posedge clear_a)
+    if (clear_a)
+      out_a <= '0;
+    else if (CEA && select_a) begin
+      logic [35:0] merged;
+      merged = fetch(DATA_WIDTH_A, ada);
+      if (WEA)
+        for (int lane = 0; lane < DATA_WIDTH_A / 9; lane++)
+          if (lanes(DATA_WIDTH_A, ada)[lane]) begin
+            memory[unit_index(DATA_WIDTH_A, ada, lane)] <= write_a[9*lane +: 9];
+            merged[9*lane +: 9] = write_a[9*lane +: 9];
+          end
+      if (RSTA)
+        out_a <= '0;
+      else if (!WEA || WRITEMODE_A == "READBEFOREWRITE")
+        out_a <= fetch(DATA_WIDTH_A, ada);
+      else if (WRITEMODE_A == "WRITETHROUGH")
+        out_a <= merged;
+    end
+
+  // port b
+  always @(posedge clock_b or posedge clear_b)
+    if (clear_b)
+      out_b <= '0;
+    else if (CEB && select_b) begin
+      logic [35:0] merged;
+      merged = fetch(DATA_WIDTH_B, adb);
+      if (WEB && DATA_WIDTH_B != 36)
+        for (int lane = 0; lane < DATA_WIDTH_B / 9; lane++)
+          if (lanes(DATA_WIDTH_B, adb)[lane]) begin
+            memory[unit_index(DATA_WIDTH_B, adb, lane)] <= write_b[9*lane +: 9];
+            merged[9*lane +: 9] = write_b[9*lane +: 9];
+          end
+      if (RSTB)
+        out_b <= '0;
+      else if (!WEB || WRITEMODE_B == "READBEFOREWRITE")
+        out_b <= fetch(DATA_WIDTH_B, adb);
+      else if (WRITEMODE_B == "WRITETHROUGH")
+        out_b <= merged;
+    end
+
+  // the x36 read leaves on both output buses
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0, DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? out_b : {out_b[17:0], out_a[17:0]};
+
+endmodule
