@@ -10,9 +10,10 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json build/synth/tenorite.json
   [--router router2] --report ... --placed-svg ...
 ```
 
-Run A used the netlist of commit 9e32b38 (router1, seeds 1 and 2). Run B used the
-netlist of the tree at commit 7a7d4b5 with the book's registered RAM outputs and the
-SDRAM journal (router2, seeds 1 to 3). Neither run finished routing, and both were
+Run A used the netlist of the work tree at commit 744508c, the book and scorer not yet
+committed (router1, seeds 1 and 2). Run B used the netlist of the work tree at commit
+d399c4c, with the scorer as it stood before its commit 7a7d4b5 (router2, seeds 1 to
+3). Neither run finished routing, and both were
 stopped. The figures below are the placer's post-placement estimates.
 
 ## Device use (run B, nextpnr after packing)
