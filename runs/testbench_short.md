@@ -53,3 +53,28 @@ extra evaluation and a missing log file, and fails on each.
 - The SDRAM model saw no command, because tenorite_top still drives the SDRAM pins idle
   and sends journal records straight to the bridge.
 - The full run (`make -C tb full`, 512-tree images, ten times the traffic) was not run.
+
+## Second short run, after integration
+
+After the register map, the order path and the replay hold were fixed (commits d399c4c
+and 3c37761), and again on the tree of commit fc5cde7, the short run passed every
+scenario:
+
+```
+testbench: 19 scenarios passed, 0 failed, 0 of them known misses
+```
+
+The 19 scenarios made 1,191 evaluations and 457 orders, every one checked against the
+reference. Wire-to-wire latency at the pins with the PHY allowances of 400 ns and
+200 ns added:
+
+| class | orders | worst (ns) | bound |
+|---|---|---|---|
+| idle scorer | 16 | 2,148 | 3,000 |
+| one evaluation ahead (two orders from one frame) | 12 | 2,932 | 3,000 |
+| token wait | 4 | 2,991 | reported |
+| third of a burst | 4 | 3,716 | outside the covered class |
+| other instruments during a rebuild replay | 8 | 2,194 | 3,000 |
+
+Before the replay hold, the last class was 6,706 ns. The other scenarios' latencies
+include gap waits and are not classified.
