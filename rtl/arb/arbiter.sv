@@ -64,7 +64,7 @@ module arbiter
   logic [1:0]  word [2];
   logic [71:0] word0 [2], word1 [2];
   logic        head_valid [2];
-  msg_t        head [2];
+  msg_t [1:0]  head;
   logic        take [2];
 
   for (genvar f = 0; f < 2; f++) begin : assembly

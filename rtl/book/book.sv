@@ -444,7 +444,8 @@ module book
         next_beat_b[0][next_price_ram] = {1'b0, current.side, 1'b0};
         next_beat_b[0][qty_ram] = {1'b0, current.side, 1'b1};
         next_write_a[1] = 4'b1100;
-        next_beat_a[1] = '{3'd5, 3'd5, 3'd5, 3'd5};
+        for (int r = 0; r < 4; r++)
+          next_beat_a[1][r] = 3'd5;
         next_write_b[1] = 4'b1011;
         next_beat_b[1][3] = 3'd4;
       end
@@ -452,9 +453,11 @@ module book
         next_last = 3'd1;
         next_write_a[0] = 4'b1111;
         next_write_b[0] = 4'b1111;
-        next_beat_b[0] = '{3'd4, 3'd4, 3'd4, 3'd4};
         next_write_a[1] = 4'b0011;
-        next_beat_a[1] = '{3'd5, 3'd5, 3'd5, 3'd5};
+        for (int r = 0; r < 4; r++) begin
+          next_beat_b[0][r] = 3'd4;
+          next_beat_a[1][r] = 3'd5;
+        end
         next_write_b[1] = 4'b0011;
       end
       ACT_CLEAR: begin
@@ -586,7 +589,7 @@ module book
         READ: state <= LATCH;
         LATCH: state <= CALC;
         CALC: begin
-          state <= (next_action == ACT_NONE) ? IDLE : WRITE;
+          state <= state_t'((next_action == ACT_NONE) ? IDLE : WRITE);
           slot <= 3'd0;
         end
         WRITE: begin
@@ -613,7 +616,7 @@ module book
       op_instrument <= row_req_instrument;
 
     if (start_live) begin
-      op <= diverted ? OP_DIVERT : OP_LIVE;
+      op <= op_t'(diverted ? OP_DIVERT : OP_LIVE);
       op_instrument <= msg.instrument;
       current <= {msg.chan_seq, msg.inst_seq, msg.price, msg.qty, msg.arrival_ts, msg.kind[1:0],
                   msg.side, msg.level};
@@ -653,11 +656,16 @@ module book
 
     if (state == CALC) begin
       action <= next_action;
-      new_word <= next_word;
-      plan_write_a <= next_write_a;
-      plan_write_b <= next_write_b;
-      plan_beat_a <= next_beat_a;
-      plan_beat_b <= next_beat_b;
+      for (int w = 16; w < 30; w++)
+        new_word[w] <= next_word[w];
+      for (int s = 0; s < 4; s++) begin
+        plan_write_a[s] <= next_write_a[s];
+        plan_write_b[s] <= next_write_b[s];
+        for (int r = 0; r < 4; r++) begin
+          plan_beat_a[s][r] <= next_beat_a[s][r];
+          plan_beat_b[s][r] <= next_beat_b[s][r];
+        end
+      end
       last_slot <= next_last;
       long_write <= next_action == ACT_CLEAR;
       commit_write <= next_action == ACT_COMMIT;
@@ -769,7 +777,8 @@ module book
   always_ff @(posedge clk) begin
     row_issue_beat <= (state == ROW) ? row_count : 3'd0;
     row_raw_beat <= row_issue_beat;
-    row_raw <= a_rdata;
+    for (int r = 0; r < 4; r++)
+      row_raw[r] <= a_rdata[r];
     if (state == ROW && row_count == 3'd1)
       row_override <= mark_bit;
     row_beat <= row_raw_beat;

@@ -320,7 +320,7 @@ module regbus #(
           if (request_ready) begin
             rb_rdata <= response_data;
             rb_rerr <= response_error;
-            state <= response_valid ? ANSWER : WAIT;
+            state <= state_t'(response_valid ? ANSWER : WAIT);
           end
 
         WAIT:

@@ -50,7 +50,7 @@ module feature_engine
     else if (high_zero || (high_ones && value[14:0] != '0))
       result.choice = PASS;
     else
-      result.choice = value[35] ? LOW : HIGH;
+      result.choice = choice_t'(value[35] ? LOW : HIGH);
     return result;
   endfunction
 
@@ -332,8 +332,8 @@ module feature_engine
   assign feat_valid = out_full;
 
   // direct features
-  partial_t    direct [64];
-  partial_t    partial [64];
+  partial_t [63:0] direct;
+  partial_t [63:0] partial;
   logic [2:0]  bid_levels;
   logic [2:0]  ask_levels;
 

@@ -72,7 +72,7 @@ module mac_tx #(
             state <= GAP_WAIT;
             count <= '0;
           end else if (in_last) begin
-            state <= length < 6'(MIN_DATA - 1) ? PAD : FCS;
+            state <= state_t'(length < 6'(MIN_DATA - 1) ? PAD : FCS);
             count <= '0;
           end
         end

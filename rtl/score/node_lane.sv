@@ -205,7 +205,7 @@ module node_lane (
 
     // feature select, second level
     for (genvar c = 0; c < 3; c++) begin : second
-      always_ff @(posedge clk) code3[p][3*c +: 3] <= candidate[p][high_select[p][c]][3*c +: 3];
+      always_ff @(posedge clk) code3[p][3*c +: 3] <= 3'(candidate[p][high_select[p][c]] >> 3*c);
     end
 
     always_ff @(posedge clk) begin

@@ -173,7 +173,7 @@ module scorer
       else shift <= load_next || (loading && load_index != 3'd7);
 
     always_ff @(posedge clk)
-      if (shift) rows[i] <= i == 7 ? 72'b0 : rows[i+1];
+      if (shift) rows[i] <= i == 7 ? 72'b0 : rows[(i + 1) % 8];
       else for (int g = 0; g < 8; g++) rows[i][9*g +: 9] <= bin_codes[9*(8*g+i) +: 9];
   end
 
