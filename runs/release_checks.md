@@ -124,3 +124,30 @@ With `+plant=x` (usb_wr_n forced to X in the window) the same run reports `usb_w
 ## Not checked
 
 The netlist smoke test has not passed on any tree, so scores and orders have not been compared on gates. The full-length scenarios were not run with coverage. Glitches shorter than the 1 ns sampling grid are not seen by the four-state run, and the inout pins are only checked while the card is idle.
+
+## Four-state run on the RTL itself
+
+After the constructs that Icarus 13 rejected were rewritten (commit after fc5cde7,
+"Rewrite the constructs Icarus rejects"), `make xcheck` compiles rtl/ as written:
+
+```
+xcheck rtl: PASS
+xcheck elaborated: PASS
+```
+
+Both runs sampled every output 20,000 times from 4,159 to 24,159 ns with no unknown or
+floating control output. The same run with `+plant=x` reported 6,000 problems and
+exited 1. The rewrites were proven equivalent to the previous RTL with Yosys's equiv
+passes for mac_tx, regbus, node_lane and scorer. book, arbiter and feature_engine
+were not proven (their registers became memories or the reverse under read_slang);
+their unit testbenches and the 19 short scenarios pass on the new RTL.
+
+## Gate-level mismatch explained
+
+The netlist smoke test's image check failed on gates because Yosys's ECP5 simulation
+library declares DP16KD as an empty black box, so every block RAM read returned zero.
+With the DP16KD model in tb/prims/ecp5_bram_sim.sv the model loader's and the book's
+unit testbenches pass on their synthesized netlists (53,155 model writes and 62,510
+book checks). The 14 loops that ABC9 reports are the synchronous-reset counters
+request_hold and hold_count of the reset control, counted through their reset pins,
+not combinational loops. The smoke scenario on the whole netlist has not completed.
