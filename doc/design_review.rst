@@ -193,8 +193,7 @@ scenario, and all 19 short scenarios pass.
      - The lanes keep the bin codes in per-lane LUT RAM (eight 16 x 9 RAMs per port)
        and build no 64-way multiplexer. The scorer synthesizes to 14,860 LUT4 and
        1,844 CCU2C with -nowidelut.
-     - tb/unit/scorer/run.sh, runs/ooc_scorer.md (planned), runs/resources.md
-       (planned)
+     - tb/unit/scorer/run.sh, runs/ooc_scorer.md, runs/pnr_first.md (device use)
    * - D3
      - The receive-clock watchdog samples a bit that toggles on every receive cycle
        (62.5 MHz) at 93.75 MHz, which cannot show every edge.
@@ -213,9 +212,12 @@ scenario, and all 19 short scenarios pass.
        on the same edge. Their hold at the SDRAM is then the difference of two output
        delays, negative in the worst case against a 0.8 ns requirement.
      - serious
-     - Commands, address, mask and write data leave on the falling edge, giving 5 ns
-       of setup and hold less skew. Read data are captured on sdram_rd at 135 degrees.
-     - runs/interface_budget.md (planned), not yet covered
+     - Commands, address and mask leave on the falling edge from IO registers. Write
+       data leave on the rising edge from fabric registers, because the data pads'
+       IO logic already carries the read-capture clock, and their routed lag of 2.43
+       to 4.24 ns gives 5.76 ns of setup and 2.43 ns of hold. Read data are captured
+       on sdram_rd at 135 degrees.
+     - runs/interface_budget.md (pad timing assumed, routes from a placed test)
    * - D6
      - RXC reaches the IDDRX1F through the global network later than the data, and
        RGMII-ID guarantees only 1.2 ns of hold at the pins. A large insertion
