@@ -659,6 +659,20 @@ def check_scenario(run, result, planted=None):
         if counters.get("C_FRAMES_GOOD") != len(frames_c):
             result.error(f"C_FRAMES_GOOD {counters.get('C_FRAMES_GOOD')}, {len(frames_c)} frames sent to port C "
                          f"since its last reset")
+    # image load rate, and every loaded bank scored at least once
+    answered = {r["line"]: r["time"] for r in usb["responses"]}
+    for first, last, bank in getattr(plan, "loads", []):
+        if first in answered and last in answered and answered[last] > answered[first]:
+            writes = last - first + 1
+            seconds = (answered[last] - answered[first]) * 1e-12
+            result.info(f"image into bank {bank}: {writes} writes in {seconds * 1e3:.3f} ms = "
+                        f"{writes / seconds:,.0f}/s")
+            result.summary.setdefault("loads", []).append(dict(bank=bank, writes=writes, seconds=seconds))
+    scored_banks = {e["bank"] for e in evaluations.values()}
+    for bank in sorted(plan.images):
+        if bank not in scored_banks:
+            result.error(f"bank {bank} was loaded but no evaluation used it")
+
     if getattr(plan, "rate", None):
         # admissions in the middle of the traffic, away from the full bucket at the start and the drain at the end
         span = plan.rate["span_ns"] * 1000

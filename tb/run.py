@@ -17,7 +17,7 @@ def generate(name, full, seed, runs):
     builder = scenarios.BUILDERS[name](not full, seed + scenarios.SCENARIOS.index(name))
     builder.write(runs / name / "stim")
     (runs / name / "out").mkdir(parents=True, exist_ok=True)
-    return name, len(builder.plan.messages)
+    return name, len(builder.plan.messages), builder.host.limit_us()
 
 
 def simulate(binary, runs, name, timeout_s, timeout_us):
@@ -53,15 +53,17 @@ def main():
         sys.exit(f"no simulator at {args.binary}")
     runs = args.runs.resolve()
     timeout_s = 7200 if args.full else 420
-    timeout_us = 200_000 if args.full else 20_000
 
+    # the simulated time limit of each scenario is the sum of its host's own limits
     started = time.time()
+    limits = {}
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        for name, count in pool.map(generate, names, [args.full] * len(names), [args.seed] * len(names),
-                                    [runs] * len(names)):
-            print(f"generated {name}: {count} messages")
+        for name, count, limit_us in pool.map(generate, names, [args.full] * len(names),
+                                              [args.seed] * len(names), [runs] * len(names)):
+            limits[name] = limit_us
+            print(f"generated {name}: {count} messages, limit {limit_us} us")
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(simulate, args.binary, runs, name, timeout_s, timeout_us) for name in names]
+        jobs = [pool.submit(simulate, args.binary, runs, name, timeout_s, limits[name]) for name in names]
         for job in jobs:
             name, code, seconds = job.result()
             print(f"simulated {name}: exit {code}, {seconds:.0f} s")

@@ -44,6 +44,13 @@ OK, ERR, UNKNOWN = 1, 2, 4
 
 WINDOW_NS = 20_000
 BYTE_NS = 8
+
+# Image writes are planned at 300 ns each, a little above the 256 ns that the bridge takes
+# with 3 % stalls. The time-out allows 2 us a write, the 187 core cycles within which the
+# loader must accept a write while scoring runs at full rate.
+WRITE_NS = 300
+WRITE_LIMIT_NS = 2_000
+
 FEATURE_SET = (0, 20, 32, 43, 58, 62)
 SCORE_MIN, SCORE_MAX = -(1 << 27), (1 << 27) - 1
 
@@ -55,6 +62,8 @@ def ip_word(address):
 class Host:
     def __init__(self):
         self.lines = []
+        self.waits_ns = 0
+        self.feed_ns = 0
 
     def write(self, address, data, allowed=OK):
         self.lines.append(f"1 {address:06x} {data & 0xFFFFFFFF:08x} {allowed}")
@@ -67,33 +76,48 @@ class Host:
 
     def sync(self, timeout_ns=4_000_000):
         self.lines.append(f"4 {timeout_ns}")
+        self.waits_ns += timeout_ns
 
     def delay(self, ns):
         self.lines.append(f"5 {int(ns)}")
+        self.waits_ns += int(ns)
 
     def feeds(self):
         self.lines.append("6")
 
     def wait_feed(self, ns):
         self.lines.append(f"7 {int(ns)}")
+        self.feed_ns = max(self.feed_ns, int(ns))
 
     def poll(self, address, mask, value, timeout_ns=200_000):
         self.lines.append(f"8 {address:06x} {mask:08x} {value:08x} {timeout_ns}")
+        self.waits_ns += timeout_ns + 1_000
 
     def mark(self, number):
         self.lines.append(f"9 {number}")
 
     def drain(self, quiet_ns, timeout_ns):
         self.lines.append(f"10 {quiet_ns} {timeout_ns}")
+        self.waits_ns += 2 * timeout_ns
 
     def reset_wait(self, domain, timeout_ns=100_000):
         self.lines.append(f"11 {rm.DOMAINS.index(domain)} {timeout_ns}")
+        self.waits_ns += timeout_ns
 
     def feeds_done(self, timeout_ns):
         self.lines.append(f"12 {timeout_ns}")
+        self.waits_ns += timeout_ns
+
+    def deadline(self, ns):
+        self.lines.append(f"13 {int(ns)}")
 
     def end(self):
         self.lines.append("0")
+        self.waits_ns += 1_000_000
+
+    def limit_us(self):
+        """Bound on the simulated time, the sum of every wait's own limit and the last feed time."""
+        return (self.waits_ns + self.feed_ns) // 1000 + 1000
 
     def text(self):
         return "\n".join(self.lines) + "\n"
@@ -135,6 +159,7 @@ class Plan:
     reset_domains: list = field(default_factory=list)
     delay_checks: list = field(default_factory=list)
     template: dict = field(default_factory=dict)
+    loads: list = field(default_factory=list)
 
 
 class Stream:
@@ -350,7 +375,8 @@ class Builder:
         for address, data in writes:
             host.write(address, data)
         host.write(rm.IMAGE_CRC, crc)
-        host.sync()
+        self.plan.loads.append((len(host.lines) - len(writes) - 1, len(host.lines), bank))
+        host.sync(4_000_000 + len(writes) * WRITE_LIMIT_NS)
         host.poll(rm.STATUS, rm.STATUS_CHECK_MASK, rm.STATUS_CHECK_PASSED)
         if bank in self.plan.images and self.plan.images[bank] is not image:
             raise ValueError("each bank holds one image per scenario")
@@ -987,11 +1013,19 @@ def model_swap(short, seed):
     loading = now
     now = b.traffic(stream, now, scale(short, 60), skew=(-1000, 1000))
 
+    # sparse traffic runs on until the swap, which must fall before the last traffic
+    swap_by = loading + 200_000 + len(image_writes(second)) * WRITE_NS * 3 // 2
+    rng = np.random.default_rng(seed + 7)
+    while now < swap_by:
+        b.send(now, [stream.random()], skew_b=int(rng.integers(-1000, 1000)))
+        now += int(rng.integers(15_000, 25_000))
+
     # the second image is loaded while traffic runs, then swapped live
     b.host.wait_feed(loading)
     b.host.write(rm.SWAP, 0, ERR)
     b.load_image(second, 0)
     b.swap_to(0)
+    b.host.deadline(swap_by)
     b.host.mark(1)
     swap_traffic = b.traffic(stream, now, scale(short, 40), skew=(-1000, 1000))
     b.settle()
@@ -1071,7 +1105,7 @@ def reset_core(short, seed):
 
     # the core comes back with everything cleared and every instrument gapped
     b.configure(INSTRUMENTS)
-    b.load_image(image, 1)
+    loaded = b.load_image(image, 1)
     b.swap_to(1)
     host.write(rm.CONTROL, rm.ORDER_ENABLE | rm.JOURNAL_ENABLE)
     host.sync()
@@ -1087,9 +1121,9 @@ def reset_core(short, seed):
         host.write(rm.REBUILD_OPEN, instrument)
         b.rebuild(instrument, *rows[instrument])
     host.mark(3)
-    # the host takes about 0.95 ms to configure, load and swap, and the rebuilds must close
-    # before the feeds resume
-    resume_at = max(quiet_end, now) + (1_600_000 if short else 8_000_000)
+    # the rebuilds must close before the feeds resume, and the host says so if they do not
+    resume_at = max(quiet_end, now) + 700_000 + loaded * WRITE_NS
+    host.deadline(resume_at)
     host.wait_feed(resume_at)
     after = b.traffic(stream, resume_at + 10_000, scale(short, 30), skew=(300, 900))
     resume = b.first_chan_after(resume_at)

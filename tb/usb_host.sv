@@ -29,6 +29,7 @@ module usb_host #(
   localparam int OP_DRAIN = 10;
   localparam int OP_RESET_WAIT = 11;
   localparam int OP_FEEDS_DONE = 12;
+  localparam int OP_DEADLINE = 13;
   localparam int OP_END = 0;
 
   // bridge outputs change this long after CLKOUT rises, inside the 1.0 to 7.15 ns window
@@ -60,6 +61,7 @@ module usb_host #(
   logic [31:0] lfsr = 32'h1234_5678;
   int          rx_stall = 0;
   int          tx_stall = 0;
+  int          reset_edges = 2;
   logic        drive;
   logic [7:0]  drive_value;
 
@@ -144,7 +146,15 @@ module usb_host #(
       clkout = 1'b1;
 
       if (!rxf_n && !sample_oe && !sample_rd) void'(to_card.pop_front());
-      if (!txe_n && !sample_wr) receive(sample_data);
+      // The strobe of the byte in flight when the usb reset asserts still reaches the bridge at
+      // the next edge, while the card has already released the data pins. The byte belongs to
+      // the cut frame and is dropped. A strobe at any later edge of the reset is an error.
+      if (!txe_n && !sample_wr) begin
+        if (!domain_reset[6]) receive(sample_data);
+        else if (reset_edges == 0) $display("usb_host: byte of the cut frame dropped at %0d ps", now_ps());
+        else fail("byte written to the bridge during a usb reset");
+      end
+      if (domain_reset[6] && reset_edges < 2) reset_edges++;
       if (!sample_rd && sample_oe) fail("RD_N asserted without OE_N");
 
       if (rx_stall > 0) rx_stall--;
@@ -172,6 +182,8 @@ module usb_host #(
   end
 
   // a reset of the card's usb domain loses the frame in progress and every answer owed
+  always @(posedge domain_reset[6]) reset_edges = 0;
+
   always @(posedge domain_reset[6]) if (go) begin
     foreach (outstanding[i]) $fdisplay(log_fd, "D %0d %0d", outstanding[i].line, now_ps());
     outstanding.delete();
@@ -308,6 +320,13 @@ module usb_host #(
             if ($realtime > limit) $fatal(1, "usb_host: feeds not finished by line %0d", line);
             @(posedge clkout);
           end
+        end
+        OP_DEADLINE: begin
+          if ($fscanf(fd, "%d", delay_ns) != 1) $fatal(1, "usb_host: bad deadline on line %0d", line);
+          if (!go) $fatal(1, "usb_host: deadline on line %0d before the feeds start", line);
+          if ($realtime > feed_base + real'(delay_ns))
+            fail($sformatf("line %0d reached at feed time %0d ns, after its deadline of %0d ns",
+                           line, longint'($realtime - feed_base), delay_ns));
         end
         OP_END: begin
           wait_idle(line, 1000000);

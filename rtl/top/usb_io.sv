@@ -13,11 +13,20 @@ module usb_io (
   output logic       rxf_n,
   output logic       txe_n,
   input  logic [7:0] data_next,
-  input  logic       drive_next,      // registered in the bridge, drives the pad enable directly
+  input  logic       drive_next,
   input  logic       rd_n_next,
   input  logic       wr_n_next,
   input  logic       oe_n_next
 );
+
+  // the pad enable leaves a register on the same edge as the write strobe, so a reset
+  // that lands in a write keeps the data driven until the bridge has taken the strobe
+  logic drive_q;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk)
+    drive_q <= drive_next && !rst;
+  /* verilator lint_on SYNCASYNCNET */
 
   // inputs are taken on the falling edge in the io cell, so the bridge's data window
   // (1.0 to 7.15 ns after its clock) is met for any clock insertion up to 10 ns
@@ -30,7 +39,7 @@ module usb_io (
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : data_bits
-    BB pad (.I(data_out[bit_index]), .T(!drive_next || rst), .O(data_pad[bit_index]), .B(usb_data[bit_index]));
+    BB pad (.I(data_out[bit_index]), .T(!drive_q), .O(data_pad[bit_index]), .B(usb_data[bit_index]));
     IDDRX1F capture (.D(data_pad[bit_index]), .SCLK(clk), .RST(1'b0), .Q0(data_rise[bit_index]), .Q1(data_in[bit_index]));
     ODDRX1F launch (.SCLK(clk), .RST(1'b0), .D0(data_next[bit_index]), .D1(data_next[bit_index]), .Q(data_out[bit_index]));
   end
