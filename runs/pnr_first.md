@@ -80,9 +80,8 @@ Info:     iter=29 wires=1231108 overused=11915 overuse=12039 archfail=NA
 Every domain missed, including the small receive domains that meet 163 MHz or more
 out of context, which pointed at something shared rather than at unit logic. nextpnr
 times the LSR pin of a flip-flop like a data input, and each domain's reset was an
-ordinary routed net: the core reset alone reaches about 45,000 flip-flops. A test
-block of 16,000 flip-flops on one reset synchronizer confirmed it, with the reset net
-as its critical path:
+ordinary routed net. A test block of 16,000 flip-flops on one reset synchronizer
+showed how much a large reset net costs, with the reset net as its critical path:
 
 ```
 Info:   clk-to-q  0.46  0.46 Source rst_TRELLIS_FF_Q.Q
@@ -97,9 +96,13 @@ Info:      setup  0.36  5.85 Source q_..._TRELLIS_FF_Q.LSR
 
 The six largest domain resets (core, rx_a, rx_b, rx_c, tx, sdram) now go through a
 DCCA each (commit cf39f17), which uses 16 of the 16 global networks together with the
-ten clocks. These nets were also among the largest routing loads. nextpnr gives a
-global net zero delay, so the reset recovery margin it reports is the fabric part
-only.
+ten clocks. nextpnr gives a global net zero delay, so the reset recovery margin it
+reports is the fabric part only.
+
+Correction: the commit message of cf39f17 says that the core reset reaches about
+45,000 flip-flops. A count in the netlist afterwards gave 4,125 loads on the core
+reset, because most data registers have no reset. The reset was therefore not the
+main cause, and the second run (runs/pnr_second.md) shows it.
 
 The placement of run B (share of occupied sites per region, darker is fuller):
 
