@@ -98,7 +98,7 @@ scenario, and all 19 short scenarios pass.
      - serious
      - The budget carries assumed PHY allowances of 400 ns on receive and 200 ns on
        transmit, and the margin is derived again from the units as built (V8).
-     - burst_frames, runs/timing.md (planned)
+     - burst_frames, runs/testbench_short.md, runs/testbench_full.md
    * - R9
      - The normalizer starts a new session while B lags A by 5 us. B's FIFO still
        holds old-session numbers near 40,000,000, the one-feed wait moves E there, and
@@ -122,7 +122,8 @@ scenario, and all 19 short scenarios pass.
      - Tokens every 187 and 188 cycles alternately. This fix was later reversed by S3,
        because a slow oscillator then leaves the token rate below the request rate,
        and the token period is again 187 cycles.
-     - tb/unit/book/tb_scheduler.sv, rate_cap, runs/rate_cap.md (planned)
+     - tb/unit/book/tb_scheduler.sv, rate_cap (runs/testbench_full.md: 501,341 a
+       second admitted)
    * - R12
      - The feed FIFO depth left out the frame already queued when a gap wait starts,
        so the FIFO overflowed after about 8 us of a 20 us wait.
@@ -164,7 +165,7 @@ scenario, and all 19 short scenarios pass.
      - One token every 187 cycles (501,337 a second), which stays above 500,000 down
        to 2,670 ppm slow. The journal and USB budgets use that rate.
      - tb/unit/book/tb_scheduler.sv, tests/test_scheduler.py, rate_cap,
-       runs/rate_cap.md (planned)
+       runs/testbench_full.md
    * - S4
      - A rebuild replays 170 buffered messages while book updates of all instruments
        stall. Every other instrument's messages wait up to 170 replay steps, which
@@ -507,4 +508,4 @@ scenario, and all 19 short scenarios pass.
 
 Flip-flop counts were not reviewed. Synthesis puts 44,036 flip-flops in the core domain
 (53 % of the device), and routing congestion is left to the first place-and-route
-(runs/timing.md, planned).
+(runs/pnr_first.md, runs/pnr_second.md).

@@ -59,8 +59,41 @@ Python 3.11 with numpy and pytest, and Debian's rumur for the Murphi models.
 
 ## Status
 
-STATUS_TABLE
+Figures name the commit and the run record that made them.
+
+| item | target | figure | commit, record |
+|---|---|---|---|
+| short top-level testbench (CI) | every scenario passes | 19 of 19 scenarios, 1,191 evaluations and 457 orders checked | dc4d847, runs/testbench_short.md |
+| full-length testbench | every scenario passes | 20 of 20 scenarios with 512-tree images, 25,603 evaluations and 10,280 orders checked | dc4d847, runs/testbench_full.md |
+| wire-to-wire latency, covered class | 3 µs | 2,936 ns worst (one evaluation ahead), 2,152 ns idle, with 600 ns of assumed PHY allowances | dc4d847, runs/testbench_full.md |
+| other instruments during a rebuild replay | 3 µs | 2,431 ns worst (6,706 ns before the replay hold) | dc4d847, runs/testbench_full.md |
+| admission rate | 500,000 a second, conflation above | 501,341 a second admitted in rate_cap, 4,480 of 20,000 requests conflated | dc4d847, runs/testbench_full.md |
+| fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.946 % (540 misses, all listed) | 8436165, runs/million_vectors.md |
+| Murphi models | no error | A/B messages 2,186,028 states, book pipeline 2,678,193 states, both clean | 744508c, runs/murphi.md |
+| reference model tests | pass | 90 pytest cases pass | 8436165 |
+| unit testbenches | pass | 10 of 10 | 1c74050, tools/run_units.sh |
+| planted faults | every one caught | 4 of 4 (M1 to M3 by the unit testbenches, M4 by the pin check) | 1c74050, tests/mutants.tsv |
+| line coverage of rtl/ | 90 % | 96.7 % under the short scenarios | 311ac2f, runs/release_checks.md |
+| four-state run after reset (Icarus) | no unknown control output | none in 20 µs on the RTL and on Yosys's flattened RTL | 0768d4e, runs/release_checks.md |
+| synthesis | about 50,000 LUT (estimate) | 39,566 LUT4 with carry cells, 1,731 LUT-RAM cells, 56,975 FF, 166 EBR, 0 MULT18, 2 PLL | cf39f17, runs/pnr_second.md |
+| packed device use | | 51,899 TRELLIS_COMB (62 %), 53,779 FF (64 %), 166 of 208 EBR (79 %) | d399c4c tree, runs/pnr_first.md |
+| pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the database | tools/check_pins.py |
+| timing closure | every clock, hold too, on the committed seed and one of three others | not met, no route converged: core estimated at 50.3 to 62.3 MHz after placement | cf39f17, runs/pnr_second.md |
 
 ## Known issues
 
-KNOWN_ISSUES
+Each entry is open, with its reason. Rows of doc/design_review.rst that are still open
+are listed there with their cases.
+
+| issue | reason and best figure |
+|---|---|
+| Timing is not closed and no route has converged | Best placement estimates: core 62.25 MHz against 93.75, tx 93.11 against 125, rx 103 to 114 against 125, sdram 74.79 against 100 (runs/pnr_second.md). router2 stalled at about 8,000 overused wires and router1 had not finished. Moving the domain resets to global networks lifted the receive domains by about a quarter but not the core. The die-wide buses between units (feature vector, bin-code load, model writes and their ready paths) were never timed out of context and are the next suspects. No bitstream has been made. One well-founded attempt has been made so far. |
+| Hold is not fully analysed | nextpnr reports hold violations, but it gives ECP5 global networks zero delay, so clock skew and the reset recovery through the global resets are not in its figures. |
+| Interface pad timing is assumed | nextpnr does not report IO register and pad timing. The SDRAM budget uses data sheet figures marked assumed with routed fabric delays (runs/interface_budget.md). The RGMII and USB budgets need a routed design and are not written. The PHY allowances of 400 ns and 200 ns in the latency figures are assumed. |
+| Messages deep in a long frame can miss 3 µs | The feed FIFO is read at 3 core cycles a message, so a message with n messages ahead of it in its frame waits 32n ns. The bound holds for n up to 28 with the scorer idle and 14 with one evaluation ahead (design review V1). |
+| Netlist smoke test not yet passed | The gate-level mismatch was Yosys's DP16KD black box, now modelled, and the loader and book pass their unit testbenches on gates (runs/release_checks.md). The smoke scenario on the whole netlist has not completed. |
+| LUT and EBR against the estimates | Binning takes about 7,000 LUT against 3,000, the book 18 EBR, the scheduler and order builder 7 EBR against 6. The whole design is about 40,000 LUT4 with carry cells and 166 EBR. Nothing was padded or cut. |
+| Open design review rows | V5 (half-loaded image after a core reset), V7 (journal record lost at a core reset), V9 (two gap waits back to back), V12 (session number wrap) and parts of V3 and V18 are open, each with its case in doc/design_review.rst. R7 and D6 (USB and RGMII budgets) wait for a routed design. |
+| Port C receive | Frames to the card are counted and dropped; the host cannot read them. |
+| CI time | The test command takes about 35 minutes on a loaded machine against an aim of 20, mostly synthesis and the planted-fault copies. |
+| Growth to 560 trees | Not started. The lane count is a parameter and 35 lanes pass the scorer's unit test, but they are not timed. |
