@@ -461,7 +461,9 @@ core              tx                order template                       configu
 core              tx                orders                               asynchronous FIFO, 16 orders
 tx                rx_a, rx_b, core  timestamp (8 ns)                     Gray-coded counter, one per
                                                                          destination
-core              usb               journal records                      asynchronous FIFO, 4 records
+core              sdram             journal records                      asynchronous FIFO, 512 records
+sdram             usb               journal records                      asynchronous FIFO, 4 records
+sdram             core              journal fill level                   configuration handshake
 usb               core              commands                             asynchronous FIFO, 16 commands
 core              usb               responses                            asynchronous FIFO, 16 responses
 core              osc               reset requests                       held 32 core cycles, two-flop
@@ -531,7 +533,8 @@ sdram       The ring becomes empty and the SDRAM is initialized again. Records i
             flight are lost, and records arriving meanwhile are dropped and counted
             at the core side.
 usb         Commands and responses in flight are lost, and a journal frame in
-            transmission is cut. A write that resets usb gets no answer.
+            transmission is cut. The data pads stay driven until the edge that
+            ends the last write strobe. A write that resets usb gets no answer.
 ==========  =========================================================================
 
 A RESET write holds each selected domain in reset for about 1 us. The request is held
