@@ -77,6 +77,7 @@ Figures name the commit and the run record that made them.
 | four-state run after reset (Icarus) | no unknown control output | none in 20 µs on the RTL and on Yosys's flattened RTL | 0768d4e, runs/release_checks.md |
 | synthesis | about 50,000 LUT (estimate) | 39,566 LUT4 with carry cells, 1,731 LUT-RAM cells, 56,975 FF, 166 EBR, 0 MULT18, 2 PLL | cf39f17, runs/pnr_second.md |
 | packed device use | | 51,899 TRELLIS_COMB (62 %), 53,779 FF (64 %), 166 of 208 EBR (79 %) | d399c4c tree, runs/pnr_first.md |
+| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | 20 min 13 s, every stage passed | c3e8cbd |
 | pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the database | tools/check_pins.py |
 | timing closure | every clock, hold too, on the committed seed and one of three others | not met, no route converged: core estimated at 50.3 to 62.3 MHz after placement | cf39f17, runs/pnr_second.md |
 
@@ -95,5 +96,4 @@ are listed there with their cases.
 | LUT and EBR against the estimates | Binning takes about 7,000 LUT against 3,000, the book 18 EBR, the scheduler and order builder 7 EBR against 6. The whole design is about 40,000 LUT4 with carry cells and 166 EBR. Nothing was padded or cut. |
 | Open design review rows | V5 (half-loaded image after a core reset), V7 (journal record lost at a core reset), V9 (two gap waits back to back), V12 (session number wrap) and parts of V3 and V18 are open, each with its case in doc/design_review.rst. R7 and D6 (USB and RGMII budgets) wait for a routed design. |
 | Port C receive | Frames to the card are counted and dropped; the host cannot read them. |
-| CI time | The test command takes about 35 minutes on a loaded machine against an aim of 20, mostly synthesis and the planted-fault copies. |
 | Growth to 560 trees | Not started. The lane count is a parameter and 35 lanes pass the scorer's unit test, but they are not timed. |
