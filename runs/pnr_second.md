@@ -31,8 +31,18 @@ Info:     iter=25 wires=1232001 overused=14016 overuse=14214 archfail=NA
 ```
 
 The heap placer gave a wire length of 952,336 against 506,987 to 563,417 for the static
-placer, and router1 still had 238,805 arcs to route after 225 s. A static placement with
-router1 (seed 2) was started afterwards.
+placer, and router1 on that placement still had 237,147 arcs left after 289 s and was
+stopped. router1 on the static placement of seed 2 does converge, slowly: the arcs
+left fell steadily, and the run was still going when this record was written.
+
+```
+Info:       1000 |      183        816 |  183   816 |    268204|      10.19      10.19|
+Info:     181000 |    43514     137357 |  465   535 |    179142|      11.86    1371.01|
+Info:     361000 |    98651     258887 |  457   543 |    101131|      17.10    3288.25|
+```
+
+At that rate a full route takes about 90 minutes after placement, which fixes router1 as
+the router for the next runs.
 
 ## What the netlist shows
 
