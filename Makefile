@@ -8,7 +8,7 @@ RTL := $(shell grep -v '^\s*\(//\|$$\)' rtl/files.f 2>/dev/null)
 LPF := constraints/tenorite.lpf
 
 PHONY_EXTRA := tb-build unit coverage netlist-sim xcheck
-.PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth pack pnr release model million mutants ooc clean
+.PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth pack pnr pnr-trial paths release model million mutants ooc clean
 
 # the continuous-integration set, in order of cost
 test: lint check-pins pytest unit sim synth pack mutants
@@ -70,6 +70,24 @@ pnr: synth
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	$(PYTHON) tools/timing_report.py $(foreach seed,$(SEEDS),build/pnr/seed$(seed)/report.json); \
 	exit $$status
+
+# the same place and route with failing timing allowed, to record routed figures
+TRIAL_SEEDS ?= 2 3
+
+pnr-trial: synth
+	mkdir -p build/pnr-trial
+	for seed in $(TRIAL_SEEDS); do \
+	  $(STAGE) pnr-trial-seed$$seed --in build/synth/tenorite.json $(LPF) flow/pnr.sh \
+	    --out build/pnr-trial/seed$$seed/report.json -- \
+	    env TIMING_ALLOW_FAIL=1 PNR_OUT=build/pnr-trial flow/pnr.sh $$seed & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	$(PYTHON) tools/timing_report.py $(foreach seed,$(TRIAL_SEEDS),build/pnr-trial/seed$(seed)/report.json) || true; \
+	exit $$status
+
+# placement only, with the slowest paths of every clock ranked
+paths: synth
+	flow/place_paths.sh 1
 
 bitstream: pnr
 	ecppack --compress build/pnr/seed1/tenorite.config build/pnr/seed1/tenorite.bit

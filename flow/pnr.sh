@@ -3,14 +3,21 @@
 set -euo pipefail
 
 seed=$1
-out=build/pnr/seed$seed
+out=${PNR_OUT:-build/pnr}/seed$seed
 mkdir -p "$out"
 
+# a trial run records timing without requiring it to close
+allow_fail=()
+if [ "${TIMING_ALLOW_FAIL:-0}" = 1 ]; then
+  allow_fail=(--timing-allow-fail)
+fi
+
+# router2 did not converge on this design, router1 did
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json build/synth/tenorite.json \
   --lpf constraints/tenorite.lpf \
-  --placer static --seed "$seed" \
-  --report "$out/report.json" \
+  --placer static --router router1 --seed "$seed" "${allow_fail[@]}" \
+  --report "$out/report.json" --detailed-timing-report \
   --placed-svg "$out/placed.svg" \
   --textcfg "$out/tenorite.config" \
   --log "$out/nextpnr.log" -q
