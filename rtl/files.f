@@ -8,6 +8,8 @@ rtl/common/gray_counter_sync.sv
 rtl/common/handshake_sync.sv
 rtl/common/config_sync.sv
 rtl/common/counter_bank.sv
+rtl/common/register_slice.sv
+rtl/common/skid_buffer.sv
 rtl/common/clock_watchdog.sv
 rtl/mac/crc32_byte.sv
 rtl/mac/rgmii_rx.sv

@@ -17,6 +17,7 @@ declare -A units=(
   [scorer]="bash tb/unit/scorer/run.sh"
   [sdram]="bash tb/unit/sdram/run.sh"
   [usb]="bash tb/unit/usb/run.sh"
+  [slices]="bash tb/unit/slices/run.sh"
 )
 
 for name in "${!units[@]}"; do

@@ -82,30 +82,71 @@ module tenorite_core
 );
 
   // arbiter to book
-  logic          msg_valid;
-  logic          msg_ready;
-  msg_t          msg;
-  logic          session_restart;
+  logic          arb_msg_valid;
+  logic          arb_msg_ready;
+  msg_t          arb_msg;
+  logic          arb_session_restart;
   logic [1:0]    feed_timed_out;
   logic [31:0]   arb_counters [8];
+
+  // feed slices next to the arbiter. a FIFO reset empties its slice and reaches the
+  // arbiter a cycle later, together with the feed state.
+  logic          arb_feed_valid [2];
+  logic          arb_feed_ready [2];
+  logic [71:0]   arb_feed_data [2];
+  logic          arb_fifo_reset [2];
+  logic          arb_feed_up [2];
+
+  skid_buffer #(.WIDTH(72)) u_feed_a_slice (
+    .clk,
+    .rst,
+    .flush(feed_a_fifo_reset),
+    .in_valid(feed_a_valid),
+    .in_ready(feed_a_ready),
+    .in_data(feed_a_data),
+    .out_valid(arb_feed_valid[0]),
+    .out_ready(arb_feed_ready[0]),
+    .out_data(arb_feed_data[0])
+  );
+
+  skid_buffer #(.WIDTH(72)) u_feed_b_slice (
+    .clk,
+    .rst,
+    .flush(feed_b_fifo_reset),
+    .in_valid(feed_b_valid),
+    .in_ready(feed_b_ready),
+    .in_data(feed_b_data),
+    .out_valid(arb_feed_valid[1]),
+    .out_ready(arb_feed_ready[1]),
+    .out_data(arb_feed_data[1])
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      arb_fifo_reset <= '{1'b1, 1'b1};
+      arb_feed_up <= '{1'b0, 1'b0};
+    end else begin
+      arb_fifo_reset <= '{feed_a_fifo_reset, feed_b_fifo_reset};
+      arb_feed_up <= '{feed_a_up, feed_b_up};
+    end
 
   arbiter u_arbiter (
     .clk,
     .rst,
-    .feed_a_valid,
-    .feed_a_ready,
-    .feed_a_data,
-    .feed_a_fifo_reset,
-    .feed_a_up,
-    .feed_b_valid,
-    .feed_b_ready,
-    .feed_b_data,
-    .feed_b_fifo_reset,
-    .feed_b_up,
-    .msg_valid,
-    .msg_ready,
-    .msg,
-    .session_restart,
+    .feed_a_valid(arb_feed_valid[0]),
+    .feed_a_ready(arb_feed_ready[0]),
+    .feed_a_data(arb_feed_data[0]),
+    .feed_a_fifo_reset(arb_fifo_reset[0]),
+    .feed_a_up(arb_feed_up[0]),
+    .feed_b_valid(arb_feed_valid[1]),
+    .feed_b_ready(arb_feed_ready[1]),
+    .feed_b_data(arb_feed_data[1]),
+    .feed_b_fifo_reset(arb_fifo_reset[1]),
+    .feed_b_up(arb_feed_up[1]),
+    .msg_valid(arb_msg_valid),
+    .msg_ready(arb_msg_ready),
+    .msg(arb_msg),
+    .session_restart(arb_session_restart),
     // the book needs only the pulse, the new session reaches it with the next message
     /* verilator lint_off PINCONNECTEMPTY */
     .restart_session(),
@@ -122,6 +163,32 @@ module tenorite_core
 
   assign arb_counters[7] = '0;
 
+  // message slice
+  logic          msg_valid;
+  logic          msg_ready;
+  msg_t          msg;
+  logic          session_restart;
+  logic          restart_pending;
+
+  register_slice #(.WIDTH($bits(msg_t))) u_msg_slice (
+    .clk,
+    .rst,
+    .in_valid(arb_msg_valid),
+    .in_ready(arb_msg_ready),
+    .in_data(arb_msg),
+    .out_valid(msg_valid),
+    .out_ready(msg_ready),
+    .out_data(msg)
+  );
+
+  // the arbiter restarts a session only with its own output empty, so the book gets the
+  // restart only once the slice has handed over the last message of the old session
+  assign session_restart = (arb_session_restart || restart_pending) && !msg_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) restart_pending <= 1'b0;
+    else restart_pending <= (arb_session_restart || restart_pending) && msg_valid;
+
   // book and evaluation requests
   logic          req_valid;
   logic [7:0]    req_instrument;
@@ -130,6 +197,9 @@ module tenorite_core
   logic          row_req_valid;
   logic          row_req_ready;
   logic [7:0]    row_req_instrument;
+  logic          fe_row_req_valid;
+  logic          fe_row_req_ready;
+  logic [7:0]    fe_row_req_instrument;
   logic          row_valid;
   logic [2:0]    row_beat;
   logic [127:0]  row_data;
@@ -175,6 +245,11 @@ module tenorite_core
   logic [7:0]    adm_instrument;
   logic          adm_bank;
   logic [31:0]   adm_eval_no;
+  logic          fe_adm_valid;
+  logic          fe_adm_ready;
+  logic [7:0]    fe_adm_instrument;
+  logic          fe_adm_bank;
+  logic [31:0]   fe_adm_eval_no;
   logic          active_bank;
   logic          sched_reg_valid;
   logic          sched_reg_ready;
@@ -208,6 +283,28 @@ module tenorite_core
     .reg_rerr(sched_reg_rerr)
   );
 
+  register_slice #(.WIDTH(41)) u_admission_slice (
+    .clk,
+    .rst,
+    .in_valid(adm_valid),
+    .in_ready(adm_ready),
+    .in_data({adm_instrument, adm_bank, adm_eval_no}),
+    .out_valid(fe_adm_valid),
+    .out_ready(fe_adm_ready),
+    .out_data({fe_adm_instrument, fe_adm_bank, fe_adm_eval_no})
+  );
+
+  register_slice #(.WIDTH(8)) u_row_request_slice (
+    .clk,
+    .rst,
+    .in_valid(fe_row_req_valid),
+    .in_ready(fe_row_req_ready),
+    .in_data(fe_row_req_instrument),
+    .out_valid(row_req_valid),
+    .out_ready(row_req_ready),
+    .out_data(row_req_instrument)
+  );
+
   // features
   logic          feat_valid;
   logic          feat_ready;
@@ -218,14 +315,14 @@ module tenorite_core
   feature_engine u_feature_engine (
     .clk,
     .rst,
-    .adm_valid,
-    .adm_ready,
-    .adm_instrument,
-    .adm_bank,
-    .adm_eval_no,
-    .row_req_valid,
-    .row_req_ready,
-    .row_req_instrument,
+    .adm_valid(fe_adm_valid),
+    .adm_ready(fe_adm_ready),
+    .adm_instrument(fe_adm_instrument),
+    .adm_bank(fe_adm_bank),
+    .adm_eval_no(fe_adm_eval_no),
+    .row_req_valid(fe_row_req_valid),
+    .row_req_ready(fe_row_req_ready),
+    .row_req_instrument(fe_row_req_instrument),
     .row_valid,
     .row_beat,
     .row_data,
@@ -252,7 +349,24 @@ module tenorite_core
   logic [35:0]   mw_data;
   logic          scorer_mw_ready;
   logic          order_mw_ready;
+  logic          ld_mw_valid;
+  logic          ld_mw_ready;
+  logic [2:0]    ld_mw_target;
+  logic          ld_mw_bank;
+  logic [15:0]   ld_mw_addr;
+  logic [35:0]   ld_mw_data;
   logic          trigger_write;
+
+  register_slice #(.WIDTH(56)) u_model_write_slice (
+    .clk,
+    .rst,
+    .in_valid(ld_mw_valid),
+    .in_ready(ld_mw_ready),
+    .in_data({ld_mw_target, ld_mw_bank, ld_mw_addr, ld_mw_data}),
+    .out_valid(mw_valid),
+    .out_ready(mw_ready),
+    .out_data({mw_target, mw_bank, mw_addr, mw_data})
+  );
 
   assign trigger_write = mw_target == MW_TRIGGER;
   assign mw_ready = trigger_write ? order_mw_ready : scorer_mw_ready;
@@ -297,15 +411,31 @@ module tenorite_core
   logic          limit_reg_rerr;
   logic          built_valid;
   logic          built_ready;
+  logic          order_score_valid;
+  logic          order_score_ready;
+  logic [27:0]   order_score;
+  eval_meta_t    order_score_meta;
+  top_t          order_score_top;
+
+  register_slice #(.WIDTH(28 + $bits(eval_meta_t) + $bits(top_t))) u_score_slice (
+    .clk,
+    .rst,
+    .in_valid(score_valid),
+    .in_ready(score_ready),
+    .in_data({score, score_meta, score_top}),
+    .out_valid(order_score_valid),
+    .out_ready(order_score_ready),
+    .out_data({order_score, order_score_meta, order_score_top})
+  );
 
   order_builder u_order_builder (
     .clk,
     .rst,
-    .score_valid,
-    .score_ready,
-    .score,
-    .score_meta,
-    .score_top,
+    .score_valid(order_score_valid),
+    .score_ready(order_score_ready),
+    .score(order_score),
+    .score_meta(order_score_meta),
+    .score_top(order_score_top),
     .mw_valid(mw_valid && trigger_write),
     .mw_ready(order_mw_ready),
     .mw_target,
@@ -373,6 +503,18 @@ module tenorite_core
   logic [1:0]    check_state;
   logic          draining;
 
+  // the loader sees a retirement a cycle late, which only holds a bank busy a cycle
+  // longer, and the enable shared with the order builder stays inside it
+  logic          retire_valid;
+  logic          retire_bank;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) retire_valid <= 1'b0;
+    else retire_valid <= order_score_valid && order_score_ready;
+
+  always_ff @(posedge clk)
+    retire_bank <= order_score_meta.bank;
+
   model_loader u_model_loader (
     .clk,
     .rst,
@@ -384,16 +526,16 @@ module tenorite_core
     .ld_rvalid,
     .ld_rdata,
     .ld_rerr,
-    .mw_valid,
-    .mw_ready,
-    .mw_target,
-    .mw_bank,
-    .mw_addr,
-    .mw_data,
+    .mw_valid(ld_mw_valid),
+    .mw_ready(ld_mw_ready),
+    .mw_target(ld_mw_target),
+    .mw_bank(ld_mw_bank),
+    .mw_addr(ld_mw_addr),
+    .mw_data(ld_mw_data),
     .admit_valid(adm_valid && adm_ready),
     .admit_bank(adm_bank),
-    .retire_valid(score_valid && score_ready),
-    .retire_bank(score_meta.bank),
+    .retire_valid,
+    .retire_bank,
     .active_bank,
     .check_state,
     .draining

@@ -120,6 +120,45 @@ module feature_engine
   assign last_beat = row_valid && row_beat == 3'd7 && rows_open != 2'd0;
   assign load = (last_beat || row_full) && !compute_busy;
 
+  // next state of admission and compute control, shared by the load copies below
+  logic [1:0] rows_open_next;
+  logic       row_full_next;
+  logic       computing_next;
+  logic       out_full_next;
+
+  always_comb begin
+    rows_open_next = rows_open + 2'(admit) - 2'(last_beat);
+    row_full_next = last_beat ? !load : load ? 1'b0 : row_full;
+    computing_next = load || (computing && step != 3'd5);
+    out_full_next = (computing && step == 3'd5) || (out_full && !feat_ready);
+  end
+
+  // the operand registers load in groups, each with its own copy of the load decision,
+  // because a single enable for all of them spans too much of the die. keep stops
+  // synthesis from merging the copies back into one.
+  localparam int LOAD_GROUPS = 8;
+
+  logic [LOAD_GROUPS-1:0] load_group;
+
+  for (genvar g = 0; g < LOAD_GROUPS; g++) begin : load_copy
+    logic [1:0] open;
+    logic       full;
+    logic       busy;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        open <= 2'd0;
+        full <= 1'b0;
+        busy <= 1'b0;
+      end else begin
+        open <= rows_open_next;
+        full <= row_full_next;
+        busy <= computing_next || out_full_next;
+      end
+
+    assign load_group[g] = (row_valid && row_beat == 3'd7 && open != 2'd0 || full) && !busy;
+  end
+
   // the request leaves in the admission cycle and is held while the book refuses it
   assign row_req_valid = admit || request_held;
   assign row_req_instrument = request_held ? request_instrument : adm_instrument;
@@ -131,16 +170,13 @@ module feature_engine
       request_held <= 1'b0;
       row_full <= 1'b0;
     end else begin
-      rows_open <= rows_open + 2'(admit) - 2'(last_beat);
+      rows_open <= rows_open_next;
       request_held <= row_req_valid && !row_req_ready;
       if (row_valid && row_beat == 3'd5)
         row_tail <= 1'b1;
       else if (last_beat)
         row_tail <= 1'b0;
-      if (last_beat)
-        row_full <= !load;
-      else if (load)
-        row_full <= 1'b0;
+      row_full <= row_full_next;
     end
   end
 
@@ -212,15 +248,27 @@ module feature_engine
   logic        [7:0]  instrument;
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load_group[0])
       for (int i = 0; i < 4; i++) begin
         bid_price[i] <= row[i];
-        ask_price[i] <= row[8 + i];
-        bid_qty[i] <= row[4 + i];
-        ask_qty[i] <= row[12 + i];
         bid_ok[i] <= row[4 + i] != 32'd0;
+      end
+
+    if (load_group[1])
+      for (int i = 0; i < 4; i++) begin
+        ask_price[i] <= row[8 + i];
         ask_ok[i] <= row[12 + i] != 32'd0;
       end
+
+    if (load_group[2])
+      for (int i = 0; i < 4; i++)
+        bid_qty[i] <= row[4 + i];
+
+    if (load_group[3])
+      for (int i = 0; i < 4; i++)
+        ask_qty[i] <= row[12 + i];
+
+    if (load_group[4]) begin
       bid_depth[1] <= bid_sum[1];
       bid_depth[2] <= bid_sum[2];
       bid_depth[3] <= bid_sum[3];
@@ -229,18 +277,26 @@ module feature_engine
       ask_depth[3] <= ask_sum[3];
       mid2 <= 33'(signed'(row[0])) + 33'(signed'(row[8]));
       top_qty <= 33'(row[4]) + 33'(row[12]);
+    end
+
+    if (load_group[5]) begin
       trade_price <= row[16];
       trade_qty <= row[17];
       prior_price <= row[18];
-      update_count <= row[19][15:0];
-      trade_count <= row[19][31:16];
       buy_volume <= row[20];
       sell_volume <= row[21];
+    end
+
+    if (load_group[6]) begin
+      update_count <= row[19][15:0];
+      trade_count <= row[19][31:16];
       mid_fast <= row[22];
       mid_slow <= row[23];
       status <= row[24][17:0];
       instrument <= head_instrument;
+    end
 
+    if (load_group[7]) begin
       feat_meta.eval_no <= head_eval_no;
       feat_meta.as_of <= {word_as_of_high, row[27]};
       feat_meta.arrival_ts <= word_arrival;
@@ -306,7 +362,9 @@ module feature_engine
 
   // compute sequence
 
-  assign compute_busy = computing || (out_full && !feat_ready);
+  // a result taken in this cycle frees the stage only in the next, so the load
+  // decision does not wait for the ready from the scorer
+  assign compute_busy = computing || out_full;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -314,18 +372,12 @@ module feature_engine
       step <= 3'd0;
       out_full <= 1'b0;
     end else begin
-      if (load) begin
-        computing <= 1'b1;
+      computing <= computing_next;
+      out_full <= out_full_next;
+      if (load)
         step <= 3'd0;
-      end else if (computing) begin
+      else if (computing)
         step <= step + 3'd1;
-        if (step == 3'd5)
-          computing <= 1'b0;
-      end
-      if (computing && step == 3'd5)
-        out_full <= 1'b1;
-      else if (feat_ready)
-        out_full <= 1'b0;
     end
   end
 

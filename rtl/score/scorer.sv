@@ -78,12 +78,14 @@ module scorer
   top_t          [1:0] top_mem;
   logic [1:0][27:0]    score_mem;
 
-  // inputs held off until the first cycle after reset
+  // the ready is held off until the first cycle after reset. the valid needs no such
+  // gate, because the feature engine holds no result then, and a gate placed between
+  // the two units would put a second long wire into the binning start.
   always_ff @(posedge clk or posedge rst)
     if (rst) running <= 1'b0;
     else running <= 1'b1;
 
-  assign bin_valid = feat_valid && running;
+  assign bin_valid = feat_valid;
   assign feat_ready = bin_ready && running;
 
   // binning

@@ -1,0 +1,38 @@
+module register_slice #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  // one entry, so a transfer every second cycle at most. in exchange the ready and the
+  // valid both leave from flip-flops and no handshake crosses the slice in one cycle.
+  // the full flag is kept twice, so that one copy can sit at each side.
+  logic full_in;
+  logic full_out;
+
+  assign in_ready = !full_in;
+  assign out_valid = full_out;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      full_in <= 1'b0;
+      full_out <= 1'b0;
+    end else begin
+      full_in <= full_in ? !out_ready : in_valid;
+      full_out <= full_out ? !out_ready : in_valid;
+    end
+
+  // the data follows the input while the slice is empty, so no input enables it
+  always_ff @(posedge clk)
+    if (!full_out) out_data <= in_data;
+
+endmodule
