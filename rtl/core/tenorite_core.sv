@@ -398,6 +398,7 @@ module tenorite_core
 
   // orders and journal
   logic          order_enable;
+  logic          builder_enable;
   logic          journal_enable;
   logic          record_valid;
   logic [255:0]  record;
@@ -442,7 +443,7 @@ module tenorite_core
     .mw_bank,
     .mw_addr,
     .mw_data,
-    .order_enable,
+    .order_enable(builder_enable),
     .timestamp(ts),
     .order_valid(built_valid),
     .order_ready(built_ready),
@@ -458,6 +459,11 @@ module tenorite_core
     .reg_rdata(limit_reg_rdata),
     .reg_rerr(limit_reg_rerr)
   );
+
+  // the enable is a host setting, so a register next to the builder costs nothing
+  always_ff @(posedge clk or posedge rst)
+    if (rst) builder_enable <= 1'b0;
+    else builder_enable <= order_enable;
 
   // An order that meets the order fifo in reset is taken from the builder and dropped,
   // because holding it would send it late after the release.

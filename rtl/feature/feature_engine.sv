@@ -448,13 +448,23 @@ module feature_engine
   operand_t norm_x [NORM_UNITS];
   operand_t norm_y [NORM_UNITS];
   logic     norm_ok [NORM_UNITS];
+  logic [1:0] norm_step [NORM_UNITS];
+
+  // each unit selects its operands with its own copy of the step, which keeps the
+  // select next to the unit's 72 operand multiplexers
+  for (genvar u = 0; u < NORM_UNITS; u++) begin : norm_select
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) norm_step[u] <= 2'd0;
+      else if (load) norm_step[u] <= 2'd0;
+      else if (computing) norm_step[u] <= norm_step[u] + 2'd1;
+  end
 
   always_comb begin
-    norm_x[0] = bq[step[1:0]];
-    norm_y[0] = aq[step[1:0]];
+    norm_x[0] = bq[norm_step[0]];
+    norm_y[0] = aq[norm_step[0]];
     norm_ok[0] = 1'b1;
 
-    case (step[1:0])
+    case (norm_step[1])
       2'd0: begin norm_x[1] = cb[1]; norm_y[1] = ca[1]; end
       2'd1: begin norm_x[1] = cb[2]; norm_y[1] = ca[2]; end
       2'd2: begin norm_x[1] = cb[3]; norm_y[1] = ca[3]; end
@@ -462,7 +472,7 @@ module feature_engine
     endcase
     norm_ok[1] = 1'b1;
 
-    case (step[1:0])
+    case (norm_step[2])
       2'd0: begin norm_x[2] = bq[0]; norm_y[2] = bq[1]; norm_ok[2] = 1'b1; end
       2'd1: begin norm_x[2] = aq[0]; norm_y[2] = aq[1]; norm_ok[2] = 1'b1; end
       default: begin norm_x[2] = tq; norm_y[2] = operand_t'(top_qty); norm_ok[2] = trade_ok; end

@@ -112,10 +112,12 @@ module binning (
     logic [2:0]  local_step;
     logic [1:0]  local_phase;
     logic        local_accept, local_compare, local_reload, local_write;
+    logic        local_write_valid;
 
-    // each pair runs its own sequencer copy and decides acceptance itself, because the
-    // search control would otherwise fan out across the whole die
-    assign local_accept = in_valid && !local_busy && !write_valid;
+    // each pair runs its own sequencer copy, with its own copy of the held write, and
+    // decides acceptance itself, because the search control would otherwise fan out
+    // across the whole die
+    assign local_accept = in_valid && !local_busy && !local_write_valid;
 
     (* keep *) always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
@@ -141,7 +143,12 @@ module binning (
 
     assign local_compare = local_searching && local_phase == 2'd2;
     assign local_reload = local_compare && local_step != 3'd7;
-    assign local_write = write_valid && write_pair == k && !local_reload;
+    assign local_write = local_write_valid && write_pair == k && !local_reload;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) local_write_valid <= 1'b0;
+      else if (split_write) local_write_valid <= 1'b1;
+      else if (!local_reload) local_write_valid <= 1'b0;
 
     score_ram #(.WIDTH(16), .ADDR(10)) split_table (
       .clk,
