@@ -7,6 +7,7 @@ module register_slice #(
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
+  output logic             in_taken,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -15,20 +16,25 @@ module register_slice #(
 
   // one entry, so a transfer every second cycle at most. in exchange the ready and the
   // valid both leave from flip-flops and no handshake crosses the slice in one cycle.
-  // the full flag is kept twice, so that one copy can sit at each side.
+  // the full flag is kept three times, so that one copy can sit at each side and one
+  // next to an observer of the input transfers (in_taken).
   logic full_in;
   logic full_out;
+  logic full_mirror;
 
   assign in_ready = !full_in;
   assign out_valid = full_out;
+  assign in_taken = in_valid && !full_mirror;
 
   (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) begin
       full_in <= 1'b0;
       full_out <= 1'b0;
+      full_mirror <= 1'b0;
     end else begin
       full_in <= full_in ? !out_ready : in_valid;
       full_out <= full_out ? !out_ready : in_valid;
+      full_mirror <= full_mirror ? !out_ready : in_valid;
     end
 
   // the data follows the input while the slice is empty, so no input enables it

@@ -176,6 +176,9 @@ module tenorite_core
     .in_valid(arb_msg_valid),
     .in_ready(arb_msg_ready),
     .in_data(arb_msg),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .in_taken(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .out_valid(msg_valid),
     .out_ready(msg_ready),
     .out_data(msg)
@@ -250,6 +253,7 @@ module tenorite_core
   logic [7:0]    fe_adm_instrument;
   logic          fe_adm_bank;
   logic [31:0]   fe_adm_eval_no;
+  logic          admitted;
   logic          active_bank;
   logic          sched_reg_valid;
   logic          sched_reg_ready;
@@ -289,6 +293,7 @@ module tenorite_core
     .in_valid(adm_valid),
     .in_ready(adm_ready),
     .in_data({adm_instrument, adm_bank, adm_eval_no}),
+    .in_taken(admitted),
     .out_valid(fe_adm_valid),
     .out_ready(fe_adm_ready),
     .out_data({fe_adm_instrument, fe_adm_bank, fe_adm_eval_no})
@@ -300,6 +305,9 @@ module tenorite_core
     .in_valid(fe_row_req_valid),
     .in_ready(fe_row_req_ready),
     .in_data(fe_row_req_instrument),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .in_taken(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .out_valid(row_req_valid),
     .out_ready(row_req_ready),
     .out_data(row_req_instrument)
@@ -363,6 +371,9 @@ module tenorite_core
     .in_valid(ld_mw_valid),
     .in_ready(ld_mw_ready),
     .in_data({ld_mw_target, ld_mw_bank, ld_mw_addr, ld_mw_data}),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .in_taken(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .out_valid(mw_valid),
     .out_ready(mw_ready),
     .out_data({mw_target, mw_bank, mw_addr, mw_data})
@@ -424,6 +435,9 @@ module tenorite_core
     .in_valid(score_valid),
     .in_ready(score_ready),
     .in_data({score, score_meta, score_top}),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .in_taken(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .out_valid(order_score_valid),
     .out_ready(order_score_ready),
     .out_data({order_score, order_score_meta, order_score_top})
@@ -538,7 +552,7 @@ module tenorite_core
     .mw_bank(ld_mw_bank),
     .mw_addr(ld_mw_addr),
     .mw_data(ld_mw_data),
-    .admit_valid(adm_valid && adm_ready),
+    .admit_valid(admitted),
     .admit_bank(adm_bank),
     .retire_valid,
     .retire_bank,

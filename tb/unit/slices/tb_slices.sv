@@ -20,12 +20,13 @@ module slice_harness #(
   logic             out_valid;
   logic             out_ready = 1'b0;
   logic [WIDTH-1:0] out_data;
+  logic             in_taken;
 
   if (SKID) begin : g_dut
     skid_buffer #(.WIDTH(WIDTH)) dut (.*);
   end else begin : g_dut
     register_slice #(.WIDTH(WIDTH)) dut (.clk, .rst, .in_valid, .in_ready, .in_data,
-                                         .out_valid, .out_ready, .out_data);
+                                         .in_taken, .out_valid, .out_ready, .out_data);
   end
 
   logic [WIDTH-1:0] expected [$];
@@ -180,6 +181,8 @@ module slice_harness #(
         fail("ready or valid unknown");
       if (!SKID && in_ready !== !out_valid)
         fail("register slice ready while full");
+      if (!SKID && in_taken !== (in_valid && in_ready))
+        fail("register slice in_taken differs from the input transfer");
 
       // handshakes just before the edge
       take = in_valid && in_ready;
