@@ -344,7 +344,7 @@ scenario, and all 19 short scenarios pass.
      - serious
      - Open, listed as a known issue. A message with n messages ahead in its frame
        waits 3n cycles (32n ns). With the latency as built the bound holds for n up to
-       28 with the scorer idle and up to 14 with one evaluation ahead. A decoder that
+       26 with the scorer idle and up to 13 with one evaluation ahead. A decoder that
        folds book-free messages and a one-cycle message read were proposed.
      - not yet covered
    * - V2
@@ -409,7 +409,7 @@ scenario, and all 19 short scenarios pass.
        and starts at 2,805 ns, so the margin is 195 ns, not 552 ns.
      - minor
      - Port C serialization is in the latency table, and the margin is derived again
-       from the units as built. The second order of a frame starts at 2,888 ns (112 ns
+       from the units as built. The second order of a frame starts at 2,941 ns (59 ns
        of margin), which a replay step or commit in progress can use up.
      - burst_frames
    * - V9

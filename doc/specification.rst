@@ -79,15 +79,25 @@ An evaluation passes the feature engine and the scorer. Every hand-over is a val
 ready handshake, and a stage accepts only when its input buffer is free, so a result is
 never overwritten and a stall moves backwards to the scheduler.
 
+The handshakes between core units pass through register slices, so that no valid or
+ready crosses the die and feeds further logic in the same cycle. The admission, row
+request, message, score and model write interfaces have a one-entry slice, which adds
+a cycle and takes a transfer every second cycle at most, well above what each of them
+carries. The feed words reach the arbiter through two-entry slices, which take a word
+every cycle and add a cycle. A FIFO reset empties its slice and reaches the arbiter a
+cycle later. A session restart reaches the book only once the message slice is empty,
+so it still follows the last message of the old session.
+
 =====================================================  =========  =======
 stage                                                  occupancy  latency
 =====================================================  =========  =======
-feature engine, row read and 64 features               8          17
+feature engine, row read and 64 features               8          19
 scorer, binning to score                               40         92
 =====================================================  =========  =======
 
-Cycles are core cycles. The feature engine latency runs from the admission handshake to
-its first valid cycle and includes the book's 8-beat row read. The initiation interval
+Cycles are core cycles. The feature engine latency runs from the admission handshake at
+the scheduler to its first valid cycle and includes the admission and row request
+slices and the book's 8-beat row read. The initiation interval
 is 40 cycles, set by the node lanes, well inside 187. The feature engine holds two
 evaluations. The scorer holds two past binning, and a third waits in binning with the
 scorer's input not ready.
@@ -218,7 +228,8 @@ The arbiter registers every compare of the heads with E, with each other and wit
 threshold, and decides at most every second cycle, one cycle after the last change of a
 head, E or a mark. It reads one 72-bit word a cycle from each feed FIFO and a message
 has three, so it takes a message of one feed every 3 cycles. A message reaches the book
-handshake 5 cycles after its first word appears at the FIFO read port.
+handshake 7 cycles after its first word appears at the FIFO read port, including the
+feed and message slices.
 
 Feed FIFO
 ---------
@@ -342,7 +353,8 @@ makes bank 0 active with the check state none and keeps the RAM contents.
 Orders and limits
 =================
 
-The order builder decides once per evaluation, 5 cycles after it takes the score. A
+The order builder decides once per evaluation, 5 cycles after it takes the score from
+the score slice. A
 buy is triggered when the score is at or above the buy trigger, a sell when it is at or
 below the sell trigger. The image check refuses a buy trigger at or below the sell
 trigger, so at most one side fires. A triggered order is blocked, in this order of
@@ -395,15 +407,15 @@ step                                           cycles       ns
 receive PHY (allowance, assumed)                            400
 last FCS nibble at the pins to frame commit    5 rx         40
 commit to the first word at the FIFO read      6 core       64
-arbiter, three words to the book handshake     5 core       53
+arbiter, three words to the book handshake     7 core       75
 book update to evaluation request              3 core       32
 scheduler, request to admission                4 core       43
-feature engine with row read                   17 core      181
+feature engine with row read                   19 core      203
 scorer                                         92 core      981
-trigger, limits and decision                   5 core       53
+score slice, trigger, limits and decision      6 core       64
 order FIFO to TX_CTL at the pin                7 tx         56
 transmit PHY (allowance, assumed)                           200
-total with the scorer idle                     132 core     2,104
+total with the scorer idle                     137 core     2,157
 =============================================  ===========  ======
 
 The commit to first word line is a bound (59 ns were measured on average), and the
@@ -419,14 +431,14 @@ message with n messages ahead of it in its frame is read 3n cycles (32n ns) late
 =====================================================  ==============  ======
 case                                                   latency (ns)    margin
 =====================================================  ==============  ======
-scorer idle, first message of its frame                2,104           896
-one evaluation ahead in the scorer                     2,531           469
-second order from the first two messages of a frame    2,888           112
-scorer idle, n messages ahead in the frame             2,104 + 32n     n <= 28
+scorer idle, first message of its frame                2,157           843
+one evaluation ahead in the scorer                     2,584           416
+second order from the first two messages of a frame    2,941           59
+scorer idle, n messages ahead in the frame             2,157 + 32n     n <= 26
 =====================================================  ==============  ======
 
 A message far down a long frame is therefore late even with the scorer idle. The bound
-holds for up to 28 messages ahead with the scorer idle and for up to 14 when the
+holds for up to 26 messages ahead with the scorer idle and for up to 13 when the
 evaluation of the message before it is in the scorer. A second order of one frame keeps
 the bound only when the first order came from the frame's first message. Both limits
 are known and recorded as V1 and V8 in the design review.
