@@ -46,17 +46,19 @@ module order_builder
 
   logic        accept;
   logic [4:1]  stage;
+  logic        record_stage;
   logic        sweeping;
   logic [7:0]  sweep_addr;
   logic        host_pending;
   logic        host_serve;
+  logic        host_answer;
   logic        host_write;
   logic [1:0]  host_field;
   logic [7:0]  host_instrument;
   logic [31:0] host_data;
 
-  // an order waiting for the order FIFO holds the pipeline
-  assign score_ready = stage == 4'd0 && !order_valid && !sweeping && !host_pending && !rst;
+  // score_ready is a register, computed a cycle ahead from the next stage, order and
+  // host state. an order waiting for the order FIFO holds the pipeline.
   assign accept = score_valid && score_ready;
 
   // trigger tables, written by the model loader into the shadow bank
@@ -81,16 +83,17 @@ module order_builder
       buy_trigger[trigger_write_addr] <= mw_data[27:0];
     if (trigger_write && mw_addr[0])
       sell_trigger[trigger_write_addr] <= mw_data[27:0];
-    if (accept) begin
-      buy_trigger_data <= buy_trigger[{score_meta.bank, score_meta.instrument}];
-      sell_trigger_data <= sell_trigger[{score_meta.bank, score_meta.instrument}];
-    end
+    buy_trigger_data <= buy_trigger[{score_meta.bank, score_meta.instrument}];
+    sell_trigger_data <= sell_trigger[{score_meta.bank, score_meta.instrument}];
   end
 
   // limit tables; host accesses wait until no decision is in flight, so a
-  // decision reads the values from before a write that arrives with it
+  // decision reads the values from before a write that arrives with it. the tables
+  // are read in every cycle and the stage registers below keep the words that count.
 
-  logic [7:0]  table_addr;
+  logic [7:0]  read_addr;
+  logic [7:0]  write_addr;
+  logic [3:0]  field_write;
   logic        enable_write;
   logic        quantity_write;
   logic        limit_write;
@@ -102,7 +105,8 @@ module order_builder
   logic [31:0] limit_data;
   logic [32:0] position_data;
 
-  (* no_rw_check *)
+  // a block RAM, because the read mux of a 256-deep LUT RAM is too slow
+  (* no_rw_check, ram_style = "block" *)
   logic        enable_table [256];
   (* no_rw_check *)
   logic [23:0] quantity_table [256];
@@ -112,23 +116,22 @@ module order_builder
   (* no_rw_check *)
   logic [32:0] position_table [256];
 
-  assign table_addr = sweeping ? sweep_addr : host_serve ? host_instrument : score_meta.instrument;
+  assign read_addr = host_serve ? host_instrument : score_meta.instrument;
+  assign write_addr = sweeping ? sweep_addr : host_instrument;
 
   always_ff @(posedge clk) begin
     if (enable_write)
-      enable_table[table_addr] <= !sweeping && host_data[0];
+      enable_table[write_addr] <= !sweeping && host_data[0];
     if (quantity_write)
-      quantity_table[table_addr] <= sweeping ? 24'd0 : host_data[23:0];
+      quantity_table[write_addr] <= sweeping ? 24'd0 : host_data[23:0];
     if (limit_write)
-      limit_table[table_addr] <= sweeping ? 32'd0 : host_data;
+      limit_table[write_addr] <= sweeping ? 32'd0 : host_data;
     if (position_write)
       position_table[position_write_addr] <= position_write_data;
-    if (accept || host_serve) begin
-      enable_data <= enable_table[table_addr];
-      quantity_data <= quantity_table[table_addr];
-      limit_data <= limit_table[table_addr];
-      position_data <= position_table[table_addr];
-    end
+    enable_data <= enable_table[read_addr];
+    quantity_data <= quantity_table[read_addr];
+    limit_data <= limit_table[read_addr];
+    position_data <= position_table[read_addr];
   end
 
   // one evaluation at a time passes four stages (table read, trigger compare and
@@ -151,21 +154,34 @@ module order_builder
   logic signed [33:0] negative_bound_2;
   logic        buy_fits_3;
   logic        sell_fits_3;
+  logic        clear_3;
+  logic        buy_fits;
+  logic        sell_fits;
+  logic        buy_go;
+  logic        sell_go;
+  logic        wanted;
+  logic        side;
+  logic        level_ok;
 
+  // the inputs are taken in every cycle with score_ready, so the enable is a register
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (score_ready) begin
       score_held <= score;
       meta <= score_meta;
       top <= score_top;
     end
 
-    // table outputs are registered in every cycle, for decisions and host reads
-    buy_trigger_1 <= buy_trigger_data;
-    sell_trigger_1 <= sell_trigger_data;
-    enabled <= enable_data;
-    quantity <= quantity_data;
-    limit_1 <= limit_data;
-    position_1 <= position_data;
+    // table words are kept for the rest of a decision or for the host answer
+    if (stage[1]) begin
+      buy_trigger_1 <= buy_trigger_data;
+      sell_trigger_1 <= sell_trigger_data;
+    end
+    if (stage[1] || host_answer) begin
+      enabled <= enable_data;
+      quantity <= quantity_data;
+      limit_1 <= limit_data;
+      position_1 <= position_data;
+    end
 
     if (stage[2]) begin
       buy_2 <= $signed(score_held) >= $signed(buy_trigger_1);
@@ -176,17 +192,21 @@ module order_builder
       negative_bound_2 <= -34'(limit_1);
     end
 
+    // everything the send decision needs but order_enable is settled here
     if (stage[3]) begin
-      buy_fits_3 <= buy_position_2 <= bound_2 && buy_position_2 >= negative_bound_2;
-      sell_fits_3 <= sell_position_2 <= bound_2 && sell_position_2 >= negative_bound_2;
+      buy_fits_3 <= buy_fits;
+      sell_fits_3 <= sell_fits;
+      clear_3 <= (buy_go && buy_fits) || (sell_go && sell_fits);
     end
   end
 
+  assign buy_fits = buy_position_2 <= bound_2 && buy_position_2 >= negative_bound_2;
+  assign sell_fits = sell_position_2 <= bound_2 && sell_position_2 >= negative_bound_2;
+  assign buy_go = buy_2 && !meta.gapped && enabled && top.ask0_ok;
+  assign sell_go = !buy_2 && sell_2 && !meta.gapped && enabled && top.bid0_ok;
+
   // decision
 
-  logic       wanted;
-  logic       side;
-  logic       level_ok;
   logic       blocked_gap;
   logic       blocked_disabled;
   logic       blocked_empty;
@@ -203,8 +223,7 @@ module order_builder
   assign blocked_empty = wanted && !meta.gapped && order_enable && enabled && !level_ok;
   assign blocked_limit = wanted && !meta.gapped && order_enable && enabled && level_ok
                          && !(side ? sell_fits_3 : buy_fits_3);
-  assign send = stage[4] && wanted && !meta.gapped && order_enable && enabled && level_ok
-                && (side ? sell_fits_3 : buy_fits_3);
+  assign send = stage[4] && order_enable && clear_3;
   assign flags = {blocked_gap | blocked_disabled, blocked_limit, send,
                   sell_2, buy_2, meta.gapped, meta.bank};
 
@@ -213,8 +232,13 @@ module order_builder
   logic [31:0] order_id;
   logic        id_write;
 
+  // a copy of stage[4] for the wide record registers; it has no reset, so that
+  // synthesis keeps it apart from the stage register
+  always_ff @(posedge clk)
+    record_stage <= stage[3];
+
   always_ff @(posedge clk) begin
-    if (stage[4]) begin
+    if (record_stage) begin
       jrec <= {send ? order_id : 32'd0, 16'd0, 1'b0, flags, meta.instrument, timestamp,
                8'd0, meta.arrival_ts, 32'(signed'(score_held)), meta.eval_no, meta.as_of};
       order_payload <= {order_id, 8'd0, meta.instrument, 7'd0, side, 8'd0, 8'd0, quantity,
@@ -239,11 +263,11 @@ module order_builder
       position_write = 1'b1;
       position_write_addr = sweep_addr;
       position_write_data = 33'd0;
-    end else if (host_serve && host_write) begin
-      enable_write = host_field == FIELD_ENABLE;
-      quantity_write = host_field == FIELD_QUANTITY;
-      limit_write = host_field == FIELD_LIMIT;
-      position_write = host_field == FIELD_POSITION;
+    end else if (field_write != '0) begin
+      enable_write = field_write[FIELD_ENABLE];
+      quantity_write = field_write[FIELD_QUANTITY];
+      limit_write = field_write[FIELD_LIMIT];
+      position_write = field_write[FIELD_POSITION];
       position_write_addr = host_instrument;
       position_write_data = 33'(signed'(host_data));
     end
@@ -258,15 +282,25 @@ module order_builder
   logic [31:0] count_blocked_empty;
   logic [31:0] count_decisions;
   logic [31:0] last_order_id;
-  logic        host_answer;
   logic        host_reply;
   logic [31:0] clamped_position;
+  logic        serve_next;
+  logic        counter_reply;
+  logic        counter_write;
+  logic        counter_rerr;
+  logic [2:0]  counter_index;
+  logic [31:0] counter_word [8];
+
+  assign counter_word = '{count_sent, count_blocked_limit, count_blocked_gap,
+                          count_blocked_disabled, count_blocked_empty, count_decisions,
+                          last_order_id, order_id};
 
   // host reads the position saturated to 32 bits
   assign clamped_position = (position_1[32] == position_1[31]) ? position_1[31:0]
                           : position_1[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
 
-  assign reg_ready = !host_pending && !host_answer && !host_reply;
+  assign reg_ready = !host_pending && !host_answer && !host_reply && !counter_reply;
+  assign serve_next = host_pending && !host_serve && stage[3:1] == 3'd0 && !sweeping;
   assign id_write = reg_valid && reg_ready && reg_write && reg_addr == 11'h407;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -286,6 +320,12 @@ module order_builder
       count_decisions <= 32'd0;
       host_pending <= 1'b0;
       host_serve <= 1'b0;
+      field_write <= 4'd0;
+      score_ready <= 1'b0;
+      counter_reply <= 1'b0;
+      counter_write <= 1'b0;
+      counter_rerr <= 1'b0;
+      counter_index <= 3'd0;
       host_write <= 1'b0;
       host_field <= 2'd0;
       host_instrument <= 8'd0;
@@ -344,23 +384,25 @@ module order_builder
           host_instrument <= reg_addr[7:0];
           host_data <= reg_wdata;
         end else begin
-          reg_rvalid <= 1'b1;
-          reg_rerr <= reg_write && reg_addr != 11'h407;
-          case (reg_addr[9:0])
-            10'h000: reg_rdata <= count_sent;
-            10'h001: reg_rdata <= count_blocked_limit;
-            10'h002: reg_rdata <= count_blocked_gap;
-            10'h003: reg_rdata <= count_blocked_disabled;
-            10'h004: reg_rdata <= count_blocked_empty;
-            10'h005: reg_rdata <= count_decisions;
-            10'h006: reg_rdata <= last_order_id;
-            10'h007: reg_rdata <= reg_write ? 32'd0 : order_id;
-            default: reg_rerr <= 1'b1;
-          endcase
+          counter_write <= reg_write;
+          counter_index <= reg_addr[2:0];
+          counter_rerr <= reg_addr[9:3] != 7'd0 || (reg_write && reg_addr != 11'h407);
         end
       end
 
-      host_serve <= host_pending && !host_serve && stage[3:1] == 3'd0 && !sweeping;
+      // counters answer a cycle after acceptance, from a registered index
+      counter_reply <= reg_valid && reg_ready && reg_addr[10];
+      if (counter_reply) begin
+        reg_rvalid <= 1'b1;
+        reg_rerr <= counter_rerr;
+        reg_rdata <= counter_write && counter_index == 3'd7 ? 32'd0 : counter_word[counter_index];
+      end
+
+      host_serve <= serve_next;
+      field_write <= {4{serve_next && host_write}} & (4'd1 << host_field);
+      score_ready <= !accept && stage[3:1] == 3'd0 && !(sweeping && sweep_addr != 8'd255)
+                     && (host_serve || !host_pending) && !(reg_valid && reg_ready && !reg_addr[10])
+                     && !send && !(order_valid && !order_ready);
       if (host_serve) begin
         host_pending <= 1'b0;
         host_answer <= 1'b1;

@@ -27,15 +27,16 @@ module register_slice #(
   assign in_taken = in_valid && !full_mirror;
 
   (* keep *) always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      full_in <= 1'b0;
-      full_out <= 1'b0;
-      full_mirror <= 1'b0;
-    end else begin
-      full_in <= full_in ? !out_ready : in_valid;
-      full_out <= full_out ? !out_ready : in_valid;
-      full_mirror <= full_mirror ? !out_ready : in_valid;
-    end
+    if (rst) full_in <= 1'b0;
+    else full_in <= full_in ? !out_ready : in_valid;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) full_out <= 1'b0;
+    else full_out <= full_out ? !out_ready : in_valid;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) full_mirror <= 1'b0;
+    else full_mirror <= full_mirror ? !out_ready : in_valid;
 
   // the data follows the input while the slice is empty, so no input enables it
   always_ff @(posedge clk)

@@ -108,10 +108,40 @@ module model_loader
                         - 6'(retire_valid && retire_bank == 1'(b));
 
   // the shadow bank has evaluations in flight only after a swap, so this count alone
-  // is the drain rule
-  assign draining = in_flight[!active_bank] != '0;
+  // is the drain rule. the loader keeps its own bank bit, because active_bank and
+  // draining are placed near the units that use them.
+  logic bank;
+  logic shadow_busy;
 
-  // crc-32 over 7 bytes per image write, address then data, high byte first
+  assign draining = in_flight[!active_bank] != '0;
+  assign shadow_busy = in_flight[!bank] != '0;
+
+  // operations in bus order; a request is decoded when taken and acted on a cycle later
+  typedef enum logic [2:0] {IDLE, DECIDE, WRITE, CRC_WAIT, SCAN, ANSWER} state_t;
+  typedef enum logic [2:0] {
+    ITEM_OTHER, ITEM_DATA_HI, ITEM_CRC, ITEM_SWAP, ITEM_RESTART, ITEM_TREE_COUNT, ITEM_WRITES,
+    ITEM_CHECK
+  } item_t;
+
+  state_t      state;
+  logic        take;
+  logic        decide;
+  item_t       item;
+  logic        request_write;
+  logic [23:0] request_addr;
+  logic [31:0] request_data;
+  logic        image_write;
+  logic        swap_allowed;
+  logic        tree_count_write;
+  logic        trigger_write;
+  logic [63:0] categorical [2];
+  logic [63:0] class_overflow;
+  logic [9:0]  tree_count [2];
+  logic [1:0]  kind_pulse;
+  logic        tree_pulse;
+  logic        class_pulse;
+  logic        clear_pulse;
+  logic        swap_now;
   logic [31:0] crc;
   logic [55:0] crc_message;
   logic [2:0]  crc_bytes;
@@ -119,6 +149,93 @@ module model_loader
   logic        crc_restart;
   logic [31:0] crc_next;
 
+  // hold the bus while the crc still digests the previous write
+  assign ld_ready = state == IDLE && crc_bytes == '0;
+  assign take = ld_valid && ld_ready;
+  assign decide = state == DECIDE;
+  assign mw_valid = state == WRITE;
+  assign mw_bank = !active_bank;
+  assign swap_now = decide && request_write && item == ITEM_SWAP && swap_allowed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      item <= ITEM_OTHER;
+      request_write <= 1'b0;
+      request_addr <= '0;
+      request_data <= '0;
+      image_write <= 1'b0;
+      swap_allowed <= 1'b0;
+      tree_count_write <= 1'b0;
+      trigger_write <= 1'b0;
+      mw_target <= '0;
+      mw_addr <= '0;
+      mw_data <= '0;
+    end else if (take) begin
+      case (ld_addr)
+        DATA_HI: item <= ITEM_DATA_HI;
+        IMAGE_CRC: item <= ITEM_CRC;
+        SWAP: item <= ITEM_SWAP;
+        IMAGE_RESTART: item <= ITEM_RESTART;
+        TREE_COUNT: item <= ITEM_TREE_COUNT;
+        IMAGE_WRITES: item <= ITEM_WRITES;
+        CHECK_RESULT: item <= ITEM_CHECK;
+        default: item <= ITEM_OTHER;
+      endcase
+      request_write <= ld_write;
+      request_addr <= ld_addr;
+      request_data <= ld_wdata;
+      image_write <= window && mapped && !shadow_busy;
+      swap_allowed <= check_state == CHECK_PASSED && !shadow_busy;
+      tree_count_write <= tree_count_item;
+      trigger_write <= target == MW_TRIGGER;
+      mw_target <= target;
+      mw_addr <= item_addr;
+      mw_data <= item_data;
+    end
+
+  // image table writes, decided at acceptance and done in the next cycle
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      kind_pulse <= '0;
+      tree_pulse <= 1'b0;
+      class_pulse <= 1'b0;
+      clear_pulse <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++)
+        kind_pulse[b] <= take && ld_write && window && mapped && !shadow_busy && target == MW_KIND
+                         && 1'(b) == !bank;
+      tree_pulse <= take && ld_write && window && mapped && !shadow_busy && tree_count_item;
+      class_pulse <= take && ld_write && window && mapped && !shadow_busy && target == MW_SPLIT
+                     && ld_wdata[15:0] > 16'(CLASS_LIMIT);
+      clear_pulse <= take && ld_write
+                     && (ld_addr == IMAGE_RESTART
+                         || (ld_addr == SWAP && check_state == CHECK_PASSED && !shadow_busy));
+    end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      if (kind_pulse[b])
+        categorical[b][request_addr[5:0]] <= request_data[0];
+    if (tree_pulse)
+      tree_count[!bank] <= request_data[9:0];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      class_overflow <= '0;
+    else if (clear_pulse)
+      class_overflow <= '0;
+    else if (class_pulse)
+      class_overflow[request_addr[13:8]] <= 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      active_bank <= 1'b0;
+    else if (swap_now)
+      active_bank <= !active_bank;
+
+  // crc-32 over 7 bytes per image write, address then data, high byte first
   always_comb begin
     crc_next = crc ^ {24'd0, crc_message[55:48]};
     for (int b = 0; b < 8; b++)
@@ -134,7 +251,7 @@ module model_loader
       crc <= '1;
       crc_bytes <= '0;
     end else if (crc_start) begin
-      crc_message <= {ld_addr, ld_wdata};
+      crc_message <= {request_addr, request_data};
       crc_bytes <= 3'd7;
     end else if (crc_bytes != '0) begin
       crc <= crc_next;
@@ -151,125 +268,111 @@ module model_loader
   logic        mirror_write;
 
   always_ff @(posedge clk) begin
-    if (mirror_write && !ld_addr[0])
-      buy_mirror[{!active_bank, ld_addr[8:1]}] <= ld_wdata[27:0];
-    if (mirror_write && ld_addr[0])
-      sell_mirror[{!active_bank, ld_addr[8:1]}] <= ld_wdata[27:0];
+    if (mirror_write && !request_addr[0])
+      buy_mirror[{!bank, request_addr[8:1]}] <= request_data[27:0];
+    if (mirror_write && request_addr[0])
+      sell_mirror[{!bank, request_addr[8:1]}] <= request_data[27:0];
     buy_read <= buy_mirror[mirror_read_addr];
     sell_read <= sell_mirror[mirror_read_addr];
   end
 
-  // operations in bus order
-  typedef enum logic [2:0] {IDLE, WRITE, CRC_WAIT, SCAN, ANSWER} state_t;
-
-  state_t      state;
-  logic [63:0] categorical [2];
-  logic [63:0] class_overflow;
-  logic [9:0]  tree_count [2];
+  // image check: the mirror words pass two registers before and after the compare
   logic [31:0] image_writes;
   logic [2:0]  check_result;
   logic [31:0] check_value;
   logic [8:0]  scan_index;
+  logic [2:0]  scan_valid;
+  logic [2:0]  scan_last;
+  logic [27:0] buy_word;
+  logic [27:0] sell_word;
+  logic        crossed;
   logic        scan_bad;
-  logic        scan_valid;
-  logic        scan_last;
+  logic [1:0]  class_conflict;
+  logic        crc_mismatch;
   logic [2:0]  result;
 
-  assign result = {|(class_overflow & categorical[!active_bank]),
-                   scan_bad || (scan_valid && signed'(buy_read) <= signed'(sell_read)),
-                   ~crc != check_value};
+  always_ff @(posedge clk) begin
+    buy_word <= buy_read;
+    sell_word <= sell_read;
+    crossed <= signed'(buy_word) <= signed'(sell_word);
+    for (int b = 0; b < 2; b++)
+      class_conflict[b] <= |(class_overflow & categorical[b]);
+    crc_mismatch <= ~crc != check_value;
+  end
 
-  logic take;
-
-  // hold the bus while the crc still digests the previous write
-  assign ld_ready = state == IDLE && crc_bytes == '0;
-  assign take = ld_valid && ld_ready;
-  assign mw_valid = state == WRITE;
-  assign mirror_read_addr = {!active_bank, scan_index[7:0]};
+  assign result = {class_conflict[!bank], scan_bad || (scan_valid[2] && crossed), crc_mismatch};
+  assign mirror_read_addr = {!bank, scan_index[7:0]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= IDLE;
-      active_bank <= 1'b0;
+      bank <= 1'b0;
       check_state <= CHECK_NONE;
       check_result <= '0;
       ld_rdata <= '0;
       ld_rerr <= 1'b0;
-      mw_target <= '0;
-      mw_addr <= '0;
-      mw_data <= '0;
       check_value <= '0;
       scan_index <= '0;
       scan_bad <= 1'b0;
       image_writes <= '0;
-      class_overflow <= '0;
       data_hi <= '0;
       ld_rvalid <= 1'b0;
-      scan_valid <= 1'b0;
-      scan_last <= 1'b0;
+      scan_valid <= '0;
+      scan_last <= '0;
     end else begin
       ld_rvalid <= 1'b0;
-      scan_valid <= state == SCAN && !scan_index[8];
-      scan_last <= state == SCAN && scan_index[7:0] == 8'hff;
+      scan_valid <= {scan_valid[1:0], state == SCAN && !scan_index[8]};
+      scan_last <= {scan_last[1:0], state == SCAN && scan_index[7:0] == 8'hff};
 
       case (state)
         IDLE:
-          if (take) begin
-            ld_rdata <= '0;
-            ld_rerr <= 1'b0;
-            state <= ANSWER;
-            if (ld_write) begin
-              if (ld_addr == DATA_HI)
-                data_hi <= ld_wdata[3:0];
+          if (take)
+            state <= DECIDE;
 
-              else if (ld_addr == IMAGE_CRC) begin
-                check_value <= ld_wdata;
-                state <= CRC_WAIT;
+        DECIDE: begin
+          ld_rdata <= '0;
+          ld_rerr <= 1'b0;
+          state <= ANSWER;
+          if (request_write) begin
+            if (item == ITEM_DATA_HI)
+              data_hi <= request_data[3:0];
 
-              end else if (ld_addr == SWAP) begin
-                if (check_state == CHECK_PASSED && !draining) begin
-                  active_bank <= !active_bank;
-                  check_state <= CHECK_NONE;
-                  image_writes <= '0;
-                  class_overflow <= '0;
-                end else
-                  ld_rerr <= 1'b1;
+            else if (item == ITEM_CRC) begin
+              check_value <= request_data;
+              state <= CRC_WAIT;
 
-              end else if (ld_addr == IMAGE_RESTART) begin
+            end else if (item == ITEM_SWAP) begin
+              if (swap_allowed) begin
+                bank <= !bank;
                 check_state <= CHECK_NONE;
                 image_writes <= '0;
-                class_overflow <= '0;
-
-              end else if (window && mapped && !draining) begin
-                check_state <= CHECK_NONE;
-                image_writes <= image_writes + 32'd1;
-                if (target == MW_SPLIT && ld_wdata[15:0] > 16'(CLASS_LIMIT))
-                  class_overflow[ld_addr[13:8]] <= 1'b1;
-                if (target == MW_KIND)
-                  categorical[!active_bank][ld_addr[5:0]] <= ld_wdata[0];
-                if (tree_count_item)
-                  tree_count[!active_bank] <= ld_wdata[9:0];
-                else begin
-                  mw_target <= target;
-                  mw_addr <= item_addr;
-                  mw_data <= item_data;
-                  state <= WRITE;
-                end
               end else
                 ld_rerr <= 1'b1;
 
-            end else begin
-              case (ld_addr)
-                DATA_HI: ld_rdata <= {28'd0, data_hi};
-                IMAGE_CRC: ld_rdata <= ~crc;
-                TREE_COUNT: ld_rdata <= {22'd0, tree_count[active_bank]};
-                IMAGE_WRITES: ld_rdata <= image_writes;
-                CHECK_RESULT: ld_rdata <= {29'd0, check_result};
-                SWAP, IMAGE_RESTART: ;
-                default: ld_rerr <= 1'b1;
-              endcase
-            end
+            end else if (item == ITEM_RESTART) begin
+              check_state <= CHECK_NONE;
+              image_writes <= '0;
+
+            end else if (image_write) begin
+              check_state <= CHECK_NONE;
+              image_writes <= image_writes + 32'd1;
+              if (!tree_count_write)
+                state <= WRITE;
+            end else
+              ld_rerr <= 1'b1;
+
+          end else begin
+            case (item)
+              ITEM_DATA_HI: ld_rdata <= {28'd0, data_hi};
+              ITEM_CRC: ld_rdata <= ~crc;
+              ITEM_TREE_COUNT: ld_rdata <= {22'd0, tree_count[bank]};
+              ITEM_WRITES: ld_rdata <= image_writes;
+              ITEM_CHECK: ld_rdata <= {29'd0, check_result};
+              ITEM_SWAP, ITEM_RESTART: ;
+              default: ld_rerr <= 1'b1;
+            endcase
           end
+        end
 
         WRITE:
           if (mw_ready)
@@ -285,9 +388,9 @@ module model_loader
         SCAN: begin
           if (!scan_index[8])
             scan_index <= scan_index + 9'd1;
-          if (scan_valid && signed'(buy_read) <= signed'(sell_read))
+          if (scan_valid[2] && crossed)
             scan_bad <= 1'b1;
-          if (scan_last) begin
+          if (scan_last[2]) begin
             check_result <= result;
             check_state <= result == '0 ? CHECK_PASSED : CHECK_FAILED;
             state <= ANSWER;
@@ -303,14 +406,11 @@ module model_loader
       endcase
     end
 
-  assign mw_bank = !active_bank;
-
   always_comb begin
-    crc_start = take && ld_write && (ld_addr == DATA_HI || (window && mapped && !draining));
-    crc_restart = take && ld_write
-                  && (ld_addr == IMAGE_RESTART
-                      || (ld_addr == SWAP && check_state == CHECK_PASSED && !draining));
-    mirror_write = take && ld_write && window && mapped && !draining && target == MW_TRIGGER;
+    crc_start = decide && request_write && (item == ITEM_DATA_HI || image_write);
+    crc_restart = decide && request_write
+                  && (item == ITEM_RESTART || (item == ITEM_SWAP && swap_allowed));
+    mirror_write = decide && request_write && image_write && trigger_write;
   end
 
 endmodule

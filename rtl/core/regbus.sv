@@ -93,20 +93,9 @@ module regbus #(
   localparam int RESET_CORE = 4;
   localparam logic [5:0] PHY_RELEASED = 6'h38;
   localparam logic [23:0] NEXT_ORDER_ID = 24'h000133;
+  localparam int TARGETS = 6;
 
   typedef enum logic [2:0] {LOCAL, LOADER, BOOK, SCHEDULER, LIMITS, REMOTE} target_t;
-  typedef enum logic [1:0] {IDLE, REQUEST, WAIT, ANSWER} state_t;
-
-  state_t      state;
-  target_t     target;
-  logic        write;
-  logic [23:0] addr;
-  logic [31:0] wdata;
-  logic [31:0] local_rdata;
-  logic        local_rerr;
-  logic        silent;
-
-  assign rb_ready = state == IDLE;
 
   // decode, with the unit's own address for forwarded requests
   target_t     decoded;
@@ -146,44 +135,274 @@ module regbus #(
     end
   end
 
-  // local registers
+  // accepted request
+  logic               busy;
+  logic               accept;
+  logic [TARGETS-1:0] target;
+  logic [TARGETS-1:0] issue;
+  logic               write;
+  logic [23:0]        addr;
+  logic [31:0]        wdata;
+  logic [TARGETS-1:0] answered;
+  logic [TARGETS-1:0] answer_error;
+  logic [31:0]        answer_data [TARGETS];
+  logic               response_valid;
+  logic [31:0]        response_data;
+  logic               response_error;
+  logic               silent;
+
+  assign rb_ready = !busy;
+  assign accept = rb_valid && !busy;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      busy <= 1'b0;
+      target <= '0;
+      issue <= '0;
+      write <= 1'b0;
+      addr <= '0;
+      wdata <= '0;
+      rb_rvalid <= 1'b0;
+      rb_rdata <= '0;
+      rb_rerr <= 1'b0;
+    end else begin
+      issue <= '0;
+      if (accept) begin
+        busy <= 1'b1;
+        target <= TARGETS'(1) << decoded;
+        issue <= TARGETS'(1) << decoded;
+        write <= rb_write;
+        addr <= unit_addr;
+        wdata <= rb_wdata;
+      end
+
+      rb_rvalid <= 1'b0;
+      if (busy && response_valid) begin
+        busy <= 1'b0;
+        rb_rdata <= response_data;
+        rb_rerr <= response_error;
+        rb_rvalid <= !silent;
+      end
+    end
+
+  // a write that resets the core domain gets no answer here, because the core goes
+  // into reset under it. the usb side answers it when the crossing resets.
+  assign silent = target[LOCAL] && write && addr == 24'h000009 && wdata[RESET_CORE];
+
+  // request copies, one per unit, so that each is placed next to its unit's decode
+  (* keep *) logic        loader_valid;
+  (* keep *) logic        loader_write;
+  (* keep *) logic [23:0] loader_addr;
+  (* keep *) logic [31:0] loader_wdata;
+  (* keep *) logic        book_valid;
+  (* keep *) logic        book_write;
+  (* keep *) logic [5:0]  book_addr;
+  (* keep *) logic [31:0] book_wdata;
+  (* keep *) logic        sched_valid;
+  (* keep *) logic        sched_write;
+  (* keep *) logic [8:0]  sched_addr;
+  (* keep *) logic [31:0] sched_wdata;
+  (* keep *) logic        limit_valid;
+  (* keep *) logic        limit_write;
+  (* keep *) logic [10:0] limit_addr;
+  (* keep *) logic [31:0] limit_wdata;
+  (* keep *) logic        remote_valid;
+  (* keep *) logic [4:0]  remote_index;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      loader_valid <= 1'b0;
+      loader_write <= 1'b0;
+      loader_addr <= '0;
+      loader_wdata <= '0;
+      book_valid <= 1'b0;
+      book_write <= 1'b0;
+      book_addr <= '0;
+      book_wdata <= '0;
+      sched_valid <= 1'b0;
+      sched_write <= 1'b0;
+      sched_addr <= '0;
+      sched_wdata <= '0;
+      limit_valid <= 1'b0;
+      limit_write <= 1'b0;
+      limit_addr <= '0;
+      limit_wdata <= '0;
+      remote_valid <= 1'b0;
+      remote_index <= '0;
+    end else begin
+      loader_valid <= issue[LOADER] || (loader_valid && !ld_ready);
+      book_valid <= issue[BOOK] || (book_valid && !book_reg_ready);
+      sched_valid <= issue[SCHEDULER] || (sched_valid && !sched_reg_ready);
+      limit_valid <= issue[LIMITS] || (limit_valid && !limit_reg_ready);
+      remote_valid <= issue[REMOTE] || (remote_valid && !remote_req_ready);
+
+      if (issue[LOADER]) begin
+        loader_write <= write;
+        loader_addr <= addr;
+        loader_wdata <= wdata;
+      end
+      if (issue[BOOK]) begin
+        book_write <= write;
+        book_addr <= addr[5:0];
+        book_wdata <= wdata;
+      end
+      if (issue[SCHEDULER]) begin
+        sched_write <= write;
+        sched_addr <= addr[8:0];
+        sched_wdata <= wdata;
+      end
+      if (issue[LIMITS]) begin
+        limit_write <= write;
+        limit_addr <= addr[10:0];
+        limit_wdata <= wdata;
+      end
+      if (issue[REMOTE])
+        remote_index <= addr[4:0];
+    end
+
+  assign ld_valid = loader_valid;
+  assign ld_write = loader_write;
+  assign ld_addr = loader_addr;
+  assign ld_wdata = loader_wdata;
+  assign book_reg_valid = book_valid;
+  assign book_reg_write = book_write;
+  assign book_reg_addr = book_addr;
+  assign book_reg_wdata = book_wdata;
+  assign sched_reg_valid = sched_valid;
+  assign sched_reg_write = sched_write;
+  assign sched_reg_addr = sched_addr;
+  assign sched_reg_wdata = sched_wdata;
+  assign limit_reg_valid = limit_valid;
+  assign limit_reg_write = limit_write;
+  assign limit_reg_addr = limit_addr;
+  assign limit_reg_wdata = limit_wdata;
+  assign remote_req_valid = remote_valid;
+  assign remote_req_index = remote_index;
+
+  // unit responses, registered on arrival so that the long wire ends in a flip-flop
+  logic [TARGETS-1:0] unit_rvalid;
+  logic [TARGETS-1:0] unit_rerr;
+  logic [31:0]        unit_rdata [TARGETS];
+
   always_comb begin
-    local_rdata = '0;
-    local_rerr = 1'b0;
+    unit_rvalid = {remote_resp_valid, limit_reg_rvalid, sched_reg_rvalid, book_reg_rvalid,
+                   ld_rvalid, 1'b0};
+    unit_rerr = {remote_resp_error, limit_reg_rerr, sched_reg_rerr, book_reg_rerr, ld_rerr, 1'b0};
+    unit_rdata[LOCAL] = '0;
+    unit_rdata[LOADER] = ld_rdata;
+    unit_rdata[BOOK] = book_reg_rdata;
+    unit_rdata[SCHEDULER] = sched_reg_rdata;
+    unit_rdata[LIMITS] = limit_reg_rdata;
+    unit_rdata[REMOTE] = remote_resp_data;
+  end
+
+  // local registers: one-hot selects a cycle after acceptance, then two stages of
+  // and-or, so that a source anywhere on the die costs one long wire per stage.
+  // writes land three cycles after acceptance, from selects and data copies that
+  // can be placed near the registers they load.
+  logic [1:0]  local_step;
+  logic        local_refused;
+  logic        local_rerr;
+  logic        write_local;
+  logic [4:0]  write_index;
+  logic [63:0] read_select;
+  // one bit per local address, read only where a register is writable
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] write_select;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]  control_data;
+  logic [31:0] filter_data;
+  logic [31:0] template_data;
+  logic [31:0] local_word [64];
+  logic [31:0] local_group [8];
+
+  always_comb begin
+    local_refused = 1'b0;
     if (addr[23:5] == 19'h00009)
-      local_rdata = core_counters[addr[4:0]];
+      local_refused = 1'b0;
     else if (addr[23:5] != '0)
-      local_rerr = 1'b1;
+      local_refused = 1'b1;
     else
       case (addr[4:0])
-        5'h00: local_rdata = ID_VALUE;
-        5'h01: local_rdata = {30'd0, journal_enable, order_enable};
-        5'h02: local_rdata = {19'd0, journal_full, feed_timed_out, 3'd0, feed_up, draining,
-                              check_state, active_bank};
-        5'h08: local_rdata = ts;
-        5'h09: local_rdata = {25'd0, domain_in_reset};
-        5'h0c: local_rdata = {25'd0, phy_control[5:3], phy_mdio_in, phy_control[2:0]};
-        5'h0d: local_rdata = journal_level;
-        5'h10: local_rdata = feed_ip[0];
-        5'h11: local_rdata = {16'd0, feed_port[0]};
-        5'h12: local_rdata = feed_ip[1];
-        5'h13: local_rdata = {16'd0, feed_port[1]};
-        5'h14: local_rdata = {16'd0, card_mac[47:32]};
-        5'h15: local_rdata = card_mac[31:0];
-        5'h18: local_rdata = {16'd0, order_src_mac[47:32]};
-        5'h19: local_rdata = order_src_mac[31:0];
-        5'h1a: local_rdata = {16'd0, order_dst_mac[47:32]};
-        5'h1b: local_rdata = order_dst_mac[31:0];
-        5'h1c: local_rdata = order_src_ip;
-        5'h1d: local_rdata = order_dst_ip;
-        5'h1e: local_rdata = {16'd0, order_src_port};
-        5'h1f: local_rdata = {16'd0, order_dst_port};
-        default: local_rerr = 1'b1;
+        5'h00, 5'h01, 5'h02, 5'h08, 5'h09, 5'h0c, 5'h0d, 5'h10, 5'h11, 5'h12, 5'h13, 5'h14,
+        5'h15, 5'h18, 5'h19, 5'h1a, 5'h1b, 5'h1c, 5'h1d, 5'h1e, 5'h1f: ;
+        default: local_refused = 1'b1;
       endcase
     if (write && addr[23:5] == '0
         && (addr[4:0] == 5'h00 || addr[4:0] == 5'h02 || addr[4:0] == 5'h08 || addr[4:0] == 5'h0d))
-      local_rerr = 1'b1;
+      local_refused = 1'b1;
   end
+
+  // words 0 to 31 are the local map, 32 to 63 the core counters
+  always_comb begin
+    for (int i = 0; i < 64; i++)
+      local_word[i] = '0;
+    local_word[6'h00] = ID_VALUE;
+    local_word[6'h01] = {30'd0, journal_enable, order_enable};
+    local_word[6'h02] = {19'd0, journal_full, feed_timed_out, 3'd0, feed_up, draining, check_state,
+                         active_bank};
+    local_word[6'h08] = ts;
+    local_word[6'h09] = {25'd0, domain_in_reset};
+    local_word[6'h0c] = {25'd0, phy_control[5:3], phy_mdio_in, phy_control[2:0]};
+    local_word[6'h0d] = journal_level;
+    local_word[6'h10] = feed_ip[0];
+    local_word[6'h11] = {16'd0, feed_port[0]};
+    local_word[6'h12] = feed_ip[1];
+    local_word[6'h13] = {16'd0, feed_port[1]};
+    local_word[6'h14] = {16'd0, card_mac[47:32]};
+    local_word[6'h15] = card_mac[31:0];
+    local_word[6'h18] = {16'd0, order_src_mac[47:32]};
+    local_word[6'h19] = order_src_mac[31:0];
+    local_word[6'h1a] = {16'd0, order_dst_mac[47:32]};
+    local_word[6'h1b] = order_dst_mac[31:0];
+    local_word[6'h1c] = order_src_ip;
+    local_word[6'h1d] = order_dst_ip;
+    local_word[6'h1e] = {16'd0, order_src_port};
+    local_word[6'h1f] = {16'd0, order_dst_port};
+    for (int i = 0; i < CORE_COUNTERS; i++)
+      local_word[32 + i] = core_counters[i];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      local_step <= '0;
+      local_rerr <= 1'b0;
+      write_local <= 1'b0;
+      write_index <= '0;
+      read_select <= '0;
+      write_select <= '0;
+      for (int g = 0; g < 8; g++)
+        local_group[g] <= '0;
+    end else begin
+      local_step <= {local_step[0], issue[LOCAL]};
+      local_rerr <= local_refused;
+      write_local <= issue[LOCAL] && write && !local_refused;
+      write_index <= addr[4:0];
+      for (int i = 0; i < 32; i++) begin
+        read_select[i] <= issue[LOCAL] && addr[23:5] == '0 && addr[4:0] == 5'(i);
+        read_select[32 + i] <= issue[LOCAL] && addr[23:5] == 19'h00009 && addr[4:0] == 5'(i);
+        write_select[i] <= write_local && write_index == 5'(i);
+      end
+      for (int g = 0; g < 8; g++) begin
+        local_group[g] <= '0;
+        for (int i = 8 * g; i < 8 * g + 8; i++)
+          if (read_select[i])
+            local_group[g] <= local_word[i];
+      end
+    end
+
+  // separate processes, so that synthesis keeps the copies apart
+  (* keep *)
+  always_ff @(posedge clk)
+    control_data <= wdata[6:0];
+
+  (* keep *)
+  always_ff @(posedge clk)
+    filter_data <= wdata;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    template_data <= wdata;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -203,144 +422,66 @@ module regbus #(
       order_src_port <= '0;
       order_dst_port <= '0;
     end else begin
-      reset_request <= '0;
-      if (state == REQUEST && target == LOCAL && write && !local_rerr)
-        case (addr[4:0])
-          5'h01: {journal_enable, order_enable} <= wdata[1:0];
-          5'h09: reset_request <= wdata[6:0];
-          5'h0c: phy_control <= {wdata[6:4], wdata[2:0]};
-          5'h10: feed_ip[0] <= wdata;
-          5'h11: feed_port[0] <= wdata[15:0];
-          5'h12: feed_ip[1] <= wdata;
-          5'h13: feed_port[1] <= wdata[15:0];
-          5'h14: card_mac[47:32] <= wdata[15:0];
-          5'h15: card_mac[31:0] <= wdata;
-          5'h18: order_src_mac[47:32] <= wdata[15:0];
-          5'h19: order_src_mac[31:0] <= wdata;
-          5'h1a: order_dst_mac[47:32] <= wdata[15:0];
-          5'h1b: order_dst_mac[31:0] <= wdata;
-          5'h1c: order_src_ip <= wdata;
-          5'h1d: order_dst_ip <= wdata;
-          5'h1e: order_src_port <= wdata[15:0];
-          5'h1f: order_dst_port <= wdata[15:0];
-          default: ;
-        endcase
+      reset_request <= write_select[5'h09] ? control_data : '0;
+      if (write_select[5'h01])
+        {journal_enable, order_enable} <= control_data[1:0];
+      if (write_select[5'h0c])
+        phy_control <= {control_data[6:4], control_data[2:0]};
+      if (write_select[5'h10])
+        feed_ip[0] <= filter_data;
+      if (write_select[5'h11])
+        feed_port[0] <= filter_data[15:0];
+      if (write_select[5'h12])
+        feed_ip[1] <= filter_data;
+      if (write_select[5'h13])
+        feed_port[1] <= filter_data[15:0];
+      if (write_select[5'h14])
+        card_mac[47:32] <= filter_data[15:0];
+      if (write_select[5'h15])
+        card_mac[31:0] <= filter_data;
+      if (write_select[5'h18])
+        order_src_mac[47:32] <= template_data[15:0];
+      if (write_select[5'h19])
+        order_src_mac[31:0] <= template_data;
+      if (write_select[5'h1a])
+        order_dst_mac[47:32] <= template_data[15:0];
+      if (write_select[5'h1b])
+        order_dst_mac[31:0] <= template_data;
+      if (write_select[5'h1c])
+        order_src_ip <= template_data;
+      if (write_select[5'h1d])
+        order_dst_ip <= template_data;
+      if (write_select[5'h1e])
+        order_src_port <= template_data[15:0];
+      if (write_select[5'h1f])
+        order_dst_port <= template_data[15:0];
     end
 
-  // forwarding
-  logic        request_ready;
-  logic        response_valid;
-  logic [31:0] response_data;
-  logic        response_error;
-
-  assign ld_valid = state == REQUEST && target == LOADER;
-  assign book_reg_valid = state == REQUEST && target == BOOK;
-  assign sched_reg_valid = state == REQUEST && target == SCHEDULER;
-  assign limit_reg_valid = state == REQUEST && target == LIMITS;
-  assign remote_req_valid = state == REQUEST && target == REMOTE;
-
-  assign ld_write = write;
-  assign ld_addr = addr;
-  assign ld_wdata = wdata;
-  assign book_reg_write = write;
-  assign book_reg_addr = addr[5:0];
-  assign book_reg_wdata = wdata;
-  assign sched_reg_write = write;
-  assign sched_reg_addr = addr[8:0];
-  assign sched_reg_wdata = wdata;
-  assign limit_reg_write = write;
-  assign limit_reg_addr = addr[10:0];
-  assign limit_reg_wdata = wdata;
-  assign remote_req_index = addr[4:0];
-
-  always_comb begin
-    case (target)
-      LOADER: begin
-        request_ready = ld_ready;
-        response_valid = ld_rvalid;
-        response_data = ld_rdata;
-        response_error = ld_rerr;
-      end
-      BOOK: begin
-        request_ready = book_reg_ready;
-        response_valid = book_reg_rvalid;
-        response_data = book_reg_rdata;
-        response_error = book_reg_rerr;
-      end
-      SCHEDULER: begin
-        request_ready = sched_reg_ready;
-        response_valid = sched_reg_rvalid;
-        response_data = sched_reg_rdata;
-        response_error = sched_reg_rerr;
-      end
-      LIMITS: begin
-        request_ready = limit_reg_ready;
-        response_valid = limit_reg_rvalid;
-        response_data = limit_reg_rdata;
-        response_error = limit_reg_rerr;
-      end
-      REMOTE: begin
-        request_ready = remote_req_ready;
-        response_valid = remote_resp_valid;
-        response_data = remote_resp_data;
-        response_error = remote_resp_error;
-      end
-      default: begin
-        request_ready = 1'b1;
-        response_valid = 1'b1;
-        response_data = local_rdata;
-        response_error = local_rerr;
-      end
-    endcase
-  end
-
+  // responses; only the target answers, so the merge is an or of gated words
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state <= IDLE;
-      target <= LOCAL;
-      write <= 1'b0;
-      addr <= '0;
-      wdata <= '0;
-      rb_rvalid <= 1'b0;
-      rb_rdata <= '0;
-      rb_rerr <= 1'b0;
+      answered <= '0;
+      answer_error <= '0;
+      for (int t = 0; t < TARGETS; t++)
+        answer_data[t] <= '0;
     end else begin
-      rb_rvalid <= 1'b0;
-      case (state)
-        IDLE:
-          if (rb_valid) begin
-            target <= decoded;
-            write <= rb_write;
-            addr <= unit_addr;
-            wdata <= rb_wdata;
-            state <= REQUEST;
-          end
+      answered <= unit_rvalid & target;
+      answer_error <= unit_rerr & unit_rvalid & target;
+      for (int t = 0; t < TARGETS; t++)
+        answer_data[t] <= unit_rvalid[t] && target[t] ? unit_rdata[t] : '0;
 
-        REQUEST:
-          if (request_ready) begin
-            rb_rdata <= response_data;
-            rb_rerr <= response_error;
-            state <= state_t'(response_valid ? ANSWER : WAIT);
-          end
-
-        WAIT:
-          if (response_valid) begin
-            rb_rdata <= response_data;
-            rb_rerr <= response_error;
-            state <= ANSWER;
-          end
-
-        ANSWER: begin
-          rb_rvalid <= !silent;
-          state <= IDLE;
-        end
-
-        default: state <= IDLE;
-      endcase
+      answered[LOCAL] <= local_step[1];
+      answer_error[LOCAL] <= local_step[1] && local_rerr;
+      answer_data[LOCAL] <= local_group[0] | local_group[1] | local_group[2] | local_group[3]
+                            | local_group[4] | local_group[5] | local_group[6] | local_group[7];
     end
 
-  // a write that resets the core domain gets no answer here, because the core goes
-  // into reset under it. the usb side answers it when the crossing resets.
-  assign silent = target == LOCAL && write && addr == 24'h000009 && wdata[RESET_CORE];
+  always_comb begin
+    response_valid = |answered;
+    response_error = |answer_error;
+    response_data = '0;
+    for (int t = 0; t < TARGETS; t++)
+      response_data = response_data | answer_data[t];
+  end
 
 endmodule
