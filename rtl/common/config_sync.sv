@@ -11,17 +11,26 @@ module config_sync #(
   output logic             dst_loaded
 );
 
-  logic [WIDTH-1:0] sent_value, sending_value;
-  logic sent, src_valid, src_ready, src_done, src_error, src_enabled;
+  logic [WIDTH-1:0] held_value, sent_value, sending_value;
+  logic sent, changed, src_valid, src_ready, src_done, src_error, src_enabled;
   logic dst_valid;
   logic [WIDTH-1:0] dst_data;
 
+  // the value is registered next to the crossing first, and so is the result of the
+  // compare, because the source may sit far away and the compare drives a wide enable.
+  // the compare looks at the value being sent when it completes, so that no value goes
+  // twice.
+  always_ff @(posedge src_clk) begin
+    held_value <= src_value;
+    changed <= held_value != (src_done && !src_error ? sending_value : sent_value);
+  end
+
   // resend after any reset of the crossing
-  assign src_valid = src_enabled & ~src_done & (~sent | (src_value != sent_value));
+  assign src_valid = src_enabled & ~src_done & (~sent | changed);
 
   always_ff @(posedge src_clk)
     if (src_valid && src_ready)
-      sending_value <= src_value;
+      sending_value <= held_value;
 
   always_ff @(posedge src_clk or posedge src_rst)
     if (src_rst)
@@ -37,17 +46,27 @@ module config_sync #(
 
   handshake_sync #(.REQ_WIDTH(WIDTH), .RESP_WIDTH(1)) value_crossing (
     .src_clk(src_clk), .src_rst(src_rst),
-    .src_valid(src_valid), .src_ready(src_ready), .src_data(src_value),
+    .src_valid(src_valid), .src_ready(src_ready), .src_data(held_value),
     .src_done(src_done), .src_error(src_error), .src_result(), .src_enabled(src_enabled),
     .dst_clk(dst_clk), .dst_rst(dst_rst),
     .dst_valid(dst_valid), .dst_ready(1'b1), .dst_data(dst_data), .dst_result(1'b0)
   );
 
+  // the value is taken one cycle after dst_valid, so that dst_valid drives only a single
+  // register. the request data stays until the acknowledge has crossed back.
+  logic dst_take;
+
+  always_ff @(posedge dst_clk or posedge dst_rst)
+    if (dst_rst)
+      dst_take <= 1'b0;
+    else
+      dst_take <= dst_valid;
+
   always_ff @(posedge dst_clk or posedge dst_rst)
     if (dst_rst) begin
       dst_value <= '0;
       dst_loaded <= 1'b0;
-    end else if (dst_valid) begin
+    end else if (dst_take) begin
       dst_value <= dst_data;
       dst_loaded <= 1'b1;
     end

@@ -5,6 +5,7 @@ module feed_decoder #(
   input  logic        rst,
 
   input  logic        frame_valid,
+  input  logic        frame_valid_copy,
   input  logic        frame_first,
   input  logic [7:0]  frame_data,
   input  logic        frame_end,
@@ -44,12 +45,39 @@ module feed_decoder #(
   logic [10:0] position;
   assign position = frame_first ? 11'd0 : offset;
 
+  // the offsets that capture header fields are decoded one byte ahead from the offset
+  // register, so that frame_valid and frame_first only meet a registered flag
+  function automatic logic offset_next_is(input logic [10:0] target);
+    if (frame_valid && offset != '1)
+      return frame_first ? target == 11'd1 : offset == target - 1'b1;
+    return offset == target;
+  endfunction
+
+  logic at_udp_length, at_session, at_count, at_messages;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      at_udp_length <= 1'b0;
+      at_session <= 1'b0;
+      at_count <= 1'b0;
+      at_messages <= 1'b0;
+    end else begin
+      at_udp_length <= offset_next_is(11'd39);
+      at_session <= offset_next_is(11'(PAYLOAD + 3));
+      at_count <= offset_next_is(11'(PAYLOAD + 4));
+      at_messages <= offset_next_is(11'(FIRST_MESSAGE - 1));
+    end
+
+  logic field_byte;
+  assign field_byte = frame_valid && !frame_first;
+
   always_ff @(posedge clk)
     if (frame_valid)
       previous_byte <= frame_data;
 
-  // field checks run one byte behind on registered copies, to keep the compares off the
-  // receive path. their results are needed at frame end only.
+  // field checks run two bytes behind on registered copies, to keep the compares off the
+  // receive path. the first stage decodes the position into an expected byte and a mask,
+  // the second compares. their results are needed at frame end only.
   logic check_valid, check_first;
   logic [10:0] check_position;
   logic [7:0] check_byte;
@@ -68,38 +96,42 @@ module feed_decoder #(
 
   // filter against the group and port
   logic [47:0] group_mac;
-  logic filter_miss;
+  logic [7:0] filter_expect, filter_mask;
+  logic filter_step;
 
   assign group_mac = {24'h01_005E, 1'b0, group_ip[22:0]};
 
   always_comb begin
-    filter_miss = 1'b0;
+    filter_step = 1'b1;
+    filter_expect = 8'h00;
+    filter_mask = 8'hFF;
     case (check_position)
-      11'd0:  filter_miss = check_byte != group_mac[47:40];
-      11'd1:  filter_miss = check_byte != group_mac[39:32];
-      11'd2:  filter_miss = check_byte != group_mac[31:24];
-      11'd3:  filter_miss = check_byte != group_mac[23:16];
-      11'd4:  filter_miss = check_byte != group_mac[15:8];
-      11'd5:  filter_miss = check_byte != group_mac[7:0];
-      11'd12: filter_miss = check_byte != 8'h08;
-      11'd13: filter_miss = check_byte != 8'h00;
-      11'd14: filter_miss = check_byte != 8'h45;
-      11'd20: filter_miss = check_byte[5:0] != 6'd0;
-      11'd21: filter_miss = check_byte != 8'h00;
-      11'd23: filter_miss = check_byte != 8'd17;
-      11'd30: filter_miss = check_byte != group_ip[31:24];
-      11'd31: filter_miss = check_byte != group_ip[23:16];
-      11'd32: filter_miss = check_byte != group_ip[15:8];
-      11'd33: filter_miss = check_byte != group_ip[7:0];
-      11'd36: filter_miss = check_byte != udp_port[15:8];
-      11'd37: filter_miss = check_byte != udp_port[7:0];
-      default: filter_miss = 1'b0;
+      11'd0:  filter_expect = group_mac[47:40];
+      11'd1:  filter_expect = group_mac[39:32];
+      11'd2:  filter_expect = group_mac[31:24];
+      11'd3:  filter_expect = group_mac[23:16];
+      11'd4:  filter_expect = group_mac[15:8];
+      11'd5:  filter_expect = group_mac[7:0];
+      11'd12: filter_expect = 8'h08;
+      11'd13: filter_expect = 8'h00;
+      11'd14: filter_expect = 8'h45;
+      11'd20: filter_mask = 8'h3F;
+      11'd21: filter_expect = 8'h00;
+      11'd23: filter_expect = 8'd17;
+      11'd30: filter_expect = group_ip[31:24];
+      11'd31: filter_expect = group_ip[23:16];
+      11'd32: filter_expect = group_ip[15:8];
+      11'd33: filter_expect = group_ip[7:0];
+      11'd36: filter_expect = udp_port[15:8];
+      11'd37: filter_expect = udp_port[7:0];
+      default: filter_step = 1'b0;
     endcase
   end
 
   // packet header
-  // the message count is checked one byte after it arrives, from its register.
-  logic header_miss, count_high;
+  // the message count is checked from registers, its verdict registered one byte earlier
+  logic header_step, count_step, count_high, count_bad;
+  logic [7:0] header_expect;
   logic [5:0] count_byte;
   logic [11:0] needed_length;
 
@@ -107,32 +139,66 @@ module feed_decoder #(
   assign needed_length = {1'b0, message_count, 5'd0} + 12'd16;
 
   always_comb begin
-    header_miss = 1'b0;
+    header_step = 1'b0;
+    header_expect = 8'h54;
+    count_step = 1'b0;
     case (check_position)
-      11'(PAYLOAD):     header_miss = check_byte != 8'h54;
-      11'(PAYLOAD + 1): header_miss = check_byte != 8'h4E;
-      11'(PAYLOAD + 5): header_miss = count_high || message_count == 6'd0
-                                      || message_count > 6'(MAX_MESSAGES)
-                                      || {4'd0, needed_length} > udp_length;
-      default: header_miss = 1'b0;
+      11'(PAYLOAD):     header_step = 1'b1;
+      11'(PAYLOAD + 1): begin
+        header_step = 1'b1;
+        header_expect = 8'h4E;
+      end
+      11'(PAYLOAD + 5): count_step = 1'b1;
+      default: ;
     endcase
   end
+
+  always_ff @(posedge clk)
+    count_bad <= count_high || message_count == 6'd0 || message_count > 6'(MAX_MESSAGES)
+                 || {4'd0, needed_length} > udp_length;
+
+  logic match_valid, match_first, match_filter, match_header, match_count;
+  logic [7:0] match_byte, match_filter_expect, match_filter_mask, match_header_expect;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      match_valid <= 1'b0;
+    else
+      match_valid <= check_valid;
+
+  always_ff @(posedge clk) begin
+    match_first <= check_first;
+    match_byte <= check_byte;
+    match_filter <= filter_step;
+    match_filter_expect <= filter_expect;
+    match_filter_mask <= filter_mask;
+    match_header <= header_step;
+    match_header_expect <= header_expect;
+    match_count <= count_step;
+  end
+
+  logic filter_miss, header_miss;
+
+  assign filter_miss = match_filter
+                       && ((match_byte ^ match_filter_expect) & match_filter_mask) != 8'h00;
+  assign header_miss = match_header && match_byte != match_header_expect
+                       || match_count && count_bad;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       filter_fail <= 1'b0;
       header_bad <= 1'b0;
-    end else if (check_valid) begin
-      filter_fail <= (check_first ? 1'b0 : filter_fail) | filter_miss;
-      header_bad <= (check_first ? 1'b0 : header_bad) | header_miss;
+    end else if (match_valid) begin
+      filter_fail <= (match_first ? 1'b0 : filter_fail) | filter_miss;
+      header_bad <= (match_first ? 1'b0 : header_bad) | header_miss;
     end
 
   always_ff @(posedge clk) begin
-    if (frame_valid && position == 11'd39)
+    if (field_byte && at_udp_length)
       udp_length <= {previous_byte, frame_data};
-    if (frame_valid && position == 11'(PAYLOAD + 3))
+    if (field_byte && at_session)
       session <= {previous_byte, frame_data};
-    if (frame_valid && position == 11'(PAYLOAD + 4)) begin
+    if (field_byte && at_count) begin
       message_count <= count_byte;
       count_high <= frame_data[7:6] != 2'd0;
     end
@@ -151,8 +217,7 @@ module feed_decoder #(
     if (rst)
       in_messages <= 1'b0;
     else if (frame_valid)
-      in_messages <= !frame_first && position == 11'(FIRST_MESSAGE - 1) ? 1'b1
-                     : frame_first ? 1'b0 : in_messages;
+      in_messages <= !frame_first && (at_messages || in_messages);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -170,7 +235,7 @@ module feed_decoder #(
     end
 
   always_ff @(posedge clk)
-    if (frame_valid && in_messages && message_byte < 5'd24)
+    if (frame_valid_copy && in_messages && message_byte < 5'd24)
       message <= {message[183:0], frame_data};
 
   logic write_armed;

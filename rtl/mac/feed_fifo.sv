@@ -82,9 +82,11 @@ module feed_fifo #(
       room_append <= used <= PTR'(DEPTH - 3);
     end
 
-  assign finish = wr_enable & (wr_commit | wr_abort);
-  assign start = wr_enable & wr_valid & wr_first & ~finish;
-  assign append = wr_enable & wr_valid & ~wr_first & ~finish & frame_open & ~frame_overflow;
+  // wr_enable comes from a crossing shared with other units and may sit far away, so it
+  // only gates the register updates and the RAM strobe, after the rest has been decided
+  assign finish = wr_commit | wr_abort;
+  assign start = wr_valid & wr_first & ~finish;
+  assign append = wr_valid & ~wr_first & ~finish & frame_open & ~frame_overflow;
   assign store = start ? room_start : append & room_append;
   assign commit_ok = wr_commit & frame_open & ~frame_overflow;
 
@@ -100,7 +102,7 @@ module feed_fifo #(
     end else begin
       wr_overflow <= 1'b0;
       wr_committed <= 1'b0;
-      if (finish) begin
+      if (wr_enable && finish) begin
         frame_open <= 1'b0;
         frame_overflow <= 1'b0;
         if (commit_ok) begin
@@ -109,7 +111,7 @@ module feed_fifo #(
         end else
           wr_spec <= commit_ptr;
         wr_overflow <= wr_commit & frame_open & frame_overflow;
-      end else if (start) begin
+      end else if (wr_enable && start) begin
         frame_open <= 1'b1;
         header_ptr <= commit_ptr;
         if (store)
@@ -118,7 +120,7 @@ module feed_fifo #(
           wr_spec <= commit_ptr;
           frame_overflow <= 1'b1;
         end
-      end else if (append) begin
+      end else if (wr_enable && append) begin
         if (store)
           wr_spec <= wr_spec + 1'b1;
         else
@@ -130,7 +132,7 @@ module feed_fifo #(
     if (wr_hold) begin
       commit_plus_one <= DEPTH_LOG2'(1);
       commit_plus_two <= PTR'(2);
-    end else if (finish && commit_ok) begin
+    end else if (wr_enable && finish && commit_ok) begin
       commit_plus_one <= wr_spec[DEPTH_LOG2-1:0] + 1'b1;
       commit_plus_two <= wr_spec + PTR'(2);
     end
@@ -143,7 +145,7 @@ module feed_fifo #(
   assign frame_words = wr_spec - header_ptr - 1'b1;
 
   // address and data do not wait for the space check, only the write strobe does
-  assign write_ram = finish ? commit_ok : store;
+  assign write_ram = wr_enable & (finish ? commit_ok : store);
   assign write_address = wr_commit | wr_abort ? header_ptr[DEPTH_LOG2-1:0]
                          : wr_first ? commit_plus_one : wr_spec[DEPTH_LOG2-1:0];
   assign write_word = wr_commit | wr_abort ? {38'd0, frame_words, wr_ts} : wr_data;

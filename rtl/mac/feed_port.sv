@@ -23,17 +23,19 @@ module feed_port (
   output logic        snap_resp_error
 );
 
-  logic       rx_valid, rx_error;
+  logic       rx_valid, rx_error, rx_delimiter, rx_preamble;
   logic [7:0] rx_data;
 
   rgmii_rx rgmii (
     .rx_clk(rx_clk), .rst(rx_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
-    .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data), .link_up(link_up)
+    .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data),
+    .rx_delimiter(rx_delimiter), .rx_preamble(rx_preamble), .link_up(link_up)
   );
 
   feed_rx_path rx_path (
     .clk(rx_clk), .rst(rx_rst),
     .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data),
+    .rx_delimiter(rx_delimiter), .rx_preamble(rx_preamble),
     .group_ip(group_ip), .udp_port(udp_port), .ts(ts),
     .core_clk(core_clk), .core_rst(core_rst),
     .msg_valid(msg_valid), .msg_ready(msg_ready), .msg_data(msg_data),

@@ -4,6 +4,8 @@ module feed_rx_path (
   input  logic        rx_valid,
   input  logic        rx_error,
   input  logic [7:0]  rx_data,
+  input  logic        rx_delimiter,
+  input  logic        rx_preamble,
   input  logic [31:0] group_ip,
   input  logic [15:0] udp_port,
   input  logic [23:0] ts,
@@ -23,16 +25,17 @@ module feed_rx_path (
   output logic        snap_resp_error
 );
 
-  logic       frame_valid, frame_first, frame_end, frame_good, frame_filtered;
+  logic       frame_valid, frame_valid_copy, frame_first, frame_end, frame_good, frame_filtered;
   logic [7:0] frame_data;
   logic [7:0] events;
 
   mac_rx mac (
     .clk(clk), .rst(rst),
     .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data),
-    .frame_valid(frame_valid), .frame_first(frame_first), .frame_data(frame_data),
-    .frame_end(frame_end), .frame_good(frame_good), .frame_filtered(frame_filtered),
-    .count_good(events[0]), .count_fcs_error(events[1]), .count_runt(events[2]),
+    .rx_delimiter(rx_delimiter), .rx_preamble(rx_preamble),
+    .frame_valid(frame_valid), .frame_valid_copy(frame_valid_copy), .frame_first(frame_first),
+    .frame_data(frame_data), .frame_end(frame_end), .frame_good(frame_good),
+    .frame_filtered(frame_filtered), .count_good(events[0]), .count_fcs_error(events[1]), .count_runt(events[2]),
     .count_oversize(events[3]), .count_filtered(events[4])
   );
 
@@ -42,9 +45,9 @@ module feed_rx_path (
 
   feed_decoder decoder (
     .clk(clk), .rst(rst),
-    .frame_valid(frame_valid), .frame_first(frame_first), .frame_data(frame_data),
-    .frame_end(frame_end), .frame_good(frame_good), .frame_filtered(frame_filtered),
-    .group_ip(group_ip), .udp_port(udp_port), .ts(ts),
+    .frame_valid(frame_valid), .frame_valid_copy(frame_valid_copy), .frame_first(frame_first),
+    .frame_data(frame_data), .frame_end(frame_end), .frame_good(frame_good),
+    .frame_filtered(frame_filtered), .group_ip(group_ip), .udp_port(udp_port), .ts(ts),
     .fifo_write(fifo_write), .fifo_first(fifo_first), .fifo_data(fifo_data),
     .fifo_commit(fifo_commit), .fifo_abort(fifo_abort), .fifo_ts(fifo_ts),
     .count_bad_header(events[5])

@@ -8,8 +8,11 @@ module mac_rx #(
   input  logic       rx_valid,
   input  logic       rx_error,
   input  logic [7:0] rx_data,
+  input  logic       rx_delimiter,
+  input  logic       rx_preamble,
 
   output logic       frame_valid,
+  output logic       frame_valid_copy,
   output logic       frame_first,
   output logic [7:0] frame_data,
   output logic       frame_end,
@@ -51,7 +54,7 @@ module mac_rx #(
             state <= IDLE;
           else if (rx_error)
             state <= DISCARD;
-          else if (rx_data == 8'hD5) begin
+          else if (rx_delimiter) begin
             state <= DATA;
             crc <= '1;
             length <= '0;
@@ -59,7 +62,7 @@ module mac_rx #(
             too_long <= 1'b0;
             errored <= 1'b0;
             first_pending <= 1'b1;
-          end else if (rx_data == 8'h55)
+          end else if (rx_preamble)
             state <= PREAMBLE;
           else
             state <= DISCARD;
@@ -96,16 +99,22 @@ module mac_rx #(
       frame_first <= state == DATA && rx_valid && first_pending;
     end
 
+  // a second frame_valid register for the wide message shift in the decoder. it has no
+  // reset, which keeps Yosys from merging it with frame_valid (keep on the net does not).
+  always_ff @(posedge clk)
+    frame_valid_copy <= state == DATA && rx_valid;
+
   always_ff @(posedge clk)
     frame_data <= rx_data;
 
   // frame end and status
-  logic ending, runt, oversize, crc_ok;
+  logic ending, runt, oversize, crc_ok, good;
 
   assign ending = state == DATA && !rx_valid;
   assign runt = !long_enough;
   assign oversize = too_long;
   assign crc_ok = crc == CRC_RESIDUE;
+  assign good = ending && !runt && !oversize && crc_ok && !errored;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -113,22 +122,25 @@ module mac_rx #(
       frame_good <= 1'b0;
     end else begin
       frame_end <= ending;
-      frame_good <= ending && !runt && !oversize && crc_ok && !errored;
+      frame_good <= good;
     end
 
-  // counter events
+  // counter events, every one straight from a register
+  // count_filtered takes frame_filtered one cycle early. the filter has settled long
+  // before the end of any frame that is long enough to be good.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       count_runt <= 1'b0;
       count_oversize <= 1'b0;
       count_fcs_error <= 1'b0;
+      count_filtered <= 1'b0;
     end else begin
       count_runt <= ending && runt;
       count_oversize <= ending && oversize;
       count_fcs_error <= ending && !runt && !oversize && (!crc_ok || errored);
+      count_filtered <= good && frame_filtered;
     end
 
-  assign count_good = frame_end && frame_good;
-  assign count_filtered = frame_end && frame_good && frame_filtered;
+  assign count_good = frame_good;
 
 endmodule

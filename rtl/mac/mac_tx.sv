@@ -6,7 +6,7 @@ module mac_tx #(
   input  logic       rst,
 
   input  logic       in_valid,
-  output logic       in_ready,
+  output logic       in_start,
   input  logic [7:0] in_data,
   input  logic       in_last,
 
@@ -15,35 +15,74 @@ module mac_tx #(
   output logic [7:0] tx_data
 );
 
+  // in_start is high in the last preamble cycle. from the next cycle on, one byte is
+  // taken in every cycle while in_valid is high, up to and including the one with in_last.
   typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, FCS, GAP_WAIT} state_t;
   state_t state;
 
   logic [3:0] count;
   logic [5:0] length;
-  logic [31:0] crc, crc_next;
-  logic [7:0] payload_byte;
+  logic taking;
 
-  assign payload_byte = state == PAD ? 8'h00 : in_data;
+  // the CRC runs one byte behind on a registered copy, to keep its XOR tree off the wire
+  // from the order builder. the byte still pending at the first FCS cycle is folded in there.
+  logic [31:0] crc, crc_next, crc_final;
+  logic [7:0] crc_byte;
+  logic crc_pending;
 
-  crc32_byte crc_step (.crc_in(crc), .data(payload_byte), .crc_out(crc_next));
+  crc32_byte crc_step (.crc_in(crc), .data(crc_byte), .crc_out(crc_next));
 
-  assign in_ready = state == DATA;
+  assign crc_final = crc_pending ? crc_next : crc;
 
+  always_ff @(posedge clk) begin
+    crc_byte <= state == PAD ? 8'h00 : in_data;
+    if (state == PREAMBLE && count == 4'd7)
+      crc <= '1;
+    else if (crc_pending)
+      crc <= crc_next;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      crc_pending <= 1'b0;
+      in_start <= 1'b0;
+      taking <= 1'b0;
+    end else begin
+      crc_pending <= state == DATA || state == PAD;
+      in_start <= state == PREAMBLE && count == 4'd6;
+      taking <= in_start || (taking && in_valid && !in_last);
+    end
+
+  // byte out
+  logic [7:0] local_byte;
+
+  always_comb
+    case (state)
+      IDLE:     local_byte = 8'h55;
+      PREAMBLE: local_byte = count == 4'd7 ? 8'hD5 : 8'h55;
+      FCS:      local_byte = ~crc_final[8*count[1:0] +: 8];
+      default:  local_byte = 8'h00;
+    endcase
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tx_data <= '0;
+    else if (state != GAP_WAIT)
+      tx_data <= taking ? in_data : local_byte;
+
+  // sequence
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= IDLE;
       count <= '0;
       length <= '0;
-      crc <= '1;
       tx_valid <= 1'b0;
       tx_error <= 1'b0;
-      tx_data <= '0;
     end else begin
       tx_error <= 1'b0;
       case (state)
         IDLE: begin
           tx_valid <= in_valid;
-          tx_data <= 8'h55;
           if (in_valid) begin
             state <= PREAMBLE;
             count <= 4'd1;
@@ -52,19 +91,15 @@ module mac_tx #(
 
         PREAMBLE: begin
           tx_valid <= 1'b1;
-          tx_data <= count == 4'd7 ? 8'hD5 : 8'h55;
           count <= count + 1'b1;
           if (count == 4'd7) begin
             state <= DATA;
             length <= '0;
-            crc <= '1;
           end
         end
 
         // a source that runs dry in mid-frame gets the frame ended with an error symbol
         DATA: begin
-          tx_data <= in_data;
-          crc <= crc_next;
           if (length != '1)
             length <= length + 1'b1;
           if (!in_valid) begin
@@ -78,8 +113,6 @@ module mac_tx #(
         end
 
         PAD: begin
-          tx_data <= 8'h00;
-          crc <= crc_next;
           length <= length + 1'b1;
           if (length == 6'(MIN_DATA - 1)) begin
             state <= FCS;
@@ -88,7 +121,6 @@ module mac_tx #(
         end
 
         FCS: begin
-          tx_data <= ~crc[8*count[1:0] +: 8];
           count <= count + 1'b1;
           if (count == 4'd3) begin
             state <= GAP_WAIT;

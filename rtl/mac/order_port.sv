@@ -36,13 +36,27 @@ module order_port (
 );
 
   // receive: count, check the destination, discard
-  logic       rx_valid, rx_error;
+  logic       rx_valid, rx_error, rx_delimiter, rx_preamble;
   logic [7:0] rx_data;
 
   rgmii_rx rgmii_in (
     .rx_clk(rx_clk), .rst(rx_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
-    .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data), .link_up(link_up)
+    .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data),
+    .rx_delimiter(rx_delimiter), .rx_preamble(rx_preamble), .link_up(link_up)
   );
+
+  // this port carries no feed, so a plain register stage may sit between the pads and
+  // the MAC
+  logic       line_valid, line_error, line_delimiter, line_preamble;
+  logic [7:0] line_data;
+
+  always_ff @(posedge rx_clk) begin
+    line_valid <= rx_valid;
+    line_error <= rx_error;
+    line_data <= rx_data;
+    line_delimiter <= rx_delimiter;
+    line_preamble <= rx_preamble;
+  end
 
   logic       frame_valid, frame_first, frame_filtered;
   logic [7:0] frame_data;
@@ -50,9 +64,10 @@ module order_port (
 
   mac_rx mac_in (
     .clk(rx_clk), .rst(rx_rst),
-    .rx_valid(rx_valid), .rx_error(rx_error), .rx_data(rx_data),
-    .frame_valid(frame_valid), .frame_first(frame_first), .frame_data(frame_data),
-    .frame_end(), .frame_good(), .frame_filtered(frame_filtered),
+    .rx_valid(line_valid), .rx_error(line_error), .rx_data(line_data),
+    .rx_delimiter(line_delimiter), .rx_preamble(line_preamble),
+    .frame_valid(frame_valid), .frame_valid_copy(), .frame_first(frame_first),
+    .frame_data(frame_data), .frame_end(), .frame_good(), .frame_filtered(frame_filtered),
     .count_good(events[0]), .count_fcs_error(events[1]), .count_runt(events[2]),
     .count_oversize(events[3]), .count_filtered(events[4])
   );

@@ -32,7 +32,7 @@ module order_tx_path (
     .wr_in_reset(order_in_reset), .rd_in_reset()
   );
 
-  logic       out_valid, out_ready, out_last;
+  logic       out_valid, out_start, out_last;
   logic [7:0] out_data;
 
   order_tx builder (
@@ -40,13 +40,13 @@ module order_tx_path (
     .order_valid(queued_valid), .order_ready(queued_ready), .order_payload(queued_payload),
     .dst_mac(dst_mac), .src_mac(src_mac), .src_ip(src_ip), .dst_ip(dst_ip),
     .src_port(src_port), .dst_port(dst_port),
-    .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data), .out_last(out_last),
+    .out_valid(out_valid), .out_start(out_start), .out_data(out_data), .out_last(out_last),
     .frame_sent(frame_sent)
   );
 
   mac_tx mac (
     .clk(tx_clk), .rst(tx_rst),
-    .in_valid(out_valid), .in_ready(out_ready), .in_data(out_data), .in_last(out_last),
+    .in_valid(out_valid), .in_start(out_start), .in_data(out_data), .in_last(out_last),
     .tx_valid(tx_valid), .tx_error(tx_error), .tx_data(tx_data)
   );
 

@@ -6,6 +6,8 @@ module rgmii_rx (
   output logic       rx_valid,
   output logic       rx_error,
   output logic [7:0] rx_data,
+  output logic       rx_delimiter,
+  output logic       rx_preamble,
   output logic       link_up
 );
 
@@ -23,11 +25,14 @@ module rgmii_rx (
     .D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall)
   );
 
-  // byte, valid and error
+  // byte, valid and error, and the preamble and start delimiter decoded here so that the
+  // MAC does not compare bytes behind the wire from the pads
   always_ff @(posedge rx_clk) begin
     rx_valid <= ctl_rise;
     rx_error <= ctl_rise ^ ctl_fall;
     rx_data <= {data_fall, data_rise};
+    rx_delimiter <= {data_fall, data_rise} == 8'hD5;
+    rx_preamble <= {data_fall, data_rise} == 8'h55;
   end
 
   // in-band link status, sent by the PHY between frames
