@@ -89,33 +89,13 @@ module book
   logic [2:0] last_slot;
   logic [2:0] row_count;
   logic       init_active;
-  logic [9:0] init_count;
+  logic       init_ending;
 
-  // row RAMs
-
-  logic        a_write [4];
-  logic        b_write [4];
-  logic [2:0]  a_beat [4];
-  logic [2:0]  b_beat [4];
-  logic [31:0] a_wdata [4];
-  logic [31:0] b_wdata [4];
+  state_t     state_next;
+  logic       init_next;
+  logic [9:0] init_ahead;
   logic [31:0] a_rdata [4];
   logic [31:0] b_rdata [4];
-  logic [7:0]  ram_instrument;
-
-  for (genvar r = 0; r < 4; r++) begin : g_row_ram
-    book_tdp_ram #(.WIDTH(32), .DEPTH(2048)) u_ram (
-      .clk,
-      .a_write(a_write[r]),
-      .a_addr({ram_instrument, a_beat[r]}),
-      .a_wdata(a_wdata[r]),
-      .a_rdata(a_rdata[r]),
-      .b_write(b_write[r]),
-      .b_addr({ram_instrument, b_beat[r]}),
-      .b_wdata(b_wdata[r]),
-      .b_rdata(b_rdata[r])
-    );
-  end
 
   // rebuild state
 
@@ -137,6 +117,19 @@ module book
   logic [31:0] rebuild_last_seq;
   logic        doomed;
   logic        open_write;
+  logic        open_next;
+  logic        pending_next;
+  logic        committed_next;
+  logic        aborted_next;
+  logic        restart_next;
+  logic        overflow_next;
+  logic        broken_next;
+  logic        checked_next;
+  logic        after_base_next;
+  logic        committing;
+  logic        base_accept;
+  logic        abort_write;
+  logic        empty_next;
 
   assign doomed = rebuild_aborted | rebuild_restart | rebuild_overflow | rebuild_broken;
   assign open_write = reg_valid && reg_write && reg_addr == 6'h20 && !rebuild_open;
@@ -146,28 +139,17 @@ module book
   logic        staging_write;
   logic [1:0]  staging_ram;
   logic [2:0]  staging_beat;
-  logic [2:0]  staging_addr;
   logic [31:0] staging_read [4];
 
   assign staging_write = reg_valid && reg_write && reg_addr < 6'(STAGING_WORDS) && !commit_pending;
   assign staging_beat = reg_addr[4:2];
   assign staging_ram = 2'(reg_addr[1:0] + rotation(staging_beat));
-  assign staging_addr = (state == WRITE) ? slot : 3'd6;
-
-  for (genvar r = 0; r < 4; r++) begin : g_staging
-    logic [31:0] memory [8];
-
-    always_ff @(posedge clk)
-      if (staging_write && staging_ram == 2'(r))
-        memory[staging_beat] <= reg_wdata;
-
-    assign staging_read[r] = memory[staging_addr];
-  end
 
   // restart marks, one bit per instrument, set by a 16-cycle sweep
 
   logic [15:0] restart_marks [16];
   logic        sweep_active;
+  logic        sweep_next;
   logic [3:0]  sweep_word;
   logic [15:0] mark_word;
   logic        mark_bit;
@@ -181,8 +163,8 @@ module book
   // rebuild buffer
 
   logic [7:0]       buffer_count;
-  logic [8:0]       write_base;
-  logic [8:0]       read_base;
+  logic [8:0]       write_pointer;
+  logic [8:0]       read_pointer;
   logic [1:0]       append_step;
   update_t          append_update;
   logic [2:0]       fetch_step;
@@ -213,10 +195,10 @@ module book
   // the fetched head still holds its place in the 170 entries
   assign buffer_full = 9'(buffer_count) + 9'(head_valid) == 9'(BUFFER_ENTRIES);
   assign buffer_write = append_step != 2'd0;
-  assign buffer_write_addr = write_base + 9'(append_step - 2'd1);
+  assign buffer_write_addr = write_pointer;
   assign buffer_write_data = append_words[append_step - 2'd1];
   assign buffer_read = fetch_step >= 3'd1 && fetch_step <= 3'd3;
-  assign buffer_read_addr = read_base + 9'(fetch_step - 3'd1);
+  assign buffer_read_addr = read_pointer;
 
   book_sdp_ram #(.WIDTH(72), .DEPTH(512)) u_buffer (
     .clk,
@@ -248,24 +230,20 @@ module book
 
   assign ignorable = msg.inst_hi
                      || !(msg.kind == KIND_LEVEL || msg.kind == KIND_TRADE || msg.kind == KIND_CLEAR);
-  assign idle = state == IDLE && !rst && !sweep_active && !init_active;
   assign diverted = rebuild_open && msg.instrument == rebuild_instrument;
   // the compare with S is registered and used one cycle after the head and S
   // have settled, which keeps the 32-bit compare out of the start decision
   assign base_write = reg_valid && reg_write && reg_addr == 6'h21;
   assign head_stale = head_checked && (doomed
                       || ((commit_pending || rebuild_committed) && !head_after_base));
-  assign close_ready = rebuild_open && (rebuild_committed || rebuild_aborted) && !commit_pending
-                       && buffer_count == 8'd0 && !head_valid && fetch_step == 3'd0
-                       && append_step == 2'd0;
-  assign replay_ready = head_checked && rebuild_committed && !head_stale;
 
+  // the internal starts exclude each other without a priority: a pending commit
+  // is never committed, and a checked head is still valid, so the close waits
   assign start_row = idle && row_req_valid;
   assign start_live = idle && !row_req_valid && msg_valid && !ignorable;
   assign start_commit = idle && !row_req_valid && !msg_valid && commit_pending;
-  assign start_close = idle && !row_req_valid && !msg_valid && !commit_pending && close_ready;
-  assign start_replay = idle && !row_req_valid && !msg_valid && !commit_pending && !close_ready
-                        && replay_ready;
+  assign start_close = idle && !row_req_valid && !msg_valid && close_ready;
+  assign start_replay = idle && !row_req_valid && !msg_valid && replay_ready;
   assign start_op = start_live || start_commit || start_close || start_replay;
 
   assign row_req_ready = idle;
@@ -282,10 +260,9 @@ module book
   logic [31:0] top_ask_qty;
   logic [31:0] old_trade [16:19];
   logic [31:0] old_volume [20:23];
-  logic        seq_equal;
-  logic        seq_ahead;
   logic        seq_highest;
   logic        close_match;
+  logic [31:0] quantity;
 
   // write plan for the slots of level, trade, clear, gap and close writes
 
@@ -296,9 +273,6 @@ module book
   logic [3:0]  commit_mask;
   logic        long_write;
   logic        commit_write;
-  logic [1:0]  price_ram;
-  logic [31:0] new_price;
-  logic [31:0] new_qty;
   logic [31:0] new_word [16:29];
   logic        mid_update;
   logic        mid_valid_old;
@@ -313,6 +287,10 @@ module book
   logic        in_sequence;
   logic [31:0] new_highest;
   logic [4:0]  kind_code;
+  action_t     plan_action;
+  logic        plan_low;
+  logic        plan_gap;
+  logic        plan_break;
   action_t     next_action;
   logic        count_low;
   logic        count_gap;
@@ -332,17 +310,16 @@ module book
 
   always_comb begin
     logic [31:0] status;
-    logic [31:0] bid0, bid0_qty, ask0, ask0_qty, quantity, target;
+    logic [31:0] bid0, bid0_qty, ask0, ask0_qty, target;
     logic [1:0]  qty_ram;
     logic        clearing;
     action_t     apply_action;
 
     eff_gapped = old_status[31] | pending_sample;
     eff_known = old_status[30] & ~pending_sample;
-    in_sequence = seq_equal;
+    in_sequence = current.inst_seq == old_expected;
     new_highest = (!eff_known || seq_highest) ? current.inst_seq : old_highest;
     kind_code = {current.kind, current.side, current.level};
-    quantity = sat24(current.qty);
     target = quantity << 8;
     close_clears = !doomed && close_match;
 
@@ -352,29 +329,30 @@ module book
       default: apply_action = ACT_CLEAR;
     endcase
 
-    next_action = ACT_NONE;
-    count_low = 1'b0;
-    count_gap = 1'b0;
-    replay_break = 1'b0;
+    // taken in the latch cycle and registered for the compute
+    plan_action = ACT_NONE;
+    plan_low = 1'b0;
+    plan_gap = 1'b0;
+    plan_break = 1'b0;
     case (op)
       OP_LIVE:
         if (eff_gapped)
-          next_action = ACT_NOTE;
+          plan_action = ACT_NOTE;
         else if (!eff_known || in_sequence)
-          next_action = apply_action;
-        else if (seq_ahead) begin
-          next_action = ACT_NOTE;
-          count_gap = 1'b1;
+          plan_action = apply_action;
+        else if (later(current.inst_seq, old_expected)) begin
+          plan_action = ACT_NOTE;
+          plan_gap = 1'b1;
         end else
-          count_low = 1'b1;
-      OP_DIVERT: next_action = ACT_NOTE;
+          plan_low = 1'b1;
+      OP_DIVERT: plan_action = ACT_NOTE;
       OP_REPLAY:
         if (in_sequence)
-          next_action = apply_action;
+          plan_action = apply_action;
         else
-          replay_break = 1'b1;
-      OP_COMMIT: next_action = ACT_COMMIT;
-      default: next_action = ACT_CLOSE;
+          plan_break = 1'b1;
+      OP_COMMIT: plan_action = ACT_COMMIT;
+      default: plan_action = ACT_CLOSE;
     endcase
 
     // top of book after a level update
@@ -477,93 +455,243 @@ module book
     endcase
   end
 
-  // port addresses
+  // row RAM ports
 
-  always_comb begin
-    ram_instrument = op_instrument;
-    // same priority as the start signals, without their gating, which does not
-    // matter when no operation starts
-    if (state == IDLE)
-      ram_instrument = row_req_valid ? row_req_instrument
-                     : msg_valid ? msg.instrument
-                     : rebuild_instrument;
+  // every port is driven from registers of its own, loaded one cycle ahead with
+  // the next state's address, enables and data select, because the four RAMs are
+  // placed apart. only the idle read address comes straight from the requests.
+  typedef enum logic [1:0] {A_HELD, A_STAGING, A_STATUS, A_STEP} a_source_t;
 
-    if (init_active)
-      ram_instrument = init_count[9:2];
+  logic [2:0] live_beat;
+  logic [2:0] next_slot;
+  logic       next_live;
 
-    for (int r = 0; r < 4; r++) begin
-      a_write[r] = 1'b0;
-      b_write[r] = 1'b0;
-      a_beat[r] = 3'd6;
-      b_beat[r] = 3'(r);
+  assign live_beat = (row_req_valid && !sweep_active) ? 3'd0 : 3'd6;
+  assign next_slot = slot + 3'd1;
+  assign next_live = state_next == IDLE && !init_next;
+
+  for (genvar r = 0; r < 4; r++) begin : g_row_ram
+    logic        live;
+    logic [7:0]  rebuild_copy;
+    logic [7:0]  live_instrument;
+    logic [7:0]  instrument;
+    logic        a_write;
+    logic        b_write;
+    logic [2:0]  a_beat;
+    logic [2:0]  b_beat;
+    // fsm extraction of this select crashes yosys, so it is kept as plain bits
+    (* fsm_encoding = "none" *) a_source_t a_source;
+    logic        b_first_select;
+    logic [31:0] a_held;
+    logic [31:0] b_held;
+    logic [2:0]  staging_addr;
+    logic [31:0] staging [8];
+
+    logic [7:0]  instrument_next;
+    logic        a_write_next;
+    logic        b_write_next;
+    logic [2:0]  a_beat_next;
+    logic [2:0]  b_beat_next;
+    a_source_t   a_source_next;
+    logic [31:0] b_first;
+    logic [31:0] b_first_next;
+    logic [31:0] a_held_next;
+    logic [31:0] b_held_next;
+    logic [2:0]  staging_addr_next;
+    logic [31:0] a_wdata;
+    logic [31:0] b_wdata;
+
+    // staging row words of this RAM
+    always_ff @(posedge clk)
+      if (staging_write && staging_ram == 2'(r))
+        staging[staging_beat] <= reg_wdata;
+
+    assign staging_read[r] = staging[staging_addr];
+
+    // first B-port word, chosen by the message kind alone because the other
+    // actions do not write port B in their first slot
+    always_comb
+      case (current.kind)
+        2'd1: b_first_next = (2'(r) == next_price_ram) ? current.price : quantity;
+        2'd2:
+          case (r)
+            0: b_first_next = current.price;
+            1: b_first_next = quantity;
+            2: b_first_next = old_trade[16];
+            default: b_first_next = counted(old_trade[19], 1'b1);
+          endcase
+        default: b_first_next = 32'd0;
+      endcase
+
+    // idle read address, built at each RAM from its own copy of the rebuild instrument
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst)
+        rebuild_copy <= 8'd0;
+      else if (open_write)
+        rebuild_copy <= reg_wdata[7:0];
+
+    assign live_instrument = row_req_valid ? row_req_instrument
+                           : msg_valid ? msg.instrument
+                           : rebuild_copy;
+
+    // next-cycle port plan
+    always_comb begin
+      instrument_next = live ? live_instrument : instrument;
+      a_write_next = 1'b0;
+      b_write_next = 1'b0;
+      a_beat_next = 3'd6;
+      b_beat_next = 3'(r);
+      a_source_next = A_HELD;
+      a_held_next = 32'd0;
+      b_held_next = 32'd0;
+      staging_addr_next = 3'd6;
+
       case (state)
-        IDLE:
-          if (start_row)
-            a_beat[r] = 3'd0;
-        READ: begin
-          a_beat[r] = 3'd5;
-          b_beat[r] = 3'd4;
+        IDLE: begin
+          a_beat_next = row_req_valid ? 3'd1 : 3'd5;
+          b_beat_next = row_req_valid ? 3'(r) : 3'd4;
+        end
+        CALC: begin
+          staging_addr_next = 3'd0;
+          if (next_action == ACT_COMMIT) begin
+            a_beat_next = 3'd0;
+            a_write_next = 1'b1;
+            a_source_next = A_STAGING;
+          end else begin
+            a_beat_next = next_beat_a[0][r];
+            b_beat_next = next_beat_b[0][r];
+            a_write_next = next_write_a[0][r];
+            b_write_next = next_write_b[0][r];
+            if (next_action != ACT_CLEAR)
+              a_source_next = A_STATUS;
+          end
+        end
+        WRITE: begin
+          staging_addr_next = next_slot;
+          if (slot != last_slot) begin
+            if (commit_write) begin
+              a_beat_next = next_slot;
+              a_write_next = next_slot != 3'd6 || commit_mask[r];
+              a_source_next = (next_slot == 3'd6) ? A_STATUS : A_STAGING;
+            end else begin
+              a_beat_next = plan_beat_a[next_slot[1:0]][r];
+              b_beat_next = plan_beat_b[next_slot[1:0]][r];
+              a_write_next = plan_write_a[next_slot[1:0]][r];
+              b_write_next = plan_write_b[next_slot[1:0]][r];
+              if (long_write)
+                case (next_slot[1:0])
+                  2'd2: begin
+                    a_held_next = new_word[16 + r];
+                    b_held_next = new_word[20 + r];
+                  end
+                  2'd3: begin
+                    a_source_next = A_STATUS;
+                    b_held_next = (r < 2) ? new_word[28 + r] : 32'd0;
+                  end
+                  default: ;
+                endcase
+              else begin
+                a_source_next = A_STEP;
+                b_held_next = new_word[(r < 2) ? 28 + r : 19];
+              end
+            end
+          end
         end
         ROW:
-          a_beat[r] = row_count;
-        WRITE:
-          if (commit_write) begin
-            a_beat[r] = slot;
-            a_write[r] = slot != 3'd6 || commit_mask[r];
-          end else begin
-            a_beat[r] = plan_beat_a[slot[1:0]][r];
-            b_beat[r] = plan_beat_b[slot[1:0]][r];
-            a_write[r] = plan_write_a[slot[1:0]][r];
-            b_write[r] = plan_write_b[slot[1:0]][r];
-          end
+          a_beat_next = row_count + 3'd1;
         default: ;
       endcase
 
       // reset sweep, two beats a cycle
-      if (init_active) begin
-        a_write[r] = 1'b1;
-        b_write[r] = 1'b1;
-        a_beat[r] = {init_count[1:0], 1'b0};
-        b_beat[r] = {init_count[1:0], 1'b1};
+      if (init_next) begin
+        instrument_next = init_ahead[9:2];
+        a_write_next = 1'b1;
+        b_write_next = 1'b1;
+        a_beat_next = {init_ahead[1:0], 1'b0};
+        b_beat_next = {init_ahead[1:0], 1'b1};
+        a_source_next = A_HELD;
+        a_held_next = (r == 0 && init_ahead[1:0] == 2'd3) ? RESET_STATUS : 32'd0;
+        b_held_next = 32'd0;
       end
     end
-  end
 
-  // write data per RAM and slot
-
-  for (genvar r = 0; r < 4; r++) begin : g_write_data
-    always_comb begin
-      if (init_active)
-        a_wdata[r] = (r == 0 && init_count[1:0] == 2'd3) ? RESET_STATUS : 32'd0;
-      else if (commit_write)
-        a_wdata[r] = (slot == 3'd6) ? new_word[24 + r] : staging_read[r];
-      else if (long_write)
-        case (slot[1:0])
-          2'd2: a_wdata[r] = new_word[16 + r];
-          2'd3: a_wdata[r] = new_word[24 + r];
-          default: a_wdata[r] = 32'd0;
-        endcase
-      else
-        a_wdata[r] = slot[0] ? new_word[20 + r] : new_word[24 + r];
-
-      if (init_active)
-        b_wdata[r] = 32'd0;
-      else if (long_write)
-        case (slot[1:0])
-          2'd2: b_wdata[r] = new_word[20 + r];
-          2'd3: b_wdata[r] = (r < 2) ? new_word[28 + r] : 32'd0;
-          default: b_wdata[r] = 32'd0;
-        endcase
-      else if (slot[0])
-        b_wdata[r] = new_word[(r < 2) ? 28 + r : 19];
-      else if (action == ACT_LEVEL)
-        b_wdata[r] = (2'(r) == price_ram) ? new_price : new_qty;
-      else
-        b_wdata[r] = new_word[16 + r];
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        live <= 1'b0;
+        instrument <= 8'd0;
+        a_write <= 1'b1;
+        b_write <= 1'b1;
+        a_beat <= 3'd0;
+        b_beat <= 3'd1;
+        a_source <= A_HELD;
+        b_first_select <= 1'b0;
+        b_first <= 32'd0;
+        a_held <= 32'd0;
+        b_held <= 32'd0;
+        staging_addr <= 3'd6;
+      end else begin
+        live <= next_live;
+        instrument <= instrument_next;
+        a_write <= a_write_next;
+        b_write <= b_write_next;
+        a_beat <= a_beat_next;
+        b_beat <= b_beat_next;
+        a_source <= a_source_next;
+        b_first_select <= state == CALC;
+        b_first <= b_first_next;
+        a_held <= a_held_next;
+        b_held <= b_held_next;
+        staging_addr <= staging_addr_next;
+      end
     end
+
+    always_comb begin
+      case (a_source)
+        A_STAGING: a_wdata = staging_read[r];
+        A_STATUS: a_wdata = new_word[24 + r];
+        A_STEP: a_wdata = new_word[20 + r];
+        default: a_wdata = a_held;
+      endcase
+      b_wdata = b_first_select ? b_first : b_held;
+    end
+
+    book_tdp_ram #(.WIDTH(32), .DEPTH(2048)) u_ram (
+      .clk,
+      .a_write,
+      .a_addr(live ? {live_instrument, live_beat} : {instrument, a_beat}),
+      .a_wdata,
+      .a_rdata(a_rdata[r]),
+      .b_write,
+      .b_addr(live ? {live_instrument, 3'(r)} : {instrument, b_beat}),
+      .b_wdata,
+      .b_rdata(b_rdata[r])
+    );
   end
 
   // engine
+
+  assign init_next = init_active && !init_ending;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE:
+        if (start_row)
+          state_next = ROW;
+        else if (start_op)
+          state_next = READ;
+      READ: state_next = LATCH;
+      LATCH: state_next = CALC;
+      CALC: state_next = (next_action == ACT_NONE) ? IDLE : WRITE;
+      WRITE:
+        if (slot == last_slot)
+          state_next = IDLE;
+      ROW:
+        if (row_count == 3'd7)
+          state_next = IDLE;
+      default: state_next = IDLE;
+    endcase
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -571,38 +699,25 @@ module book
       slot <= 3'd0;
       row_count <= 3'd0;
       init_active <= 1'b1;
-      init_count <= 10'd0;
+      init_ending <= 1'b0;
+      init_ahead <= 10'd1;
     end else begin
+      state <= state_next;
+      // the sweep counter runs one step ahead for the port registers
       if (init_active) begin
-        init_count <= init_count + 10'd1;
-        if (init_count == 10'd1023)
-          init_active <= 1'b0;
+        init_ahead <= init_ahead + 10'd1;
+        init_ending <= init_ahead == 10'd1023;
+        init_active <= init_next;
       end
 
       case (state)
         IDLE:
-          if (start_row) begin
-            state <= ROW;
+          if (start_row)
             row_count <= 3'd1;
-          end else if (start_op)
-            state <= READ;
-        READ: state <= LATCH;
-        LATCH: state <= CALC;
-        CALC: begin
-          state <= state_t'((next_action == ACT_NONE) ? IDLE : WRITE);
-          slot <= 3'd0;
-        end
-        WRITE: begin
-          slot <= slot + 3'd1;
-          if (slot == last_slot)
-            state <= IDLE;
-        end
-        ROW: begin
-          row_count <= row_count + 3'd1;
-          if (row_count == 3'd7)
-            state <= IDLE;
-        end
-        default: state <= IDLE;
+        CALC: slot <= 3'd0;
+        WRITE: slot <= next_slot;
+        ROW: row_count <= row_count + 3'd1;
+        default: ;
       endcase
     end
   end
@@ -642,12 +757,15 @@ module book
       top_ask_qty <= b_rdata[3];
     end
 
-    // sequence compares ahead of the decision
+    // decision and compares one cycle ahead of the compute
     if (state == LATCH) begin
-      seq_equal <= current.inst_seq == old_expected;
-      seq_ahead <= later(current.inst_seq, old_expected);
+      next_action <= plan_action;
+      count_low <= plan_low;
+      count_gap <= plan_gap;
+      replay_break <= plan_break;
       seq_highest <= later(current.inst_seq, old_highest);
       close_match <= !later(old_highest, rebuild_last);
+      quantity <= sat24(current.qty);
       for (int r = 0; r < 4; r++) begin
         old_trade[16 + r] <= b_rdata[r];
         old_volume[20 + r] <= a_rdata[r];
@@ -670,9 +788,6 @@ module book
       long_write <= next_action == ACT_CLEAR;
       commit_write <= next_action == ACT_COMMIT;
       commit_mask <= eff_known ? 4'b0011 : 4'b0111;
-      price_ram <= next_price_ram;
-      new_price <= current.price;
-      new_qty <= sat24(current.qty);
       mid_update <= next_mid_update;
       mid_valid_old <= old_status[8];
       mid_sum <= next_mid_sum;
@@ -722,21 +837,21 @@ module book
   // restart marks
 
   assign mark_clear = state == WRITE && slot == 3'd0 && !restart_during_op && !session_restart;
+  assign sweep_next = session_restart || (sweep_active && sweep_word != 4'd15);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sweep_active <= 1'b1;
       sweep_word <= 4'd0;
       restart_during_op <= 1'b0;
+      idle <= 1'b0;
     end else begin
-      if (session_restart) begin
-        sweep_active <= 1'b1;
+      sweep_active <= sweep_next;
+      if (session_restart)
         sweep_word <= 4'd0;
-      end else if (sweep_active) begin
+      else if (sweep_active)
         sweep_word <= sweep_word + 4'd1;
-        if (sweep_word == 4'd15)
-          sweep_active <= 1'b0;
-      end
+      idle <= next_live && !sweep_next;
 
       if (start_op)
         restart_during_op <= session_restart;
@@ -790,44 +905,60 @@ module book
 
   // rebuild buffer traffic
 
+  logic [7:0] buffer_count_next;
+  logic [1:0] append_step_next;
+  logic [2:0] fetch_step_next;
+  logic       head_valid_next;
+
+  always_comb begin
+    append_step_next = append_step;
+    if (start_live && diverted && !buffer_full)
+      append_step_next = 2'd1;
+    else if (append_step != 2'd0)
+      append_step_next = append_step + 2'd1;
+
+    fetch_step_next = fetch_step;
+    if (fetch_step == 3'd0 && !head_valid && buffer_count != 8'd0)
+      fetch_step_next = 3'd1;
+    else if (fetched)
+      fetch_step_next = 3'd0;
+    else if (fetch_step != 3'd0)
+      fetch_step_next = fetch_step + 3'd1;
+
+    head_valid_next = head_valid;
+    if (fetched)
+      head_valid_next = 1'b1;
+    else if (start_replay || head_stale)
+      head_valid_next = 1'b0;
+
+    buffer_count_next = open_write ? 8'd0 : buffer_count + 8'(appended) - 8'(fetched);
+  end
+
+  // the pointers step once per word and wrap after the last entry. a rebuild
+  // cannot open while words are in flight, so the reset never meets a transfer.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       buffer_count <= 8'd0;
-      write_base <= 9'd0;
-      read_base <= 9'd0;
+      write_pointer <= 9'd0;
+      read_pointer <= 9'd0;
       append_step <= 2'd0;
       fetch_step <= 3'd0;
       head_valid <= 1'b0;
       head_checked <= 1'b0;
     end else begin
-      if (start_live && diverted && !buffer_full)
-        append_step <= 2'd1;
-      else if (append_step != 2'd0)
-        append_step <= append_step + 2'd1;
+      append_step <= append_step_next;
+      fetch_step <= fetch_step_next;
+      head_valid <= head_valid_next;
+      head_checked <= checked_next;
+      buffer_count <= buffer_count_next;
 
-      if (appended)
-        write_base <= (write_base == 9'(3 * BUFFER_ENTRIES - 3)) ? 9'd0 : write_base + 9'd3;
-
-      if (fetch_step == 3'd0 && !head_valid && buffer_count != 8'd0)
-        fetch_step <= 3'd1;
-      else if (fetched)
-        fetch_step <= 3'd0;
-      else if (fetch_step != 3'd0)
-        fetch_step <= fetch_step + 3'd1;
-
-      if (fetched) begin
-        read_base <= (read_base == 9'(3 * BUFFER_ENTRIES - 3)) ? 9'd0 : read_base + 9'd3;
-        head_valid <= 1'b1;
-      end else if (start_replay || head_stale)
-        head_valid <= 1'b0;
-      head_checked <= head_valid && !start_replay && !head_stale && !base_write;
-
-      buffer_count <= buffer_count + 8'(appended) - 8'(fetched);
-
+      if (buffer_write)
+        write_pointer <= (write_pointer == 9'(3 * BUFFER_ENTRIES - 1)) ? 9'd0 : write_pointer + 9'd1;
+      if (buffer_read)
+        read_pointer <= (read_pointer == 9'(3 * BUFFER_ENTRIES - 1)) ? 9'd0 : read_pointer + 9'd1;
       if (open_write) begin
-        buffer_count <= 8'd0;
-        write_base <= 9'd0;
-        read_base <= 9'd0;
+        write_pointer <= 9'd0;
+        read_pointer <= 9'd0;
       end
     end
   end
@@ -838,7 +969,7 @@ module book
                         msg.kind[1:0], msg.side, msg.level};
     if (fetch_step >= 3'd2 && fetch_step <= 3'd4)
       head_words[2'(fetch_step - 3'd2)] <= buffer_read_data;
-    head_after_base <= later(head.inst_seq, rebuild_base);
+    head_after_base <= after_base_next;
   end
 
   // rebuild control and host registers
@@ -848,6 +979,63 @@ module book
   logic [31:0] count_rebuilds_cleared;
   logic [31:0] count_rebuilds_failed;
   logic [31:0] rebuild_status;
+  logic        calculating;
+  logic        closing;
+
+  // decode of the compute cycle, one cycle ahead for the counter enables
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      calculating <= 1'b0;
+      closing <= 1'b0;
+    end else begin
+      calculating <= state == LATCH;
+      closing <= state == LATCH && op == OP_CLOSE;
+    end
+
+  // rebuild flags from their next values, which also give the close and replay
+  // checks a cycle ahead, so the start decision reads two registers
+  assign committing = calculating && op == OP_COMMIT;
+  assign base_accept = base_write && rebuild_open && !commit_pending && !rebuild_committed
+                       && !rebuild_aborted;
+  assign abort_write = reg_valid && reg_write && reg_addr == 6'h22 && rebuild_open;
+
+  assign open_next = open_write || (rebuild_open && !closing);
+  assign pending_next = base_accept || (commit_pending && !committing);
+  assign committed_next = !open_write && (rebuild_committed || committing);
+  assign aborted_next = !open_write && (rebuild_aborted || abort_write);
+  assign restart_next = !open_write && (rebuild_restart || (session_restart && rebuild_open));
+  assign overflow_next = !open_write && (rebuild_overflow || (start_live && diverted && buffer_full));
+  assign broken_next = !open_write && (rebuild_broken || (calculating && replay_break));
+  assign empty_next = open_write || (appended ? fetched && buffer_count == 8'd0
+                                     : fetched ? buffer_count == 8'd1 : buffer_count == 8'd0);
+  assign checked_next = head_valid && !start_replay && !head_stale && !base_write;
+  assign after_base_next = later(head.inst_seq, rebuild_base);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rebuild_open <= 1'b0;
+      commit_pending <= 1'b0;
+      rebuild_committed <= 1'b0;
+      rebuild_aborted <= 1'b0;
+      rebuild_restart <= 1'b0;
+      rebuild_overflow <= 1'b0;
+      rebuild_broken <= 1'b0;
+      close_ready <= 1'b0;
+      replay_ready <= 1'b0;
+    end else begin
+      rebuild_open <= open_next;
+      commit_pending <= pending_next;
+      rebuild_committed <= committed_next;
+      rebuild_aborted <= aborted_next;
+      rebuild_restart <= restart_next;
+      rebuild_overflow <= overflow_next;
+      rebuild_broken <= broken_next;
+      close_ready <= open_next && (committed_next || aborted_next) && !pending_next
+                     && empty_next && !head_valid_next && fetch_step_next == 3'd0
+                     && append_step_next == 2'd0;
+      replay_ready <= checked_next && committed_next && after_base_next
+                      && !(aborted_next || restart_next || overflow_next || broken_next);
+    end
 
   assign rebuild_status = {rebuild_instrument, buffer_count, 6'd0, rebuild_used, rebuild_restart,
                            rebuild_aborted, rebuild_mismatch, rebuild_cleared, rebuild_closed,
@@ -857,14 +1045,7 @@ module book
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      rebuild_open <= 1'b0;
       rebuild_instrument <= 8'd0;
-      commit_pending <= 1'b0;
-      rebuild_committed <= 1'b0;
-      rebuild_aborted <= 1'b0;
-      rebuild_restart <= 1'b0;
-      rebuild_overflow <= 1'b0;
-      rebuild_broken <= 1'b0;
       rebuild_mismatch <= 1'b0;
       rebuild_closed <= 1'b0;
       rebuild_cleared <= 1'b0;
@@ -881,14 +1062,9 @@ module book
       reg_rerr <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
-      if (session_restart && rebuild_open)
-        rebuild_restart <= 1'b1;
-
       // messages diverted into the buffer
       if (start_live && diverted) begin
-        if (buffer_full)
-          rebuild_overflow <= 1'b1;
-        else begin
+        if (!buffer_full) begin
           rebuild_last_seq <= msg.inst_seq;
           if (!rebuild_used)
             rebuild_first_seq <= msg.inst_seq;
@@ -896,21 +1072,14 @@ module book
         end
       end
 
-      if (state == CALC) begin
+      if (calculating) begin
         if (count_low)
           count_out_of_sequence <= count_out_of_sequence + 32'd1;
         if (count_gap)
           count_gap_marks <= count_gap_marks + 32'd1;
-        if (replay_break)
-          rebuild_broken <= 1'b1;
-        if (op == OP_COMMIT) begin
-          commit_pending <= 1'b0;
-          rebuild_committed <= 1'b1;
-        end
         if (op == OP_REPLAY && next_action != ACT_NONE)
           rebuild_last <= current.inst_seq;
-        if (op == OP_CLOSE) begin
-          rebuild_open <= 1'b0;
+        if (closing) begin
           rebuild_closed <= 1'b1;
           rebuild_cleared <= close_clears;
           rebuild_mismatch <= !close_match;
@@ -935,13 +1104,7 @@ module book
                 if (rebuild_open)
                   reg_rerr <= 1'b1;
                 else begin
-                  rebuild_open <= 1'b1;
                   rebuild_instrument <= reg_wdata[7:0];
-                  rebuild_committed <= 1'b0;
-                  rebuild_aborted <= 1'b0;
-                  rebuild_restart <= 1'b0;
-                  rebuild_overflow <= 1'b0;
-                  rebuild_broken <= 1'b0;
                   rebuild_mismatch <= 1'b0;
                   rebuild_used <= 1'b0;
                 end
@@ -949,15 +1112,11 @@ module book
                 if (!rebuild_open || commit_pending || rebuild_committed || rebuild_aborted)
                   reg_rerr <= 1'b1;
                 else begin
-                  commit_pending <= 1'b1;
                   rebuild_base <= reg_wdata;
                   rebuild_last <= reg_wdata;
                 end
               6'h22:
-                if (!rebuild_open)
-                  reg_rerr <= 1'b1;
-                else
-                  rebuild_aborted <= 1'b1;
+                reg_rerr <= !rebuild_open;
               default: reg_rerr <= 1'b1;
             endcase
         end else begin

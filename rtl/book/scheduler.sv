@@ -34,6 +34,7 @@ module scheduler
   logic         admit;
   logic         conflate;
   logic         enqueue;
+  logic         enqueue_pending;
   logic         park;
   logic         release_held;
   logic         arrival;
@@ -82,20 +83,29 @@ module scheduler
 
   // requests pass two registers before they act: the pending lookup is split into
   // a group select and a bit select, and bits changed meanwhile are corrected. a
-  // request for the instrument admitted in its decision cycle counts as new.
+  // request for the instrument admitted in its decision cycle counts as new. the
+  // compares with last cycle's instruments are made with the request itself.
 
   logic        lookup_valid;
   logic [7:0]  lookup_instrument;
   logic [15:0] lookup_group;
   logic        admitted_last;
-  logic [7:0]  admitted_last_instrument;
+  logic        admitted_match;
   logic        enqueued_last;
-  logic [7:0]  enqueued_last_instrument;
+  logic        enqueued_match;
+  logic        decided_match;
   logic        lookup_replay;
+  logic        lookup_conflate;
   logic        decided_valid;
   logic        decided_conflate;
   logic        decided_replay;
   logic [7:0]  decided_instrument;
+
+  assign lookup_conflate = (lookup_group[lookup_instrument[3:0]]
+                            || (enqueued_last && enqueued_match)
+                            || (enqueue && decided_match))
+                           && !(admitted_last && admitted_match)
+                           && !(admit && head == lookup_instrument);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -116,14 +126,11 @@ module scheduler
     lookup_replay <= req_replay;
     decided_replay <= lookup_replay;
     lookup_group <= pending[16 * req_instrument[7:4] +: 16];
-    admitted_last_instrument <= head;
-    enqueued_last_instrument <= decided_instrument;
+    admitted_match <= head == req_instrument;
+    enqueued_match <= decided_instrument == req_instrument;
+    decided_match <= lookup_instrument == req_instrument;
     decided_instrument <= lookup_instrument;
-    decided_conflate <= (lookup_group[lookup_instrument[3:0]]
-                         || (enqueued_last && enqueued_last_instrument == lookup_instrument)
-                         || (enqueue && decided_instrument == lookup_instrument))
-                        && !(admitted_last && admitted_last_instrument == lookup_instrument)
-                        && !(admit && head == lookup_instrument);
+    decided_conflate <= lookup_conflate;
   end
 
   assign conflate = decided_valid && decided_conflate;
@@ -183,7 +190,7 @@ module scheduler
     end else begin
       if (admit)
         pending[head] <= 1'b0;
-      if (enqueue)
+      if (enqueue_pending)
         pending[decided_instrument] <= 1'b1;
 
       if (arrival && !direct)
@@ -218,6 +225,9 @@ module scheduler
   // the read are forwarded, so the collision result of the RAM is never used.
 
   logic        count_read;
+  logic        count_select;
+  logic        tally_select;
+  logic [7:0]  count_instrument;
   logic [7:0]  count_read_addr;
   logic [15:0] count_read_data;
   logic        read_stage;
@@ -241,8 +251,24 @@ module scheduler
   (* no_rw_check *)
   logic [15:0] conflated [256];
 
-  assign count_read = conflate || host_read_wait;
-  assign count_read_addr = conflate ? decided_instrument : host_addr;
+  // own copies of the conflate decision sit at the count RAM, the counter and
+  // the pending bits
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      count_select <= 1'b0;
+      tally_select <= 1'b0;
+      enqueue_pending <= 1'b0;
+    end else begin
+      count_select <= lookup_valid && lookup_conflate;
+      tally_select <= lookup_valid && lookup_conflate;
+      enqueue_pending <= lookup_valid && !lookup_conflate;
+    end
+
+  (* keep *) always_ff @(posedge clk)
+    count_instrument <= lookup_instrument;
+
+  assign count_read = count_select || host_read_wait;
+  assign count_read_addr = count_select ? count_instrument : host_addr;
   assign count_value = forward_last ? write_last_data
                      : forward_before ? write_before_data
                      : add_raw;
@@ -302,7 +328,7 @@ module scheduler
         eval_count <= eval_count + 32'd1;
       if (req_valid)
         count_requests <= count_requests + 32'd1;
-      if (conflate)
+      if (tally_select)
         count_conflated <= count_conflated + 32'd1;
 
       reg_rvalid <= 1'b0;
