@@ -268,6 +268,13 @@ scenario, and all 19 short scenarios pass.
        use them.
      - tests/test_trigger_match.py, runs/million_vectors.md,
        tb/unit/feature/run_feature_test.py
+   * - D12
+     - The feed decoder's 11-bit frame offset stops at 2,047, and the start of the next
+       frame did not reset a stopped offset. After one frame of 2,048 bytes or more the
+       port rejected every frame until its reset.
+     - serious
+     - The start of a frame now always resets the offset.
+     - tb/unit/mac (a 2,100-byte frame followed by a good one)
    * - A1
      - After a core reset B has lost 1 and shows 2 in its head register while A still
        holds 1 in its FIFO. Setting E from the first head makes E 2, and 1 is skipped

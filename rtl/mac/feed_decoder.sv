@@ -39,7 +39,7 @@ module feed_decoder #(
   always_ff @(posedge clk or posedge rst)
     if (rst)
       offset <= '0;
-    else if (frame_valid && offset != '1)
+    else if (frame_valid && (frame_first || offset != '1))
       offset <= frame_first ? 11'd1 : offset + 1'b1;
 
   logic [10:0] position;
@@ -48,7 +48,7 @@ module feed_decoder #(
   // the offsets that capture header fields are decoded one byte ahead from the offset
   // register, so that frame_valid and frame_first only meet a registered flag
   function automatic logic offset_next_is(input logic [10:0] target);
-    if (frame_valid && offset != '1)
+    if (frame_valid && (frame_first || offset != '1))
       return frame_first ? target == 11'd1 : offset == target - 1'b1;
     return offset == target;
   endfunction

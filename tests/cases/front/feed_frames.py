@@ -141,6 +141,10 @@ def build(rng):
     big = feed_frame(packet([message(rng)[0] for _ in range(45)], 7))
     stream.dropped(with_fcs(big + bytes(1518 - 4 - len(big) + 1)), OVERSIZE)
 
+    # a frame longer than the decoder's 11-bit offset must not stop the next frame
+    stream.dropped(with_fcs(big + bytes(2100 - len(big))), OVERSIZE)
+    stream.good([message(rng)], session=7)
+
     # filtered
     payload = packet([m[0] for m in one()], 7)
     stream.dropped(with_fcs(feed_frame(payload, dst_ip=GROUP_IP + 1,
