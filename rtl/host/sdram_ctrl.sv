@@ -83,14 +83,14 @@ module sdram_ctrl #(
   } state_t;
 
   state_t      state;
-  logic [4:0]  step;
+  logic [4:0]  step, next_step;
   logic [14:0] wait_count;
   logic [9:0]  refresh_count;
   logic        refresh_due;
+  logic        available;
   logic        prefer_read;
   logic [3:0]  command;
   logic [4:0]  slot;
-  logic [3:0]  word;
 
   // A reset after the first initialisation skips the 200 us wait, because the clock
   // and supply have been stable since then.
@@ -98,16 +98,111 @@ module sdram_ctrl #(
   logic powered = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk)
-    if (state == SETUP && step == 5'(SETUP_MODE))
-      powered <= 1'b1;
-
   // arbitration
-  assign write_accept = state == IDLE && !refresh_due && write_request && !(read_request && prefer_read);
-  assign read_accept = state == IDLE && !refresh_due && read_request && !write_accept;
-  assign write_done = state == WRITING && step == 5'(WRITE_LAST);
+  // available is IDLE without a refresh due, kept in a register of its own
+  assign write_accept = available && write_request && !(read_request && prefer_read);
+  assign read_accept = available && read_request && !write_accept;
 
-  assign word = 4'(step - 5'(FIRST_COLUMN));
+  // schedule
+  // Every step-timed action is decided one cycle ahead into the plan registers, so the
+  // command, address and mask registers at the pads load from registers, and only the
+  // arbitration in IDLE reaches them through logic. The first step of every access
+  // and of refresh holds no action, so the plan made in IDLE is always empty.
+  logic [3:0]  plan_command;
+  logic [12:0] plan_address;
+  logic        plan_address_load, plan_mode, plan_start, plan_finish;
+  logic        plan_write, plan_read_valid, capture, shift_next;
+
+  assign next_step = step + 5'd1;
+  assign shift_next = state == WRITING && next_step >= 5'(FIRST_COLUMN) && next_step < 5'(WRITE_LAST);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      plan_command <= INHIBIT;
+      plan_address <= '0;
+      plan_address_load <= 1'b0;
+      plan_mode <= 1'b0;
+      plan_start <= 1'b0;
+      plan_finish <= 1'b0;
+      plan_write <= 1'b0;
+      plan_read_valid <= 1'b0;
+      capture <= 1'b0;
+      write_done <= 1'b0;
+    end else begin
+      plan_command <= NOP;
+      plan_address <= '0;
+      plan_address_load <= 1'b0;
+      plan_mode <= 1'b0;
+      plan_start <= 1'b0;
+      plan_finish <= 1'b0;
+      plan_write <= 1'b0;
+      plan_read_valid <= 1'b0;
+      capture <= 1'b0;
+      write_done <= 1'b0;
+
+      case (state)
+        POWER_UP:
+          if (wait_count == 15'((powered ? RESTART_CYCLES : POWER_UP_CYCLES) - 1)) begin
+            plan_command <= PRECHARGE;
+            plan_address <= 13'h0400;
+            plan_address_load <= 1'b1;
+            plan_start <= 1'b1;
+          end else if (wait_count != 15'(powered ? RESTART_CYCLES : POWER_UP_CYCLES)) begin
+            plan_command <= INHIBIT;
+          end
+
+        SETUP: begin
+          if (next_step == 5'(SETUP_REFRESH_1) || next_step == 5'(SETUP_REFRESH_2))
+            plan_command <= REFRESH;
+          if (next_step == 5'(SETUP_MODE)) begin
+            plan_command <= LOAD_MODE;
+            plan_address <= MODE;
+            plan_address_load <= 1'b1;
+            plan_mode <= 1'b1;
+          end
+          plan_finish <= next_step == 5'(SETUP_END - 1);
+        end
+
+        REFRESHING:
+          plan_finish <= next_step == 5'(T_RFC - 1);
+
+        WRITING: begin
+          if (next_step == 5'(FIRST_COLUMN) || next_step == 5'(SECOND_COLUMN)) begin
+            plan_command <= WRITE;
+            plan_address <= {4'b0000, slot, next_step == 5'(SECOND_COLUMN), 3'b000};
+            plan_address_load <= 1'b1;
+          end
+          if (next_step == 5'(WRITE_PRECHARGE)) begin
+            plan_command <= PRECHARGE;
+            plan_address_load <= 1'b1;
+          end
+          plan_write <= next_step >= 5'(FIRST_COLUMN) && next_step <= 5'(WRITE_LAST);
+          write_done <= next_step == 5'(WRITE_LAST);
+          plan_finish <= next_step == 5'(WRITE_END - 1);
+        end
+
+        READING: begin
+          if (next_step == 5'(FIRST_COLUMN) || next_step == 5'(SECOND_COLUMN)) begin
+            plan_command <= READ;
+            plan_address <= {4'b0000, slot, next_step == 5'(SECOND_COLUMN), 3'b000};
+            plan_address_load <= 1'b1;
+          end
+          if (next_step == 5'(READ_PRECHARGE)) begin
+            plan_command <= PRECHARGE;
+            plan_address_load <= 1'b1;
+          end
+          capture <= next_step >= 5'(CAPTURE_FIRST) && next_step <= 5'(CAPTURE_LAST);
+          plan_read_valid <= next_step == 5'(CAPTURE_LAST);
+          plan_finish <= next_step == 5'(READ_END - 1);
+        end
+
+        default: ;
+      endcase
+    end
+
+  always_ff @(posedge clk)
+    if (plan_mode)
+      powered <= 1'b1;
 
   // sequencer
   always_ff @(posedge clk or posedge rst)
@@ -117,6 +212,7 @@ module sdram_ctrl #(
       wait_count <= '0;
       refresh_count <= '0;
       refresh_due <= 1'b0;
+      available <= 1'b0;
       prefer_read <= 1'b0;
       command <= INHIBIT;
       ba <= '0;
@@ -126,40 +222,38 @@ module sdram_ctrl #(
       read_valid <= 1'b0;
       slot <= '0;
     end else begin
-      command <= NOP;
-      step <= step + 5'd1;
-      write_enable <= 1'b0;
-      read_valid <= 1'b0;
+      command <= plan_command;
+      step <= next_step;
+      write_enable <= plan_write;
+      read_valid <= plan_read_valid;
+      available <= ((available && !write_accept && !read_accept) || plan_finish) && !refresh_due &&
+                   refresh_count != '0;
       if (refresh_count != '0)
         refresh_count <= refresh_count - 10'd1;
       else
         refresh_due <= 1'b1;
 
+      if (plan_address_load)
+        address <= plan_address;
+
+      if (plan_mode) begin
+        ba <= '0;
+        refresh_count <= 10'(REFRESH_INTERVAL);
+        refresh_due <= 1'b0;
+      end
+
+      // the first finish ends setup, and later ones find the mask low already
+      if (plan_finish) begin
+        dqm <= '0;
+        state <= IDLE;
+      end
+
       case (state)
         POWER_UP: begin
-          command <= INHIBIT;
           wait_count <= wait_count + 15'd1;
-          if (wait_count == 15'(powered ? RESTART_CYCLES : POWER_UP_CYCLES)) begin
-            command <= PRECHARGE;
-            address <= 13'h0400;
+          if (plan_start) begin
             state <= SETUP;
             step <= 5'd1;
-          end
-        end
-
-        SETUP: begin
-          if (step == 5'(SETUP_REFRESH_1) || step == 5'(SETUP_REFRESH_2))
-            command <= REFRESH;
-          if (step == 5'(SETUP_MODE)) begin
-            command <= LOAD_MODE;
-            ba <= '0;
-            address <= MODE;
-            refresh_count <= 10'(REFRESH_INTERVAL);
-            refresh_due <= 1'b0;
-          end
-          if (step == 5'(SETUP_END - 1)) begin
-            dqm <= '0;
-            state <= IDLE;
           end
         end
 
@@ -183,39 +277,7 @@ module sdram_ctrl #(
           end
         end
 
-        REFRESHING:
-          if (step == 5'(T_RFC - 1))
-            state <= IDLE;
-
-        WRITING: begin
-          if (step == 5'(FIRST_COLUMN) || step == 5'(SECOND_COLUMN)) begin
-            command <= WRITE;
-            address <= {4'b0000, slot, step == 5'(SECOND_COLUMN), 3'b000};
-          end
-          if (step >= 5'(FIRST_COLUMN) && step <= 5'(WRITE_LAST))
-            write_enable <= 1'b1;
-          if (step == 5'(WRITE_PRECHARGE)) begin
-            command <= PRECHARGE;
-            address <= '0;
-          end
-          if (step == 5'(WRITE_END - 1))
-            state <= IDLE;
-        end
-
-        READING: begin
-          if (step == 5'(FIRST_COLUMN) || step == 5'(SECOND_COLUMN)) begin
-            command <= READ;
-            address <= {4'b0000, slot, step == 5'(SECOND_COLUMN), 3'b000};
-          end
-          if (step == 5'(READ_PRECHARGE)) begin
-            command <= PRECHARGE;
-            address <= '0;
-          end
-          if (step == 5'(CAPTURE_LAST))
-            read_valid <= 1'b1;
-          if (step == 5'(READ_END - 1))
-            state <= IDLE;
-        end
+        SETUP, REFRESHING, WRITING, READING: ;
 
         default:
           state <= POWER_UP;
@@ -226,18 +288,38 @@ module sdram_ctrl #(
   assign {cs_n, ras_n, cas_n, we_n} = command;
 
   // data
-  // The record is copied before the word select, because the FIFO RAM output that
-  // feeds write_record leaves too little of the cycle for a 16-way select.
-  logic [255:0] record_copy;
+  // The record is loaded whole and shifted one word a column cycle, because the FIFO
+  // RAM output that feeds write_record leaves too little of the cycle for a 16-way select.
+  // Every pair of words has its own copy of the shift enable, because the record comes
+  // from eight block RAMs spread over the die.
+  logic [255:0] record_copy, record_shifted;
+
+  assign record_shifted = {16'd0, record_copy[255:16]};
+
+  for (genvar pair = 0; pair < 8; pair++) begin : record_pairs
+    logic        shift;
+    logic [31:0] words;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst)
+        shift <= 1'b0;
+      else
+        shift <= shift_next;
+
+    always_ff @(posedge clk)
+      if (shift)
+        words <= record_shifted[32 * pair +: 32];
+      else
+        words <= write_record[32 * pair +: 32];
+
+    assign record_copy[32 * pair +: 32] = words;
+  end
 
   always_ff @(posedge clk)
-    record_copy <= write_record;
+    write_data <= record_copy[15:0];
 
   always_ff @(posedge clk)
-    write_data <= record_copy[16 * word +: 16];
-
-  always_ff @(posedge clk)
-    if (state == READING && step >= 5'(CAPTURE_FIRST) && step <= 5'(CAPTURE_LAST))
+    if (capture)
       read_record <= {read_data, read_record[255:16]};
 
 endmodule
