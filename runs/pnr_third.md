@@ -3,7 +3,8 @@
 The netlist of commit b900233 was placed with the static placer and routed with router1
 on seeds 2 and 3, with `--timing-allow-fail`, by the command that `make pnr-trial` now
 runs (`TIMING_ALLOW_FAIL=1 flow/pnr.sh SEED`). Seed 2 routed completely: placement took
-552 s and routing 1,401 s. A bitstream was packed from it with `ecppack --compress`
+552 s and routing 1,401 s. Seed 3 was stopped in routing with 92,808 arcs left after
+2,930 s, on a machine loaded with other runs. A bitstream was packed from it with `ecppack --compress`
 (1,617,576 bytes); it has not been loaded on a card.
 
 ## Routed timing, seed 2
