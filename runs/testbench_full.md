@@ -107,3 +107,21 @@ usb_host: byte of the cut frame dropped at 16123194000 ps
 - The load rate with scoring at the full rate.
 - The error for a strobe at a later edge of a usb reset was not seen to fail, because no
   run produced such a strobe.
+
+## Run after the register slices
+
+The full run was repeated on commit 10800f3, after the register slices, the per-unit
+register bus and the timing changes in the book, loader, order builder, MACs and
+SDRAM controller (`make sim-full JOBS=6`, 885 s of simulation wall time).
+
+| figure | dc4d847 | 10800f3 |
+|---|---|---|
+| scenarios passed | 20 of 20 | 20 of 20 |
+| evaluations, orders checked | 25,603, 10,280 | 25,594, 10,275 |
+| covered class, worst with PHY allowances | 2,936 ns | 2,967 ns |
+| idle, worst with PHY allowances | 2,152 ns | 2,183 ns |
+| other instruments during a replay | 2,431 ns | 2,686 ns |
+| rate_cap admissions | 501,341 a second | 501,341 a second |
+
+The covered class gained 31 ns, three core cycles of the five that the slices add,
+because the others overlap waits that were there before.
