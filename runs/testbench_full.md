@@ -123,5 +123,5 @@ SDRAM controller (`make sim-full JOBS=6`, 885 s of simulation wall time).
 | other instruments during a replay | 2,431 ns | 2,686 ns |
 | rate_cap admissions | 501,341 a second | 501,341 a second |
 
-The covered class gained 31 ns, three core cycles of the five that the slices add,
-because the others overlap waits that were there before.
+The specification's latency table adds five core cycles (53 ns) for the slices. The
+measured worst cases grew by 31 ns; where the other cycles went was not traced.
