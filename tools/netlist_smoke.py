@@ -24,9 +24,9 @@ def main():
 
     # same stimulus and limits as a short run of tb/run.py, with a wall-clock limit sized
     # for gate-level speed instead of its 420 s
-    name, count = run.generate(args.scenario, False, args.seed, runs)
-    print(f"generated {name}: {count} messages")
-    name, code, seconds = run.simulate(args.binary, runs, args.scenario, args.timeout_s, 20_000)
+    name, count, limit_us = run.generate(args.scenario, False, args.seed, runs)
+    print(f"generated {name}: {count} messages, limit {limit_us} us")
+    name, code, seconds = run.simulate(args.binary, runs, args.scenario, args.timeout_s, limit_us)
     print(f"simulated {name}: exit {code}, {seconds:.0f} s")
 
     sys.argv = ["check.py", str(runs / args.scenario), "--summary", str(runs / "summary.json")]

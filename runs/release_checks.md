@@ -151,3 +151,21 @@ unit testbenches pass on their synthesized netlists (53,155 model writes and 62,
 book checks). The 14 loops that ABC9 reports are the synchronous-reset counters
 request_hold and hold_count of the reset control, counted through their reset pins,
 not combinational loops. The smoke scenario on the whole netlist has not completed.
+
+## Netlist smoke test passed
+
+The smoke scenario passed on the whole synthesized netlist of commit b900233
+(`flow/netlist_sim.sh`). The Verilator build of the gate netlist took 6,386 s on a
+machine loaded with place-and-route runs, and the simulation 95 s. The first attempt
+of the scenario step crashed in tools/netlist_smoke.py, which still expected two values
+from the generator of tb/run.py after it had gained the scenario's time limit; the
+script now takes the limit and passes it to the simulator.
+
+```
+  burst_frames: covered class worst 2932 ns against 3000 ns: met
+PASS burst_frames
+```
+
+Every score and order of burst_frames matched the reference model on gates, with the
+same latency per class as the RTL of that commit. The netlist of the later timing
+changes has not been simulated at gate level.
