@@ -275,6 +275,14 @@ scenario, and all 19 short scenarios pass.
      - serious
      - The start of a frame now always resets the offset.
      - tb/unit/mac (a 2,100-byte frame followed by a good one)
+   * - D13
+     - A frame cut off right after byte 22 of a message, closely followed by the next
+       frame, leaves the cut message's entry in the feed decoder, which writes it as the
+       first entry of the next frame and commits it with that frame.
+     - serious
+     - Open, listed as a known issue. The decoder must drop a partial entry at the start
+       of every frame.
+     - not yet covered
    * - A1
      - After a core reset B has lost 1 and shows 2 in its head register while A still
        holds 1 in its FIFO. Setting E from the first head makes E 2, and 1 is skipped

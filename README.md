@@ -32,6 +32,8 @@ Longer runs, outside continuous integration:
 | target | what it does |
 |---|---|
 | make pnr | place and route of the whole design on four seeds side by side, timing per clock |
+| make pnr-trial | the same on seeds 2 and 3 with failing timing allowed, to record routed figures |
+| make paths | placement of seed 1 and the slowest paths of every clock (tools/placed_paths.py) |
 | make bitstream | bitstream of the committed seed |
 | make sim-full | every testbench scenario at full length, including the rate run |
 | make million | the million-vector trigger comparison of fixed-point against floating-point scoring |
@@ -63,15 +65,15 @@ Figures name the commit and the run record that made them.
 
 | item | target | figure | commit, record |
 |---|---|---|---|
-| short top-level testbench (CI) | every scenario passes | 19 of 19 scenarios, 1,191 evaluations and 457 orders checked | dc4d847, runs/testbench_short.md |
-| full-length testbench | every scenario passes | 20 of 20 scenarios with 512-tree images, 25,603 evaluations and 10,280 orders checked | dc4d847, runs/testbench_full.md |
-| wire-to-wire latency, covered class | 3 µs | 2,936 ns worst (one evaluation ahead), 2,152 ns idle, with 600 ns of assumed PHY allowances | dc4d847, runs/testbench_full.md |
-| other instruments during a rebuild replay | 3 µs | 2,431 ns worst (6,706 ns before the replay hold) | dc4d847, runs/testbench_full.md |
-| admission rate | 500,000 a second, conflation above | 501,341 a second admitted in rate_cap, 4,480 of 20,000 requests conflated | dc4d847, runs/testbench_full.md |
+| short top-level testbench (CI) | every scenario passes | 19 of 19 scenarios | 10800f3, `make sim` |
+| full-length testbench | every scenario passes | 20 of 20 scenarios with 512-tree images, 25,594 evaluations and 10,275 orders checked | 10800f3, runs/testbench_full.md |
+| wire-to-wire latency, covered class | 3 µs | 2,967 ns worst (one evaluation ahead), 2,183 ns idle, with 600 ns of assumed PHY allowances | 10800f3, runs/testbench_full.md |
+| other instruments during a rebuild replay | 3 µs | 2,686 ns worst | 10800f3, runs/testbench_full.md |
+| admission rate | 500,000 a second, conflation above | 501,341 a second admitted in rate_cap, 4,480 of 20,000 requests conflated | 10800f3, runs/testbench_full.md |
 | fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.946 % (540 misses, all listed) | 8436165, runs/million_vectors.md |
 | Murphi models | no error | A/B messages 2,186,028 states, book pipeline 2,678,193 states, both clean | 744508c, runs/murphi.md |
 | reference model tests | pass | 90 pytest cases pass | 8436165 |
-| unit testbenches | pass | 10 of 10 | 1c74050, tools/run_units.sh |
+| unit testbenches | pass | 11 of 11 | 10800f3, tools/run_units.sh |
 | planted faults | every one caught | 4 of 4 (M1 to M3 by the unit testbenches, M4 by the pin check) | 1c74050, tests/mutants.tsv |
 | line coverage of rtl/ | 90 % | 96.7 % under the short scenarios | 311ac2f, runs/release_checks.md |
 | four-state run after reset (Icarus) | no unknown control output | none in 20 µs on the RTL and on Yosys's flattened RTL | 0768d4e, runs/release_checks.md |
