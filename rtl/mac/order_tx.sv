@@ -59,7 +59,9 @@ module order_tx (
   // shift enables come from registers here rather than from the MAC state. every group of
   // bytes has its own copies of out_valid and the sending flag, each fed back from itself
   // so that Yosys keeps them apart. all bytes are reloaded in every idle cycle, which takes
-  // the load strobe out of the wide enable.
+  // the load strobe out of the wide enable. a group copy is set from its own flag rather
+  // than from the shared load, which equals it, so the queue's valid reaches each copy
+  // through one gate.
   logic load, sending;
   logic [GROUPS-1:0] group_valid, group_sending;
 
@@ -94,7 +96,7 @@ module order_tx (
     end else
       for (int g = 0; g < GROUPS; g++) begin
         group_sending[g] <= out_start || (group_valid[g] && group_sending[g] && !out_last);
-        if (load)
+        if (order_valid && !group_valid[g])
           group_valid[g] <= 1'b1;
         else if (group_valid[g] && group_sending[g] && out_last)
           group_valid[g] <= 1'b0;
