@@ -77,8 +77,9 @@ Figures name the commit and the run record that made them.
 | planted faults | every one caught | 4 of 4 (M1 to M3 by the unit testbenches, M4 by the pin check) | 1c74050, tests/mutants.tsv |
 | line coverage of rtl/ | 90 % | 96.7 % under the short scenarios | 311ac2f, runs/release_checks.md |
 | four-state run after reset (Icarus) | no unknown control output | none in 20 µs on the RTL and on Yosys's flattened RTL | 0768d4e, runs/release_checks.md |
-| synthesis | about 50,000 LUT (estimate) | 39,566 LUT4 with carry cells, 1,731 LUT-RAM cells, 56,975 FF, 166 EBR, 0 MULT18, 2 PLL | cf39f17, runs/pnr_second.md |
-| packed device use | | 51,899 TRELLIS_COMB (62 %), 53,779 FF (64 %), 166 of 208 EBR (79 %) | d399c4c tree, runs/pnr_first.md |
+| synthesis | about 50,000 LUT (estimate) | 40,730 LUT4 with carry cells, 1,715 LUT-RAM cells, 59,788 FF, 167 EBR, 0 MULT18, 2 PLL | 10800f3, runs/pnr_fourth.md |
+| routed device use | | 52,952 TRELLIS_COMB (63 %), 59,788 FF (71 %), 167 of 208 EBR (80 %) | 10800f3, runs/pnr_fourth.md |
+| netlist smoke test | burst_frames passes on gates | passed on the netlist of b900233; later netlists not simulated on gates | b900233, runs/release_checks.md |
 | continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | 20 min 13 s, every stage passed | c3e8cbd |
 | pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the database | tools/check_pins.py |
 | timing closure | every clock, hold too, on the committed seed and one of three others | not met, no route converged: core estimated at 50.3 to 62.3 MHz after placement | cf39f17, runs/pnr_second.md |
@@ -93,8 +94,10 @@ are listed there with their cases.
 | Timing is not closed and no route has converged | Best placement estimates: core 62.25 MHz against 93.75, tx 93.11 against 125, rx 103 to 114 against 125, sdram 74.79 against 100 (runs/pnr_second.md). router2 stalled at about 8,000 overused wires and router1 had not finished. Moving the domain resets to global networks lifted the receive domains by about a quarter but not the core. The die-wide buses between units (feature vector, bin-code load, model writes and their ready paths) were never timed out of context and are the next suspects. No bitstream has been made. One well-founded attempt has been made so far. |
 | Hold is not fully analysed | nextpnr reports hold violations, but it gives ECP5 global networks zero delay, so clock skew and the reset recovery through the global resets are not in its figures. |
 | Interface pad timing is assumed | nextpnr does not report IO register and pad timing. The SDRAM budget uses data sheet figures marked assumed with routed fabric delays (runs/interface_budget.md). The RGMII and USB budgets need a routed design and are not written. The PHY allowances of 400 ns and 200 ns in the latency figures are assumed. |
-| Messages deep in a long frame can miss 3 µs | The feed FIFO is read at 3 core cycles a message, so a message with n messages ahead of it in its frame waits 32n ns. The bound holds for n up to 28 with the scorer idle and 14 with one evaluation ahead (design review V1). |
-| Netlist smoke test not yet passed | The gate-level mismatch was Yosys's DP16KD black box, now modelled, and the loader and book pass their unit testbenches on gates (runs/release_checks.md). The smoke scenario on the whole netlist has not completed. |
+| Messages deep in a long frame can miss 3 µs | The feed FIFO is read at 3 core cycles a message, so a message with n messages ahead of it in its frame waits 32n ns. The bound holds for n up to 26 with the scorer idle and 13 with one evaluation ahead (design review V1). |
+| Stale feed entry after a cut frame | A frame cut off right after byte 22 of a message and followed closely by the next frame leaves an entry that is committed with the next frame (design review D13, not yet fixed or covered). |
+| Journal crossings not retimed | A rewrite of the journal's record and drain crossings met its own timing but made the reset_sdram scenario see a READ before the controller's new initialisation, so it was left out. The drain handshake misses 100 MHz by 0.31 ns on one of two routed seeds (runs/pnr_fourth.md). |
+| Synthesis tool messages | Yosys reports that yosys-abc aborts with an assertion in its &mfs step and continues with the mapping. The netlist of b900233 passed the smoke scenario on gates. `(* keep *)` on a variable did not keep identical registers apart under read_slang, so every copy that must stay apart is written in a process of its own. |
 | LUT and EBR against the estimates | Binning takes about 7,000 LUT against 3,000, the book 18 EBR, the scheduler and order builder 7 EBR against 6. The whole design is about 40,000 LUT4 with carry cells and 166 EBR. Nothing was padded or cut. |
 | Open design review rows | V5 (half-loaded image after a core reset), V7 (journal record lost at a core reset), V9 (two gap waits back to back), V12 (session number wrap) and parts of V3 and V18 are open, each with its case in doc/design_review.rst. R7 and D6 (USB and RGMII budgets) wait for a routed design. |
 | Port C receive | Frames to the card are counted and dropped; the host cannot read them. |
