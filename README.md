@@ -80,7 +80,7 @@ Figures name the commit and the run record that made them.
 | synthesis | about 50,000 LUT (estimate) | 40,730 LUT4 with carry cells, 1,715 LUT-RAM cells, 59,788 FF, 167 EBR, 0 MULT18, 2 PLL | 10800f3, runs/pnr_fourth.md |
 | routed device use | | 52,952 TRELLIS_COMB (63 %), 59,788 FF (71 %), 167 of 208 EBR (80 %) | 10800f3, runs/pnr_fourth.md |
 | netlist smoke test | burst_frames passes on gates | passed on the netlist of b900233; later netlists not simulated on gates | b900233, runs/release_checks.md |
-| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | 20 min 13 s, every stage passed | c3e8cbd |
+| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | 14 min 54 s, every stage passed | f37f11c |
 | pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the database | tools/check_pins.py |
 | timing closure | every clock, hold too, on the committed seed and one of three others | not met, no route converged: core estimated at 50.3 to 62.3 MHz after placement | cf39f17, runs/pnr_second.md |
 
