@@ -82,7 +82,8 @@ Figures name the commit and the run record that made them.
 | netlist smoke test | burst_frames passes on gates | passed on the netlist of b900233; later netlists not simulated on gates | b900233, runs/release_checks.md |
 | continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | 14 min 54 s, every stage passed | f37f11c |
 | pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the database | tools/check_pins.py |
-| timing closure | every clock, hold too, on the committed seed and one of three others | not met, no route converged: core estimated at 50.3 to 62.3 MHz after placement | cf39f17, runs/pnr_second.md |
+| timing closure | every clock, hold too, on the committed seed and one of three others | not met: seed 2 of four meets every clock (core 94.46 MHz, tx 130.50, sdram 114.68, no hold violation reported), seeds 1, 3 and 4 route the core at 73.72, 84.35 and 75.35 MHz | 39ebcbb, runs/pnr_fifth.md |
+| first complete route | one place and route of the whole design | router1 on the static placement, 1,401 s; core 68.22 MHz, bitstream packed | b900233, runs/pnr_third.md |
 
 ## Known issues
 
@@ -91,7 +92,7 @@ are listed there with their cases.
 
 | issue | reason and best figure |
 |---|---|
-| Timing is not closed and no route has converged | Best placement estimates: core 62.25 MHz against 93.75, tx 93.11 against 125, rx 103 to 114 against 125, sdram 74.79 against 100 (runs/pnr_second.md). router2 stalled at about 8,000 overused wires and router1 had not finished. Moving the domain resets to global networks lifted the receive domains by about a quarter but not the core. The die-wide buses between units (feature vector, bin-code load, model writes and their ready paths) were never timed out of context and are the next suspects. No bitstream has been made. One well-founded attempt has been made so far. |
+| Timing closes on one seed of four | On the netlist of 39ebcbb seed 2 meets every clock, while seeds 1, 3 and 4 route the core at 73.72, 84.35 and 75.35 MHz and each also misses a receive, transmit or SDRAM clock (runs/pnr_fifth.md). The arbiter's wait and timeout decision, the register bus's local decode and the journal's drain handshake pass or fail with placement. Two well-founded attempts have been made: domain resets on global networks (runs/pnr_second.md) and registered unit interfaces with retimed unit internals, which took the routed core from 68.22 to 94.46 MHz (runs/pnr_fourth.md, runs/pnr_fifth.md). Next: register the arbiter's decision (a cycle on the main path, with 33 ns of latency margin left), a second stage in the bus's local decode, and the journal crossing rewrite once its reset_sdram failure is understood. |
 | Hold is not fully analysed | nextpnr reports hold violations, but it gives ECP5 global networks zero delay, so clock skew and the reset recovery through the global resets are not in its figures. |
 | Interface pad timing is assumed | nextpnr does not report IO register and pad timing. The SDRAM budget uses data sheet figures marked assumed with routed fabric delays (runs/interface_budget.md). The RGMII and USB budgets need a routed design and are not written. The PHY allowances of 400 ns and 200 ns in the latency figures are assumed. |
 | Messages deep in a long frame can miss 3 µs | The feed FIFO is read at 3 core cycles a message, so a message with n messages ahead of it in its frame waits 32n ns. The bound holds for n up to 26 with the scorer idle and 13 with one evaluation ahead (design review V1). |
