@@ -47,9 +47,10 @@ and routing took 1,227 s to 2,831 s on those seeds. The worst core path of seed 
 the arbiter's wait and timeout decision, whose head flags, decision gates and flag
 enables were placed apart (three wires of 2.5 ns to 3.0 ns in a path of 13.56 ns). On
 seeds 3 and 4 it is the register bus's address into its local write decode (11.86 ns and
-13.27 ns), the path that is also worst on seed 2 with 0.08 ns to spare. The SDRAM misses
-come from the journal's crossings (9.72 ns to 11.96 ns worst), and the receive misses
-from the feed FIFO's commit and write pointers (8.04 ns to 8.77 ns). The design meets
+13.27 ns), the path that is also worst on seed 2 with 0.08 ns to spare. The worst SDRAM
+paths of seeds 3 and 4 are in the journal's crossings (9.72 ns and 11.96 ns), and their
+receive misses in the feed FIFO's commit and write pointers (8.04 ns to 8.77 ns). The
+SDRAM and transmit paths of seed 1 were not read. The design meets
 timing on some placements and not on others, and these paths decide it.
 
 The placement of seed 2 (share of occupied sites per region, darker is fuller):
