@@ -19,7 +19,7 @@ test: lint check-pins pytest unit sim synth pack mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP -Wno-PINCONNECTEMPTY --timescale 1ps/1ps --top-module tenorite_top \
-	  -f rtl/files.f tb/prims/ecp5_prims.sv
+	  -f rtl/files.f tb/prims/ecp5_prims.sv tb/prims/ecp5_bram_sim.sv
 
 check-pins:
 	$(PYTHON) tools/check_pins.py --lpf $(LPF) --top rtl/top/tenorite_top.sv
@@ -58,7 +58,7 @@ synth: build/synth/tenorite.json
 
 build/synth/tenorite.json: FORCE
 	mkdir -p build/synth
-	$(STAGE) synth --in $(RTL) rtl/files.f flow/synth.sh flow/io_cells.v --out $@ -- flow/synth.sh
+	$(STAGE) synth --in $(RTL) rtl/files.f flow/synth.sh flow/io_cells.v flow/ram_cells.v --out $@ -- flow/synth.sh
 	$(PYTHON) tools/utilization.py build/synth/utilization.txt
 
 pack: synth

@@ -249,7 +249,8 @@ its 255-slot split table by an 8-step binary search (3 cycles a step) on one EBR
 port, so a model may use up to 255 split values per numeric feature. A categorical
 feature indexes its table directly and reads a class number. The split tables take
 2 banks x 64 features x 256 slots x 16 bits, which is 32 EBR at 1024 x 16 with two
-features of both banks in each.
+features of both banks in each. The search compares the entry in the EBR's own output
+register.
 
 Each of the 32 lanes owns 16 trees, one node RAM and one leaf bank. Trees are complete
 binary trees in heap order, so a node's children are computed and never stored, and a
@@ -260,13 +261,15 @@ interleaves 8 trees in a pipelined datapath that evaluates one level per iterati
 lane reads two nodes a cycle, one per port of its node RAM (2 banks x 16 trees x 32
 nodes x 36 bits, 2 EBR), which halves the paper's iteration count per tree. As in the
 paper's Section 4.4, a tree must fit in one lane's memory, which the fixed depth of 5
-guarantees.
+guarantees. Node and leaf reads pass the EBR's output register, which keeps the
+array's clock-to-out (4.8 ns against 0.8 ns from the register, speed grade 7) inside the
+block and takes the place of a data register in the slices.
 
 The run-time cross-connect between comparisons and trees is a copy of the 64 bin codes
 in every lane port, held in eight 16 x 9 LUT RAMs (one per group of eight features, in
 two halves so that the next evaluation loads while the current one walks). The codes
-are loaded eight a cycle over a 72-bit bus that is registered twice on its way across
-the die, and a walk starts 6 cycles after its load starts. A node's feature field reads
+are loaded eight a cycle over a 72-bit bus that is registered once more in each group
+of four lanes and written from there, and a walk starts 6 cycles after its load starts. A node's feature field reads
 the group RAM and then selects one of the eight groups. This replaces a 64-way
 multiplexer of 9-bit codes per port, which takes 486 LUT4 per port when synthesized
 without wide multiplexers.

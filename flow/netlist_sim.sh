@@ -46,8 +46,8 @@ python3 tools/netlist_shell.py --json $out/gates.json --out $out/tenorite_shell.
 
 # the yosys cell models come in as a library, so the behavioural pll and io models of
 # tb/prims/ecp5_prims.sv take precedence. the library leaves DP16KD as an empty black box,
-# so tb/prims/ecp5_bram_sim.sv supplies it; without it every block ram reads zero.
-# MULT18X18D is a black box too and comes from tb/prims/ecp5_mult_sim.sv.
+# so tb/prims/ecp5_bram_sim.sv, which tb/Makefile always adds, supplies it. MULT18X18D is
+# a black box too and comes from tb/prims/ecp5_mult_sim.sv.
 library=$(yosys-config --datdir)/ecp5
 cat > $out/netlist.f <<EOF
 -DTB_SCORE_SCOPE=dut
@@ -55,7 +55,6 @@ cat > $out/netlist.f <<EOF
 -Wno-SPECIFYIGN
 -I$library
 -v $library/cells_sim.v
-$PWD/tb/prims/ecp5_bram_sim.sv
 $PWD/tb/prims/ecp5_mult_sim.sv
 $PWD/rtl/common/tenorite_pkg.sv
 $out/tenorite_shell.sv

@@ -9,7 +9,7 @@ out=build/scorer/ooc$lanes
 mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "
-read_slang -G LANES=$lanes rtl/common/tenorite_pkg.sv rtl/score/score_ram.sv rtl/score/binning.sv rtl/score/node_lane.sv rtl/score/leaf_adder.sv rtl/score/scorer.sv --top scorer
+read_slang -v flow/ram_cells.v --blackboxed-module DP16KD -G LANES=$lanes rtl/common/tenorite_pkg.sv rtl/score/score_ram.sv rtl/score/binning.sv rtl/score/node_lane.sv rtl/score/leaf_adder.sv rtl/score/scorer.sv --top scorer
 synth_ecp5 -nowidelut -top scorer -json $out/scorer.json
 tee -q -o $out/utilization.txt stat
 "

@@ -6,7 +6,7 @@ primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 mkdir -p build/synth
 
 yosys -q -l build/synth/yosys.log -p "
-read_slang -v $primitives -v flow/io_cells.v --blackboxed-module BB -f rtl/files.f --top tenorite_top
+read_slang -v $primitives -v flow/io_cells.v -v flow/ram_cells.v --blackboxed-module BB --blackboxed-module DP16KD -f rtl/files.f --top tenorite_top
 hierarchy -check -top tenorite_top
 synth_ecp5 -nowidelut -top tenorite_top -json build/synth/tenorite.json
 tee -q -o build/synth/utilization.txt stat

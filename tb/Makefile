@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/tb
 RTL_LIST ?= $(ROOT)/rtl/files.f
 JOBS ?= 15
 
-TB_SOURCES := $(ROOT)/tb/prims/ecp5_prims.sv $(addprefix $(ROOT)/tb/,tb_config.sv drift_clock.sv \
+TB_SOURCES := $(ROOT)/tb/prims/ecp5_prims.sv $(ROOT)/tb/prims/ecp5_bram_sim.sv $(addprefix $(ROOT)/tb/,tb_config.sv drift_clock.sv \
 	rgmii_source.sv rgmii_sink.sv usb_host.sv sdram_model.sv tenorite_tb.sv)
 RTL_SOURCES := $(shell test -f $(RTL_LIST) && sed -e 's/\#.*//' $(RTL_LIST) | grep -v '^\s*-' | sed -e 's|^\s*||' -e 's|^\([^/]\)|$(ROOT)/\1|')
 BINARY := $(BUILD)/obj/Vtenorite_tb

@@ -150,7 +150,7 @@ module binning (
       else if (split_write) local_write_valid <= 1'b1;
       else if (!local_reload) local_write_valid <= 1'b0;
 
-    score_ram #(.WIDTH(16), .ADDR(10)) split_table (
+    score_ram #(.WIDTH(16)) split_table (
       .clk,
       .a_write,
       .a_addr,
@@ -180,7 +180,8 @@ module binning (
                                  : in_values[16*F +: 16] == 16'h8000;
         end
 
-      always_ff @(posedge clk) entry <= j ? b_rdata : a_rdata;
+      // the table's output register holds the entry
+      assign entry = j ? b_rdata : a_rdata;
 
       assign le = $signed(entry) <= $signed(value);
 

@@ -7,14 +7,13 @@ module node_lane (
   input  logic         start_buffer,
 
   input  logic         load_write,
-  input  logic         load_buffer,
-  input  logic [2:0]   load_index,
+  input  logic [3:0]   load_addr_before,
   input  logic [71:0]  load_data,
 
   input  logic         node_write,
   input  logic         leaf_write,
   input  logic [9:0]   write_addr,
-  input  logic [35:0]  write_data,
+  input  logic [35:0]  write_data_late,
 
   output logic [21:0]  sum,
   output logic         sum_valid
@@ -37,14 +36,10 @@ module node_lane (
   logic        issue_bank;
   logic        issue_buffer;
 
-  logic  [1:0]       set_write;
   logic  [1:0][3:0]  set_addr;
-  logic  [1:0][3:0]  set_addr_before;
-  logic  [71:0]      set_data;
 
   logic        node_we;
   logic        leaf_we;
-  logic [35:0] wdata;
 
   tag_t  [1:0]       issue;
   logic  [1:0]       issue_valid;
@@ -55,7 +50,7 @@ module node_lane (
 
   // node word fields as they move down the ring
   logic  [1:0][35:0]     word0, word1;
-  logic  [1:0][7:0][3:0] low_select;
+  logic  [1:0][1:0][3:0] low_select;
   logic  [1:0][7:0][8:0] candidate;
   logic  [1:0][2:0][2:0] high_select;
   logic  [1:0]       categorical2, categorical3, categorical4;
@@ -104,23 +99,16 @@ module node_lane (
   assign issue_bank = start ? start_bank : root_bank;
   assign issue_buffer = start ? start_buffer : root_buffer;
 
-  // bin codes of the next walk, eight features a cycle into the idle half of the set RAMs
+  // bin codes of the next walk, eight features a cycle into the idle half of the set RAMs,
+  // straight from the group registers. the write address comes one below and is
+  // incremented on its way to the RAMs, so that it passes a LUT and changes after their
+  // hold time even with the clock skew that the router does not see (a register next to
+  // the RAM missed by 5 ps)
   for (genvar p = 0; p < 2; p++) begin : load
-    (* keep *) always_ff @(posedge clk or posedge rst)
-      if (rst) set_write[p] <= 1'b0;
-      else set_write[p] <= load_write;
-
-    // the write address is held one below and incremented on its way to the RAMs, so
-    // that it passes a LUT and changes after their hold time even with the clock skew
-    // that the router does not see (a register next to the RAM missed by 5 ps)
-    (* keep *) always_ff @(posedge clk) set_addr_before[p] <= {load_buffer, load_index} - 4'd1;
-
-    assign set_addr[p] = set_addr_before[p] + 4'd1;
+    assign set_addr[p] = load_addr_before + 4'd1;
   end
 
-  (* keep *) always_ff @(posedge clk) set_data <= load_data;
-
-  // loader writes
+  // loader writes, with the data of the group's late copy
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       node_we <= 1'b0;
@@ -129,9 +117,6 @@ module node_lane (
       node_we <= node_write;
       leaf_we <= leaf_write;
     end
-
-  always_ff @(posedge clk)
-    if (node_write || leaf_write) wdata <= write_data;
 
   for (genvar p = 0; p < 2; p++) begin : port
 
@@ -178,15 +163,14 @@ module node_lane (
         node_addr[p] <= {issue[p].bank, issue[p].tree, issue[p].node};
     end
 
-    // the RAM output is slow, so it goes into one register next to the RAM first
-    always_ff @(posedge clk) begin
-      word0[p] <= node_rdata[p];
-      word1[p] <= word0[p];
-    end
+    // the first data register is the RAM's own output register
+    assign word0[p] = node_rdata[p];
 
-    // read address copy per set RAM
-    for (genvar g = 0; g < 8; g++) begin : low
-      (* keep *) always_ff @(posedge clk) low_select[p][g] <= {p0[p].buffer, word0[p][30:28]};
+    always_ff @(posedge clk) word1[p] <= word0[p];
+
+    // read address copy per four set RAMs
+    for (genvar c = 0; c < 2; c++) begin : low
+      (* keep *) always_ff @(posedge clk) low_select[p][c] <= {p0[p].buffer, word0[p][30:28]};
     end
 
     // feature select, first level: one 16 x 9 RAM per group of eight features and buffer
@@ -194,9 +178,9 @@ module node_lane (
       logic [8:0] set_ram [16];
 
       always_ff @(posedge clk)
-        if (set_write[p]) set_ram[set_addr[p]] <= set_data[9*g +: 9];
+        if (load_write) set_ram[set_addr[p]] <= load_data[9*g +: 9];
 
-      always_ff @(posedge clk) candidate[p][g] <= set_ram[low_select[p][g]];
+      always_ff @(posedge clk) candidate[p][g] <= set_ram[low_select[p][g / 4]];
     end
 
     for (genvar c = 0; c < 3; c++) begin : high
@@ -249,24 +233,24 @@ module node_lane (
         leaf_addr[p] <= {p5[p].bank, p5[p].tree, p5[p].node};
     end
 
-    always_ff @(posedge clk) leaf2[p] <= leaf_rdata[p];
+    assign leaf2[p] = leaf_rdata[p];
   end
 
-  score_ram #(.WIDTH(36), .ADDR(10)) node_ram (
+  score_ram #(.WIDTH(36)) node_ram (
     .clk,
     .a_write(node_we),
     .a_addr(node_addr[0]),
-    .a_wdata(wdata),
+    .a_wdata(write_data_late),
     .a_rdata(node_rdata[0]),
     .b_addr(node_addr[1]),
     .b_rdata(node_rdata[1])
   );
 
-  score_ram #(.WIDTH(18), .ADDR(10)) leaf_ram (
+  score_ram #(.WIDTH(18)) leaf_ram (
     .clk,
     .a_write(leaf_we),
     .a_addr(leaf_addr[0]),
-    .a_wdata(wdata[17:0]),
+    .a_wdata(write_data_late[17:0]),
     .a_rdata(leaf_rdata[0]),
     .b_addr(leaf_addr[1]),
     .b_rdata(leaf_rdata[1])

@@ -237,12 +237,12 @@ module scorer
     localparam int COUNT = LANES - FIRST < GROUP ? LANES - FIRST : GROUP;
 
     logic               start, start_bank, start_buffer;
-    logic               load_write, load_buffer;
-    logic [2:0]         load_index_copy;
+    logic               load_write;
+    logic [3:0]         load_addr_before;
     logic [71:0]        load_data;
     logic [COUNT-1:0]   node_write, leaf_write;
     logic [9:0]         write_addr;
-    logic [35:0]        write_data;
+    logic [35:0]        write_data, write_data_late;
 
     // the group registers are identical, so keep stops synthesis from merging them
     // back into one register that drives every lane
@@ -264,11 +264,11 @@ module scorer
     (* keep *) always_ff @(posedge clk) begin
       start_bank <= walk_bank;
       start_buffer <= buffer;
-      load_buffer <= buffer;
-      load_index_copy <= load_index;
+      load_addr_before <= {buffer, load_index} - 4'd1;
       load_data <= rows[0];
       write_addr <= wl_addr;
       write_data <= wl_data;
+      write_data_late <= write_data;
     end
 
     for (genvar i = 0; i < COUNT; i++) begin : lane
@@ -279,13 +279,12 @@ module scorer
         .start_bank,
         .start_buffer,
         .load_write,
-        .load_buffer,
-        .load_index(load_index_copy),
+        .load_addr_before,
         .load_data,
         .node_write(node_write[i]),
         .leaf_write(leaf_write[i]),
         .write_addr,
-        .write_data,
+        .write_data_late,
         .sum(lane_sums[22*(FIRST+i) +: 22]),
         .sum_valid(lane_valid[FIRST+i])
       );

@@ -2,8 +2,9 @@
 // verilator lint_off UNUSEDSIGNAL
 // verilator lint_off UNUSEDPARAM
 // verilator lint_off MULTIDRIVEN
-// block ram model for gate-level runs. the yosys cell library declares DP16KD as an empty
-// black box, so without this model every block ram of a netlist reads zero.
+// verilator lint_off WIDTHEXPAND
+// block ram model for the rtl and gate-level runs. the yosys cell library declares DP16KD
+// as an empty black box, so without this model every block ram of a netlist reads zero.
 `timescale 1ps/1ps
 
 module DP16KD #(
@@ -51,13 +52,18 @@ module DP16KD #(
   output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
+  function automatic bit width_modelled(input int width);
+    return width == 1 || width == 2 || width == 4 || width == 9 || width == 18 || width == 36;
+  endfunction
+
   // supported modes
   initial begin
-    if (!(DATA_WIDTH_A inside {1, 2, 4, 9, 18, 36}) || !(DATA_WIDTH_B inside {1, 2, 4, 9, 18, 36})
+    if (!width_modelled(DATA_WIDTH_A) || !width_modelled(DATA_WIDTH_B)
         || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36))
       $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "DP16KD %m: output registers are not modelled");
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")
+        || (DATA_WIDTH_B == 36 && REGMODE_A != REGMODE_B))
+      $fatal(1, "DP16KD %m: output register modes %s and %s are not modelled", REGMODE_A, REGMODE_B);
     if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD %m: chip select decode is not modelled");
   end
@@ -70,20 +76,83 @@ module DP16KD #(
   // 2,048 units of 9 bits, an 18-bit word w in units 2w and 2w+1
   logic [8:0] memory [2048];
 
-  localparam logic [319:0] INITVAL [64] = '{
-    INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06, INITVAL_07,
-    INITVAL_08, INITVAL_09, INITVAL_0A, INITVAL_0B, INITVAL_0C, INITVAL_0D, INITVAL_0E, INITVAL_0F,
-    INITVAL_10, INITVAL_11, INITVAL_12, INITVAL_13, INITVAL_14, INITVAL_15, INITVAL_16, INITVAL_17,
-    INITVAL_18, INITVAL_19, INITVAL_1A, INITVAL_1B, INITVAL_1C, INITVAL_1D, INITVAL_1E, INITVAL_1F,
-    INITVAL_20, INITVAL_21, INITVAL_22, INITVAL_23, INITVAL_24, INITVAL_25, INITVAL_26, INITVAL_27,
-    INITVAL_28, INITVAL_29, INITVAL_2A, INITVAL_2B, INITVAL_2C, INITVAL_2D, INITVAL_2E, INITVAL_2F,
-    INITVAL_30, INITVAL_31, INITVAL_32, INITVAL_33, INITVAL_34, INITVAL_35, INITVAL_36, INITVAL_37,
-    INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B, INITVAL_3C, INITVAL_3D, INITVAL_3E, INITVAL_3F
-  };
+  // a function in place of an unpacked parameter array, which icarus does not take
+  function automatic logic [319:0] initval(input int row);
+    case (row)
+      0: return INITVAL_00;
+      1: return INITVAL_01;
+      2: return INITVAL_02;
+      3: return INITVAL_03;
+      4: return INITVAL_04;
+      5: return INITVAL_05;
+      6: return INITVAL_06;
+      7: return INITVAL_07;
+      8: return INITVAL_08;
+      9: return INITVAL_09;
+      10: return INITVAL_0A;
+      11: return INITVAL_0B;
+      12: return INITVAL_0C;
+      13: return INITVAL_0D;
+      14: return INITVAL_0E;
+      15: return INITVAL_0F;
+      16: return INITVAL_10;
+      17: return INITVAL_11;
+      18: return INITVAL_12;
+      19: return INITVAL_13;
+      20: return INITVAL_14;
+      21: return INITVAL_15;
+      22: return INITVAL_16;
+      23: return INITVAL_17;
+      24: return INITVAL_18;
+      25: return INITVAL_19;
+      26: return INITVAL_1A;
+      27: return INITVAL_1B;
+      28: return INITVAL_1C;
+      29: return INITVAL_1D;
+      30: return INITVAL_1E;
+      31: return INITVAL_1F;
+      32: return INITVAL_20;
+      33: return INITVAL_21;
+      34: return INITVAL_22;
+      35: return INITVAL_23;
+      36: return INITVAL_24;
+      37: return INITVAL_25;
+      38: return INITVAL_26;
+      39: return INITVAL_27;
+      40: return INITVAL_28;
+      41: return INITVAL_29;
+      42: return INITVAL_2A;
+      43: return INITVAL_2B;
+      44: return INITVAL_2C;
+      45: return INITVAL_2D;
+      46: return INITVAL_2E;
+      47: return INITVAL_2F;
+      48: return INITVAL_30;
+      49: return INITVAL_31;
+      50: return INITVAL_32;
+      51: return INITVAL_33;
+      52: return INITVAL_34;
+      53: return INITVAL_35;
+      54: return INITVAL_36;
+      55: return INITVAL_37;
+      56: return INITVAL_38;
+      57: return INITVAL_39;
+      58: return INITVAL_3A;
+      59: return INITVAL_3B;
+      60: return INITVAL_3C;
+      61: return INITVAL_3D;
+      62: return INITVAL_3E;
+      63: return INITVAL_3F;
+      default: return '0;
+    endcase
+  endfunction
 
   initial
-    for (int w = 0; w < 1024; w++)
-      {memory[2*w+1], memory[2*w]} = INITVAL[w / 16][20 * (w % 16) +: 18];
+    for (int w = 0; w < 1024; w++) begin
+      logic [319:0] row;
+      row = initval(w / 16);
+      {memory[2*w+1], memory[2*w]} = row[20 * (w % 16) +: 18];
+    end
 
   function automatic logic [10:0] unit_index(input int width, input logic [13:0] ad, input int lane);
     case (width)
@@ -99,6 +168,12 @@ module DP16KD #(
       18: return {2'b00, ad[1:0]};
       default: return ad[3:0];
     endcase
+  endfunction
+
+  function automatic logic lane_enabled(input int width, input logic [13:0] ad, input int lane);
+    logic [3:0] enables;
+    enables = lanes(width, ad);
+    return enables[lane];
   endfunction
 
   // the x1, x2 and x4 modes address the eight data bits of each unit, without its
@@ -156,7 +231,7 @@ module DP16KD #(
         merged = write_a & 36'((1 << DATA_WIDTH_A) - 1);
       end else if (WEA)
         for (int lane = 0; lane < DATA_WIDTH_A / 9; lane++)
-          if (lanes(DATA_WIDTH_A, ada)[lane]) begin
+          if (lane_enabled(DATA_WIDTH_A, ada, lane)) begin
             memory[unit_index(DATA_WIDTH_A, ada, lane)] <= write_a[9*lane +: 9];
             merged[9*lane +: 9] = write_a[9*lane +: 9];
           end
@@ -180,7 +255,7 @@ module DP16KD #(
         merged = write_b & 36'((1 << DATA_WIDTH_B) - 1);
       end else if (WEB && DATA_WIDTH_B != 36)
         for (int lane = 0; lane < DATA_WIDTH_B / 9; lane++)
-          if (lanes(DATA_WIDTH_B, adb)[lane]) begin
+          if (lane_enabled(DATA_WIDTH_B, adb, lane)) begin
             memory[unit_index(DATA_WIDTH_B, adb, lane)] <= write_b[9*lane +: 9];
             merged[9*lane +: 9] = write_b[9*lane +: 9];
           end
@@ -192,7 +267,30 @@ module DP16KD #(
         out_b <= merged;
     end
 
+  // output registers, enabled by OCE and cleared by the port's reset
+  logic [35:0] held_a;
+  logic [35:0] held_b;
+
+  always @(posedge clock_a or posedge clear_a)
+    if (clear_a)
+      held_a <= '0;
+    else if (RSTA)
+      held_a <= '0;
+    else if (OCEA)
+      held_a <= out_a;
+
+  always @(posedge clock_b or posedge clear_b)
+    if (clear_b)
+      held_b <= '0;
+    else if (RSTB)
+      held_b <= '0;
+    else if (OCEB)
+      held_b <= out_b;
+
+  wire [35:0] read_a = REGMODE_A == "OUTREG" ? held_a : out_a;
+  wire [35:0] read_b = REGMODE_B == "OUTREG" ? held_b : out_b;
+
   // the x36 read leaves on both output buses
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0, DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? out_b : {out_b[17:0], out_a[17:0]};
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0, DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? read_b : {read_b[17:0], read_a[17:0]};
 
 endmodule

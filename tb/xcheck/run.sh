@@ -24,7 +24,7 @@ simulate() {
 }
 
 # rtl as written
-if iverilog -g2012 -o $out/rtl.vvp -s xcheck_tb $sources tb/prims/ecp5_prims.sv tb/xcheck/xcheck_tb.sv \
+if iverilog -g2012 -o $out/rtl.vvp -s xcheck_tb $sources tb/prims/ecp5_prims.sv tb/prims/ecp5_bram_sim.sv tb/xcheck/xcheck_tb.sv \
     > $out/rtl_compile.log 2>&1; then
   simulate rtl "$@"
 else
@@ -37,7 +37,7 @@ fi
 # bwmuxmap and the GSR unset are needed because icarus has no $bwmux model and the behavioural
 # primitives take no GSR parameter.
 yosys -q -l $out/elaborate.log -p "
-read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -v flow/io_cells.v --blackboxed-module BB -f rtl/files.f --top tenorite_top
+read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -v flow/io_cells.v -v flow/ram_cells.v --blackboxed-module BB --blackboxed-module DP16KD -f rtl/files.f --top tenorite_top
 hierarchy -check -top tenorite_top
 proc
 bwmuxmap
@@ -46,7 +46,7 @@ setparam -unset GSR t:ODDRX1F t:IDDRX1F
 write_verilog -noattr $out/tenorite_elaborated.v
 " || { echo "xcheck elaborated: FAIL, yosys could not elaborate the rtl"; exit 1; }
 
-if iverilog -g2012 -o $out/elaborated.vvp -s xcheck_tb $out/tenorite_elaborated.v tb/prims/ecp5_prims.sv \
+if iverilog -g2012 -o $out/elaborated.vvp -s xcheck_tb $out/tenorite_elaborated.v tb/prims/ecp5_prims.sv tb/prims/ecp5_bram_sim.sv \
     tb/xcheck/xcheck_tb.sv > $out/elaborated_compile.log 2>&1; then
   simulate elaborated "$@"
 else

@@ -31,7 +31,7 @@ SOURCES = [
     "rtl/score/leaf_adder.sv", "rtl/score/scorer.sv",
     "rtl/feature/feature_engine.sv",
     "rtl/core/model_loader.sv", "rtl/core/regbus.sv", "rtl/core/tenorite_core.sv",
-    "tb/unit/core/core_tb.sv",
+    "tb/prims/ecp5_bram_sim.sv", "tb/unit/core/core_tb.sv",
 ]
 
 CONTROL, STATUS, IMAGE_CRC, SWAP = 0x1, 0x2, 0x4, 0x5

@@ -12,7 +12,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 0 -O2 -Wno-fatal -Wno-lint -W
   rtl/common/tenorite_pkg.sv \
   "$src/score_ram.sv" "$src/binning.sv" "$src/node_lane.sv" \
   "$src/leaf_adder.sv" "$src/scorer.sv" \
-  tb/unit/scorer/scorer_tb.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+  tb/prims/ecp5_bram_sim.sv tb/unit/scorer/scorer_tb.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
 # the reference model image needs all 32 lanes
 image=()
