@@ -74,7 +74,7 @@ pack: synth
 pnr: synth
 	mkdir -p build/pnr
 	for seed in $(SEEDS); do \
-	  ( if $(STAGE) pnr-seed$$seed --in build/synth/tenorite.json $(LPF) flow/pnr.sh flow/dump_routed.py \
+	  ( if $(STAGE) pnr-seed$$seed --in build/synth/tenorite.json $(LPF) flow/pnr.sh flow/floorplan.py flow/dump_routed.py \
 	      --out $(foreach file,$(ROUTED_FILES),build/pnr/seed$$seed/$(file)) -- flow/pnr.sh $$seed; \
 	    then echo "pnr seed $$seed: nextpnr finished"; else echo "pnr seed $$seed: nextpnr failed"; fi ) & \
 	done; \
@@ -92,7 +92,7 @@ TRIAL_SEEDS ?= 2 3
 pnr-trial: synth
 	mkdir -p build/pnr-trial
 	for seed in $(TRIAL_SEEDS); do \
-	  $(STAGE) pnr-trial-seed$$seed --in build/synth/tenorite.json $(LPF) flow/pnr.sh flow/dump_routed.py \
+	  $(STAGE) pnr-trial-seed$$seed --in build/synth/tenorite.json $(LPF) flow/pnr.sh flow/floorplan.py flow/dump_routed.py \
 	    --out $(foreach file,$(ROUTED_FILES),build/pnr-trial/seed$$seed/$(file)) -- \
 	    env TIMING_ALLOW_FAIL=1 PNR_OUT=build/pnr-trial flow/pnr.sh $$seed & \
 	done; \

@@ -249,8 +249,8 @@ its 255-slot split table by an 8-step binary search (3 cycles a step) on one EBR
 port, so a model may use up to 255 split values per numeric feature. A categorical
 feature indexes its table directly and reads a class number. The split tables take
 2 banks x 64 features x 256 slots x 16 bits, which is 32 EBR at 1024 x 16 with two
-features of both banks in each. The search compares the entry in the EBR's own output
-register.
+features of both banks in each. The entry read for a comparison is registered in the
+slices next to the compare logic.
 
 Each of the 32 lanes owns 16 trees, one node RAM and one leaf bank. Trees are complete
 binary trees in heap order, so a node's children are computed and never stored, and a

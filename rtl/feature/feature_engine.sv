@@ -220,14 +220,26 @@ module feature_engine
   logic       admit;
   logic       beat;
   logic       start;
+  logic       start_on_beat, start_on_idle;
 
   assign adm_ready = admissible(control.rows_open, control.waiting, control.open_started,
                                 control.step, control.computing);
   assign admit = adm_valid && adm_ready;
   assign beat = row_valid && control.rows_open != 2'd0;
-  assign start = (beat && row_beat == 3'd0 || control.waiting) && !control.computing
-                 && !control.out_full;
-  assign control_next = advance(control, admit, row_valid, row_beat, feat_ready);
+
+  // row_valid comes from the book's last register and reaches every sequence copy, so
+  // the next state is formed for both of its values and row_valid only selects. keep
+  // holds the two results apart, which leaves one LUT between row_valid and a register.
+  (* keep *) sequence_t control_on_beat, control_on_idle;
+
+  assign control_on_beat = advance(control, admit, 1'b1, row_beat, feat_ready);
+  assign control_on_idle = advance(control, admit, 1'b0, row_beat, feat_ready);
+  assign control_next = row_valid ? control_on_beat : control_on_idle;
+
+  (* keep *) assign start_on_beat = (control.rows_open != 2'd0 && row_beat == 3'd0 || control.waiting)
+                                    && !control.computing && !control.out_full;
+  (* keep *) assign start_on_idle = control.waiting && !control.computing && !control.out_full;
+  assign start = row_valid ? start_on_beat : start_on_idle;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -258,11 +270,20 @@ module feature_engine
     sequence_t   copy;
     sequence_t   copy_next;
     logic [13:2] copy_at;
+    logic        copy_admit;
+    (* keep *) sequence_t copy_on_beat, copy_on_idle;
+    (* keep *) logic [13:2] at_on_beat, at_on_idle;
 
-    assign copy_next = advance(copy, adm_valid && admissible(copy.rows_open, copy.waiting,
-                                                              copy.open_started, copy.step,
-                                                              copy.computing),
-                               row_valid, row_beat, feat_ready);
+    assign copy_admit = adm_valid && admissible(copy.rows_open, copy.waiting, copy.open_started,
+                                                copy.step, copy.computing);
+    assign copy_on_beat = advance(copy, copy_admit, 1'b1, row_beat, feat_ready);
+    assign copy_on_idle = advance(copy, copy_admit, 1'b0, row_beat, feat_ready);
+    assign copy_next = row_valid ? copy_on_beat : copy_on_idle;
+
+    for (genvar s = 2; s <= 13; s++) begin : step_decode
+      assign at_on_beat[s] = copy_on_beat.step == 4'(s);
+      assign at_on_idle[s] = copy_on_idle.step == 4'(s);
+    end
 
     (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst) begin
@@ -270,8 +291,7 @@ module feature_engine
         copy_at <= '0;
       end else begin
         copy <= copy_next;
-        for (int s = 2; s <= 13; s++)
-          copy_at[s] <= copy_next.step == 4'(s);
+        copy_at <= row_valid ? at_on_beat : at_on_idle;
       end
 
     assign group_at[g] = copy_at;

@@ -150,7 +150,7 @@ module binning (
       else if (split_write) local_write_valid <= 1'b1;
       else if (!local_reload) local_write_valid <= 1'b0;
 
-    score_ram #(.WIDTH(16)) split_table (
+    score_ram #(.WIDTH(16), .REGMODE("NOREG")) split_table (
       .clk,
       .a_write,
       .a_addr,
@@ -180,8 +180,10 @@ module binning (
                                  : in_values[16*F +: 16] == 16'h8000;
         end
 
-      // the table's output register holds the entry
-      assign entry = j ? b_rdata : a_rdata;
+      // the entry register sits with the compare logic. the table's output register
+      // would put the route from the EBR row into the compare cycle, which missed by
+      // 0.84 ns on a trial route
+      always_ff @(posedge clk) entry <= j ? b_rdata : a_rdata;
 
       assign le = $signed(entry) <= $signed(value);
 

@@ -1,5 +1,6 @@
 module score_ram #(
-  parameter int WIDTH = 18
+  parameter int WIDTH = 18,
+  parameter     REGMODE = "OUTREG"
 ) (
   input  logic             clk,
 
@@ -12,9 +13,9 @@ module score_ram #(
   output logic [WIDTH-1:0] b_rdata
 );
 
-  // 1024 x 18 block RAMs side by side. the read data passes the RAM's own output
-  // register, so a read returns two cycles after its address and the clock-to-out of
-  // the array (4.8 ns) stays inside the block.
+  // 1024 x 18 block RAMs side by side. with the output register a read returns two
+  // cycles after its address and the clock-to-out of the array (4.8 ns) stays inside
+  // the block, without it one cycle after.
   // reads and writes never meet on one address because the loader only writes a
   // drained bank, so the write mode is left at NORMAL.
   localparam int BLOCKS = (WIDTH + 17) / 18;
@@ -41,8 +42,8 @@ module score_ram #(
     DP16KD #(
       .DATA_WIDTH_A(18),
       .DATA_WIDTH_B(18),
-      .REGMODE_A("OUTREG"),
-      .REGMODE_B("OUTREG"),
+      .REGMODE_A(REGMODE),
+      .REGMODE_B(REGMODE),
       .RESETMODE("SYNC"),
       .ASYNC_RESET_RELEASE("SYNC"),
       .CSDECODE_A("0b000"),
