@@ -42,6 +42,10 @@ module arbiter
   localparam int TIMER_BITS = $clog2(WINDOW);
   localparam int PERIOD_BITS = $clog2(SNAPSHOT_PERIOD);
 
+  // arrays of structs are packed where they are nets, and members are copied to plain
+  // vectors before a variable index, because icarus 13 cannot select a member of an
+  // unpacked array element or take a variable index ahead of a second one
+
   // registered compares of one entry with E, E + 1, the session and the rejoin threshold
   typedef struct packed {
     logic at_now;
@@ -110,7 +114,7 @@ module arbiter
   logic [1:0]  drop_older;
 
   function automatic logic touches_book(logic [3:0] kind, logic inst_hi);
-    return kind inside {KIND_LEVEL, KIND_TRADE, KIND_CLEAR} && !inst_hi;
+    return (kind == KIND_LEVEL || kind == KIND_TRADE || kind == KIND_CLEAR) && !inst_hi;
   endfunction
 
   // a session is older when it lies 32,768 or more behind, modulo 2^16
@@ -146,18 +150,27 @@ module arbiter
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic outcome_t decide(view_t view, logic ready_in, logic [1:0] older_drop);
     outcome_t result;
-    logic [1:0] at, below, book;
+    logic [1:0] at, below, book, first, take;
+    logic [1:0][1:0] valid_in, book_in;
     logic fast, out_free;
 
     fast = !view.stale;
+    first = view.first;
+    valid_in = view.valid;
+    book_in = view.book;
     for (int f = 0; f < 2; f++) begin
       logic present;
+      logic [1:0] valid_pair, book_pair;
+      flags_t [1:0] flags_pair;
       flags_t head;
-      present = view.valid[f][view.first[f]];
-      head = slot_flags[f][view.first[f]];
+      valid_pair = valid_in[f];
+      book_pair = book_in[f];
+      flags_pair = slot_flags[f];
+      present = valid_pair[first[f]];
+      head = flags_pair[first[f]];
       at[f] = present && (view.stepped ? head.at_next : head.at_now);
       below[f] = present && (head.below_now || view.stepped && head.at_now);
-      book[f] = view.book[f][view.first[f]];
+      book[f] = book_pair[first[f]];
       if (present && !head.current)
         fast = 1'b0;
     end
@@ -168,9 +181,10 @@ module arbiter
     result.pass_book = result.pass && book[result.pass_b];
     result.duplicate[0] = fast && below[0];
     result.duplicate[1] = fast && below[1] || result.pass && at[0] && at[1];
-    result.take = result.duplicate | older_drop;
+    take = result.duplicate | older_drop;
     if (result.pass)
-      result.take[result.pass_b] = 1'b1;
+      take[result.pass_b] = 1'b1;
+    result.take = take;
     return result;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -182,7 +196,7 @@ module arbiter
   logic [1:0]  word [2];
   logic        partial [2];
   logic        claim [2], complete [2], single [2], target [2], head_load [2];
-  slot_view_t  landing [2][2];
+  slot_view_t [1:0][1:0] landing;
 
   // copies of the slot state and the decision, one for the control state and the output
   // and one for each feed's reads and copy of E. each group uses part of its outcome.
@@ -190,46 +204,60 @@ module arbiter
   view_t view_feed [2];
   /* verilator lint_off UNUSEDSIGNAL */
   outcome_t for_control;
-  outcome_t for_feed [2];
+  outcome_t [1:0] for_feed;
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar f = 0; f < 2; f++) begin : feed
-    logic   take_word, first, claim_present;
-    flags_t word_flags;
+    logic       take_word, first, claim_present;
+    /* verilator lint_off UNUSEDSIGNAL */
+    view_t      feed_view;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0] feed_used, control_used, control_valid;
+    logic       control_first;
+    flags_t     word_flags;
 
     // reads
-    assign first = view_feed[f].first[f];
-    assign claim_present = view_control.valid[f][view_control.first[f]];
+    assign feed_view = view_feed[f];
+    assign feed_used = feed_view.used[f];
+    assign control_used = view_control.used[f];
+    assign control_valid = view_control.valid[f];
+    assign control_first = view_control.first[f];
+    assign first = feed_view.first[f];
+    assign claim_present = control_valid[control_first];
     assign single[f] = !touches_book(data[f][7:4], data[f][0]);
-    assign ready[f] = !fifo_reset[f] && (word[f] != 2'd0 || view_feed[f].used[f] != 2'b11);
+    assign ready[f] = !fifo_reset[f] && (word[f] != 2'd0 || feed_used != 2'b11);
     assign take_word = valid[f] && ready[f];
     assign claim[f] = take_word && word[f] == 2'd0;
     assign complete[f] = take_word && word[f] == 2'd2;
-    assign target[f] = view_feed[f].used[f][first] ? !first : first;
-    assign head_load[f] = !claim_present && (claim[f] && single[f] && !view_control.used[f][view_control.first[f]]
-                                             || complete[f] && partial[f] == view_control.first[f]);
+    assign target[f] = feed_used[first] ? !first : first;
+    assign head_load[f] = !claim_present && (claim[f] && single[f] && !control_used[control_first]
+                                             || complete[f] && partial[f] == control_first);
 
     // the word at the read port is compared in the same cycle as the slots, so the
     // compares of a slot always belong to its content, whatever moved
     assign word_flags = compare(data[f][71:8], data[f][87:72] == session,
                                 session_behind(data[f][87:72], session), expected_copy[f],
-                                expected_next_copy[f], view_feed[f].known);
+                                expected_next_copy[f], feed_view.known);
 
     // the session of a slot is compared a cycle ahead, with the session that the next
     // cycle will hold, to keep that compare off the number compares
     for (genvar i = 0; i < 2; i++) begin : compare_slot
       logic claiming, same, older_session;
       logic [1:0] word_same, word_older, slot_same, slot_older;
+      /* verilator lint_off UNUSEDSIGNAL */
+      msg_t entry;
+      /* verilator lint_on UNUSEDSIGNAL */
 
       assign claiming = claim[f] && target[f] == 1'(i);
+      assign entry = slot[f][i];
 
       // against the session and against the one a restart brings
       assign word_same = {data[f][87:72] == slow_session, data[f][87:72] == session};
       assign word_older = {session_behind(data[f][87:72], slow_session),
                            session_behind(data[f][87:72], session)};
-      assign slot_same = {slot[f][i].session == slow_session, slot[f][i].session == session};
-      assign slot_older = {session_behind(slot[f][i].session, slow_session),
-                           session_behind(slot[f][i].session, session)};
+      assign slot_same = {entry.session == slow_session, entry.session == session};
+      assign slot_older = {session_behind(entry.session, slow_session),
+                           session_behind(entry.session, session)};
 
       always_ff @(posedge clk) begin
         same <= claiming ? word_same[restart] : slot_same[restart];
@@ -237,10 +265,10 @@ module arbiter
       end
 
       assign landing[f][i].flags = claiming ? word_flags
-                                            : compare(slot[f][i].chan_seq, same, older_session,
+                                            : compare(entry.chan_seq, same, older_session,
                                                       expected_copy[f], expected_next_copy[f],
-                                                      view_feed[f].known);
-      assign landing[f][i].book = claiming ? !single[f] : view_feed[f].book[f][i];
+                                                      feed_view.known);
+      assign landing[f][i].book = claiming ? !single[f] : feed_view.book[f][i];
     end
 
     // a FIFO reset drops a partly read message and the entry behind the head
@@ -253,24 +281,21 @@ module arbiter
         word[f] <= word[f] == 2'd2 || (word[f] == 2'd0 && single[f]) ? 2'd0 : word[f] + 2'd1;
 
     always_ff @(posedge clk) begin
+      // the fields are written as slices of msg_t, because icarus 13 cannot write a member
+      // of an unpacked array element. the slices hold chan_seq, arrival_ts and session,
+      // inst_hi to feed, inst_seq and price, instrument, and qty.
       if (claim[f]) begin
         partial[f] <= target[f];
-        slot[f][target[f]].chan_seq <= data[f][71:8];
-        slot[f][target[f]].kind <= data[f][7:4];
-        slot[f][target[f]].side <= data[f][3];
-        slot[f][target[f]].level <= data[f][2:1];
-        slot[f][target[f]].inst_hi <= data[f][0];
-        slot[f][target[f]].session <= data[f][87:72];
-        slot[f][target[f]].arrival_ts <= data[f][111:88];
-        slot[f][target[f]].feed <= 1'(f);
+        slot[f][target[f]][216:153] <= data[f][71:8];
+        slot[f][target[f]][56:17] <= {data[f][111:88], data[f][87:72]};
+        slot[f][target[f]][8:0] <= {data[f][0], data[f][7:4], data[f][3], data[f][2:1], 1'(f)};
       end
       if (take_word && word[f] == 2'd1) begin
-        slot[f][partial[f]].inst_seq <= data[f][71:40];
-        slot[f][partial[f]].price <= data[f][39:8];
-        slot[f][partial[f]].instrument <= data[f][7:0];
+        slot[f][partial[f]][152:89] <= {data[f][71:40], data[f][39:8]};
+        slot[f][partial[f]][16:9] <= data[f][7:0];
       end
       if (complete[f])
-        slot[f][partial[f]].qty <= data[f][71:40];
+        slot[f][partial[f]][88:57] <= data[f][71:40];
     end
 
     // copy of E
@@ -290,31 +315,48 @@ module arbiter
   function automatic view_t next_view(view_t view, outcome_t outcome, logic ready_in);
   /* verilator lint_on UNUSEDSIGNAL */
     view_t result;
+    logic [1:0] first_in, first_out, take;
+    logic [1:0][1:0] used_in, valid_in, used_out, valid_out, book_out;
+
+    first_in = view.first;
+    take = outcome.take;
+    used_in = view.used;
+    valid_in = view.valid;
     for (int f = 0; f < 2; f++) begin
       logic first;
-      first = view.first[f];
-      result.book[f] = {landing[f][1].book, landing[f][0].book};
-      result.used[f] = view.used[f];
-      result.valid[f] = view.valid[f];
-      result.first[f] = first;
-      if (outcome.take[f]) begin
-        result.used[f][first] = 1'b0;
-        result.valid[f][first] = 1'b0;
-        result.first[f] = !first;
+      logic [1:0] valid_before, slots_used, slots_valid;
+      slot_view_t [1:0] landed;
+      first = first_in[f];
+      valid_before = valid_in[f];
+      slots_used = used_in[f];
+      slots_valid = valid_before;
+      landed = landing[f];
+      book_out[f] = {landed[1].book, landed[0].book};
+      first_out[f] = first;
+      if (take[f]) begin
+        slots_used[first] = 1'b0;
+        slots_valid[first] = 1'b0;
+        first_out[f] = !first;
       end
       if (fifo_reset[f]) begin
-        result.used[f][!first] = 1'b0;
-        result.valid[f][!first] = 1'b0;
-        if (!view.valid[f][first])
-          result.used[f][first] = 1'b0;
+        slots_used[!first] = 1'b0;
+        slots_valid[!first] = 1'b0;
+        if (!valid_before[first])
+          slots_used[first] = 1'b0;
       end
       if (claim[f]) begin
-        result.used[f][target[f]] = 1'b1;
-        result.valid[f][target[f]] = single[f];
+        slots_used[target[f]] = 1'b1;
+        slots_valid[target[f]] = single[f];
       end
       if (complete[f])
-        result.valid[f][partial[f]] = 1'b1;
+        slots_valid[partial[f]] = 1'b1;
+      used_out[f] = slots_used;
+      valid_out[f] = slots_valid;
     end
+    result.used = used_out;
+    result.valid = valid_out;
+    result.book = book_out;
+    result.first = first_out;
     result.stepped = outcome.pass;
     result.stale = skip || restart || forget;
     result.known = !restart && !forget && (view.known || outcome.pass || skip);
@@ -377,24 +419,33 @@ module arbiter
   logic b_lower, b_newest, empty [2], gone [2];
   logic head_at [2], ahead [2], newer [2], older [2];
   logic any_newer, any_older, lone_a, lone_b, lone, other_gone;
-  msg_t head [2];
-  flags_t head_view [2];
+  msg_t [1:0] head;
+  flags_t [1:0] head_view;
   logic head_present [2];
 
   for (genvar f = 0; f < 2; f++) begin : control_head
+    logic [1:0] slots_valid;
+
+    assign slots_valid = view_control.valid[f];
     assign head[f] = slot[f][view_control.first[f]];
     assign head_view[f] = slot_flags[f][view_control.first[f]];
-    assign head_present[f] = view_control.valid[f][view_control.first[f]];
+    assign head_present[f] = slots_valid[view_control.first[f]];
   end
 
   always_ff @(posedge clk) begin
     logic [15:0] apart;
+    logic [1:0][1:0] used;
+    logic [1:0] first;
     apart = head[1].session - head[0].session;
+    used = view_control.used;
+    first = view_control.first;
     b_lower <= head[1].chan_seq < head[0].chan_seq;
     b_newest <= apart != 16'd0 && !apart[15];
     expired <= timer == TIMER_BITS'(WINDOW - 1);
     for (int f = 0; f < 2; f++) begin
-      empty[f] <= !view_control.used[f][view_control.first[f]] && word[f] == 2'd0 && !valid[f];
+      logic [1:0] slots_used;
+      slots_used = used[f];
+      empty[f] <= !slots_used[first[f]] && word[f] == 2'd0 && !valid[f];
       gone[f] <= !up[f] || excluded[f];
     end
   end
@@ -468,6 +519,9 @@ module arbiter
       excluded[0] <= 1'b0;
       excluded[1] <= 1'b0;
     end else begin
+      logic [1:0] take;
+      take = for_control.take;
+
       if (restart) begin
         started <= 1'b1;
         session <= slow_session;
@@ -487,7 +541,7 @@ module arbiter
       // a timed-out feed stays excluded through a restart and a host restart, so a
       // silent feed is not waited for again
       for (int f = 0; f < 2; f++)
-        if (for_control.take[f] && !drop_older[f] && head_view[f].rejoins)
+        if (take[f] && !drop_older[f] && head_view[f].rejoins)
           excluded[f] <= 1'b0;
       if (timeout)
         excluded[slow_lone_b ? 0 : 1] <= 1'b1;
@@ -525,8 +579,10 @@ module arbiter
   // the register follows the head that would pass whenever it is free, so only the
   // choice of feed waits for the decision
   always_ff @(posedge clk) begin
+    logic [1:0] first;
+    first = view_control.first;
     if (!msg_valid || msg_ready)
-      msg <= slot[for_control.pass_b][view_control.first[for_control.pass_b]];
+      msg <= slot[for_control.pass_b][first[for_control.pass_b]];
     if (restart)
       restart_session <= slow_session;
   end

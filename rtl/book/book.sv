@@ -578,7 +578,7 @@ module book
             if (commit_write) begin
               a_beat_next = next_slot;
               a_write_next = next_slot != 3'd6 || commit_mask[r];
-              a_source_next = (next_slot == 3'd6) ? A_STATUS : A_STAGING;
+              a_source_next = a_source_t'((next_slot == 3'd6) ? A_STATUS : A_STAGING);
             end else begin
               a_beat_next = plan_beat_a[next_slot[1:0]][r];
               b_beat_next = plan_beat_b[next_slot[1:0]][r];
@@ -688,7 +688,7 @@ module book
           state_next = READ;
       READ: state_next = LATCH;
       LATCH: state_next = CALC;
-      CALC: state_next = (next_action == ACT_NONE) ? IDLE : WRITE;
+      CALC: state_next = state_t'((next_action == ACT_NONE) ? IDLE : WRITE);
       WRITE:
         if (slot == last_slot)
           state_next = IDLE;

@@ -129,11 +129,15 @@ module tenorite_core
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      arb_fifo_reset <= '{1'b1, 1'b1};
-      arb_feed_up <= '{1'b0, 1'b0};
+      arb_fifo_reset[0] <= 1'b1;
+      arb_fifo_reset[1] <= 1'b1;
+      arb_feed_up[0] <= 1'b0;
+      arb_feed_up[1] <= 1'b0;
     end else begin
-      arb_fifo_reset <= '{feed_a_fifo_reset, feed_b_fifo_reset};
-      arb_feed_up <= '{feed_a_up, feed_b_up};
+      arb_fifo_reset[0] <= feed_a_fifo_reset;
+      arb_fifo_reset[1] <= feed_b_fifo_reset;
+      arb_feed_up[0] <= feed_a_up;
+      arb_feed_up[1] <= feed_b_up;
     end
 
   // the host restart is registered once more beside the arbiter, because it reaches the

@@ -220,7 +220,7 @@ module feature_engine
   logic       admit;
   logic       beat;
   logic       start;
-  logic       start_on_beat, start_on_idle;
+  (* keep *) logic start_on_beat, start_on_idle;
 
   assign adm_ready = admissible(control.rows_open, control.waiting, control.open_started,
                                 control.step, control.computing);
@@ -236,9 +236,9 @@ module feature_engine
   assign control_on_idle = advance(control, admit, 1'b0, row_beat, feat_ready);
   assign control_next = row_valid ? control_on_beat : control_on_idle;
 
-  (* keep *) assign start_on_beat = (control.rows_open != 2'd0 && row_beat == 3'd0 || control.waiting)
-                                    && !control.computing && !control.out_full;
-  (* keep *) assign start_on_idle = control.waiting && !control.computing && !control.out_full;
+  assign start_on_beat = (control.rows_open != 2'd0 && row_beat == 3'd0 || control.waiting)
+                         && !control.computing && !control.out_full;
+  assign start_on_idle = control.waiting && !control.computing && !control.out_full;
   assign start = row_valid ? start_on_beat : start_on_idle;
 
   always_ff @(posedge clk or posedge rst)
@@ -581,7 +581,7 @@ module feature_engine
     logic [35:0]        d1;
     operand_t           n1 [NUMERATORS];
     logic [8:0]         nonzero1 [NUMERATORS + 1];
-    logic [1:0]         place1 [NUMERATORS + 1][9];
+    logic [8:0][1:0]    place1 [NUMERATORS + 1];
     logic [19:0]        d2;
     logic [1:0]         d_place2;
     logic [1:0]         n_place2 [NUMERATORS];
@@ -615,8 +615,8 @@ module feature_engine
 
     // nibble flags
     for (genvar l = 0; l <= NUMERATORS; l++) begin : flags_copy
-      logic [8:0] nonzero;
-      logic [1:0] place [9];
+      logic [8:0]      nonzero;
+      logic [8:0][1:0] place;
 
       (* keep *) always_ff @(posedge clk)
         if (group_run[u])
@@ -639,7 +639,7 @@ module feature_engine
       return lead;
     endfunction
 
-    function automatic logic [1:0] lead_place(input logic [8:0] lead, input logic [1:0] place [9]);
+    function automatic logic [1:0] lead_place(input logic [8:0] lead, input logic [8:0][1:0] place);
       logic [1:0] result;
       result = '0;
       for (int k = 0; k < 9; k++)
@@ -690,7 +690,8 @@ module feature_engine
         logic [15:0] m;
 
         d1 <= ratio_d[u];
-        n1 <= numerator;
+        for (int l = 0; l < NUMERATORS; l++)
+          n1[l] <= numerator[l];
 
         // last shift, table address
         m = 16'(d2 >> d_place2);
@@ -707,7 +708,8 @@ module feature_engine
         high4 <= high3;
         f4 <= f3;
         last4 <= last3;
-        n4 <= n3;
+        for (int l = 0; l < NUMERATORS; l++)
+          n4[l] <= n3[l];
 
         // T[j] f and T[j + 1] f
         low_part5 <= 23'(low4 * f4);
@@ -715,9 +717,11 @@ module feature_engine
         low5 <= low4;
         f5 <= f4;
         last5 <= last4;
-        n5 <= n4;
+        for (int l = 0; l < NUMERATORS; l++)
+          n5[l] <= n4[l];
 
-        n6 <= n5;
+        for (int l = 0; l < NUMERATORS; l++)
+          n6[l] <= n5[l];
 
         for (int l = 0; l < NUMERATORS; l++) begin
           logic signed [34:0] product;
@@ -879,7 +883,8 @@ module feature_engine
       end
 
       logn_value6 <= logn_value5;
-      logn_place6 <= logn_place5;
+      for (int k = 0; k < 16; k++)
+        logn_place6[k] <= logn_place5[k];
       for (int k = 0; k < 16; k++)
         logn_lead[k] <= logn_nonzero[k] && (logn_nonzero >> (k + 1)) == '0;
       logn_zero6 <= logn_nonzero == '0;

@@ -339,7 +339,8 @@ module feed_decoder #(
   logic touches_book;
 
   always_ff @(posedge clk)
-    touches_book <= kind_byte inside {8'd1, 8'd2, 8'd3} && instrument[15:8] == 8'd0;
+    touches_book <= (kind_byte == 8'd1 || kind_byte == 8'd2 || kind_byte == 8'd3)
+                    && instrument[15:8] == 8'd0;
 
   assign fifo_write = write_armed && (write_step == 2'd0 || touches_book);
   assign fifo_first = write_first;

@@ -33,7 +33,7 @@ else
   status=1
 fi
 
-# the same rtl elaborated by yosys into plain verilog, as a substitute while icarus refuses the source.
+# the same rtl elaborated by yosys into plain verilog, a second view in which every process is flattened.
 # bwmuxmap and the GSR unset are needed because icarus has no $bwmux model and the behavioural
 # primitives take no GSR parameter.
 yosys -q -l $out/elaborate.log -p "
