@@ -871,13 +871,33 @@ Floorplan
 
 The bank table fixes where each interface meets the die. The scorer holds 60 % of the
 placed cells and spreads over most of the die, and the other units are placed around it.
-On seed 2 of the fifth place and route the feature engine sits in the upper right, and
-the order builder, the loader and the book follow below it down the right side.
+flow/floorplan.py binds 47 block RAMs and multipliers to fixed sites before placement,
+and the placer arranges every other cell around them. Left free, the static placer spread
+the four EBRs of port A's feed FIFO over 67 columns, put those of port B more than 100
+columns from its receive pins, and scattered the journal ring and the feature engine's
+tables and multipliers across the die.
 
-.. figure:: ../runs/img/pnr_fifth_placed.png
+=====================================  =====  ===============================================
+group                                  cells  sites
+=====================================  =====  ===============================================
+feed FIFO, port A                      4 EBR  row 46, columns 4 to 10, beside the A and B
+                                              receive pins on the left edge
+feed FIFO, port B                      4 EBR  row 46, columns 13 to 19
+journal ring                           7 EBR  row 70, columns 105 to 118, beside the SDRAM
+                                              data pins on the right edge
+reciprocal tables                      5 EBR  row 22, columns 51 to 75
+NORM and MICRO multipliers             13     row 10, columns 49 to 78, each ratio unit's
+                                              together
+VWAP and notional multipliers          14     row 34, columns 49 to 82
+=====================================  =====  ===============================================
 
-   Placement of seed 2 of the fifth place and route, as the share of occupied sites per
-   region (darker is fuller).
+The script stops the run when a group matches a different number of cells than it has
+sites, so a renamed memory cannot go unplaced.
+
+.. figure:: ../runs/img/pnr_seventh_placed.png
+
+   Placement of the committed seed of the seventh place and route, as the share of
+   occupied sites per region (darker is fuller).
 
 Resources
 =========

@@ -225,7 +225,6 @@ module feature_engine
   assign adm_ready = admissible(control.rows_open, control.waiting, control.open_started,
                                 control.step, control.computing);
   assign admit = adm_valid && adm_ready;
-  assign beat = row_valid && control.rows_open != 2'd0;
 
   // row_valid comes from the book's last register and reaches every sequence copy, so
   // the next state is formed for both of its values and row_valid only selects. keep
@@ -255,16 +254,18 @@ module feature_engine
   // the step, one-hot, and its run enable in one copy per group of registers, each
   // following the handshakes on its own, because one copy would drive several thousand
   // enables across the engine. keep stops synthesis from merging the copies.
-  localparam int GROUPS = 10;
+  localparam int GROUPS = 11;
   localparam int VWAP_UNIT = 4;
   localparam int SUM_GROUP = 5;
   localparam int LOGN_GROUP = 6;
   localparam int DELTA_GROUP = 7;
   localparam int DIRECT_GROUP = 8;
   localparam int OUTPUT_GROUP = 9;
+  localparam int ROW_GROUP = 10;
 
   logic [13:2] group_at [GROUPS];
   logic        group_run [GROUPS];
+  logic [1:0]  group_rows_open [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : sequence_copy
     sequence_t   copy;
@@ -296,7 +297,12 @@ module feature_engine
 
     assign group_at[g] = copy_at;
     assign group_run[g] = copy.run;
+    assign group_rows_open[g] = copy.rows_open;
   end
+
+  // the row register takes its beats from a sequence copy of its own, so that its
+  // write enables share no logic with the control's next state
+  assign beat = row_valid && group_rows_open[ROW_GROUP] != 2'd0;
 
   // the request leaves in the admission cycle and is held while the book refuses it
   assign row_req_valid = admit || request_held;
@@ -1007,10 +1013,21 @@ module feature_engine
           delta_ok[f] <= ok_next[f];
         end
 
+  // the metadata of an evaluation is taken a cycle after its start, because the start
+  // reaches every register of the engine and feat_meta sits by the binning. this is
+  // exact because no admission falls on a start or the cycle after it (an admission
+  // needs no open row or step 6), so the pending fields hold, and nothing reads
+  // feat_meta before step 8. the feature unit testbench checks the admission rule.
+  logic take_meta;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) take_meta <= 1'b0;
+    else take_meta <= start;
+
   // metadata and output register
   always_ff @(posedge clk) begin
 
-    if (start) begin
+    if (take_meta) begin
       feat_meta.eval_no <= pending_eval_no;
       feat_meta.instrument <= pending_instrument;
       feat_meta.bank <= pending_bank;

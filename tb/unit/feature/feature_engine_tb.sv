@@ -202,6 +202,9 @@ module feature_engine_tb;
         computed_rows <= computed_rows + 1;
       if (row_valid && row_beat == 3'd0 && dut.control.waiting)
         $fatal(1, "beat 0 arrived while a row waited for the compute");
+      // feat_meta is taken a cycle after the start from the pending fields
+      if (dut.admit && (dut.start || dut.take_meta))
+        $fatal(1, "an admission fell on a start or the cycle after it");
       if (row_valid && beat_row >= computed_rows && dut.control.computing
           && (int'(dut.control.step) < int'(row_beat) + 8
               || (int'(dut.control.step) == int'(row_beat) + 8 && !dut.control.run)))

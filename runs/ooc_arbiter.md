@@ -114,3 +114,25 @@ the result by about 5 %. The full device was not placed and routed with the new 
 so its paths there are not known, and neither is hold. The register names waiting,
 timer, session and started do not survive synthesis, so their own endpoints could not be
 read.
+
+## Rerun after the rewrite for Icarus (c0e0a33)
+
+The arbiter's wire-only struct arrays became packed and its indexed members go through
+plain vectors, so that Icarus accepts the RTL. The logic is the same (a Yosys equivalence
+check of old and new passed), but synthesis builds a different netlist, and the same
+out-of-context run at 125 MHz now meets on all three seeds.
+
+| netlist | LUT4 | CCU2C | FF | seed 1 (MHz) | seed 2 (MHz) | seed 3 (MHz) |
+|---|---|---|---|---|---|---|
+| arbiter, f708445 | 1,920 | 931 | 2,079 | 122.65 | 115.42 | 122.20 |
+| arbiter, c0e0a33 | 1,935 | 931 | 2,079 | 133.37 | 129.60 | 130.07 |
+
+```
+Info: Max frequency for clock 'clk': 133.37 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'clk': 129.60 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'clk': 130.07 MHz (PASS at 125.00 MHz)
+```
+
+The gain comes from the different netlist of one and the same logic, which was not
+traced further. With the seed spread of about 5 % found above, a margin of 4 % on seed 2
+is thin.
