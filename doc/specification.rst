@@ -200,8 +200,11 @@ until the scorer takes it, and the next evaluation starts its steps only then, w
 sets the occupancy of 15 cycles. Its row may arrive meanwhile. The steps read beat b no
 later than step b + 8, so the next row is admitted once the current one has reached step
 6, which is when its beat 6 arrives if the book streams without a gap. The step and its
-run enable are kept in one copy per group of registers, and every copy follows the
-handshakes on its own, so that no enable has to reach across the engine.
+run enable are kept in one copy per group of registers, the row register included, and
+every copy follows the handshakes on its own, so that no enable has to reach across the
+engine. The evaluation's number, instrument and bank are taken from the admission a
+cycle after the start, which is exact because no admission falls on a start or the
+cycle after it, and nothing reads them before step 8.
 
 Sums and differences are formed as soon as their operands are present. Those of the
 level quantities, the trade quantity and the flow EMAs are registered as beats 1, 3, 4

@@ -25,6 +25,7 @@ module book
   input  logic [7:0]   row_req_instrument_copy [4],
   output logic         row_valid,
   output logic [2:0]   row_beat,
+  output logic [11:0][2:0] row_beat_copy,
   output logic [127:0] row_data,
 
   input  logic         reg_valid,
@@ -907,6 +908,12 @@ module book
       row_data[32*j +: 32] <= row_raw[2'(j + rotation(row_raw_beat))];
     if (row_raw_beat == 3'd6 && row_override)
       row_data[31:30] <= 2'b10;
+  end
+
+  // one copy of the beat number for each sequence copy of the feature engine and its
+  // control, so that synthesis cannot share one beat decode across the engine
+  for (genvar c = 0; c < 12; c++) begin : beat_copy
+    (* keep *) always_ff @(posedge clk) row_beat_copy[c] <= row_raw_beat;
   end
 
   // rebuild buffer traffic

@@ -242,6 +242,7 @@ module tenorite_core
   logic [7:0]    fe_row_req_instrument;
   logic          row_valid;
   logic [2:0]    row_beat;
+  logic [11:0][2:0] row_beat_copy;
   logic [127:0]  row_data;
   logic          book_reg_valid;
   logic          book_reg_ready;
@@ -272,6 +273,7 @@ module tenorite_core
     .row_req_instrument_copy,
     .row_valid,
     .row_beat,
+    .row_beat_copy,
     .row_data,
     .reg_valid(book_reg_valid),
     .reg_ready(book_reg_ready),
@@ -388,6 +390,7 @@ module tenorite_core
     .row_req_instrument(fe_row_req_instrument),
     .row_valid,
     .row_beat,
+    .row_beat_copy,
     .row_data,
     .feat_valid,
     .feat_ready,

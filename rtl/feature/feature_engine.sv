@@ -15,6 +15,7 @@ module feature_engine
   output logic [7:0]        row_req_instrument,
   input  logic              row_valid,
   input  logic [2:0]        row_beat,
+  input  logic [11:0][2:0]  row_beat_copy,
   input  logic [127:0]      row_data,
 
   output logic              feat_valid,
@@ -231,11 +232,11 @@ module feature_engine
   // holds the two results apart, which leaves one LUT between row_valid and a register.
   (* keep *) sequence_t control_on_beat, control_on_idle;
 
-  assign control_on_beat = advance(control, admit, 1'b1, row_beat, feat_ready);
-  assign control_on_idle = advance(control, admit, 1'b0, row_beat, feat_ready);
+  assign control_on_beat = advance(control, admit, 1'b1, row_beat_copy[11], feat_ready);
+  assign control_on_idle = advance(control, admit, 1'b0, row_beat_copy[11], feat_ready);
   assign control_next = row_valid ? control_on_beat : control_on_idle;
 
-  assign start_on_beat = (control.rows_open != 2'd0 && row_beat == 3'd0 || control.waiting)
+  assign start_on_beat = (control.rows_open != 2'd0 && row_beat_copy[11] == 3'd0 || control.waiting)
                          && !control.computing && !control.out_full;
   assign start_on_idle = control.waiting && !control.computing && !control.out_full;
   assign start = row_valid ? start_on_beat : start_on_idle;
@@ -277,8 +278,8 @@ module feature_engine
 
     assign copy_admit = adm_valid && admissible(copy.rows_open, copy.waiting, copy.open_started,
                                                 copy.step, copy.computing);
-    assign copy_on_beat = advance(copy, copy_admit, 1'b1, row_beat, feat_ready);
-    assign copy_on_idle = advance(copy, copy_admit, 1'b0, row_beat, feat_ready);
+    assign copy_on_beat = advance(copy, copy_admit, 1'b1, row_beat_copy[g], feat_ready);
+    assign copy_on_idle = advance(copy, copy_admit, 1'b0, row_beat_copy[g], feat_ready);
     assign copy_next = row_valid ? copy_on_beat : copy_on_idle;
 
     for (genvar s = 2; s <= 13; s++) begin : step_decode

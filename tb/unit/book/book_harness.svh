@@ -13,6 +13,7 @@
   logic [7:0]   row_req_instrument = 8'd0;
   logic         row_valid;
   logic [2:0]   row_beat;
+  logic [11:0][2:0] row_beat_copy;
   logic [127:0] row_data;
   logic         reg_valid = 1'b0;
   logic         reg_ready;

@@ -20,6 +20,7 @@ module feature_engine_tb;
   logic [7:0]     row_req_instrument;
   logic           row_valid;
   logic [2:0]     row_beat;
+  logic [11:0][2:0] row_beat_copy;
   logic [127:0]   row_data;
   logic           feat_valid;
   logic           feat_ready;
@@ -173,6 +174,7 @@ module feature_engine_tb;
           && (beat == 0 || chance(beat_rate))) begin
         row_valid <= 1'b1;
         row_beat <= 3'(beat);
+        row_beat_copy <= {12{3'(beat)}};
         beat_row <= book_queue[0];
         for (int w = 0; w < 4; w++)
           row_data[32*w +: 32] <= case_row[book_queue[0]][4*beat + w];
