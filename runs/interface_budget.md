@@ -1,10 +1,7 @@
 # Interface timing budgets
 
-The figures below are from seed 2 of the fifth place and route, routed again with the
-post-route hook of flow/pnr.sh. The textual configuration and the nextpnr report of
-that run are byte for byte those of the fifth record's seed 2, so the route is the same.
-Seed 3 was routed again in the same way, and its differences are listed with the
-negative margins.
+The figures below are from seed 1 of `make pnr` on d9aa01b, the committed seed of the
+seventh place and route (runs/pnr_seventh.md), taken from its interface.txt.
 
 `tools/interface_budget.py` computes every routed figure, and
 `make routed-checks ROUTED=<seed folder>` writes them to `interface.txt` in that folder,
@@ -66,22 +63,22 @@ B and C alike.
 
 ## USB FIFO bridge
 
-usb_clkout has no PCLK pin in bank 4, and its route to the DCCA takes 2.625 to 3.212 ns,
-which is the clock insertion d of the specification (with 0.956 to 1.055 ns of input
-buffer before it). Times are after the CLKOUT edge at the card's pin.
+usb_clkout has no PCLK pin in bank 4, and it reaches the IDDRX1F clocks 2.749 to
+3.355 ns after its input buffer (0.956 to 1.055 ns), which is the clock insertion d of
+the specification. The insertion depends on the route: seed 2 of a trial on 7d6aebe had
+1.266 to 1.481 ns. Times are after the CLKOUT edge at the card's pin.
 
 | pins | launch or capture | data | setup (ns) | hold (ns) |
 |---|---|---|---|---|
-| data, RXF_N, TXE_N in | falling edge at 11.914 to 12.600 | valid 8.255 to 18.673 at the IDDRX1F | 3.405 | 5.956 |
-| RD_N, WR_N, OE_N, data out | ODDRX1F on the rising edge | at the bridge 7.445 to 8.665, needed by 8.667 | 0.002 | 7.445 |
-| data output enable | fabric register and a LUT | at the bridge 8.157 to 10.492, needed by 8.667 | -1.366 to -1.825 | 8.157 |
+| data, RXF_N, TXE_N in | falling edge at 12.038 to 12.743 | valid 8.255 to 18.673 at the IDDRX1F | 3.529 | 5.813 |
+| RD_N, WR_N, OE_N, data out | ODDRX1F on the rising edge | at the bridge 7.569 to 8.808, needed by 8.667 | -0.141 | 7.569 |
+| data output enable | a cycle ahead of WR_N (7670e22) | at the bridge 7.893 to 9.792, needed by 25.333 | 15.541 to 15.815 | 7.893 |
 
-The inputs hold ample margin on the falling edge. The outputs meet the bridge's 8 ns
-setup by 0.002 ns, with the board assumed at 0.5 ns each way, so they have no margin
-for any global network insertion. The data pads are enabled from a fabric register
-(usb_io's drive_q) through a LUT, on the same edge that launches the first WR_N, and
-the driven data reach the bridge 1.37 to 1.83 ns too late for the assumed setup. The
-specification's remedy for the outputs is a phase-advanced clock from a spare PLL.
+The inputs hold ample margin on the falling edge. The outputs miss the bridge's assumed
+8 ns setup by 0.141 ns, with the board assumed at 0.5 ns each way, because the clock
+insertion of this route is 1.3 to 1.9 ns longer than on the best trial route. The
+specification's remedy is a phase-advanced clock from a spare PLL, which is not built.
+The data enable, launched a cycle ahead of WR_N since 7670e22, has 15.5 ns of margin.
 
 ## SDRAM
 
@@ -93,34 +90,22 @@ sdram_rd.
 | item | routed figure (ns) | setup (ns) | hold (ns) |
 |---|---|---|---|
 | command and address, change 5 ns from the clock edge | clock and pins 3.014 to 3.548 | 3.000 | 3.700 |
-| write data, lag behind the forwarded clock | 1.072 to 2.793 | 5.207 | -0.228 |
-| output enable, lag behind the forwarded clock | 0.557 to 1.977 | 6.023 | -0.743 |
+| write data, lag behind the forwarded clock | 5.262 to 6.577 | 1.423 | 3.962 |
+| output enable, lag behind the forwarded clock | 5.451 to 7.850 | 0.150 | 4.151 |
 | read capture at 3.75 ns | data valid -0.052 to 6.714 into the next cycle | 2.494 | 3.605 |
-| sdram_rd to sdram transfer | 2.187 of 6.25 | 4.063 | 4.569 before clock skew |
 
-The previous budget measured the write data's lag from the sdram edge and gave the
-SDRAM 2.43 ns of hold. The forwarded clock itself leaves 3.0 to 3.5 ns after that edge,
-so the lag behind the clock at the pins is 1.07 ns at the fast corner, which misses the
-1.3 ns that the assumed SDRAM hold and output skew need.
-
-| figure | previous budget | this route |
-|---|---|---|
-| write data hold at the SDRAM | 2.43 ns (lag from the sdram edge) | -0.228 ns margin (lag from the forwarded clock) |
-| clock to pin of the ODDRX1F outputs | 2.5 to 4.5 ns, assumed | 3.014 to 3.548 ns, routed with Trellis figures |
-| read data valid at the pins | 0.9 to 6.2 ns into the next cycle | -0.052 to 6.714 ns |
+Write data and the output enable leave on the falling edge since 7670e22, which turned
+the fifth route's hold misses (-0.228 ns and -0.743 ns) into about 4 ns of hold. The
+output enable keeps 0.150 ns of setup.
 
 ## Negative margins
 
 | interface | margin (ns) |
 |---|---|
-| USB data output enable at the bridge's setup | -1.366 to -1.825 (per bit) |
-| SDRAM write data hold | -0.228 |
-| SDRAM output enable hold | -0.743 |
+| USB RD_N, WR_N, OE_N and data outputs at the bridge's setup | -0.141 |
 
-The USB strobes and data outputs meet the bridge's setup by 0.002 ns and are listed
-with them. Seed 3 of the same route gives -1.319 to -1.912 ns for the USB enable,
--0.773 ns for the write data hold and -0.480 ns for the output enable hold, and the
-other figures of seed 2. No RTL was changed.
+The sdram_rd to sdram transfer of the read data takes 1.979 ns of its 6.25 ns (4.271 ns
+of slack) in the crossing check, with 4.510 ns of hold slack before clock skew.
 
 ## Not checked
 
