@@ -78,18 +78,18 @@ run record that made it.
 | fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.914 % on the ratio, weighted-price and notional features (860 misses, all listed) | d9aa01b, runs/million_vectors.md, runs/release_1_1.md |
 | feature engine | bit-exact with the reference model | 12,233 rows bit-exact in three handshake phases, with the cycle counts of b4c2fd7 | d9aa01b, runs/ooc_feature.md, runs/pnr_seventh.md |
 | Murphi models | no error | A/B messages 2,186,028 states, arbiter fast path 1,495,741, book pipeline 2,678,193, all clean | d9aa01b, runs/release_1_1.md |
-| unit testbenches | pass | 11 of 11 | d9aa01b, clean-clone CI run |
+| unit testbenches | pass | 11 of 11 | 26eca9f, clean-clone CI run |
 | line coverage of rtl/ | 90 % | 97.2 % of 3,862 lines under the 24 short scenarios | d9aa01b, runs/release_1_1.md |
 | four-state run after reset (Icarus) | no unknown control output | none in 20 µs, on the RTL as written and on Yosys's elaboration of it | d9aa01b, runs/release_1_1.md |
-| netlist smoke test | burst_frames passes on gates | @@NETLIST@@ | d9aa01b, runs/release_1_1.md |
+| netlist smoke test | burst_frames passes on gates | not finished on d9aa01b when this status was written (the gate-level testbench was still compiling after 70 minutes beside place and route); it passed on the netlist of f708445 | f708445, runs/release_1_0.md; d9aa01b, runs/release_1_1.md |
 | synthesis | about 50,000 LUT (estimate) | 49,190 LUT4 with carry cells (38,232 LUT4, 5,479 CCU2C), 1,765 LUT-RAM cells, 58,316 FF (70 %), 176 EBR, 27 MULT18X18D, 2 PLL | d9aa01b, runs/pnr_seventh.md |
 | arbiter out of context | 125 MHz, a third above the core clock | 129.60 to 133.37 MHz on three seeds | c0e0a33, runs/ooc_arbiter.md |
 | timing closure | every clock, hold too, on the committed seed and one of three others | not closed: the committed seed 1 meets every clock (core 95.31 MHz, rx 144.34 to 155.38, tx 147.89, sdram 128.73, usb 125.00) and hold, but seeds 2 to 4 reach the core at only 88.87, 82.63 and 92.87 MHz | d9aa01b, runs/pnr_seventh.md |
 | clock crossings | every crossing bounded in the routed design | on seed 1, 1,151 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes with up to 0.363 ns of unseen skew | d9aa01b, runs/pnr_seventh.md |
 | interface budgets | every margin positive | every margin positive on seed 1 except the USB strobes and data outputs, -0.141 ns at the bridge's assumed setup | d9aa01b, runs/interface_budget.md |
 | bitstream | packs | seed 1's configuration packs with ecppack by hand; `make bitstream` stops because `make pnr` reports timing not closed | d9aa01b, runs/pnr_seventh.md |
-| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | @@CI@@ | @@CICOMMIT@@ |
-| pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the Trellis database by tools/check_pins.py | d9aa01b, clean-clone CI run |
+| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | every stage passed from a clean clone of 26eca9f with an empty HOME in 17 min 56 s, with the gate-level build running beside it | 26eca9f |
+| pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the Trellis database by tools/check_pins.py | 26eca9f, clean-clone CI run |
 
 ## Known issues
 
@@ -99,6 +99,7 @@ are listed there with their cases.
 | issue | reason and best figure |
 |---|---|
 | Timing closure | `make pnr` on d9aa01b: the committed seed 1 meets every clock (core 95.31 MHz against 93.75 MHz), hold and the routed checks, but seeds 2 to 4 reach the core at 88.87, 82.63 and 92.87 MHz, so the verdict is not closed (runs/pnr_seventh.md). Their worst paths are the feature engine's enables and the arbiter's decision, each spread over 40 to 80 rows. Attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), and fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md). The committed seed clears by 0.17 ns. |
+| Gate-level smoke test of d9aa01b | The gate-level testbench did not finish compiling in the session, beside four place and route runs, so the smoke scenario last passed on the netlist of f708445 (runs/release_1_1.md). |
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
 | Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). |
 | USB outputs at the bridge's setup | The strobes and data outputs leave IO registers on the rising edge of usb_clkout, which has no PCLK pin in its bank. On the committed seed they miss the bridge's assumed 8 ns setup by 0.141 ns, and the margin moves with the clock's route (+1.733 ns on a trial route of 7d6aebe). The specification's remedy, a phase-advanced clock from a spare PLL, is not built (review R7, runs/interface_budget.md). |

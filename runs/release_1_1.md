@@ -15,7 +15,7 @@ Icarus accepts, and flow/floorplan.py fixes 47 block RAMs and multipliers
 | Murphi models | model | three models, no error |
 | four-state run | xcheck | PASS on the RTL as written and on the elaborated RTL |
 | line coverage | coverage | 97.2 % of 3,862 rtl/ lines under the 24 short scenarios, 90 % required |
-| netlist smoke test | netlist-sim | @@NETLIST@@ |
+| netlist smoke test | netlist-sim | not finished: the gate-level testbench was still compiling after 70 minutes beside place and route when this record was written; the last pass is on f708445 (runs/release_1_0.md) |
 | place and route | pnr | committed seed 1 meets every clock and the routed checks; seeds 2 to 4 miss the core, so timing is not closed (runs/pnr_seventh.md) |
 | bitstream | bitstream | stops with `make pnr`; seed 1's configuration packs with ecppack by hand |
 
@@ -65,6 +65,8 @@ arbiter's fast path 1,495,741 (80 s), the book pipeline 2,678,193 (176 s).
 
 ## Not checked
 
+The smoke scenario on the synthesized netlist of d9aa01b did not finish in the session:
+its Verilator build compiled for more than 70 minutes beside four place and route runs.
 Seeds 2 to 4 of the place and route miss the core clock, so the release does not meet
 the criterion of the committed seed and one other. The four-state run watches the pins
 while idle after reset, without traffic.
