@@ -72,11 +72,12 @@ flow/floorplan.py binds 47 cells before placement: both feed FIFOs in row 46 bes
 receive pins, the journal ring in row 70 beside the SDRAM data pins, and the feature
 engine's reciprocal tables and 27 multipliers in one block. It stops the run when a
 group matches another number of cells than it has sites; with eight journal sites
-planned for seven EBRs, nextpnr stopped with exit code 125:
+planned for seven EBRs (a copy of the script, floorplan_bad.py), nextpnr stopped with exit
+code 125:
 
 ```
 RuntimeError: floorplan: journal\.record_crossing\.mem\. matches 7 DP16KD cells, 8 sites are planned
-ERROR: Error occurred while executing Python script /tmp/floorplan_bad.py
+ERROR: Error occurred while executing Python script floorplan_bad.py
 ```
 
 `make pnr` of 90d5875 routed every seed in 1,091 to 1,383 s and met every clock but the
