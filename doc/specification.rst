@@ -200,11 +200,15 @@ until the scorer takes it, and the next evaluation starts its steps only then, w
 sets the occupancy of 15 cycles. Its row may arrive meanwhile. The steps read beat b no
 later than step b + 8, so the next row is admitted once the current one has reached step
 6, which is when its beat 6 arrives if the book streams without a gap. The step and its
-run enable are kept in one copy per group of registers, the row register included, and
-every copy follows the handshakes on its own, so that no enable has to reach across the
-engine. The evaluation's number, instrument and bank are taken from the admission a
-cycle after the start, which is exact because no admission falls on a start or the
-cycle after it, and nothing reads them before step 8.
+run enable are kept in one copy per group of registers (eleven copies and the control),
+and every copy follows the handshakes on its own from its own copy of the admission
+valid and of the beat number, so that no enable has to reach across the engine. The row
+register and the beat sums are enabled straight from the book's one-hot beat strobes,
+decoded a cycle ahead of the beat in three copies. They need no row count, because the
+book sends a row only on the engine's request, which the feature engine testbench
+checks at every beat. The evaluation's number, instrument and bank are taken from the
+admission a cycle after the start, which is exact because no admission falls on a start
+or the cycle after it, and nothing reads them before step 8.
 
 Sums and differences are formed as soon as their operands are present. Those of the
 level quantities, the trade quantity and the flow EMAs are registered as beats 1, 3, 4
@@ -392,7 +396,9 @@ or while a head of another session is present. Restarts, drops of older heads, s
 waits and timeouts are found one cycle after the last change of a head, E or a mark
 and are taken in the next cycle only if nothing changed in between. A word that reached
 the other feed's read port meanwhile still stops a skip. The outcome of every decision
-is the one that the rules above give for the heads and E of that cycle.
+is the one that the rules above give for the heads and E of that cycle. The wait timer
+counts while the registered wait flag is set and is cleared in every cycle without a
+wait, so no decision reaches its enables; the expiry is taken only while waiting.
 
 A run of sequence-only messages therefore passes at one a cycle. A sequence-only
 message advances E and is not sent to the book. A message that can touch a book reaches

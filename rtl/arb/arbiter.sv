@@ -441,7 +441,7 @@ module arbiter
     first = view_control.first;
     b_lower <= head[1].chan_seq < head[0].chan_seq;
     b_newest <= apart != 16'd0 && !apart[15];
-    expired <= timer == TIMER_BITS'(WINDOW - 1);
+    expired <= waiting && timer == TIMER_BITS'(WINDOW - 1);
     for (int f = 0; f < 2; f++) begin
       logic [1:0] slots_used;
       slots_used = used[f];
@@ -527,12 +527,19 @@ module arbiter
         session <= slow_session;
       end
 
-      if (restart || for_control.pass || skip || forget) begin
+      if (restart || for_control.pass || skip || forget)
         waiting <= 1'b0;
-        timer <= '0;
-      end else if (start_wait)
+      else if (start_wait)
         waiting <= 1'b1;
-      else if (waiting && timer != TIMER_BITS'(WINDOW - 1))
+
+      // the timer follows the registered waiting flag, so no decision reaches its
+      // enables. it may count once more at the edge that ends a wait and is cleared at
+      // every edge without a wait, the one that starts a wait included, so whenever
+      // waiting is set it holds the cycles waited, and expired, taken only while
+      // waiting, is the same as with a timer cleared by the decision itself.
+      if (!waiting)
+        timer <= '0;
+      else if (timer != TIMER_BITS'(WINDOW - 1))
         timer <= timer + 1'b1;
 
       quiet <= !(for_control.take[0] || for_control.take[1] || skip || restart || forget

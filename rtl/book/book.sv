@@ -25,7 +25,8 @@ module book
   input  logic [7:0]   row_req_instrument_copy [4],
   output logic         row_valid,
   output logic [2:0]   row_beat,
-  output logic [11:0][2:0] row_beat_copy,
+  output logic [FE_SEQUENCE_COPIES:0][2:0] row_beat_copy,
+  output logic [ROW_TAKE_COPIES-1:0][7:0] row_take,
   output logic [127:0] row_data,
 
   input  logic         reg_valid,
@@ -912,8 +913,16 @@ module book
 
   // one copy of the beat number for each sequence copy of the feature engine and its
   // control, so that synthesis cannot share one beat decode across the engine
-  for (genvar c = 0; c < 12; c++) begin : beat_copy
+  for (genvar c = 0; c <= FE_SEQUENCE_COPIES; c++) begin : beat_copy
     (* keep *) always_ff @(posedge clk) row_beat_copy[c] <= row_raw_beat;
+  end
+
+  // row_take[c][b] is row_valid && row_beat == b, decoded a cycle ahead, so that the
+  // feature engine's row register is enabled straight from flip-flops
+  for (genvar c = 0; c < ROW_TAKE_COPIES; c++) begin : take_copy
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) row_take[c] <= '0;
+      else row_take[c] <= row_raw_valid ? 8'(1) << row_raw_beat : 8'd0;
   end
 
   // rebuild buffer traffic

@@ -9,6 +9,11 @@ package tenorite_pkg;
   localparam int TOKEN_PERIOD = 187;
   localparam int GAP_WINDOW = 1875;
 
+  // the feature engine's sequence copies, each with its own admission valid and beat
+  // number, and the copies of the book's one-hot beat strobes for its row register
+  localparam int FE_SEQUENCE_COPIES = 11;
+  localparam int ROW_TAKE_COPIES = 3;
+
   // message types
   localparam logic [3:0] KIND_HEARTBEAT = 4'd0;
   localparam logic [3:0] KIND_LEVEL = 4'd1;

@@ -241,8 +241,8 @@ module tenorite_core
   logic          fe_row_req_ready;
   logic [7:0]    fe_row_req_instrument;
   logic          row_valid;
-  logic [2:0]    row_beat;
-  logic [11:0][2:0] row_beat_copy;
+  logic [FE_SEQUENCE_COPIES:0][2:0] row_beat_copy;
+  logic [ROW_TAKE_COPIES-1:0][7:0] row_take;
   logic [127:0]  row_data;
   logic          book_reg_valid;
   logic          book_reg_ready;
@@ -272,8 +272,11 @@ module tenorite_core
     .row_req_valid_copy,
     .row_req_instrument_copy,
     .row_valid,
-    .row_beat,
+    /* verilator lint_off PINCONNECTEMPTY */
+    .row_beat(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .row_beat_copy,
+    .row_take,
     .row_data,
     .reg_valid(book_reg_valid),
     .reg_ready(book_reg_ready),
@@ -292,6 +295,7 @@ module tenorite_core
   logic          adm_bank;
   logic [31:0]   adm_eval_no;
   logic          fe_adm_valid;
+  logic [FE_SEQUENCE_COPIES-1:0] fe_adm_valid_copy;
   logic          fe_adm_ready;
   logic [7:0]    fe_adm_instrument;
   logic          fe_adm_bank;
@@ -344,6 +348,14 @@ module tenorite_core
     .out_data({fe_adm_instrument, fe_adm_bank, fe_adm_eval_no})
   );
 
+  // copies of the slice's valid, one beside each sequence copy of the feature engine,
+  // with the slice's own next state
+  for (genvar g = 0; g < FE_SEQUENCE_COPIES; g++) begin : g_admission_copy
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) fe_adm_valid_copy[g] <= 1'b0;
+      else fe_adm_valid_copy[g] <= fe_adm_valid_copy[g] ? !fe_adm_ready : adm_valid;
+  end
+
   register_slice #(.WIDTH(8)) u_row_request_slice (
     .clk,
     .rst,
@@ -381,6 +393,7 @@ module tenorite_core
     .clk,
     .rst,
     .adm_valid(fe_adm_valid),
+    .adm_valid_copy(fe_adm_valid_copy),
     .adm_ready(fe_adm_ready),
     .adm_instrument(fe_adm_instrument),
     .adm_bank(fe_adm_bank),
@@ -389,8 +402,8 @@ module tenorite_core
     .row_req_ready(fe_row_req_ready),
     .row_req_instrument(fe_row_req_instrument),
     .row_valid,
-    .row_beat,
     .row_beat_copy,
+    .row_take,
     .row_data,
     .feat_valid,
     .feat_ready,

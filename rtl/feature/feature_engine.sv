@@ -5,6 +5,7 @@ module feature_engine
   input  logic              rst,
 
   input  logic              adm_valid,
+  input  logic [FE_SEQUENCE_COPIES-1:0] adm_valid_copy,
   output logic              adm_ready,
   input  logic [7:0]        adm_instrument,
   input  logic              adm_bank,
@@ -14,8 +15,8 @@ module feature_engine
   input  logic              row_req_ready,
   output logic [7:0]        row_req_instrument,
   input  logic              row_valid,
-  input  logic [2:0]        row_beat,
-  input  logic [11:0][2:0]  row_beat_copy,
+  input  logic [FE_SEQUENCE_COPIES:0][2:0] row_beat_copy,
+  input  logic [ROW_TAKE_COPIES-1:0][7:0] row_take,
   input  logic [127:0]      row_data,
 
   output logic              feat_valid,
@@ -27,6 +28,12 @@ module feature_engine
 
   localparam logic [15:0] MISSING = 16'h8000;
   localparam logic [3:0]  LAST_STEP = 4'd13;
+  // the book's last beat number copy belongs to the control
+  localparam int CONTROL_COPY = FE_SEQUENCE_COPIES;
+  // row_take copies: row words, beat pairs and flags, level and flow sums
+  localparam int TAKE_WORDS = 0;
+  localparam int TAKE_PAIRS = 1;
+  localparam int TAKE_SUMS = 2;
 
   // 36 bits signed hold every sum of eight 32-bit quantities
   typedef logic signed [35:0] operand_t;
@@ -219,7 +226,6 @@ module feature_engine
   logic [31:0] row [32];
 
   logic       admit;
-  logic       beat;
   logic       start;
   (* keep *) logic start_on_beat, start_on_idle;
 
@@ -232,11 +238,14 @@ module feature_engine
   // holds the two results apart, which leaves one LUT between row_valid and a register.
   (* keep *) sequence_t control_on_beat, control_on_idle;
 
-  assign control_on_beat = advance(control, admit, 1'b1, row_beat_copy[11], feat_ready);
-  assign control_on_idle = advance(control, admit, 1'b0, row_beat_copy[11], feat_ready);
+  assign control_on_beat = advance(control, admit, 1'b1, row_beat_copy[CONTROL_COPY],
+                                   feat_ready);
+  assign control_on_idle = advance(control, admit, 1'b0, row_beat_copy[CONTROL_COPY],
+                                   feat_ready);
   assign control_next = row_valid ? control_on_beat : control_on_idle;
 
-  assign start_on_beat = (control.rows_open != 2'd0 && row_beat_copy[11] == 3'd0 || control.waiting)
+  assign start_on_beat = (control.rows_open != 2'd0 && row_beat_copy[CONTROL_COPY] == 3'd0
+                          || control.waiting)
                          && !control.computing && !control.out_full;
   assign start_on_idle = control.waiting && !control.computing && !control.out_full;
   assign start = row_valid ? start_on_beat : start_on_idle;
@@ -254,19 +263,19 @@ module feature_engine
 
   // the step, one-hot, and its run enable in one copy per group of registers, each
   // following the handshakes on its own, because one copy would drive several thousand
-  // enables across the engine. keep stops synthesis from merging the copies.
-  localparam int GROUPS = 11;
+  // enables across the engine. keep stops synthesis from merging the copies. each copy
+  // reads its own copy of the admission valid and of the beat number.
+  localparam int GROUPS = FE_SEQUENCE_COPIES;
   localparam int VWAP_UNIT = 4;
   localparam int SUM_GROUP = 5;
   localparam int LOGN_GROUP = 6;
   localparam int DELTA_GROUP = 7;
   localparam int DIRECT_GROUP = 8;
   localparam int OUTPUT_GROUP = 9;
-  localparam int ROW_GROUP = 10;
+  localparam int OUTPUT_HIGH_GROUP = 10;
 
   logic [13:2] group_at [GROUPS];
   logic        group_run [GROUPS];
-  logic [1:0]  group_rows_open [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : sequence_copy
     sequence_t   copy;
@@ -276,7 +285,7 @@ module feature_engine
     (* keep *) sequence_t copy_on_beat, copy_on_idle;
     (* keep *) logic [13:2] at_on_beat, at_on_idle;
 
-    assign copy_admit = adm_valid && admissible(copy.rows_open, copy.waiting, copy.open_started,
+    assign copy_admit = adm_valid_copy[g] && admissible(copy.rows_open, copy.waiting, copy.open_started,
                                                 copy.step, copy.computing);
     assign copy_on_beat = advance(copy, copy_admit, 1'b1, row_beat_copy[g], feat_ready);
     assign copy_on_idle = advance(copy, copy_admit, 1'b0, row_beat_copy[g], feat_ready);
@@ -298,12 +307,7 @@ module feature_engine
 
     assign group_at[g] = copy_at;
     assign group_run[g] = copy.run;
-    assign group_rows_open[g] = copy.rows_open;
   end
-
-  // the row register takes its beats from a sequence copy of its own, so that its
-  // write enables share no logic with the control's next state
-  assign beat = row_valid && group_rows_open[ROW_GROUP] != 2'd0;
 
   // the request leaves in the admission cycle and is held while the book refuses it
   assign row_req_valid = admit || request_held;
@@ -330,38 +334,43 @@ module feature_engine
       pending_eval_no <= adm_eval_no;
     end
 
-    if (beat) begin
-      for (int w = 0; w < 4; w++)
-        row[{row_beat, 2'(w)}] <= row_data[32*w +: 32];
+    // the book sends rows only on request, so a beat always finds a row open and
+    // row_take needs no qualification (checked in the feature engine testbench)
+    for (int b = 0; b < 8; b++)
+      if (row_take[TAKE_WORDS][b])
+        for (int w = 0; w < 4; w++)
+          row[4*b + w] <= row_data[32*w +: 32];
 
-      if (row_beat == 3'd1) begin
-        bid_pair[0] <= 33'(row_data[31:0]) + 33'(row_data[63:32]);
-        bid_pair[1] <= 33'(row_data[95:64]) + 33'(row_data[127:96]);
-        pair_diff[0] <= 33'(row_data[31:0]) - 33'(row_data[63:32]);
-        for (int i = 0; i < 4; i++)
-          bid_ok[i] <= row_data[32*i +: 32] != '0;
+    if (row_take[TAKE_PAIRS][1]) begin
+      bid_pair[0] <= 33'(row_data[31:0]) + 33'(row_data[63:32]);
+      bid_pair[1] <= 33'(row_data[95:64]) + 33'(row_data[127:96]);
+      pair_diff[0] <= 33'(row_data[31:0]) - 33'(row_data[63:32]);
+      for (int i = 0; i < 4; i++)
+        bid_ok[i] <= row_data[32*i +: 32] != '0;
+    end
+
+    if (row_take[TAKE_PAIRS][3]) begin
+      ask_pair[0] <= 33'(row_data[31:0]) + 33'(row_data[63:32]);
+      ask_pair[1] <= 33'(row_data[95:64]) + 33'(row_data[127:96]);
+      pair_diff[1] <= 33'(row_data[31:0]) - 33'(row_data[63:32]);
+      for (int i = 0; i < 4; i++)
+        ask_ok[i] <= row_data[32*i +: 32] != '0;
+    end
+
+    if (row_take[TAKE_SUMS][3])
+      for (int i = 0; i < 4; i++) begin
+        level_total[i] <= 33'(row[4 + i]) + 33'(row_data[32*i +: 32]);
+        level_diff[i] <= 33'(row[4 + i]) - 33'(row_data[32*i +: 32]);
       end
 
-      if (row_beat == 3'd3) begin
-        ask_pair[0] <= 33'(row_data[31:0]) + 33'(row_data[63:32]);
-        ask_pair[1] <= 33'(row_data[95:64]) + 33'(row_data[127:96]);
-        pair_diff[1] <= 33'(row_data[31:0]) - 33'(row_data[63:32]);
-        for (int i = 0; i < 4; i++) begin
-          ask_ok[i] <= row_data[32*i +: 32] != '0;
-          level_total[i] <= 33'(row[4 + i]) + 33'(row_data[32*i +: 32]);
-          level_diff[i] <= 33'(row[4 + i]) - 33'(row_data[32*i +: 32]);
-        end
-      end
+    if (row_take[TAKE_SUMS][4]) begin
+      trade_total <= 34'(level_total[0]) + 34'(row_data[63:32]);
+      trade_diff <= 34'(row_data[63:32]) - 34'(level_total[0]);
+    end
 
-      if (row_beat == 3'd4) begin
-        trade_total <= 34'(level_total[0]) + 34'(row_data[63:32]);
-        trade_diff <= 34'(row_data[63:32]) - 34'(level_total[0]);
-      end
-
-      if (row_beat == 3'd5) begin
-        flow_total <= 33'(row_data[31:0]) + 33'(row_data[63:32]);
-        flow_diff <= 33'(row_data[31:0]) - 33'(row_data[63:32]);
-      end
+    if (row_take[TAKE_SUMS][5]) begin
+      flow_total <= 33'(row_data[31:0]) + 33'(row_data[63:32]);
+      flow_diff <= 33'(row_data[31:0]) - 33'(row_data[63:32]);
     end
   end
 
@@ -1045,8 +1054,13 @@ module feature_engine
       feat_top.ask0_ok <= ask_ok[0];
     end
 
+    // the output writes of step 9 are split over two copies, features 0 to 31 and 32 to 63
     if (group_run[OUTPUT_GROUP] && group_at[OUTPUT_GROUP][9])
-      for (int f = 0; f < 64; f++)
+      for (int f = 0; f < 32; f++)
+        if (!computed(f) || (f >= 58 && f <= 62))
+          feat_values[16*f +: 16] <= finish(partial[f]);
+    if (group_run[OUTPUT_HIGH_GROUP] && group_at[OUTPUT_HIGH_GROUP][9])
+      for (int f = 32; f < 64; f++)
         if (!computed(f) || (f >= 58 && f <= 62))
           feat_values[16*f +: 16] <= finish(partial[f]);
 

@@ -13,7 +13,8 @@
   logic [7:0]   row_req_instrument = 8'd0;
   logic         row_valid;
   logic [2:0]   row_beat;
-  logic [11:0][2:0] row_beat_copy;
+  logic [FE_SEQUENCE_COPIES:0][2:0] row_beat_copy;
+  logic [ROW_TAKE_COPIES-1:0][7:0] row_take;
   logic [127:0] row_data;
   logic         reg_valid = 1'b0;
   logic         reg_ready;
@@ -130,11 +131,16 @@
     check(beat == 3, $sformatf("first beat 3 cycles after the request (%0d)", beat));
     for (beat = 0; beat < 8; beat++) begin
       check(row_valid && row_beat == 3'(beat), $sformatf("row beat %0d in order", beat));
+      check(row_beat_copy == {(FE_SEQUENCE_COPIES + 1){3'(beat)}},
+            $sformatf("every beat number copy at beat %0d", beat));
+      check(row_take == {ROW_TAKE_COPIES{8'(1) << beat}},
+            $sformatf("every beat strobe copy one-hot at beat %0d", beat));
       for (int j = 0; j < 4; j++)
         row[4 * beat + j] = row_data[32 * j +: 32];
       @(negedge clk);
     end
     check(!row_valid, "row ends after 8 beats");
+    check(row_take == '0, "no beat strobe after the row");
   endtask
 
   // register port

@@ -11,6 +11,7 @@ module feature_engine_tb;
   always #5 clk = ~clk;
 
   logic           adm_valid;
+  logic [FE_SEQUENCE_COPIES-1:0] adm_valid_copy;
   logic           adm_ready;
   logic [7:0]     adm_instrument;
   logic           adm_bank;
@@ -20,7 +21,8 @@ module feature_engine_tb;
   logic [7:0]     row_req_instrument;
   logic           row_valid;
   logic [2:0]     row_beat;
-  logic [11:0][2:0] row_beat_copy;
+  logic [FE_SEQUENCE_COPIES:0][2:0] row_beat_copy;
+  logic [ROW_TAKE_COPIES-1:0][7:0] row_take;
   logic [127:0]   row_data;
   logic           feat_valid;
   logic           feat_ready;
@@ -29,6 +31,9 @@ module feature_engine_tb;
   top_t           feat_top;
 
   feature_engine dut (.*);
+
+  // the core registers a copy of the admission valid beside each sequence copy
+  assign adm_valid_copy = {FE_SEQUENCE_COPIES{adm_valid}};
 
   // cases from the generator: instrument, bank, eval_no, 32 row words
   logic [7:0]  case_instrument [MAX_CASES];
@@ -152,12 +157,14 @@ module feature_engine_tb;
     if (rst) begin
       row_req_ready <= 1'b0;
       row_valid <= 1'b0;
+      row_take <= '0;
       book_beat <= 0;
       requested <= 0;
     end else begin
       int beat;
       beat = book_beat;
       row_valid <= 1'b0;
+      row_take <= '0;
 
       if (row_req_valid && row_req_ready) begin
         if (requested >= sent + (admitted ? 1 : 0))
@@ -174,7 +181,8 @@ module feature_engine_tb;
           && (beat == 0 || chance(beat_rate))) begin
         row_valid <= 1'b1;
         row_beat <= 3'(beat);
-        row_beat_copy <= {12{3'(beat)}};
+        row_beat_copy <= {(FE_SEQUENCE_COPIES + 1){3'(beat)}};
+        row_take <= {ROW_TAKE_COPIES{8'(1) << beat}};
         beat_row <= book_queue[0];
         for (int w = 0; w < 4; w++)
           row_data[32*w +: 32] <= case_row[book_queue[0]][4*beat + w];
@@ -202,6 +210,9 @@ module feature_engine_tb;
     end else begin
       if (dut.start)
         computed_rows <= computed_rows + 1;
+      // the row register takes beats without looking at the rows open
+      if (row_valid && dut.control.rows_open == 2'd0)
+        $fatal(1, "a beat arrived with no row open");
       if (row_valid && row_beat == 3'd0 && dut.control.waiting)
         $fatal(1, "beat 0 arrived while a row waited for the compute");
       // feat_meta is taken a cycle after the start from the pending fields
