@@ -202,7 +202,10 @@ later than step b + 8, so the next row is admitted once the current one has reac
 6, which is when its beat 6 arrives if the book streams without a gap. The step and its
 run enable are kept in one copy per group of registers (eleven copies and the control),
 and every copy follows the handshakes on its own from its own copy of the admission
-valid and of the beat number, so that no enable has to reach across the engine. The row
+valid and of the beat number, so that no enable has to reach across the engine. Each
+copy of the admission valid is cleared by the ready of its own sequence copy, which
+equals the engine's ready because every copy follows the same handshakes; the feature
+engine testbench checks that equality in every cycle. The row
 register and the beat sums are enabled straight from the book's one-hot beat strobes,
 decoded a cycle ahead of the beat in three copies. They need no row count, because the
 book sends a row only on the engine's request, which the feature engine testbench
@@ -396,9 +399,17 @@ or while a head of another session is present. Restarts, drops of older heads, s
 waits and timeouts are found one cycle after the last change of a head, E or a mark
 and are taken in the next cycle only if nothing changed in between. A word that reached
 the other feed's read port meanwhile still stops a skip. The outcome of every decision
-is the one that the rules above give for the heads and E of that cycle. The wait timer
-counts while the registered wait flag is set and is cleared in every cycle without a
-wait, so no decision reaches its enables; the expiry is taken only while waiting.
+is the one that the rules above give for the heads and E of that cycle. The registered
+compares are kept in one copy for the slow decisions and one beside each copy of the
+fast decision, so that each decision reads registers placed next to its own view. The
+message register holds both heads whenever it is free and the choice of feed beside
+them, so a fast decision reaches a single flip-flop. A wait ends a cycle after the
+decision that ends it. That decision changed a head, E or a mark, so no slow decision
+is taken in that cycle and no reader of the wait flag sees the late clear; the arbiter
+testbench checks in every cycle that a late clear never falls in a cycle that could
+take one. The wait timer counts while the registered wait flag is set and is cleared in
+every cycle without a wait, so no decision reaches its enables; the expiry is taken
+only while waiting.
 
 A run of sequence-only messages therefore passes at one a cycle. A sequence-only
 message advances E and is not sent to the book. A message that can touch a book reaches

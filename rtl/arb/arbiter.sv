@@ -96,7 +96,7 @@ module arbiter
   assign feed_b_ready = ready[1];
 
   // arbitration state
-  logic        started, waiting, expired, quiet;
+  logic        started, waiting, wait_over, expired, quiet;
   logic [15:0] session;
   logic [63:0] expected_copy [2], expected_next_copy [2];
   logic [63:0] skip_to, skip_to_next;
@@ -142,13 +142,18 @@ module arbiter
     return result;
   endfunction
 
-  // compares of both slots of each feed, registered once next to the compare logic
+  // compares of both slots of each feed, registered next to the compare logic for the
+  // slow decisions and once more for each fast decision copy, so that every decision
+  // reads only registers that can be placed beside its own view
   flags_t [1:0][1:0] slot_flags;
+  flags_t [1:0][1:0] control_flags;
+  flags_t [1:0][1:0] feed_flags [2];
 
   // fast decision: passes and duplicates only, from the compares with E, or with E + 1 in
   // the cycle after a pass. it reads neither the session order nor the rejoin compare.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic outcome_t decide(view_t view, logic ready_in, logic [1:0] older_drop);
+  function automatic outcome_t decide(view_t view, flags_t [1:0][1:0] flags, logic ready_in,
+                                      logic [1:0] older_drop);
     outcome_t result;
     logic [1:0] at, below, book, first, take;
     logic [1:0][1:0] valid_in, book_in;
@@ -165,7 +170,7 @@ module arbiter
       flags_t head;
       valid_pair = valid_in[f];
       book_pair = book_in[f];
-      flags_pair = slot_flags[f];
+      flags_pair = flags[f];
       present = valid_pair[first[f]];
       head = flags_pair[first[f]];
       at[f] = present && (view.stepped ? head.at_next : head.at_now);
@@ -364,16 +369,30 @@ module arbiter
     return result;
   endfunction
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      slot_flags <= '0;
-    else
-      slot_flags <= {landing[1][1].flags, landing[1][0].flags, landing[0][1].flags,
-                     landing[0][0].flags};
+  flags_t [1:0][1:0] landing_flags;
 
-  assign for_control = decide(view_control, msg_ready, drop_older);
-  assign for_feed[0] = decide(view_feed[0], msg_ready, drop_older);
-  assign for_feed[1] = decide(view_feed[1], msg_ready, drop_older);
+  assign landing_flags = {landing[1][1].flags, landing[1][0].flags, landing[0][1].flags,
+                          landing[0][0].flags};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) slot_flags <= '0;
+    else slot_flags <= landing_flags;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) control_flags <= '0;
+    else control_flags <= landing_flags;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) feed_flags[0] <= '0;
+    else feed_flags[0] <= landing_flags;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) feed_flags[1] <= '0;
+    else feed_flags[1] <= landing_flags;
+
+  assign for_control = decide(view_control, control_flags, msg_ready, drop_older);
+  assign for_feed[0] = decide(view_feed[0], feed_flags[0], msg_ready, drop_older);
+  assign for_feed[1] = decide(view_feed[1], feed_flags[1], msg_ready, drop_older);
 
   (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) view_control <= '0;
@@ -513,6 +532,7 @@ module arbiter
     if (rst) begin
       started <= 1'b0;
       waiting <= 1'b0;
+      wait_over <= 1'b0;
       timer <= '0;
       session <= '0;
       quiet <= 1'b1;
@@ -527,16 +547,17 @@ module arbiter
         session <= slow_session;
       end
 
-      if (restart || for_control.pass || skip || forget)
+      // a wait ends a cycle after its decision. quiet is low in that cycle, which holds
+      // back every reader of waiting but the timer, so nothing sees the late clear.
+      wait_over <= restart || for_control.pass || skip || forget;
+      if (wait_over)
         waiting <= 1'b0;
       else if (start_wait)
         waiting <= 1'b1;
 
-      // the timer follows the registered waiting flag, so no decision reaches its
-      // enables. it may count once more at the edge that ends a wait and is cleared at
-      // every edge without a wait, the one that starts a wait included, so whenever
-      // waiting is set it holds the cycles waited, and expired, taken only while
-      // waiting, is the same as with a timer cleared by the decision itself.
+      // the timer follows the waiting flag, so no decision reaches its enables. it may
+      // run on for two edges after a wait ends and is cleared at every edge without a
+      // wait, so it holds the cycles waited whenever a reader sees waiting set.
       if (!waiting)
         timer <= '0;
       else if (timer != TIMER_BITS'(WINDOW - 1))
@@ -583,16 +604,24 @@ module arbiter
       session_restart <= restart && (started || forgotten);
     end
 
-  // the register follows the head that would pass whenever it is free, so only the
-  // choice of feed waits for the decision
+  // the register holds both heads whenever it is free and the choice of feed beside
+  // them, so the decision reaches one flip-flop and the feed is selected after it
+  msg_t [1:0] msg_head;
+  logic       msg_from_b;
+
   always_ff @(posedge clk) begin
     logic [1:0] first;
     first = view_control.first;
-    if (!msg_valid || msg_ready)
-      msg <= slot[for_control.pass_b][first[for_control.pass_b]];
+    if (!msg_valid || msg_ready) begin
+      msg_head[0] <= slot[0][first[0]];
+      msg_head[1] <= slot[1][first[1]];
+      msg_from_b <= for_control.pass_b;
+    end
     if (restart)
       restart_session <= slow_session;
   end
+
+  assign msg = msg_head[msg_from_b];
 
   assign timed_out = {excluded[1], excluded[0]};
 

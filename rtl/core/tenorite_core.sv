@@ -296,6 +296,7 @@ module tenorite_core
   logic [31:0]   adm_eval_no;
   logic          fe_adm_valid;
   logic [FE_SEQUENCE_COPIES-1:0] fe_adm_valid_copy;
+  logic [FE_SEQUENCE_COPIES-1:0] fe_adm_ready_copy;
   logic          fe_adm_ready;
   logic [7:0]    fe_adm_instrument;
   logic          fe_adm_bank;
@@ -348,12 +349,13 @@ module tenorite_core
     .out_data({fe_adm_instrument, fe_adm_bank, fe_adm_eval_no})
   );
 
-  // copies of the slice's valid, one beside each sequence copy of the feature engine,
-  // with the slice's own next state
+  // copies of the slice's valid, one beside each sequence copy of the feature engine.
+  // each takes the ready of its own copy, which equals the engine's ready because every
+  // copy follows the same handshakes, so no copy waits for the engine's control.
   for (genvar g = 0; g < FE_SEQUENCE_COPIES; g++) begin : g_admission_copy
     (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst) fe_adm_valid_copy[g] <= 1'b0;
-      else fe_adm_valid_copy[g] <= fe_adm_valid_copy[g] ? !fe_adm_ready : adm_valid;
+      else fe_adm_valid_copy[g] <= fe_adm_valid_copy[g] ? !fe_adm_ready_copy[g] : adm_valid;
   end
 
   register_slice #(.WIDTH(8)) u_row_request_slice (
@@ -394,6 +396,7 @@ module tenorite_core
     .rst,
     .adm_valid(fe_adm_valid),
     .adm_valid_copy(fe_adm_valid_copy),
+    .adm_ready_copy(fe_adm_ready_copy),
     .adm_ready(fe_adm_ready),
     .adm_instrument(fe_adm_instrument),
     .adm_bank(fe_adm_bank),

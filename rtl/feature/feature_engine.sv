@@ -6,6 +6,7 @@ module feature_engine
 
   input  logic              adm_valid,
   input  logic [FE_SEQUENCE_COPIES-1:0] adm_valid_copy,
+  output logic [FE_SEQUENCE_COPIES-1:0] adm_ready_copy,
   output logic              adm_ready,
   input  logic [7:0]        adm_instrument,
   input  logic              adm_bank,
@@ -285,8 +286,9 @@ module feature_engine
     (* keep *) sequence_t copy_on_beat, copy_on_idle;
     (* keep *) logic [13:2] at_on_beat, at_on_idle;
 
-    assign copy_admit = adm_valid_copy[g] && admissible(copy.rows_open, copy.waiting, copy.open_started,
-                                                copy.step, copy.computing);
+    assign adm_ready_copy[g] = admissible(copy.rows_open, copy.waiting, copy.open_started,
+                                          copy.step, copy.computing);
+    assign copy_admit = adm_valid_copy[g] && adm_ready_copy[g];
     assign copy_on_beat = advance(copy, copy_admit, 1'b1, row_beat_copy[g], feat_ready);
     assign copy_on_idle = advance(copy, copy_admit, 1'b0, row_beat_copy[g], feat_ready);
     assign copy_next = row_valid ? copy_on_beat : copy_on_idle;

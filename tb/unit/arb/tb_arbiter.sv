@@ -138,6 +138,11 @@ module tb_arbiter;
         restart_cycles.push_back(now);
       end
 
+      // the wait flag is cleared a cycle after its decision, which is safe only while
+      // quiet holds every reader of it back in that cycle
+      if (dut.wait_over && dut.quiet)
+        fail("wait cleared late in a quiet cycle");
+
       if (dut.for_control.pass) begin
         msg_t head;
         passed_t entry;

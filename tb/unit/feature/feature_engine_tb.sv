@@ -12,6 +12,7 @@ module feature_engine_tb;
 
   logic           adm_valid;
   logic [FE_SEQUENCE_COPIES-1:0] adm_valid_copy;
+  logic [FE_SEQUENCE_COPIES-1:0] adm_ready_copy;
   logic           adm_ready;
   logic [7:0]     adm_instrument;
   logic           adm_bank;
@@ -213,6 +214,9 @@ module feature_engine_tb;
       // the row register takes beats without looking at the rows open
       if (row_valid && dut.control.rows_open == 2'd0)
         $fatal(1, "a beat arrived with no row open");
+      // the core's copies of the admission valid take each copy's own ready
+      if (adm_ready_copy != {FE_SEQUENCE_COPIES{adm_ready}})
+        $fatal(1, "a sequence copy's ready differs from the engine's");
       if (row_valid && row_beat == 3'd0 && dut.control.waiting)
         $fatal(1, "beat 0 arrived while a row waited for the compute");
       // feat_meta is taken a cycle after the start from the pending fields
