@@ -148,6 +148,7 @@ module arbiter
   flags_t [1:0][1:0] slot_flags;
   flags_t [1:0][1:0] control_flags;
   flags_t [1:0][1:0] feed_flags [2];
+  flags_t [1:0][1:0] e_flags [2];
 
   // fast decision: passes and duplicates only, from the compares with E, or with E + 1 in
   // the cycle after a pass. it reads neither the session order nor the rejoin compare.
@@ -203,13 +204,16 @@ module arbiter
   logic        claim [2], complete [2], single [2], target [2], head_load [2];
   slot_view_t [1:0][1:0] landing;
 
-  // copies of the slot state and the decision, one for the control state and the output
-  // and one for each feed's reads and copy of E. each group uses part of its outcome.
+  // copies of the slot state and the decision, one for the control state and the output,
+  // one for each feed's reads and one for each feed's copy of E, whose 128 enables sit
+  // by that feed's compare logic. each group uses part of its outcome.
   view_t view_control;
   view_t view_feed [2];
+  view_t view_e [2];
   /* verilator lint_off UNUSEDSIGNAL */
   outcome_t for_control;
   outcome_t [1:0] for_feed;
+  outcome_t [1:0] for_e;
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar f = 0; f < 2; f++) begin : feed
@@ -307,7 +311,7 @@ module arbiter
     // a pass and a skip never meet, so the skip selects the value and the pass only
     // enables the registers
     (* keep *) always_ff @(posedge clk)
-      if (for_feed[f].pass || skip) begin
+      if (for_e[f].pass || skip) begin
         expected_copy[f] <= skip ? skip_to : expected_next_copy[f];
         expected_next_copy[f] <= skip ? skip_to_next : expected_next_copy[f] + 64'd1;
       end
@@ -391,8 +395,18 @@ module arbiter
     else feed_flags[1] <= landing_flags;
 
   assign for_control = decide(view_control, control_flags, msg_ready, drop_older);
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) e_flags[0] <= '0;
+    else e_flags[0] <= landing_flags;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) e_flags[1] <= '0;
+    else e_flags[1] <= landing_flags;
+
   assign for_feed[0] = decide(view_feed[0], feed_flags[0], msg_ready, drop_older);
   assign for_feed[1] = decide(view_feed[1], feed_flags[1], msg_ready, drop_older);
+  assign for_e[0] = decide(view_e[0], e_flags[0], msg_ready, drop_older);
+  assign for_e[1] = decide(view_e[1], e_flags[1], msg_ready, drop_older);
 
   (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) view_control <= '0;
@@ -405,6 +419,14 @@ module arbiter
   (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) view_feed[1] <= '0;
     else view_feed[1] <= next_view(view_feed[1], for_feed[1], msg_ready);
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) view_e[0] <= '0;
+    else view_e[0] <= next_view(view_e[0], for_e[0], msg_ready);
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) view_e[1] <= '0;
+    else view_e[1] <= next_view(view_e[1], for_e[1], msg_ready);
 
   // rejoin threshold: expected as it stood 1,407 to 1,875 cycles ago
   logic [PERIOD_BITS-1:0] period;

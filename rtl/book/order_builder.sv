@@ -77,15 +77,23 @@ module order_builder
   (* no_rw_check *)
   logic [27:0] sell_trigger [512];
 
+  logic [27:0] trigger_write_data;
+
   assign mw_ready = 1'b1;
   assign trigger_write = mw_valid && mw_target == MW_TRIGGER;
   assign trigger_write_addr = {mw_bank, mw_addr[8:1]};
 
+  // the data pass one LUT on their way to the block RAM: on one route the flip-flop sat
+  // beside the RAM and reached its data input 0.072 ns short of the RAM's hold time plus
+  // the assumed clock skew. the gate changes no written word, because the data count
+  // only with a write.
+  assign trigger_write_data = mw_data[27:0] & {28{mw_valid}};
+
   always_ff @(posedge clk) begin
     if (trigger_write && !mw_addr[0])
-      buy_trigger[trigger_write_addr] <= mw_data[27:0];
+      buy_trigger[trigger_write_addr] <= trigger_write_data;
     if (trigger_write && mw_addr[0])
-      sell_trigger[trigger_write_addr] <= mw_data[27:0];
+      sell_trigger[trigger_write_addr] <= trigger_write_data;
     buy_trigger_data <= buy_trigger[{score_meta.bank, score_meta.instrument}];
     sell_trigger_data <= sell_trigger[{score_meta.bank, score_meta.instrument}];
   end

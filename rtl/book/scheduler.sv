@@ -49,18 +49,38 @@ module scheduler
 
   assign token_tick = token_timer == 8'(TOKEN_PERIOD - 1);
 
+  logic [1:0] tokens_next;
+  // two copies of "a token is held", one for the admission decision here and one for
+  // the valid that leaves for the feature engine, whose eleven copies of it would
+  // otherwise pull the decision across the die
+  logic       tokens_any;
+  logic       tokens_any_out;
+
+  always_comb begin
+    tokens_next = tokens;
+    if (token_tick && !admit && tokens != 2'(TOKENS_HELD))
+      tokens_next = tokens + 2'd1;
+    else if (admit && !token_tick)
+      tokens_next = tokens - 2'd1;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       token_timer <= 8'd0;
       tokens <= 2'(TOKENS_HELD);
     end else begin
       token_timer <= token_tick ? 8'd0 : token_timer + 8'd1;
-      if (token_tick && !admit && tokens != 2'(TOKENS_HELD))
-        tokens <= tokens + 2'd1;
-      else if (admit && !token_tick)
-        tokens <= tokens - 2'd1;
+      tokens <= tokens_next;
     end
   end
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) tokens_any <= 1'b1;
+    else tokens_any <= tokens_next != 2'd0;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) tokens_any_out <= 1'b1;
+    else tokens_any_out <= tokens_next != 2'd0;
 
   // queue of instrument numbers in arrival order, head held in a register
 
@@ -74,10 +94,12 @@ module scheduler
   logic       fetch_pending;
   logic [7:0] fetch_data;
   logic       head_valid;
+  logic       head_valid_out;
+  logic       head_valid_next;
   logic [7:0] head;
   logic       head_free;
 
-  assign admit = adm_valid && adm_ready;
+  assign admit = head_valid && tokens_any && adm_ready;
   assign head_free = !head_valid || admit;
   assign fetch = queued != 9'd0 && !fetch_pending && head_free;
 
@@ -200,22 +222,26 @@ module scheduler
       queued <= queued + 9'(arrival && !direct) - 9'(fetch);
 
       fetch_pending <= fetch;
-      if (fetch_pending) begin
+      if (fetch_pending)
         head <= fetch_data;
-        head_valid <= 1'b1;
-      end else if (direct) begin
+      else if (direct)
         head <= arrival_instrument;
-        head_valid <= 1'b1;
-      end else if (admit)
-        head_valid <= 1'b0;
+      head_valid <= head_valid_next;
     end
   end
+
+  assign head_valid_next = fetch_pending || direct || (head_valid && !admit);
+
+  // the copy of head_valid for the valid that leaves
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) head_valid_out <= 1'b0;
+    else head_valid_out <= head_valid_next;
 
   // admission
 
   logic [31:0] eval_count;
 
-  assign adm_valid = head_valid && tokens != 2'd0;
+  assign adm_valid = head_valid_out && tokens_any_out;
   assign adm_instrument = head;
   assign adm_bank = active_bank;
   assign adm_eval_no = eval_count;

@@ -111,35 +111,38 @@ module binning (
     logic        local_busy, local_searching;
     logic [2:0]  local_step;
     logic [1:0]  local_phase;
-    logic        local_accept, local_compare, local_reload, local_write;
+    logic        local_compare, local_reload, local_write;
     logic        local_write_valid;
 
     // each pair runs its own sequencer copy, with its own copy of the held write, and
     // decides acceptance itself, because the search control would otherwise fan out
-    // across the whole die
-    assign local_accept = in_valid && !local_busy && !local_write_valid;
+    // across the whole die. in_valid comes from the feature engine across the die, so
+    // the next state is formed for both of its values and in_valid only selects; keep
+    // holds the two results apart, which leaves one LUT between in_valid and a register.
+    logic [6:0]  local_state, local_next;
+    (* keep *) logic [6:0] local_on_valid, local_on_idle;
 
-    (* keep *) always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        local_busy <= 1'b0;
-        local_searching <= 1'b0;
-        local_step <= '0;
-        local_phase <= '0;
-      end else if (local_accept) begin
-        local_busy <= 1'b1;
-        local_searching <= 1'b1;
-        local_step <= '0;
-        local_phase <= '0;
-      end else if (local_searching) begin
-        local_phase <= local_compare ? 2'd0 : local_phase + 2'd1;
+    assign local_state = {local_busy, local_searching, local_step, local_phase};
+
+    always_comb begin
+      local_on_idle = local_state;
+      if (local_searching) begin
+        local_on_idle[1:0] = local_compare ? 2'd0 : local_phase + 2'd1;
         if (local_compare) begin
-          local_step <= local_step + 3'd1;
-          if (local_step == 3'd7) local_searching <= 1'b0;
+          local_on_idle[4:2] = local_step + 3'd1;
+          if (local_step == 3'd7) local_on_idle[5] = 1'b0;
         end
       end else if (taken) begin
-        local_busy <= 1'b0;
+        local_on_idle[6] = 1'b0;
       end
+      local_on_valid = !local_busy && !local_write_valid ? 7'b1100000 : local_on_idle;
     end
+
+    assign local_next = in_valid ? local_on_valid : local_on_idle;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) {local_busy, local_searching, local_step, local_phase} <= '0;
+      else {local_busy, local_searching, local_step, local_phase} <= local_next;
 
     assign local_compare = local_searching && local_phase == 2'd2;
     assign local_reload = local_compare && local_step != 3'd7;

@@ -143,6 +143,14 @@ module tb_arbiter;
       if (dut.wait_over && dut.quiet)
         fail("wait cleared late in a quiet cycle");
 
+      // the decision copies must hold the same view and compares in every cycle
+      for (int f = 0; f < 2; f++) begin
+        if (dut.view_feed[f] != dut.view_control || dut.view_e[f] != dut.view_control)
+          fail($sformatf("view copy of feed %0d differs from the control view", f));
+        if (dut.feed_flags[f] != dut.control_flags || dut.e_flags[f] != dut.control_flags)
+          fail($sformatf("compare copy of feed %0d differs from the control copy", f));
+      end
+
       if (dut.for_control.pass) begin
         msg_t head;
         passed_t entry;

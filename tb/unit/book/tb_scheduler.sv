@@ -48,6 +48,19 @@ module tb_scheduler;
   int     admit_eval [$];
   int     admit_bank [$];
 
+  // the copies of head_valid and of "a token is held" must equal the state they copy in
+  // every cycle, and the admission inside must be the handshake outside
+  int copy_faults = 0;
+
+  always @(negedge clk)
+    if (!rst && (dut.head_valid_out != dut.head_valid || dut.tokens_any != (dut.tokens != 2'd0)
+                 || dut.tokens_any_out != (dut.tokens != 2'd0)
+                 || dut.admit != (adm_valid && adm_ready))) begin
+      copy_faults++;
+      if (copy_faults <= 3)
+        $display("FAIL copy of head_valid or tokens differs at cycle %0d", cycle);
+    end
+
   always @(posedge clk) begin
     cycle++;
     if (adm_valid && adm_ready) begin
@@ -242,6 +255,7 @@ module tb_scheduler;
     reg_read(9'h001, value);
     check(value > 32'd500, $sformatf("conflation above the rate (%0d)", value));
 
+    check(copy_faults == 0, $sformatf("copies of head_valid and tokens agree (%0d faults)", copy_faults));
     $display("scheduler: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "scheduler unit test failed");
