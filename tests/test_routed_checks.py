@@ -20,7 +20,8 @@ def flop(clock, q, data=None):
     return {"type": "TRELLIS_FF", "bel": None, "ports": ports, "params": {"CLKMUX": "CLK"}}
 
 
-def write_seed(directory, route=1.2, extra=False, drop=False, junk=False, hold_route=0.6, ram=None):
+def write_seed(directory, route=1.2, extra=False, drop=False, junk=False, hold_route=0.6, ram=None,
+               renamed=None):
     cells = {
         "source_ff": flop(CORE, "response_crossing.wr_gray[0]"),
         "meta_ff": flop(USB, "response_crossing.wr_gray_meta[0]", "response_crossing.wr_gray[0]"),
@@ -41,6 +42,18 @@ def write_seed(directory, route=1.2, extra=False, drop=False, junk=False, hold_r
     if extra:
         cells["stray_ff"] = flop(SDRAM, "sdram_controller.state[0]", "response_crossing.wr_gray[0]")
         nets["response_crossing.wr_gray[0]"]["users"].append(["stray_ff", "M", 2.0])
+    if renamed:
+        # a register pair whose cells and outputs carry generated names of another unit,
+        # the source's data net either names the crossing or not
+        cells["other.x_TRELLIS_FF_Q"] = flop(CORE, "other.x_TRELLIS_FF_Q_DI[0]", renamed)
+        cells["other.x_TRELLIS_FF_Q_1"] = flop(USB, "other.x_TRELLIS_FF_Q_1_DI[0]",
+                                               "other.x_TRELLIS_FF_Q_DI[0]")
+        nets[renamed] = {"driver": ["core_dcc", "CLKO"], "users": [["other.x_TRELLIS_FF_Q", "M", 0.0]]}
+        nets["other.x_TRELLIS_FF_Q_DI[0]"] = {"driver": ["other.x_TRELLIS_FF_Q", "Q"],
+                                              "users": [["other.x_TRELLIS_FF_Q_1", "M", 1.0]]}
+        nets["other.x_TRELLIS_FF_Q_1_DI[0]"] = {"driver": ["other.x_TRELLIS_FF_Q_1", "Q"], "users": []}
+        nets[CORE]["users"].append(["other.x_TRELLIS_FF_Q", "CLK", 0.0])
+        nets[USB]["users"].append(["other.x_TRELLIS_FF_Q_1", "CLK", 0.0])
     if ram:
         cells[ram] = {"type": "TRELLIS_COMB", "bel": None, "params": {"MODE": "DPRAM"},
                       "ports": {"WCK": USB, "F": "ram_read"}}
@@ -156,3 +169,13 @@ def test_unexplained_distributed_ram_read_fails(tmp_path, one_row, capsys):
     seed = write_seed(tmp_path, ram="scratch.mem.0.0$DPRAM_COMB0")
     assert check_crossings.main([str(seed)]) == 1
     assert "distributed RAM read, untimed" in capsys.readouterr().out
+
+
+def test_renamed_register_is_found_by_its_data_net(tmp_path, one_row, capsys):
+    assert check_crossings.main([str(write_seed(tmp_path, renamed="response_crossing.hold_DI"))]) == 0
+    assert "responses                    2" in capsys.readouterr().out
+
+
+def test_renamed_register_with_foreign_data_net_fails(tmp_path, one_row, capsys):
+    assert check_crossings.main([str(write_seed(tmp_path, renamed="other.hold_DI"))]) == 1
+    assert "unexplained core to usb path other.x_TRELLIS_FF_Q -> other.x_TRELLIS_FF_Q_1.M" in capsys.readouterr().out

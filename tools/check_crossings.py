@@ -151,7 +151,8 @@ def cone(design, arrival, end, launch):
 
 
 def classify(design, path, table):
-    names = design.register_names(path["source"]) + design.register_names(path["end"][0])
+    names = (design.register_names(path["source"], inputs=True)
+             + design.register_names(path["end"][0], inputs=True))
     for name, sources, destinations, both, pattern in table:
         forward = path["launch"] in sources and path["capture"] in destinations
         backward = both and path["launch"] in destinations and path["capture"] in sources

@@ -248,9 +248,17 @@ class Design:
                         there[key] = (early + low, late + high)
         return arrival
 
-    def register_names(self, cell):
+    def register_names(self, cell, inputs=False):
+        """The cell's name and its output nets; with inputs, also a flip-flop's data net.
+
+        Synthesis can give a register and its output net a generated name taken from some
+        other net, while its data net keeps the name of the logic in front of it; a
+        crossing is then found by that data net."""
+        ports = ["Q", "Q0", "Q1"]
+        if inputs and self.cells[cell]["type"] == "TRELLIS_FF":
+            ports += ["DI", "M"]
         names = [cell]
-        for port in ("Q", "Q0", "Q1"):
+        for port in ports:
             net = self.cells[cell]["ports"].get(port)
             if net:
                 names.append(net)
