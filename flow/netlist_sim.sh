@@ -62,7 +62,8 @@ $out/tenorite_gates.v
 EOF
 
 start=$(date +%s)
-if ! make -C tb build BUILD=$out RTL_LIST=$out/netlist.f JOBS=$jobs > $out/build.log 2>&1; then
+if ! make -C tb build BUILD=$out RTL_LIST=$out/netlist.f JOBS=$jobs CXX_OPT=-O1 OUTPUT_GROUPS=0 \
+    > $out/build.log 2>&1; then
   grep -E '%Error|error:' $out/build.log | head -20
   echo "netlist-sim: FAIL, testbench build on the netlist (see $out/build.log)"
   exit 1
