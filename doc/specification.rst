@@ -796,7 +796,8 @@ Setup is now the narrow side. It holds while the route from a falling-edge regis
 to its pad is at most 0.2 ns longer than those routes, and the routed budget of every
 seed (tools/interface_budget.py) shows whether it does. On seeds 2 and 3 of a trial
 route of this design the write data had 0.396 and 1.302 ns of setup and the output
-enable 0.441 and 0.808 ns, with at least 3.896 ns of hold.
+enable 0.441 and 0.808 ns, with at least 3.896 ns of hold. On the committed seed of
+ad92960 they had 1.287 and 1.356 ns; on its seed 2 the output enable missed by 0.669 ns.
 
 Read data are captured in input registers on sdram_rd. The figures below are assumed.
 
@@ -827,7 +828,9 @@ at d + 8.33 ns, which holds for d between -1.18 ns plus the register setup time 
 9.34 ns less its hold time. Outputs leave I/O registers on the rising edge and must
 reach the bridge 8 ns before its next CLKOUT, so d plus the output delay must stay
 below 8.67 ns less the board delay. If the routed design leaves less, the outputs move
-to a phase-advanced clock from a spare PLL fed by usb_clkout.
+to a phase-advanced clock from a spare PLL fed by usb_clkout. The committed route of
+ad92960 leaves 0.012 ns less, and that clock is not built yet, so the outputs are a
+listed miss.
 
 The output enable of the data pads leaves a fabric register, which drives the pads' T
 input with no gate in between. Its route cannot meet 8.67 ns, so the bridge enables
@@ -914,10 +917,10 @@ VWAP and notional multipliers          14     row 34, columns 49 to 82
 The script stops the run when a group matches a different number of cells than it has
 sites, so a renamed memory cannot go unplaced.
 
-.. figure:: ../runs/img/pnr_seventh_placed.png
+.. figure:: ../runs/img/pnr_eighth_placed.png
 
-   Placement of the committed seed of the seventh place and route, as the share of
-   occupied sites per region (darker is fuller).
+   Placement of the committed seed of the eighth place and route (ad92960), as the share
+   of occupied sites per region (darker is fuller).
 
 Resources
 =========
