@@ -70,11 +70,12 @@ pack: synth
 # full place and route on every seed, side by side, then the routed checks of every
 # seed and timing per clock. A seed that misses a clock still writes its report, and
 # timing is closed when the committed seed and at least one other meet every clock,
-# hold too, and pass the routed checks.
+# hold too, and pass the routed checks. A seed whose nextpnr failed with every output
+# written is recorded as failed, and is not routed again while its inputs are unchanged.
 pnr: synth
 	mkdir -p build/pnr
 	for seed in $(SEEDS); do \
-	  ( if $(STAGE) pnr-seed$$seed --in build/synth/tenorite.json $(LPF) flow/pnr.sh flow/floorplan.py flow/dump_routed.py \
+	  ( if $(STAGE) pnr-seed$$seed --replay-failure --in build/synth/tenorite.json $(LPF) flow/pnr.sh flow/floorplan.py flow/dump_routed.py \
 	      --out $(foreach file,$(ROUTED_FILES),build/pnr/seed$$seed/$(file)) -- flow/pnr.sh $$seed; \
 	    then echo "pnr seed $$seed: nextpnr finished"; else echo "pnr seed $$seed: nextpnr failed"; fi ) & \
 	done; \
