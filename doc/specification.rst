@@ -894,8 +894,8 @@ Floorplan
 
 The bank table fixes where each interface meets the die. The scorer holds 60 % of the
 placed cells and spreads over most of the die, and the other units are placed around it.
-flow/floorplan.py binds 47 block RAMs and multipliers to fixed sites before placement,
-and the placer arranges every other cell around them. Left free, the static placer spread
+flow/floorplan.py binds 47 block RAMs and multipliers and the 32 SDRAM data registers
+to fixed sites before placement, and the placer arranges every other cell around them. Left free, the static placer spread
 the four EBRs of port A's feed FIFO over 67 columns, put those of port B more than 100
 columns from its receive pins, and scattered the journal ring and the feature engine's
 tables and multipliers across the die.
@@ -912,10 +912,15 @@ reciprocal tables                      5 EBR  row 22, columns 51 to 75
 NORM and MICRO multipliers             13     row 10, columns 49 to 78, each ratio unit's
                                               together
 VWAP and notional multipliers          14     row 34, columns 49 to 82
+SDRAM data and output enable           32 FF  the slices nearest each data pad, one register
+registers                                     per slice, each tile holding registers of one
+                                              clock and set or reset only
 =====================================  =====  ===============================================
 
 The script stops the run when a group matches a different number of cells than it has
-sites, so a renamed memory cannot go unplaced.
+sites, so a renamed memory cannot go unplaced, and when a data pad is not driven straight
+from a register. Left free, the SDRAM output enables were placed up to 8.7 ns of route
+from their pads.
 
 .. figure:: ../runs/img/pnr_eighth_placed.png
 

@@ -60,3 +60,70 @@ for kind, pattern, places in GROUPS:
         bound.add(name)
 
 print(f"floorplan: {len(bound)} cells bound")
+
+# each sdram data pin's output and enable registers in the slices nearest its pad, in
+# tiles of their own kind, because every register of a tile must share its clock and its
+# set or reset. left to the placer, the enables were placed up to 8.7 ns of route from
+# their pads and missed the sdram's setup
+FF = "TRELLIS_FF"
+
+
+def net_name(cell, port):
+    if port not in cell.ports or cell.ports[port].net is None:
+        return None
+    return str(cell.ports[port].net.name)
+
+
+def control_set(cell):
+    modes = {}
+    for key, value in cell.params:
+        if str(key) in ("CLKMUX", "LSRMUX", "SRMODE"):
+            modes[str(key)] = str(value)
+    return (net_name(cell, "CLK"), net_name(cell, "LSR"), tuple(sorted(modes.items())))
+
+
+free_slices = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == FF and str(bel).endswith(".FF0") and ctx.checkBelAvail(bel):
+        location = ctx.getBelLocation(bel)
+        free_slices[bel] = (location.x, location.y)
+
+pads = []
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_IO" or "B" not in cell.ports:
+        continue
+    pad_net = cell.ports["B"].net
+    if pad_net is not None and re.fullmatch(r"sdram_dq\[\d+\]", str(pad_net.name)):
+        pads.append((str(pad_net.name), cell))
+
+if len(pads) != 16:
+    raise RuntimeError(f"floorplan: {len(pads)} sdram data pads found, 16 expected")
+
+tile_sets = {}
+pad_registers = 0
+for pad_name, cell in sorted(pads):
+    # the pad's site comes from its LOCATE, which the packer turned into a BEL attribute
+    pad_site = ""
+    for key, value in cell.attrs:
+        if str(key) == "BEL":
+            pad_site = str(value)
+    match = re.match(r"X(\d+)/Y(\d+)/", pad_site)
+    if match is None:
+        raise RuntimeError(f"floorplan: {pad_name} has no fixed site")
+    pad_x, pad_y = int(match.group(1)), int(match.group(2))
+
+    for port in ("T", "I"):
+        net = cell.ports[port].net
+        driver = net.driver.cell if net is not None else None
+        if driver is None or str(driver.type) != FF:
+            raise RuntimeError(f"floorplan: {pad_name} {port} is not driven by a register")
+        wanted = control_set(driver)
+        fits = [bel for bel, tile in free_slices.items() if tile_sets.get(tile, wanted) == wanted]
+        bel = min(fits, key=lambda b: (abs(free_slices[b][0] - pad_x)
+                                       + abs(free_slices[b][1] - pad_y), str(b)))
+        tile_sets[free_slices.pop(bel)] = wanted
+        ctx.bindBel(bel, driver, STRENGTH_USER)
+        pad_registers += 1
+
+print(f"floorplan: {pad_registers} sdram data registers bound beside their pads, "
+      f"in {len(tile_sets)} tiles")
