@@ -12,6 +12,10 @@ module scheduler
   input  logic        active_bank,
   output logic        adm_valid,
   input  logic        adm_ready,
+  // the admission slice's own record of each transfer, equal to the admission here; the
+  // evaluation counter counts it, so the counter, which feeds the slice's data, does not
+  // pull the admission logic away from the queue
+  input  logic        adm_taken,
   output logic [7:0]  adm_instrument,
   output logic        adm_bank,
   output logic [31:0] adm_eval_no,
@@ -350,7 +354,7 @@ module scheduler
       reg_rdata <= 32'd0;
       reg_rerr <= 1'b0;
     end else begin
-      if (admit)
+      if (adm_taken)
         eval_count <= eval_count + 32'd1;
       if (req_valid)
         count_requests <= count_requests + 32'd1;

@@ -290,7 +290,10 @@ module tenorite_core
 
   // admission
   logic          adm_valid;
-  logic          adm_ready;
+  logic          sched_full;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic          adm_ready;  // the slice's own ready, read by the core testbench only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]    adm_instrument;
   logic          adm_bank;
   logic [31:0]   adm_eval_no;
@@ -323,7 +326,8 @@ module tenorite_core
     .replay_active,
     .active_bank,
     .adm_valid,
-    .adm_ready,
+    .adm_ready(!sched_full),
+    .adm_taken(admitted),
     .adm_instrument,
     .adm_bank,
     .adm_eval_no,
@@ -336,6 +340,14 @@ module tenorite_core
     .reg_rdata(sched_reg_rdata),
     .reg_rerr(sched_reg_rerr)
   );
+
+  // the scheduler's own copy of the slice's full flag, which follows the same handshakes
+  // and so equals it in every cycle. it sits by the scheduler, so the admission reads
+  // only registers of its own, where the slice's flag sits by the feature engine.
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) sched_full <= 1'b0;
+    else sched_full <= sched_full ? !fe_adm_ready : adm_valid;
 
   register_slice #(.WIDTH(41)) u_admission_slice (
     .clk,

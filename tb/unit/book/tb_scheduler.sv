@@ -12,6 +12,7 @@ module tb_scheduler;
   logic        active_bank = 1'b0;
   logic        adm_valid;
   logic        adm_ready = 1'b0;
+  logic        adm_taken;
   logic [7:0]  adm_instrument;
   logic        adm_bank;
   logic [31:0] adm_eval_no;
@@ -23,6 +24,8 @@ module tb_scheduler;
   logic        reg_rvalid;
   logic [31:0] reg_rdata;
   logic        reg_rerr;
+
+  assign adm_taken = adm_valid && adm_ready;
 
   scheduler dut (.*);
 

@@ -120,6 +120,13 @@ module core_tb;
         end
     end
 
+  // the scheduler's copy of the admission slice's full flag must equal the slice's
+  always @(posedge clk)
+    if (!rst && dut.sched_full !== !dut.adm_ready) begin
+      $display("line 0: scheduler copy of the admission slice's full flag differs at %0t", $time);
+      errors++;
+    end
+
   task automatic bus(input bit write, input logic [23:0] addr, input logic [31:0] data,
                      output logic [31:0] rdata, output logic rerr);
     rb_valid <= 1'b1;
