@@ -94,10 +94,10 @@ scenario, and all 20 short scenarios pass.
      - Data, RXF_N and TXE_N are captured on the falling edge, and the output delay is
        bounded from the routed design. The data pads are enabled a usb cycle before
        the first WR_N. Open in part: the strobes and data outputs miss the bridge's
-       assumed 8 ns setup by 0.012 ns on the committed seed of ad92960 and by 0.141 and
-       0.441 ns on seeds 3 and 2, and the phase-advanced PLL clock that would fix them
-       is not built.
-     - runs/interface_budget.md, runs/pnr_eighth.md, runs/interface_fixes.md,
+       assumed 8 ns setup by 0.012 ns on the committed seed of 6d452a9 and by 0.141 ns
+       on seeds 2 and 4, and the phase-advanced PLL clock that would fix them is not
+       built.
+     - runs/interface_budget.md, runs/pnr_ninth.md, runs/interface_fixes.md,
        tb/unit/usb
    * - R8
      - The latency budget stopped at the FPGA pins and spent its only margin twice. No
@@ -226,9 +226,10 @@ scenario, and all 20 short scenarios pass.
        Launched on the rising edge they lagged the forwarded clock by only 1.07 ns
        (-0.228 ns of hold), and on the falling edge they keep 4.77 ns of hold and
        0.21 ns of setup on the same route. Read data are captured on sdram_rd at 135
-       degrees. Open in part: the output enable's setup depends on its route, 1.356 ns
-       on the committed seed of ad92960 and -0.669 ns on its seed 2.
-     - runs/interface_fixes.md, runs/interface_budget.md, runs/pnr_eighth.md (pad
+       degrees. The floorplan binds the data and enable registers beside their pads,
+       because left to the placer the enable missed its setup by 0.669 ns on seed 2 of
+       ad92960. On every seed of 6d452a9 the enable keeps 1.838 ns of setup or more.
+     - runs/interface_fixes.md, runs/interface_budget.md, runs/pnr_ninth.md (pad
        timing assumed)
    * - D6
      - RXC reaches the IDDRX1F through the global network later than the data, and
@@ -236,7 +237,7 @@ scenario, and all 20 short scenarios pass.
        difference captures the next nibble.
      - serious
      - The insertion difference is bounded from the routed report, and a fixed DELAYG
-       on the data is the fallback. On seeds 1 to 3 of ad92960 RXC reaches its DCCA
+       on the data is the fallback. On every seed of 6d452a9 RXC reaches its DCCA
        0.20 ns after the data reach the IDDRX1F, which leaves 0.785 ns of hold for the
        global network's own insertion, which no data source gives (no DELAYG used).
      - runs/interface_budget.md (global network insertion not modelled)

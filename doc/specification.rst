@@ -794,10 +794,11 @@ output enable  falling edge  5.557 to 6.977    1.023      4.257
 
 Setup is now the narrow side. It holds while the route from a falling-edge register
 to its pad is at most 0.2 ns longer than those routes, and the routed budget of every
-seed (tools/interface_budget.py) shows whether it does. On seeds 2 and 3 of a trial
-route of this design the write data had 0.396 and 1.302 ns of setup and the output
-enable 0.441 and 0.808 ns, with at least 3.896 ns of hold. On the committed seed of
-ad92960 they had 1.287 and 1.356 ns; on its seed 2 the output enable missed by 0.669 ns.
+seed (tools/interface_budget.py) shows whether it does. Left to the placer, the output
+enable missed by 0.669 ns on seed 2 of ad92960, so the floorplan binds each of these
+registers to the slices beside its pad. On the four seeds of 6d452a9 the write data
+then keep 2.099 to 2.278 ns of setup and the output enable 1.838 to 2.009 ns, with at
+least 3.730 ns of hold.
 
 Read data are captured in input registers on sdram_rd. The figures below are assumed.
 
@@ -922,9 +923,9 @@ sites, so a renamed memory cannot go unplaced, and when a data pad is not driven
 from a register. Left free, the SDRAM output enables were placed up to 8.7 ns of route
 from their pads.
 
-.. figure:: ../runs/img/pnr_eighth_placed.png
+.. figure:: ../runs/img/pnr_ninth_placed.png
 
-   Placement of the committed seed of the eighth place and route (ad92960), as the share
+   Placement of the committed seed of the ninth place and route (6d452a9), as the share
    of occupied sites per region (darker is fuller).
 
 Resources

@@ -1,8 +1,8 @@
 # Interface timing budgets
 
-The figures below are from seed 1 of `make pnr` on ad92960, the committed seed of the
-eighth place and route (runs/pnr_eighth.md), taken from its interface.txt. That record
-gives the main figures of seeds 2 and 3 too.
+The figures below are from seed 1 of `make pnr` on 6d452a9, the committed seed of the
+ninth place and route (runs/pnr_ninth.md), taken from its interface.txt. That record
+gives the main figures of seeds 2 to 4 too.
 
 `tools/interface_budget.py` computes every routed figure, and
 `make routed-checks ROUTED=<seed folder>` writes them to `interface.txt` in that folder,
@@ -66,20 +66,21 @@ B and C alike.
 
 usb_clkout has no PCLK pin in bank 4, and it reaches the IDDRX1F clocks 2.634 to
 3.226 ns after its input buffer (0.956 to 1.055 ns), which is the clock insertion d of
-the specification. The insertion depends on the route: seed 2 of ad92960 had 2.965 to
-3.655 ns, and seed 2 of a trial on 7d6aebe 1.266 to 1.481 ns. Times are after the
+the specification. The insertion depends on the route: seeds 2 and 4 of 6d452a9 had
+2.749 to 3.355 ns, seed 2 of ad92960 2.965 to 3.655 ns, and seed 2 of a trial on 7d6aebe
+1.266 to 1.481 ns. Times are after the
 CLKOUT edge at the card's pin.
 
 | pins | launch or capture | data | setup (ns) | hold (ns) |
 |---|---|---|---|---|
 | data, RXF_N, TXE_N in | falling edge at 11.923 to 12.614 | valid 8.255 to 18.673 at the IDDRX1F | 3.414 | 5.942 |
 | RD_N, WR_N, OE_N, data out | ODDRX1F on the rising edge | at the bridge 7.454 to 8.679, needed by 8.667 | -0.012 | 7.454 |
-| data output enable | a cycle ahead of WR_N (7670e22) | at the bridge 7.784 to 9.679, needed by 25.333 | 15.654 to 15.965 | 7.784 |
+| data output enable | a cycle ahead of WR_N (7670e22) | at the bridge 7.768 to 9.739, needed by 25.333 | 15.594 to 15.966 | 7.768 |
 
 The inputs hold ample margin on the falling edge. The outputs miss the bridge's assumed
 8 ns setup by 0.012 ns, with the board assumed at 0.5 ns each way, because the clock
 insertion of this route is 1.4 to 1.7 ns longer than on the best trial route; seeds 2
-and 3 miss by 0.441 and 0.141 ns. The specification's remedy is a phase-advanced clock
+and 4 miss by 0.141 ns, and seed 3 keeps 0.002 ns. The specification's remedy is a phase-advanced clock
 from a spare PLL, which is not built. The data enable, launched a cycle ahead of WR_N
 since 7670e22, has 15.6 ns of margin.
 
@@ -87,30 +88,30 @@ since 7670e22, has 15.6 ns of margin.
 
 sdram_clk and the command, address and mask pins leave ODDRX1F cells on sdram and
 reach their pads 3.014 to 3.548 ns after the sdram edge at PLL1. Write data and the
-output enable leave fabric registers. The read data are captured by IDDRX1F cells on
-sdram_rd.
+output enable leave fabric registers, which flow/floorplan.py binds to the slices beside
+each pad since 2b230f9. The read data are captured by IDDRX1F cells on sdram_rd.
 
 | item | routed figure (ns) | setup (ns) | hold (ns) |
 |---|---|---|---|
 | command and address, change 5 ns from the clock edge | clock and pins 3.014 to 3.548 | 3.000 | 3.700 |
-| write data, lag behind the forwarded clock | 5.141 to 6.713 | 1.287 | 3.841 |
-| output enable, lag behind the forwarded clock | 5.614 to 6.644 | 1.356 | 4.314 |
+| write data, lag behind the forwarded clock | 5.030 to 5.901 | 2.099 | 3.730 |
+| output enable, lag behind the forwarded clock | 5.310 to 6.045 | 1.955 | 4.010 |
 | read capture at 3.75 ns | data valid -0.052 to 6.714 into the next cycle | 2.494 | 3.605 |
 
 Write data and the output enable leave on the falling edge since 7670e22, which turned
-the fifth route's hold misses (-0.228 ns and -0.743 ns) into about 4 ns of hold. The
-output enable keeps 1.356 ns of setup on this seed; on seed 2 of ad92960 it lags by up
-to 8.669 ns and misses by 0.669 ns, so its margin depends on the route.
+the fifth route's hold misses (-0.228 ns and -0.743 ns) into about 4 ns of hold. Left to
+the placer, the output enable lagged by up to 8.669 ns on seed 2 of ad92960 and missed
+by 0.669 ns. Bound beside the pads, it keeps 1.838 to 2.009 ns of setup and the write
+data 2.099 to 2.278 ns on all four seeds of 6d452a9.
 
 ## Negative margins
 
 | interface | margin (ns) |
 |---|---|
-| USB RD_N, WR_N, OE_N and data outputs at the bridge's setup | -0.012 (seed 2: -0.441, seed 3: -0.141) |
-| SDRAM output enable, seed 2 only | -0.669 (seed 1: +1.356) |
+| USB RD_N, WR_N, OE_N and data outputs at the bridge's setup | -0.012 (seeds 2 and 4: -0.141, seed 3: +0.002) |
 
-The sdram_rd to sdram transfer of the read data takes 1.763 ns of its 6.25 ns (4.487 ns
-of slack) in the crossing check, with 4.510 ns of hold slack before clock skew.
+The sdram_rd to sdram transfer of the read data takes 1.733 ns of its 6.25 ns (4.517 ns
+of slack) in the crossing check, with 4.569 ns of hold slack before clock skew.
 
 ## Not checked
 
