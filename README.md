@@ -42,8 +42,10 @@ Longer runs, outside continuous integration:
 | make release | all of the above from a clean checkout |
 
 Every stage is rerun when the content of its inputs changes (tools/stage.py keeps a
-digest per stage in build/stamps), never because of file dates. `build/` may be a
-link to a cache folder.
+digest per stage in build/stamps), never because of file dates. A seed whose place and
+route failed is recorded with its failure and not routed again while its inputs are
+unchanged, so `make bitstream` and `make release` after `make pnr` reuse every seed.
+`build/` may be a link to a cache folder.
 
 Tools: Yosys with read_slang, nextpnr-ecp5 and ecppack, Verilator 5, Icarus Verilog,
 Python 3.11 with numpy and pytest, and Debian's rumur for the Murphi models.
@@ -62,34 +64,36 @@ Python 3.11 with numpy and pytest, and Debian's rumur for the Murphi models.
 
 ## Status
 
-The release candidate is ad92960, the last commit that changed rtl/. The release checks
-below ran on its RTL (runs/release_1_2.md), and every figure names the commit and the
-run record that made it.
+The release commit is 6d452a9, the last commit that changed rtl/ or the flow.
+`make release` passed on it as one command from a clean clone with an empty HOME
+(runs/release_1_3.md), and every figure names the commit and the run record that made
+it.
 
 | item | target | figure | commit, record |
 |---|---|---|---|
-| short top-level testbench (CI) | every scenario passes or is a listed miss | 23 of 24 pass, late_pair is the listed miss | ad92960, runs/release_1_2.md |
-| full-length testbench | every scenario passes or is a listed miss | 24 of 25 pass with 512-tree images, 59,567 evaluations and 16,354 orders checked; late_pair is the listed miss | ad92960, runs/release_1_2.md |
-| wire-to-wire latency, covered class | 3 µs | 2,957 ns worst (one evaluation ahead), 2,173 ns idle, with 600 ns of assumed PHY allowances | ad92960, runs/release_1_2.md |
-| update last in a largest frame (44 sequence-only messages ahead) | 3 µs | 2,610 ns idle, 2,925 ns with one evaluation ahead | ad92960, runs/release_1_2.md |
-| two orders from the last two messages of a largest frame | 3 µs | 3,415 ns, not met (review W2, V8) | ad92960, runs/release_1_2.md |
-| admission rate | 500,000 a second, conflation above | 501,341 a second admitted, 4,480 of 20,000 requests conflated | ad92960, runs/release_1_2.md |
-| model load under full scoring | every write accepted within 187 core cycles | 61,649 writes in 46.07 ms at 501,340 evaluations a second, at most 41 cycles | ad92960, runs/release_1_2.md |
-| fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.914 % on the ratio, weighted-price and notional features (860 misses, all listed) | ad92960, runs/million_vectors.md, runs/release_1_2.md |
+| release checks | `make release` passes from a clean checkout | passed in 104 min 58 s | 6d452a9, runs/release_1_3.md |
+| short top-level testbench (CI) | every scenario passes or is a listed miss | 23 of 24 pass, late_pair is the listed miss | 6d452a9, runs/release_1_3.md |
+| full-length testbench | every scenario passes or is a listed miss | 24 of 25 pass with 512-tree images, 59,567 evaluations and 16,354 orders checked; late_pair is the listed miss | 6d452a9, runs/release_1_3.md |
+| wire-to-wire latency, covered class | 3 µs | 2,957 ns worst (one evaluation ahead), 2,173 ns idle, with 600 ns of assumed PHY allowances | 6d452a9, runs/release_1_3.md |
+| update last in a largest frame (44 sequence-only messages ahead) | 3 µs | 2,610 ns idle, 2,925 ns with one evaluation ahead | 6d452a9, runs/release_1_3.md |
+| two orders from the last two messages of a largest frame | 3 µs | 3,415 ns, not met (review W2, V8) | 6d452a9, runs/release_1_3.md |
+| admission rate | 500,000 a second, conflation above | 501,341 a second admitted, 4,480 of 20,000 requests conflated | 6d452a9, runs/release_1_3.md |
+| model load under full scoring | every write accepted within 187 core cycles | 61,649 writes in 46.07 ms at 501,340 evaluations a second, at most 41 cycles | 6d452a9, runs/release_1_3.md |
+| fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.914 % on the ratio, weighted-price and notional features (860 misses, all listed) | 6d452a9, runs/million_vectors.md, runs/release_1_3.md |
 | feature engine | bit-exact with the reference model | 12,233 rows bit-exact in three handshake phases, with the cycle counts of b4c2fd7 | d9aa01b, runs/ooc_feature.md, runs/pnr_seventh.md |
-| Murphi models | no error | A/B messages 2,186,028 states, arbiter fast path 1,495,741, book pipeline 2,678,193, all clean | ad92960, runs/release_1_2.md |
-| unit testbenches | pass | 11 of 11 | 7ee3e9e (RTL of ad92960), clean-clone CI run |
-| line coverage of rtl/ | 90 % | 97.2 % of 3,906 lines under the 24 short scenarios | ad92960, runs/release_1_2.md |
-| four-state run after reset (Icarus) | no unknown control output | none in 20 µs, on the RTL as written and on Yosys's elaboration of it | ad92960, runs/release_1_2.md |
-| netlist smoke test | burst_frames passes on gates | passes on the synthesized netlist, covered class 2,954 ns | ad92960 with the build settings of 7ee3e9e, runs/release_1_2.md |
-| synthesis | about 50,000 LUT (estimate) | 49,627 LUT4 with carry cells (38,669 LUT4, 5,479 CCU2C), 1,765 LUT-RAM cells, 58,705 FF (70 %), 176 EBR, 27 MULT18X18D, 2 PLL | ad92960, runs/pnr_eighth.md |
+| Murphi models | no error | A/B messages 2,186,028 states, arbiter fast path 1,495,741, book pipeline 2,678,193, all clean | 6d452a9, runs/release_1_3.md |
+| unit testbenches | pass | 11 of 11 | 6d452a9, runs/release_1_3.md |
+| line coverage of rtl/ | 90 % | 97.2 % of 3,909 lines under the 24 short scenarios | 6d452a9, runs/release_1_3.md |
+| four-state run after reset (Icarus) | no unknown control output | none in 20 µs, on the RTL as written and on Yosys's elaboration of it | 6d452a9, runs/release_1_3.md |
+| netlist smoke test | burst_frames passes on gates | passes on the synthesized netlist, covered class 2,954 ns | 6d452a9, runs/release_1_3.md |
+| synthesis | about 50,000 LUT (estimate) | 49,677 LUT4 with carry cells (38,719 LUT4, 5,479 CCU2C), 1,765 LUT-RAM cells, 58,706 FF (70 %), 176 EBR, 27 MULT18X18D, 2 PLL | 6d452a9, runs/pnr_ninth.md |
 | arbiter out of context | 125 MHz, a third above the core clock | 129.60 to 133.37 MHz on three seeds | c0e0a33, runs/ooc_arbiter.md |
-| timing closure | every clock, hold too, on the committed seed and one of three others | closed: the committed seed 1 meets every clock (core 97.76 MHz, rx 141.08 to 160.28, tx 145.69, sdram 130.26, usb 116.00) and hold, and so do seeds 2 and 3 (core 95.12 and 94.10 MHz); seed 4 reaches the core at 91.07 MHz | ad92960, runs/pnr_eighth.md |
-| clock crossings | every crossing bounded in the routed design | on every seed, 1,151 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes on all four seeds with up to 0.363 ns of unseen skew | ad92960 with the check of e56939f, runs/pnr_eighth.md |
-| interface budgets | every margin positive | every margin positive on the committed seed except the USB strobes and data outputs, -0.012 ns at the bridge's assumed setup; on seed 2 the SDRAM output enable misses by 0.669 ns | ad92960, runs/interface_budget.md, runs/pnr_eighth.md |
-| bitstream | packs | `make bitstream` packs seed 1 (1,769,084 bytes compressed) after `make pnr` reports timing closed; not loaded into a device | ad92960, runs/release_1_2.md |
-| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | every stage passed from a clean clone of 7ee3e9e with an empty HOME in 15 min 13 s: 120 pytest cases and one listed expected failure, 11 of 11 unit testbenches, 23 of 24 short scenarios (late_pair listed), synthesis, packing and 4 of 4 planted faults caught | 7ee3e9e, clean-clone CI run |
-| pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the Trellis database by tools/check_pins.py | 7ee3e9e, clean-clone CI run |
+| timing closure | every clock, hold too, on the committed seed and one of three others | closed: the committed seed 1 meets every clock (core 95.32 MHz, rx 145.86 to 163.03, tx 141.82, sdram 135.14, usb 118.30) and hold, and so do seeds 2 and 3 (core 100.24 and 95.68 MHz); seed 4 meets the core (95.88 MHz) and misses tx at 120.69 MHz | 6d452a9, runs/pnr_ninth.md |
+| clock crossings | every crossing bounded in the routed design | on every seed, 1,151 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes on all four seeds with up to 0.363 ns of unseen skew | 6d452a9, runs/pnr_ninth.md |
+| interface budgets | every margin positive | every margin positive on the committed seed except the USB strobes and data outputs, -0.012 ns at the bridge's assumed setup; the SDRAM output enable keeps 1.838 ns or more on every seed | 6d452a9, runs/interface_budget.md, runs/pnr_ninth.md |
+| bitstream | packs | `make release` packs seed 1 (1,758,870 bytes compressed) after place and route reports timing closed; not loaded into a device | 6d452a9, runs/release_1_3.md |
+| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | every stage passed from a clean clone of 6d452a9 with an empty HOME in 19 min 6 s, beside two other runs: 138 pytest cases and one listed expected failure, 11 of 11 unit testbenches, 23 of 24 short scenarios (late_pair listed), synthesis, packing and 4 of 4 planted faults caught | 6d452a9, clean-clone CI run |
+| pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the Trellis database by tools/check_pins.py | 6d452a9, clean-clone CI run |
 
 ## Known issues
 
@@ -98,19 +102,18 @@ are listed there with their cases.
 
 | issue | reason and best figure |
 |---|---|
-| Timing margin on every seed | `make pnr` on ad92960 closes timing on the committed seed 1 and on seeds 2 and 3, but seed 4 reaches the core at 91.07 MHz against 93.75 MHz, and seed 3 clears it by only 0.04 ns (runs/pnr_eighth.md). Seed 4's seven failing endpoints share one path: the scheduler's admission LUT is placed 53 columns from the scheduler, between head_valid and the queue count. Two uncommitted trials that remove the admission's other pulls clear that path, but the second still meets three seeds of four, missing seed 2 by 0.032 ns at the feature engine's outputs (runs/pnr_eighth.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), and local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md). |
+| Timing margin on every seed | `make pnr` on 6d452a9 meets the core on all four seeds (95.32 to 100.24 MHz against 93.75 MHz) and every clock on the committed seed 1 and on seeds 2 and 3, but seed 4 misses tx at 120.69 MHz against 125 MHz: port C's transmit MAC register was placed beside the order builder at X122 and its path to the RGMII output register at X4 crossed the die (runs/pnr_ninth.md). Port C's transmit path is not floorplanned. The core clears its period by 0.17 to 0.69 ns, so a netlist change still moves the seeds: three trial netlists that fixed the binning compare, the feature engine's output enables and the scorer's split write each met fewer seeds, at the arbiter's fast decision and the kind write instead (runs/pnr_ninth.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
 | Gate-level build time | The gate-level testbench builds in 7 to 8 minutes only at -O1 with ungrouped output (7ee3e9e); at -O2 with grouped output one file did not compile in 80 minutes. The smoke scenario is the only gate-level run. |
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
 | Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). |
-| USB outputs at the bridge's setup | The strobes and data outputs leave IO registers on the rising edge of usb_clkout, which has no PCLK pin in its bank. On the committed seed of ad92960 they miss the bridge's assumed 8 ns setup by 0.012 ns, and by 0.441 and 0.141 ns on seeds 2 and 3; the margin moves with the clock's route (+1.733 ns on a trial route of 7d6aebe). The specification's remedy, a phase-advanced clock from a spare PLL, is not built (review R7, runs/interface_budget.md, runs/pnr_eighth.md). |
-| Hold and pad timing rest on assumptions | nextpnr gives the global networks zero delay. tools/check_hold.py bounds the skew it leaves out with an assumed 0.30 ns, for which no data sheet figure was found. A flip-flop placed beside a block RAM reaches its data input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short of that bound: this happened at the journal ring on a trial route of 7d6aebe and at the trigger table on seed 2 of e545095. ad92960 gates the trigger table's data, but 2,672 block RAM data bits are still fed straight from flip-flops, so a new route can fall short again; all four seeds of ad92960 pass with 0.363 ns tolerated. The pad, bridge, PHY and SDRAM figures of the interface budgets are assumed. |
-| SDRAM output enable on some routes | The write-data enable leaves a fabric register on the falling edge, so its setup at the SDRAM depends on its route to the pads: 1.356 ns on the committed seed of ad92960, -0.669 ns on its seed 2 (runs/pnr_eighth.md). No constraint holds that route. |
+| USB outputs at the bridge's setup | The strobes and data outputs leave IO registers on the rising edge of usb_clkout, which has no PCLK pin in its bank. On the committed seed of 6d452a9 they miss the bridge's assumed 8 ns setup by 0.012 ns, and by 0.141 ns on seeds 2 and 4, while seed 3 keeps 0.002 ns; the margin moves with the clock's route (+1.733 ns on a trial route of 7d6aebe). The specification's remedy, a phase-advanced clock from a spare PLL, is not built (review R7, runs/interface_budget.md, runs/pnr_ninth.md). |
+| Hold and pad timing rest on assumptions | nextpnr gives the global networks zero delay. tools/check_hold.py bounds the skew it leaves out with an assumed 0.30 ns, for which no data sheet figure was found. A flip-flop placed beside a block RAM reaches its data input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short of that bound: this happened at the journal ring on a trial route of 7d6aebe and at the trigger table on seed 2 of e545095. ad92960 gates the trigger table's data, but 2,672 block RAM data bits are still fed straight from flip-flops, so a new route can fall short again; all four seeds of 6d452a9 pass with 0.363 ns tolerated. The pad, bridge, PHY and SDRAM figures of the interface budgets are assumed. |
 | Latency table against the testbench | The first message with the scorer idle takes 2,173 ns in the testbench against 2,147 ns in the specification's table. The 26 ns are not traced to a line. |
 | Crossing reads of distributed RAM | The feed and command FIFOs and the order payload store are written in one domain and read in another from LUT RAM. nextpnr has no arc from the write clock to the read data, so the check lists these reads without a delay. Each entry is read at least two destination cycles after its write. |
 | A feed FIFO reset drops more than the specification says | A FIFO reset also drops a complete entry waiting behind the arbiter's head, where the specification names only the FIFO's messages and a partly read one. |
 | Settings and image checks | A multi-word setting can cross half-updated while the host rewrites it, and an empty image has CRC 0, which a check against 0 accepts. |
 | Testbench details | The reset_usb check of the byte in flight depends on timing, and the loader probe uses internal names. |
-| LUT and EBR against the estimates | Binning takes about 7,000 LUT against 3,000 and the book 18 EBR. The whole design is 49,627 LUT4 with carry cells and 176 EBR (ad92960). Nothing was padded or cut. |
+| LUT and EBR against the estimates | Binning takes about 7,000 LUT against 3,000 and the book 18 EBR. The whole design is 49,677 LUT4 with carry cells and 176 EBR (6d452a9). Nothing was padded or cut. |
 | Synthesis tool messages | Yosys reports that yosys-abc aborts with an assertion in its &mfs step and continues. Identical registers are merged across instances unless each is written in a process of its own with `(* keep *)`, which this release does for the crossing resets, the handshakes' and the scorer's out-of-reset flags, the book's slice and beat copies and the feature engine's sequence copies. |
 | Crossing check by names | tools/check_crossings.py finds each crossing by the names of its registers, which synthesis may take from another unit's nets. Since e56939f it also reads a flip-flop's data net; a crossing whose registers lose every name is reported as unexplained and fails the check, as it did on ad92960 before that change. |
 | Port C receive | Frames to the card are counted and dropped; the host cannot read them. |
