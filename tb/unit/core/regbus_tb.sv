@@ -338,6 +338,14 @@ module regbus_tb;
             errors++;
           end
         end
+        "X": begin
+          void'($fscanf(in_file, "%d", line));
+          repeat (4) @(posedge clk);
+          rst <= 1'b1;
+          repeat (4) @(posedge clk);
+          rst <= 1'b0;
+          repeat (4) @(posedge clk);
+        end
         "A", "T": begin
           void'($fscanf(in_file, "%h %d", a, line));
           if (op == "A") begin

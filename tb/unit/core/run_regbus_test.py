@@ -5,8 +5,10 @@ import hashlib
 import importlib
 import random
 import shutil
+import struct
 import subprocess
 import sys
+import zlib
 from pathlib import Path
 
 import numpy as np
@@ -24,6 +26,57 @@ ARBITER = 0xE
 LOCAL_LATENCY = 5
 ALL = 0xFFFFFFFF
 
+# image window
+SPLIT_BASE, KIND_BASE = 0x100000, 0x104000
+TRIGGER_BASE, BASE_SCORE, TREE_COUNT_ITEM = 0x110000, 0x110200, 0x110201
+NODE_BASE, LEAF_BASE = 0x120000, 0x130000
+OLD_NODE_BASE, OLD_LEAF_BASE = 0x108000, 0x10C000
+LANES, TREES_PER_LANE, TREES = 35, 16, 560
+FEATURES, SLOTS, INSTRUMENTS = 64, 256, 256
+
+MW_SPLIT, MW_KIND, MW_NODE, MW_LEAF, MW_TRIGGER, MW_BASE, MW_COUNT = range(7)
+
+# CHECK_RESULT causes
+CRC_DIFFERS, TRIGGER_ORDER, CLASS_ABOVE_28, NO_WRITES, NO_COUNT, COUNT_RANGE = \
+    (1 << bit for bit in range(6))
+
+
+def node_address(lane, tree, node):
+    return NODE_BASE + 512 * lane + 32 * tree + node
+
+
+def leaf_address(lane, tree, leaf):
+    return LEAF_BASE + 512 * lane + 32 * tree + leaf
+
+
+def port_writes(writes, data_hi):
+    """Model write port traffic of accepted image writes, and DATA_HI after them."""
+    out = []
+    for address, data in writes:
+        if address == DATA_HI:
+            data_hi = data & 0xF
+        elif SPLIT_BASE <= address < SPLIT_BASE + FEATURES * SLOTS:
+            out.append((MW_SPLIT, address - SPLIT_BASE, data & 0xFFFF))
+        elif KIND_BASE <= address < KIND_BASE + FEATURES:
+            out.append((MW_KIND, address - KIND_BASE, data & 1))
+        elif NODE_BASE <= address < NODE_BASE + 512 * LANES:
+            out.append((MW_NODE, address - NODE_BASE, (data_hi << 32) | data))
+        elif LEAF_BASE <= address < LEAF_BASE + 512 * LANES:
+            out.append((MW_LEAF, address - LEAF_BASE, data & 0x3FFFF))
+        elif TRIGGER_BASE <= address < TRIGGER_BASE + 2 * INSTRUMENTS:
+            out.append((MW_TRIGGER, address - TRIGGER_BASE, data & 0xFFFFFFF))
+        elif address == BASE_SCORE:
+            out.append((MW_BASE, 0, data & 0xFFFFFFF))
+        elif address == TREE_COUNT_ITEM:
+            out.append((MW_COUNT, 0, data & 0x3FF))
+        else:
+            raise ValueError(f"no image item at {address:06x}")
+    return out, data_hi
+
+
+def count_item(*values):
+    return [(TREE_COUNT_ITEM, value) for value in values]
+
 
 class Script:
     """Commands for the testbench, with the model write port traffic they must cause."""
@@ -35,6 +88,7 @@ class Script:
         self.model_valid = False
         self.draining = False
         self.pending = []
+        self.data_hi = 0
 
     def _add(self, text):
         self.lines.append(f"{text} {len(self.lines) + 1}")
@@ -66,13 +120,31 @@ class Script:
     def retire(self, bank):
         self._add(f"T {bank}")
 
+    def core_reset(self):
+        self._add("X")
+        self.bank = 0
+        self.model_valid = False
+        self.data_hi = 0
+
     def image(self, writes, refused=False):
         """Image writes; accepted ones go to the shadow bank in order."""
         for address, data in writes:
             self.write(address, data, 1 if refused and address != DATA_HI else 0)
         if not refused:
-            for target, address, data in image_model.to_model_writes(writes):
+            traffic, self.data_hi = port_writes(writes, self.data_hi)
+            for target, address, data in traffic:
                 self.expected_mw.append((target, 1 - self.bank, address, data))
+
+    def check(self, expected_crc, causes, draining=False):
+        self.write(IMAGE_CRC, expected_crc)
+        self.status(2 if causes else 1, draining)
+        self.read(CHECK_RESULT, causes)
+
+    def load(self, writes, causes, expected_crc=None):
+        """Restart, write and check, the check seeing the given causes."""
+        self.write(IMAGE_RESTART, 1)
+        self.image(writes)
+        self.check(crc(writes) if expected_crc is None else expected_crc, causes)
 
     def status(self, check, draining=False):
         value = self.bank | (check << 1) | (int(draining) << 3) | (0b101 << 4) | (0b10 << 10) \
@@ -107,8 +179,71 @@ def random_image(rng, trees):
     return image
 
 
+class BankImage:
+    """Bank contents for up to 560 trees, with random nodes and a few non-zero trees."""
+
+    def __init__(self, rng, tree_count, nonzero_trees):
+        generator = np.random.default_rng(rng.getrandbits(32))
+        self.split = np.zeros((FEATURES, SLOTS), dtype=np.int64)
+        self.categorical = np.zeros(FEATURES, dtype=bool)
+        for feature in range(FEATURES):
+            if feature % 5 == 0:
+                self.categorical[feature] = True
+                self.split[feature] = generator.integers(0, 29, SLOTS)
+            else:
+                count = int(generator.integers(0, 255))
+                values = np.sort(generator.choice(np.arange(-32767, 32767), count, replace=False))
+                self.split[feature] = 0x7FFF
+                self.split[feature, :count] = values
+        self.nodes = generator.integers(0, 1 << 36, (TREES, 32), dtype=np.int64)
+        self.leaves = np.zeros((TREES, 32), dtype=np.int64)
+        for tree in nonzero_trees:
+            self.leaves[tree] = generator.integers(-(1 << 17), 1 << 17, 32)
+            self.leaves[tree, generator.integers(0, 32)] = 1
+        sell = generator.integers(-(1 << 26), 1 << 26, INSTRUMENTS)
+        self.triggers = np.stack([sell + generator.integers(1, 1 << 20, INSTRUMENTS), sell], axis=1)
+        self.base = int(generator.integers(-(1 << 27), 1 << 27))
+        self.tree_count = tree_count
+
+    def writes(self, fresh=False):
+        """Register writes of the whole image; a fresh bank may skip all-zero trees."""
+        writes = [(SPLIT_BASE + SLOTS * feature + slot, int(self.split[feature, slot]) & 0xFFFF)
+                  for feature in range(FEATURES) for slot in range(SLOTS)]
+        writes += [(KIND_BASE + feature, int(self.categorical[feature]))
+                   for feature in range(FEATURES)]
+        trees = [tree for tree in range(self.tree_count)
+                 if not (fresh and not self.leaves[tree].any())]
+        data_hi = None
+        for tree in trees:
+            lane, local = divmod(tree, TREES_PER_LANE)
+            for node in range(1, 32):
+                word = int(self.nodes[tree, node])
+                if word >> 32 != data_hi:
+                    data_hi = word >> 32
+                    writes.append((DATA_HI, data_hi))
+                writes.append((node_address(lane, local, node), word & ALL))
+        for tree in trees:
+            lane, local = divmod(tree, TREES_PER_LANE)
+            writes += [(leaf_address(lane, local, leaf), int(self.leaves[tree, leaf]) & 0x3FFFF)
+                       for leaf in range(32)]
+        writes += [(TRIGGER_BASE + 2 * instrument + which,
+                    int(self.triggers[instrument, which]) & 0xFFFFFFF)
+                   for instrument in range(INSTRUMENTS) for which in range(2)]
+        writes.append((BASE_SCORE, self.base & 0xFFFFFFF))
+        writes += count_item(self.tree_count)
+        return writes
+
+
 def crc(writes):
-    return image_model.image_check(writes)
+    value = 0
+    for address, data in writes:
+        value = zlib.crc32(struct.pack(">I", address & 0xFFFFFF)[1:] + struct.pack(">I", data & ALL),
+                           value)
+    return value
+
+
+def window_count(writes):
+    return sum(1 for address, _ in writes if address != DATA_HI)
 
 
 def scenario(rng, trees):
@@ -204,28 +339,43 @@ def scenario(rng, trees):
     s.write(0x110202, 1, error=1)
     s.write(0x114000, 1, error=1)
     s.read(0x100000, error=1)
+
+    # the old node and leaf windows
+    for address in (OLD_NODE_BASE, OLD_NODE_BASE + 1, OLD_NODE_BASE + 512 * 17 + 32 * 3 + 5,
+                    0x10BFFF, OLD_LEAF_BASE, OLD_LEAF_BASE + 31,
+                    OLD_LEAF_BASE + 512 * 20 + 32 * 7 + 9, 0x10FFFF):
+        s.write(address, 0x12345, error=1)
+
+    # lanes 35 to 63, and the space above both windows
+    for lane in range(LANES, 64):
+        entries = [(rng.randrange(16), rng.randint(1, 31), rng.randrange(32))]
+        if lane in (35, 48, 63):
+            entries += [(0, 1, 0), (15, 31, 31)]
+        for tree, node, leaf in entries:
+            s.write(node_address(lane, tree, node), rng.getrandbits(32), error=1)
+            s.write(leaf_address(lane, tree, leaf), rng.getrandbits(18), error=1)
+    for address in (0x11FFFF, 0x128000, 0x12FFFF, 0x138000, 0x13FFFF):
+        s.write(address, 1, error=1)
+    for address in (node_address(0, 0, 1), leaf_address(34, 15, 31), TREE_COUNT_ITEM):
+        s.read(address, error=1)
     s.read(IMAGE_WRITES, 0)
     s.read(IMAGE_CRC, crc([(DATA_HI, 0xA)]))
 
-    # first image into bank 1, the shadow bank after reset
-    first = random_image(rng, trees)
-    writes = first.register_writes(skip_zero_trees=True)
-    window = [w for w in writes if w[0] != DATA_HI]
+    # first image into bank 1, the shadow bank after reset: 560 trees, the bank still fresh
+    nonzero = set(rng.sample(range(TREES), trees)) | {0, 511, 512, 545, 559}
+    first = BankImage(rng, TREES, sorted(nonzero))
+    writes = first.writes(fresh=True)
     s.image(writes)
-    s.read(IMAGE_WRITES, len(window))
+    s.read(IMAGE_WRITES, window_count(writes))
     s.read(IMAGE_CRC, crc([(DATA_HI, 0xA)] + writes))
     s.status(0)
     s.write(SWAP, 1, error=1)
     s.write(IMAGE_RESTART, 1)
     s.read(IMAGE_CRC, 0)
     s.image(writes)
-    s.write(IMAGE_CRC, crc(writes) ^ 1)
-    s.status(2)
-    s.read(CHECK_RESULT, 1)
+    s.check(crc(writes) ^ 1, CRC_DIFFERS)
     s.write(SWAP, 1, error=1)
-    s.write(IMAGE_CRC, crc(writes))
-    s.status(1)
-    s.read(CHECK_RESULT, 0)
+    s.check(crc(writes), 0)
 
     # swap with evaluations of bank 0 in flight
     s.admit(0)
@@ -234,55 +384,106 @@ def scenario(rng, trees):
     s.bank = 1
     s.model_valid = True
     s.status(0, draining=True)
-    s.read(TREE_COUNT, first.tree_count)
+    s.read(TREE_COUNT, TREES)
     s.read(IMAGE_CRC, 0)
     s.read(IMAGE_WRITES, 0)
-    s.image([(image_model.LEAF_BASE + 5, 1), (image_model.TRIGGER_BASE, 1)], refused=True)
+    s.image([(leaf_address(0, 0, 5), 1), (TRIGGER_BASE, 1)] + count_item(512), refused=True)
     s.read(IMAGE_WRITES, 0)
     s.retire(0)
     s.status(0, draining=True)
-    s.image([(image_model.LEAF_BASE + 5, 1)], refused=True)
+    s.image([(leaf_address(34, 15, 5), 1)], refused=True)
     s.admit(1)
     s.retire(0)
     s.status(0)
 
-    # second image into bank 0 with one trigger pair out of order
-    second = random_image(rng, trees)
-    bad = rng.randrange(image_model.INSTRUMENTS)
+    # second image into bank 0, 512 trees written whole, with one trigger pair out of order
+    second = BankImage(rng, 512, rng.sample(range(TREES), trees))
+    bad = rng.randrange(INSTRUMENTS)
     second.triggers[bad, 0] = second.triggers[bad, 1] - rng.choice((0, 1, 1000))
-    writes = second.register_writes(skip_zero_trees=True)
+    writes = second.writes()
     s.image(writes)
-    s.write(IMAGE_CRC, crc(writes))
-    s.status(2)
-    s.read(CHECK_RESULT, 2)
+    s.check(crc(writes), TRIGGER_ORDER)
     s.write(SWAP, 1, error=1)
-    fix = [(image_model.TRIGGER_BASE + 2 * bad, (second.triggers[bad, 1] + 5) & 0xFFFFFFF)]
+    fix = [(TRIGGER_BASE + 2 * bad, (int(second.triggers[bad, 1]) + 5) & 0xFFFFFFF)]
     s.image(fix)
     s.status(0)
-    s.write(IMAGE_CRC, crc(writes + fix))
-    s.status(1)
+    s.check(crc(writes + fix), 0)
     s.write(SWAP, 1)
     s.bank = 0
     s.status(0, draining=True)
-    s.read(TREE_COUNT, second.tree_count)
-    s.write(IMAGE_CRC, crc([]))
-    s.status(1, draining=True)
+    s.read(TREE_COUNT, 512)
+
+    # a swap restarts the image, so a check right after it fails
+    s.check(crc([]), NO_WRITES | NO_COUNT, draining=True)
     s.write(SWAP, 1, error=1)
     s.retire(1)
-    s.status(1)
-
-    # a class above 28 in a categorical feature of the shadow bank (bank 1)
-    s.write(IMAGE_RESTART, 1)
-    extra = [(image_model.KIND_BASE + 7, 1), (image_model.SPLIT_BASE + 7 * 256 + 3, 29)]
-    s.image(extra)
-    s.write(IMAGE_CRC, crc(extra))
     s.status(2)
-    s.read(CHECK_RESULT, 4)
+
+    # no image write since the restart
+    s.load([], NO_WRITES | NO_COUNT)
+    s.load([(DATA_HI, 3)], NO_WRITES | NO_COUNT)
     s.write(IMAGE_RESTART, 1)
-    extra = [(image_model.SPLIT_BASE + 7 * 256 + 3, 28)]
-    s.image(extra)
-    s.write(IMAGE_CRC, crc(extra))
-    s.status(1)
+    s.image([(OLD_LEAF_BASE + 3, 1), (node_address(35, 0, 1), 1), (leaf_address(63, 15, 31), 1)],
+            refused=True)
+    s.check(crc([]), NO_WRITES | NO_COUNT)
+    s.load([], NO_WRITES | NO_COUNT | CRC_DIFFERS, expected_crc=0x1234)
+
+    # tree count values, checked as whole 32-bit values
+    for value in (0, 561, 1072, 0x80000001, 0x400, ALL):
+        s.load(count_item(value), COUNT_RANGE)
+        s.read(IMAGE_WRITES, 1)
+    s.read(TREE_COUNT, 512)
+    for value in (1, 512, 560):
+        s.load(count_item(value), 0)
+    s.read(TREE_COUNT, 512)
+
+    # the count must be written since the restart, and the last one written counts
+    s.load([(KIND_BASE + 9, 0), (SPLIT_BASE + 9 * SLOTS, 5)], NO_COUNT)
+    s.image(count_item(545))
+    s.load([(KIND_BASE + 9, 0)], NO_COUNT)
+    s.load(count_item(560, 0), COUNT_RANGE)
+    s.load(count_item(0, 560), 0)
+    s.load(count_item(1072) + [(KIND_BASE + 9, 0)] + count_item(545), 0)
+    s.load(count_item(545, 0x80000001), COUNT_RANGE)
+
+    # new causes together with the former ones
+    extra = [(KIND_BASE + 7, 1), (SPLIT_BASE + 7 * SLOTS + 3, 29)]
+    s.load(extra, CLASS_ABOVE_28 | NO_COUNT)
+    s.load(extra + count_item(1072), CLASS_ABOVE_28 | COUNT_RANGE | CRC_DIFFERS,
+           expected_crc=crc(extra + count_item(1072)) ^ 0x80)
+    s.load([(SPLIT_BASE + 7 * SLOTS + 3, 28)] + count_item(560), 0)
+    instrument = rng.randrange(INSTRUMENTS)
+    buy, sell = (int(v) & 0xFFFFFFF for v in first.triggers[instrument])
+    s.load([(TRIGGER_BASE + 2 * instrument, sell)] + count_item(0), TRIGGER_ORDER | COUNT_RANGE)
+    s.load([(TRIGGER_BASE + 2 * instrument, buy)] + count_item(560), 0)
+
+    # a whole 545-tree image into the bank that held 560 trees still passes
+    third = BankImage(rng, 545, rng.sample(range(TREES), trees))
+    writes = third.writes()
+    s.load(writes, 0)
+    s.read(IMAGE_WRITES, window_count(writes))
+    s.write(SWAP, 1)
+    s.bank = 1
+    s.status(0)
+    s.read(TREE_COUNT, 545)
+
+    # a core reset restarts the image and keeps the counts of both banks
+    s.image(count_item(300))
+    s.core_reset()
+    s.read(0x000000, ID)
+    s.status(0)
+    s.read(TREE_COUNT, 300)
+    s.read(IMAGE_WRITES, 0)
+    s.read(IMAGE_CRC, 0)
+    s.check(crc([]), NO_WRITES | NO_COUNT)
+    s.image(count_item(560))
+    s.read(IMAGE_WRITES, 1)
+    s.check(crc(count_item(560)), 0)
+    s.write(SWAP, 1)
+    s.bank = 1
+    s.model_valid = True
+    s.status(0)
+    s.read(TREE_COUNT, 560)
 
     # resets
     s.write(RESET, 0x41)
@@ -339,9 +540,12 @@ def main():
             print(f"FAIL: simulation timed out (mw_rate {mw_rate})")
             return 1
         summary = [l for l in result.stdout.splitlines() if l.startswith("commands ")]
-        for line in result.stdout.splitlines():
-            if line.startswith("line "):
-                print(line)
+        failures = [l for l in result.stdout.splitlines() if l.startswith("line ")]
+        for line in failures[:40]:
+            print(line)
+        if len(failures) > 40:
+            print(f"... {len(failures) - 40} more failing lines in {work}/failures_{mw_rate}.txt")
+        (work / f"failures_{mw_rate}.txt").write_text("".join(l + "\n" for l in failures))
         if result.returncode != 0 or not summary:
             sys.stdout.write(result.stdout[-3000:] + result.stderr[-3000:])
             print("FAIL: simulation did not finish")

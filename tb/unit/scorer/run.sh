@@ -14,9 +14,9 @@ verilator --binary --timing --timescale 1ns/1ps -j 0 -O2 -Wno-fatal -Wno-lint -W
   "$src/leaf_adder.sv" "$src/scorer.sv" \
   tb/prims/ecp5_bram_sim.sv tb/unit/scorer/scorer_tb.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
-# the reference model image needs all 32 lanes
+# the reference model image is only loaded at the package's lane count
 image=()
-if [ "${LANES:-32}" = 32 ]; then
+if [ -z "${LANES:-}" ]; then
   python3 tests/cases/scorer/make_vectors.py "$out/model" --seed "$seed"
   image=(+image="$out/model")
 fi

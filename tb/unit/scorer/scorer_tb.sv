@@ -1,9 +1,19 @@
 module scorer_tb;
   import tenorite_pkg::*;
 
-  parameter int LANES = 32;
+  parameter int LANES = tenorite_pkg::LANES;
+  localparam int RELEASE_LANES = 35;
   localparam int TREES = 16 * LANES;
   localparam int TOKEN = 187;
+
+  // the latency table gives 92 cycles for 32 lanes and 93 for 35, and the testbench
+  // counts one cycle less, from the accepting edge to the edge that takes the score
+  localparam int IDLE_LATENCY = LANES > 32 ? 92 : 91;
+  localparam int WRITE_PATIENCE = 4000;
+
+  // declared here as well, so that a package without the count target still builds and
+  // the missing target shows as refused writes
+  localparam logic [2:0] MW_COUNT = 3'd6;
 
   logic          clk = 1'b0;
   logic          rst = 1'b1;
@@ -38,6 +48,7 @@ module scorer_tb;
   logic [35:0] node_word [2][TREES][32];
   logic [17:0] leaf_value [2][TREES][32];
   logic [27:0] base_score [2];
+  int          tree_count [2];
   int          split_count [2][64];
 
   typedef struct packed {
@@ -75,6 +86,8 @@ module scorer_tb;
   int resident [2] = '{0, 0};
   int write_wait = 0;
   int write_wait_max = 0;
+  int writes_dropped = 0;
+  int mismatches = 0;
   int stall_percent = 0;
   int gap_percent = 0;
   int latency_min = 1 << 30;
@@ -102,7 +115,7 @@ module scorer_tb;
     logic [8:0] code [64];
     longint total = longint'($signed(base_score[bank]));
     for (int f = 0; f < 64; f++) code[f] = bin_code(bank, f, values[16*f +: 16]);
-    for (int t = 0; t < TREES; t++) begin
+    for (int t = 0; t < TREES && t < tree_count[bank]; t++) begin
       int n = 1;
       for (int level = 0; level < 5; level++) begin
         logic [35:0] w = node_word[bank][t][n];
@@ -189,7 +202,7 @@ module scorer_tb;
         case (leaf_style)
           1: leaf_value[bank][t][l] = 18'h1FFFF;
           2: leaf_value[bank][t][l] = 18'h20000;
-          default: leaf_value[bank][t][l] = 18'($urandom_range(0, 262143));
+          default: leaf_value[bank][t][l] = 18'($urandom_range(1, 262143));
         endcase
     end
     case (leaf_style)
@@ -197,6 +210,7 @@ module scorer_tb;
       2: base_score[bank] = 28'h801_0000;
       default: base_score[bank] = 28'($urandom_range(0, 268435455));
     endcase
+    tree_count[bank] = TREES;
   endtask
 
   task automatic queue_model(int bank);
@@ -227,6 +241,17 @@ module scorer_tb;
     w.target = MW_BASE;
     w.addr = '0;
     w.data = 36'(base_score[bank]);
+    write_queue.push_back(w);
+    queue_count(bank, tree_count[bank]);
+  endtask
+
+  task automatic queue_count(int bank, int count);
+    write_t w;
+    tree_count[bank] = count;
+    w.target = MW_COUNT;
+    w.bank = 1'(bank);
+    w.addr = '0;
+    w.data = 36'(count[9:0]);
     write_queue.push_back(w);
   endtask
 
@@ -311,9 +336,10 @@ module scorer_tb;
       latency = cycle - x.accepted;
       if (score !== x.score || score_meta !== x.meta || score_top !== x.top) begin
         errors++;
-        if (errors < 10)
-          $display("mismatch at eval %0d: score %h expected %h, meta %s, top %s",
-                   x.meta.eval_no, score, x.score,
+        mismatches++;
+        if (mismatches < 10)
+          $display("mismatch at eval %0d of bank %0d: score %h expected %h, meta %s, top %s",
+                   x.meta.eval_no, x.meta.bank, score, x.score,
                    score_meta === x.meta ? "ok" : "wrong", score_top === x.top ? "ok" : "wrong");
       end
       if (latency < latency_min) latency_min = latency;
@@ -343,6 +369,15 @@ module scorer_tb;
       void'(write_queue.pop_front());
       mw_valid <= 1'b0;
       if (write_wait > write_wait_max) write_wait_max = write_wait;
+      write_wait = 0;
+    end else if (mw_valid && write_wait >= WRITE_PATIENCE) begin
+      errors++;
+      writes_dropped++;
+      if (writes_dropped < 10)
+        $display("model write target %0d bank %0d address %h not accepted in %0d cycles",
+                 mw_target, mw_bank, mw_addr, WRITE_PATIENCE);
+      void'(write_queue.pop_front());
+      mw_valid <= 1'b0;
       write_wait = 0;
     end else if (mw_valid) begin
       write_wait++;
@@ -385,6 +420,7 @@ module scorer_tb;
         MW_NODE: node_word[1][w.addr[13:5]][w.addr[4:0]] = w.data;
         MW_LEAF: leaf_value[1][w.addr[13:5]][w.addr[4:0]] = w.data[17:0];
         MW_BASE: base_score[1] = w.data[27:0];
+        MW_COUNT: tree_count[1] = int'(w.data[9:0]);
         default: ;
       endcase
       write_queue.push_back(w);
@@ -425,8 +461,9 @@ module scorer_tb;
   endtask
 
   task automatic report(string name);
-    $display("%-28s scored %0d, latency %0d..%0d, min gaps accept %0d score %0d, max write wait %0d",
-             name, scored, latency_min, latency_max, accept_gap_min, score_gap_min, write_wait_max);
+    $display("%-28s scored %0d, latency %0d..%0d, min gaps accept %0d score %0d, max write wait %0d, errors %0d",
+             name, scored, latency_min, latency_max, accept_gap_min, score_gap_min, write_wait_max,
+             errors);
     latency_min = 1 << 30;
     latency_max = 0;
     accept_gap_min = 1 << 30;
@@ -437,8 +474,18 @@ module scorer_tb;
   initial begin
     int seed = 1;
     string image_folder;
+    int single_counts [7] = '{512, 545, 17, 1, 560, 0, 1023};
+    int other_counts [4] = '{545, 16, 528, 1};
+    int pair_counts [6][2] = '{'{545, 17}, '{17, 545}, '{512, 560}, '{1, 560}, '{560, 1},
+                               '{544, 545}};
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+
+    if (tenorite_pkg::LANES != RELEASE_LANES) begin
+      errors++;
+      $display("package lane count %0d, expected %0d", tenorite_pkg::LANES, RELEASE_LANES);
+    end
+    $display("%0d lanes, %0d trees", LANES, TREES);
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
@@ -446,7 +493,7 @@ module scorer_tb;
 
     // targets owned elsewhere are never accepted
     for (int t = 4; t < 8; t++) begin
-      if (t == int'(MW_BASE)) continue;
+      if (t == int'(MW_BASE) || t == int'(MW_COUNT)) continue;
       mw_target <= 3'(t);
       @(posedge clk);
       #1;
@@ -468,6 +515,10 @@ module scorer_tb;
     if (latency_max != latency_min) begin
       errors++;
       $display("idle latency not constant");
+    end
+    if (latency_min != IDLE_LATENCY) begin
+      errors++;
+      $display("idle latency %0d with %0d lanes, expected %0d", latency_min, LANES, IDLE_LATENCY);
     end
     report("idle, bank 0");
 
@@ -546,7 +597,56 @@ module scorer_tb;
     wait_idle();
     report("alternating, long stalls");
 
-    // reset in mid-traffic, then an evaluation offered in the first cycle after it
+    // tree counts, every leaf of both banks nonzero
+    make_model(0, 0);
+    make_model(1, 0);
+    queue_model(0);
+    queue_model(1);
+    wait_idle();
+    offer_period = 0;
+    stall_percent = 0;
+    foreach (single_counts[i]) begin
+      queue_count(0, single_counts[i]);
+      wait_idle();
+      queue_evals(30, 0);
+      wait_idle();
+      report($sformatf("bank 0, count %0d", single_counts[i]));
+    end
+
+    // count writes to bank 1 while bank 0 runs at the token rate
+    foreach (other_counts[i]) begin
+      queue_count(1, other_counts[i]);
+      write_wait_max = 0;
+      while (write_queue.size() > 0) begin
+        queue_evals(2, 0);
+        repeat (2 * TOKEN) @(posedge clk);
+      end
+      wait_idle();
+      if (write_wait_max > TOKEN) begin
+        errors++;
+        $display("count write waited %0d cycles at full rate", write_wait_max);
+      end
+      queue_evals(20, 1);
+      wait_idle();
+      report($sformatf("bank 1, count %0d", tree_count[1]));
+    end
+
+    // alternating banks back to back, so that evaluations of both banks share the lanes
+    for (int i = 0; i < 6; i++) begin
+      queue_count(0, pair_counts[i][0]);
+      queue_count(1, pair_counts[i][1]);
+      wait_idle();
+      stall_percent = i == 5 ? 60 : 0;
+      queue_evals(120, 2);
+      wait_idle();
+      report($sformatf("alternating, counts %0d and %0d", tree_count[0], tree_count[1]));
+    end
+
+    // reset in mid-traffic, then an evaluation offered in the first cycle after it. The
+    // counts are not reset.
+    queue_count(0, 512);
+    queue_count(1, 545);
+    wait_idle();
     offer_period = 0;
     stall_percent = 50;
     queue_evals(6, 0);
@@ -567,6 +667,8 @@ module scorer_tb;
     repeat (3) @(negedge clk);
     queue_evals(10, 1);
     rst = 1'b0;
+    wait_idle();
+    queue_evals(10, 0);
     wait_idle();
     report("reset in traffic");
 
