@@ -3,7 +3,7 @@ package tenorite_pkg;
 
   localparam int INSTRUMENTS = 256;
   localparam int FEATURES = 64;
-  localparam int LANES = 32;
+  localparam int LANES = 35;
   localparam int TREES_PER_LANE = 16;
   localparam int DEPTH = 5;
   localparam int TOKEN_PERIOD = 187;
@@ -27,6 +27,7 @@ package tenorite_pkg;
   localparam logic [2:0] MW_LEAF = 3'd3;
   localparam logic [2:0] MW_TRIGGER = 3'd4;
   localparam logic [2:0] MW_BASE = 3'd5;
+  localparam logic [2:0] MW_COUNT = 3'd6;
 
   typedef struct packed {
     logic [63:0] chan_seq;

@@ -45,6 +45,7 @@ module model_loader
   localparam logic [1:0] CHECK_FAILED = 2'd2;
 
   localparam int CLASS_LIMIT = 28;
+  localparam int TREE_LIMIT = TREES_PER_LANE * LANES;
 
   // image window decode
   logic        window;
@@ -55,32 +56,37 @@ module model_loader
   logic [35:0] item_data;
   logic [3:0]  data_hi;
 
+  // node and leaf windows take a 6-bit lane field, of which lanes 35 to 63 are unmapped
   always_comb begin
-    window = ld_addr[23:17] == 7'b0001_000;
+    window = ld_addr[23:18] == 6'b0001_00;
     mapped = 1'b1;
     tree_count_item = 1'b0;
     target = MW_SPLIT;
     item_addr = {2'd0, ld_addr[13:0]};
     item_data = {4'd0, ld_wdata};
-    case (ld_addr[16:14])
-      3'd0: begin
+    case (ld_addr[17:14])
+      4'd0: begin
         target = MW_SPLIT;
         item_data = {20'd0, ld_wdata[15:0]};
       end
-      3'd1: begin
+      4'd1: begin
         target = MW_KIND;
         mapped = ld_addr[13:6] == '0;
         item_data = {35'd0, ld_wdata[0]};
       end
-      3'd2: begin
+      4'd8, 4'd9: begin
         target = MW_NODE;
+        mapped = ld_addr[14:9] < 6'(LANES);
+        item_addr = {1'b0, ld_addr[14:0]};
         item_data = {data_hi, ld_wdata};
       end
-      3'd3: begin
+      4'd12, 4'd13: begin
         target = MW_LEAF;
+        mapped = ld_addr[14:9] < 6'(LANES);
+        item_addr = {1'b0, ld_addr[14:0]};
         item_data = {18'd0, ld_wdata[17:0]};
       end
-      3'd4: begin
+      4'd4: begin
         item_addr = {7'd0, ld_addr[8:0]};
         item_data = {8'd0, ld_wdata[27:0]};
         if (ld_addr[13:9] == 5'd0)
@@ -88,9 +94,12 @@ module model_loader
         else if (ld_addr[13:0] == 14'h0200) begin
           target = MW_BASE;
           item_addr = '0;
-        end else if (ld_addr[13:0] == 14'h0201)
+        end else if (ld_addr[13:0] == 14'h0201) begin
+          target = MW_COUNT;
           tree_count_item = 1'b1;
-        else
+          item_addr = '0;
+          item_data = {26'd0, ld_wdata[9:0]};
+        end else
           mapped = 1'b0;
       end
       default: mapped = 1'b0;
@@ -134,7 +143,6 @@ module model_loader
   logic [31:0] request_data;
   logic        image_write;
   logic        swap_allowed;
-  logic        tree_count_write;
   logic        trigger_write;
   logic [63:0] categorical [2];
   logic [63:0] class_overflow;
@@ -167,7 +175,6 @@ module model_loader
       request_data <= '0;
       image_write <= 1'b0;
       swap_allowed <= 1'b0;
-      tree_count_write <= 1'b0;
       trigger_write <= 1'b0;
       mw_target <= '0;
       mw_addr <= '0;
@@ -188,7 +195,6 @@ module model_loader
       request_data <= ld_wdata;
       image_write <= window && mapped && !shadow_busy;
       swap_allowed <= check_state == CHECK_PASSED && !shadow_busy;
-      tree_count_write <= tree_count_item;
       trigger_write <= target == MW_TRIGGER;
       mw_target <= target;
       mw_addr <= item_addr;
@@ -221,6 +227,22 @@ module model_loader
     if (tree_pulse)
       tree_count[!bank] <= request_data[9:0];
   end
+
+  // tree count written since the restart, and its whole value outside 1 to 560
+  logic count_written;
+  logic count_bad;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      count_written <= 1'b0;
+      count_bad <= 1'b0;
+    end else if (clear_pulse) begin
+      count_written <= 1'b0;
+      count_bad <= 1'b0;
+    end else if (tree_pulse) begin
+      count_written <= 1'b1;
+      count_bad <= request_data == '0 || request_data > 32'(TREE_LIMIT);
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -290,7 +312,7 @@ module model_loader
 
   // image check: the mirror words pass two registers before and after the compare
   logic [31:0] image_writes;
-  logic [2:0]  check_result;
+  logic [5:0]  check_result;
   logic [31:0] check_value;
   logic [8:0]  scan_index;
   logic [2:0]  scan_valid;
@@ -301,7 +323,7 @@ module model_loader
   logic        scan_bad;
   logic [1:0]  class_conflict;
   logic        crc_mismatch;
-  logic [2:0]  result;
+  logic [5:0]  result;
 
   always_ff @(posedge clk) begin
     buy_word <= buy_read;
@@ -312,7 +334,8 @@ module model_loader
     crc_mismatch <= ~crc != check_value;
   end
 
-  assign result = {class_conflict[!bank], scan_bad || (scan_valid[2] && crossed), crc_mismatch};
+  assign result = {count_bad, !count_written, image_writes == '0, class_conflict[!bank],
+                   scan_bad || (scan_valid[2] && crossed), crc_mismatch};
   assign mirror_read_addr = {!bank, scan_index[7:0]};
 
   always_ff @(posedge clk or posedge rst)
@@ -368,8 +391,7 @@ module model_loader
             end else if (image_write) begin
               check_state <= CHECK_NONE;
               image_writes <= image_writes + 32'd1;
-              if (!tree_count_write)
-                state <= WRITE;
+              state <= WRITE;
             end else
               ld_rerr <= 1'b1;
 
@@ -379,7 +401,7 @@ module model_loader
               ITEM_CRC: ld_rdata <= ~crc;
               ITEM_TREE_COUNT: ld_rdata <= {22'd0, tree_count[bank]};
               ITEM_WRITES: ld_rdata <= image_writes;
-              ITEM_CHECK: ld_rdata <= {29'd0, check_result};
+              ITEM_CHECK: ld_rdata <= {26'd0, check_result};
               ITEM_SWAP, ITEM_RESTART: ;
               default: ld_rerr <= 1'b1;
             endcase

@@ -1,5 +1,5 @@
 module leaf_adder #(
-  parameter int LANES = 32
+  parameter int LANES = tenorite_pkg::LANES
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -34,7 +34,7 @@ module leaf_adder #(
           always_ff @(posedge clk)
             node[i] <= $signed(level[l-1].node[2*i]) + $signed(level[l-1].node[2*i+1]);
         end else begin : single
-          always_ff @(posedge clk) node[i] <= $signed(level[l-1].node[2*i]);
+          always_ff @(posedge clk) node[i] <= (22 + l)'($signed(level[l-1].node[2*i]));
         end
       end
     end

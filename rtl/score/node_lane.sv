@@ -14,6 +14,7 @@ module node_lane (
   input  logic         leaf_write,
   input  logic [9:0]   write_addr,
   input  logic [35:0]  write_data_late,
+  input  logic [1:0][4:0] tree_limit,
 
   output logic [21:0]  sum,
   output logic         sum_valid
@@ -70,6 +71,7 @@ module node_lane (
   logic        leaf_valid1, leaf_valid2, leaf_valid3, pair_valid;
   logic [2:0]  leaf_pair1, leaf_pair2, leaf_pair3, pair_index;
   logic  [1:0][17:0] leaf2;
+  logic  [1:0]       counted1, counted2, counted3;
   logic [18:0] pair_sum;
 
   // every lane runs the same control, so its registers are kept to stop synthesis
@@ -277,7 +279,16 @@ module node_lane (
     leaf_pair2 <= leaf_pair1;
     leaf_pair3 <= leaf_pair2;
     pair_index <= leaf_pair3;
-    pair_sum <= $signed(leaf2[0]) + $signed(leaf2[1]);
+    pair_sum <= $signed(counted3[0] ? leaf2[0] : 18'd0) + $signed(counted3[1] ? leaf2[1] : 18'd0);
+  end
+
+  // trees at or above the tree count of the walk's bank add zero
+  for (genvar p = 0; p < 2; p++) begin : count
+    always_ff @(posedge clk) begin
+      counted1[p] <= 5'(p5[p].tree) < tree_limit[p5[p].bank];
+      counted2[p] <= counted1[p];
+      counted3[p] <= counted2[p];
+    end
   end
 
   always_ff @(posedge clk)

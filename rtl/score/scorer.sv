@@ -1,9 +1,9 @@
 module scorer
   import tenorite_pkg::eval_meta_t, tenorite_pkg::top_t;
   import tenorite_pkg::MW_SPLIT, tenorite_pkg::MW_KIND, tenorite_pkg::MW_NODE;
-  import tenorite_pkg::MW_LEAF, tenorite_pkg::MW_BASE;
+  import tenorite_pkg::MW_LEAF, tenorite_pkg::MW_BASE, tenorite_pkg::MW_COUNT;
 #(
-  parameter int LANES = 32
+  parameter int LANES = tenorite_pkg::LANES
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -59,7 +59,8 @@ module scorer
   logic          pending_bank;
   logic [15:0]   pending_addr;
   logic [35:0]   pending_data;
-  logic          split_ready, split_write, kind_write, base_write, lane_write, execute;
+  logic          split_ready, split_write, kind_write, base_write, count_write, lane_write;
+  logic          execute;
 
   logic          wl_node, wl_leaf;
   logic [6:0]    wl_lane;
@@ -67,6 +68,7 @@ module scorer
   logic [35:0]   wl_data;
 
   logic [27:0]   base0, base1;
+  logic [9:0]    count0, count1;
 
   logic [22*LANES-1:0] lane_sums;
   logic [LANES-1:0]    lane_valid;
@@ -183,10 +185,12 @@ module scorer
   // model writes
   assign mw_ready = running && !pending
                     && (mw_target == MW_SPLIT || mw_target == MW_KIND || mw_target == MW_NODE
-                        || mw_target == MW_LEAF || mw_target == MW_BASE);
+                        || mw_target == MW_LEAF || mw_target == MW_BASE
+                        || mw_target == MW_COUNT);
 
   assign kind_write = pending && pending_target == MW_KIND;
   assign base_write = pending && pending_target == MW_BASE;
+  assign count_write = pending && pending_target == MW_COUNT;
   assign split_write = pending && pending_target == MW_SPLIT && split_ready;
 
   // the lanes share their RAM ports between walks and loader writes, so a write goes
@@ -195,7 +199,7 @@ module scorer
   assign lane_write = pending && (pending_target == MW_NODE || pending_target == MW_LEAF)
                       && since_load >= 6'(RAM_CYCLES - 1);
 
-  assign execute = kind_write || base_write || split_write || lane_write;
+  assign execute = kind_write || base_write || count_write || split_write || lane_write;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) pending <= 1'b0;
@@ -213,6 +217,8 @@ module scorer
   always_ff @(posedge clk) begin
     if (base_write && !pending_bank) base0 <= pending_data[27:0];
     if (base_write && pending_bank) base1 <= pending_data[27:0];
+    if (count_write && !pending_bank) count0 <= pending_data[9:0];
+    if (count_write && pending_bank) count1 <= pending_data[9:0];
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -243,6 +249,7 @@ module scorer
     logic [COUNT-1:0]   node_write, leaf_write;
     logic [9:0]         write_addr;
     logic [35:0]        write_data, write_data_late;
+    logic [1:0][9:0]    bank_count;
 
     // the group registers are identical, so keep stops synthesis from merging them
     // back into one register that drives every lane
@@ -269,9 +276,19 @@ module scorer
       write_addr <= wl_addr;
       write_data <= wl_data;
       write_data_late <= write_data;
+      bank_count <= {count1, count0};
     end
 
     for (genvar i = 0; i < COUNT; i++) begin : lane
+      logic [1:0][4:0] tree_limit;
+
+      // trees of this lane below each bank's tree count
+      always_ff @(posedge clk)
+        for (int b = 0; b < 2; b++)
+          if (bank_count[b][9:4] > 6'(FIRST + i)) tree_limit[b] <= 5'd16;
+          else if (bank_count[b][9:4] == 6'(FIRST + i)) tree_limit[b] <= {1'b0, bank_count[b][3:0]};
+          else tree_limit[b] <= 5'd0;
+
       node_lane u_lane (
         .clk,
         .rst,
@@ -285,6 +302,7 @@ module scorer
         .leaf_write(leaf_write[i]),
         .write_addr,
         .write_data_late,
+        .tree_limit,
         .sum(lane_sums[22*(FIRST+i) +: 22]),
         .sum_valid(lane_valid[FIRST+i])
       );
