@@ -100,7 +100,7 @@ def test_refusals():
     with pytest.raises(CompileError, match="deeper"):
         compile_ensemble(Ensemble([deep]))
     with pytest.raises(CompileError, match="trees"):
-        compile_ensemble(Ensemble([stump(0, 1.0)] * 513))
+        compile_ensemble(Ensemble([stump(0, 1.0)] * 561))
 
 
 def test_generated_ensemble_properties(pool):

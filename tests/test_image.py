@@ -101,15 +101,17 @@ def test_score_saturates_at_28_bits():
     image.base = im.SCORE_MIN
     assert image.score([0] * 64) == im.SCORE_MIN
     image.base = 0
-    assert image.score([0] * 64) == max(im.SCORE_MIN, 512 * im.LEAF_MIN)
+    assert image.score([0] * 64) == max(im.SCORE_MIN, im.TREES * im.LEAF_MIN)
 
 
 def test_register_writes_round_trip(small_image):
     writes = small_image.register_writes()
     back = im.image_from_writes(writes)
+    count = small_image.tree_count
     assert np.array_equal(back.split, small_image.split)
     assert np.array_equal(back.categorical, small_image.categorical)
-    assert np.array_equal(back.nodes[:, 1:], small_image.nodes[:, 1:])
+    assert np.array_equal(back.nodes[:count, 1:], small_image.nodes[:count, 1:])
+    assert not back.nodes[count:].any()
     assert np.array_equal(back.leaves, small_image.leaves)
     assert np.array_equal(back.triggers, small_image.triggers)
     assert (back.base, back.tree_count) == (small_image.base, small_image.tree_count)
@@ -117,6 +119,8 @@ def test_register_writes_round_trip(small_image):
     rng = np.random.default_rng(0)
     values = rng.integers(-300, 300, (200, 64))
     values[:, 58:63] = rng.integers(0, 256, (200, 5))
+    assert np.array_equal(back.score_many(values), small_image.score_many(values))
+    back.leaves[count:] = im.LEAF_MAX
     assert np.array_equal(back.score_many(values), small_image.score_many(values))
 
 
@@ -132,17 +136,23 @@ def test_register_window_addresses(small_image):
     for address, data in writes:
         if address == im.DATA_HI:
             data_hi = data
-        elif 0x108000 <= address < 0x10C000:
-            lane, rest = divmod(address - 0x108000, 512)
+        elif 0x120000 <= address < 0x128000:
+            lane, rest = divmod(address - 0x120000, 512)
             tree, node = divmod(rest, 32)
             assert node != 0
             assert (data_hi << 32) | data == small_image.nodes[16 * lane + tree, node]
-    assert sum(1 for a, _ in writes if 0x10C000 <= a < 0x110000) == 512 * 32
+    assert sum(1 for a, _ in writes if 0x120000 <= a < 0x128000) == 40 * 31
+    assert sum(1 for a, _ in writes if 0x130000 <= a < 0x138000) == 40 * 32
+    assert not any(0x108000 <= a < 0x110000 for a, _ in writes)
 
 
-def test_skip_zero_trees_and_image_check(small_image):
-    writes = small_image.register_writes(skip_zero_trees=True)
-    assert sum(1 for a, _ in writes if 0x10C000 <= a < 0x110000) == 40 * 32
+def test_fresh_bank_and_image_check(small_image):
+    image = im.image_from_writes(small_image.register_writes())
+    image.leaves[7] = 0
+    writes = image.register_writes(fresh_bank=True)
+    assert sum(1 for a, _ in writes if 0x130000 <= a < 0x138000) == 39 * 32
+    assert sum(1 for a, _ in writes if 0x120000 <= a < 0x128000) == 39 * 31
+    writes = small_image.register_writes(fresh_bank=True)
     manual = 0
     for address, data in writes:
         manual = zlib.crc32(struct.pack(">I", address)[1:] + struct.pack(">I", data), manual)
@@ -153,11 +163,15 @@ def test_skip_zero_trees_and_image_check(small_image):
 def test_model_write_port(small_image):
     port = small_image.model_writes()
     nodes = [(a, d) for t, a, d in port if t == im.MW_NODE]
-    assert len(nodes) == 512 * 31
+    assert len(nodes) == 40 * 31
     address, data = nodes[0]
     assert address == 1 and data == small_image.nodes[0, 1]
     triggers = [(a, d) for t, a, d in port if t == im.MW_TRIGGER]
     assert triggers[3] == (3, small_image.triggers[1, 1] & 0xFFFFFFF)
+    assert port[-1] == (im.MW_COUNT, 0, 40)
+    assert list(im.to_model_writes([(im.TREE_COUNT, 1072)])) == [(im.MW_COUNT, 0, 48)]
+    unmapped = [(0x108001, 5), (0x10C000, 5), (0x120000 + 35 * 512, 1), (0x130000 + 63 * 512, 1)]
+    assert list(im.to_model_writes(unmapped)) == []
 
 
 def test_image_check_refusals(small_image):
@@ -168,3 +182,9 @@ def test_image_check_refusals(small_image):
     bad = im.image_from_writes(small_image.register_writes())
     bad.split[0, 0], bad.split[0, 1] = 5, 4
     assert any("feature 0" in p for p in bad.check())
+    bad = im.image_from_writes(small_image.register_writes())
+    for count in (0, im.TREES + 1, 1072):
+        bad.tree_count = count
+        assert any("tree count" in p for p in bad.check())
+    bad.tree_count = im.TREES
+    assert bad.check() == []

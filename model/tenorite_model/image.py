@@ -6,8 +6,8 @@ import numpy as np
 
 from .features import FEATURES, MISSING
 
-TREES = 512
-LANES = 32
+TREES = 560
+LANES = 35
 TREES_PER_LANE = 16
 DEPTH = 5
 NODES = 32
@@ -27,15 +27,17 @@ SCORE_LSB = 2.0 ** -16
 # register window
 SPLIT_BASE = 0x100000
 KIND_BASE = 0x104000
-NODE_BASE = 0x108000
-LEAF_BASE = 0x10C000
+NODE_BASE = 0x120000
+LEAF_BASE = 0x130000
+LANE_SPAN = 512
 TRIGGER_BASE = 0x110000
 BASE_SCORE = 0x110200
 TREE_COUNT = 0x110201
 DATA_HI = 0x000003
 
 # model write targets
-MW_SPLIT, MW_KIND, MW_NODE, MW_LEAF, MW_TRIGGER, MW_BASE = range(6)
+MW_SPLIT, MW_KIND, MW_NODE, MW_LEAF, MW_TRIGGER, MW_BASE, MW_COUNT = range(7)
+COUNT_MASK = 0x3FF
 
 
 def node_word(feature, categorical=False, missing_right=False, index=0, left_set=0):
@@ -103,7 +105,7 @@ class Image:
         if np.any(self.triggers[:, 0] <= self.triggers[:, 1]):
             problems.append("buy trigger not above sell trigger")
         if not 1 <= self.tree_count <= TREES:
-            problems.append("tree count outside 1..512")
+            problems.append(f"tree count outside 1..{TREES}")
         return problems
 
     # binning and scoring
@@ -152,8 +154,12 @@ class Image:
             out[:, tree] = node - NODES
         return out
 
+    def used_trees(self):
+        # the scorer keeps bits 9:0 of the count item, as the loader forwards them
+        return np.arange(TREES) < (self.tree_count & COUNT_MASK)
+
     def score_codes(self, codes):
-        leaves = self.leaves[np.arange(TREES), self.leaf_indices(codes)]
+        leaves = self.leaves[np.arange(TREES), self.leaf_indices(codes)] * self.used_trees()
         lanes = leaves.reshape(-1, LANES, TREES_PER_LANE).sum(axis=2)
         return np.clip(self.base + lanes.sum(axis=1), SCORE_MIN, SCORE_MAX)
 
@@ -172,7 +178,12 @@ class Image:
 
     # register writes
 
-    def register_writes(self, skip_zero_trees=False):
+    def register_writes(self, fresh_bank=False):
+        """Every item of the image in window order.
+
+        fresh_bank skips trees whose leaves are all zero, which is allowed only for the
+        first image into a bank after configuration.
+        """
         writes = []
         for feature in range(FEATURES):
             for slot in range(SLOTS):
@@ -180,8 +191,8 @@ class Image:
                                int(self.split[feature, slot]) & 0xFFFF))
         for feature in range(FEATURES):
             writes.append((KIND_BASE + feature, int(self.categorical[feature])))
-        trees = [t for t in range(TREES)
-                 if not (skip_zero_trees and not np.any(self.leaves[t]))]
+        trees = [t for t in range(min(max(self.tree_count, 0), TREES))
+                 if not (fresh_bank and not np.any(self.leaves[t]))]
         data_hi = None
         for tree in trees:
             lane, local = divmod(tree, TREES_PER_LANE)
@@ -190,23 +201,24 @@ class Image:
                 if word >> 32 != data_hi:
                     data_hi = word >> 32
                     writes.append((DATA_HI, data_hi))
-                writes.append((NODE_BASE + lane * 512 + local * 32 + node, word & 0xFFFFFFFF))
+                writes.append((NODE_BASE + lane * LANE_SPAN + local * NODES + node,
+                               word & 0xFFFFFFFF))
         for tree in trees:
             lane, local = divmod(tree, TREES_PER_LANE)
             for leaf in range(LEAVES):
-                writes.append((LEAF_BASE + lane * 512 + local * 32 + leaf,
+                writes.append((LEAF_BASE + lane * LANE_SPAN + local * LEAVES + leaf,
                                int(self.leaves[tree, leaf]) & 0x3FFFF))
         for instrument in range(INSTRUMENTS):
             for which in range(2):
                 writes.append((TRIGGER_BASE + instrument * 2 + which,
                                int(self.triggers[instrument, which]) & 0xFFFFFFF))
         writes.append((BASE_SCORE, self.base & 0xFFFFFFF))
-        writes.append((TREE_COUNT, self.tree_count))
+        writes.append((TREE_COUNT, self.tree_count & 0xFFFFFFFF))
         return writes
 
-    def model_writes(self, skip_zero_trees=False):
+    def model_writes(self, fresh_bank=False):
         """The same image as (mw_target, mw_addr, mw_data) on the model write port."""
-        return list(to_model_writes(self.register_writes(skip_zero_trees)))
+        return list(to_model_writes(self.register_writes(fresh_bank)))
 
 
 def to_model_writes(register_writes):
@@ -218,20 +230,26 @@ def to_model_writes(register_writes):
             yield MW_SPLIT, address - SPLIT_BASE, data & 0xFFFF
         elif KIND_BASE <= address < KIND_BASE + FEATURES:
             yield MW_KIND, address - KIND_BASE, data & 1
-        elif NODE_BASE <= address < LEAF_BASE:
+        elif NODE_BASE <= address < NODE_BASE + LANES * LANE_SPAN:
             yield MW_NODE, address - NODE_BASE, (data_hi << 32) | data
-        elif LEAF_BASE <= address < LEAF_BASE + 0x4000:
+        elif LEAF_BASE <= address < LEAF_BASE + LANES * LANE_SPAN:
             yield MW_LEAF, address - LEAF_BASE, data & 0x3FFFF
         elif TRIGGER_BASE <= address < BASE_SCORE:
             yield MW_TRIGGER, address - TRIGGER_BASE, data & 0xFFFFFFF
         elif address == BASE_SCORE:
             yield MW_BASE, 0, data & 0xFFFFFFF
+        elif address == TREE_COUNT:
+            yield MW_COUNT, 0, data & COUNT_MASK
 
 
 def image_from_writes(register_writes):
-    """Rebuild an Image from register writes, starting from an all-zero bank."""
+    """Rebuild an Image from register writes, starting from an all-zero bank.
+
+    tree_count is the whole value of the last count item, as the image check sees it,
+    or 0 when there is none.
+    """
     image = Image(split=np.zeros((FEATURES, SLOTS), dtype=np.int64),
-                  nodes=np.zeros((TREES, NODES), dtype=np.int64))
+                  nodes=np.zeros((TREES, NODES), dtype=np.int64), tree_count=0)
     for target, address, data in to_model_writes(register_writes):
         if target == MW_SPLIT:
             feature, slot = divmod(address, SLOTS)
@@ -239,8 +257,8 @@ def image_from_writes(register_writes):
         elif target == MW_KIND:
             image.categorical[address] = bool(data)
         elif target in (MW_NODE, MW_LEAF):
-            lane, rest = divmod(address, 512)
-            local, item = divmod(rest, 32)
+            lane, rest = divmod(address, LANE_SPAN)
+            local, item = divmod(rest, NODES)
             tree = lane * TREES_PER_LANE + local
             if target == MW_NODE:
                 image.nodes[tree, item] = data
@@ -253,7 +271,7 @@ def image_from_writes(register_writes):
             image.base = to_signed(data, 28)
     for address, data in register_writes:
         if address == TREE_COUNT:
-            image.tree_count = data
+            image.tree_count = data & 0xFFFFFFFF
     for feature in range(FEATURES):
         if not image.categorical[feature]:
             image.split[feature] = [to_signed(int(v), 16) for v in image.split[feature]]
@@ -278,7 +296,7 @@ def unbinned_score(image, split_values, values):
     total = np.zeros(count, dtype=np.int64)
     codes = image.bin_codes(values)
     rows = np.arange(count)
-    for tree in range(TREES):
+    for tree in np.nonzero(image.used_trees())[0]:
         node = np.ones(count, dtype=np.int64)
         for _ in range(DEPTH):
             word = image.nodes[tree][node]

@@ -35,7 +35,14 @@ triggers are rounded to 2^-16 with halves away from zero.
 The compiler refuses a model that the card cannot hold exactly: more than 255 distinct
 split values on a numeric feature, more than 28 classes on a categorical feature, a
 leaf outside 18 bits, a base or trigger outside 28 bits, a buy trigger at or below the
-sell trigger, a tree deeper than five levels or more than 512 trees.
+sell trigger, a tree deeper than five levels or more than 560 trees.
+
+An image holds 560 trees in 35 lanes of 16. Its tree count is the number of trees the
+compiler was given, and a tree at or above the count adds nothing to the score (the base
+score is always added). register_writes writes every item of every tree below the count,
+zero entries included, because a bank is never cleared. Only the first image into a
+bank after configuration may leave out trees whose leaves are all zero
+(fresh_bank=True). Trees at or above the count are never written.
 
 ## Million-vector check
 
