@@ -12,7 +12,7 @@ from tenorite_model.compiler import (CompileError, compile_ensemble, split_value
                                      to_fixed)
 from tenorite_model.ensemble import (Ensemble, Leaf, Split, Tree,  # noqa: E402
                                      generate_ensemble, threshold_pool)
-from tenorite_model.image import CODE_MISSING, PAD_NODE, SCORE_LSB  # noqa: E402
+from tenorite_model.image import CODE_MISSING, PAD_NODE, SCORE_LSB, TREES  # noqa: E402
 from tenorite_model.market import generate_rows  # noqa: E402
 
 MISSING = features.MISSING
@@ -103,15 +103,19 @@ def test_refusals():
         compile_ensemble(Ensemble([stump(0, 1.0)] * 561))
 
 
-def test_generated_ensemble_properties(pool):
-    ensemble = generate_ensemble(11, pool=pool)
+@pytest.mark.parametrize("trees", [TREES, 512])
+def test_generated_ensemble_properties(pool, trees):
+    ensemble = generate_ensemble(11, n_trees=trees, pool=pool)
     image = compile_ensemble(ensemble)
-    kinds = [(image.nodes[:, 1:] >> 35) & 1]
+    assert len(ensemble.trees) == image.tree_count == trees
+    assert not image.leaves[trees:].any()
+    nodes = image.nodes[:trees, 1:]
+    kinds = [(nodes >> 35) & 1]
     assert kinds[0].sum() > 100 and (kinds[0] == 0).sum() > 10000
-    categorical_nodes = image.nodes[:, 1:][kinds[0] == 1]
+    categorical_nodes = nodes[kinds[0] == 1]
     assert {int(w >> 28) & 63 for w in categorical_nodes} == set(features.CATEGORICAL)
     assert any(max(split.categories) > 27 for tree in ensemble.trees
                for split in tree.nodes.values() if isinstance(split, Split) and split.categorical)
-    assert (image.nodes[:, 1:] == PAD_NODE).any()
-    assert ((image.nodes[:, 1:] >> 34) & 1).sum() > 1000
+    assert (nodes == PAD_NODE).any()
+    assert ((nodes >> 34) & 1).sum() > 1000
     assert abs(image.leaves).max() <= math.ceil(0.05 * 65536)
