@@ -13,23 +13,25 @@ def load_tool():
     return module
 
 
-def reduced_run():
+def reduced_run(trees):
     # the full million runs outside the suite; this keeps the same path in every run
-    return load_tool().compare(20_000, 20261, calibration_count=20_000)
+    return load_tool().compare(20_000, 20261, calibration_count=20_000, trees=trees)
 
 
-@pytest.fixture(scope="module")
-def reduced():
-    return reduced_run()
+@pytest.fixture(scope="module", params=[560, 512])
+def reduced(request):
+    return reduced_run(request.param)
 
 
-def test_reduced_trigger_paths(reduced):
+def test_reduced_trigger_paths(reduced, request):
+    assert reduced["trees"] == request.node.callspec.params["reduced"]
     assert 0.05 <= reduced["buy"] <= 0.2 and 0.05 <= reduced["sell"] <= 0.2
     for record in reduced["records"]:
         assert record["cause"] and record["fixed_decision"] != record["float_decision"]
 
 
-@pytest.mark.xfail(strict=True, reason="with the ratio features the reduced run matches 99.85 % "
-                   "(30 misses in 20,000), below 99.9 %, while the full million matches 99.914 %")
+@pytest.mark.xfail(strict=True, reason="with the ratio features the reduced run matches 99.875 % "
+                   "with 560 trees (25 misses in 20,000) and 99.85 % with 512 (30 misses), "
+                   "below 99.9 %, while the full million matches 99.907 % and 99.914 %")
 def test_reduced_trigger_match(reduced):
     assert reduced["rate"] >= 0.999, reduced["causes"]

@@ -131,6 +131,7 @@ def compare(count, seed, calibration_count=50_000, trees=TREES):
                             float_decision=decision(float_buy[index], float_sell[index]),
                             cause=cause, detail=detail))
     return dict(rate=1 - misses.size / count, records=records, causes=causes,
+                trees=int(image.tree_count),
                 buy=float(fixed_buy.mean()), sell=float(fixed_sell.mean()),
                 seconds=time.time() - started)
 
