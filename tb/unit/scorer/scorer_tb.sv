@@ -417,8 +417,8 @@ module scorer_tb;
       case (w.target)
         MW_SPLIT: split_table[1][w.addr[13:8]][w.addr[7:0]] = w.data[15:0];
         MW_KIND: kind[1][w.addr[5:0]] = w.data[0];
-        MW_NODE: node_word[1][w.addr[13:5]][w.addr[4:0]] = w.data;
-        MW_LEAF: leaf_value[1][w.addr[13:5]][w.addr[4:0]] = w.data[17:0];
+        MW_NODE: node_word[1][w.addr[14:5]][w.addr[4:0]] = w.data;
+        MW_LEAF: leaf_value[1][w.addr[14:5]][w.addr[4:0]] = w.data[17:0];
         MW_BASE: base_score[1] = w.data[27:0];
         MW_COUNT: tree_count[1] = int'(w.data[9:0]);
         default: ;
