@@ -208,6 +208,7 @@ module scorer_tb;
     case (leaf_style)
       1: base_score[bank] = 28'h7FF_0000;
       2: base_score[bank] = 28'h801_0000;
+      3: base_score[bank] = 28'($urandom_range(0, 2097151)) - 28'd1048576;
       default: base_score[bank] = 28'($urandom_range(0, 268435455));
     endcase
     tree_count[bank] = TREES;
@@ -597,9 +598,10 @@ module scorer_tb;
     wait_idle();
     report("alternating, long stalls");
 
-    // tree counts, every leaf of both banks nonzero
-    make_model(0, 0);
-    make_model(1, 0);
+    // tree counts, every leaf of both banks nonzero. A base score near zero keeps every
+    // total off the saturation limits, where a wrong count would not show.
+    make_model(0, 3);
+    make_model(1, 3);
     queue_model(0);
     queue_model(1);
     wait_idle();
