@@ -77,7 +77,7 @@ def scenario(rng, trees, count):
     image = random_image(rng, trees)
     image.triggers[:, 1] = -(1 << 27)
     image.triggers[:, 0] = -(1 << 27) + 1
-    writes = image.register_writes(skip_zero_trees=True)
+    writes = image.register_writes(fresh_bank=True)
     commands = Commands()
     add = commands.add
 
