@@ -71,7 +71,8 @@ module node_lane (
   logic        leaf_valid1, leaf_valid2, leaf_valid3, pair_valid;
   logic [2:0]  leaf_pair1, leaf_pair2, leaf_pair3, pair_index;
   logic  [1:0][17:0] leaf2;
-  logic  [1:0]       counted1, counted2, counted3;
+  logic        pair_counted1, pair_counted2, pair_counted3, pair_counted;
+  logic        odd_counted1, odd_counted2, odd_counted3;
   logic [18:0] pair_sum;
 
   // every lane runs the same control, so its registers are kept to stop synthesis
@@ -279,20 +280,26 @@ module node_lane (
     leaf_pair2 <= leaf_pair1;
     leaf_pair3 <= leaf_pair2;
     pair_index <= leaf_pair3;
-    pair_sum <= $signed(counted3[0] ? leaf2[0] : 18'd0) + $signed(counted3[1] ? leaf2[1] : 18'd0);
+    pair_sum <= $signed(leaf2[0]) + $signed(odd_counted3 ? leaf2[1] : 18'd0);
   end
 
-  // trees at or above the tree count of the walk's bank add zero
-  for (genvar p = 0; p < 2; p++) begin : count
-    always_ff @(posedge clk) begin
-      counted1[p] <= 5'(p5[p].tree) < tree_limit[p5[p].bank];
-      counted2[p] <= counted1[p];
-      counted3[p] <= counted2[p];
-    end
+  // trees at or above the tree count of the walk's bank add zero. the counted trees
+  // are a prefix of the lane, so only the odd tree of a pair needs a mask, and a pair
+  // left out keeps the sum as it is
+  always_ff @(posedge clk) begin
+    pair_counted1 <= {1'b0, p5[0].tree[3:1], 1'b0} < tree_limit[p5[0].bank];
+    odd_counted1 <= {1'b0, p5[0].tree[3:1], 1'b1} < tree_limit[p5[0].bank];
+    pair_counted2 <= pair_counted1;
+    odd_counted2 <= odd_counted1;
+    pair_counted3 <= pair_counted2;
+    odd_counted3 <= odd_counted2;
+    pair_counted <= pair_counted3;
   end
 
   always_ff @(posedge clk)
-    if (pair_valid)
+    if (pair_valid && pair_counted)
       sum <= (pair_index == 3'd0 ? 22'sd0 : $signed(sum)) + 22'($signed(pair_sum));
+    else if (pair_valid && pair_index == 3'd0)
+      sum <= '0;
 
 endmodule
