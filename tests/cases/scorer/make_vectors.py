@@ -24,11 +24,12 @@ def main():
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--vectors", type=int, default=400)
+    parser.add_argument("--trees", type=int, default=tm.image.TREES)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(args.seed)
 
-    ensemble = tm.generate_ensemble(args.seed)
+    ensemble = tm.generate_ensemble(args.seed, n_trees=args.trees)
     image = tm.compile_ensemble(ensemble, base=float(rng.uniform(-100.0, 100.0)))
 
     with open(args.out / "writes.txt", "w") as f:
