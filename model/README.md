@@ -46,5 +46,6 @@ bank after configuration may leave out trees whose leaves are all zero
 
 ## Million-vector check
 
-`python3 tools/million_vectors.py --csv runs/million_vectors_misses.csv` scores one
-million generated vectors with both scorers and fails below a 99.9 % decision match.
+`python3 tools/million_vectors.py --csv runs/million_vectors_560_misses.csv` scores one
+million generated vectors with both scorers on a 560-tree model and fails below a
+99.9 % decision match. `--trees 512` repeats the run of the first release.

@@ -19,11 +19,91 @@ none) counts as a miss when the two paths differ, and the float path uses the fi
 triggers times 2^-16.
 
 ```
-python3 tools/million_vectors.py --seed 20261 --csv runs/million_vectors_misses.csv
+python3 tools/million_vectors.py --seed 20261 --trees 512 --csv runs/million_vectors_misses.csv
 ```
 
 The run took 395 s on one core while other jobs shared the machine. The tool exits
 with an error below 99.9 %.
+
+## 560 trees
+
+The model of the growth to 560 trees matches on 99.907 % (999,067 of 1,000,000, 933
+misses) with the reference model at a63d5cc, so it still meets 99.9 %. The generator
+draws the same first 512 trees from the same seed and threshold pool and adds 48 more
+of the same kind. The base score is drawn after the trees and the triggers are placed
+on the new calibration scores, so both differ from the 512-tree run.
+
+```
+python3 tools/million_vectors.py --seed 20261 --trees 560 --csv runs/million_vectors_560_misses.csv
+```
+
+`make million` runs the same comparison without the misses file, because 560 trees is
+the tool's default. It passed in 4 min 55 s on one core, beside another copy of the
+same run, the repeated 512-tree run and synthesis and simulation jobs on the other cores.
+
+| model | reference model | match | misses | buy | sell | run time |
+|---|---|---|---|---|---|---|
+| 512 trees, first release | 101d223 | 99.914 % | 860 | 14.5 % | 15.2 % | 395 s |
+| 560 trees | a63d5cc | 99.907 % | 933 | 14.4 % | 13.9 % | 295 s |
+
+The 512-tree run was repeated at a63d5cc with `--trees 512`. It gave the same 860
+misses, line for line, as the file of the first release, so applying the tree count,
+which adds trees 512 to 559 as zero, changes nothing for that model. The repeat
+rewrote only the generator line of runs/million_vectors_misses.csv, which now names
+`--trees 512`.
+
+| cause | 512 trees | 560 trees |
+|---|---|---|
+| trade_notional | 124 | 134 |
+| flow features (31, 53, 54) | 268 | 286 |
+| depth features 48, 49, 51, 52 | 202 | 222 |
+| VWAP gaps (47, 50) | 112 | 117 |
+| micro_gap | 26 | 23 |
+| ratio features (20 to 27, 55 to 57) | 67 | 84 |
+| size_diff_2, saturated | 0 | 1 |
+| leaf and base rounding (paths equal) | 45 | 42 |
+| two features together | 16 | 24 |
+| total | 860 | 933 |
+
+Every miss but one has a cause already seen in the 512-tree run. Vector 746,443 (instrument
+250) has size_diff_2 = 36,223 against a threshold of 36,848, both above the 16-bit
+range. The fixed feature saturates at 32,767 and the compiled split value is clamped to
+32,767, so the card goes right where the float model goes left, and the score lands
+on the sell side in the float model only. The same vector is in the 512-tree run,
+where its decisions agree. It is the only miss from saturation at this seed.
+
+All 933 misses are in runs/million_vectors_560_misses.csv, a generated file written
+by the command above, with both scores, both decisions and every node where the paths
+parted. The first 10 follow.
+
+| vector | instrument | fixed score | float score | buy trigger | sell trigger | fixed | float | cause |
+|---|---|---|---|---|---|---|---|---|
+| 4370 | 59 | -0.393890 | -0.477265 | -0.471954 | -1.457184 | buy | none | ask_depth_2 x=994.5 t=994.5 |
+| 8004 | 167 | 0.023911 | 0.050912 | 0.043442 | -1.195953 | none | buy | depth_imbalance_3 x=-4313.63 t=-4313.71 |
+| 9042 | 156 | -1.256500 | -1.281666 | -0.080780 | -1.278427 | none | sell | trade_notional x=10997.6 t=10997.1 |
+| 9150 | 254 | -0.352905 | -0.241788 | -0.325073 | -1.348511 | none | buy | bid_depth_2 x=662.5 t=662.5; bid_depth_2 x=662.5 t=662.5 |
+| 9235 | 252 | -0.994583 | -1.037115 | 0.021454 | -1.033661 | none | sell | buy_flow x=848.562 t=848.062 |
+| 9674 | 246 | -0.531799 | -0.504956 | -0.529495 | -1.560791 | none | buy | buy_flow x=209.812 t=209.375 |
+| 10658 | 223 | 0.066284 | -0.002399 | 0.056900 | -1.376328 | buy | none | buy_flow x=137.625 t=137.375 |
+| 11013 | 2 | -1.167328 | -1.098225 | -0.062195 | -1.103424 | sell | none | sell_flow x=360.938 t=360.062 |
+| 11408 | 43 | -1.245789 | -1.154576 | -0.082428 | -1.242752 | sell | none | trade_notional x=11189.8 t=11189.4 |
+| 11776 | 83 | -1.505997 | -1.469647 | -0.131409 | -1.478149 | sell | none | net_flow x=-189.625 t=-189.812 |
+
+Two other seeds of the whole comparison (books, threshold pool, ensemble and
+triggers) were run at 560 trees with the tool and model of a63d5cc, to see how close
+the committed seed runs to the limit. Their misses were counted by cause in the log
+and not written to a file.
+
+| seed | match | misses | from saturation | buy | sell |
+|---|---|---|---|---|---|
+| 20261 (above) | 99.907 % | 933 | 1 | 14.4 % | 13.9 % |
+| 20262 | 99.914 % | 860 | 12 | 12.9 % | 18.8 % |
+| 20263 | 99.919 % | 815 | 76 | 15.9 % | 16.8 % |
+
+The committed seed has the lowest match, 67 misses above the limit. On the other two
+seeds saturation causes more misses. Their threshold pools hold values above 32,767 on
+bid_qty_3, ask_qty_3, size_diff_2, size_diff_3 and bid_depth_3 (up to 78,491 on
+size_diff_3), where the card compares a saturated feature with the clamped split value.
 
 ## Ratio and weighted-price features
 
@@ -126,6 +206,7 @@ The book activity comes from the model's own market generator, so the ranges beh
 the shifts and units (quantities to 32,767, flow EMAs to 2,047, spreads and VWAP gaps
 within the saturation limits above) hold for these books only. The compiler clamps a
 threshold beyond the range to 32,767, and the tool reports such misses as saturation.
-None occurred here. The RTL computes the same fixed-point features as the model only
-where the feature engine's unit test and the top-level testbench show it. The check
-runs outside CI because of its length.
+The 512-tree run has none and the 560-tree run one, from a size_diff_2 above the
+range. The RTL computes the same fixed-point features as the model only where the
+feature engine's unit test and the top-level testbench show it. The check runs
+outside CI because of its length.
