@@ -172,9 +172,8 @@ address   name           access  reset       content
                                              that domain is in reset
 0x00000A  IMAGE_WRITES   RO      0           image writes accepted since the last
                                              restart or swap
-0x00000B  CHECK_RESULT   RO      0           causes of the last failed check: [0] CRC
-                                             differs, [1] a buy trigger at or below
-                                             its sell trigger, [2] a class above 28
+0x00000B  CHECK_RESULT   RO      0           causes of the last failed check, see
+                                             Model image
 0x00000C  PHY            RW      0x00000070  see below
 0x00000D  JOURNAL_LEVEL  RO      0           records held in the journal ring
 0x00000E  ARBITER        WO                  [0] 1 restarts the session
@@ -402,18 +401,23 @@ address                               item              data
 ====================================  ================  ===========================
 0x100000 + 256 feature + slot         split table slot  [15:0] split value or class
 0x104000 + feature                    feature kind      [0] categorical
-0x108000 + 512 lane + 32 tree + node  node word         [31:0] bits 31:0, bits
-                                                        35:32 from DATA_HI
-0x10C000 + 512 lane + 32 tree + leaf  leaf              [17:0] signed, LSB 2^-16
 0x110000 + 2 instrument + which       trigger           [27:0] signed, which 0 buy,
                                                         1 sell
 0x110200                              base score        [27:0] signed, LSB 2^-16
-0x110201                              tree count        [9:0] 1 to 512, not used
-                                                        by the scorer
+0x110201                              tree count        [31:0] 1 to 560
+0x120000 + 512 lane + 32 tree + node  node word         [31:0] bits 31:0, bits
+                                                        35:32 from DATA_HI
+0x130000 + 512 lane + 32 tree + leaf  leaf              [17:0] signed, LSB 2^-16
 ====================================  ================  ===========================
 
-Lane l holds trees 16l to 16l + 15 of the model. Node addresses use nodes 1 to 31
-(node 0 is unused) and leaf addresses leaves 0 to 31.
+Lane l (0 to 34) holds trees 16l to 16l + 15 of the model. The lane field is address
+bits 14:9, and lanes 35 to 63 are unmapped. Node addresses use nodes 1 to 31 (node 0
+is unused) and leaf addresses leaves 0 to 31. The node and leaf windows of the 512-tree
+release (0x108000 and 0x10C000) are unmapped.
+
+Tree t of the model counts only when t is below the tree count of the bank that the
+evaluation uses. Trees at or above it add zero, whatever their bank entries hold. The
+loader keeps bits 9:0 of the count, which TREE_COUNT shows for the active bank.
 
 Model image
 ===========
@@ -434,16 +438,37 @@ write in write order: address bits 23:16, 15:8 and 7:0, then data bits 31:24, 23
 write, and no refused write. It restarts at IMAGE_RESTART, at every swap and at a core
 reset. An image write after a check sets the check state back to none.
 
-The check also fails when an instrument's buy trigger in the shadow bank is at or below
-its sell trigger, or when a split slot written since the restart holds a value above 28
-for a feature that the shadow bank marks categorical. SWAP is refused unless the check
-state is passed and the former bank has drained (STATUS bit 3 clear). After a swap the
-check state is none.
+The check fails for any of the causes below, which CHECK_RESULT shows until the next
+check. SWAP is refused unless the check state is passed and the former bank has
+drained (STATUS bit 3 clear). After a swap the check state is none.
 
-EBR contents are zero after configuration, but a bank is never cleared afterwards. An
-image must therefore write every entry that the bank's previous image may have set,
-including zero leaves of unused trees. The first image after configuration may skip
-entries that are zero.
+===  ====================================================================
+bit  CHECK_RESULT
+===  ====================================================================
+0    the CRC differs from the value written to IMAGE_CRC
+1    an instrument's buy trigger in the shadow bank is at or below its
+     sell trigger
+2    a split slot written since the restart holds a value above 28 for a
+     feature that the shadow bank marks categorical
+3    no image write was accepted since the restart
+4    the tree count was not written since the restart
+5    the last tree count written since the restart is 0 or above 560,
+     taken as the whole 32-bit value
+===  ====================================================================
+
+A restart here is a write of IMAGE_RESTART, a swap or a core reset.
+
+EBR contents are zero after configuration, but a bank is never cleared afterwards, and
+it can hold trees of any earlier image. Every image must therefore write every split
+slot, every feature kind, every trigger, the base score, the tree count, and every node
+word and leaf of every tree below its tree count, zeros included. Trees at or above the
+count need no writes. Only the first image that a bank receives after configuration may
+skip entries that are zero.
+
+The same procedure loads images of any size from 1 to 560 trees. A 512-tree image
+writes lanes 0 to 31 and a tree count of 512, and loads into a bank that last held a
+560-tree image without touching lanes 32 to 34. A 560-tree image writes lanes 0 to 34,
+which is about 66,000 writes.
 
 After configuration or a core reset bank 0 is active with the check state none, and
 neither bank is valid (STATUS bit 13 clear), even if bank 0 holds a whole image. No

@@ -9,8 +9,8 @@ tenorite-gbdt is the FPGA image of a tick-to-trade card. Ports A and B receive t
 copies of the same multicast market feed over gigabit RGMII. The first copy of every
 channel sequence number updates the book of one of 256 instruments and requests an
 evaluation of that instrument. An evaluation computes 64 features from the book row,
-bins them at the active model's split points, walks 512 trees of depth 5 and adds the
-512 leaves to the model's base score. A score at or past one of the instrument's two
+bins them at the active model's split points, walks up to 560 trees of depth 5 and adds
+their leaves to the model's base score. A score at or past one of the instrument's two
 triggers sends an order on port C when the pre-trade limits allow it. Every evaluation
 leaves a 32-byte record in the journal, which the host drains over a USB FIFO bridge.
 The host also loads models, swaps model banks, sets limits, rebuilds instruments and
@@ -262,7 +262,7 @@ feature indexes its table directly and reads a class number. The split tables ta
 features of both banks in each. The entry read for a comparison is registered in the
 slices next to the compare logic.
 
-Each of the 32 lanes owns 16 trees, one node RAM and one leaf bank. Trees are complete
+Each of the 35 lanes owns 16 trees, one node RAM and one leaf bank. Trees are complete
 binary trees in heap order, so a node's children are computed and never stored, and a
 lane interleaves its 16 trees so that each tree's next node is needed 8 cycles after
 the previous one. This is the processing element of "Lowering the Latency of Data
@@ -285,8 +285,9 @@ multiplexer of 9-bit codes per port, which takes 486 LUT4 per port when synthesi
 without wide multiplexers.
 
 The leaf bank of a lane (2 banks x 16 trees x 32 leaves x 18 bits, 1 EBR) is read on
-both ports. Each lane adds its 16 leaves, and a pipelined adder tree over the 32 lanes
-adds the base score, as the compute unit of the paper (Section 4.2) sums its processing
+both ports. Each lane adds the leaves of its trees that lie below the tree count of the
+walk's bank (see Model banks) and zero for the others, and a pipelined adder tree of six
+levels over the 35 lanes adds the base score, as the compute unit of the paper (Section 4.2) sums its processing
 elements. The score is saturated to 28 bits signed with an LSB of 2^-16. The order
 builder compares it with the instrument's buy and sell triggers, read from the banked
 trigger table with the evaluation's bank number.
@@ -539,9 +540,24 @@ after uses the new. The loader counts the evaluations of each bank from admissio
 the scorer's output, and while the former active bank still has some it refuses writes
 to it. The check state returns to none at every swap.
 
-EBR contents are zero after configuration, and the design never clears a bank, so an
-image must write every entry that the bank's previous image may have set. A core reset
-makes bank 0 active with the check state none and keeps the RAM contents.
+Each bank also holds the image's tree count, 1 to 560. Trees at or above the count of
+an evaluation's own bank add zero to its score, whatever their node and leaf entries
+hold. The count applied is never the active bank's, which changes at a swap while
+evaluations of the former bank are still in the lanes. The loader forwards the count
+item to the scorer as a model write, the scorer keeps one count per bank, and each
+group of four lanes registers a copy from which every lane derives the number of its
+own trees that count in each bank. A 512-tree image therefore needs no writes to
+lanes 32 to 34. Neither count is cleared by a core reset, like the RAM contents.
+
+EBR contents are zero after configuration, and the design never clears a bank, so a
+bank can hold trees of any earlier image. An image must therefore write every node
+word and leaf of every tree below its count, zeros included, with every split slot,
+kind, trigger, the base score and the count. Only the first image that a bank receives
+after configuration may skip entries that are zero. Writing only what the bank's
+previous image may have set is not enough (review G1): a tree that a 560-tree image
+set, that a 512-tree image then left alone above its count, and that a later 560-tree
+image holds as all zero would keep the first image's leaves. A core reset makes bank 0
+active with the check state none and keeps the RAM contents.
 
 A bank is valid once a checked image has been swapped into it. Configuration and every
 core reset make both banks invalid, because a core reset can leave a partly written
@@ -630,11 +646,11 @@ arbiter, three words to the book handshake     6 core       64
 book update to evaluation request              3 core       32
 scheduler, request to admission                4 core       43
 feature engine with row read                   19 core      203
-scorer                                         92 core      981
+scorer                                         93 core      992
 score slice, trigger, limits and decision      6 core       64
 order FIFO to TX_CTL at the pin                7 tx         56
 transmit PHY (allowance, assumed)                           200
-total with the scorer idle                     136 core     2,147
+total with the scorer idle                     137 core     2,158
 =============================================  ===========  ======
 
 The commit to first word line is a bound (59 ns were measured on average), and the
@@ -659,15 +675,15 @@ the covered class once a second evaluation is ahead of it.
 =====================================================  ==============  ======
 case                                                   latency (ns)    margin
 =====================================================  ==============  ======
-scorer idle, first message of its frame                2,147           853
-one evaluation ahead in the scorer                     2,573           427
-second order from the first two messages of a frame    2,930           70
-scorer idle, s sequence-only and b book messages       2,147 + 10.667  s + 7b <= 79
+scorer idle, first message of its frame                2,158           842
+one evaluation ahead in the scorer                     2,584           416
+second order from the first two messages of a frame    2,941           59
+scorer idle, s sequence-only and b book messages       2,158 + 10.667  s + 7b <= 78
 ahead                                                  (s + 7b)
 =====================================================  ==============  ======
 
 With the update last behind 44 sequence-only messages the order leaves at
-2,147 + 44 x 10.667 = 2,616 ns with the scorer idle. Every position of a largest frame
+2,158 + 44 x 10.667 = 2,627 ns with the scorer idle. Every position of a largest frame
 stays within 3 us while at most 5 of the messages ahead can touch a book. Book messages
 that raise no evaluation (a gapped or diverted instrument, a number below the expected
 one, a conflated request) can stand ahead in larger numbers, and a message behind more
@@ -956,8 +972,8 @@ feed FIFOs A and B    2 x 1024 x 72                                  8
 book rows             256 x 32 words x 32 bits, four 2048 x 32 RAMs  16
 rebuild buffer        170 x 3 x 72 in 512 x 72                       2
 split tables          2 x 64 x 256 x 16                              32
-node RAMs             32 lanes x 1024 x 36                           64
-leaf banks            32 lanes x 1024 x 18                           32
+node RAMs             35 lanes x 1024 x 36                           70
+leaf banks            35 lanes x 1024 x 18                           35
 trigger table         2 x 256 x 2 x 28                               2
 trigger check mirror  2 x 256 x 2 x 28                               2
 limits and positions  256 x (25 + 32 + 33)                           3
@@ -966,7 +982,7 @@ journal FIFO          512 x 256, core to sdram with the ring         8
 reciprocal tables     5 ratio units x 1024 x 17, two read ports      5
 ====================  =============================================  ===
 
-These come to 176 EBR (85 %). The feature engine uses 27 of the 156 MULT18X18D and no
+These come to 185 EBR (89 %). The feature engine uses 27 of the 156 MULT18X18D and no
 other unit uses one.
 
 Model checking
@@ -1038,15 +1054,31 @@ of E (it has one of each), the counters and the output data.
 Growth to 560 trees
 ===================
 
-The lane count is a parameter. 560 trees take 35 lanes of 16 trees. That adds 6 node
-EBR and 3 leaf EBR (185 in total, 89 %), logic for three lanes, and one adder level,
-because 35 lanes need a sixth level where 32 need five. The extra level adds one cycle
-of latency (93 cycles in the scorer), which leaves 16 ns in the two-order case. The
-occupancy per lane stays 40 cycles, so the rate does not change. The code load then
-drives 35 lanes, which spreads the cross-connect further across the die.
+The first release (6d452a9) scored 512-tree models on 32 lanes. The second scores models
+of 1 to 560 trees on 35 lanes at the same rate and wire-to-wire bound, on the same
+device, pins and clocks, and its figures are measured against the first release's.
 
-The model write bus and the image window hold 32 lanes only. The lane field of the
-node and leaf addresses is 5 bits wide, and lane 32 of the node window would fall on
-the first leaf address (0x10_8000 + 32 x 512 = 0x10_C000). The growth release widens
-the lane field to 6 bits and moves the node and leaf windows to 0x12_0000 and 0x13_0000.
-The design is closed again at that size before it is released.
+* Lanes. A lane is unchanged (node RAM 2 EBR, leaf bank 1 EBR, two nodes a cycle, 40
+  cycles of occupancy), so the rate does not change. The three added lanes take 6 node
+  EBR and 3 leaf EBR, 185 of 208 in all.
+* Cross-connect. The code load reaches nine groups of lanes, the last of three, over
+  the same 72-bit bus registered once per group.
+* Adder tree. 35 lane sums need six adder levels where 32 needed five, which adds one
+  cycle (93 cycles in the scorer). The score format is unchanged: 560 leaves of
+  magnitude below 2 sum below 2^11, well inside the 28-bit saturating sum.
+* Tree count. The scorer applies the tree count of the evaluation's bank (see Model
+  banks), so images of 512 and 560 trees load and score alike.
+* Image window. The lane field of node and leaf addresses is 6 bits wide. Node words
+  are at 0x12_0000 and leaves at 0x13_0000, lanes 35 to 63 and the windows of the first
+  release are unmapped, and the other items keep their addresses.
+* Image check. A check also fails when no image write was accepted since the restart,
+  when the tree count was not written since the restart, or when its whole 32-bit
+  value is 0 or above 560. Before this, an empty image had CRC 0 and passed a check
+  against 0, and a count of 1,072 was kept as 48 (review G6).
+* Load. A whole 560-tree image is about 66,000 writes. At 0.75 us a write over the
+  bridge that is about 50 ms at full scoring, and each write must still be accepted
+  within 187 core cycles.
+* Latency. The added cycle moves every line of the case table by 10.7 ns, and the
+  bound per position becomes s + 7b <= 78, which still holds with five book messages
+  ahead in a largest frame. The two orders from the end of a largest frame stay a
+  listed miss (review G3).
