@@ -11,7 +11,7 @@ RTL := $(shell grep -v '^\s*\(//\|$$\)' rtl/files.f 2>/dev/null)
 LPF := constraints/tenorite.lpf
 
 PHONY_EXTRA := tb-build unit coverage netlist-sim xcheck
-.PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth pack pnr pnr-trial routed-checks crossings hold paths release model million mutants ooc clean
+.PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth resources pack pnr pnr-trial routed-checks crossings hold paths release model million mutants ooc clean
 
 # the continuous-integration set, in order of cost
 test: lint check-pins pytest unit sim synth pack mutants
@@ -60,6 +60,15 @@ build/synth/tenorite.json: FORCE
 	mkdir -p build/synth
 	$(STAGE) synth --in $(RTL) rtl/files.f flow/synth.sh flow/io_cells.v flow/ram_cells.v --out $@ -- flow/synth.sh
 	$(PYTHON) tools/utilization.py build/synth/utilization.txt
+
+# resources by unit, from a second synthesis that keeps the hierarchy
+resources: build/synth_units/units.txt
+
+build/synth_units/units.txt: FORCE
+	mkdir -p build/synth_units
+	$(STAGE) synth-units --in $(RTL) rtl/files.f flow/synth_units.sh flow/io_cells.v flow/ram_cells.v --out build/synth_units/tenorite_units.json -- flow/synth_units.sh
+	$(PYTHON) tools/unit_resources.py build/synth_units/tenorite_units.json > $@
+	cat $@
 
 pack: synth
 	mkdir -p build/pack
