@@ -14,10 +14,10 @@ verilator --binary --timing --timescale 1ns/1ps -j 0 -O2 -Wno-fatal -Wno-lint -W
   "$src/leaf_adder.sv" "$src/scorer.sv" \
   tb/prims/ecp5_bram_sim.sv tb/unit/scorer/scorer_tb.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
-# the reference model image is only loaded at the package's lane count
+# the reference model image fills every lane, up to 560 trees
 image=()
-if [ -z "${LANES:-}" ]; then
-  python3 tests/cases/scorer/make_vectors.py "$out/model" --seed "$seed"
+if [ -z "${LANES:-}" ] || [ "$LANES" -le 35 ]; then
+  python3 tests/cases/scorer/make_vectors.py "$out/model" --seed "$seed" ${LANES:+--trees $((16 * LANES))}
   image=(+image="$out/model")
 fi
 
