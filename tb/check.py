@@ -31,6 +31,8 @@ REPLAY_LOOKBACK_PS = 4_000_000
 CORE_RESET_QUIET_PS = 10_000_000
 WRITE_ACCEPT_CYCLES = 187
 CORE_HZ = 93.75e6
+# scorer latency of the 35-lane build, from the first lane to the score
+SCORER_PS = round(93 / CORE_HZ * 1e12)
 DECIDED_PS = 200_000
 
 
@@ -157,12 +159,16 @@ def load_tx(path):
 
 
 def load_loader(path):
-    writes = []
+    """Model writes (W) and changes of the active bank (S) seen inside the core."""
+    writes, banks = [], []
     for fields in read_lines(path):
-        if fields[0] != "W" or len(fields) != 4:
+        if fields[0] == "W" and len(fields) == 4:
+            writes.append(dict(time=int(fields[1]), cycles=int(fields[2]), target=int(fields[3])))
+        elif fields[0] == "S" and len(fields) == 3:
+            banks.append(dict(time=int(fields[1]), bank=int(fields[2])))
+        else:
             raise Failure(f"unparsable line in {path}: {' '.join(fields)}")
-        writes.append(dict(time=int(fields[1]), cycles=int(fields[2]), target=int(fields[3])))
-    return writes
+    return writes, banks
 
 
 def parse_journal(record):
@@ -212,6 +218,9 @@ def parse_order(frame, template, result):
 # the check of one scenario
 
 class Reference:
+    """Scores against the image that the host meant to load, one per swap, never against
+    the writes that reached a bank."""
+
     def __init__(self, plan):
         self.plan = plan
         self.features = {}
@@ -221,24 +230,27 @@ class Reference:
         return self.plan.rows.get((instrument, as_of))
 
     def prepare(self, keys):
-        """Scores many (instrument, as_of, bank) at once, since one call costs a pass over every tree."""
-        wanted = sorted({k for k in keys if k not in self.scores and self.row(k[0], k[1]) is not None
-                         and k[2] in self.plan.images})
-        for bank in {k[2] for k in wanted}:
-            group = [k for k in wanted if k[2] == bank]
+        """Scores many (instrument, as_of, image) at once, since one call costs a pass over every tree."""
+        wanted = sorted({k for k in keys if k not in self.scores and k[2] is not None
+                         and self.row(k[0], k[1]) is not None})
+        for index in {k[2] for k in wanted}:
+            group = [k for k in wanted if k[2] == index]
             rows = [self.row(i, a) for i, a, _ in group]
             values = tm.features.compute(rows, [i for i, _, _ in group])
-            for key, features, score in zip(group, values, self.plan.images[bank].score_many(values)):
+            for key, features, score in zip(group, values, self.plan.images[index].score_many(values)):
                 self.features[key[:2]] = [int(v) for v in features]
                 self.scores[key] = int(score)
 
-    def score(self, instrument, as_of, bank):
-        key = (instrument, as_of, bank)
+    def score(self, instrument, as_of, index):
+        key = (instrument, as_of, index)
         if key not in self.scores:
-            if (instrument, as_of) not in self.features:
-                self.features[(instrument, as_of)] = tm.features.features(self.row(instrument, as_of), instrument)
-            self.scores[key] = self.plan.images[bank].score(self.features[(instrument, as_of)])
+            self.scores[key] = self.plan.images[index].score(self.feature_values(instrument, as_of))
         return self.scores[key]
+
+    def feature_values(self, instrument, as_of):
+        if (instrument, as_of) not in self.features:
+            self.features[(instrument, as_of)] = tm.features.features(self.row(instrument, as_of), instrument)
+        return self.features[(instrument, as_of)]
 
 
 def check_scenario(run, result, planted=None):
@@ -257,9 +269,9 @@ def check_scenario(run, result, planted=None):
     usb = load_usb(out / "usb.txt")
     sent = {port: load_sent(out / f"sent_{port}.txt") for port in "abc"}
     probe = load_probe(out / "probe.txt")
-    loader = None
+    loader = bank_changes = None
     if (out / "loader.txt").exists():
-        loader = load_loader(out / "loader.txt")
+        loader, bank_changes = load_loader(out / "loader.txt")
     elif getattr(plan, "loader_probe", False):
         raise Failure(f"missing file {out / 'loader.txt'}")
     tx = {port: load_tx(out / f"tx_{port}.txt") for port in "abc"}
@@ -267,9 +279,11 @@ def check_scenario(run, result, planted=None):
     if planted == "score":
         original = reference.score
 
-        def wrong(instrument, as_of, bank):
-            return original(instrument, as_of, bank) + 1
+        def wrong(instrument, as_of, index):
+            return original(instrument, as_of, index) + 1
         reference.score = wrong
+    if tm.image.TREES != rm.TREES:
+        raise Failure(f"the reference model holds {tm.image.TREES} trees, the testbench needs {rm.TREES}")
 
     for port in "ab":
         if tx[port]:
@@ -322,13 +336,25 @@ def check_scenario(run, result, planted=None):
     # made while the feeds run takes effect between its two host marks, and one made before
     # them before the feeds start.
     bank_events = [(t, t, "reset") for t in core_resets]
-    for before, after, bank in plan.swaps:
+    swap_starts = []
+    for before, after, bank, index in plan.swaps:
         if before is None:
             bank_events.append((0, usb["start"], "swap"))
+            swap_starts.append((0, bank, index))
         elif before in usb["marks"] and after in usb["marks"]:
             bank_events.append((usb["marks"][before], usb["marks"][after], "swap"))
+            swap_starts.append((usb["marks"][before], bank, index))
         else:
             result.error(f"host marks {before} and {after} around the swap to bank {bank} are missing")
+
+    def image_of(bank, time):
+        """The image last swapped into the bank before time. The bank was the drained shadow
+        from its previous image until that swap, so no evaluation of it falls in between."""
+        chosen = None
+        for start, swapped, index in swap_starts:
+            if swapped == bank and start <= time:
+                chosen = index
+        return chosen
 
     def bank_valid(bank, time, late):
         banks = tm.orders.ModelBanks()
@@ -393,8 +419,13 @@ def check_scenario(run, result, planted=None):
     epochs = sorted({k[0] for k in evaluations} | {k[0] for k in journal} | {0})
 
     # every score against the reference
-    reference.prepare([(e["instrument"], e["as_of"], e["bank"]) for e in evaluations.values()] +
-                      [(r["instrument"], r["as_of"], r["flags"] & 1) for r in journal.values()])
+    image_index = {}
+    for key in set(evaluations) | set(journal):
+        seen = evaluations.get(key) or journal[key]
+        bank = seen["bank"] if key in evaluations else seen["flags"] & 1
+        image_index[key] = image_of(bank, seen["time"])
+    reference.prepare([(e["instrument"], e["as_of"], image_index[k]) for k, e in evaluations.items()] +
+                      [(r["instrument"], r["as_of"], image_index[k]) for k, r in journal.items()])
     mismatches = 0
     model_state = {}
     for key in sorted(set(evaluations) | set(journal)):
@@ -425,17 +456,18 @@ def check_scenario(run, result, planted=None):
             continue
         if flagged or valid is False:
             continue
-        if bank not in plan.images:
+        index = image_index[key]
+        if index is None:
             result.error(f"evaluation {key}: bank {bank} holds no image")
             continue
-        expected = reference.score(instrument, as_of, bank)
+        expected = reference.score(instrument, as_of, index)
         if seen["score"] != expected:
             mismatches += 1
             if mismatches <= 5:
                 row = reference.row(instrument, as_of)
-                result.error(f"evaluation {key}: instrument {instrument} as of {as_of} bank {bank} scored "
-                             f"{seen['score']}, reference {expected}; features "
-                             f"{tm.features.features(row, instrument)}")
+                result.error(f"evaluation {key}: instrument {instrument} as of {as_of} bank {bank} image {index} "
+                             f"({plan.images[index].tree_count} trees) scored {seen['score']}, reference {expected}, "
+                             f"difference {seen['score'] - expected}; features {tm.features.features(row, instrument)}")
         if "bid0" in seen:
             top = tm.top(reference.row(instrument, as_of))
             got = (seen["bid0"], seen["ask0"], bool(seen["bid0_ok"]), bool(seen["ask0_ok"]))
@@ -570,10 +602,11 @@ def check_scenario(run, result, planted=None):
                     result.error(f"{where}: no valid model, yet flags {record['flags']:#04x}, score "
                                  f"{signed(record['score'], 32)}, order id {record['order_id']}")
                 continue
-            if valid is False or reference.row(instrument, as_of) is None or bank not in plan.images:
+            index = image_index.get(key)
+            if valid is False or reference.row(instrument, as_of) is None or index is None:
                 continue
             score = signed(record["score"], 32)
-            buy_trigger, sell_trigger = (int(v) for v in plan.images[bank].triggers[instrument])
+            buy_trigger, sell_trigger = (int(v) for v in plan.images[index].triggers[instrument])
             buy, sell = score >= buy_trigger, score <= sell_trigger
             if lost:
                 record["flags"] |= (FLAG_BUY if buy else 0) | (FLAG_SELL if sell else 0)
@@ -845,10 +878,14 @@ def check_scenario(run, result, planted=None):
     if flagged < plan.no_model_minimum:
         result.error(f"{flagged} journal records without a valid model, the scenario needs "
                      f"{plan.no_model_minimum}")
-    scored_banks = {e["bank"] for key, e in evaluations.items() if model_state.get(key) is not False}
-    for bank in sorted(plan.images):
-        if bank not in scored_banks:
-            result.error(f"bank {bank} was loaded but no evaluation used it")
+    scored = {image_index[key] for key in evaluations if model_state.get(key) is not False}
+    for before, after, bank, index in plan.swaps:
+        if index not in scored:
+            result.error(f"image {index} ({plan.images[index].tree_count} trees) was swapped into bank {bank} "
+                         f"but no evaluation used it")
+    for index in sorted(scored - {None}):
+        count = sum(1 for key in evaluations if image_index[key] == index and model_state.get(key) is not False)
+        result.info(f"image {index}: {plan.images[index].tree_count} trees, {count} evaluations")
 
     # a live swap: the old bank up to one evaluation number and the new bank from the next,
     # with the scorer at its token rate while the image loads
@@ -879,6 +916,69 @@ def check_scenario(run, result, planted=None):
             result.summary["load_rate"] = rate
             if rate < cap * 0.995:
                 result.error(f"scoring ran at {rate:,.0f}/s during the load, below the cap")
+
+    # swaps that must find evaluations of the former bank in the lanes, which keep the tree
+    # count of their own bank
+    for number in getattr(plan, "lane_swaps", []):
+        before, after, bank, index = plan.swaps[number]
+        if bank_changes is None:
+            raise Failure(f"missing file {out / 'loader.txt'}")
+        start = usb["marks"].get(before)
+        changes = [c for c in bank_changes if start is not None and c["time"] >= start]
+        if not changes or changes[0]["bank"] != bank:
+            result.error(f"swap {number} to bank {bank}: no change of the active bank to it after the host's mark")
+            continue
+        at = changes[0]["time"]
+        old = 1 - bank
+        inside = [e for e in evaluations.values() if e["bank"] == old and at < e["time"] <= at + 3_000_000]
+        leaving = max((e["time"] for e in inside), default=None)
+        overlap = [e for e in evaluations.values() if e["bank"] == bank and leaving is not None and
+                   at < e["time"] - SCORER_PS < leaving]
+        counts = [plan.images[i].tree_count if i is not None else None
+                  for i in (image_of(old, at), image_of(bank, at + 1))]
+        result.info(f"swap {number} from {counts[0]} to {counts[1]} trees took effect "
+                    f"{(at - start) / 1000:.0f} ns after the host's mark, {len(inside)} evaluations of bank {old} "
+                    f"in the lanes, {len(overlap)} of bank {bank} entered beside them")
+        result.summary.setdefault("lane_swaps", []).append(dict(trees=counts, after_mark_ns=(at - start) / 1000,
+                                                               in_lanes=len(inside), beside=len(overlap)))
+        if not inside:
+            result.error(f"swap {number} to bank {bank}: no evaluation of bank {old} was in the lanes when it "
+                         f"took effect at {at} ps")
+
+    # evaluations of the last image that the stale tree of an earlier image would reach
+    stale = getattr(plan, "stale", None)
+    if stale:
+        source = plan.images[stale["source"]]
+        keys = [k for k, e in evaluations.items() if image_index[k] == stale["image"] and
+                model_state.get(k) is not False and reference.row(e["instrument"], e["as_of"]) is not None]
+        values = [reference.feature_values(evaluations[k]["instrument"], evaluations[k]["as_of"]) for k in keys]
+        reach = 0
+        if values:
+            reach = int((source.leaf_indices(source.bin_codes(values))[:, stale["tree"]] == stale["leaf"]).sum())
+        result.info(f"{reach} of {len(keys)} evaluations of image {stale['image']} reach leaf {stale['leaf']} of tree "
+                    f"{stale['tree']} of image {stale['source']}, which held {stale['value']} there")
+        result.summary["stale_reach"] = [reach, len(keys)]
+        if reach == 0:
+            result.error(f"no evaluation of image {stale['image']} reaches the stale leaf {stale['leaf']} of tree "
+                         f"{stale['tree']}")
+
+    # node kinds and missing values that the scores covered
+    categorical_nodes = missing = 0
+    for index in sorted(scored - {None}):
+        image = plan.images[index]
+        used = scenarios.used_features(image)
+        trees = [t for t in range(image.tree_count) if image.leaves[t].any()]
+        categorical_nodes += sum(int(word) >> 35 & 1 for t in trees for word in image.nodes[t][1:])
+        for key in evaluations:
+            if image_index[key] == index and model_state.get(key) is not False:
+                entry = evaluations[key]
+                if reference.row(entry["instrument"], entry["as_of"]) is None:
+                    continue
+                values = reference.feature_values(entry["instrument"], entry["as_of"])
+                missing += any(values[f] == tm.features.MISSING for f in used)
+    result.info(f"{categorical_nodes} categorical node words in the images scored, {missing} evaluations with a "
+                f"missing value in a feature their image uses")
+    result.summary.update(categorical_nodes=categorical_nodes, missing_evaluations=missing)
 
     if getattr(plan, "rate", None):
         # admissions in the middle of the traffic, away from the full bucket at the start and the drain at the end

@@ -13,7 +13,8 @@ import check  # noqa: E402
 import scenarios  # noqa: E402
 
 
-def generate(name, full, seed, runs):
+def generate(name, full, seed, runs, writer):
+    scenarios.WRITER = writer
     builder = scenarios.BUILDERS[name](not full, seed + scenarios.SCENARIOS.index(name))
     builder.write(runs / name / "stim")
     (runs / name / "out").mkdir(parents=True, exist_ok=True)
@@ -43,6 +44,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=15)
     parser.add_argument("--plant", choices=["score"])
+    parser.add_argument("--writer", choices=["rule", "zero-trees"], default="rule",
+                        help="zero-trees plants the writer that leaves out zero trees in every bank")
     args = parser.parse_args()
 
     names = args.scenario or [n for n in scenarios.SCENARIOS if args.full or n not in scenarios.LONG_ONLY]
@@ -52,21 +55,21 @@ def main():
     if not args.binary.exists():
         sys.exit(f"no simulator at {args.binary}")
     runs = args.runs.resolve()
-    timeout_s = 7200 if args.full else 420
+    timeout_s = 7200 if args.full else 900
 
     # the simulated time limit of each scenario is the sum of its host's own limits
     started = time.time()
     limits = {}
     messages = {}
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        for name, count, limit_us in pool.map(generate, names, [args.full] * len(names),
-                                              [args.seed] * len(names), [runs] * len(names)):
+        for name, count, limit_us in pool.map(generate, names, [args.full] * len(names), [args.seed] * len(names),
+                                              [runs] * len(names), [args.writer] * len(names)):
             limits[name] = limit_us
             messages[name] = count
             print(f"generated {name}: {count} messages, limit {limit_us} us")
 
-    # the busiest scenarios start first, because simulation time follows the traffic
-    order = sorted(names, key=lambda name: -messages[name])
+    # the longest scenarios start first. their host limits grow with image loads and feed time
+    order = sorted(names, key=lambda name: -limits[name])
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(simulate, args.binary, runs, name, timeout_s, limits[name]) for name in order]
         for job in jobs:

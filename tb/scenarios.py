@@ -13,7 +13,6 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tb"))
 
 import tenorite_model as tm  # noqa: E402
-from tenorite_model import image as model_image  # noqa: E402
 from tenorite_model.book import Book, STATUS, CLASS_SHIFT, GAPPED, SEQ_KNOWN  # noqa: E402
 from tenorite_model.ensemble import Leaf, Tree, Ensemble  # noqa: E402
 from tenorite_model.feed import (FeedConfig, Message, feed_frame, KIND_HEARTBEAT,  # noqa: E402
@@ -27,7 +26,7 @@ SCENARIOS = [
     "trailing_feed", "session_lag", "burst_frames", "rebuild_busy", "rebuild_priority",
     "model_swap", "lost_rx_clock", "reset_rx_a", "reset_rx_b", "reset_rx_c", "reset_tx",
     "reset_core", "reset_sdram", "reset_usb", "rate_cap", "cut_frame", "long_frame",
-    "late_pair", "live_swap", "half_image",
+    "late_pair", "live_swap", "half_image", "count_swap", "stale_tree", "ignored_ahead_5", "ignored_ahead_6",
 ]
 LONG_ONLY = {"rate_cap"}
 
@@ -60,6 +59,10 @@ FEATURE_SET = (0, 20, 32, 43, 58, 62)
 # host marks around each swap made while the feeds run, two per swap
 SWAP_MARKS = 200
 SCORE_MIN, SCORE_MAX = -(1 << 27), (1 << 27) - 1
+
+# image writer of every builder: "rule", or the planted "zero-trees", which leaves out zero
+# trees in every bank
+WRITER = "rule"
 
 
 def ip_word(address):
@@ -164,7 +167,7 @@ class Plan:
     messages: dict = field(default_factory=dict)
     carrier: dict = field(default_factory=dict)
     frames: dict = field(default_factory=dict)
-    images: dict = field(default_factory=dict)
+    images: list = field(default_factory=list)
     limits: dict = field(default_factory=dict)
     rows: dict = field(default_factory=dict)
     applied: dict = field(default_factory=dict)
@@ -181,6 +184,8 @@ class Plan:
     restore: dict = field(default_factory=dict)
     swap: dict = field(default_factory=dict)
     loader_probe: bool = False
+    lane_swaps: list = field(default_factory=list)
+    stale: dict = field(default_factory=dict)
 
 
 class Stream:
@@ -205,6 +210,15 @@ class Stream:
         msg = Message(kind=KIND_LEVEL, chan_seq=self.market.chan_seq, instrument=instrument,
                       inst_seq=inst_seq, price=price, qty=qty, side=side, level=level,
                       session=self.session)
+        self.market.chan_seq += 1
+        return msg
+
+    def repeat(self, instrument, price, qty):
+        """A level message that repeats the instrument's last number, which the book ignores."""
+        index = self.index[instrument]
+        msg = Message(kind=KIND_LEVEL, chan_seq=self.market.chan_seq, instrument=instrument,
+                      inst_seq=(self.market.inst_seq[index] - 1) & 0xFFFFFFFF, price=price, qty=qty,
+                      side=0, level=2, session=self.session)
         self.market.chan_seq += 1
         return msg
 
@@ -235,20 +249,25 @@ def threshold_pool():
     return _pool
 
 
-def make_image(seed, short, buy_quantile=0.8, sell_quantile=0.2, always_buy=()):
-    """Image whose trees sit in many lanes, with triggers set from the score spread."""
-    lanes = range(0, 32, 2) if short else range(32)
-    per_lane = 1 if short else 16
-    count = len(lanes) * per_lane
-    generated = tm.generate_ensemble(seed, n_trees=count, features=None if not short else FEATURE_SET,
+def make_image(seed, short, buy_quantile=0.8, sell_quantile=0.2, always_buy=(), trees=rm.TREES):
+    """Image with trees in every lane below its tree count, triggers set from the score spread."""
+    lanes = trees // rm.TREES_PER_LANE
+    per_lane = 1 if short else rm.TREES_PER_LANE
+    generated = tm.generate_ensemble(seed, n_trees=lanes * per_lane, features=None if not short else FEATURE_SET,
                                      pool=threshold_pool(), leaf_scale=0.08)
-    trees = [Tree(nodes={1: Leaf(0.0)}) for _ in range(model_image.TREES)]
-    slot = iter(generated.trees)
-    for lane in lanes:
+    slots = [Tree(nodes={1: Leaf(0.0)}) for _ in range(trees)]
+    generated_trees = iter(generated.trees)
+    for lane in range(lanes):
         for local in range(per_lane):
-            trees[lane * 16 + (local + lane) % 16] = next(slot)
-    ensemble = Ensemble(trees, generated.base)
-    image = tm.compile_ensemble(ensemble)
+            slots[lane * rm.TREES_PER_LANE + (local + lane) % rm.TREES_PER_LANE] = next(generated_trees)
+    image = tm.compile_ensemble(Ensemble(slots, generated.base))
+    if image.tree_count != trees:
+        raise ValueError(f"compiled {image.tree_count} trees, wanted {trees}")
+    set_triggers(image, seed, buy_quantile, sell_quantile, always_buy)
+    return image
+
+
+def set_triggers(image, seed, buy_quantile=0.8, sell_quantile=0.2, always_buy=()):
     rows, which = generate_rows(seed + 1, 400)
     scores = image.score_many(tm.features.compute(rows, which))
     buy = int(np.quantile(scores, buy_quantile))
@@ -259,23 +278,52 @@ def make_image(seed, short, buy_quantile=0.8, sell_quantile=0.2, always_buy=()):
     image.triggers[:, 1] = sell
     for instrument in always_buy:
         image.triggers[instrument] = (SCORE_MIN + 1, SCORE_MIN)
-    used = sorted({(int(word) >> 28) & 63 for t in range(model_image.TREES)
+
+
+def used_features(image):
+    return sorted({(int(word) >> 28) & 63 for t in range(image.tree_count)
                    if image.leaves[t].any() for word in image.nodes[t][1:]})
-    image.used_features = used
-    return image
 
 
-def image_writes(image):
+def image_writes(image, fresh):
+    """Register writes of an image in bus order.
+
+    A fresh bank (no image write since configuration) still holds zeros, so its first
+    image may leave out trees whose leaves are all zero. Any later image writes every
+    node and leaf below its tree count, because the bank may hold another image's tree
+    there. Trees at or above the count are never written.
+    """
     writes = []
-    for address, data in image.register_writes(skip_zero_trees=True):
-        if address == model_image.DATA_HI:
-            address = rm.DATA_HI
-        elif rm.SPLIT_BASE <= address < rm.KIND_BASE:
-            if (address - rm.SPLIT_BASE) // 256 not in image.used_features:
-                continue
-        elif rm.KIND_BASE <= address < rm.KIND_BASE + 64 and data == 0:
-            continue
-        writes.append((address, data))
+
+    # a feature that no scoring tree names is never read, so its table may stay stale
+    for feature in used_features(image):
+        for slot in range(256):
+            writes.append((rm.SPLIT_BASE + 256 * feature + slot, int(image.split[feature, slot]) & 0xFFFF))
+
+    # kinds of 0 too, since the previous image may have marked the feature categorical
+    for feature in range(64):
+        writes.append((rm.KIND_BASE + feature, int(image.categorical[feature])))
+
+    trees = [t for t in range(image.tree_count) if not (fresh and not image.leaves[t].any())]
+    data_hi = None
+    for tree in trees:
+        lane, local = divmod(tree, rm.TREES_PER_LANE)
+        for node in range(1, 32):
+            word = int(image.nodes[tree, node])
+            if word >> 32 != data_hi:
+                data_hi = word >> 32
+                writes.append((rm.DATA_HI, data_hi))
+            writes.append((rm.NODE_BASE + 512 * lane + 32 * local + node, word & 0xFFFFFFFF))
+    for tree in trees:
+        lane, local = divmod(tree, rm.TREES_PER_LANE)
+        for leaf in range(32):
+            writes.append((rm.LEAF_BASE + 512 * lane + 32 * local + leaf, int(image.leaves[tree, leaf]) & 0x3FFFF))
+
+    for instrument in range(256):
+        for which in range(2):
+            writes.append((rm.TRIGGER_BASE + 2 * instrument + which, int(image.triggers[instrument, which]) & 0xFFFFFFF))
+    writes.append((rm.BASE_SCORE, image.base & 0xFFFFFFF))
+    writes.append((rm.TREE_COUNT, image.tree_count))
     return writes
 
 
@@ -288,7 +336,7 @@ def frame_ns(data):
 
 
 class Builder:
-    def __init__(self, name, short, seed):
+    def __init__(self, name, short, seed, writer=None):
         self.plan = Plan(name=name, short=short)
         self.short = short
         self.seed = seed
@@ -298,6 +346,14 @@ class Builder:
         self.session_rank = {}
         self.initial_rows = {}
         self.feeds_started = False
+
+        # bank state as the host knows it. a bank stays fresh until its first image write,
+        # and a core reset does not make it fresh again, because the RAMs keep their contents
+        self.writer = writer or WRITER
+        self.fresh = {0: True, 1: True}
+        self.active = 0
+        self.loaded = {}
+        self.repeated = set()
 
     # feed frames
 
@@ -389,9 +445,17 @@ class Builder:
             self.rebuild(instrument, row, snapshot)
             self.initial_rows[instrument] = (row, snapshot)
 
+    def writes_for(self, image, bank):
+        if bank == self.active:
+            raise ValueError(f"bank {bank} is active, the loader writes only the shadow bank")
+        # the planted writer leaves out zero trees in every bank, as the writer did for 512 trees
+        fresh = self.fresh[bank] or self.writer == "zero-trees"
+        self.fresh[bank] = False
+        return image_writes(image, fresh)
+
     def load_image(self, image, bank):
         host = self.host
-        writes = image_writes(image)
+        writes = self.writes_for(image, bank)
         crc = image_crc(writes)
         host.write(rm.IMAGE_RESTART, 0)
         for address, data in writes:
@@ -400,16 +464,20 @@ class Builder:
         self.plan.loads.append((len(host.lines) - len(writes) - 1, len(host.lines), bank))
         host.sync(4_000_000 + len(writes) * WRITE_LIMIT_NS)
         host.poll(rm.STATUS, rm.STATUS_CHECK_MASK, rm.STATUS_CHECK_PASSED)
-        if bank in self.plan.images and self.plan.images[bank] is not image:
-            raise ValueError("each bank holds one image per scenario")
-        self.plan.images[bank] = image
+        self.loaded[bank] = image
         return len(writes)
 
-    def swap_to(self, bank):
+    def swap_to(self, bank, at_ns=None):
         """Swap, with marks on both sides once the feeds run, so that the check can tell
-        which evaluations came before the bank was valid."""
+        which evaluations came before the bank was valid. at_ns places the swap write at a
+        feed time."""
         host = self.host
+        if bank not in self.loaded:
+            raise ValueError(f"swap to bank {bank}, which holds no checked image")
         before = after = None
+        if at_ns is not None:
+            host.deadline(at_ns)
+            host.wait_feed(at_ns)
         if self.feeds_started:
             before = SWAP_MARKS + 2 * len(self.plan.swaps)
             after = before + 1
@@ -419,7 +487,19 @@ class Builder:
                   bank | rm.STATUS_MODEL_VALID)
         if after is not None:
             host.mark(after)
-        self.plan.swaps.append((before, after, bank))
+        image = self.loaded.pop(bank)
+        index = next((k for k, known in enumerate(self.plan.images) if known is image), None)
+        if index is None:
+            index = len(self.plan.images)
+            self.plan.images.append(image)
+        self.plan.swaps.append((before, after, bank, index))
+        self.active = bank
+        return len(self.plan.swaps) - 1
+
+    def core_reset(self):
+        """After a core reset bank 0 is active and a checked but unswapped image is lost."""
+        self.active = 0
+        self.loaded = {}
 
     def start(self, image, instruments, **limits):
         host = self.host
@@ -576,7 +656,7 @@ class Builder:
             if chan in resets:
                 truth_epoch += 1
             msg = plan.messages[chan]
-            if not msg.touches_book:
+            if not msg.touches_book or chan in self.repeated:
                 continue
             if msg.instrument not in current:
                 current[msg.instrument] = list(self.initial_rows.get(msg.instrument, (tm.clear_row(),))[0])
@@ -605,7 +685,7 @@ class Builder:
         row = list(self.initial_rows.get(instrument, (tm.clear_row(),))[0])
         for chan in self.order():
             msg = self.plan.messages[chan]
-            if msg.touches_book and msg.instrument == instrument and \
+            if msg.touches_book and msg.instrument == instrument and chan not in self.repeated and \
                     not tm.book.seq_after(msg.inst_seq, inst_seq):
                 tm.apply_update(row, msg)
         if instrument_class is not None:
@@ -1122,7 +1202,7 @@ def model_swap(short, seed):
     now = b.traffic(stream, now, scale(short, 60), skew=(-1000, 1000))
 
     # sparse traffic runs on until the swap, which must fall before the last traffic
-    swap_by = loading + 200_000 + len(image_writes(second)) * WRITE_NS * 3 // 2
+    swap_by = loading + 200_000 + len(image_writes(second, b.fresh[0])) * WRITE_NS * 3 // 2
     rng = np.random.default_rng(seed + 7)
     while now < swap_by:
         b.send(now, [stream.random()], skew_b=int(rng.integers(-1000, 1000)))
@@ -1193,9 +1273,9 @@ def reset_rx_b(short, seed):
     return reset_rx("reset_rx_b", "rx_b", "b", short, seed)
 
 
-def partial_writes(image):
+def partial_writes(builder, image, bank):
     """The first half of an image's writes, triggers and base score first."""
-    writes = image_writes(image)
+    writes = builder.writes_for(image, bank)
     scoring = [(a, d) for a, d in writes if rm.TRIGGER_BASE <= a <= rm.BASE_SCORE]
     rest = [(a, d) for a, d in writes if not rm.TRIGGER_BASE <= a <= rm.BASE_SCORE]
     return scoring + rest[:len(rest) // 2]
@@ -1221,6 +1301,7 @@ def reset_core(short, seed):
     host.deadline(reset_at)
     host.wait_feed(reset_at)
     host.write(rm.RESET, 1 << rm.DOMAINS.index("core"), ERR)
+    b.core_reset()
     for _ in range(8):
         host.read(rm.ID, OK | ERR, 0xFFFFFFFF, rm.ID_VALUE)
         host.write(rm.FEED_B_UDP_PORT, FEED.udp_port, OK | ERR)
@@ -1276,7 +1357,7 @@ def half_image(short, seed):
 
     # half of a second image goes into bank 0 while sparse traffic runs, then core is reset
     host = b.host
-    half = partial_writes(second)
+    half = partial_writes(b, second, 0)
     load_at = now
     reset_at = load_at + 100_000 + len(half) * WRITE_NS * 3 // 2
     rng = np.random.default_rng(seed + 7)
@@ -1294,6 +1375,7 @@ def half_image(short, seed):
     host.deadline(reset_at)
     host.wait_feed(reset_at)
     host.write(rm.RESET, 1 << rm.DOMAINS.index("core"), ERR)
+    b.core_reset()
     for _ in range(8):
         host.read(rm.ID, OK | ERR, 0xFFFFFFFF, rm.ID_VALUE)
         host.write(rm.FEED_B_UDP_PORT, FEED.udp_port, OK | ERR)
@@ -1331,7 +1413,7 @@ def half_image(short, seed):
     host.wait_feed(early_end + 20_000)
     loaded = b.load_image(image, 1)
     b.swap_to(1)
-    resume_at = early_end + 300_000 + loaded * WRITE_NS * 3 // 2
+    resume_at = early_end + 300_000 + loaded * WRITE_NS
     host.deadline(resume_at)
     host.wait_feed(resume_at)
     after = b.traffic(stream, resume_at + 10_000, scale(short, 30), skew=(300, 900))
@@ -1527,7 +1609,7 @@ def live_swap(short, seed):
     now = warm_up(b, stream, 5000, instruments)
 
     # 650,000 requests a second keep the scorer at its token rate through the load and the swap
-    writes = len(image_writes(second))
+    writes = len(image_writes(second, b.fresh[0]))
     loading = now + 20_000
     swap_by = loading + 200_000 + writes * LOADED_WRITE_NS
     end = swap_by + (200_000 if short else 2_000_000)
@@ -1549,6 +1631,146 @@ def live_swap(short, seed):
     return b
 
 
+# a pair of updates sent this long before the swap write is in the lanes when the swap takes effect
+SWAP_LEAD_NS = 1300
+STALE_TREE, STALE_LEAF, STALE_VALUE = 545, 7, 16384
+
+
+def sparse_traffic(b, stream, start_ns, end_ns, spacing=20_000):
+    now = start_ns
+    while now < end_ns:
+        b.send(now, [stream.random()], skew_b=400)
+        now += spacing
+    return now
+
+
+def swap_traffic(b, stream, at_ns, rng):
+    """Updates 2.5 us apart around a swap written at feed time at_ns, so that each finds a
+    token, with a pair of updates placed to be in the lanes when the swap takes effect."""
+    for k in range(-8, 9):
+        picked = [int(i) for i in rng.choice(stream.instruments, size=2 if k == 0 else 1, replace=False)]
+        b.send(at_ns - SWAP_LEAD_NS + 2500 * k, [stream.random(i) for i in picked], skew_b=400)
+    return at_ns + 30_000
+
+
+def live_load(b, stream, image, bank, start_ns, rng, in_lanes=False):
+    """Loads an image under sparse traffic and swaps it in at a planned feed time. Returns
+    the feed time after the swap."""
+    fresh = b.fresh[bank] or b.writer == "zero-trees"
+    swap_at = start_ns + 100_000 + len(image_writes(image, fresh)) * WRITE_NS
+    b.host.wait_feed(start_ns)
+    b.load_image(image, bank)
+    sparse_traffic(b, stream, start_ns, swap_at - 25_000)
+    end = swap_traffic(b, stream, swap_at, rng)
+    index = b.swap_to(bank, at_ns=swap_at)
+    if in_lanes:
+        b.plan.lane_swaps.append(index)
+    return end
+
+
+def count_swap(short, seed):
+    b, stream, first = base("count_swap", short, seed)
+    second = make_image(seed + 100, short)
+    narrow = make_image(seed + 200, short, trees=512)
+    wide = make_image(seed + 300, short)
+    b.start(first, INSTRUMENTS)
+    now = warm_up(b, stream, 5000, INSTRUMENTS)
+    now = b.traffic(stream, now, scale(short, 10), skew=(300, 900))
+    rng = np.random.default_rng(seed + 11)
+
+    # bank 1 takes the 512-tree image over the first one, whose lanes 32 to 34 stay, and
+    # the swaps into it and out of it find evaluations of the other bank in the lanes
+    now = live_load(b, stream, second, 0, now, rng)
+    now = live_load(b, stream, narrow, 1, now, rng, in_lanes=True)
+    now = live_load(b, stream, wide, 0, now, rng, in_lanes=True)
+    now = b.traffic(stream, now, scale(short, 10), skew=(300, 900))
+    b.settle()
+    b.finish(now + 20_000)
+    return b
+
+
+def route_to_leaf(image, tree, leaf, value):
+    """Sends every evaluation of a tree to one leaf. A numeric node on the last split index
+    always goes left and a categorical node with no class on the left always goes right,
+    missing values included."""
+    node = 1
+    for level in range(5):
+        right = (leaf >> (4 - level)) & 1
+        if right:
+            image.nodes[tree, node] = tm.image.node_word(58, categorical=True, missing_right=True, left_set=0)
+        else:
+            image.nodes[tree, node] = tm.image.node_word(0, index=255)
+        node = 2 * node + right
+    image.leaves[tree] = 0
+    image.leaves[tree, leaf] = value
+
+
+def stale_tree(short, seed):
+    b, stream, first = base("stale_tree", short, seed)
+    route_to_leaf(first, STALE_TREE, STALE_LEAF, STALE_VALUE)
+    set_triggers(first, seed)
+    away = make_image(seed + 100, short)
+    narrow = make_image(seed + 200, short, trees=512)
+    last = make_image(seed + 300, short)
+    last.nodes[STALE_TREE, 1:] = 0
+    last.leaves[STALE_TREE] = 0
+    set_triggers(last, seed + 300)
+    b.start(first, INSTRUMENTS)
+    source = b.plan.swaps[-1][3]
+    now = warm_up(b, stream, 5000, INSTRUMENTS)
+    now = b.traffic(stream, now, scale(short, 10), skew=(300, 900))
+    rng = np.random.default_rng(seed + 11)
+
+    # bank 1 is swapped away, takes the 512-tree image and then the last image, whose tree
+    # 545 is all zero, and is swapped back in
+    now = live_load(b, stream, away, 0, now, rng)
+    b.host.wait_feed(now)
+    writes = b.load_image(narrow, 1)
+    now = sparse_traffic(b, stream, now, now + 100_000 + writes * WRITE_NS)
+    now = live_load(b, stream, last, 1, now, rng)
+    b.plan.stale = dict(tree=STALE_TREE, leaf=STALE_LEAF, value=STALE_VALUE, source=source,
+                        image=b.plan.swaps[-1][3])
+    now = b.traffic(stream, now, scale(short, 20), skew=(300, 900))
+    b.settle()
+    b.finish(now + 20_000)
+    return b
+
+
+def ignored_ahead(name, ahead, short, seed):
+    instruments = INSTRUMENTS
+    b, stream, image = base(name, short, seed, always_buy=instruments)
+    b.start(image, instruments, quantity=1, limit=0x7FFFFFFF)
+    now = warm_up(b, stream, 5000, instruments) + 10_000
+    rng = np.random.default_rng(seed)
+    kinds = ["heartbeat", "unknown", "high"]
+
+    # largest frames with the update last, right behind book messages that repeat their
+    # instrument's last number and so raise no evaluation
+    for _ in range(scale(short, 3)):
+        target, *others = [int(i) for i in rng.choice(instruments, size=ahead + 1, replace=False)]
+        messages = [stream.sequenced_only(kinds[int(rng.integers(0, 3))]) for _ in range(44 - ahead)]
+        repeats = [stream.repeat(i, stream.market.mid2[stream.index[i]] // 2, 100) for i in others]
+        mid = stream.market.mid2[stream.index[target]] // 2
+        update = stream.level(target, int(rng.integers(0, 2)), int(rng.integers(1, 4)),
+                              mid + int(rng.integers(-9, 9)), int(rng.integers(1, 900)))
+        b.send(now, messages + repeats + [update], skew_b=int(rng.integers(300, 900)))
+        b.repeated.update(msg.chan_seq for msg in repeats)
+        b.plan.latency_class[update.chan_seq] = "idle"
+        now += 30_000
+    book = b.settle()
+    b.expect_counter("BOOK_OUT_OF_SEQUENCE", book.counters["out_of_sequence"])
+    b.finish(now + 20_000)
+    return b
+
+
+def ignored_ahead_5(short, seed):
+    return ignored_ahead("ignored_ahead_5", 5, short, seed)
+
+
+def ignored_ahead_6(short, seed):
+    return ignored_ahead("ignored_ahead_6", 6, short, seed)
+
+
 BUILDERS = {name: globals()[name] for name in SCENARIOS}
 
 
@@ -1558,7 +1780,10 @@ def main():
     parser.add_argument("--scenario", action="append")
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--writer", choices=["rule", "zero-trees"], default="rule")
     args = parser.parse_args()
+    global WRITER
+    WRITER = args.writer
     names = args.scenario or [n for n in SCENARIOS if args.full or n not in LONG_ONLY]
     for name in names:
         if name not in BUILDERS:

@@ -119,16 +119,21 @@ module tenorite_tb;
                 `TB_SCORE_SCOPE.score_meta.arrival_ts);
 `endif
 
-  // model writes, from the loader's offer to the owner's acceptance behind the slice
+  // model writes, from the loader's offer to the owner's acceptance behind the slice, and
+  // every change of the active bank outside a core reset
 `ifdef TB_LOADER_SCOPE
   int     loader_fd;
   longint core_cycle = 0;
   longint offer_cycle;
   longint offers[$];
   logic   offered = 1'b0;
+  logic   bank_before = 1'b0;
 
   always @(posedge `TB_RESET_SCOPE.clk_core) begin
     core_cycle++;
+    if (!`TB_RESET_SCOPE.rst_core && `TB_LOADER_SCOPE.active_bank != bank_before)
+      $fdisplay(loader_fd, "S %0d %0d", longint'($realtime * 1000.0), `TB_LOADER_SCOPE.active_bank);
+    bank_before = `TB_LOADER_SCOPE.active_bank;
     if (`TB_RESET_SCOPE.rst_core) begin
       offers.delete();
       offered = 1'b0;

@@ -4,6 +4,7 @@ import sys
 import zlib
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -41,18 +42,19 @@ def ideal_run(folder, name, fault=None):
     position = {}
     next_id = 1
     chans = sorted(plan.applied[0], key=plan.order.index)
-    reference.prepare([(plan.messages[c].instrument, c, 1) for c in chans])
+    index = plan.swaps[0][3]
+    reference.prepare([(plan.messages[c].instrument, c, index) for c in chans])
     for eval_no, chan in enumerate(chans):
         msg = plan.messages[chan]
         instrument = msg.instrument
         time = last_bit[plan.carrier[chan]] + 1_500_000
-        score = reference.score(instrument, chan, 1)
+        score = reference.score(instrument, chan, index)
         if fault == "score" and eval_no == 7:
             score += 1
         bid0, ask0, bid0_ok, ask0_ok = tm.top(reference.row(instrument, chan))
         probe.append(f"P {time} {eval_no} {chan} {instrument} 1 0 {score} {bid0} {ask0} {int(bid0_ok)} "
                      f"{int(ask0_ok)} 0")
-        buy_trigger, sell_trigger = (int(v) for v in plan.images[1].triggers[instrument])
+        buy_trigger, sell_trigger = (int(v) for v in plan.images[index].triggers[instrument])
         buy, sell = score >= buy_trigger, score <= sell_trigger
         flags = 1 | (4 if buy else 0) | (8 if sell else 0)
         order_id = 0
@@ -153,3 +155,101 @@ def test_missing_loader_probe_fails(tmp_path):
     plan_file.write_bytes(pickle.dumps(plan))
     with pytest.raises(check.Failure):
         run_check(tmp_path / "burst_frames")
+
+
+# image writer against a bank that keeps whatever it was written since configuration
+
+def write_bank(bank, writes):
+    data_hi = 0
+    lanes = rm.LANES * 512
+    for address, data in writes:
+        if address == rm.DATA_HI:
+            data_hi = data & 0xF
+        elif rm.SPLIT_BASE <= address < rm.KIND_BASE:
+            bank.split[divmod(address - rm.SPLIT_BASE, 256)] = data & 0xFFFF
+        elif rm.KIND_BASE <= address < rm.KIND_BASE + 64:
+            bank.categorical[address - rm.KIND_BASE] = bool(data & 1)
+        elif rm.NODE_BASE <= address < rm.NODE_BASE + lanes or rm.LEAF_BASE <= address < rm.LEAF_BASE + lanes:
+            lane, rest = divmod(address & 0xFFFF, 512)
+            local, item = divmod(rest, 32)
+            tree = lane * rm.TREES_PER_LANE + local
+            if address < rm.LEAF_BASE:
+                bank.nodes[tree, item] = (data_hi << 32) | data
+            else:
+                bank.leaves[tree, item] = check.signed(data, 18)
+        elif rm.TRIGGER_BASE <= address < rm.BASE_SCORE:
+            bank.triggers[divmod(address - rm.TRIGGER_BASE, 2)] = check.signed(data, 28)
+        elif address == rm.BASE_SCORE:
+            bank.base = check.signed(data, 28)
+        elif address == rm.TREE_COUNT:
+            bank.tree_count = data
+        else:
+            raise AssertionError(f"write to unmapped address {address:06x}")
+
+
+def bank_image(raw):
+    image = tm.image.Image(split=raw.split.copy(), categorical=raw.categorical.copy(), nodes=raw.nodes.copy(),
+                           leaves=raw.leaves.copy(), triggers=raw.triggers.copy(), base=raw.base,
+                           tree_count=raw.tree_count)
+    for feature in range(64):
+        if not image.categorical[feature]:
+            image.split[feature] = [check.signed(int(v), 16) for v in image.split[feature]]
+    return image
+
+
+def empty_bank():
+    return tm.image.Image(split=np.zeros((64, 256), dtype=np.int64),
+                          nodes=np.zeros((rm.TREES, 32), dtype=np.int64), tree_count=0)
+
+
+def stale_sequence():
+    first = scenarios.make_image(5, True)
+    scenarios.route_to_leaf(first, scenarios.STALE_TREE, scenarios.STALE_LEAF, scenarios.STALE_VALUE)
+    narrow = scenarios.make_image(6, True, trees=512)
+    last = scenarios.make_image(7, True)
+    last.nodes[scenarios.STALE_TREE, 1:] = 0
+    last.leaves[scenarios.STALE_TREE] = 0
+    return first, narrow, last
+
+
+def sample_features():
+    rows, which = scenarios.generate_rows(11, 300)
+    return tm.features.compute(rows, which)
+
+
+@pytest.mark.parametrize("writer, stale", [("rule", False), ("zero-trees", True)])
+def test_writer_rule_clears_a_stale_tree(writer, stale):
+    first, narrow, last = stale_sequence()
+    bank = empty_bank()
+    fresh = True
+    for image in (first, narrow, last):
+        write_bank(bank, scenarios.image_writes(image, fresh or writer == "zero-trees"))
+        fresh = False
+    values = sample_features()
+    difference = bank_image(bank).score_many(values) - last.score_many(values)
+    if stale:
+        assert set(difference.tolist()) == {scenarios.STALE_VALUE}
+    else:
+        assert not difference.any()
+
+
+def test_narrow_image_leaves_the_upper_lanes():
+    first, narrow, _ = stale_sequence()
+    writes = scenarios.image_writes(narrow, False)
+    trees = {((a & 0xFFFF) >> 9) * 16 + ((a >> 5) & 15) for a, _ in writes
+             if rm.NODE_BASE <= a < rm.NODE_BASE + 0x10000 or rm.LEAF_BASE <= a < rm.LEAF_BASE + 0x10000}
+    assert trees == set(range(512))
+    bank = empty_bank()
+    write_bank(bank, scenarios.image_writes(first, True))
+    write_bank(bank, writes)
+    assert bank.leaves[512:].any()
+    values = sample_features()
+    assert (bank_image(bank).score_many(values) == narrow.score_many(values)).all()
+
+
+def test_fresh_bank_skips_only_zero_trees():
+    first, _, _ = stale_sequence()
+    written = {((a & 0xFFFF) >> 9) * 16 + ((a >> 5) & 15) for a, _ in scenarios.image_writes(first, True)
+               if rm.LEAF_BASE <= a < rm.LEAF_BASE + 0x10000}
+    assert written == {t for t in range(rm.TREES) if first.leaves[t].any()}
+    assert {t // 16 for t in written} == set(range(rm.LANES))
