@@ -27,6 +27,7 @@ SCENARIOS = [
     "model_swap", "lost_rx_clock", "reset_rx_a", "reset_rx_b", "reset_rx_c", "reset_tx",
     "reset_core", "reset_sdram", "reset_usb", "rate_cap", "cut_frame", "long_frame",
     "late_pair", "live_swap", "half_image", "count_swap", "stale_tree", "ignored_ahead_5", "ignored_ahead_6",
+    "partial_lane",
 ]
 LONG_ONLY = {"rate_cap"}
 
@@ -249,20 +250,26 @@ def threshold_pool():
     return _pool
 
 
-def make_image(seed, short, buy_quantile=0.8, sell_quantile=0.2, always_buy=(), trees=rm.TREES):
-    """Image with trees in every lane below its tree count, triggers set from the score spread."""
-    lanes = trees // rm.TREES_PER_LANE
-    per_lane = 1 if short else rm.TREES_PER_LANE
-    generated = tm.generate_ensemble(seed, n_trees=lanes * per_lane, features=None if not short else FEATURE_SET,
+def make_image(seed, short, buy_quantile=0.8, sell_quantile=0.2, always_buy=(), trees=rm.TREES, full_lanes=()):
+    """Image with trees in every lane below its tree count, triggers set from the score spread.
+    A short image has one tree a lane, except in full_lanes."""
+    positions = []
+    for lane in range(-(-trees // rm.TREES_PER_LANE)):
+        width = min(rm.TREES_PER_LANE, trees - lane * rm.TREES_PER_LANE)
+        count = 1 if short and lane not in full_lanes else width
+        positions += [lane * rm.TREES_PER_LANE + (local + lane) % width for local in range(count)]
+    generated = tm.generate_ensemble(seed, n_trees=len(positions), features=None if not short else FEATURE_SET,
                                      pool=threshold_pool(), leaf_scale=0.08)
     slots = [Tree(nodes={1: Leaf(0.0)}) for _ in range(trees)]
-    generated_trees = iter(generated.trees)
-    for lane in range(lanes):
-        for local in range(per_lane):
-            slots[lane * rm.TREES_PER_LANE + (local + lane) % rm.TREES_PER_LANE] = next(generated_trees)
+    for position, tree in zip(positions, generated.trees):
+        slots[position] = tree
     image = tm.compile_ensemble(Ensemble(slots, generated.base))
     if image.tree_count != trees:
         raise ValueError(f"compiled {image.tree_count} trees, wanted {trees}")
+
+    # tables that no tree reads are zero, which the first image of a bank need not write
+    for feature in set(range(64)) - set(used_features(image)):
+        image.split[feature] = 0
     set_triggers(image, seed, buy_quantile, sell_quantile, always_buy)
     return image
 
@@ -285,26 +292,26 @@ def used_features(image):
                    if image.leaves[t].any() for word in image.nodes[t][1:]})
 
 
-def image_writes(image, fresh):
+def image_writes(image, fresh, skip_zero_trees=False):
     """Register writes of an image in bus order.
 
     A fresh bank (no image write since configuration) still holds zeros, so its first
-    image may leave out trees whose leaves are all zero. Any later image writes every
-    node and leaf below its tree count, because the bank may hold another image's tree
-    there. Trees at or above the count are never written.
+    image may leave out zero entries: split slots and trees whose leaves are all zero.
+    Any later image writes every split slot and every node and leaf below its tree
+    count, because the bank may hold another image's values there. Trees at or above
+    the count are never written. skip_zero_trees plants the writer of the 512-tree
+    release, which left out zero trees in every bank.
     """
     writes = []
-
-    # a feature that no scoring tree names is never read, so its table may stay stale
-    for feature in used_features(image):
+    for feature in range(64):
         for slot in range(256):
-            writes.append((rm.SPLIT_BASE + 256 * feature + slot, int(image.split[feature, slot]) & 0xFFFF))
-
-    # kinds of 0 too, since the previous image may have marked the feature categorical
+            value = int(image.split[feature, slot])
+            if value or not fresh:
+                writes.append((rm.SPLIT_BASE + 256 * feature + slot, value & 0xFFFF))
     for feature in range(64):
         writes.append((rm.KIND_BASE + feature, int(image.categorical[feature])))
 
-    trees = [t for t in range(image.tree_count) if not (fresh and not image.leaves[t].any())]
+    trees = [t for t in range(image.tree_count) if not ((fresh or skip_zero_trees) and not image.leaves[t].any())]
     data_hi = None
     for tree in trees:
         lane, local = divmod(tree, rm.TREES_PER_LANE)
@@ -448,10 +455,9 @@ class Builder:
     def writes_for(self, image, bank):
         if bank == self.active:
             raise ValueError(f"bank {bank} is active, the loader writes only the shadow bank")
-        # the planted writer leaves out zero trees in every bank, as the writer did for 512 trees
-        fresh = self.fresh[bank] or self.writer == "zero-trees"
+        fresh = self.fresh[bank]
         self.fresh[bank] = False
-        return image_writes(image, fresh)
+        return image_writes(image, fresh, self.writer == "zero-trees")
 
     def load_image(self, image, bank):
         host = self.host
@@ -1656,8 +1662,7 @@ def swap_traffic(b, stream, at_ns, rng):
 def live_load(b, stream, image, bank, start_ns, rng, in_lanes=False):
     """Loads an image under sparse traffic and swaps it in at a planned feed time. Returns
     the feed time after the swap."""
-    fresh = b.fresh[bank] or b.writer == "zero-trees"
-    swap_at = start_ns + 100_000 + len(image_writes(image, fresh)) * WRITE_NS
+    swap_at = start_ns + 100_000 + len(image_writes(image, b.fresh[bank], b.writer == "zero-trees")) * WRITE_NS
     b.host.wait_feed(start_ns)
     b.load_image(image, bank)
     sparse_traffic(b, stream, start_ns, swap_at - 25_000)
@@ -1683,6 +1688,25 @@ def count_swap(short, seed):
     now = live_load(b, stream, second, 0, now, rng)
     now = live_load(b, stream, narrow, 1, now, rng, in_lanes=True)
     now = live_load(b, stream, wide, 0, now, rng, in_lanes=True)
+    now = b.traffic(stream, now, scale(short, 10), skew=(300, 900))
+    b.settle()
+    b.finish(now + 20_000)
+    return b
+
+
+def partial_lane(short, seed):
+    b, stream, first = base("partial_lane", short, seed, full_lanes=(34,))
+    second = make_image(seed + 100, short)
+    odd = make_image(seed + 200, short, trees=547)
+    b.start(first, INSTRUMENTS)
+    now = warm_up(b, stream, 5000, INSTRUMENTS)
+    now = b.traffic(stream, now, scale(short, 10), skew=(300, 900))
+    rng = np.random.default_rng(seed + 11)
+
+    # 547 trees over an image with all of lane 34 set. trees 544 to 546 count, and 547
+    # to 559 must add nothing, 547 being the odd tree of a pair whose even tree counts
+    now = live_load(b, stream, second, 0, now, rng)
+    now = live_load(b, stream, odd, 1, now, rng, in_lanes=True)
     now = b.traffic(stream, now, scale(short, 10), skew=(300, 900))
     b.settle()
     b.finish(now + 20_000)

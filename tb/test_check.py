@@ -217,20 +217,22 @@ def sample_features():
     return tm.features.compute(rows, which)
 
 
-@pytest.mark.parametrize("writer, stale", [("rule", False), ("zero-trees", True)])
-def test_writer_rule_clears_a_stale_tree(writer, stale):
+@pytest.mark.parametrize("writer", ["rule", "zero-trees", "fresh"])
+def test_writer_rule_clears_a_stale_tree(writer):
     first, narrow, last = stale_sequence()
     bank = empty_bank()
     fresh = True
     for image in (first, narrow, last):
-        write_bank(bank, scenarios.image_writes(image, fresh or writer == "zero-trees"))
+        write_bank(bank, scenarios.image_writes(image, fresh or writer == "fresh", writer == "zero-trees"))
         fresh = False
     values = sample_features()
     difference = bank_image(bank).score_many(values) - last.score_many(values)
-    if stale:
+    if writer == "rule":
+        assert not difference.any()
+    elif writer == "zero-trees":
         assert set(difference.tolist()) == {scenarios.STALE_VALUE}
     else:
-        assert not difference.any()
+        assert difference.any()
 
 
 def test_narrow_image_leaves_the_upper_lanes():
