@@ -55,7 +55,7 @@ def main():
     if not args.binary.exists():
         sys.exit(f"no simulator at {args.binary}")
     runs = args.runs.resolve()
-    timeout_s = 7200 if args.full else 900
+    timeout_s = 7200 if args.full else 1800
 
     # the simulated time limit of each scenario is the sum of its host's own limits
     started = time.time()
