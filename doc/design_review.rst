@@ -635,8 +635,10 @@ scenario, and all 20 short scenarios pass.
        instrument delay it past 3 us in the covered class.
      - serious
      - Open in part. The bound counts book messages ahead whether or not they are
-       applied, and holds for up to 5 of them in a largest frame.
-     - not covered by a scenario
+       applied, and holds for up to 5 of them in a largest frame. With the scorer
+       idle, an update behind 5 and 6 ignored book messages at the end of a largest
+       frame leaves at 2,779 and 2,805 ns on 560 trees.
+     - ignored_ahead_5, ignored_ahead_6
 
 Flip-flop counts were not reviewed. Synthesis puts 44,036 flip-flops in the core domain
 (53 % of the device), and routing congestion is left to the first place-and-route

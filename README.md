@@ -21,7 +21,7 @@ The test command is
 
 It lints the RTL with Verilator, checks the pin plan and clock constraints against the
 Trellis database, runs the reference model's pytest suite and every unit testbench,
-runs the short top-level testbench (24 scenarios in Verilator), synthesizes the whole
+runs the short top-level testbench (29 scenarios in Verilator), synthesizes the whole
 design with Yosys, packs it with nextpnr-ecp5 and shows that each planted fault of
 tests/mutants.tsv is caught. `.ci/run` installs the Python packages into build/venv
 and calls it. A failing scenario passes CI only when tests/known_misses.txt lists it
@@ -105,7 +105,7 @@ are listed there with their cases.
 | Timing margin on every seed | `make pnr` on 6d452a9 meets the core on all four seeds (95.32 to 100.24 MHz against 93.75 MHz) and every clock on the committed seed 1 and on seeds 2 and 3, but seed 4 misses tx at 120.69 MHz against 125 MHz: port C's transmit MAC register was placed beside the order builder at X122 and its path to the RGMII output register at X4 crossed the die (runs/pnr_ninth.md). Port C's transmit path is not floorplanned. The core clears its period by 0.17 to 0.69 ns, so a netlist change still moves the seeds: three trial netlists that fixed the binning compare, the feature engine's output enables and the scorer's split write each met fewer seeds, at the arbiter's fast decision and the kind write instead (runs/pnr_ninth.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
 | Gate-level build time | The gate-level testbench builds in 7 to 8 minutes only at -O1 with ungrouped output (7ee3e9e); at -O2 with grouped output one file did not compile in 80 minutes. The smoke scenario is the only gate-level run. |
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
-| Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). |
+| Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). With the scorer idle, an update behind 5 and 6 of them at the end of a largest frame left at 2,779 and 2,805 ns in the short run of 2999931 (ignored_ahead_5 and ignored_ahead_6, in the run record "Top-level testbench at 560 trees"). |
 | USB outputs at the bridge's setup | The strobes and data outputs leave IO registers on the rising edge of usb_clkout, which has no PCLK pin in its bank. On the committed seed of 6d452a9 they miss the bridge's assumed 8 ns setup by 0.012 ns, and by 0.141 ns on seeds 2 and 4, while seed 3 keeps 0.002 ns; the margin moves with the clock's route (+1.733 ns on a trial route of 7d6aebe). The specification's remedy, a phase-advanced clock from a spare PLL, is not built (review R7, runs/interface_budget.md, runs/pnr_ninth.md). |
 | Hold and pad timing rest on assumptions | nextpnr gives the global networks zero delay. tools/check_hold.py bounds the skew it leaves out with an assumed 0.30 ns, for which no data sheet figure was found. A flip-flop placed beside a block RAM reaches its data input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short of that bound: this happened at the journal ring on a trial route of 7d6aebe and at the trigger table on seed 2 of e545095. ad92960 gates the trigger table's data, but 2,672 block RAM data bits are still fed straight from flip-flops, so a new route can fall short again; all four seeds of 6d452a9 pass with 0.363 ns tolerated. The pad, bridge, PHY and SDRAM figures of the interface budgets are assumed. |
 | Latency table against the testbench | The first message with the scorer idle takes 2,173 ns in the testbench against 2,147 ns in the specification's table. The 26 ns are not traced to a line. |
