@@ -1637,8 +1637,12 @@ def live_swap(short, seed):
     return b
 
 
-# a pair of updates sent this long before the swap write is in the lanes when the swap takes effect
-SWAP_LEAD_NS = 1300
+# A swap took effect 0.35 to 0.94 us after its write in the runs so far. An update sent
+# 1.1 us before the write is in the lanes from 0.1 to 1.1 us after it, and one sent 0.2 us
+# before is admitted 0.8 us after it, so it enters the lanes beside the first whenever
+# the swap came before.
+SWAP_OLD_NS = -1100
+SWAP_NEW_NS = -200
 STALE_TREE, STALE_LEAF, STALE_VALUE = 545, 7, 16384
 
 
@@ -1652,10 +1656,11 @@ def sparse_traffic(b, stream, start_ns, end_ns, spacing=20_000):
 
 def swap_traffic(b, stream, at_ns, rng):
     """Updates 2.5 us apart around a swap written at feed time at_ns, so that each finds a
-    token, with a pair of updates placed to be in the lanes when the swap takes effect."""
-    for k in range(-8, 9):
-        picked = [int(i) for i in rng.choice(stream.instruments, size=2 if k == 0 else 1, replace=False)]
-        b.send(at_ns - SWAP_LEAD_NS + 2500 * k, [stream.random(i) for i in picked], skew_b=400)
+    token, and two timed against the swap. The gap before those two leaves them a token
+    each."""
+    times = [at_ns + 2500 * k for k in range(-8, 9) if k not in (-1, 0)] + [at_ns + SWAP_OLD_NS, at_ns + SWAP_NEW_NS]
+    for time in sorted(times):
+        b.send(time, [stream.random(int(rng.choice(stream.instruments)))], skew_b=400)
     return at_ns + 30_000
 
 
