@@ -12,14 +12,15 @@ each shown by putting the first version of a rule back into the final model
 (runs/murphi.md). Rows V1 to V20 come from a second review of the same kind, made on
 the requirements and the reference manual once the units were designed. Rows W1 to W9
 come from a review of the changed specification for the ratio features and the
-one-word sequence-only messages, made before their RTL was written. The specification
-holds the result of every fix.
+one-word sequence-only messages, made before their RTL was written. Rows G1 to G7 come
+from a review of the plan to grow the design to 560 trees, made on the requirements
+and that plan alone. The specification holds the result of every fix.
 
 In the last column, bare names are top-level scenarios (tb/scenarios.py), tb/unit/
 names are unit testbenches with the case in parentheses, murphi/ names are the Murphi
 models, tests/ names are Python tests of the reference model, and runs/ names are run
 records. A name marked planned does not exist yet. The top-level testbench runs every
-scenario, and all 20 short scenarios pass.
+scenario, and the README gives which scenarios pass and which are listed misses.
 
 .. list-table::
    :header-rows: 1
@@ -639,6 +640,60 @@ scenario, and all 20 short scenarios pass.
        idle, an update behind 5 and 6 ignored book messages at the end of a largest
        frame leaves at 2,779 and 2,805 ns on 560 trees.
      - ignored_ahead_5, ignored_ahead_6
+   * - G1
+     - A bank holds a 560-tree image with tree 545's leaf 7 at +0.25. A 512-tree image
+       is loaded into it without writing lanes 32 to 34, then a 560-tree image whose
+       tree 545 is all zero. Writing only what the bank's previous image may have set
+       lets the writer skip that tree, the check passes, and every evaluation that
+       reaches the leaf scores 0.25 high.
+     - serious
+     - Every image writes every node word and leaf of every tree below its count,
+       zeros included, and only the first image into a bank after configuration may
+       skip zero entries. The model's writer and the testbench's follow the rule.
+     - stale_tree, tests/test_growth.py (G1 bank sequence)
+   * - G2
+     - Floorplanning the lanes and code-load groups beside their RAMs puts registers
+       that drive RAM pins straight (lane node and leaf addresses, code-load write
+       data, set RAM data) in the next slice, 0.072 ns short of hold against the
+       assumed 0.30 ns skew, and a read or a stored bin code is corrupted.
+     - serious
+     - HOLD_FIX
+     - HOLD_RUN
+   * - G3
+     - The two orders from the end of a largest frame (a listed miss at 3,415 ns) go to
+       about 3,426 ns with the added scorer cycle, so the covered class statement did
+       not hold for them, and the growth plan's margin matched no figure.
+     - minor
+     - The miss stays listed with its new figure, and the covered class's margin is
+       stated once, from the measured worst.
+     - late_pair
+   * - G4
+     - The device's block RAMs lie in four rows of 52 sites, not in columns, so 35
+       lanes and 32 split tables need at least three rows.
+     - minor
+     - FLOOR_FIX
+     - FLOOR_RUN
+   * - G5
+     - Three lanes take about 1,900 LUT sites with their LUT RAM, not 1,500 LUT4.
+     - minor
+     - The estimate is restated in LUT sites, and the resource table gives the
+       synthesized figures by unit.
+     - make resources, the specification's resource table
+   * - G6
+     - The tree count item was kept as bits 9:0, so a write of 1,072 was stored as 48,
+       passed a range check on the stored bits and scored 48 trees.
+     - minor
+     - The check fails when the whole 32-bit value is 0 or above 560 (CHECK_RESULT
+       bit 5).
+     - tb/unit/core (run_regbus_test.py, tree count values)
+   * - G7
+     - A swap from a 560-tree to a 512-tree image happens while evaluations of the
+       former bank are in the lanes. A scorer that applies the active bank's count
+       drops trees 512 to 559 from those evaluations.
+     - serious
+     - The lanes take the count of the walk's own bank, carried with the walk like its
+       bank bit.
+     - tb/unit/scorer (alternating banks with different counts), count_swap
 
 Flip-flop counts were not reviewed. Synthesis puts 44,036 flip-flops in the core domain
 (53 % of the device), and routing congestion is left to the first place-and-route
