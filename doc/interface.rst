@@ -459,11 +459,13 @@ bit  CHECK_RESULT
 A restart here is a write of IMAGE_RESTART, a swap or a core reset.
 
 EBR contents are zero after configuration, but a bank is never cleared afterwards, and
-it can hold trees of any earlier image. Every image must therefore write every split
-slot, every feature kind, every trigger, the base score, the tree count, and every node
-word and leaf of every tree below its tree count, zeros included. Trees at or above the
-count need no writes. Only the first image that a bank receives after configuration may
-skip entries that are zero.
+it can hold trees of any earlier image. Every image must therefore write every node
+word and leaf of every tree below its tree count, zeros included, every split slot of
+every feature that one of those trees reads, every feature kind, every trigger, the
+base score and the tree count. Trees at or above the count and the split tables of
+features that no tree below the count reads need no writes, because no score depends
+on them. Only the first image that a bank receives after configuration may skip
+entries that are zero.
 
 The same procedure loads images of any size from 1 to 560 trees. A 512-tree image
 writes lanes 0 to 31 and a tree count of 512, and loads into a bank that last held a

@@ -551,8 +551,9 @@ lanes 32 to 34. Neither count is cleared by a core reset, like the RAM contents.
 
 EBR contents are zero after configuration, and the design never clears a bank, so a
 bank can hold trees of any earlier image. An image must therefore write every node
-word and leaf of every tree below its count, zeros included, with every split slot,
-kind, trigger, the base score and the count. Only the first image that a bank receives
+word and leaf of every tree below its count, zeros included, with the split tables of
+the features that those trees read, every kind, every trigger, the base score and the
+count. Only the first image that a bank receives
 after configuration may skip entries that are zero. Writing only what the bank's
 previous image may have set is not enough (review G1): a tree that a 560-tree image
 set, that a 512-tree image then left alone above its count, and that a later 560-tree

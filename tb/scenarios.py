@@ -297,13 +297,16 @@ def image_writes(image, fresh, skip_zero_trees=False):
 
     A fresh bank (no image write since configuration) still holds zeros, so its first
     image may leave out zero entries: split slots and trees whose leaves are all zero.
-    Any later image writes every split slot and every node and leaf below its tree
-    count, because the bank may hold another image's values there. Trees at or above
-    the count are never written. skip_zero_trees plants the writer of the 512-tree
-    release, which left out zero trees in every bank.
+    Any later image writes every node and leaf below its tree count, because the bank
+    may hold another image's values there. Trees at or above the count are never
+    written, and neither is the split table of a feature that no tree below the count
+    reads. skip_zero_trees plants the writer of the 512-tree release, which left out
+    zero trees in every bank.
     """
+    read = {(int(word) >> 28) & 63 for tree in range(image.tree_count)
+            for word in image.nodes[tree][1:]}
     writes = []
-    for feature in range(64):
+    for feature in sorted(read):
         for slot in range(256):
             value = int(image.split[feature, slot])
             if value or not fresh:
