@@ -191,8 +191,11 @@ scenario, and all 20 short scenarios pass.
        filter change could be seen torn, half old and half new.
      - minor
      - A configuration handshake delivers each setting whole and sends it again after
-       a reset of either side (V3), and the crossing list includes it.
-     - tb/unit/common/run.sh, skew_duplicates
+       a reset of either side (V3), and the crossing list includes it. The handshake
+       first followed each register word as it was written, so a rewrite of a
+       setting of several words could still cross half old and half new. The host
+       now stages the words and commits them together (NETWORK_COMMIT).
+     - tb/unit/common/run.sh (settings), skew_duplicates
    * - D2
      - The flow synthesizes with -nowidelut. Each 64-way select of one bit then takes
        63 LUT4 instead of 36, the lanes grow from about 25,600 to 41,000 LUT4 and the

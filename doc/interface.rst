@@ -238,6 +238,9 @@ address   name              access  reset  content
 0x000013  FEED_B_UDP_PORT   RW      0      [15:0] UDP destination port of feed B
 0x000014  CARD_MAC_HI       RW      0      [15:0] card MAC bits 47:32, port C receive
 0x000015  CARD_MAC_LO       RW      0      card MAC bits 31:0
+0x000017  NETWORK_COMMIT    WO             commits the staged words: [0] feed A group
+                                           and port, [1] feed B group and port,
+                                           [2] card MAC, [3] order template
 0x000018  ORDER_SRC_MAC_HI  RW      0      [15:0] source MAC of orders, bits 47:32
 0x000019  ORDER_SRC_MAC_LO  RW      0      source MAC bits 31:0
 0x00001A  ORDER_DST_MAC_HI  RW      0      [15:0] destination MAC bits 47:32
@@ -252,10 +255,39 @@ MAC bits 47:40 are the first byte on the wire. A feed port accepts a frame whose
 destination MAC is the multicast MAC of its group (01:00:5E followed by the group's low
 23 bits), whose IPv4 destination is the group, with protocol 17 and no fragment, and
 whose UDP destination port is its port. Port C counts the frames it receives and
-discards them, and a good frame not addressed to the card MAC counts as filtered. A
-changed setting reaches the receive and transmit domains within a few microseconds,
-and is sent again after a reset of either side. A frame in reception while the
-setting changes may be judged by the old or the new value.
+discards them, and a good frame not addressed to the card MAC counts as filtered.
+
+The network settings are staged. A write changes only the staged word, which a read
+returns, and the port keeps using the value of the last commit. Four settings are made
+of several words and are committed as a whole.
+
+=======  =============================  ===========================
+bit      setting                        words
+=======  =============================  ===========================
+0        feed A group and port          0x000010, 0x000011
+1        feed B group and port          0x000012, 0x000013
+2        card MAC                       0x000014, 0x000015
+3        order template                 0x000018 to 0x00001F
+=======  =============================  ===========================
+
+The host changes a setting as follows.
+
+1. Write the words of the setting that change.
+2. Write NETWORK_COMMIT with the setting's bit set. Several settings can be committed
+   in one write, and bits 31:4 are ignored.
+
+The commit takes the staged words of each selected setting in one core cycle, a cycle
+after the write takes effect, and carries them to the receive or transmit domain
+together. A port therefore holds the old or the new value and never a mix of the two.
+The committed value arrives within a few microseconds and is sent again after a reset
+of either side. A frame in reception while the setting changes may be judged by the
+old or the new value. A core reset clears the staged and the committed values, so the
+host writes and commits every setting again.
+
+The header checksum of an order frame follows a new template 4 tx cycles (32 ns) after
+the rest of the template, so an order that starts in that time carries a wrong IPv4
+header checksum. The host should change the template only while no order can be sent,
+with CONTROL bit 0 clear and ORDERS_SENT no longer advancing.
 
 Counters
 --------
@@ -846,10 +878,9 @@ NEXT_ORDER_ID write and order sent in one  The order carries the old id, and the
 cycle                                      kept, so the next order carries it.
 CONFLATED read and conflation of the same  The read waits for a cycle without a conflation and
 instrument                                 includes every conflation counted before it.
-several-word setting while it crosses      Each word crosses once it is written, so for a few
-(a MAC, a feed's group and port, the       microseconds a port can hold the new word of one
-order template)                            register with the old word of the other, and an
-                                           order sent meanwhile carries the mixed template.
+several-word setting while it crosses      The setting crosses whole at its commit, so a port
+(a MAC, a feed's group and port, the       holds the old or the new value. Words written but not
+order template)                            committed are not used.
 journal write and drain read at the SDRAM  A refresh that is due goes first. A write and a read
                                            that wait together alternate, starting with the
                                            write after an sdram reset.

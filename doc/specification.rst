@@ -701,9 +701,11 @@ rx_a, rx_b        core              decoded messages with arrival time   feed FI
 rx_a, rx_b, rx_c  core              link status                          two-flop synchronizers
 rx_a, rx_b, rx_c  core              receive clock divided by 16          clock watchdog
 rx_a, rx_b, rx_c  core              counter snapshots                    request and acknowledge
-core              rx_a, rx_b, rx_c  feed filters, card MAC               configuration handshake, one
-                                                                         per destination
-core              tx                order template                       configuration handshake
+core              rx_a, rx_b, rx_c  feed filters, card MAC               configuration handshake loaded
+                                                                         at a commit, one per
+                                                                         destination
+core              tx                order template                       configuration handshake loaded
+                                                                         at a commit
 core              tx                orders                               asynchronous FIFO, 16 orders,
                                                                          payload in a 32-entry store
 tx                rx_a, rx_b, core  timestamp (8 ns)                     Gray-coded counter, one per
@@ -726,6 +728,17 @@ A crossing connects one source to one destination. A reset of a destination clea
 only its own crossings, and a common source (the timestamp counter, the core
 registers) is reset only by its own domain. A configuration handshake sends its value
 again after a reset of either side.
+
+The feed filters, the card MAC and the order template are written as several register
+words and cross whole. The register bus holds the staged words, and a write of
+NETWORK_COMMIT sends a one-cycle strobe per selected setting. The handshake registers
+the strobe beside its source register and then loads the whole value in one cycle, so
+it only ever sends a committed value. The strobe and the source register are core
+registers, so the commit adds no crossing register and each crossing keeps its names
+(filter_a, filter_b, card_mac and order_template). The bus accepts its next request
+only after the answer, so a staged word cannot change in the cycle after the strobe.
+Every other host setting is used in core only or is one word used whole, which the
+reset register and the fill level are.
 
 Every asynchronous crossing is bounded in the routed design. The delay from the source
 register to the first synchronizer register must stay below the period of the faster

@@ -367,6 +367,7 @@ class Builder:
         host.write(rm.ORDER_DST_IP, ip_word(HOST_IP))
         host.write(rm.ORDER_SRC_PORT, ORDER_SRC_PORT)
         host.write(rm.ORDER_DST_PORT, ORDER_DST_PORT)
+        host.write(rm.NETWORK_COMMIT, rm.COMMIT_FEED_A | rm.COMMIT_FEED_B | rm.COMMIT_CARD_MAC | rm.COMMIT_TEMPLATE)
         self.plan.template = dict(src_mac=CARD_MAC, dst_mac=HOST_MAC, src_ip=CARD_IP, dst_ip=HOST_IP,
                                   src_port=ORDER_SRC_PORT, dst_port=ORDER_DST_PORT)
         for instrument in instruments:

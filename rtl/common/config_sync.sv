@@ -4,6 +4,7 @@ module config_sync #(
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
+  input  logic             src_load,
   input  logic [WIDTH-1:0] src_value,
 
   input  logic             dst_clk,
@@ -13,18 +14,27 @@ module config_sync #(
 );
 
   logic [WIDTH-1:0] held_value, sent_value, sending_value;
-  logic sent, changed, src_valid, src_ready, src_done, src_error, src_enabled;
+  logic load, sent, changed, src_valid, src_ready, src_done, src_error, src_enabled;
   logic dst_valid;
   logic [WIDTH-1:0] dst_data;
 
-  // the value is registered next to the crossing first, and so is the result of the
-  // compare, because the source may sit far away and the compare drives a wide enable.
+  // the load strobe and the value are registered next to the crossing first, and so is
+  // the result of the compare, because the source may sit far away and the compare
+  // drives a wide enable. the source must hold its value for the cycle after the strobe.
   // the compare looks at the value being sent when it completes, so that no value goes
   // twice.
-  always_ff @(posedge src_clk) begin
-    held_value <= src_value;
+  always_ff @(posedge src_clk or posedge src_rst)
+    if (src_rst) begin
+      load <= 1'b0;
+      held_value <= '0;
+    end else begin
+      load <= src_load;
+      if (load)
+        held_value <= src_value;
+    end
+
+  always_ff @(posedge src_clk)
     changed <= held_value != (src_done && !src_error ? sending_value : sent_value);
-  end
 
   // resend after any reset of the crossing
   assign src_valid = src_enabled & ~src_done & (~sent | changed);

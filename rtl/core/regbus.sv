@@ -88,6 +88,7 @@ module regbus #(
   output logic [31:0] order_dst_ip,
   output logic [15:0] order_src_port,
   output logic [15:0] order_dst_port,
+  output logic [3:0]  setting_commit,
   output logic        session_forget
 );
 
@@ -341,7 +342,7 @@ module regbus #(
       else if (addr[23:5] == '0)
         case (addr[4:0])
           5'h00, 5'h01, 5'h02, 5'h08, 5'h09, 5'h0c, 5'h0d, 5'h0e, 5'h10, 5'h11, 5'h12, 5'h13,
-          5'h14, 5'h15, 5'h18, 5'h19, 5'h1a, 5'h1b, 5'h1c, 5'h1d, 5'h1e, 5'h1f:
+          5'h14, 5'h15, 5'h17, 5'h18, 5'h19, 5'h1a, 5'h1b, 5'h1c, 5'h1d, 5'h1e, 5'h1f:
             local_readable <= 1'b1;
           default: ;
         endcase
@@ -444,10 +445,12 @@ module regbus #(
       order_dst_ip <= '0;
       order_src_port <= '0;
       order_dst_port <= '0;
+      setting_commit <= '0;
       session_forget <= 1'b0;
     end else begin
       reset_request <= write_select[5'h09] ? control_data : '0;
       session_forget <= write_select[5'h0e] && control_data[0];
+      setting_commit <= write_select[5'h17] ? control_data[3:0] : '0;
       if (write_select[5'h01])
         {journal_enable, order_enable} <= control_data[1:0];
       if (write_select[5'h0c])

@@ -47,6 +47,7 @@ module tenorite_core
   output logic [31:0]   cfg_dst_ip,
   output logic [15:0]   cfg_src_port,
   output logic [15:0]   cfg_dst_port,
+  output logic [3:0]    cfg_commit,
 
   output logic [6:0]    rst_req,
   input  logic [6:0]    rst_state,
@@ -803,6 +804,7 @@ module tenorite_core
     .order_dst_ip(cfg_dst_ip),
     .order_src_port(cfg_src_port),
     .order_dst_port(cfg_dst_port),
+    .setting_commit(cfg_commit),
     .session_forget
   );
 

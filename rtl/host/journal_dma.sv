@@ -123,7 +123,7 @@ module journal_dma #(
 
   // fill level for JOURNAL_LEVEL
   config_sync #(.WIDTH(RING_LOG2 + 1)) level_crossing (
-    .src_clk(sdram_clk), .src_rst(sdram_rst), .src_value(level),
+    .src_clk(sdram_clk), .src_rst(sdram_rst), .src_load(1'b1), .src_value(level),
     .dst_clk(core_clk), .dst_rst(core_rst), .dst_value(journal_level), .dst_loaded()
   );
 

@@ -158,6 +158,7 @@ module tenorite_top (
   logic [31:0] cfg_feed_a_ip, cfg_feed_b_ip, cfg_src_ip, cfg_dst_ip;
   logic [15:0] cfg_feed_a_port, cfg_feed_b_port, cfg_src_port, cfg_dst_port;
   logic [47:0] cfg_card_mac, cfg_dst_mac, cfg_src_mac;
+  logic [3:0]  cfg_commit;
   logic [47:0] feed_a_filter, feed_b_filter;
   logic [47:0] card_mac_rx_c;
   logic        feed_a_loaded, feed_b_loaded, card_mac_loaded;
@@ -167,22 +168,22 @@ module tenorite_top (
   // the receive ports wait for their settings after a release of either side, the
   // transmit port only after its own, because a core reset must not cut an order frame
   config_sync #(.WIDTH(48), .CLEAR_ON_SOURCE_RESET(1'b1)) filter_a (
-    .src_clk(clk_core), .src_rst(rst_core), .src_value({cfg_feed_a_ip, cfg_feed_a_port}),
+    .src_clk(clk_core), .src_rst(rst_core), .src_load(cfg_commit[0]), .src_value({cfg_feed_a_ip, cfg_feed_a_port}),
     .dst_clk(clk_rx_a), .dst_rst(rst_rx_a), .dst_value(feed_a_filter), .dst_loaded(feed_a_loaded)
   );
 
   config_sync #(.WIDTH(48), .CLEAR_ON_SOURCE_RESET(1'b1)) filter_b (
-    .src_clk(clk_core), .src_rst(rst_core), .src_value({cfg_feed_b_ip, cfg_feed_b_port}),
+    .src_clk(clk_core), .src_rst(rst_core), .src_load(cfg_commit[1]), .src_value({cfg_feed_b_ip, cfg_feed_b_port}),
     .dst_clk(clk_rx_b), .dst_rst(rst_rx_b), .dst_value(feed_b_filter), .dst_loaded(feed_b_loaded)
   );
 
   config_sync #(.WIDTH(48), .CLEAR_ON_SOURCE_RESET(1'b1)) card_mac (
-    .src_clk(clk_core), .src_rst(rst_core), .src_value(cfg_card_mac),
+    .src_clk(clk_core), .src_rst(rst_core), .src_load(cfg_commit[2]), .src_value(cfg_card_mac),
     .dst_clk(clk_rx_c), .dst_rst(rst_rx_c), .dst_value(card_mac_rx_c), .dst_loaded(card_mac_loaded)
   );
 
   config_sync #(.WIDTH(192)) order_template (
-    .src_clk(clk_core), .src_rst(rst_core),
+    .src_clk(clk_core), .src_rst(rst_core), .src_load(cfg_commit[3]),
     .src_value({cfg_dst_mac, cfg_src_mac, cfg_src_ip, cfg_dst_ip, cfg_src_port, cfg_dst_port}),
     .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_value(template_tx), .dst_loaded(template_loaded)
   );
@@ -372,7 +373,7 @@ module tenorite_top (
     .rb_valid, .rb_ready, .rb_write, .rb_addr, .rb_wdata, .rb_rvalid, .rb_rdata, .rb_rerr,
     .ts(ts_core),
     .cfg_feed_a_ip, .cfg_feed_b_ip, .cfg_feed_a_port, .cfg_feed_b_port, .cfg_card_mac,
-    .cfg_dst_mac, .cfg_src_mac, .cfg_src_ip, .cfg_dst_ip, .cfg_src_port, .cfg_dst_port,
+    .cfg_dst_mac, .cfg_src_mac, .cfg_src_ip, .cfg_dst_ip, .cfg_src_port, .cfg_dst_port, .cfg_commit,
     .rst_req(reset_pulse), .rst_state(reset_state_core),
     .snap_a_req_valid, .snap_a_req_ready, .snap_a_req_index, .snap_a_resp_valid, .snap_a_resp_data, .snap_a_resp_error,
     .snap_b_req_valid, .snap_b_req_ready, .snap_b_req_index, .snap_b_resp_valid, .snap_b_resp_data, .snap_b_resp_error,

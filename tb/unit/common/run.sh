@@ -36,6 +36,10 @@ if build tb_handshake handshake; then
   check handshake "$out/tb_handshake/tb_handshake"
 fi
 
+if build tb_settings settings; then
+  check settings "$out/tb_settings/tb_settings"
+fi
+
 if build tb_gray_counter gray_counter; then
   check gray_counter_125_122 "$out/tb_gray_counter/tb_gray_counter"
   check gray_counter_122_125 "$out/tb_gray_counter/tb_gray_counter" +src_period=8.2 +dst_period=8

@@ -52,7 +52,7 @@ module tb_handshake;
   logic config_loaded;
 
   config_sync #(.WIDTH(32)) config_path (
-    .src_clk(src_clk), .src_rst(src_rst), .src_value(config_value),
+    .src_clk(src_clk), .src_rst(src_rst), .src_load(1'b1), .src_value(config_value),
     .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_value(config_seen), .dst_loaded(config_loaded)
   );
 
@@ -61,7 +61,7 @@ module tb_handshake;
   logic fresh_loaded;
 
   config_sync #(.WIDTH(32), .CLEAR_ON_SOURCE_RESET(1'b1)) fresh_path (
-    .src_clk(src_clk), .src_rst(src_rst), .src_value(config_value),
+    .src_clk(src_clk), .src_rst(src_rst), .src_load(1'b1), .src_value(config_value),
     .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_value(fresh_seen), .dst_loaded(fresh_loaded)
   );
 

@@ -43,7 +43,7 @@ module core_tb;
     .ts,
     .cfg_feed_a_ip(), .cfg_feed_b_ip(), .cfg_feed_a_port(), .cfg_feed_b_port(),
     .cfg_card_mac(), .cfg_dst_mac(), .cfg_src_mac(), .cfg_src_ip(), .cfg_dst_ip(),
-    .cfg_src_port(), .cfg_dst_port(),
+    .cfg_src_port(), .cfg_dst_port(), .cfg_commit(),
     .rst_req(), .rst_state(7'd0),
     .phy_mdc(), .phy_mdio_out(), .phy_mdio_oe(), .phy_mdio_in(1'b0), .phy_rst_n(),
     .journal_level(32'd0),

@@ -92,6 +92,7 @@ module regbus_tb;
   logic [31:0] order_dst_ip;
   logic [15:0] order_src_port;
   logic [15:0] order_dst_port;
+  logic [3:0]  setting_commit;
   logic        session_forget;
 
   regbus #(.CORE_COUNTERS(CORE_COUNTERS)) u_regbus (
@@ -118,7 +119,7 @@ module regbus_tb;
     .order_enable, .journal_enable, .reset_request, .phy_control,
     .feed_ip, .feed_port, .card_mac,
     .order_src_mac, .order_dst_mac, .order_src_ip, .order_dst_ip,
-    .order_src_port, .order_dst_port,
+    .order_src_port, .order_dst_port, .setting_commit,
     .session_forget
   );
 
@@ -194,10 +195,16 @@ module regbus_tb;
   int         forget_pulses = 0;
   int         forget_cycles = 0;
   logic       forget_previous = 1'b0;
+  logic [3:0] commit_seen = '0;
+  int         commit_cycles = 0;
 
   always_ff @(posedge clk) begin
     if (reset_request != '0)
       reset_seen <= reset_request;
+    if (setting_commit != '0) begin
+      commit_seen <= setting_commit;
+      commit_cycles <= commit_cycles + 1;
+    end
     if (session_forget)
       forget_cycles <= forget_cycles + 1;
     if (session_forget && !forget_previous)
@@ -335,6 +342,14 @@ module regbus_tb;
           if (forget_pulses != int'(a) || forget_cycles != int'(a)) begin
             $display("line %0d: %0d forget pulses over %0d cycles, expected %0d one-cycle pulses",
                      line, forget_pulses, forget_cycles, a);
+            errors++;
+          end
+        end
+        "K": begin
+          void'($fscanf(in_file, "%h %d %d", a, b, line));
+          if (commit_seen !== a[3:0] || commit_cycles != int'(b)) begin
+            $display("line %0d: commit %x after %0d commit cycles, expected %x after %0d",
+                     line, commit_seen, commit_cycles, a[3:0], b);
             errors++;
           end
         end

@@ -20,6 +20,7 @@ ID = 0x544E4744
 CONTROL, STATUS, DATA_HI, IMAGE_CRC, SWAP, IMAGE_RESTART = 0x1, 0x2, 0x3, 0x4, 0x5, 0x6
 TREE_COUNT, TIMESTAMP, RESET, IMAGE_WRITES, CHECK_RESULT = 0x7, 0x8, 0x9, 0xA, 0xB
 ARBITER = 0xE
+NETWORK_COMMIT = 0x17
 # core cycles from the accepting edge to the answer, for local registers and core counters
 LOCAL_LATENCY = 5
 ALL = 0xFFFFFFFF
@@ -53,6 +54,9 @@ class Script:
 
     def latency(self, addr, cycles):
         self._add(f"C {addr:06x} {cycles}")
+
+    def commits(self, bits, count):
+        self._add(f"K {bits:x} {count}")
 
     def forgets(self, count):
         self._add(f"G {count}")
@@ -150,6 +154,15 @@ def scenario(rng, trees):
         value = rng.getrandbits(32)
         s.write(addr, value)
         s.read(addr, value & mask)
+    s.commits(0, 0)
+    s.read(NETWORK_COMMIT, 0)
+    s.write(NETWORK_COMMIT, 0xFFFFFFF5)
+    s.commits(0x5, 1)
+    s.write(NETWORK_COMMIT, 0x0000000A)
+    s.commits(0xA, 2)
+    s.write(NETWORK_COMMIT, 0xFFFFFFF0)
+    s.commits(0xA, 2)
+    s.read(NETWORK_COMMIT, 0)
     for index in range(32):
         if 8 <= index <= 10:
             s.read(0x000120 + index, 0x5C4E0000 + index - 8)

@@ -29,7 +29,7 @@ module tb_feed_reset;
   logic        loaded;
 
   config_sync #(.WIDTH(48), .CLEAR_ON_SOURCE_RESET(1'b1)) filter_crossing (
-    .src_clk(core_clk), .src_rst(core_rst), .src_value(setting),
+    .src_clk(core_clk), .src_rst(core_rst), .src_load(1'b1), .src_value(setting),
     .dst_clk(rx_clk), .dst_rst(rx_rst), .dst_value(filter), .dst_loaded(loaded)
   );
 
