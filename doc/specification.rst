@@ -175,12 +175,12 @@ so it still follows the last message of the old session.
 stage                                                  occupancy  latency
 =====================================================  =========  =======
 feature engine, row read and 64 features               15         19
-scorer, binning to score                               40         92
+scorer, binning to score                               40         91
 =====================================================  =========  =======
 
 Cycles are core cycles. The feature engine latency runs from the admission handshake at
 the scheduler to its first valid cycle and includes the admission and row request
-slices and the book's 8-beat row read. The initiation interval
+slices and the book's 8-beat row read with the book free. The initiation interval
 is 40 cycles, set by the node lanes, well inside 187. The feature engine holds two
 evaluations. The scorer holds two past binning, and a third waits in binning with the
 scorer's input not ready.
@@ -620,28 +620,50 @@ drain, 32.1 MB/s of its 200 MB/s.
 Latency and rate
 ================
 
-=============================================  ===========  ======
-step                                           cycles       ns
-=============================================  ===========  ======
-receive PHY (allowance, assumed)                            400
-last FCS nibble at the pins to frame commit    5 rx         40
-commit to the first word at the FIFO read      6 core       64
-arbiter, three words to the book handshake     6 core       64
-book update to evaluation request              3 core       32
-scheduler, request to admission                4 core       43
-feature engine with row read                   19 core      203
-scorer                                         92 core      981
-score slice, trigger, limits and decision      6 core       64
-order FIFO to TX_CTL at the pin                7 tx         56
-transmit PHY (allowance, assumed)                           200
-total with the scorer idle                     136 core     2,147
-=============================================  ===========  ======
+The table follows an order from the first message of a frame with the scorer idle,
+when the next message of the same frame can touch a book. That message reaches the book
+while the evaluation is admitted, and the row read waits until its update is done.
 
-The commit to first word line is a bound (59 ns were measured on average), and the
-transmit line is 56.0 ns measured worst over 58 orders that found the transmitter
-idle. The PHY allowances stand until the PHYs' data sheet figures replace them. The
-short testbench measured up to 2,169 ns for a first message with the scorer idle, 22 ns
-above the table, and the difference has not been traced to a line.
+=============================================  ===================  ======
+step                                           cycles               ns
+=============================================  ===================  ======
+receive PHY (allowance, assumed)                                    400
+last FCS nibble at the pins to frame commit    4.5 rx               36
+commit to the first word at the FIFO read      1 rx + 6 core        72
+arbiter, three words to the book handshake     6 core               64
+book update to evaluation request              3 core               32
+scheduler, request to admission                4 core               43
+feature engine with row read                   19 core              203
+row read behind the frame's next book message  3 core               32
+scorer                                         91 core              971
+score slice, trigger, limits and decision      6 core               64
+order FIFO to TXC at the pin                   7.25 tx              58
+transmit PHY (allowance, assumed)                                   200
+total with the scorer idle                     5.5 rx + 138 core    2,174
+                                               + 7.25 tx
+=============================================  ===================  ======
+
+Each line ends at the clock edge that starts the next. The last FCS nibble is taken on
+the falling edge of RXC, half a cycle ahead of the rising edges that follow it. The
+commit line is a bound. The commit toggle leaves one rx cycle after the commit and is
+sampled by the first core edge after it, up to one core cycle later, and the first
+word is handed to the arbiter's feed slice five core cycles after that. The scorer
+line runs from the feature handshake to the score handshake. The transmit line runs
+from the write of the order FIFO to the rising edge of TXC, which tx_90 places 2 ns
+after TX_CTL changes. It includes up to one tx cycle for the first edge that samples
+the write pointer.
+
+The row request reaches the book 9 cycles after the first message's handshake. The
+next book message of the frame was accepted 6 cycles after it, and the book finishes
+an update it has started before it reads a row, so the read starts 3 cycles late. A
+clear occupies the book 2 cycles longer than an update, so a clear as either message
+adds 2 more cycles, a figure derived from the book's occupancy and not measured. A
+first message with no book message behind it in its frame takes 2,142 ns. The PHY
+allowances stand until the PHYs' data sheet figures replace them.
+
+The short testbench measured 2,130 to 2,170 ns for the 16 orders of this case in
+burst_frames on 594980f, and the full-length run 2,173 ns at worst on 6d452a9. A trace
+of the short run confirmed every line (the run record Latency of the idle case).
 
 The bound holds for every evaluation that finds a token and has at most one other
 evaluation ahead of it in the scorer. Each evaluation ahead adds 40 cycles. An order
@@ -659,15 +681,15 @@ the covered class once a second evaluation is ahead of it.
 =====================================================  ==============  ======
 case                                                   latency (ns)    margin
 =====================================================  ==============  ======
-scorer idle, first message of its frame                2,147           853
-one evaluation ahead in the scorer                     2,573           427
-second order from the first two messages of a frame    2,930           70
-scorer idle, s sequence-only and b book messages       2,147 + 10.667  s + 7b <= 79
+scorer idle, first message of its frame                2,174           826
+one evaluation ahead in the scorer                     2,601           399
+second order from the first two messages of a frame    2,958           42
+scorer idle, s sequence-only and b book messages       2,174 + 10.667  s + 7b <= 77
 ahead                                                  (s + 7b)
 =====================================================  ==============  ======
 
-With the update last behind 44 sequence-only messages the order leaves at
-2,147 + 44 x 10.667 = 2,616 ns with the scorer idle. Every position of a largest frame
+With the update last behind 44 sequence-only messages, and so with no book message
+behind it, the order leaves at 2,142 + 44 x 10.667 = 2,611 ns with the scorer idle. Every position of a largest frame
 stays within 3 us while at most 5 of the messages ahead can touch a book. Book messages
 that raise no evaluation (a gapped or diverted instrument, a number below the expected
 one, a conflated request) can stand ahead in larger numbers, and a message behind more
@@ -1054,7 +1076,9 @@ Growth to 560 trees
 The lane count is a parameter. 560 trees take 35 lanes of 16 trees. That adds 6 node
 EBR and 3 leaf EBR (185 in total, 89 %), logic for three lanes, and one adder level,
 because 35 lanes need a sixth level where 32 need five. The extra level adds one cycle
-of latency (93 cycles in the scorer), which leaves 16 ns in the two-order case. The
+to the scorer line of the latency table (92 cycles, as the scorer's unit test shows
+with 35 lanes), which makes the idle case 2,185 ns and leaves 31 ns in the two-order
+case. The
 occupancy per lane stays 40 cycles, so the rate does not change. The code load then
 drives 35 lanes, which spreads the cross-connect further across the die.
 
