@@ -284,11 +284,6 @@ of either side. A frame in reception while the setting changes may be judged by 
 old or the new value. A core reset clears the staged and the committed values, so the
 host writes and commits every setting again.
 
-The header checksum of an order frame follows a new template 4 tx cycles (32 ns) after
-the rest of the template, so an order that starts in that time carries a wrong IPv4
-header checksum. The host should change the template only while no order can be sent,
-with CONTROL bit 0 clear and ORDERS_SENT no longer advancing.
-
 Counters
 --------
 

@@ -759,6 +759,13 @@ it only ever sends a committed value. The strobe and the source register are cor
 registers, so the commit adds no crossing register and each crossing keeps its names
 (filter_a, filter_b, card_mac and order_template). The bus accepts its next request
 only after the answer, so a staged word cannot change in the cycle after the strobe.
+
+The IPv4 header checksum of the orders is formed in core from the staged addresses and
+crosses with the template, so an order never pairs new addresses with an old checksum.
+Its pipeline settles 4 cycles after an address write, and the commit strobe lands at
+least 6 cycles after the last write, because the bus answers each write before it
+takes the next. The settings unit test checks the checksum of every template that
+arrives at tx.
 Every other host setting is used in core only or is one word used whole, which the
 reset register and the fill level are.
 

@@ -21,6 +21,7 @@ rtl/mac/feed_decoder.sv
 rtl/mac/feed_fifo.sv
 rtl/mac/feed_rx_path.sv
 rtl/mac/feed_port.sv
+rtl/mac/ip_header_checksum.sv
 rtl/mac/order_tx.sv
 rtl/mac/order_tx_path.sv
 rtl/mac/order_port.sv

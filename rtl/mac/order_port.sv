@@ -16,6 +16,7 @@ module order_port (
   input  logic [31:0]  dst_ip,
   input  logic [15:0]  src_port,
   input  logic [15:0]  dst_port,
+  input  logic [15:0]  ip_checksum,
   output logic [3:0]   rgmii_txd,
   output logic         rgmii_tx_ctl,
   output logic         rgmii_txc,
@@ -115,7 +116,7 @@ module order_port (
   order_tx_path tx_path (
     .tx_clk(tx_clk), .tx_rst(tx_rst),
     .dst_mac(dst_mac), .src_mac(src_mac), .src_ip(src_ip), .dst_ip(dst_ip),
-    .src_port(src_port), .dst_port(dst_port),
+    .src_port(src_port), .dst_port(dst_port), .ip_checksum(ip_checksum),
     .core_clk(core_clk), .core_rst(core_rst),
     .order_valid(order_valid), .order_ready(order_ready), .order_payload(order_payload),
     .order_in_reset(order_in_reset),

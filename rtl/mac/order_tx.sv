@@ -12,6 +12,7 @@ module order_tx (
   input  logic [31:0]  dst_ip,
   input  logic [15:0]  src_port,
   input  logic [15:0]  dst_port,
+  input  logic [15:0]  ip_checksum,
 
   output logic         out_valid,
   input  logic         out_start,
@@ -24,22 +25,6 @@ module order_tx (
   localparam logic [15:0] IP_LENGTH = 16'd60;
   localparam logic [15:0] UDP_LENGTH = 16'd40;
 
-  // header checksum
-  // the template is quasi-static, so the sum is pipelined over three cycles and is
-  // settled long before the host enables orders.
-  logic [16:0] source_sum, destination_sum;
-  logic [18:0] header_sum;
-  logic [15:0] checksum;
-  logic [16:0] folded;
-
-  always_ff @(posedge clk) begin
-    source_sum <= src_ip[31:16] + src_ip[15:0];
-    destination_sum <= dst_ip[31:16] + dst_ip[15:0];
-    header_sum <= 19'(source_sum) + 19'(destination_sum) + 19'h0_C54D;
-    folded <= 17'(header_sum[15:0]) + 17'(header_sum[18:16]);
-    checksum <= ~(folded[15:0] + folded[16]);
-  end
-
   localparam int GROUPS = 8;
   localparam int GROUP_BYTES = (FRAME_BYTES + GROUPS - 1) / GROUPS;
 
@@ -49,7 +34,7 @@ module order_tx (
 
   assign frame_template = {
     dst_mac, src_mac, 16'h0800,
-    8'h45, 8'h00, IP_LENGTH, 16'h0000, 16'h4000, 8'd64, 8'd17, checksum, src_ip, dst_ip,
+    8'h45, 8'h00, IP_LENGTH, 16'h0000, 16'h4000, 8'd64, 8'd17, ip_checksum, src_ip, dst_ip,
     src_port, dst_port, UDP_LENGTH, 16'h0000,
     order_payload
   };

@@ -7,6 +7,7 @@ module order_tx_path (
   input  logic [31:0]  dst_ip,
   input  logic [15:0]  src_port,
   input  logic [15:0]  dst_port,
+  input  logic [15:0]  ip_checksum,
 
   input  logic         core_clk,
   input  logic         core_rst,
@@ -67,7 +68,7 @@ module order_tx_path (
     .clk(tx_clk), .rst(tx_rst),
     .order_valid(queued_valid), .order_ready(queued_ready), .order_payload(queued_payload),
     .dst_mac(dst_mac), .src_mac(src_mac), .src_ip(src_ip), .dst_ip(dst_ip),
-    .src_port(src_port), .dst_port(dst_port),
+    .src_port(src_port), .dst_port(dst_port), .ip_checksum(ip_checksum),
     .out_valid(out_valid), .out_start(out_start), .out_data(out_data), .out_last(out_last),
     .frame_sent(frame_sent)
   );

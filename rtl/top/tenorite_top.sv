@@ -162,7 +162,8 @@ module tenorite_top (
   logic [47:0] feed_a_filter, feed_b_filter;
   logic [47:0] card_mac_rx_c;
   logic        feed_a_loaded, feed_b_loaded, card_mac_loaded;
-  logic [191:0] template_tx;
+  logic [15:0]  cfg_ip_checksum;
+  logic [207:0] template_tx;
   logic         template_loaded;
 
   // the receive ports wait for their settings after a release of either side, the
@@ -182,15 +183,22 @@ module tenorite_top (
     .dst_clk(clk_rx_c), .dst_rst(rst_rx_c), .dst_value(card_mac_rx_c), .dst_loaded(card_mac_loaded)
   );
 
-  config_sync #(.WIDTH(192)) order_template (
+  // the header checksum crosses with the template, so an order never pairs new addresses
+  // with an old checksum. it settles in four cycles, and a commit lands at least six
+  // after the last address write, because the bus answers each write before the next.
+  ip_header_checksum template_checksum (
+    .clk(clk_core), .src_ip(cfg_src_ip), .dst_ip(cfg_dst_ip), .checksum(cfg_ip_checksum)
+  );
+
+  config_sync #(.WIDTH(208)) order_template (
     .src_clk(clk_core), .src_rst(rst_core), .src_load(cfg_commit[3]),
-    .src_value({cfg_dst_mac, cfg_src_mac, cfg_src_ip, cfg_dst_ip, cfg_src_port, cfg_dst_port}),
+    .src_value({cfg_dst_mac, cfg_src_mac, cfg_src_ip, cfg_dst_ip, cfg_src_port, cfg_dst_port, cfg_ip_checksum}),
     .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_value(template_tx), .dst_loaded(template_loaded)
   );
 
-  // Port C transmit stays in reset until the template has arrived and its header checksum
-  // has settled, so that no order leaves with a stale header after a tx reset. Orders
-  // decided meanwhile are discarded at the core side.
+  // Port C transmit stays in reset until 15 cycles after the template has arrived, so that
+  // no order leaves with a stale header after a tx reset. Orders decided meanwhile are
+  // discarded at the core side.
   logic [3:0] template_age;
   logic       rst_order_tx;
 
@@ -251,9 +259,9 @@ module tenorite_top (
     .rgmii_rxd(rgmii_c_rxd), .rgmii_rx_ctl(rgmii_c_rx_ctl),
     .card_mac(card_mac_rx_c), .card_mac_loaded(card_mac_loaded), .link_up(link_c),
     .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_rst(rst_order_tx),
-    .dst_mac(template_tx[191:144]), .src_mac(template_tx[143:96]),
-    .src_ip(template_tx[95:64]), .dst_ip(template_tx[63:32]),
-    .src_port(template_tx[31:16]), .dst_port(template_tx[15:0]),
+    .dst_mac(template_tx[207:160]), .src_mac(template_tx[159:112]),
+    .src_ip(template_tx[111:80]), .dst_ip(template_tx[79:48]),
+    .src_port(template_tx[47:32]), .dst_port(template_tx[31:16]), .ip_checksum(template_tx[15:0]),
     .rgmii_txd(rgmii_c_txd), .rgmii_tx_ctl(rgmii_c_tx_ctl), .rgmii_txc(rgmii_c_txc),
     .frame_sent(),
     .core_clk(clk_core), .core_rst(rst_core),

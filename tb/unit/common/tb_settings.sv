@@ -85,7 +85,8 @@ module tb_settings;
 
   // crossings wired as in the top level
   logic [47:0]  feed_a_filter, feed_b_filter, card_mac_rx_c;
-  logic [191:0] template_tx;
+  logic [207:0] template_tx;
+  logic [15:0]  ip_checksum;
   logic         feed_a_loaded, feed_b_loaded, card_mac_loaded, template_loaded;
 
   config_sync #(.WIDTH(48), .CLEAR_ON_SOURCE_RESET(1'b1)) filter_a (
@@ -103,9 +104,14 @@ module tb_settings;
     .dst_clk(rx_c_clk), .dst_rst(rx_c_rst), .dst_value(card_mac_rx_c), .dst_loaded(card_mac_loaded)
   );
 
-  config_sync #(.WIDTH(192)) order_template (
+  ip_header_checksum template_checksum (
+    .clk(core_clk), .src_ip(order_src_ip), .dst_ip(order_dst_ip), .checksum(ip_checksum)
+  );
+
+  config_sync #(.WIDTH(208)) order_template (
     .src_clk(core_clk), .src_rst(core_rst), .src_load(setting_commit[3]),
-    .src_value({order_dst_mac, order_src_mac, order_src_ip, order_dst_ip, order_src_port, order_dst_port}),
+    .src_value({order_dst_mac, order_src_mac, order_src_ip, order_dst_ip, order_src_port, order_dst_port,
+                ip_checksum}),
     .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_value(template_tx), .dst_loaded(template_loaded)
   );
 
@@ -226,7 +232,31 @@ module tb_settings;
   always @(posedge rx_a_clk) sample(FEED_A, feed_a_loaded, 192'(feed_a_filter));
   always @(posedge rx_b_clk) sample(FEED_B, feed_b_loaded, 192'(feed_b_filter));
   always @(posedge rx_c_clk) sample(CARD_MAC, card_mac_loaded, 192'(card_mac_rx_c));
-  always @(posedge tx_clk) sample(TEMPLATE, template_loaded, template_tx);
+  always @(posedge tx_clk) sample(TEMPLATE, template_loaded, template_tx[207:16]);
+
+  // the checksum must belong to the addresses it crossed with
+  function automatic logic [15:0] header_checksum(input logic [31:0] src_ip, input logic [31:0] dst_ip);
+    logic [159:0] header = {16'h4500, 16'd60, 16'h0000, 16'h4000, 8'd64, 8'd17, 16'h0000, src_ip, dst_ip};
+    logic [31:0] sum = 0;
+    for (int i = 0; i < 10; i++) sum += 32'(header[159 - 16*i -: 16]);
+    while (sum > 32'hFFFF) sum = (sum & 32'hFFFF) + (sum >> 16);
+    return ~sum[15:0];
+  endfunction
+
+  int wrong_checksums = 0;
+  logic [207:0] checked_template = '0;
+
+  always @(posedge tx_clk)
+    if (template_loaded && template_tx != checked_template) begin
+      checked_template = template_tx;
+      if (template_tx[15:0] != header_checksum(template_tx[111:80], template_tx[79:48])
+          && template_tx[207:16] != '0) begin
+        wrong_checksums++;
+        if (wrong_checksums <= 3)
+          $display("ERROR %t: template %h carries checksum %04x, expected %04x", $realtime,
+                   template_tx[207:16], template_tx[15:0], header_checksum(template_tx[111:80], template_tx[79:48]));
+      end
+    end
 
   task automatic core_reset();
     for (int s = 0; s < SETTINGS; s++) begin
@@ -288,7 +318,7 @@ module tb_settings;
     repeat (300) @(posedge core_clk);
 
     if (feed_a_filter != committed[FEED_A][$] || feed_b_filter != committed[FEED_B][$]
-        || card_mac_rx_c != committed[CARD_MAC][$] || template_tx != committed[TEMPLATE][$]) begin
+        || card_mac_rx_c != committed[CARD_MAC][$] || template_tx[207:16] != committed[TEMPLATE][$]) begin
       $display("ERROR: a destination does not hold its last committed value");
       errors++;
     end
@@ -302,6 +332,8 @@ module tb_settings;
         errors++;
       end
     end
+    $display("template checksums: %0d wrong", wrong_checksums);
+    errors += wrong_checksums;
     if (errors == 0) $display("PASS tb_settings");
     else $display("FAIL tb_settings: %0d errors", errors);
     $finish;

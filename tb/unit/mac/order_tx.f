@@ -4,6 +4,7 @@ rtl/common/crossing_reset.sv
 rtl/common/async_fifo.sv
 rtl/mac/crc32_byte.sv
 rtl/mac/mac_tx.sv
+rtl/mac/ip_header_checksum.sv
 rtl/mac/order_tx.sv
 rtl/mac/order_tx_path.sv
 rtl/mac/rgmii_tx.sv

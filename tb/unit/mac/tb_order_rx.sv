@@ -34,7 +34,7 @@ module tb_order_rx;
     .rx_clk(rx_clk), .rx_rst(rx_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .card_mac(CARD_MAC), .card_mac_loaded(1'b1), .link_up(link_up),
     .tx_clk(tx_clk), .tx_clk90(tx_clk90), .tx_rst(tx_rst),
-    .dst_mac(48'h0), .src_mac(48'h0), .src_ip(32'h0), .dst_ip(32'h0),
+    .dst_mac(48'h0), .src_mac(48'h0), .src_ip(32'h0), .dst_ip(32'h0), .ip_checksum(16'h0),
     .src_port(16'h0), .dst_port(16'h0),
     .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txc(rgmii_txc),
     .frame_sent(frame_sent),

@@ -43,10 +43,17 @@ module tb_order_tx;
   logic [3:0]   rgmii_txd;
   logic         rgmii_tx_ctl, rgmii_txc;
 
+  // the checksum is formed on core and crosses with the template in the top level
+  logic [15:0] ip_checksum;
+
+  ip_header_checksum template_checksum (
+    .clk(core_clk), .src_ip(SRC_IP), .dst_ip(DST_IP), .checksum(ip_checksum)
+  );
+
   order_tx_path dut (
     .tx_clk(tx_clk), .tx_rst(tx_rst),
     .dst_mac(DST_MAC), .src_mac(SRC_MAC), .src_ip(SRC_IP), .dst_ip(DST_IP),
-    .src_port(SRC_PORT), .dst_port(DST_PORT),
+    .src_port(SRC_PORT), .dst_port(DST_PORT), .ip_checksum(ip_checksum),
     .core_clk(core_clk), .core_rst(core_rst),
     .order_valid(order_valid), .order_ready(order_ready), .order_payload(order_payload),
     .tx_valid(tx_valid), .tx_error(tx_error), .tx_data(tx_data), .frame_sent(frame_sent)

@@ -111,7 +111,6 @@ are listed there with their cases.
 | Crossing reads of distributed RAM | The feed and command FIFOs and the order payload store are written in one domain and read in another from LUT RAM. nextpnr has no arc from the write clock to the read data, so the check lists these reads without a delay. Each entry is read at least two destination cycles after its write. |
 | A feed FIFO reset drops more than the specification says | A FIFO reset also drops a complete entry waiting behind the arbiter's head, where the specification names only the FIFO's messages and a partly read one. |
 | Image check of an empty image | An empty image has CRC 0, which a check against 0 accepts. |
-| Order template and header checksum | The network settings cross whole at a commit, but the IPv4 header checksum of an order follows a new template 4 tx cycles late, so the host changes the template only while no order can be sent. |
 | Testbench details | The reset_usb check of the byte in flight depends on timing, and the loader probe uses internal names. |
 | LUT and EBR against the estimates | Binning takes about 7,000 LUT against 3,000 and the book 18 EBR. The whole design is 49,677 LUT4 with carry cells and 176 EBR (6d452a9). Nothing was padded or cut. |
 | Synthesis tool messages | Yosys reports that yosys-abc aborts with an assertion in its &mfs step and continues. Identical registers are merged across instances unless each is written in a process of its own with `(* keep *)`, which this release does for the crossing resets, the handshakes' and the scorer's out-of-reset flags, the book's slice and beat copies and the feature engine's sequence copies. |
