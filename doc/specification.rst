@@ -689,14 +689,15 @@ ahead                                                  (s + 7b)
 =====================================================  ==============  ======
 
 With the update last behind 44 sequence-only messages, and so with no book message
-behind it, the order leaves at 2,142 + 44 x 10.667 = 2,611 ns with the scorer idle. Every position of a largest frame
-stays within 3 us while at most 5 of the messages ahead can touch a book. Book messages
-that raise no evaluation (a gapped or diverted instrument, a number below the expected
-one, a conflated request) can stand ahead in larger numbers, and a message behind more
-than 5 of them may miss the bound, which stays open under W9 of the design review. A
-second order of one frame keeps the bound only when the first order came from the
-frame's first message, which is recorded as V8. Any later second order starts at least
-784 ns after the first, because it waits for port C.
+behind it, the order leaves at 2,142 + 44 x 10.667 = 2,611 ns with the scorer idle.
+Every position of a largest frame stays within 3 us while at most 5 of the messages
+ahead can touch a book. Book messages that raise no evaluation (a gapped or diverted
+instrument, a number below the expected one, a conflated request) can stand ahead in
+larger numbers, and a message behind more than 5 of them may miss the bound, which
+stays open under W9 of the design review. A second order of one frame keeps the bound
+only when the first order came from the frame's first message, which is recorded as V8.
+Any later second order starts at least 784 ns after the first, because it waits for
+port C.
 
 An update that finds the book busy waits. A row read (8 cycles) belongs to the
 evaluation ahead, so that wait falls inside its 40 cycles. A replay step (up to 7
@@ -759,6 +760,8 @@ it only ever sends a committed value. The strobe and the source register are cor
 registers, so the commit adds no crossing register and each crossing keeps its names
 (filter_a, filter_b, card_mac and order_template). The bus accepts its next request
 only after the answer, so a staged word cannot change in the cycle after the strobe.
+Every other host setting is used in core only or is a single word used whole, as the
+reset requests are.
 
 The IPv4 header checksum of the orders is formed in core from the staged addresses and
 crosses with the template, so an order never pairs new addresses with an old checksum.
@@ -766,8 +769,6 @@ Its pipeline settles 4 cycles after an address write, and the commit strobe land
 least 6 cycles after the last write, because the bus answers each write before it
 takes the next. The settings unit test checks the checksum of every template that
 arrives at tx.
-Every other host setting is used in core only or is one word used whole, which the
-reset register and the fill level are.
 
 Every asynchronous crossing is bounded in the routed design. The delay from the source
 register to the first synchronizer register must stay below the period of the faster
@@ -1085,9 +1086,8 @@ EBR and 3 leaf EBR (185 in total, 89 %), logic for three lanes, and one adder le
 because 35 lanes need a sixth level where 32 need five. The extra level adds one cycle
 to the scorer line of the latency table (92 cycles, as the scorer's unit test shows
 with 35 lanes), which makes the idle case 2,185 ns and leaves 31 ns in the two-order
-case. The
-occupancy per lane stays 40 cycles, so the rate does not change. The code load then
-drives 35 lanes, which spreads the cross-connect further across the die.
+case. The occupancy per lane stays 40 cycles, so the rate does not change. The code
+load then drives 35 lanes, which spreads the cross-connect further across the die.
 
 The model write bus and the image window hold 32 lanes only. The lane field of the
 node and leaf addresses is 5 bits wide, and lane 32 of the node window would fall on
