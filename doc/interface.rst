@@ -276,8 +276,8 @@ The host changes a setting as follows.
 2. Write NETWORK_COMMIT with the setting's bit set. Several settings can be committed
    in one write, and bits 31:4 are ignored.
 
-The commit takes the staged words of each selected setting in one core cycle, a cycle
-after the write takes effect, and carries them to the receive or transmit domain
+The commit takes the staged words of each selected setting in one core cycle, two
+cycles after the write takes effect, and carries them to the receive or transmit domain
 together. A port therefore holds the old or the new value and never a mix of the two.
 The committed value arrives within a few microseconds and is sent again after a reset
 of either side. A frame in reception while the setting changes may be judged by the

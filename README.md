@@ -64,10 +64,13 @@ Python 3.11 with numpy and pytest, and Debian's rumur for the Murphi models.
 
 ## Status
 
-The release commit is 6d452a9, the last commit that changed rtl/ or the flow.
-`make release` passed on it as one command from a clean clone with an empty HOME
-(runs/release_1_3.md), and every figure names the commit and the run record that made
-it.
+The release commit is 6d452a9. `make release` passed on it as one command from a clean
+clone with an empty HOME (runs/release_1_3.md), and every figure names the commit and
+the run record that made it. The commits after it stage the network settings behind
+NETWORK_COMMIT and form the order header checksum in core (6dd9e42, b52ab8a). On them
+the lint, the unit testbenches they touch, the pytest suite and the short testbench
+pass (runs/network_settings.md), and the rows below that name 6d452a9 were not
+repeated.
 
 | item | target | figure | commit, record |
 |---|---|---|---|
@@ -75,6 +78,8 @@ it.
 | short top-level testbench (CI) | every scenario passes or is a listed miss | 23 of 24 pass, late_pair is the listed miss | 6d452a9, runs/release_1_3.md |
 | full-length testbench | every scenario passes or is a listed miss | 24 of 25 pass with 512-tree images, 59,567 evaluations and 16,354 orders checked; late_pair is the listed miss | 6d452a9, runs/release_1_3.md |
 | wire-to-wire latency, covered class | 3 µs | 2,957 ns worst (one evaluation ahead), 2,173 ns idle, with 600 ns of assumed PHY allowances | 6d452a9, runs/release_1_3.md |
+| latency table, idle case | the specification's table bounds the testbench | 2,174 ns in the table, 2,130 to 2,170 ns over 16 traced orders, every line within its figure | a52e0da, runs/latency_idle.md |
+| network settings | a setting never crosses half-updated | 961 commits of four settings taken whole, none half-updated, every template checksum right | a52e0da, runs/network_settings.md |
 | update last in a largest frame (44 sequence-only messages ahead) | 3 µs | 2,610 ns idle, 2,925 ns with one evaluation ahead | 6d452a9, runs/release_1_3.md |
 | two orders from the last two messages of a largest frame | 3 µs | 3,415 ns, not met (review W2, V8) | 6d452a9, runs/release_1_3.md |
 | admission rate | 500,000 a second, conflation above | 501,341 a second admitted, 4,480 of 20,000 requests conflated | 6d452a9, runs/release_1_3.md |

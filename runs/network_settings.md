@@ -1,0 +1,67 @@
+# Network settings taken whole
+
+Each configuration handshake used to take its source value in every core cycle, and
+the host writes a feed's group and port, the card MAC and the order template one
+register word at a time. A handshake that started between two of those writes sent a
+value that was half old and half new, and the receive or transmit port used it until
+the next change arrived. The order header checksum had a second, shorter window: it was
+formed on tx four cycles after the template arrived, so an order that started in those
+cycles paired new addresses with the old checksum.
+
+The register words are now staged, and a write of NETWORK_COMMIT (0x000017) loads the
+staged words of each selected setting into its handshake in one core cycle (6dd9e42).
+The header checksum is formed in core from the staged addresses and crosses with the
+template (b52ab8a). No register was added on a crossing, so the crossing check keeps
+its names.
+
+## Settings unit test
+
+`tb/unit/common/tb_settings.sv`, run by `tb/unit/common/run.sh`, drives the register
+bus and the four handshakes wired as in the top level, with the destinations on
+125 MHz clocks a few hundred ppm apart. In 800 rounds the host stages new values whose
+every word differs from the old one, with 0 to 12 core cycles between words and 0 to
+20 before the commit, and commits one or two settings at a time. A destination fails
+the test when it takes a value that was never committed or that is older than the one
+it holds, and the template fails when its checksum is not that of its addresses. A
+core reset falls in the middle of the run.
+
+Results on a52e0da:
+
+```
+setting 0: 263 commits, 262 taken, 0 half-updated, 0 uncommitted
+setting 1: 233 commits, 232 taken, 0 half-updated, 0 uncommitted
+setting 2: 253 commits, 252 taken, 0 half-updated, 0 uncommitted
+setting 3: 212 commits, 211 taken, 0 half-updated, 0 uncommitted
+template checksums: 0 wrong
+PASS tb_settings
+```
+
+The one commit per setting not taken is the zero value of the core reset, which the
+next commit replaced before it crossed.
+
+## Planted faults
+
+| plant | result |
+|---|---|
+| the commit strobe held high in every cycle, which is the handshake's behaviour before the change | 278, 246, 264 and 1,547 half-updated values of settings 0 to 3 and 828 uncommitted ones, FAIL with 3,168 errors |
+| the checksum pipeline made 8 cycles longer, so that it has not settled at the commit | 9 templates with a wrong checksum, FAIL |
+| the commit bits taken from data bits 4:1 in the register bus | the register bus unit test fails on 3 commit checks |
+
+## Other checks on a52e0da
+
+| check | result |
+|---|---|
+| `make lint` | no warning |
+| register bus unit test (NETWORK_COMMIT reads 0 and sends one-cycle strobes) | PASS, 54,435 commands |
+| MAC unit tests with the checksum formed in core | 6 of 6 pass |
+| core, SDRAM and clock-crossing unit tests | pass |
+| `make pytest` | 138 passed, 1 expected failure |
+| `make sim` (JOBS=4), the testbench commits every setting after writing it | 23 of 24 pass, late_pair is the listed miss at 3,405 ns |
+
+burst_frames and late_pair gave the same latencies (2,954 ns and 3,405 ns covered
+worst) on the RTL of 6d452a9, so the change moved no order.
+
+## Not checked
+
+- The testbench never rewrites a setting while traffic runs, so a live change is
+  covered by the unit test only.
