@@ -57,6 +57,9 @@ next commit replaced before it crossed.
 | core, SDRAM and clock-crossing unit tests | pass |
 | `make pytest` | 138 passed, 1 expected failure |
 | `make sim` (JOBS=4), the testbench commits every setting after writing it | 23 of 24 pass, late_pair is the listed miss at 3,405 ns |
+| `make check-pins` | pass, 101 pins |
+| `make synth` | 49,555 LUT4 with carry cells (38,597 LUT4, 5,479 CCU2C), 58,779 FF, 176 EBR, 27 MULT18X18D, against 49,677, 58,706, 176 and 27 on 6d452a9 |
+| `make pack` | pass |
 
 burst_frames and late_pair gave the same latencies (2,954 ns and 3,405 ns covered
 worst) on the RTL of 6d452a9, so the change moved no order.
