@@ -61,6 +61,36 @@ next commit replaced before it crossed.
 | `make synth` | 49,555 LUT4 with carry cells (38,597 LUT4, 5,479 CCU2C), 58,779 FF, 176 EBR, 27 MULT18X18D, against 49,677, 58,706, 176 and 27 on 6d452a9 |
 | `make pack` | pass |
 
+## Place and route
+
+Seed 1, the committed seed, was placed and routed on d4f6fd0 with `flow/pnr.sh 1` and
+failing timing allowed, in 39 minutes. The core misses its clock at 92.10 MHz against
+93.75 MHz, where 6d452a9 reached 95.32 MHz on the same seed. Its worst path lies in the
+feature engine, from a level flag across the die into a carry chain, and touches no
+register of the settings change. The netlist gained 73 flip-flops, and the placement
+moved with it, as the timing margin entry of the README expects.
+
+```
+Info:   clk-to-q  0.46  0.46 Source core.u_feature_engine.bid_ok_TRELLIS_FF_Q_3.Q
+Info:    routing  3.64  4.10 Net core.u_feature_engine.bid_ok[3] (83,26) -> (23,20)
+Info:    routing  4.12  9.32 Net core.u_feature_engine.direct_CCU2C_S0_A0[1] (28,20) -> (104,21)
+Info: 1.87 ns logic, 8.99 ns routing
+Warning: Max frequency for clock                  '$glbnet$clk_core': 92.10 MHz (FAIL at 93.76 MHz)
+```
+
+| clock or check | seed 1, 6d452a9 | seed 1, d4f6fd0 |
+|---|---|---|
+| core | 95.32 MHz | 92.10 MHz, fails |
+| tx | 141.82 MHz | 139.51 MHz |
+| rx_a, rx_b, rx_c | 145.86 to 163.03 MHz | 140.55, 152.51, 145.33 MHz |
+| sdram, usb | 135.14, 118.30 MHz | 125.96, 116.23 MHz |
+| crossings | 1,151 timed paths, 0 unexplained | 1,167 timed paths and 735 distributed RAM reads, 0 unexplained, pass |
+| hold | pass, 0.363 ns tolerated | pass, 0.363 ns tolerated |
+| USB outputs at the bridge's setup | -0.012 ns | -0.287 ns |
+
+The order template crossing now has 214 timed paths, the 16 checksum bits among them,
+with 5.612 ns of slack.
+
 burst_frames and late_pair gave the same latencies (2,954 ns and 3,405 ns covered
 worst) on the RTL of 6d452a9, so the change moved no order.
 
@@ -68,3 +98,6 @@ worst) on the RTL of 6d452a9, so the change moved no order.
 
 - The testbench never rewrites a setting while traffic runs, so a live change is
   covered by the unit test only.
+- The core clock is not met on seed 1, and `make pnr` was not run. The other seeds
+  were not routed in time for this record.
+- `make mutants` and the full-length testbench were not run.
