@@ -63,7 +63,7 @@ next commit replaced before it crossed.
 
 ## Place and route
 
-Seed 1, the committed seed, was placed and routed on d4f6fd0 with `flow/pnr.sh 1` and
+Seed 1, the committed seed, was placed and routed on the RTL of b52ab8a with `flow/pnr.sh 1` and
 failing timing allowed, in 39 minutes. The core misses its clock at 92.10 MHz against
 93.75 MHz, where 6d452a9 reached 95.32 MHz on the same seed. Its worst path lies in the
 feature engine, from a level flag across the die into a carry chain, and touches no
@@ -78,7 +78,7 @@ Info: 1.87 ns logic, 8.99 ns routing
 Warning: Max frequency for clock                  '$glbnet$clk_core': 92.10 MHz (FAIL at 93.76 MHz)
 ```
 
-| clock or check | seed 1, 6d452a9 | seed 1, d4f6fd0 |
+| clock or check | seed 1, 6d452a9 | seed 1, b52ab8a |
 |---|---|---|
 | core | 95.32 MHz | 92.10 MHz, fails |
 | tx | 141.82 MHz | 139.51 MHz |
