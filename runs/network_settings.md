@@ -63,12 +63,13 @@ next commit replaced before it crossed.
 
 ## Place and route
 
-Seed 1, the committed seed, was placed and routed on the RTL of b52ab8a with `flow/pnr.sh 1` and
-failing timing allowed, in 39 minutes. The core misses its clock at 92.10 MHz against
-93.75 MHz, where 6d452a9 reached 95.32 MHz on the same seed. Its worst path lies in the
-feature engine, from a level flag across the die into a carry chain, and touches no
-register of the settings change. The netlist gained 73 flip-flops, and the placement
-moved with it, as the timing margin entry of the README expects.
+Seed 1, the committed seed, was placed and routed on the RTL of b52ab8a with
+`flow/pnr.sh 1` and failing timing allowed, in 39 minutes. The core misses its clock at
+92.10 MHz against 93.75 MHz, where 6d452a9 reached 95.32 MHz on the same seed. Its
+worst path lies in the feature engine, from a level flag across the die into a carry
+chain, and touches no register of the settings change. The netlist gained 73
+flip-flops, and the placement moved with it, as the timing margin entry of the README
+expects.
 
 ```
 Info:   clk-to-q  0.46  0.46 Source core.u_feature_engine.bid_ok_TRELLIS_FF_Q_3.Q
