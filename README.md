@@ -69,8 +69,8 @@ clone with an empty HOME (runs/release_1_3.md), and every figure names the commi
 the run record that made it. The commits after it stage the network settings behind
 NETWORK_COMMIT and form the order header checksum in core (6dd9e42, b52ab8a). On them
 the lint, the unit testbenches they touch, the pytest suite, the short testbench,
-synthesis and packing pass, but the core misses its clock on seed 1 at 92.10 MHz
-(runs/network_settings.md). The rows below that name 6d452a9 were not repeated.
+synthesis and packing pass. Place and route meets every clock on seeds 3 and 4, but the
+core misses on the committed seed 1 (92.10 MHz) and on seed 2 (runs/network_settings.md). The rows below that name 6d452a9 were not repeated.
 
 | item | target | figure | commit, record |
 |---|---|---|---|
@@ -107,7 +107,7 @@ are listed there with their cases.
 
 | issue | reason and best figure |
 |---|---|
-| Timing margin on every seed | The settings change (b52ab8a) moved the committed seed 1 to 92.10 MHz on the core, with its worst path in the feature engine (runs/network_settings.md). `make pnr` on 6d452a9 meets the core on all four seeds (95.32 to 100.24 MHz against 93.75 MHz) and every clock on the committed seed 1 and on seeds 2 and 3, but seed 4 misses tx at 120.69 MHz against 125 MHz: port C's transmit MAC register was placed beside the order builder at X122 and its path to the RGMII output register at X4 crossed the die (runs/pnr_ninth.md). Port C's transmit path is not floorplanned. The core clears its period by 0.17 to 0.69 ns, so a netlist change still moves the seeds: three trial netlists that fixed the binning compare, the feature engine's output enables and the scorer's split write each met fewer seeds, at the arbiter's fast decision and the kind write instead (runs/pnr_ninth.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
+| Timing margin on every seed | The settings change (b52ab8a) moved the core to 92.10 and 91.05 MHz on seeds 1 and 2, with the worst path of seed 1 in the feature engine, while seeds 3 and 4 meet every clock (runs/network_settings.md). `make pnr` on 6d452a9 meets the core on all four seeds (95.32 to 100.24 MHz against 93.75 MHz) and every clock on the committed seed 1 and on seeds 2 and 3, but seed 4 misses tx at 120.69 MHz against 125 MHz: port C's transmit MAC register was placed beside the order builder at X122 and its path to the RGMII output register at X4 crossed the die (runs/pnr_ninth.md). Port C's transmit path is not floorplanned. The core clears its period by 0.17 to 0.69 ns, so a netlist change still moves the seeds: three trial netlists that fixed the binning compare, the feature engine's output enables and the scorer's split write each met fewer seeds, at the arbiter's fast decision and the kind write instead (runs/pnr_ninth.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
 | Gate-level build time | The gate-level testbench builds in 7 to 8 minutes only at -O1 with ungrouped output (7ee3e9e); at -O2 with grouped output one file did not compile in 80 minutes. The smoke scenario is the only gate-level run. |
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
 | Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). |

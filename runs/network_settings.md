@@ -92,6 +92,19 @@ Warning: Max frequency for clock                  '$glbnet$clk_core': 92.10 MHz 
 The order template crossing now has 214 timed paths, the 16 checksum bits among them,
 with 5.612 ns of slack.
 
+Seeds 2 to 4 followed on the same netlist, side by side. Seeds 3 and 4 meet every clock,
+and seeds 1 and 2 miss the core. The crossing and hold checks pass on all four.
+
+| seed | core (MHz) | tx (MHz) | crossings | hold |
+|---|---|---|---|---|
+| 1 | 92.10, fails | 139.51 | pass | pass, 0.363 ns tolerated |
+| 2 | 91.05, fails | 141.72 | pass | pass, 0.363 ns tolerated |
+| 3 | 93.98 | 137.16 | pass | pass, 0.363 ns tolerated |
+| 4 | 96.81 | 126.50 | pass | pass, 0.394 ns tolerated |
+
+With the committed seed 1 failing, `make pnr` would report timing as not closed, while
+seeds 3 and 4 would close it.
+
 burst_frames and late_pair gave the same latencies (2,954 ns and 3,405 ns covered
 worst) on the RTL of 6d452a9, so the change moved no order.
 
@@ -99,6 +112,6 @@ worst) on the RTL of 6d452a9, so the change moved no order.
 
 - The testbench never rewrites a setting while traffic runs, so a live change is
   covered by the unit test only.
-- The core clock is not met on seed 1, and `make pnr` was not run. The other seeds
-  were not routed in time for this record.
+- The core clock is not met on seeds 1 and 2. `make pnr` itself was not run, and the
+  interface budgets were read on seed 1 only.
 - `make mutants` and the full-length testbench were not run.
