@@ -69,8 +69,9 @@ clone with an empty HOME (runs/release_1_3.md), and every figure names the commi
 the run record that made it. The commits after it stage the network settings behind
 NETWORK_COMMIT and form the order header checksum in core (6dd9e42, b52ab8a). On them
 the lint, the unit testbenches they touch, the pytest suite, the short testbench,
-synthesis and packing pass. Place and route meets every clock on seeds 3 and 4, but the
-core misses on the committed seed 1 (92.10 MHz) and on seed 2 (runs/network_settings.md). The rows below that name 6d452a9 were not repeated.
+synthesis and packing pass. Place and route meets every clock on seeds 3 and 4, but
+the core misses on the committed seed 1 (92.10 MHz) and on seed 2
+(runs/network_settings.md). The rows below that name 6d452a9 were not repeated.
 
 | item | target | figure | commit, record |
 |---|---|---|---|
