@@ -175,12 +175,12 @@ so it still follows the last message of the old session.
 stage                                                  occupancy  latency
 =====================================================  =========  =======
 feature engine, row read and 64 features               15         19
-scorer, binning to score                               40         92
+scorer, binning to score                               40         91
 =====================================================  =========  =======
 
 Cycles are core cycles. The feature engine latency runs from the admission handshake at
 the scheduler to its first valid cycle and includes the admission and row request
-slices and the book's 8-beat row read. The initiation interval
+slices and the book's 8-beat row read with the book free. The initiation interval
 is 40 cycles, set by the node lanes, well inside 187. The feature engine holds two
 evaluations. The scorer holds two past binning, and a third waits in binning with the
 scorer's input not ready.
@@ -637,28 +637,53 @@ drain, 32.1 MB/s of its 200 MB/s.
 Latency and rate
 ================
 
-=============================================  ===========  ======
-step                                           cycles       ns
-=============================================  ===========  ======
-receive PHY (allowance, assumed)                            400
-last FCS nibble at the pins to frame commit    5 rx         40
-commit to the first word at the FIFO read      6 core       64
-arbiter, three words to the book handshake     6 core       64
-book update to evaluation request              3 core       32
-scheduler, request to admission                4 core       43
-feature engine with row read                   19 core      203
-scorer                                         93 core      992
-score slice, trigger, limits and decision      6 core       64
-order FIFO to TX_CTL at the pin                7 tx         56
-transmit PHY (allowance, assumed)                           200
-total with the scorer idle                     137 core     2,158
-=============================================  ===========  ======
+The table follows an order from the first message of a frame with the scorer idle,
+when the next message of the same frame can touch a book. That message reaches the book
+while the evaluation is admitted, and the row read waits until its update is done.
 
-The commit to first word line is a bound (59 ns were measured on average), and the
-transmit line is 56.0 ns measured worst over 58 orders that found the transmitter
-idle. The PHY allowances stand until the PHYs' data sheet figures replace them. The
-short testbench measured up to 2,169 ns for a first message with the scorer idle, 22 ns
-above the table, and the difference has not been traced to a line.
+=============================================  ===================  ======
+step                                           cycles               ns
+=============================================  ===================  ======
+receive PHY (allowance, assumed)                                    400
+last FCS nibble at the pins to frame commit    4.5 rx               36
+commit to the first word at the FIFO read      1 rx + 6 core        72
+arbiter, three words to the book handshake     6 core               64
+book update to evaluation request              3 core               32
+scheduler, request to admission                4 core               43
+feature engine with row read                   19 core              203
+row read behind the frame's next book message  3 core               32
+scorer                                         92 core              981
+score slice, trigger, limits and decision      6 core               64
+order FIFO to TXC at the pin                   7.25 tx              58
+transmit PHY (allowance, assumed)                                   200
+total with the scorer idle                     5.5 rx + 139 core    2,185
+                                               + 7.25 tx
+=============================================  ===================  ======
+
+Each line ends at the clock edge that starts the next. The last FCS nibble is taken on
+the falling edge of RXC, half a cycle ahead of the rising edges that follow it. The
+commit line is a bound. The commit toggle leaves one rx cycle after the commit and is
+sampled by the first core edge after it, up to one core cycle later, and the first
+word is handed to the arbiter's feed slice five core cycles after that. The scorer
+line runs from the feature handshake to the score handshake. The transmit line runs
+from the write of the order FIFO to the rising edge of TXC, which tx_90 places 2 ns
+after TX_CTL changes. It includes up to one tx cycle for the first edge that samples
+the write pointer.
+
+The row request reaches the book 9 cycles after the first message's handshake. The
+next book message of the frame was accepted 6 cycles after it, and the book finishes
+an update it has started before it reads a row, so the read starts 3 cycles late. A
+clear occupies the book 2 cycles longer than an update, so a clear as either message
+adds 2 more cycles, a figure derived from the book's occupancy and not measured. A
+first message with no book message behind it in its frame takes 2,153 ns. The PHY
+allowances stand until the PHYs' data sheet figures replace them.
+
+The table gives the 560-tree design. With 32 lanes the scorer took 91 cycles and the
+total was 2,174 ns, and the short testbench measured 2,130 to 2,170 ns for the 16
+orders of this case in burst_frames on 594980f, and the full-length run 2,173 ns at
+worst on 6d452a9. A trace of that short run confirmed every line (the run record
+Latency of the idle case). With 35 lanes the short run measured 2,183 ns at worst on
+ee6fa27 (runs/testbench_560.md).
 
 The bound holds for every evaluation that finds a token and has at most one other
 evaluation ahead of it in the scorer. Each evaluation ahead adds 40 cycles. An order
@@ -676,22 +701,23 @@ the covered class once a second evaluation is ahead of it.
 =====================================================  ==============  ======
 case                                                   latency (ns)    margin
 =====================================================  ==============  ======
-scorer idle, first message of its frame                2,158           842
-one evaluation ahead in the scorer                     2,584           416
-second order from the first two messages of a frame    2,941           59
-scorer idle, s sequence-only and b book messages       2,158 + 10.667  s + 7b <= 78
+scorer idle, first message of its frame                2,185           815
+one evaluation ahead in the scorer                     2,612           388
+second order from the first two messages of a frame    2,969           31
+scorer idle, s sequence-only and b book messages       2,185 + 10.667  s + 7b <= 76
 ahead                                                  (s + 7b)
 =====================================================  ==============  ======
 
-With the update last behind 44 sequence-only messages the order leaves at
-2,158 + 44 x 10.667 = 2,627 ns with the scorer idle. Every position of a largest frame
-stays within 3 us while at most 5 of the messages ahead can touch a book. Book messages
-that raise no evaluation (a gapped or diverted instrument, a number below the expected
-one, a conflated request) can stand ahead in larger numbers, and a message behind more
-than 5 of them may miss the bound, which stays open under W9 of the design review. A
-second order of one frame keeps the bound only when the first order came from the
-frame's first message, which is recorded as V8. Any later second order starts at least
-784 ns after the first, because it waits for port C.
+With the update last behind 44 sequence-only messages, and so with no book message
+behind it, the order leaves at 2,153 + 44 x 10.667 = 2,622 ns with the scorer idle.
+Every position of a largest frame stays within 3 us while at most 5 of the messages
+ahead can touch a book. Book messages that raise no evaluation (a gapped or diverted
+instrument, a number below the expected one, a conflated request) can stand ahead in
+larger numbers, and a message behind more than 5 of them may miss the bound, which
+stays open under W9 of the design review. A second order of one frame keeps the bound
+only when the first order came from the frame's first message, which is recorded as V8.
+Any later second order starts at least 784 ns after the first, because it waits for
+port C.
 
 An update that finds the book busy waits. A row read (8 cycles) belongs to the
 evaluation ahead, so that wait falls inside its 40 cycles. A replay step (up to 7
@@ -718,9 +744,11 @@ rx_a, rx_b        core              decoded messages with arrival time   feed FI
 rx_a, rx_b, rx_c  core              link status                          two-flop synchronizers
 rx_a, rx_b, rx_c  core              receive clock divided by 16          clock watchdog
 rx_a, rx_b, rx_c  core              counter snapshots                    request and acknowledge
-core              rx_a, rx_b, rx_c  feed filters, card MAC               configuration handshake, one
-                                                                         per destination
-core              tx                order template                       configuration handshake
+core              rx_a, rx_b, rx_c  feed filters, card MAC               configuration handshake loaded
+                                                                         at a commit, one per
+                                                                         destination
+core              tx                order template                       configuration handshake loaded
+                                                                         at a commit
 core              tx                orders                               asynchronous FIFO, 16 orders,
                                                                          payload in a 32-entry store
 tx                rx_a, rx_b, core  timestamp (8 ns)                     Gray-coded counter, one per
@@ -743,6 +771,24 @@ A crossing connects one source to one destination. A reset of a destination clea
 only its own crossings, and a common source (the timestamp counter, the core
 registers) is reset only by its own domain. A configuration handshake sends its value
 again after a reset of either side.
+
+The feed filters, the card MAC and the order template are written as several register
+words and cross whole. The register bus holds the staged words, and a write of
+NETWORK_COMMIT sends a one-cycle strobe per selected setting. The handshake registers
+the strobe beside its source register and then loads the whole value in one cycle, so
+it only ever sends a committed value. The strobe and the source register are core
+registers, so the commit adds no crossing register and each crossing keeps its names
+(filter_a, filter_b, card_mac and order_template). The bus accepts its next request
+only after the answer, so a staged word cannot change in the cycle after the strobe.
+Every other host setting is used in core only or is a single word used whole, as the
+reset requests are.
+
+The IPv4 header checksum of the orders is formed in core from the staged addresses and
+crosses with the template, so an order never pairs new addresses with an old checksum.
+Its pipeline settles 4 cycles after an address write, and the commit strobe lands at
+least 6 cycles after the last write, because the bus answers each write before it
+takes the next. The settings unit test checks the checksum of every template that
+arrives at tx.
 
 Every asynchronous crossing is bounded in the routed design. The delay from the source
 register to the first synchronizer register must stay below the period of the faster
@@ -1065,7 +1111,7 @@ device, pins and clocks, and its figures are measured against the first release'
 * Cross-connect. The code load reaches nine groups of lanes, the last of three, over
   the same 72-bit bus registered once per group.
 * Adder tree. 35 lane sums need six adder levels where 32 needed five, which adds one
-  cycle (93 cycles in the scorer). The score format is unchanged: 560 leaves of
+  cycle (92 cycles in the scorer, from the feature handshake to the score handshake). The score format is unchanged: 560 leaves of
   magnitude below 2 sum below 2^11, well inside the 28-bit saturating sum.
 * Tree count. The scorer applies the tree count of the evaluation's bank (see Model
   banks), so images of 512 and 560 trees load and score alike.
@@ -1079,7 +1125,8 @@ device, pins and clocks, and its figures are measured against the first release'
 * Load. A whole 560-tree image is about 66,000 writes. At 0.75 us a write over the
   bridge that is about 50 ms at full scoring, and each write must still be accepted
   within 187 core cycles.
-* Latency. The added cycle moves every line of the case table by 10.7 ns, and the
-  bound per position becomes s + 7b <= 78, which still holds with five book messages
+* Latency. The added cycle moves every line of the case table by 10.7 ns, to 2,185 ns
+  idle and 31 ns of margin in the two-order case (2,968 ns measured at worst), and the
+  bound per position becomes s + 7b <= 76, which still holds with five book messages
   ahead in a largest frame. The two orders from the end of a largest frame stay a
   listed miss (review G3).

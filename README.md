@@ -64,10 +64,14 @@ Python 3.11 with numpy and pytest, and Debian's rumur for the Murphi models.
 
 ## Status
 
-The release commit is 6d452a9, the last commit that changed rtl/ or the flow.
-`make release` passed on it as one command from a clean clone with an empty HOME
-(runs/release_1_3.md), and every figure names the commit and the run record that made
-it.
+The release commit is 6d452a9. `make release` passed on it as one command from a clean
+clone with an empty HOME (runs/release_1_3.md), and every figure names the commit and
+the run record that made it. The commits after it stage the network settings behind
+NETWORK_COMMIT and form the order header checksum in core (6dd9e42, b52ab8a). On them
+the lint, the unit testbenches they touch, the pytest suite, the short testbench,
+synthesis and packing pass. Place and route meets every clock on seeds 3 and 4, but
+the core misses on the committed seed 1 (92.10 MHz) and on seed 2
+(runs/network_settings.md). The rows below that name 6d452a9 were not repeated.
 
 | item | target | figure | commit, record |
 |---|---|---|---|
@@ -75,6 +79,8 @@ it.
 | short top-level testbench (CI) | every scenario passes or is a listed miss | 23 of 24 pass, late_pair is the listed miss | 6d452a9, runs/release_1_3.md |
 | full-length testbench | every scenario passes or is a listed miss | 24 of 25 pass with 512-tree images, 59,567 evaluations and 16,354 orders checked; late_pair is the listed miss | 6d452a9, runs/release_1_3.md |
 | wire-to-wire latency, covered class | 3 µs | 2,957 ns worst (one evaluation ahead), 2,173 ns idle, with 600 ns of assumed PHY allowances | 6d452a9, runs/release_1_3.md |
+| latency table, idle case | the specification's table bounds the testbench | 2,174 ns in the table, 2,130 to 2,170 ns over 16 traced orders, every line within its figure | a52e0da, runs/latency_idle.md |
+| network settings | a setting never crosses half-updated | 961 commits of four settings taken whole, none half-updated, every template checksum right | a52e0da, runs/network_settings.md |
 | update last in a largest frame (44 sequence-only messages ahead) | 3 µs | 2,610 ns idle, 2,925 ns with one evaluation ahead | 6d452a9, runs/release_1_3.md |
 | two orders from the last two messages of a largest frame | 3 µs | 3,415 ns, not met (review W2, V8) | 6d452a9, runs/release_1_3.md |
 | admission rate | 500,000 a second, conflation above | 501,341 a second admitted, 4,480 of 20,000 requests conflated | 6d452a9, runs/release_1_3.md |
@@ -102,16 +108,15 @@ are listed there with their cases.
 
 | issue | reason and best figure |
 |---|---|
-| Timing margin on every seed | `make pnr` on 6d452a9 meets the core on all four seeds (95.32 to 100.24 MHz against 93.75 MHz) and every clock on the committed seed 1 and on seeds 2 and 3, but seed 4 misses tx at 120.69 MHz against 125 MHz: port C's transmit MAC register was placed beside the order builder at X122 and its path to the RGMII output register at X4 crossed the die (runs/pnr_ninth.md). Port C's transmit path is not floorplanned. The core clears its period by 0.17 to 0.69 ns, so a netlist change still moves the seeds: three trial netlists that fixed the binning compare, the feature engine's output enables and the scorer's split write each met fewer seeds, at the arbiter's fast decision and the kind write instead (runs/pnr_ninth.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
+| Timing margin on every seed | The settings change (b52ab8a) moved the core to 92.10 and 91.05 MHz on seeds 1 and 2, with the worst path of seed 1 in the feature engine, while seeds 3 and 4 meet every clock (runs/network_settings.md). `make pnr` on 6d452a9 meets the core on all four seeds (95.32 to 100.24 MHz against 93.75 MHz) and every clock on the committed seed 1 and on seeds 2 and 3, but seed 4 misses tx at 120.69 MHz against 125 MHz: port C's transmit MAC register was placed beside the order builder at X122 and its path to the RGMII output register at X4 crossed the die (runs/pnr_ninth.md). Port C's transmit path is not floorplanned. The core clears its period by 0.17 to 0.69 ns, so a netlist change still moves the seeds: three trial netlists that fixed the binning compare, the feature engine's output enables and the scorer's split write each met fewer seeds, at the arbiter's fast decision and the kind write instead (runs/pnr_ninth.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
 | Gate-level build time | The gate-level testbench builds in 7 to 8 minutes only at -O1 with ungrouped output (7ee3e9e); at -O2 with grouped output one file did not compile in 80 minutes. The smoke scenario is the only gate-level run. |
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
 | Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). With the scorer idle, an update behind 5 and 6 of them at the end of a largest frame left at 2,779 and 2,805 ns in the short run of 2999931 (ignored_ahead_5 and ignored_ahead_6, in the run record "Top-level testbench at 560 trees"). |
 | USB outputs at the bridge's setup | The strobes and data outputs leave IO registers on the rising edge of usb_clkout, which has no PCLK pin in its bank. On the committed seed of 6d452a9 they miss the bridge's assumed 8 ns setup by 0.012 ns, and by 0.141 ns on seeds 2 and 4, while seed 3 keeps 0.002 ns; the margin moves with the clock's route (+1.733 ns on a trial route of 7d6aebe). The specification's remedy, a phase-advanced clock from a spare PLL, is not built (review R7, runs/interface_budget.md, runs/pnr_ninth.md). |
 | Hold and pad timing rest on assumptions | nextpnr gives the global networks zero delay. tools/check_hold.py bounds the skew it leaves out with an assumed 0.30 ns, for which no data sheet figure was found. A flip-flop placed beside a block RAM reaches its data input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short of that bound: this happened at the journal ring on a trial route of 7d6aebe and at the trigger table on seed 2 of e545095. ad92960 gates the trigger table's data, but 2,672 block RAM data bits are still fed straight from flip-flops, so a new route can fall short again; all four seeds of 6d452a9 pass with 0.363 ns tolerated. The pad, bridge, PHY and SDRAM figures of the interface budgets are assumed. |
-| Latency table against the testbench | The first message with the scorer idle takes 2,173 ns in the testbench against 2,147 ns in the specification's table. The 26 ns are not traced to a line. |
 | Crossing reads of distributed RAM | The feed and command FIFOs and the order payload store are written in one domain and read in another from LUT RAM. nextpnr has no arc from the write clock to the read data, so the check lists these reads without a delay. Each entry is read at least two destination cycles after its write. |
 | A feed FIFO reset drops more than the specification says | A FIFO reset also drops a complete entry waiting behind the arbiter's head, where the specification names only the FIFO's messages and a partly read one. |
-| Settings and image checks | A multi-word setting can cross half-updated while the host rewrites it, and an empty image has CRC 0, which a check against 0 accepts. |
+| Image check of an empty image | An empty image has CRC 0, which a check against 0 accepts. |
 | Testbench details | The reset_usb check of the byte in flight depends on timing, and the loader probe uses internal names. |
 | LUT and EBR against the estimates | Binning takes about 7,000 LUT against 3,000 and the book 18 EBR. The whole design is 49,677 LUT4 with carry cells and 176 EBR (6d452a9). Nothing was padded or cut. |
 | Synthesis tool messages | Yosys reports that yosys-abc aborts with an assertion in its &mfs step and continues. Identical registers are merged across instances unless each is written in a process of its own with `(* keep *)`, which this release does for the crossing resets, the handshakes' and the scorer's out-of-reset flags, the book's slice and beat copies and the feature engine's sequence copies. |
