@@ -2,8 +2,8 @@
 """Timing budgets of the external interfaces of a routed seed.
 
 nextpnr models no pad buffer and no IDDRX1F or ODDRX1F pad timing, so those figures are
-read from the Trellis timing data of speed grade 7. A negative margin is listed, and
-only a budget that cannot be computed fails.
+read from the Trellis timing data of speed grade 7. Every margin must be positive. A
+negative margin fails the check, and so does a budget that cannot be computed.
 """
 import json
 import sys
@@ -95,15 +95,48 @@ class Pins:
             raise routed_timing.RoutedError(f"no SDF interconnect to {cell}.{port}")
         return driver, delay
 
-    def clock_arrival(self, cell, port="CLK"):
-        """Routed delay to a clock pin from its pad buffer or PLL output, and that origin."""
+    def clock_source(self, cell, port="CLK"):
+        """Routed delay to a clock pin from its pad buffer or PLL output, and that cell and port."""
         total = (0.0, 0.0)
         while True:
             driver, delay = self.route(cell, port)
             total = add(total, delay)
             if self.cells[driver[0]]["type"] != "DCCA":
-                return total, driver[0]
+                return total, driver
             cell, port = driver[0], "CLKI"
+
+    def pll_edge(self, pll, output, reference, period):
+        """Edge of a PLL output at its pin after the reference leaves the pad's input buffer.
+
+        With feedback from CLKOP the PLL aligns CLKFB with CLKI, so CLKOP leaves the PLL
+        earlier than the reference arrives by its route back to CLKFB. An output of the
+        same divider follows CLKOP by its coarse and fine phase settings.
+        """
+        params = self.cells[pll]["params"]
+
+        def number(name):
+            if name not in params:
+                raise routed_timing.RoutedError(f"{pll} has no {name}")
+            # the hook writes integer parameters as 32-bit binary strings
+            text = params[name].strip()
+            return int(text, 2) if len(text) == 32 else int(text)
+
+        feedback = params.get("FEEDBK_PATH", "").strip()
+        if feedback != "CLKOP":
+            raise routed_timing.RoutedError(f"{pll} feeds back from {feedback or 'nothing'}, only CLKOP is modelled")
+        reference_route, source = self.clock_source(pll, "CLKI")
+        if source[0] != reference:
+            raise routed_timing.RoutedError(f"{pll} takes its reference from {source[0]}, not {reference}")
+        feedback_route, source = self.clock_source(pll, "CLKFB")
+        if source != (pll, "CLKOP"):
+            raise routed_timing.RoutedError(f"{pll} CLKFB is driven by {source}, not by its own CLKOP")
+        if number(f"{output}_DIV") != number("CLKOP_DIV"):
+            raise routed_timing.RoutedError(f"{pll} {output} divides the VCO unlike CLKOP")
+        vco = period * number("CLKI_DIV") / (number("CLKFB_DIV") * number("CLKOP_DIV"))
+        steps = number(f"{output}_CPHASE") + number(f"{output}_FPHASE") / 8 \
+            - number("CLKOP_CPHASE") - number("CLKOP_FPHASE") / 8
+        phase = steps * vco
+        return tuple(reference_route[corner] - feedback_route[corner] + phase for corner in (0, 1)), phase
 
     def capture(self, port):
         """The IDDRX1F of an input, its routed data delay and its clock arrival."""
@@ -114,27 +147,31 @@ class Pins:
             raise routed_timing.RoutedError(f"{port} feeds {len(iologic)} IOLOGIC cells")
         cell = iologic[0][0]
         _, delay = self.route(cell, "PADDI")
-        clock, origin = self.clock_arrival(cell)
-        return cell, delay, clock, origin
+        clock, source = self.clock_source(cell)
+        return cell, delay, clock, source[0]
 
     def launch(self, port, figures, enable=False):
         """Earliest and latest time at the pad cell's input after the rising clock edge.
 
         A fabric register on the falling edge launches half its domain's period later.
         """
+        window, source = self.launch_source(port, figures, enable)
+        return window, source[0]
+
+    def launch_source(self, port, figures, enable=False):
         pad = self.io(port)
         ports = self.cells[pad]["ports"]
         if not enable and "IOLDO" in ports:
             driver, delay = self.route(pad, "IOLDO")
-            clock, origin = self.clock_arrival(driver[0])
-            return add(clock, figures["oddr"], delay), origin
+            clock, source = self.clock_source(driver[0])
+            return add(clock, figures["oddr"], delay), source
         pin = (pad, "T" if enable else "I")
         here = self.arrival.get(pin)
         if not here or len(here) != 1:
             raise routed_timing.RoutedError(f"{port} is not driven from exactly one clock domain")
         launch, window = next(iter(here.items()))
-        source = self.latest_source(pin, launch)
-        clock, origin = self.clock_arrival(source[0])
+        register = self.latest_source(pin, launch)
+        clock, source = self.clock_source(register[0])
         domain, edge = launch
         offset = 0.0
         if edge == "fall":
@@ -142,7 +179,7 @@ class Pins:
                 raise routed_timing.RoutedError(f"{port} is launched on the falling edge of {domain}, "
                                                 f"which has no period in the report")
             offset = self.periods[domain] / 2
-        return add(clock, window, (offset, offset)), origin
+        return add(clock, window, (offset, offset)), source
 
     def latest_source(self, pin, launch):
         while pin not in self.design.sources:
@@ -206,18 +243,38 @@ def rgmii_transmit(pins, figures, lines, faults):
             faults.append(f"RGMII transmit port {port}: setup {setup:.3f} ns, hold {hold:.3f} ns")
 
 
+def usb_reference(pins, source, notes):
+    """Delay from usb_clkout's input buffer to the source of the usb clock network.
+
+    The usb clock comes from the pad through fabric, or from a PLL whose reference is
+    the pad."""
+    pad = pins.io("usb_clkout")
+    cell, port = source
+    if cell == pad:
+        return (0.0, 0.0)
+    if pins.cells[cell]["type"] != "EHXPLLL":
+        raise routed_timing.RoutedError(f"the usb clock comes from {cell}, neither usb_clkout nor a PLL")
+    edge, phase = pins.pll_edge(cell, port, pad, USB_PERIOD)
+    text = (f"usb clock from {cell} {port}, phase {phase:.3f} behind CLKOP, at its pin "
+            f"{edge[0]:.3f} to {edge[1]:.3f} after usb_clkout's input buffer")
+    if text not in notes:
+        notes.append(text)
+    return edge
+
+
 def usb(pins, figures, lines, faults):
     lines.append("")
     lines.append("USB FIFO bridge, after the CLKOUT edge at the card's pin (ns)")
     pad_in = figures[("LVCMOS33", "PADDI")]
-    clock_pad = pins.io("usb_clkout")
     half = USB_PERIOD / 2
+    insertion, notes = [], []
 
     lines.append(f"{'input':<16} {'capture edge':>15} {'data at IDDRX1F':>17} {'setup':>7} {'hold':>7}")
     for name in [f"usb_data[{bit}]" for bit in range(8)] + ["usb_rxf_n", "usb_txe_n"]:
-        _, delay, clock, origin = pins.capture(name)
-        if origin != clock_pad:
-            raise routed_timing.RoutedError(f"{name} is not captured on usb_clkout")
+        cell, delay, _, _ = pins.capture(name)
+        clock, source = pins.clock_source(cell)
+        clock = add(clock, usb_reference(pins, source, notes))
+        insertion.append(clock)
         edge = add((half, half), pad_in, clock)
         last = add((figure("usb_output_max"),) * 2, pad_in, delay)
         first = add((USB_PERIOD + figure("usb_output_min"),) * 2, pad_in, delay)
@@ -235,9 +292,8 @@ def usb(pins, figures, lines, faults):
     outputs += [(f"usb_data[{bit}]", True) for bit in range(8)]
     board = (2 * figure("board"),) * 2
     for name, enable in outputs:
-        window, origin = pins.launch(name, figures, enable)
-        if origin != clock_pad:
-            raise routed_timing.RoutedError(f"{name} is not launched on usb_clkout")
+        window, source = pins.launch_source(name, figures, enable)
+        window = add(window, usb_reference(pins, source, notes))
         arrive = add(board, pad_in, window, figures[("LVCMOS33", "PADDT" if enable else "PADDO")])
         needed = required + (USB_ENABLE_LEAD * USB_PERIOD if enable else 0.0)
         setup = needed - arrive[1]
@@ -247,8 +303,10 @@ def usb(pins, figures, lines, faults):
                      f"{setup:>7.3f} {hold:>7.3f}")
         if min(setup, hold) < 0:
             faults.append(f"USB output {label}: setup {setup:.3f} ns, hold {hold:.3f} ns")
-    lines.append(f"usb_clkout reaches the IDDRX1F clocks {clock[0]:.3f} to {clock[1]:.3f} ns after its "
+    first, last = min(pair[0] for pair in insertion), max(pair[1] for pair in insertion)
+    lines.append(f"the usb clock reaches the IDDRX1F clocks {first:.3f} to {last:.3f} ns after usb_clkout's "
                  f"input buffer ({pad_in[0]:.3f} to {pad_in[1]:.3f} ns)")
+    lines.extend(notes)
 
 
 def sdram(pins, figures, lines, faults):
@@ -313,24 +371,26 @@ def main(argv):
         rgmii_transmit(pins, figures, lines, faults)
         usb(pins, figures, lines, faults)
         sdram(pins, figures, lines, faults)
-    except (routed_timing.RoutedError, KeyError, OSError) as error:
+    except (routed_timing.RoutedError, KeyError, ValueError, OSError) as error:
         sys.exit(f"interface_budget: FAIL, {error!r}")
     lines.append("")
     lines.append(f"Trellis speed 7: IDDRX1F setup {figures['iddr_setup']:.3f}, hold {figures['iddr_hold']:.3f}, "
                  f"ODDRX1F clock to out {figures['oddr'][0]:.3f} to {figures['oddr'][1]:.3f}")
     for key, value in sorted(item for item in figures.items() if isinstance(item[0], tuple)):
         lines.append(f"Trellis speed 7: {key[0]} {key[1]} {value[0]:.3f} to {value[1]:.3f}")
-    lines.append("assumed figures")
+    lines.append("assumed figures, each margin above rests on them")
     for name, (value, text) in ASSUMED.items():
-        lines.append(f"  {name:<22} {value:>6.2f} ns  {text}")
+        lines.append(f"  {name:<22} {value:>6.2f} ns  {text} (assumed)")
     for fault in faults:
         lines.append(f"negative margin: {fault}")
-    verdict = f"negative margin on {len(faults)} items" if faults else "every margin positive"
-    lines.append(f"interface_budget: {verdict}")
+    if faults:
+        lines.append(f"interface_budget: FAIL, negative margin on {len(faults)} items at the assumed figures")
+    else:
+        lines.append("interface_budget: every margin positive at the assumed figures")
     text = "\n".join(lines) + "\n"
     (directory / "interface.txt").write_text(text)
     print(text, end="")
-    return 0
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
