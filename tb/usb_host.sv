@@ -129,6 +129,10 @@ module usb_host #(
     frame.delete();
   endtask
 
+  logic usb_started = 1'b0;
+
+  always @(negedge domain_reset[6]) usb_started = 1'b1;
+
   // bridge pins and clock
   initial begin
     real edge_time, half;
@@ -165,9 +169,11 @@ module usb_host #(
       clkout = 1'b1;
 
       // the card drives the data pins from a cycle before each write strobe, and never
-      // from OE_N low until the host has let go of them; its io registers hold no value
-      // before its first edges
-      if (edges < 2) edges++;
+      // from OE_N low until the host has let go of them. Its io registers hold no value
+      // before the first edges of its usb clock, which PLL2 starts only after a few edges
+      // of CLKOUT, so the host takes no strobe before the usb domain first leaves reset.
+      if (!usb_started) edges = 0;
+      else if (edges < 2) edges++;
       else begin
         if (!sample_wr && !card_drove) fail("data pins enabled less than a cycle before the write strobe");
         if (!sample_oe && oe_before && card_drives) fail("card drives the data pins when OE_N asserts");
@@ -177,10 +183,10 @@ module usb_host #(
       host_drove = drive;
       oe_before = sample_oe;
 
-      if (!rxf_n && !sample_oe && !sample_rd) void'(to_card.pop_front());
+      if (usb_started && !rxf_n && !sample_oe && !sample_rd) void'(to_card.pop_front());
       // the strobe in flight when a usb reset asserts is taken at the next edge like any
       // other byte, and the frame it leaves unfinished is discarded after it
-      taken = !txe_n && !sample_wr;
+      taken = usb_started && !txe_n && !sample_wr;
       if (taken) begin
         if (undriven != 8'd0) fail($sformatf("byte %02x taken with data pins %08b undriven", sample_data, undriven));
         if (domain_reset[6] && reset_edges != 0) fail("byte written to the bridge during a usb reset");
@@ -188,7 +194,7 @@ module usb_host #(
       end
       if (domain_reset[6] && reset_edges == 0) cut_frame(taken);
       if (domain_reset[6] && reset_edges < 2) reset_edges++;
-      if (!sample_rd && sample_oe) fail("RD_N asserted without OE_N");
+      if (usb_started && !sample_rd && sample_oe) fail("RD_N asserted without OE_N");
 
       if (rx_stall > 0) rx_stall--;
       else if (random_below(100) < stall_percent) rx_stall = 1 + random_below(8);

@@ -77,7 +77,7 @@ def test_falling_edge_without_a_period_fails(tmp_path):
 class Card:
     """A routed seed with every pad of the interface budgets, each driven as on the card."""
 
-    def __init__(self, usb_clock="pll", usb_phase=2, reference_route=0.90, clock_route=2.90, wr_route=0.05):
+    def __init__(self, usb_clock="pll", usb_phase=0, reference_route=0.90, clock_route=2.90, wr_route=0.05):
         self.cells, self.nets, self.arcs, self.registers = {}, {}, [], []
         self.global_clock("tx", "pll_main", "CLKOP")
         self.global_clock("tx90", "pll_main", "CLKOS")
@@ -93,23 +93,28 @@ class Card:
             for name in [f"rgmii_{port}_tx_ctl"] + [f"rgmii_{port}_txd[{bit}]" for bit in range(4)]:
                 self.oddr(name, "$glbnet$clk_tx")
 
-        if usb_clock == "pll":
-            self.pad("usb_clkout", output="usb_clkout_in")
-            self.net("usb_clkout_in", ("pad_usb_clkout", "O"), [("pll_usb", "CLKI", reference_route)])
-            self.cells["pll_usb"] = {"type": "EHXPLLL", "bel": None, "params": {
-                "FEEDBK_PATH": "CLKOP", "CLKI_DIV": "1", "CLKFB_DIV": "1",
-                "CLKOP_DIV": f"{12:032b}", "CLKOP_CPHASE": f"{11:032b}", "CLKOP_FPHASE": f"{0:032b}",
-                "CLKOS_DIV": f"{12:032b}", "CLKOS_CPHASE": f"{11:032b}", "CLKOS_FPHASE": f"{usb_phase:032b}"},
-                "ports": {"CLKI": "usb_clkout_in", "CLKFB": "usb_feedback_global",
-                          "CLKOP": "usb_feedback", "CLKOS": "clk_usb"}}
-            self.net("usb_feedback", ("pll_usb", "CLKOP"), [("dcc_usb_feedback", "CLKI", 0.15)])
-            self.cell("dcc_usb_feedback", "DCCA", CLKI="usb_feedback", CLKO="usb_feedback_global")
-            self.net("usb_feedback_global", ("dcc_usb_feedback", "CLKO"), [("pll_usb", "CLKFB", 0.0)])
-            self.net("clk_usb", ("pll_usb", "CLKOS"), [("dcc_usb", "CLKI", 0.15)])
-        else:
+        if usb_clock == "pad":
             self.pad("usb_clkout", output="clk_usb")
             self.net("clk_usb", ("pad_usb_clkout", "O"), [("dcc_usb", "CLKI", clock_route)])
-        self.cell("dcc_usb", "DCCA", CLKI="clk_usb", CLKO="$glbnet$clk_usb")
+            self.cell("dcc_usb", "DCCA", CLKI="clk_usb", CLKO="$glbnet$clk_usb")
+        else:
+            # the card's pll feeds CLKOP back through the usb network; the other form puts
+            # the usb clock on CLKOS with a phase and feeds CLKOP back through its own network
+            output = "CLKOS" if usb_clock == "pll_clkos" else "CLKOP"
+            self.pad("usb_clkout", output="usb_clkout_in")
+            self.cells["pll_usb"] = {"type": "EHXPLLL", "bel": None, "ports": {}, "params": {
+                "FEEDBK_PATH": "CLKOP", "CLKI_DIV": "1", "CLKFB_DIV": "1",
+                "CLKOP_DIV": f"{12:032b}", "CLKOP_CPHASE": f"{11:032b}", "CLKOP_FPHASE": f"{0:032b}",
+                "CLKOS_DIV": f"{12:032b}", "CLKOS_CPHASE": f"{11:032b}", "CLKOS_FPHASE": f"{usb_phase:032b}"}}
+            self.net("usb_clkout_in", ("pad_usb_clkout", "O"), [("pll_usb", "CLKI", reference_route)])
+            self.cell("dcc_usb", "DCCA", CLKI="usb_pll_out", CLKO="$glbnet$clk_usb")
+            self.net("usb_pll_out", ("pll_usb", output), [("dcc_usb", "CLKI", 0.15)])
+            if output == "CLKOS":
+                self.cell("dcc_usb_feedback", "DCCA", CLKI="usb_feedback", CLKO="usb_feedback_global")
+                self.net("usb_feedback", ("pll_usb", "CLKOP"), [("dcc_usb_feedback", "CLKI", 0.15)])
+                self.net("usb_feedback_global", ("dcc_usb_feedback", "CLKO"), [("pll_usb", "CLKFB", 0.0)])
+            else:
+                self.clock("$glbnet$clk_usb", "pll_usb", "CLKFB")
         for name in [f"usb_data[{bit}]" for bit in range(8)] + ["usb_rxf_n", "usb_txe_n"]:
             self.iddr(name, "$glbnet$clk_usb")
         for name in ["usb_rd_n", "usb_wr_n", "usb_oe_n"] + [f"usb_data[{bit}]" for bit in range(8)]:
@@ -153,11 +158,11 @@ class Card:
         self.cell(f"dcc_{name}", "DCCA", CLKI=f"clk_{name}", CLKO=f"$glbnet$clk_{name}")
         self.net(f"clk_{name}", (pll, output), [(f"dcc_{name}", "CLKI", 0.15)])
 
-    def clock(self, clock, cell):
+    def clock(self, clock, cell, port="CLK"):
         self.nets.setdefault(clock, {"driver": [self.driver_of(clock), "CLKO"], "users": []})
-        self.nets[clock]["users"].append([cell, "CLK", 0.0])
-        self.cells[cell]["ports"]["CLK"] = clock
-        self.arcs.append(((self.driver_of(clock), "CLKO"), (cell, "CLK"), 0.0))
+        self.nets[clock]["users"].append([cell, port, 0.0])
+        self.cells[cell]["ports"][port] = clock
+        self.arcs.append(((self.driver_of(clock), "CLKO"), (cell, port), 0.0))
 
     def driver_of(self, clock):
         return next(name for name, cell in self.cells.items()
@@ -232,7 +237,7 @@ def test_card_with_its_usb_pll_passes(tmp_path, capsys):
     status, text = budget(Card().write(tmp_path), capsys)
     assert status == 0, text
     assert "interface_budget: every margin positive" in text
-    assert "usb clock from pll_usb CLKOS, phase 0.347 behind CLKOP" in text
+    assert "usb clock from pll_usb CLKOP, 0.000 ns behind the feedback" in text
     assert (tmp_path / "interface.txt").read_text() == text
 
 
@@ -255,8 +260,8 @@ def test_usb_phase_moves_outputs_and_inputs(tmp_path, capsys):
     early, late = tmp_path / "early", tmp_path / "late"
     early.mkdir()
     late.mkdir()
-    _, first = budget(Card(usb_phase=0).write(early), capsys)
-    _, second = budget(Card(usb_phase=4).write(late), capsys)
+    _, first = budget(Card(usb_clock="pll_clkos", usb_phase=0).write(early), capsys)
+    _, second = budget(Card(usb_clock="pll_clkos", usb_phase=4).write(late), capsys)
     step = 1000.0 / 720 / 2
     assert margin(first, "usb_wr_n") - margin(second, "usb_wr_n") == pytest.approx(step, abs=0.002)
     assert margin(second, "usb_rxf_n", "input") - margin(first, "usb_rxf_n", "input") == \

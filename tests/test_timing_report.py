@@ -8,7 +8,7 @@ import timing_report  # noqa: E402
 CLOCKS = {
     "$glbnet$rgmii_a_rxc": 125.0, "$glbnet$rgmii_b_rxc": 125.0, "$glbnet$rgmii_c_rxc": 125.0,
     "$glbnet$clk_tx": 125.0, "$glbnet$clk_core": 93.76, "$glbnet$clk_sdram": 100.0,
-    "$glbnet$usb_clkout$TRELLIS_IO_IN": 60.0,
+    "$glbnet$clk_usb": 60.0,
 }
 
 

@@ -255,7 +255,7 @@ def usb_reference(pins, source, notes):
     if pins.cells[cell]["type"] != "EHXPLLL":
         raise routed_timing.RoutedError(f"the usb clock comes from {cell}, neither usb_clkout nor a PLL")
     edge, phase = pins.pll_edge(cell, port, pad, USB_PERIOD)
-    text = (f"usb clock from {cell} {port}, phase {phase:.3f} behind CLKOP, at its pin "
+    text = (f"usb clock from {cell} {port}, {phase:.3f} ns behind the feedback, at the PLL "
             f"{edge[0]:.3f} to {edge[1]:.3f} after usb_clkout's input buffer")
     if text not in notes:
         notes.append(text)

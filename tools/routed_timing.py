@@ -24,7 +24,7 @@ CLOCKS = {
     "core": "clk_core",
     "sdram": "clk_sdram",
     "sdram_rd": "clk_sdram_rd",
-    "usb": "usb_clkout",
+    "usb": "clk_usb",
     "osc": "clk_25m",
 }
 

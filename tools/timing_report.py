@@ -18,7 +18,7 @@ REQUIRED = {
     "tx": "clk_tx",
     "core": "clk_core",
     "sdram": "clk_sdram",
-    "usb": "usb_clkout",
+    "usb": "clk_usb",
 }
 
 

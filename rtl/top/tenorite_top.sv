@@ -60,16 +60,15 @@ module tenorite_top (
   // clocks
   logic clk_rx_a, clk_rx_b, clk_rx_c, clk_usb;
   logic clk_tx, clk_tx90, clk_core, clk_sdram, clk_sdram_rd;
-  logic locked_main, locked_sdram;
+  logic locked_main, locked_sdram, locked_usb;
 
   assign clk_rx_a = rgmii_a_rxc;
   assign clk_rx_b = rgmii_b_rxc;
   assign clk_rx_c = rgmii_c_rxc;
-  assign clk_usb = usb_clkout;
 
   clock_gen clocks (
-    .clk_25m, .clk_tx, .clk_tx90, .clk_core, .clk_sdram, .clk_sdram_rd,
-    .locked_main, .locked_sdram
+    .clk_25m, .usb_clkout, .clk_tx, .clk_tx90, .clk_core, .clk_sdram, .clk_sdram_rd, .clk_usb,
+    .locked_main, .locked_sdram, .locked_usb
   );
 
   // resets
@@ -109,7 +108,9 @@ module tenorite_top (
   reset_sync sync_tx (.clk(clk_tx), .rst_in(reset_async[TX]), .rst_out(rst_tx_local));
   reset_sync sync_core (.clk(clk_core), .rst_in(reset_async[CORE]), .rst_out(rst_core_local));
   reset_sync sync_sdram (.clk(clk_sdram), .rst_in(reset_async[SDRAM]), .rst_out(rst_sdram_local));
-  reset_sync sync_usb (.clk(clk_usb), .rst_in(reset_async[USB]), .rst_out(rst_usb));
+  // The bridge may start usb_clkout after configuration or stop it, so PLL2's lock holds
+  // only the usb domain in reset and stays out of the global reset.
+  reset_sync sync_usb (.clk(clk_usb), .rst_in(reset_async[USB] || !locked_usb), .rst_out(rst_usb));
 
   // domain resets ride spare global networks: nextpnr times the reset pins like data,
   // and the core reset alone reaches about 45,000 flip-flops across the die

@@ -70,10 +70,35 @@ module EHXPLLL #(
       LOCK = 1'b1;
   end
 
+  task automatic drive(input integer index, input logic level);
+    case (index)
+      0: CLKOP = level;
+      1: CLKOS = level;
+      2: CLKOS2 = level;
+      default: CLKOS3 = level;
+    endcase
+  endtask
+
+  // the feedback output CLKOP is aligned with CLKI, and every output keeps its phase to CLKOP
   task automatic run_output(input integer div, input integer cphase, input integer fphase, input integer index);
-    realtime half;
+    realtime half, offset;
     wait (edges >= 4);
-    #((cphase + fphase / 8.0) * vco_period);
+    offset = (cphase + fphase / 8.0) - (CLKOP_CPHASE + CLKOP_FPHASE / 8.0);
+    while (offset < 0.0) offset = offset + div;
+
+    // An output at the reference frequency restarts from every reference edge. Left to
+    // run, the rounding of its half period to the time precision would carry it away
+    // from a reference that the testbench keeps on absolute edge times.
+    if (div * CLKI_DIV == CLKFB_DIV * CLKOP_DIV)
+      forever begin
+        @(posedge CLKI);
+        #(offset * vco_period);
+        drive(index, 1'b1);
+        #(vco_period * div / 2.0);
+        drive(index, 1'b0);
+      end
+
+    #(offset * vco_period);
     forever begin
       half = vco_period * div / 2.0;
       case (index)
