@@ -93,12 +93,15 @@ scenario, and all 20 short scenarios pass.
      - serious
      - Data, RXF_N and TXE_N are captured on the falling edge, and the output delay is
        bounded from the routed design. The data pads are enabled a usb cycle before
-       the first WR_N. Open in part: the strobes and data outputs miss the bridge's
-       assumed 8 ns setup by 0.012 ns on the committed seed of 6d452a9 and by 0.141 ns
-       on seeds 2 and 4, and the phase-advanced PLL clock that would fix them is not
-       built.
-     - runs/interface_budget.md, runs/pnr_ninth.md, runs/interface_fixes.md,
-       tb/unit/usb
+       the first WR_N. The outputs missed the bridge's assumed 8 ns setup by 0.012 ns
+       on the committed seed of 6d452a9. Since 9b47119 the usb domain runs on PLL2,
+       fed by usb_clkout and fed back through the usb global network, so the clock at
+       the I/O registers follows usb_clkout at the PLL's input. On seeds 1 to 3 of a
+       trial route the outputs keep 2.248 ns of setup and the inputs 1.638 ns. A
+       negative margin fails the routed checks and make pnr since e6a790e, as it did
+       on 6d452a9's committed seed. Open: make pnr on four seeds of 9b47119.
+     - runs/interface_budget.md, tests/test_interface_budget.py, runs/pnr_ninth.md,
+       runs/interface_fixes.md, tb/unit/usb, reset_usb
    * - R8
      - The latency budget stopped at the FPGA pins and spent its only margin twice. No
        1000BASE-T receive path fits in the 21 ns that remained.

@@ -39,7 +39,7 @@ tx_90          125 MHz     PLL0 CLKOS                 TXC of all three ports    
 core           93.75 MHz   PLL0 CLKOS2                arbiter to order builder, loader  core
 sdram          100 MHz     PLL1 CLKOP                 SDRAM controller, journal DMA     sdram
 sdram_rd       100 MHz     PLL1 CLKOS                 SDRAM read-data capture           sdram
-usb            60 MHz      usb_clkout, bank 4 pin     USB FIFO bridge                   usb
+usb            60 MHz      PLL2 CLKOP                 USB FIFO bridge and its pins      usb
 osc            25 MHz      clk_25m, bank 8 pin        PLL reference, reset control      none
 =============  ==========  =========================  ================================  ===================
 
@@ -50,9 +50,11 @@ configuration and has no reset, so the design has eight clock domains. All of th
 treated as asynchronous to each other, including tx and core, which share PLL0. The
 single exception is the sdram_rd to sdram transfer described under Crossings.
 
-Both PLLs take the 25 MHz oscillator on clk_25m. CABGA554 bonds no PCLK or PLL input in
-the bottom banks, so the reference reaches the PLLs through fabric routing, and
-usb_clkout reaches the global network the same way.
+PLL0 and PLL1 take the 25 MHz oscillator on clk_25m, and PLL2 takes usb_clkout from the
+USB bridge. CABGA554 bonds no PCLK or PLL input in the bottom banks, so both references
+reach their PLLs through fabric routing. PLL2 is placed at the lower right corner
+(EHXPLL_LR), three columns from the usb_clkout pad. nextpnr places PLL0 at the upper
+left and PLL1 at the lower left corner, and the upper right PLL stays free.
 
 ====  ======  =======  ========  =====================================  =========
 PLL   output  divider  clock     phase                                  frequency
@@ -64,12 +66,28 @@ PLL0  CLKOS2  8        core      0                                      93.75 MH
 PLL1  VCO     x32                                                       800 MHz
 PLL1  CLKOP   8        sdram     0                                      100 MHz
 PLL1  CLKOS   8        sdram_rd  135 degrees (3 VCO periods, 3.75 ns)   100 MHz
+PLL2  VCO     x12                                                       720 MHz
+PLL2  CLKOP   12       usb       0 to usb_clkout at CLKI                60 MHz
 ====  ======  =======  ========  =====================================  =========
 
-Both PLLs use CLKI_DIV 1 and feed back from CLKOP (CLKFB_DIV 5 for PLL0, 4 for PLL1).
-With the zero phase of an output set at CPHASE = DIV - 1, tx_90 uses CLKOS_CPHASE 6 and
-CLKOS_FPHASE 4, and sdram_rd uses CLKOS_CPHASE 10 and CLKOS_FPHASE 0. The sdram_rd
-phase is derived under SDRAM.
+Every PLL uses CLKI_DIV 1 and feeds back from CLKOP (CLKFB_DIV 5 for PLL0, 4 for PLL1
+and 1 for PLL2). With the zero phase of an output set at CPHASE = DIV - 1, tx_90 uses
+CLKOS_CPHASE 6 and CLKOS_FPHASE 4, and sdram_rd uses CLKOS_CPHASE 10 and CLKOS_FPHASE 0.
+The sdram_rd phase is derived under SDRAM. PLL2 takes its feedback from the usb global
+network itself, through a DCCA in clock_gen, and the phase of the usb clock is derived
+under USB FIFO bridge.
+
+Every PLL stays within the limits of the device. The reference of 25 or 60 MHz lies
+within the input range of 8 to 400 MHz, the phase detector runs at the reference
+frequency (3.125 to 400 MHz), the VCO at 720 to 800 MHz (400 to 800 MHz) and every
+output at 60 to 125 MHz (3.125 to 400 MHz). These ranges are those of the sysCLOCK PLL
+Timing section of the ECP5 data sheet as quoted in "ECP5 FPGA Clock Generation"
+(Project F, section ECP5 PLL Architecture), and the phase detector range is that of the
+Project Trellis PLL calculator ecppll. nextpnr-ecp5 checks the VCO range of every PLL
+when it derives the output clocks from the reference. A fine phase step is an eighth of
+a VCO period and a coarse step a whole one, as ecppll counts them (CPHASE + FPHASE / 8
+VCO periods from the primary output). The Lattice guide "ECP5 and ECP5-5G sysCLOCK
+PLL/DLL Design and Usage Guide" was not available to check these figures against.
 
 At 93.75 MHz one evaluation every 2 us leaves 187.5 core cycles. The gap window of
 20 us is 1,875 core cycles.
@@ -79,9 +97,11 @@ Resets
 
 Each domain has one active-high reset, asserted asynchronously and released through a
 synchronizer on its own clock. The global reset comes from the power-on hold, rst_btn_n
-and both PLL locks. The host can reset any single domain through the reset register,
-and the receive-clock watchdog holds a receive domain in reset while its clock is
-missing.
+and the locks of PLL0 and PLL1. The host can reset any single domain through the reset
+register, and the receive-clock watchdog holds a receive domain in reset while its clock
+is missing. The usb domain is also held in reset while PLL2 is not locked. usb_clkout
+is missing while the bridge is not running, so PLL2's lock stays out of the global
+reset, and the rest of the card runs without the bridge.
 
 These rules hold for every domain.
 
@@ -725,7 +745,8 @@ sdram_rd          sdram             read data (SDRAM ring)               timed t
 A crossing connects one source to one destination. A reset of a destination clears
 only its own crossings, and a common source (the timestamp counter, the core
 registers) is reset only by its own domain. A configuration handshake sends its value
-again after a reset of either side.
+again after a reset of either side. PLL2 adds no crossing, because the whole usb
+domain, its I/O registers included, runs on PLL2's CLKOP.
 
 Every asynchronous crossing is bounded in the routed design. The delay from the source
 register to the first synchronizer register must stay below the period of the faster
@@ -821,25 +842,86 @@ setup and hold and for clock insertion.
 USB FIFO bridge
 ---------------
 
-The bridge drives data 1.0 to 7.15 ns after its CLKOUT edge (assumed), so a byte is
-valid from 7.15 ns to 17.67 ns. usb_clkout reaches the I/O registers through fabric
-after a delay d of at least 2.4 ns, at which a rising-edge capture (valid only for
-d up to 1.0 ns) fails. Data, RXF_N and TXE_N are therefore captured on the falling edge
-at d + 8.33 ns, which holds for d between -1.18 ns plus the register setup time and
-9.34 ns less its hold time. Outputs leave I/O registers on the rising edge and must
-reach the bridge 8 ns before its next CLKOUT, so d plus the output delay must stay
-below 8.67 ns less the board delay. If the routed design leaves less, the outputs move
-to a phase-advanced clock from a spare PLL fed by usb_clkout. The committed route of
-ad92960 leaves 0.012 ns less, and that clock is not built yet, so the outputs are a
-listed miss.
+The usb domain runs on CLKOP of PLL2, which takes usb_clkout as its reference. The
+bridge logic, the usb sides of the journal, command and response crossings and the I/O
+registers of the bridge pins are all clocked by that one output, so nextpnr times the
+whole domain as one clock and no crossing is added. Data, RXF_N and TXE_N are captured
+in IDDRX1F cells on the falling edge, and RD_N, WR_N, OE_N and the data leave ODDRX1F
+cells on the rising edge.
+
+The figures at the pins are listed below. Times run from the CLKOUT edge at the card's
+pin, and the board delay is the same on the clock and on the data, so it cancels on
+inputs and counts twice on outputs.
+
+===============================================  ======================  ========
+figure                                           value                   source
+===============================================  ======================  ========
+bridge output delay after CLKOUT                 1.0 to 7.15 ns          assumed
+bridge input setup and hold at CLKOUT            8.0 ns and 0 ns         assumed
+board delay, each way                            0.5 ns                  assumed
+LVCMOS33 input buffer (b)                        0.956 to 1.055 ns       Trellis
+LVCMOS33 output buffer                           1.903 to 2.433 ns       Trellis
+ODDRX1F clock to output                          0.861 to 0.865 ns       Trellis
+IDDRX1F setup and hold                           0.353 ns and 0.215 ns   Trellis
+route between a pad and its I/O register (r)     about 0.05 ns           nextpnr
+===============================================  ======================  ========
+
+Let p be the time of the usb edge at the I/O registers, and p = b + q, where q is the
+delay from the output of usb_clkout's input buffer to the I/O register clocks. The
+data pins pass the same buffer, so b drops out of the input conditions.
+
+* Input setup: p + 8.333 >= 7.15 + b + r + 0.353, so q >= -0.83 + r.
+* Input hold: p + 8.333 <= 17.667 + b + r - 0.215, so q <= 9.12 + r.
+* Output setup: 1.0 + p + 0.865 + r + 2.433 <= 16.667 - 8.0, so q <= 3.31 - r with b
+  at 1.055 ns.
+* Output hold: 1.0 + p + 0.861 + 1.903 >= 0, which holds for any q above -4.7 ns.
+
+q must therefore lie between -0.78 and 3.26 ns, a window of 4.04 ns centred on 1.24 ns.
+A rising-edge capture would hold only for q up to 0.78 + r, which leaves no room for
+the route to a clock network, and is not used.
+
+Fed straight from the pad, usb_clkout reached the I/O registers through fabric and a
+global network with q = 2.634 to 3.226 ns on the committed route of 6d452a9. q moved
+with the route (1.266 to 3.655 ns over the routes recorded before) and reached past the
+top of the window, and nextpnr gives the global network no delay at all, so its real
+insertion came on top. PLL2 removes both terms. It feeds CLKOP back to CLKFB through
+the usb global network itself and aligns CLKFB with CLKI, so
+
+  q = r_ref - r_fb + r_io
+
+where r_ref is the route from usb_clkout's buffer to CLKI, r_fb the route from CLKOP
+through the usb network to CLKFB and r_io the route from CLKOP through the same network
+to the I/O registers. The two last share the path from the PLL to the DCCA (0.15 ns in
+nextpnr) and the network, and in the device they differ only by the network's skew
+between the corner of PLL2 and the bridge pins beside it, so q = r_ref. With PLL2 at
+the corner beside the pad, nextpnr routes usb_clkout to CLKI in 0.86 to 0.97 ns (a
+design of the bridge pins and PLL2 alone), which leaves 1.6 ns of input setup and
+2.3 ns of output setup. The whole design routed it in the same time on three seeds of
+9b47119 (Interface timing budgets, section USB clock from PLL2).
+
+The centre of the window lies 0.33 ns later. An output of PLL2 with a phase setting
+would reach it in two fine steps of 0.174 ns (VCO 720 MHz), but the usb logic needs
+that output on a global network, and a separate network for the feedback would be the
+seventeenth. The design uses all 16 of the device, and nextpnr stops in its global
+placement on a test design with 17. The feedback therefore runs on the usb network,
+whose own phase the PLL cancels, and the phase setting stays at zero. Against the
+committed route of 6d452a9 the outputs leave 1.8 to 2.3 ns earlier. That advance comes
+from the PLL's compensation of the fabric route and of the global network.
+
+tools/interface_budget.py follows the usb clock of every I/O register back to PLL2 and
+computes q from the routed r_ref, r_fb and r_io of each seed and from the phase
+settings in the netlist, so a longer route to CLKI shows in the margins. The PLL's
+static phase offset and output jitter are not modelled, because no data sheet figure
+was at hand. Until the first edge of the usb clock the I/O registers hold their
+configuration value, and PLL2 starts that clock some reference cycles after usb_clkout,
+where the clock straight from the pad reached them on its first edge.
 
 The output enable of the data pads leaves a fabric register, which drives the pads' T
 input with no gate in between. Its route cannot meet 8.67 ns, so the bridge enables
-the pads one cycle before its first write strobe and the enable must arrive within
-16.67 + 8.67 = 25.33 ns less d and the board delay. On seed 2 of the fifth place and
+the pads one cycle before its first write strobe and the enable must reach the bridge
+within 16.67 + 8.67 = 25.33 ns of the CLKOUT edge. On seed 2 of the fifth place and
 route the enable, then still behind a gate, reached the bridge 10.49 ns after CLKOUT
-at the latest, which leaves 14.84 ns. On seeds 2 and 3 of a trial route of this
-design it arrived by 9.79 ns, which leaves 15.54 ns. The bus is handed over as follows.
+at the latest, which leaves 14.84 ns. The bus is handed over as follows.
 
 * Writes. The pads are enabled two cycles after OE_N rises at the earliest, which
   leaves the bridge a turn to let go of the bus. They stay enabled between strobes and

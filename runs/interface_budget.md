@@ -2,11 +2,14 @@
 
 The figures below are from seed 1 of `make pnr` on 6d452a9, the committed seed of the
 ninth place and route (runs/pnr_ninth.md), taken from its interface.txt. That record
-gives the main figures of seeds 2 to 4 too.
+gives the main figures of seeds 2 to 4 too. The section USB clock from PLL2 gives the
+figures of 9b47119, which moves the usb domain to PLL2, on seeds 1 to 3 of a trial
+route.
 
 `tools/interface_budget.py` computes every routed figure, and
 `make routed-checks ROUTED=<seed folder>` writes them to `interface.txt` in that folder,
-so the tables can be regenerated on the final route.
+so the tables can be regenerated on the final route. Since e6a790e a negative margin
+fails the check, and with it the routed checks of the seed and `make pnr`.
 
 ## Sources
 
@@ -112,6 +115,134 @@ data 2.099 to 2.278 ns on all four seeds of 6d452a9.
 
 The sdram_rd to sdram transfer of the read data takes 1.733 ns of its 6.25 ns (4.517 ns
 of slack) in the crossing check, with 4.569 ns of hold slack before clock skew.
+
+## USB clock from PLL2
+
+On 6d452a9 the strobes and data left ODDRX1F cells clocked by usb_clkout, which has no
+PCLK pin in bank 4. It reached the I/O registers 2.634 to 3.226 ns after its input
+buffer on the committed seed, through 2.6 to 3.2 ns of fabric to a DCCA and a global
+network that nextpnr counts as zero. That clock insertion alone put the outputs
+0.012 ns past the bridge's assumed setup.
+
+9b47119 clocks the whole usb domain from CLKOP of PLL2, which takes usb_clkout as its
+reference and is bound to the lower right PLL (EHXPLL_LR), beside the pad. CLKOP passes
+a DCCA in clock_gen and the same global network feeds the usb registers and CLKFB, so
+the PLL aligns the clock at the I/O registers with usb_clkout at CLKI. Left to nextpnr,
+the buffer would sit after the CLKFB branch and the feedback would stay on 0.72 ns of
+fabric from CLKOP (a design of the bridge pins and PLL2 alone). The specification
+derives the window for the clock delay q (-0.78 to 3.26 ns after usb_clkout's buffer)
+and q = r_ref for this feedback. The VCO runs at 720 MHz, within 400 to 800 MHz, and the
+reference of 60 MHz within the input range.
+
+A phase-shifted CLKOS for the usb logic with CLKOP fed back on a network of its own
+would have centred q in the window (two fine steps, 0.347 ns). The design already uses
+16 global networks (ten clocks and six resets), and a test design with 17 DCCAs stops
+nextpnr in its global placement:
+
+```
+Assertion failure: best_bel != BelId() (/.in/nextpnr/ecp5/globals.cc:444)
+```
+
+### The check on 6d452a9
+
+The committed seed of 6d452a9 was routed again from a clean export (`make pnr
+COMMITTED_SEED=1 OTHER_SEEDS=`), and its routes came out as recorded (-0.012 ns on the
+USB outputs). With the interface check of 6d452a9 the seed closed:
+
+```
+interface_budget: negative margin on 11 items
+timing: closed (committed seed met, 0 of 0 other seeds met)
+```
+
+With the check of e6a790e copied in, the same command kept the route and failed:
+
+```
+stage pnr-seed1: inputs unchanged, kept
+interface_budget: FAIL, negative margin on 11 items at the assumed figures
+  problem: routed checks failed
+timing: NOT closed (committed seed missed, 0 of 0 other seeds met)
+make: *** [Makefile:77: pnr] Error 1
+```
+
+tests/test_interface_budget.py routes every interface pad of a synthetic card. On the
+check of 6d452a9 the case of a late fabric usb clock returned 0 (`assert 0 == 1`), and
+the cases with PLL2 stopped because the tool required the usb clock to come from the
+pad. On e6a790e all eight cases pass, and with the exit status forced to 0 the two
+cases with a negative margin fail.
+
+### Trial route of 9b47119
+
+`make pnr-trial TRIAL_SEEDS="1 2 3"` on 9b47119. Every seed routed usb_clkout to CLKI in
+0.858 to 0.966 ns, and CLKFB takes the global network with no routed delay.
+
+```
+the usb clock reaches the IDDRX1F clocks 0.858 to 0.966 ns after usb_clkout's input buffer (0.956 to 1.055 ns)
+usb clock from clocks.pll_usb CLKOP, 0.000 ns behind the feedback, at the PLL 0.708 to 0.816 after usb_clkout's input buffer
+usb_rd_n           5.678-6.419               8.667   2.248   5.678
+interface_budget: every margin positive at the assumed figures
+```
+
+| USB pins (ns) | 6d452a9, seed 1 | 9b47119, seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|
+| clock delay q after usb_clkout's buffer | 2.634 to 3.226 | 0.858 to 0.966 | 0.858 to 0.966 | 0.858 to 0.966 |
+| data, RXF_N, TXE_N in: setup, hold | 3.414, 5.942 | 1.638, 8.202 | 1.638, 8.202 | 1.638, 8.202 |
+| RD_N, WR_N, OE_N, data out: setup, hold | -0.012, 7.454 | 2.248, 5.678 | 2.248, 5.678 | 2.248, 5.678 |
+| data output enable: setup, hold | 15.594, 7.768 | 17.540, 6.343 | 17.929, 5.992 | 17.892, 5.998 |
+
+Every other margin of the three seeds is positive.
+
+| interface (ns) | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| RGMII receive, ports A to C: setup, hold | 1.047, 0.785 | 1.047, 0.785 | 1.047, 0.785 |
+| RGMII transmit, ports A to C: setup, hold | 0.500, 0.500 | 0.500, 0.500 | 0.500, 0.500 |
+| SDRAM command and address: setup, hold | 3.000, 3.700 | 3.000, 3.700 | 3.000, 3.700 |
+| SDRAM write data: setup, hold | 2.224, 3.730 | 2.224, 3.750 | 2.224, 3.730 |
+| SDRAM output enable: setup, hold | 1.931, 4.010 | 1.955, 4.010 | 1.955, 4.010 |
+| SDRAM read capture: setup, hold | 2.494, 3.605 | 2.494, 3.605 | 2.494, 3.605 |
+
+| clock | target (MHz) | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|
+| core | 93.75 | 97.06 | 91.43 | 94.01 |
+| tx | 125 | 138.18 | 141.94 | 149.14 |
+| rx_a | 125 | 139.88 | 159.26 | 141.60 |
+| rx_b | 125 | 139.12 | 147.23 | 141.98 |
+| rx_c | 125 | 161.47 | 152.46 | 160.57 |
+| sdram | 100 | 142.71 | 133.71 | 131.56 |
+| usb | 60 | 127.16 | 129.42 | 119.20 |
+
+Crossings and hold pass on all three seeds: 1,151 timed crossing paths and 735
+distributed RAM reads within their bounds, none unexplained, and every domain tolerates
+0.363 ns of skew (0.394 ns on seed 3). nextpnr times the usb domain as one clock, now
+named clk_usb, and reports no hold violation.
+
+Seed 2 misses the core at 91.43 MHz, on a path from the register bus's book address to
+the book's open_next (4.64 ns of its path is routing). The usb change does not touch
+the core, but it moves the placement, as every netlist change has moved the core on
+these seeds (runs/pnr_ninth.md). Under the rule of `make pnr`, seeds 1 and 3 would close
+timing.
+
+### Simulation
+
+The PLL model of the testbench now aligns CLKOP with CLKI, and an output at the
+reference frequency restarts from every reference edge, so the usb clock of the
+simulation stays on the edges of the host model's CLKOUT. The top-level USB host takes
+no strobe before the usb domain first leaves reset. tb/unit/usb passes (15,465 write
+strobes with the data pins driven a cycle ahead), and `make sim` passes 23 of 24
+scenarios with late_pair as the listed miss. The model moves tx, core and sdram against
+the oscillator, so some latencies moved by a few ns: late_pair 3,407 ns against 3,411 ns
+in tests/known_misses.txt, burst_frames 2,954 ns and long_frame 2,918 ns in the covered
+class.
+
+### Not done
+
+`make pnr` on four seeds has not been run on 9b47119, and seed 4 was not routed. The
+phase offset and jitter of PLL2 are not modelled, and the feedback and the I/O
+registers share one network, so q = r_ref holds in the device only as far as that
+network's skew between the PLL corner and the bridge pins is small. The usb I/O
+registers hold their configuration value until PLL2 starts, some reference cycles after
+usb_clkout. No lock time of PLL2 from a data sheet was checked, and PLL2 has no reset
+after a loss of usb_clkout, like PLL0 and PLL1. The Lattice sysCLOCK PLL/DLL usage guide
+was not available to check the PLL limits against.
 
 ## Not checked
 
