@@ -140,7 +140,7 @@ would have centred q in the window (two fine steps, 0.347 ns). The design alread
 nextpnr in its global placement:
 
 ```
-Assertion failure: best_bel != BelId() (/.in/nextpnr/ecp5/globals.cc:444)
+Assertion failure: best_bel != BelId() (ecp5/globals.cc:444)
 ```
 
 ### The check on 6d452a9
