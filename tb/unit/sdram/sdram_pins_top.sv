@@ -19,7 +19,8 @@ module sdram_pins_top (
   logic reset_in, rst_core, rst_sdram, rst_usb;
 
   clock_gen clocks (
-    .clk_25m, .clk_tx, .clk_tx90, .clk_core, .clk_sdram, .clk_sdram_rd, .locked_main, .locked_sdram
+    .clk_25m, .usb_clkout(1'b0), .clk_tx, .clk_tx90, .clk_core, .clk_sdram, .clk_sdram_rd, .clk_usb(),
+    .locked_main, .locked_sdram, .locked_usb()
   );
 
   assign reset_in = !rst_btn_n || !locked_main || !locked_sdram;
