@@ -96,10 +96,10 @@ scenario, and all 20 short scenarios pass.
        the first WR_N. The outputs missed the bridge's assumed 8 ns setup by 0.012 ns
        on the committed seed of 6d452a9. Since 9b47119 the usb domain runs on PLL2,
        fed by usb_clkout and fed back through the usb global network, so the clock at
-       the I/O registers follows usb_clkout at the PLL's input. On seeds 1 to 3 of a
-       trial route the outputs keep 2.248 ns of setup and the inputs 1.638 ns. A
-       negative margin fails the routed checks and make pnr since e6a790e, as it did
-       on 6d452a9's committed seed. Open: make pnr on four seeds of 9b47119.
+       the I/O registers follows usb_clkout at the PLL's input. On seeds 1 to 4 of a
+       trial route the outputs keep at least 2.077 ns of setup and the inputs 1.638 ns.
+       A negative margin fails the routed checks and make pnr since e6a790e, as it did
+       on 6d452a9's committed seed. Open: make pnr itself on 9b47119.
      - runs/interface_budget.md, tests/test_interface_budget.py, runs/pnr_ninth.md,
        runs/interface_fixes.md, tb/unit/usb, reset_usb
    * - R8

@@ -897,7 +897,8 @@ between the corner of PLL2 and the bridge pins beside it, so q = r_ref. With PLL
 the corner beside the pad, nextpnr routes usb_clkout to CLKI in 0.86 to 0.97 ns (a
 design of the bridge pins and PLL2 alone), which leaves 1.6 ns of input setup and
 2.3 ns of output setup. The whole design routed it in the same time on three seeds of
-9b47119 (Interface timing budgets, section USB clock from PLL2).
+9b47119 and in 0.97 to 1.14 ns on a fourth (Interface timing budgets, section USB clock
+from PLL2).
 
 The centre of the window lies 0.33 ns later. An output of PLL2 with a phase setting
 would reach it in two fine steps of 0.174 ns (VCO 720 MHz), but the usb logic needs

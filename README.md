@@ -67,7 +67,7 @@ Python 3.11 with numpy and pytest, and Debian's rumur for the Murphi models.
 The release commit is 6d452a9. `make release` passed on it as one command from a clean
 clone with an empty HOME (runs/release_1_3.md), and every figure names the commit and
 the run record that made it. 9b47119 moves the usb domain to PLL2 so that the USB
-outputs meet the bridge's setup. Its figures come from a trial place and route on three
+outputs meet the bridge's setup. Its figures come from a trial place and route on four
 seeds (runs/interface_budget.md), and the release checks have not been run on it.
 
 | item | target | figure | commit, record |
@@ -91,7 +91,7 @@ seeds (runs/interface_budget.md), and the release checks have not been run on it
 | arbiter out of context | 125 MHz, a third above the core clock | 129.60 to 133.37 MHz on three seeds | c0e0a33, runs/ooc_arbiter.md |
 | timing closure | every clock, hold too, on the committed seed and one of three others | closed: the committed seed 1 meets every clock (core 95.32 MHz, rx 145.86 to 163.03, tx 141.82, sdram 135.14, usb 118.30) and hold, and so do seeds 2 and 3 (core 100.24 and 95.68 MHz); seed 4 meets the core (95.88 MHz) and misses tx at 120.69 MHz | 6d452a9, runs/pnr_ninth.md |
 | clock crossings | every crossing bounded in the routed design | on every seed, 1,151 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes on all four seeds with up to 0.363 ns of unseen skew | 6d452a9, runs/pnr_ninth.md |
-| interface budgets | every margin positive, a negative one fails `make pnr` | every margin positive on seeds 1 to 3 of a trial route: USB outputs 2.248 ns and inputs 1.638 ns of setup, SDRAM output enable 1.931 ns or more (on 6d452a9 the USB outputs missed by 0.012 ns, which now fails the routed checks) | 9b47119, runs/interface_budget.md |
+| interface budgets | every margin positive, a negative one fails `make pnr` | every margin positive on seeds 1 to 4 of a trial route: USB outputs 2.077 ns and inputs 1.638 ns of setup or more, SDRAM output enable 1.931 ns or more (on 6d452a9 the USB outputs missed by 0.012 ns, which now fails the routed checks) | 9b47119, runs/interface_budget.md |
 | bitstream | packs | `make release` packs seed 1 (1,758,870 bytes compressed) after place and route reports timing closed; not loaded into a device | 6d452a9, runs/release_1_3.md |
 | continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | every stage passed from a clean clone of 6d452a9 with an empty HOME in 19 min 6 s, beside two other runs: 138 pytest cases and one listed expected failure, 11 of 11 unit testbenches, 23 of 24 short scenarios (late_pair listed), synthesis, packing and 4 of 4 planted faults caught | 6d452a9, clean-clone CI run |
 | pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the Trellis database by tools/check_pins.py | 6d452a9, clean-clone CI run |
@@ -107,7 +107,7 @@ are listed there with their cases.
 | Gate-level build time | The gate-level testbench builds in 7 to 8 minutes only at -O1 with ungrouped output (7ee3e9e); at -O2 with grouped output one file did not compile in 80 minutes. The smoke scenario is the only gate-level run. |
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
 | Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). |
-| USB clock from PLL2 | 9b47119 clocks the usb domain from PLL2, fed by usb_clkout and fed back through the usb global network. On a trial route of seeds 1 to 3 every interface margin is positive, but seed 2 misses the core at 91.43 MHz, and `make pnr` on four seeds has not been run on it. The clock sits 0.33 ns early in the window of the bridge pins, because a phase-shifted output would need a seventeenth global network. PLL2's phase offset and jitter are not modelled, and the usb I/O registers hold their configuration value until PLL2 starts (review R7, runs/interface_budget.md). |
+| USB clock from PLL2 | 9b47119 clocks the usb domain from PLL2, fed by usb_clkout and fed back through the usb global network. On a trial route of seeds 1 to 4 every interface margin is positive and seeds 1, 3 and 4 meet every clock, but seed 2 misses the core at 91.43 MHz, and `make pnr` itself has not been run on it. The clock sits 0.33 ns early in the window of the bridge pins, because a phase-shifted output would need a seventeenth global network. PLL2's phase offset and jitter are not modelled, and the usb I/O registers hold their configuration value until PLL2 starts (review R7, runs/interface_budget.md). |
 | Hold and pad timing rest on assumptions | nextpnr gives the global networks zero delay. tools/check_hold.py bounds the skew it leaves out with an assumed 0.30 ns, for which no data sheet figure was found. A flip-flop placed beside a block RAM reaches its data input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short of that bound: this happened at the journal ring on a trial route of 7d6aebe and at the trigger table on seed 2 of e545095. ad92960 gates the trigger table's data, but 2,672 block RAM data bits are still fed straight from flip-flops, so a new route can fall short again; all four seeds of 6d452a9 pass with 0.363 ns tolerated. The pad, bridge, PHY and SDRAM figures of the interface budgets are assumed. |
 | Latency table against the testbench | The first message with the scorer idle takes 2,173 ns in the testbench against 2,147 ns in the specification's table. The 26 ns are not traced to a line. |
 | Crossing reads of distributed RAM | The feed and command FIFOs and the order payload store are written in one domain and read in another from LUT RAM. nextpnr has no arc from the write clock to the read data, so the check lists these reads without a delay. Each entry is read at least two destination cycles after its write. |

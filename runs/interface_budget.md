@@ -3,7 +3,7 @@
 The figures below are from seed 1 of `make pnr` on 6d452a9, the committed seed of the
 ninth place and route (runs/pnr_ninth.md), taken from its interface.txt. That record
 gives the main figures of seeds 2 to 4 too. The section USB clock from PLL2 gives the
-figures of 9b47119, which moves the usb domain to PLL2, on seeds 1 to 3 of a trial
+figures of 9b47119, which moves the usb domain to PLL2, on seeds 1 to 4 of a trial
 route.
 
 `tools/interface_budget.py` computes every routed figure, and
@@ -172,8 +172,9 @@ cases with a negative margin fail.
 
 ### Trial route of 9b47119
 
-`make pnr-trial TRIAL_SEEDS="1 2 3"` on 9b47119. Every seed routed usb_clkout to CLKI in
-0.858 to 0.966 ns, and CLKFB takes the global network with no routed delay.
+`make pnr-trial TRIAL_SEEDS="1 2 3"` and then `TRIAL_SEEDS="4"` on 9b47119. Seeds 1 to 3
+routed usb_clkout to CLKI in 0.858 to 0.966 ns and seed 4 in 0.972 to 1.137 ns, and CLKFB
+takes the global network with no routed delay.
 
 ```
 the usb clock reaches the IDDRX1F clocks 0.858 to 0.966 ns after usb_clkout's input buffer (0.956 to 1.055 ns)
@@ -182,35 +183,35 @@ usb_rd_n           5.678-6.419               8.667   2.248   5.678
 interface_budget: every margin positive at the assumed figures
 ```
 
-| USB pins (ns) | 6d452a9, seed 1 | 9b47119, seed 1 | seed 2 | seed 3 |
+| USB pins (ns) | 6d452a9, seed 1 | 9b47119, seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| clock delay q after usb_clkout's buffer | 2.634 to 3.226 | 0.858 to 0.966 | 0.858 to 0.966 | 0.858 to 0.966 | 0.972 to 1.137 |
+| data, RXF_N, TXE_N in: setup, hold | 3.414, 5.942 | 1.638, 8.202 | 1.638, 8.202 | 1.638, 8.202 | 1.752, 8.031 |
+| RD_N, WR_N, OE_N, data out: setup, hold | -0.012, 7.454 | 2.248, 5.678 | 2.248, 5.678 | 2.248, 5.678 | 2.077, 5.792 |
+| data output enable: setup, hold | 15.594, 7.768 | 17.540, 6.343 | 17.929, 5.992 | 17.892, 5.998 | 17.778, 6.109 |
+
+Every other margin of the four seeds is positive.
+
+| interface (ns) | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|
-| clock delay q after usb_clkout's buffer | 2.634 to 3.226 | 0.858 to 0.966 | 0.858 to 0.966 | 0.858 to 0.966 |
-| data, RXF_N, TXE_N in: setup, hold | 3.414, 5.942 | 1.638, 8.202 | 1.638, 8.202 | 1.638, 8.202 |
-| RD_N, WR_N, OE_N, data out: setup, hold | -0.012, 7.454 | 2.248, 5.678 | 2.248, 5.678 | 2.248, 5.678 |
-| data output enable: setup, hold | 15.594, 7.768 | 17.540, 6.343 | 17.929, 5.992 | 17.892, 5.998 |
+| RGMII receive, ports A to C: setup, hold | 1.047, 0.785 | 1.047, 0.785 | 1.047, 0.785 | 1.047, 0.785 |
+| RGMII transmit, ports A to C: setup, hold | 0.500, 0.500 | 0.500, 0.500 | 0.500, 0.500 | 0.500, 0.500 |
+| SDRAM command and address: setup, hold | 3.000, 3.700 | 3.000, 3.700 | 3.000, 3.700 | 3.000, 3.700 |
+| SDRAM write data: setup, hold | 2.224, 3.730 | 2.224, 3.750 | 2.224, 3.730 | 2.011, 3.730 |
+| SDRAM output enable: setup, hold | 1.931, 4.010 | 1.955, 4.010 | 1.955, 4.010 | 2.009, 4.010 |
+| SDRAM read capture: setup, hold | 2.494, 3.605 | 2.494, 3.605 | 2.494, 3.605 | 2.494, 3.605 |
 
-Every other margin of the three seeds is positive.
+| clock | target (MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core | 93.75 | 97.06 | 91.43 | 94.01 | 96.59 |
+| tx | 125 | 138.18 | 141.94 | 149.14 | 136.78 |
+| rx_a | 125 | 139.88 | 159.26 | 141.60 | 133.90 |
+| rx_b | 125 | 139.12 | 147.23 | 141.98 | 157.28 |
+| rx_c | 125 | 161.47 | 152.46 | 160.57 | 148.90 |
+| sdram | 100 | 142.71 | 133.71 | 131.56 | 142.07 |
+| usb | 60 | 127.16 | 129.42 | 119.20 | 132.38 |
 
-| interface (ns) | seed 1 | seed 2 | seed 3 |
-|---|---|---|---|
-| RGMII receive, ports A to C: setup, hold | 1.047, 0.785 | 1.047, 0.785 | 1.047, 0.785 |
-| RGMII transmit, ports A to C: setup, hold | 0.500, 0.500 | 0.500, 0.500 | 0.500, 0.500 |
-| SDRAM command and address: setup, hold | 3.000, 3.700 | 3.000, 3.700 | 3.000, 3.700 |
-| SDRAM write data: setup, hold | 2.224, 3.730 | 2.224, 3.750 | 2.224, 3.730 |
-| SDRAM output enable: setup, hold | 1.931, 4.010 | 1.955, 4.010 | 1.955, 4.010 |
-| SDRAM read capture: setup, hold | 2.494, 3.605 | 2.494, 3.605 | 2.494, 3.605 |
-
-| clock | target (MHz) | seed 1 | seed 2 | seed 3 |
-|---|---|---|---|---|
-| core | 93.75 | 97.06 | 91.43 | 94.01 |
-| tx | 125 | 138.18 | 141.94 | 149.14 |
-| rx_a | 125 | 139.88 | 159.26 | 141.60 |
-| rx_b | 125 | 139.12 | 147.23 | 141.98 |
-| rx_c | 125 | 161.47 | 152.46 | 160.57 |
-| sdram | 100 | 142.71 | 133.71 | 131.56 |
-| usb | 60 | 127.16 | 129.42 | 119.20 |
-
-Crossings and hold pass on all three seeds: 1,151 timed crossing paths and 735
+Crossings and hold pass on all four seeds: 1,151 timed crossing paths and 735
 distributed RAM reads within their bounds, none unexplained, and every domain tolerates
 0.363 ns of skew (0.394 ns on seed 3). nextpnr times the usb domain as one clock, now
 named clk_usb, and reports no hold violation.
@@ -218,8 +219,9 @@ named clk_usb, and reports no hold violation.
 Seed 2 misses the core at 91.43 MHz, on a path from the register bus's book address to
 the book's open_next (4.64 ns of its path is routing). The usb change does not touch
 the core, but it moves the placement, as every netlist change has moved the core on
-these seeds (runs/pnr_ninth.md). Under the rule of `make pnr`, seeds 1 and 3 would close
-timing.
+these seeds (runs/pnr_ninth.md). Seeds 1, 3 and 4 meet every clock, so under the rule
+of `make pnr` the committed seed and two others would close timing. Seed 4 also meets
+tx, which port C's transmit path missed on 6d452a9.
 
 ### Simulation
 
@@ -231,12 +233,14 @@ strobes with the data pins driven a cycle ahead), and `make sim` passes 23 of 24
 scenarios with late_pair as the listed miss. The model moves tx, core and sdram against
 the oscillator, so some latencies moved by a few ns: late_pair 3,407 ns against 3,411 ns
 in tests/known_misses.txt, burst_frames 2,954 ns and long_frame 2,918 ns in the covered
-class.
+class. `make xcheck` passes on the RTL and on Yosys's elaboration, with the resets
+released and the PLLs locked at 2,160 ns and no unknown control output from 4,160 to
+24,160 ns.
 
 ### Not done
 
-`make pnr` on four seeds has not been run on 9b47119, and seed 4 was not routed. The
-phase offset and jitter of PLL2 are not modelled, and the feedback and the I/O
+`make pnr` itself has not been run on 9b47119, so its verdict rests on the trial
+routes. The phase offset and jitter of PLL2 are not modelled, and the feedback and the I/O
 registers share one network, so q = r_ref holds in the device only as far as that
 network's skew between the PLL corner and the bridge pins is small. The usb I/O
 registers hold their configuration value until PLL2 starts, some reference cycles after
