@@ -21,7 +21,7 @@ def flop(clock, q, data=None):
 
 
 def write_seed(directory, route=1.2, extra=False, drop=False, junk=False, hold_route=0.6, ram=None,
-               renamed=None):
+               renamed=None, block_ram=None):
     cells = {
         "source_ff": flop(CORE, "response_crossing.wr_gray[0]"),
         "meta_ff": flop(USB, "response_crossing.wr_gray_meta[0]", "response_crossing.wr_gray[0]"),
@@ -61,6 +61,22 @@ def write_seed(directory, route=1.2, extra=False, drop=False, junk=False, hold_r
         nets["ram_read"] = {"driver": [ram, "F"], "users": [["reader_ff", "M", 0.8]]}
         nets[USB]["users"].append([ram, "WCK", 0.0])
         nets[CORE]["users"].append(["reader_ff", "CLK", 0.0])
+    if block_ram:
+        # a flip-flop in the slice beside a block RAM, straight or through a buffer LUT
+        cells["write_ff"] = flop(CORE, "fifo.write_q[0]")
+        cells["fifo.mem.0.0"] = {"type": "DP16KD", "bel": None, "params": {},
+                                 "ports": {"CLKB": CORE, "DIB0": "fifo.write_data[0]"}}
+        nets[CORE]["users"] += [["write_ff", "CLK", 0.0], ["fifo.mem.0.0", "CLKB", 0.0]]
+        if block_ram == "buffered":
+            cells["fifo.write_q[0]$ram_hold"] = {"type": "TRELLIS_COMB", "bel": None, "params": {"MODE": "LOGIC"},
+                                                 "ports": {"A": "fifo.write_q[0]", "F": "fifo.write_data[0]"}}
+            nets["fifo.write_q[0]"] = {"driver": ["write_ff", "Q"],
+                                       "users": [["fifo.write_q[0]$ram_hold", "A", 0.077]]}
+            nets["fifo.write_data[0]"] = {"driver": ["fifo.write_q[0]$ram_hold", "F"],
+                                          "users": [["fifo.mem.0.0", "DIB0", 0.077]]}
+        else:
+            cells["write_ff"]["ports"]["Q"] = "fifo.write_data[0]"
+            nets["fifo.write_data[0]"] = {"driver": ["write_ff", "Q"], "users": [["fifo.mem.0.0", "DIB0", 0.077]]}
     for name in ("core_dcc", "usb_dcc"):
         cells[name] = {"type": "DCCA", "bel": None, "ports": {"CLKO": CORE if name == "core_dcc" else USB},
                        "params": {}}
@@ -88,6 +104,15 @@ def write_seed(directory, route=1.2, extra=False, drop=False, junk=False, hold_r
             lines += ["    (TIMINGCHECK", "      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (215:241:268))",
                       "    )"]
         lines.append("  )")
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_COMB" and "A" in cell["ports"]:
+            lines += ["  (CELL", '    (CELLTYPE "TRELLIS_COMB")', f"    (INSTANCE {name})", "    (DELAY",
+                      "      (ABSOLUTE", "        (IOPATH A F (176:192:208) (176:192:208))", "      )", "    )",
+                      "  )"]
+        if cell["type"] == "DP16KD":
+            lines += ["  (CELL", '    (CELLTYPE "DP16KD")', f"    (INSTANCE {name})", "    (TIMINGCHECK",
+                      "      (SETUPHOLD (posedge DIB0) (posedge CLKB) (132:132:132) (228:228:228))", "    )",
+                      "  )"]
     if junk:
         lines.append("  (PATHPULSE a/b (10))")
     lines.append(")")
@@ -157,6 +182,20 @@ def test_hold_with_skew_bound(tmp_path, one_row, capsys):
     assert check_hold.main([str(seed), "--skew", "0.0"]) == 0
     assert check_hold.main([str(seed), "--skew", "0.5"]) == 1
     assert "usb data: 1 endpoints below zero" in capsys.readouterr().out
+
+
+def test_block_ram_input_beside_its_flip_flop_fails(tmp_path, one_row, capsys):
+    assert check_hold.main([str(write_seed(tmp_path, block_ram="straight"))]) == 1
+    out = capsys.readouterr().out
+    assert "fed straight from a flip-flop: 1, exposed (clock to Q less hold below the skew bound): 1" in out
+    assert "-0.087  fifo.write_data[0] -> fifo.mem.0.0 DIB0" in out
+    assert "fault: 1 exposed block RAM inputs below zero, worst -0.087 ns" in out
+
+
+def test_block_ram_input_behind_a_lut_passes(tmp_path, one_row, capsys):
+    assert check_hold.main([str(write_seed(tmp_path, block_ram="buffered"))]) == 0
+    out = capsys.readouterr().out
+    assert "fed straight from a flip-flop: 0, exposed (clock to Q less hold below the skew bound): 0" in out
 
 
 def test_distributed_ram_read_is_classified(tmp_path, one_row, capsys):

@@ -9,7 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import routed_timing  # noqa: E402
 
 # Assumed bound on the skew between two sinks of one global clock network. nextpnr gives
-# the global networks zero delay and the Trellis timing data have no figure for them.
+# the global networks zero delay, and the Trellis interconnect data have no delay class for
+# their wires.
 SKEW_BOUND = 0.30
 
 
@@ -27,6 +28,24 @@ def trace(design, arrival, pin, launch):
             break
         pin = previous
     return pin
+
+
+def straight_ram_inputs(design, skew):
+    """Block RAM inputs wired straight to a flip-flop, with whether only the route covers the skew."""
+    found = []
+    for (cell, port), checks in design.ends.items():
+        if design.cells[cell]["type"] != "DP16KD":
+            continue
+        for driver, low, _ in design.fanin.get((cell, port), ()):
+            source = design.sources.get(driver)
+            if source is None or design.cells[driver[0]]["type"] != "TRELLIS_FF":
+                continue
+            for capture, capture_edge, _, hold, _ in set(checks):
+                if capture != source[0] or capture_edge != source[1]:
+                    continue
+                exposed = source[2] - hold < skew
+                found.append((source[2] + low - hold - skew, exposed, driver[0], cell, port))
+    return sorted(found)
 
 
 def main(argv):
@@ -94,6 +113,16 @@ def main(argv):
     lines += worst_paths
     tolerated = min(item[0] for item in worst.values())
     lines.append(f"largest skew every domain tolerates: {tolerated:.3f} ns")
+
+    straight = straight_ram_inputs(design, options.skew)
+    exposed = [item for item in straight if item[1]]
+    lines.append(f"block RAM inputs fed straight from a flip-flop: {len(straight)}, exposed "
+                 f"(clock to Q less hold below the skew bound): {len(exposed)}")
+    for margin, _, source, cell, port in exposed[:5]:
+        lines.append(f"  {margin:7.3f}  {design.label(source)} -> {design.label(cell)} {port}")
+    short = [item for item in exposed if item[0] < 0]
+    if short:
+        faults.append(f"{len(short)} exposed block RAM inputs below zero, worst {short[0][0]:.3f} ns")
     for fault in faults:
         lines.append(f"fault: {fault}")
     lines.append(f"check_hold: {'FAIL' if faults else 'pass'}")
