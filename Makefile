@@ -58,7 +58,8 @@ synth: build/synth/tenorite.json
 
 build/synth/tenorite.json: FORCE
 	mkdir -p build/synth
-	$(STAGE) synth --in $(RTL) rtl/files.f flow/synth.sh flow/io_cells.v flow/ram_cells.v --out $@ -- flow/synth.sh
+	$(STAGE) synth --in $(RTL) rtl/files.f flow/synth.sh flow/io_cells.v flow/ram_cells.v flow/ram_hold.py \
+	  tools/check_hold.py tools/check_pins.py tools/routed_timing.py --out $@ -- flow/synth.sh
 	$(PYTHON) tools/utilization.py build/synth/utilization.txt
 
 pack: synth

@@ -10,7 +10,7 @@ import routed_timing  # noqa: E402
 
 # Assumed bound on the skew between two sinks of one global clock network. nextpnr gives
 # the global networks zero delay, and the Trellis interconnect data have no delay class for
-# their wires.
+# their wires. flow/ram_hold.py sizes its buffer LUTs against this bound.
 SKEW_BOUND = 0.30
 
 
