@@ -737,6 +737,58 @@ The sdram_rd to sdram transfer is not synchronized. The capture registers on sdr
 feed registers on the next sdram rising edge, 6.25 ns later. nextpnr does not relate
 the two PLL outputs, so this path is checked from the routed delay report.
 
+Hold
+====
+
+nextpnr gives the global clock networks zero delay, so the hold figures of a routed seed
+leave out the skew between two sinks of one network. The Trellis interconnect data of
+speed grade 7 hold 368 delay classes, all for general routing, slices and block RAM. None
+covers a wire of the global networks and the cell data have no global buffer, so no
+skew figure can be derived from them. The skew between two sinks of one network is
+therefore bounded at 0.30 ns (assumed), and every register-to-register path of a domain
+must arrive at least its hold time plus 0.30 ns after the clock edge.
+
+A path from a flip-flop to a block RAM in the slice beside it has almost no route. A
+flip-flop's clock to Q delay is at least 0.378 ns, and the block RAM's hold times differ
+by input. An input whose hold time exceeds 0.078 ns meets the bound only through its
+route, and a DIB input reached from the neighbouring slice at 0.456 ns missed it by
+0.072 ns on earlier routes. After synthesis, flow/ram_hold.py therefore puts buffer
+LUTs (LUT4, at least 0.176 ns each) between every flip-flop and the block RAM inputs it
+drives straight, as many as that input needs to keep the bound with no route at all.
+The LUTs of one flip-flop form a chain that its RAM inputs share, and the placer may put
+them anywhere. The figures come from the Trellis cell data of speed grade 7.
+
+=====  =========  =======================  ===========  ===================
+input  hold (ns)  margin with no LUT (ns)  buffer LUTs  margin with them
+                                                        (ns)
+=====  =========  =======================  ===========  ===================
+ADA    0.003      0.375                    0            0.375
+DIA    0.028      0.350                    0            0.350
+CEA    0.061      0.317                    0            0.317
+CEB    0.065      0.313                    0            0.313
+ADB    0.093      0.285                    1            0.461
+WEA    0.095      0.283                    1            0.459
+CSA    0.178      0.200                    1            0.376
+DIB    0.228      0.150                    1            0.326
+CSB    0.350      0.028                    2            0.380
+WEB    0.357      0.021                    2            0.373
+=====  =========  =======================  ===========  ===================
+
+The margin is the earliest arrival with no route, less the hold time, and must reach
+0.30 ns. OCE and RST have no hold time. The step works on the netlist, so new RAMs and
+new registers beside them are covered without a change to the RTL, including the
+35 lanes of Growth to 560 trees and the lane registers that the floorplan will place
+beside their RAMs. The script stops when a netlist has no flip-flop or no block RAM, or
+already holds its LUTs.
+
+tools/check_hold.py checks every routed seed. It fails on any endpoint whose earliest
+arrival, less its hold time and the skew bound, is below zero. It also lists the block
+RAM inputs that a flip-flop still drives straight, counts those whose margin with no
+route is below the bound (exposed), and fails when the route leaves one of them below
+zero. After the step no input is exposed. The skew bound itself stays assumed, and
+register-to-register paths between slices (hold 0.268 ns) and the write inputs of LUT
+RAM (up to 0.320 ns) still rely on their routes for part of it.
+
 External interfaces
 ===================
 
