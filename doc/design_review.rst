@@ -6,7 +6,7 @@ Before design work began, the plan was reviewed against the requirements and the
 alone. Concrete cases were worked through it and its budgets were recomputed, and only
 faults that could be shown with a failing case were kept. Rows R1 to R13 are the
 result. Rows S1 to S4 were found afterwards by working further cases through the fixed
-plan, and rows D1 to D11 during the design work that followed. Rows A1 to A4 and B1 to
+plan, and rows D1 to D14 during the design work that followed. Rows A1 to A4 and B1 to
 B4 are the counterexamples of the Murphi models of the arbiter and the book pipeline,
 each shown by putting the first version of a rule back into the final model
 (runs/murphi.md). Rows V1 to V20 come from a second review of the same kind, made on
@@ -300,6 +300,24 @@ scenario, and all 20 short scenarios pass.
        it from being committed.
      - tb/unit/mac/run.sh (feed_rx_cut: frames cut after bytes 21, 22 and 23 of messages
        0, 1, 2 and 44, each followed after 12 byte times by a good frame), cut_frame
+   * - D14
+     - nextpnr gives the global clock networks zero delay, and the hold check covers the
+       skew with an assumed 0.30 ns. A flip-flop in the slice beside a block RAM reached
+       a DIB input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short (the
+       journal ring on a trial route of 7d6aebe, the trigger table on seed 2 of
+       e545095). In 6d452a9, 1,747 inputs of 166 block RAMs are driven straight by a
+       flip-flop and have a hold time above its clock-to-Q delay less the bound, so a
+       route beside the RAM can fall short at any of them, and the lane registers of the
+       560-tree floorplan will sit beside their RAMs.
+     - serious
+     - After synthesis every such input gets buffer LUTs, one for ADB, WEA, CSA and DIB
+       and two for CSB and WEB, so that it keeps the bound with no route (1,218 LUT4 on
+       6d452a9). The Trellis data have no delay for the global networks, so the bound
+       stays assumed. The hold check lists the inputs that flip-flops still drive
+       straight on every seed and fails when an exposed one misses the bound. On seeds
+       2 and 3 of 401453c none is exposed and every block RAM input keeps 0.128 ns or
+       more after the bound.
+     - tests/test_routed_checks.py, tests/test_ram_hold.py, runs/hold_ram_inputs.md
    * - A1
      - After a core reset B has lost 1 and shows 2 in its head register while A still
        holds 1 in its FIFO. Setting E from the first head makes E 2, and 1 is skipped

@@ -785,9 +785,11 @@ tools/check_hold.py checks every routed seed. It fails on any endpoint whose ear
 arrival, less its hold time and the skew bound, is below zero. It also lists the block
 RAM inputs that a flip-flop still drives straight, counts those whose margin with no
 route is below the bound (exposed), and fails when the route leaves one of them below
-zero. After the step no input is exposed. The skew bound itself stays assumed, and
-register-to-register paths between slices (hold 0.268 ns) and the write inputs of LUT
-RAM (up to 0.320 ns) still rely on their routes for part of it.
+zero. On seeds 2 and 3 of 401453c no input is exposed, and every block RAM input keeps
+at least 0.128 ns after the bound (run record Hold at the block RAM inputs). The skew
+bound itself stays assumed, and register-to-register paths between slices (hold
+0.268 ns) and the write inputs of LUT RAM (up to 0.320 ns) still rely on their routes
+for part of it.
 
 External interfaces
 ===================

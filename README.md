@@ -107,7 +107,7 @@ are listed there with their cases.
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
 | Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). |
 | USB outputs at the bridge's setup | The strobes and data outputs leave IO registers on the rising edge of usb_clkout, which has no PCLK pin in its bank. On the committed seed of 6d452a9 they miss the bridge's assumed 8 ns setup by 0.012 ns, and by 0.141 ns on seeds 2 and 4, while seed 3 keeps 0.002 ns; the margin moves with the clock's route (+1.733 ns on a trial route of 7d6aebe). The specification's remedy, a phase-advanced clock from a spare PLL, is not built (review R7, runs/interface_budget.md, runs/pnr_ninth.md). |
-| Hold and pad timing rest on assumptions | nextpnr gives the global networks zero delay. tools/check_hold.py bounds the skew it leaves out with an assumed 0.30 ns, for which no data sheet figure was found. A flip-flop placed beside a block RAM reaches its data input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short of that bound: this happened at the journal ring on a trial route of 7d6aebe and at the trigger table on seed 2 of e545095. ad92960 gates the trigger table's data, but 2,672 block RAM data bits are still fed straight from flip-flops, so a new route can fall short again; all four seeds of 6d452a9 pass with 0.363 ns tolerated. The pad, bridge, PHY and SDRAM figures of the interface budgets are assumed. |
+| Hold and pad timing rest on assumptions | nextpnr gives the global networks zero delay, and the Trellis timing data have no delay class for their wires, so tools/check_hold.py bounds the skew it leaves out with an assumed 0.30 ns. A flip-flop placed beside a block RAM once reached a DIB input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short of that bound (the journal ring on a trial route of 7d6aebe, the trigger table on seed 2 of e545095). Since 401453c every block RAM input that a flip-flop drives straight and that only its route kept past the bound has buffer LUTs after synthesis (1,747 inputs, 1,218 LUT4 on the RTL of 6d452a9), and the hold check counts the inputs still exposed on every seed (runs/hold_ram_inputs.md). Register-to-register paths and LUT RAM write inputs still rely on their routes for part of the bound. The pad, bridge, PHY and SDRAM figures of the interface budgets are assumed. |
 | Latency table against the testbench | The first message with the scorer idle takes 2,173 ns in the testbench against 2,147 ns in the specification's table. The 26 ns are not traced to a line. |
 | Crossing reads of distributed RAM | The feed and command FIFOs and the order payload store are written in one domain and read in another from LUT RAM. nextpnr has no arc from the write clock to the read data, so the check lists these reads without a delay. Each entry is read at least two destination cycles after its write. |
 | A feed FIFO reset drops more than the specification says | A FIFO reset also drops a complete entry waiting behind the arbiter's head, where the specification names only the FIFO's messages and a partly read one. |
