@@ -164,6 +164,7 @@ paths between slices (0.268 ns of hold) and the write inputs of LUT RAM (up to 0
 still depend on their routes for part of the bound. Their worst routed margin is
 0.094 ns after it on both new seeds. Every figure rests on nextpnr's delay model, whose
 delays come from the Trellis data. The 560-tree netlist was synthesized and counted
-but not routed. The gate-level smoke test and the full CI set were not run on the new
-netlist. The pytest suite passed (143 cases and one listed expected failure), and
-both routed seeds keep all 1,218 LUTs.
+but not routed. The full CI set was not run on 401453c. The pytest suite passed (143
+cases and one listed expected failure), `make pack` passed, both routed seeds keep all
+1,218 LUTs, and `make netlist-sim` passed burst_frames on the synthesized netlist with
+the LUTs in it (covered class 2,954 ns, as on 6d452a9).
