@@ -893,13 +893,16 @@ bank  VCCIO  IO standard  pins  ports                                           
 Floorplan
 =========
 
-The bank table fixes where each interface meets the die. The scorer holds 60 % of the
-placed cells and spreads over most of the die, and the other units are placed around it.
-flow/floorplan.py binds 47 block RAMs and multipliers and the 32 SDRAM data registers
-to fixed sites before placement, and the placer arranges every other cell around them. Left free, the static placer spread
-the four EBRs of port A's feed FIFO over 67 columns, put those of port B more than 100
+The bank table fixes where each interface meets the die. The block RAM sites lie in
+four rows of 52 (Y22, Y46, Y70 and Y82) and the multipliers in three rows (Y10, Y34 and
+Y58), at the columns listed in flow/floorplan.py. The script binds 184 block RAMs and
+multipliers and the 32 SDRAM data registers to fixed sites before placement, and the
+placer arranges every other cell around them. Left free, the static placer spread the
+four EBRs of port A's feed FIFO over 67 columns, put those of port B more than 100
 columns from its receive pins, and scattered the journal ring and the feature engine's
 tables and multipliers across the die.
+
+The first groups tie a unit to its pins or to each other.
 
 =====================================  =====  ===============================================
 group                                  cells  sites
@@ -918,10 +921,47 @@ registers                                     per slice, each tile holding regis
                                               clock and set or reset only
 =====================================  =====  ===============================================
 
+The scorer takes 137 of the 185 EBR and 33,000 of the 61,000 flip-flops. Its RAMs are
+bound by unit, so that each lane's logic lies between its own RAMs and its neighbours
+in the adder tree. Within a lane group each lane takes three neighbouring sites, its two
+node EBRs and then its leaf bank, and the lanes follow in order.
+
+=================================  ======  ===  ==================================
+group                              EBR     row  columns
+=================================  ======  ===  ==================================
+split tables, pairs 0 to 15        16      22   15 to 49, left of the feature engine
+split tables, pairs 16 to 31       16      22   78 to 111, right of the feature engine
+lane groups 0, 1, 2 and 3          4 x 12  82   4 to 28, 31 to 55, 58 to 84, 87 to 111
+lane groups 4, 5 and 6             3 x 12  70   4 to 28, 31 to 55, 58 to 84
+lane group 7                       12      46   69 to 93
+lane group 8 (lanes 32 to 34)      9       46   96 to 114
+=================================  ======  ===  ==================================
+
+A lane synthesizes to about 730 flip-flops, 260 LUT4, 29 CCU2C and 48 DPR16X4, so a
+group of four holds about 3,100 flip-flops with its group registers. At 8 flip-flops a
+PFU tile that is 390 tiles when full, or 25 columns by 16 rows, which is about the space
+that each group has beside its own row. The adder
+tree is left to the placer. Its first two levels add the lanes of one group, the third
+adds groups 0 and 1, 2 and 3, 4 and 5, and 6 and 7, which the plan places side by side
+or one above the other, and group 8 joins only at the sixth level. The split tables
+flank the feature engine, so that its output registers, the binning compare logic and
+the tables lie within about 35 columns of each other.
+
+The lanes' group registers, node and leaf address registers and set RAM write data are
+left to the placer too, because they drive block RAM and LUT RAM inputs straight from
+a flip-flop. Bound beside its RAM, such a register can reach the input within the hold
+time plus less clock skew than the assumed bound. nextpnr's Python API offers region
+constraints, but the static placer's solver does not see them and only its legaliser
+keeps a cell inside its region, moving it to the region's edge after placement, so the
+floorplan binds sites only. The remaining 28 EBR (book, scheduler, order builder and
+one journal block) are placed freely on the 51 sites that stay open: columns 4 to 13,
+the six open sites between 53 and 71, and 114 to 120 of row 22, 22 to 64 and 116 to 120
+of row 46, 87 to 102 and 120 of row 70, and 114 to 120 of row 82.
+
 The script stops the run when a group matches a different number of cells than it has
-sites, so a renamed memory cannot go unplaced, and when a data pad is not driven straight
-from a register. Left free, the SDRAM output enables were placed up to 8.7 ns of route
-from their pads.
+sites, so a renamed memory or a changed lane count cannot go unplaced, and when a data
+pad is not driven straight from a register. Left free, the SDRAM output enables were
+placed up to 8.7 ns of route from their pads.
 
 .. figure:: ../runs/img/pnr_ninth_placed.png
 

@@ -15,6 +15,10 @@ MULT_COLUMNS = [4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36, 40, 
                 96, 97, 100, 101, 105, 106, 109, 110, 114, 115, 118, 119]
 
 
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
 def run(columns, first, count, row):
     start = columns.index(first)
     return [(x, row) for x in columns[start:start + count]]
@@ -32,6 +36,24 @@ GROUPS = [
     (MULT, r"core\.u_feature_engine\.(ratio\[4\]|gap_copy|logn_part)", run(MULT_COLUMNS, 49, 14, 34)),
 ]
 
+# split tables on both sides of the feature engine, pairs 0 to 15 left of it and 16 to
+# 31 right of it, each pair's logic between its table and the engine's outputs
+GROUPS += [
+    (EBR, r"core\.u_scorer\.u_binning\.pair\[([0-9]|1[0-5])\]\.split_table\.", run(EBR_COLUMNS, 15, 16, 22)),
+    (EBR, r"core\.u_scorer\.u_binning\.pair\[(1[6-9]|2[0-9]|3[01])\]\.split_table\.",
+     run(EBR_COLUMNS, 78, 16, 22)),
+]
+
+# lane groups of four lanes, each lane's two node EBRs and its leaf bank side by side.
+# groups 0 to 3 fill row 82, 4 to 6 row 70 left of the journal ring and 7 and 8 row 46
+# right of the book, so that the adder tree's pairs of groups are neighbours
+LANE_GROUPS = [(82, 4), (82, 31), (82, 58), (82, 87), (70, 4), (70, 31), (70, 58), (46, 69), (46, 96)]
+LANES = 35
+for group, (row, first) in enumerate(LANE_GROUPS):
+    lanes = min(4, LANES - 4 * group)
+    GROUPS.append((EBR, rf"core\.u_scorer\.group\[{group}\]\.lane\[\d\]\.u_lane\.(node|leaf)_ram\.",
+                   run(EBR_COLUMNS, first, 3 * lanes, row)))
+
 sites = {}
 for bel in ctx.getBels():
     kind = str(ctx.getBelType(bel))
@@ -47,8 +69,8 @@ for name, cell in ctx.cells:
 
 bound = set()
 for kind, pattern, places in GROUPS:
-    cells = sorted((name, cell) for name, (cell_kind, cell) in placed_kinds.items()
-                   if cell_kind == kind and re.match(pattern, name))
+    cells = sorted(((name, cell) for name, (cell_kind, cell) in placed_kinds.items()
+                    if cell_kind == kind and re.match(pattern, name)), key=lambda item: natural(item[0]))
     if len(cells) != len(places):
         raise RuntimeError(f"floorplan: {pattern} matches {len(cells)} {kind} cells, "
                            f"{len(places)} sites are planned")
