@@ -758,7 +758,10 @@ match. The figure is taken from the routed report.
 On transmit, data leave ODDRX1F registers on tx and TXC leaves an ODDRX1F on tx_90, so
 the clock edge sits 2.0 ns after each data edge. With 0.5 ns of skew between outputs of
 one bank (assumed) the PHY sees 1.5 ns of setup and of hold against its 1.0 ns
-requirement (assumed).
+requirement (assumed). Port C's MAC keeps TX_EN and the falling-edge TX_CTL value (TX_EN
+xor TX_ER) in registers of its own, which feed the output registers with no gate
+between, because the MAC is placed by the order builder and its path to the pins can
+cross the die (5.7 ns of route on seed 4 of 6d452a9).
 
 SDRAM
 -----

@@ -11,7 +11,7 @@ module mac_tx #(
   input  logic       in_last,
 
   output logic       tx_valid,
-  output logic       tx_error,
+  output logic       tx_ctl_fall,
   output logic [7:0] tx_data
 );
 
@@ -70,19 +70,41 @@ module mac_tx #(
     else if (state != GAP_WAIT)
       tx_data <= taking ? in_data : local_byte;
 
+  // TX_EN and, for the falling edge of TX_CTL, TX_EN xor TX_ER, each from a register
+  // of its own. the pins' registers may sit across the die from the MAC, so no gate is
+  // left between the two.
+  logic valid_next, error_next;
+
+  always_comb begin
+    valid_next = tx_valid;
+    error_next = 1'b0;
+    case (state)
+      IDLE:     valid_next = in_valid;
+      PREAMBLE: valid_next = 1'b1;
+      DATA:     error_next = !in_valid;
+      PAD, FCS: ;
+      default:  valid_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tx_valid <= 1'b0;
+      tx_ctl_fall <= 1'b0;
+    end else begin
+      tx_valid <= valid_next;
+      tx_ctl_fall <= valid_next ^ error_next;
+    end
+
   // sequence
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= IDLE;
       count <= '0;
       length <= '0;
-      tx_valid <= 1'b0;
-      tx_error <= 1'b0;
     end else begin
-      tx_error <= 1'b0;
       case (state)
         IDLE: begin
-          tx_valid <= in_valid;
           if (in_valid) begin
             state <= PREAMBLE;
             count <= 4'd1;
@@ -90,7 +112,6 @@ module mac_tx #(
         end
 
         PREAMBLE: begin
-          tx_valid <= 1'b1;
           count <= count + 1'b1;
           if (count == 4'd7) begin
             state <= DATA;
@@ -103,7 +124,6 @@ module mac_tx #(
           if (length != '1)
             length <= length + 1'b1;
           if (!in_valid) begin
-            tx_error <= 1'b1;
             state <= GAP_WAIT;
             count <= '0;
           end else if (in_last) begin
@@ -129,7 +149,6 @@ module mac_tx #(
         end
 
         default: begin
-          tx_valid <= 1'b0;
           count <= count + 1'b1;
           if (count == 4'(GAP - 1))
             state <= IDLE;

@@ -109,7 +109,7 @@ module order_port (
   );
 
   // transmit: orders from core
-  logic       tx_valid, tx_error;
+  logic       tx_valid, tx_ctl_fall;
   logic [7:0] tx_data;
 
   order_tx_path tx_path (
@@ -119,12 +119,12 @@ module order_port (
     .core_clk(core_clk), .core_rst(core_rst),
     .order_valid(order_valid), .order_ready(order_ready), .order_payload(order_payload),
     .order_in_reset(order_in_reset),
-    .tx_valid(tx_valid), .tx_error(tx_error), .tx_data(tx_data), .frame_sent(frame_sent)
+    .tx_valid(tx_valid), .tx_ctl_fall(tx_ctl_fall), .tx_data(tx_data), .frame_sent(frame_sent)
   );
 
   rgmii_tx rgmii_out (
     .tx_clk(tx_clk), .tx_clk90(tx_clk90),
-    .tx_valid(tx_valid), .tx_error(tx_error), .tx_data(tx_data),
+    .tx_valid(tx_valid), .tx_ctl_fall(tx_ctl_fall), .tx_data(tx_data),
     .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txc(rgmii_txc)
   );
 

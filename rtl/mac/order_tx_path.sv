@@ -16,7 +16,7 @@ module order_tx_path (
   output logic         order_in_reset,
 
   output logic         tx_valid,
-  output logic         tx_error,
+  output logic         tx_ctl_fall,
   output logic [7:0]   tx_data,
   output logic         frame_sent
 );
@@ -75,7 +75,7 @@ module order_tx_path (
   mac_tx mac (
     .clk(tx_clk), .rst(tx_rst),
     .in_valid(out_valid), .in_start(out_start), .in_data(out_data), .in_last(out_last),
-    .tx_valid(tx_valid), .tx_error(tx_error), .tx_data(tx_data)
+    .tx_valid(tx_valid), .tx_ctl_fall(tx_ctl_fall), .tx_data(tx_data)
   );
 
 endmodule

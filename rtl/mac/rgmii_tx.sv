@@ -2,7 +2,7 @@ module rgmii_tx (
   input  logic       tx_clk,
   input  logic       tx_clk90,
   input  logic       tx_valid,
-  input  logic       tx_error,
+  input  logic       tx_ctl_fall,
   input  logic [7:0] tx_data,
   output logic [3:0] rgmii_txd,
   output logic       rgmii_tx_ctl,
@@ -15,7 +15,7 @@ module rgmii_tx (
   always_ff @(posedge tx_clk) begin
     data_q <= tx_data;
     enable_q <= tx_valid;
-    ctl_fall_q <= tx_valid ^ tx_error;
+    ctl_fall_q <= tx_ctl_fall;
   end
 
   // output DDR registers, low nibble on the rising edge

@@ -263,12 +263,12 @@ module tenorite_top (
 
   // feed ports transmit nothing, their phys still get a running clock
   rgmii_tx idle_a (
-    .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_valid(1'b0), .tx_error(1'b0), .tx_data(8'd0),
+    .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_valid(1'b0), .tx_ctl_fall(1'b0), .tx_data(8'd0),
     .rgmii_txd(rgmii_a_txd), .rgmii_tx_ctl(rgmii_a_tx_ctl), .rgmii_txc(rgmii_a_txc)
   );
 
   rgmii_tx idle_b (
-    .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_valid(1'b0), .tx_error(1'b0), .tx_data(8'd0),
+    .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_valid(1'b0), .tx_ctl_fall(1'b0), .tx_data(8'd0),
     .rgmii_txd(rgmii_b_txd), .rgmii_tx_ctl(rgmii_b_tx_ctl), .rgmii_txc(rgmii_b_txc)
   );
 

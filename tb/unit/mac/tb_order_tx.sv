@@ -38,7 +38,7 @@ module tb_order_tx;
 
   logic         order_valid = 1'b0, order_ready;
   logic [255:0] order_payload = '0;
-  logic         tx_valid, tx_error, frame_sent;
+  logic         tx_valid, tx_ctl_fall, frame_sent;
   logic [7:0]   tx_data;
   logic [3:0]   rgmii_txd;
   logic         rgmii_tx_ctl, rgmii_txc;
@@ -49,12 +49,12 @@ module tb_order_tx;
     .src_port(SRC_PORT), .dst_port(DST_PORT),
     .core_clk(core_clk), .core_rst(core_rst),
     .order_valid(order_valid), .order_ready(order_ready), .order_payload(order_payload),
-    .tx_valid(tx_valid), .tx_error(tx_error), .tx_data(tx_data), .frame_sent(frame_sent)
+    .tx_valid(tx_valid), .tx_ctl_fall(tx_ctl_fall), .tx_data(tx_data), .frame_sent(frame_sent)
   );
 
   rgmii_tx pins (
     .tx_clk(tx_clk), .tx_clk90(tx_clk90),
-    .tx_valid(tx_valid), .tx_error(tx_error), .tx_data(tx_data),
+    .tx_valid(tx_valid), .tx_ctl_fall(tx_ctl_fall), .tx_data(tx_data),
     .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txc(rgmii_txc)
   );
 
