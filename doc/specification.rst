@@ -200,9 +200,11 @@ until the scorer takes it, and the next evaluation starts its steps only then, w
 sets the occupancy of 15 cycles. Its row may arrive meanwhile. The steps read beat b no
 later than step b + 8, so the next row is admitted once the current one has reached step
 6, which is when its beat 6 arrives if the book streams without a gap. The step and its
-run enable are kept in one copy per group of registers (eleven copies and the control),
-and every copy follows the handshakes on its own from its own copy of the admission
-valid and of the beat number, so that no enable has to reach across the engine. Each
+run enable are kept in one copy per group of registers (thirteen copies and the
+control), and every copy follows the handshakes on its own from its own copy of the
+admission valid and of the beat number, so that no enable has to reach across the
+engine. Four of the copies write the output register, 16 features each, and each holds
+its step 9 write enable in a register of its own. Each
 copy of the admission valid is cleared by the ready of its own sequence copy, which
 equals the engine's ready because every copy follows the same handshakes; the feature
 engine testbench checks that equality in every cycle. The row

@@ -11,7 +11,7 @@ package tenorite_pkg;
 
   // the feature engine's sequence copies, each with its own admission valid and beat
   // number, and the copies of the book's one-hot beat strobes for its row register
-  localparam int FE_SEQUENCE_COPIES = 11;
+  localparam int FE_SEQUENCE_COPIES = 13;
   localparam int ROW_TAKE_COPIES = 3;
 
   // message types

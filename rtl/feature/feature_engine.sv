@@ -273,16 +273,18 @@ module feature_engine
   localparam int DELTA_GROUP = 7;
   localparam int DIRECT_GROUP = 8;
   localparam int OUTPUT_GROUP = 9;
-  localparam int OUTPUT_HIGH_GROUP = 10;
+  localparam int OUTPUT_GROUPS = 4;
 
   logic [13:2] group_at [GROUPS];
   logic        group_run [GROUPS];
+  logic        group_output [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : sequence_copy
     sequence_t   copy;
     sequence_t   copy_next;
     logic [13:2] copy_at;
     logic        copy_admit;
+    logic        copy_output;
     (* keep *) sequence_t copy_on_beat, copy_on_idle;
     (* keep *) logic [13:2] at_on_beat, at_on_idle;
 
@@ -298,17 +300,23 @@ module feature_engine
       assign at_on_idle[s] = copy_on_idle.step == 4'(s);
     end
 
+    // the output write of step 9 leaves a register of its own, so that no gate sits
+    // between the copy and the 256 enables it drives. it equals run && at[9].
     (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst) begin
         copy <= '0;
         copy_at <= '0;
+        copy_output <= 1'b0;
       end else begin
         copy <= copy_next;
         copy_at <= row_valid ? at_on_beat : at_on_idle;
+        copy_output <= row_valid ? copy_on_beat.run && at_on_beat[9]
+                                 : copy_on_idle.run && at_on_idle[9];
       end
 
     assign group_at[g] = copy_at;
     assign group_run[g] = copy.run;
+    assign group_output[g] = copy_output;
   end
 
   // the request leaves in the admission cycle and is held while the book refuses it
@@ -1056,15 +1064,12 @@ module feature_engine
       feat_top.ask0_ok <= ask_ok[0];
     end
 
-    // the output writes of step 9 are split over two copies, features 0 to 31 and 32 to 63
-    if (group_run[OUTPUT_GROUP] && group_at[OUTPUT_GROUP][9])
-      for (int f = 0; f < 32; f++)
-        if (!computed(f) || (f >= 58 && f <= 62))
-          feat_values[16*f +: 16] <= finish(partial[f]);
-    if (group_run[OUTPUT_HIGH_GROUP] && group_at[OUTPUT_HIGH_GROUP][9])
-      for (int f = 32; f < 64; f++)
-        if (!computed(f) || (f >= 58 && f <= 62))
-          feat_values[16*f +: 16] <= finish(partial[f]);
+    // the output writes of step 9, one copy for each 16 features
+    for (int o = 0; o < OUTPUT_GROUPS; o++)
+      if (group_output[OUTPUT_GROUP + o])
+        for (int f = 16 * o; f < 16 * o + 16; f++)
+          if (!computed(f) || (f >= 58 && f <= 62))
+            feat_values[16*f +: 16] <= finish(partial[f]);
 
     for (int u = 0; u < VWAP_UNIT; u++)
       for (int issue = 2; issue <= 6; issue++)

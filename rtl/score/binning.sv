@@ -107,7 +107,9 @@ module binning (
     logic [9:0]  a_addr, b_addr;
     logic [15:0] a_rdata, b_rdata;
     logic [1:0][7:0] first_probe;
-    logic [1:0][7:0] next_probe;
+    logic [1:0]      le;
+    (* keep *) logic [1:0][7:0] probe_le, probe_above;
+    (* keep *) logic [9:0] a_load, b_load;
     logic        local_busy, local_searching;
     logic [2:0]  local_step;
     logic [1:0]  local_phase;
@@ -172,7 +174,6 @@ module binning (
       logic [15:0] entry;
       logic [7:0]  code;
       logic [7:0]  code_next;
-      logic        le;
 
       // follows the input while idle, so acceptance needs no wide enable
       always_ff @(posedge clk)
@@ -188,20 +189,28 @@ module binning (
       // 0.84 ns on a trial route
       always_ff @(posedge clk) entry <= j ? b_rdata : a_rdata;
 
-      assign le = $signed(entry) <= $signed(value);
+      assign le[j] = $signed(entry) <= $signed(value);
 
       always_comb begin
         if (missing) code_next = '0;
         else if (categorical) code_next = entry[7:0];
-        else code_next = code | (le ? 8'h80 >> local_step : 8'h00);
+        else code_next = code | (le[j] ? 8'h80 >> local_step : 8'h00);
       end
 
       always_ff @(posedge clk)
         if (!local_busy) code <= '0;
         else if (local_compare) code <= code_next;
 
+      // both possible next probes come from registers only, so the compare passes two
+      // gates to the port address, one to pick the probe and one to pick the load.
+      // keep stops synthesis from folding the probes and the other loads into that path,
+      // which left five gates after the compare on a trial route
       assign first_probe[j] = in_kinds[F] ? in_values[16*F +: 8] : 8'd127;
-      assign next_probe[j] = categorical ? value[7:0] : code_next | 8'h3F >> local_step;
+      assign probe_le[j] = categorical ? value[7:0]
+                                       : (missing ? 8'h00 : code | 8'h80 >> local_step)
+                                         | 8'h3F >> local_step;
+      assign probe_above[j] = categorical ? value[7:0]
+                                          : (missing ? 8'h00 : code) | 8'h3F >> local_step;
       assign codes[9*F +: 9] = {missing, code};
     end
 
@@ -210,14 +219,17 @@ module binning (
       if (rst) a_write <= 1'b0;
       else a_write <= local_write;
 
-    always_ff @(posedge clk)
-      if (local_write) a_addr <= write_addr;
-      else if (!local_busy) a_addr <= {in_bank, 1'b0, first_probe[0]};
-      else if (local_reload) a_addr <= {bank, 1'b0, next_probe[0]};
+    assign a_load = local_write ? write_addr
+                                : !local_busy ? {in_bank, 1'b0, first_probe[0]} : a_addr;
+    assign b_load = !local_busy ? {in_bank, 1'b1, first_probe[1]} : b_addr;
 
     always_ff @(posedge clk)
-      if (!local_busy) b_addr <= {in_bank, 1'b1, first_probe[1]};
-      else if (local_reload) b_addr <= {bank, 1'b1, next_probe[1]};
+      if (local_reload) a_addr <= {bank, 1'b0, le[0] ? probe_le[0] : probe_above[0]};
+      else a_addr <= a_load;
+
+    always_ff @(posedge clk)
+      if (local_reload) b_addr <= {bank, 1'b1, le[1] ? probe_le[1] : probe_above[1]};
+      else b_addr <= b_load;
   end
 
 endmodule

@@ -54,7 +54,7 @@ module scorer
   logic [LOAD_LEAD-1:0] go_line;
   logic          go;
 
-  logic          pending;
+  logic          pending, split_pending;
   logic [2:0]    pending_target;
   logic          pending_bank;
   logic [15:0]   pending_addr;
@@ -187,7 +187,7 @@ module scorer
 
   assign kind_write = pending && pending_target == MW_KIND;
   assign base_write = pending && pending_target == MW_BASE;
-  assign split_write = pending && pending_target == MW_SPLIT && split_ready;
+  assign split_write = split_pending && split_ready;
 
   // the lanes share their RAM ports between walks and loader writes, so a write goes
   // out only after the last walk's leaf reads; a later walk starts LOAD_LEAD cycles
@@ -201,6 +201,13 @@ module scorer
     if (rst) pending <= 1'b0;
     else if (mw_valid && mw_ready) pending <= 1'b1;
     else if (execute) pending <= 1'b0;
+
+  // a split write waits in a flag of its own, so that it leaves for the binning pairs
+  // one gate after a register
+  always_ff @(posedge clk or posedge rst)
+    if (rst) split_pending <= 1'b0;
+    else if (mw_valid && mw_ready) split_pending <= mw_target == MW_SPLIT;
+    else if (split_write) split_pending <= 1'b0;
 
   always_ff @(posedge clk)
     if (mw_valid && mw_ready) begin
