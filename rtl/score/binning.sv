@@ -108,8 +108,8 @@ module binning (
     logic [15:0] a_rdata, b_rdata;
     logic [1:0][7:0] first_probe;
     logic [1:0]      le;
-    (* keep *) logic [1:0][7:0] probe_le, probe_above;
-    (* keep *) logic [9:0] a_load, b_load;
+    logic [9:0]      a_load, b_load;
+    (* keep *) logic [1:0][7:0] probe_held, probe_step;
     logic        local_busy, local_searching;
     logic [2:0]  local_step;
     logic [1:0]  local_phase;
@@ -201,16 +201,17 @@ module binning (
         if (!local_busy) code <= '0;
         else if (local_compare) code <= code_next;
 
-      // both possible next probes come from registers only, so the compare passes two
-      // gates to the port address, one to pick the probe and one to pick the load.
-      // keep stops synthesis from folding the probes and the other loads into that path,
-      // which left five gates after the compare on a trial route
+      // the next probe is the code with the bits below the step set, and with the step's
+      // own bit set when the entry is at or below the value. all but that bit come from
+      // registers and are merged with the other address loads ahead of the compare, so
+      // the compare passes one gate to the port address. keep stops synthesis from
+      // folding these terms into that gate, which left five gates on a trial route
       assign first_probe[j] = in_kinds[F] ? in_values[16*F +: 8] : 8'd127;
-      assign probe_le[j] = categorical ? value[7:0]
-                                       : (missing ? 8'h00 : code | 8'h80 >> local_step)
-                                         | 8'h3F >> local_step;
-      assign probe_above[j] = categorical ? value[7:0]
-                                          : (missing ? 8'h00 : code) | 8'h3F >> local_step;
+      assign probe_held[j] = !local_reload ? (j ? b_load[7:0] : a_load[7:0])
+                             : categorical ? value[7:0]
+                             : (missing ? 8'h00 : code) | 8'h3F >> local_step;
+      assign probe_step[j] = local_reload && !categorical && !missing ? 8'h80 >> local_step
+                                                                      : 8'h00;
       assign codes[9*F +: 9] = {missing, code};
     end
 
@@ -223,13 +224,12 @@ module binning (
                                 : !local_busy ? {in_bank, 1'b0, first_probe[0]} : a_addr;
     assign b_load = !local_busy ? {in_bank, 1'b1, first_probe[1]} : b_addr;
 
-    always_ff @(posedge clk)
-      if (local_reload) a_addr <= {bank, 1'b0, le[0] ? probe_le[0] : probe_above[0]};
-      else a_addr <= a_load;
-
-    always_ff @(posedge clk)
-      if (local_reload) b_addr <= {bank, 1'b1, le[1] ? probe_le[1] : probe_above[1]};
-      else b_addr <= b_load;
+    always_ff @(posedge clk) begin
+      a_addr <= {local_reload ? {bank, 1'b0} : a_load[9:8],
+                 probe_held[0] | (le[0] ? probe_step[0] : 8'h00)};
+      b_addr <= {local_reload ? {bank, 1'b1} : b_load[9:8],
+                 probe_held[1] | (le[1] ? probe_step[1] : 8'h00)};
+    end
   end
 
 endmodule
