@@ -148,7 +148,7 @@ module arbiter
   flags_t [1:0][1:0] slot_flags;
   flags_t [1:0][1:0] control_flags;
   flags_t [1:0][1:0] feed_flags [2];
-  flags_t [1:0][1:0] e_flags [2];
+  flags_t [1:0][1:0] e_flags [2][2];
 
   // fast decision: passes and duplicates only, from the compares with E, or with E + 1 in
   // the cycle after a pass. it reads neither the session order nor the rejoin compare.
@@ -205,15 +205,16 @@ module arbiter
   slot_view_t [1:0][1:0] landing;
 
   // copies of the slot state and the decision, one for the control state and the output,
-  // one for each feed's reads and one for each feed's copy of E, whose 128 enables sit
-  // by that feed's compare logic. each group uses part of its outcome.
+  // one for each feed's reads and two for each feed's copy of E, one for each half of
+  // its 128 enables, which sit by that feed's compare logic. each group uses part of its
+  // outcome.
   view_t view_control;
   view_t view_feed [2];
-  view_t view_e [2];
+  view_t view_e [2][2];
   /* verilator lint_off UNUSEDSIGNAL */
   outcome_t for_control;
   outcome_t [1:0] for_feed;
-  outcome_t [1:0] for_e;
+  outcome_t [1:0][1:0] for_e;
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar f = 0; f < 2; f++) begin : feed
@@ -307,14 +308,23 @@ module arbiter
         slot[f][partial[f]][88:57] <= data[f][71:40];
     end
 
-    // copy of E
+    // copy of E, in halves of 32 bits with a decision copy each
     // a pass and a skip never meet, so the skip selects the value and the pass only
     // enables the registers
-    (* keep *) always_ff @(posedge clk)
-      if (for_e[f].pass || skip) begin
-        expected_copy[f] <= skip ? skip_to : expected_next_copy[f];
-        expected_next_copy[f] <= skip ? skip_to_next : expected_next_copy[f] + 64'd1;
-      end
+    logic [63:0] expected_step;
+    logic [1:0][31:0] expected_half, expected_next_half;
+
+    assign expected_step = expected_next_copy[f] + 64'd1;
+    assign expected_copy[f] = expected_half;
+    assign expected_next_copy[f] = expected_next_half;
+
+    for (genvar h = 0; h < 2; h++) begin : e_half
+      (* keep *) always_ff @(posedge clk)
+        if (for_e[f][h].pass || skip) begin
+          expected_half[h] <= skip ? skip_to[32*h +: 32] : expected_next_half[h];
+          expected_next_half[h] <= skip ? skip_to_next[32*h +: 32] : expected_step[32*h +: 32];
+        end
+    end
   end
 
   // decision copies
@@ -395,18 +405,22 @@ module arbiter
     else feed_flags[1] <= landing_flags;
 
   assign for_control = decide(view_control, control_flags, msg_ready, drop_older);
-  (* keep *) always_ff @(posedge clk or posedge rst)
-    if (rst) e_flags[0] <= '0;
-    else e_flags[0] <= landing_flags;
+  for (genvar f = 0; f < 2; f++) begin : e_copy
+    for (genvar h = 0; h < 2; h++) begin : half
+      (* keep *) always_ff @(posedge clk or posedge rst)
+        if (rst) e_flags[f][h] <= '0;
+        else e_flags[f][h] <= landing_flags;
 
-  (* keep *) always_ff @(posedge clk or posedge rst)
-    if (rst) e_flags[1] <= '0;
-    else e_flags[1] <= landing_flags;
+      assign for_e[f][h] = decide(view_e[f][h], e_flags[f][h], msg_ready, drop_older);
+
+      (* keep *) always_ff @(posedge clk or posedge rst)
+        if (rst) view_e[f][h] <= '0;
+        else view_e[f][h] <= next_view(view_e[f][h], for_e[f][h], msg_ready);
+    end
+  end
 
   assign for_feed[0] = decide(view_feed[0], feed_flags[0], msg_ready, drop_older);
   assign for_feed[1] = decide(view_feed[1], feed_flags[1], msg_ready, drop_older);
-  assign for_e[0] = decide(view_e[0], e_flags[0], msg_ready, drop_older);
-  assign for_e[1] = decide(view_e[1], e_flags[1], msg_ready, drop_older);
 
   (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) view_control <= '0;
@@ -420,13 +434,6 @@ module arbiter
     if (rst) view_feed[1] <= '0;
     else view_feed[1] <= next_view(view_feed[1], for_feed[1], msg_ready);
 
-  (* keep *) always_ff @(posedge clk or posedge rst)
-    if (rst) view_e[0] <= '0;
-    else view_e[0] <= next_view(view_e[0], for_e[0], msg_ready);
-
-  (* keep *) always_ff @(posedge clk or posedge rst)
-    if (rst) view_e[1] <= '0;
-    else view_e[1] <= next_view(view_e[1], for_e[1], msg_ready);
 
   // rejoin threshold: expected as it stood 1,407 to 1,875 cycles ago
   logic [PERIOD_BITS-1:0] period;

@@ -145,9 +145,11 @@ module tb_arbiter;
 
       // the decision copies must hold the same view and compares in every cycle
       for (int f = 0; f < 2; f++) begin
-        if (dut.view_feed[f] != dut.view_control || dut.view_e[f] != dut.view_control)
+        if (dut.view_feed[f] != dut.view_control || dut.view_e[f][0] != dut.view_control
+            || dut.view_e[f][1] != dut.view_control)
           fail($sformatf("view copy of feed %0d differs from the control view", f));
-        if (dut.feed_flags[f] != dut.control_flags || dut.e_flags[f] != dut.control_flags)
+        if (dut.feed_flags[f] != dut.control_flags || dut.e_flags[f][0] != dut.control_flags
+            || dut.e_flags[f][1] != dut.control_flags)
           fail($sformatf("compare copy of feed %0d differs from the control copy", f));
       end
 
