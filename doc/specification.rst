@@ -404,7 +404,9 @@ and are taken in the next cycle only if nothing changed in between. A word that 
 the other feed's read port meanwhile still stops a skip. The outcome of every decision
 is the one that the rules above give for the heads and E of that cycle. The registered
 compares are kept in one copy for the slow decisions and one beside each copy of the
-fast decision, so that each decision reads registers placed next to its own view. The
+fast decision, so that each decision reads registers placed next to its own view. Each
+feed's copy of E is written in two halves of 32 bits, each enabled by a fast decision
+copy of its own, so that no decision drives more than 64 enables. The
 message register holds both heads whenever it is free and the choice of feed beside
 them, so a fast decision reaches a single flip-flop. A wait ends a cycle after the
 decision that ends it. That decision changed a head, E or a mark, so no slow decision
@@ -942,7 +944,7 @@ registers                                     per slice, each tile holding regis
                                               clock and set or reset only
 =====================================  =====  ===============================================
 
-The scorer takes 137 of the 185 EBR and 33,000 of the 61,000 flip-flops. Its RAMs are
+The scorer takes 137 of the 185 EBR and 33,000 of the 62,000 flip-flops. Its RAMs are
 bound by unit, so that each lane's logic lies between its own RAMs and its neighbours
 in the adder tree. Within a lane group each lane takes three neighbouring sites, its two
 node EBRs and then its leaf bank, and the lanes follow in order.
@@ -950,8 +952,7 @@ node EBRs and then its leaf bank, and the lanes follow in order.
 =================================  ======  ===  ==================================
 group                              EBR     row  columns
 =================================  ======  ===  ==================================
-split tables, pairs 0 to 15        16      22   15 to 49, left of the feature engine
-split tables, pairs 16 to 31       16      22   78 to 111, right of the feature engine
+split tables, pairs 0 to 31        32      22   every open site from 31 to 114
 lane groups 0, 1, 2 and 3          4 x 12  82   4 to 28, 31 to 55, 58 to 84, 87 to 111
 lane groups 4, 5 and 6             3 x 12  70   4 to 28, 31 to 55, 58 to 84
 lane group 7                       12      46   69 to 93
@@ -961,12 +962,16 @@ lane group 8 (lanes 32 to 34)      9       46   96 to 114
 A lane synthesizes to about 730 flip-flops, 260 LUT4, 29 CCU2C and 48 DPR16X4, so a
 group of four holds about 3,100 flip-flops with its group registers. At 8 flip-flops a
 PFU tile that is 390 tiles when full, or 25 columns by 16 rows, which is about the space
-that each group has beside its own row. The adder
-tree is left to the placer. Its first two levels add the lanes of one group, the third
-adds groups 0 and 1, 2 and 3, 4 and 5, and 6 and 7, which the plan places side by side
-or one above the other, and group 8 joins only at the sixth level. The split tables
-flank the feature engine, so that its output registers, the binning compare logic and
-the tables lie within about 35 columns of each other.
+that each group has beside its own row. The adder tree is left to the placer. Its first
+two levels add the lanes of one group, the third adds groups 0 and 1, 2 and 3, 4 and 5,
+and 6 and 7, which the plan places side by side or one above the other, and group 8
+joins only at the sixth level. The split tables
+take the open sites of row 22 around the reciprocal tables, so that the feature engine's
+output registers, the binning compare logic and the tables share the upper middle of
+the die, and the 27 columns left of them stay free for the arbiter, the book and the
+receive paths. With the tables from column 15 on, the arbiter was squeezed into
+columns 3 to 11 over 35 rows, and its fast decision into feed A's copy of E missed by
+up to 0.947 ns on trial routes of the 560-tree scorer (tenth place and route record).
 
 The lanes' group registers, node and leaf address registers and set RAM write data are
 left to the placer too, because they drive block RAM and LUT RAM inputs straight from
@@ -975,9 +980,9 @@ time plus less clock skew than the assumed bound. nextpnr's Python API offers re
 constraints, but the static placer's solver does not see them and only its legaliser
 keeps a cell inside its region, moving it to the region's edge after placement, so the
 floorplan binds sites only. The remaining 28 EBR (book, scheduler, order builder and
-one journal block) are placed freely on the 51 sites that stay open: columns 4 to 13,
-the six open sites between 53 and 71, and 114 to 120 of row 22, 22 to 64 and 116 to 120
-of row 46, 87 to 102 and 120 of row 70, and 114 to 120 of row 82.
+one journal block) are placed freely on the 51 sites that stay open: columns 4 to 28
+and 116 to 120 of row 22, 22 to 64 and 116 to 120 of row 46, 87 to 102 and 120 of row
+70, and 114 to 120 of row 82.
 
 The script stops the run when a group matches a different number of cells than it has
 sites, so a renamed memory or a changed lane count cannot go unplaced, and when a data

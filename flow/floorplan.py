@@ -36,13 +36,12 @@ GROUPS = [
     (MULT, r"core\.u_feature_engine\.(ratio\[4\]|gap_copy|logn_part)", run(MULT_COLUMNS, 49, 14, 34)),
 ]
 
-# split tables on both sides of the feature engine, pairs 0 to 15 left of it and 16 to
-# 31 right of it, each pair's logic between its table and the engine's outputs
-GROUPS += [
-    (EBR, r"core\.u_scorer\.u_binning\.pair\[([0-9]|1[0-5])\]\.split_table\.", run(EBR_COLUMNS, 15, 16, 22)),
-    (EBR, r"core\.u_scorer\.u_binning\.pair\[(1[6-9]|2[0-9]|3[01])\]\.split_table\.",
-     run(EBR_COLUMNS, 78, 16, 22)),
-]
+# split tables in every open site of row 22 from column 31 to 114, pairs in order,
+# around the reciprocal tables. the columns left of 31 stay free for the arbiter, which
+# was squeezed against the left edge with the tables from column 15 on
+RECIPROCAL_COLUMNS = (51, 60, 64, 73, 75)
+GROUPS.append((EBR, r"core\.u_scorer\.u_binning\.pair\[\d+\]\.split_table\.",
+               [(x, 22) for x in EBR_COLUMNS if 31 <= x <= 114 and x not in RECIPROCAL_COLUMNS]))
 
 # lane groups of four lanes, each lane's two node EBRs and its leaf bank side by side.
 # groups 0 to 3 fill row 82, 4 to 6 row 70 left of the journal ring and 7 and 8 row 46
