@@ -11,7 +11,7 @@ RTL := $(shell grep -v '^\s*\(//\|$$\)' rtl/files.f 2>/dev/null)
 LPF := constraints/tenorite.lpf
 
 PHONY_EXTRA := tb-build unit coverage netlist-sim xcheck
-.PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth pack pnr pnr-trial routed-checks crossings hold paths release model million mutants ooc clean
+.PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth resources pack pnr pnr-trial routed-checks crossings hold paths release model million mutants ooc clean
 
 # the continuous-integration set, in order of cost
 test: lint check-pins pytest unit sim synth pack mutants
@@ -31,7 +31,7 @@ pytest:
 SHORT_SCENARIOS := skew_duplicates gap_one_feed gap_both_feeds silent_feed window_line_rate \
   trailing_feed session_lag burst_frames rebuild_busy rebuild_priority model_swap lost_rx_clock \
   reset_rx_a reset_rx_b reset_rx_c reset_tx reset_core reset_sdram reset_usb cut_frame long_frame \
-  late_pair live_swap half_image
+  late_pair live_swap half_image count_swap stale_tree ignored_ahead_5 ignored_ahead_6 partial_lane
 TB_SOURCES := $(wildcard tb/*.sv tb/prims/*.sv tb/*.py) tb/Makefile
 
 unit:
@@ -60,6 +60,15 @@ build/synth/tenorite.json: FORCE
 	mkdir -p build/synth
 	$(STAGE) synth --in $(RTL) rtl/files.f flow/synth.sh flow/io_cells.v flow/ram_cells.v --out $@ -- flow/synth.sh
 	$(PYTHON) tools/utilization.py build/synth/utilization.txt
+
+# resources by unit, from a second synthesis that keeps the hierarchy
+resources: build/synth_units/units.txt
+
+build/synth_units/units.txt: FORCE
+	mkdir -p build/synth_units
+	$(STAGE) synth-units --in $(RTL) rtl/files.f flow/synth_units.sh flow/io_cells.v flow/ram_cells.v --out build/synth_units/tenorite_units.json -- flow/synth_units.sh
+	$(PYTHON) tools/unit_resources.py build/synth_units/tenorite_units.json > $@
+	cat $@
 
 pack: synth
 	mkdir -p build/pack

@@ -158,38 +158,47 @@ module tenorite_top (
   logic [31:0] cfg_feed_a_ip, cfg_feed_b_ip, cfg_src_ip, cfg_dst_ip;
   logic [15:0] cfg_feed_a_port, cfg_feed_b_port, cfg_src_port, cfg_dst_port;
   logic [47:0] cfg_card_mac, cfg_dst_mac, cfg_src_mac;
+  logic [3:0]  cfg_commit;
   logic [47:0] feed_a_filter, feed_b_filter;
   logic [47:0] card_mac_rx_c;
   logic        feed_a_loaded, feed_b_loaded, card_mac_loaded;
-  logic [191:0] template_tx;
+  logic [15:0]  cfg_ip_checksum;
+  logic [207:0] template_tx;
   logic         template_loaded;
 
   // the receive ports wait for their settings after a release of either side, the
   // transmit port only after its own, because a core reset must not cut an order frame
   config_sync #(.WIDTH(48), .CLEAR_ON_SOURCE_RESET(1'b1)) filter_a (
-    .src_clk(clk_core), .src_rst(rst_core), .src_value({cfg_feed_a_ip, cfg_feed_a_port}),
+    .src_clk(clk_core), .src_rst(rst_core), .src_load(cfg_commit[0]), .src_value({cfg_feed_a_ip, cfg_feed_a_port}),
     .dst_clk(clk_rx_a), .dst_rst(rst_rx_a), .dst_value(feed_a_filter), .dst_loaded(feed_a_loaded)
   );
 
   config_sync #(.WIDTH(48), .CLEAR_ON_SOURCE_RESET(1'b1)) filter_b (
-    .src_clk(clk_core), .src_rst(rst_core), .src_value({cfg_feed_b_ip, cfg_feed_b_port}),
+    .src_clk(clk_core), .src_rst(rst_core), .src_load(cfg_commit[1]), .src_value({cfg_feed_b_ip, cfg_feed_b_port}),
     .dst_clk(clk_rx_b), .dst_rst(rst_rx_b), .dst_value(feed_b_filter), .dst_loaded(feed_b_loaded)
   );
 
   config_sync #(.WIDTH(48), .CLEAR_ON_SOURCE_RESET(1'b1)) card_mac (
-    .src_clk(clk_core), .src_rst(rst_core), .src_value(cfg_card_mac),
+    .src_clk(clk_core), .src_rst(rst_core), .src_load(cfg_commit[2]), .src_value(cfg_card_mac),
     .dst_clk(clk_rx_c), .dst_rst(rst_rx_c), .dst_value(card_mac_rx_c), .dst_loaded(card_mac_loaded)
   );
 
-  config_sync #(.WIDTH(192)) order_template (
-    .src_clk(clk_core), .src_rst(rst_core),
-    .src_value({cfg_dst_mac, cfg_src_mac, cfg_src_ip, cfg_dst_ip, cfg_src_port, cfg_dst_port}),
+  // the header checksum crosses with the template, so an order never pairs new addresses
+  // with an old checksum. it settles in four cycles, and a commit lands at least six
+  // after the last address write, because the bus answers each write before the next.
+  ip_header_checksum template_checksum (
+    .clk(clk_core), .src_ip(cfg_src_ip), .dst_ip(cfg_dst_ip), .checksum(cfg_ip_checksum)
+  );
+
+  config_sync #(.WIDTH(208)) order_template (
+    .src_clk(clk_core), .src_rst(rst_core), .src_load(cfg_commit[3]),
+    .src_value({cfg_dst_mac, cfg_src_mac, cfg_src_ip, cfg_dst_ip, cfg_src_port, cfg_dst_port, cfg_ip_checksum}),
     .dst_clk(clk_tx), .dst_rst(rst_tx), .dst_value(template_tx), .dst_loaded(template_loaded)
   );
 
-  // Port C transmit stays in reset until the template has arrived and its header checksum
-  // has settled, so that no order leaves with a stale header after a tx reset. Orders
-  // decided meanwhile are discarded at the core side.
+  // Port C transmit stays in reset until 15 cycles after the template has arrived, so that
+  // no order leaves with a stale header after a tx reset. Orders decided meanwhile are
+  // discarded at the core side.
   logic [3:0] template_age;
   logic       rst_order_tx;
 
@@ -250,9 +259,9 @@ module tenorite_top (
     .rgmii_rxd(rgmii_c_rxd), .rgmii_rx_ctl(rgmii_c_rx_ctl),
     .card_mac(card_mac_rx_c), .card_mac_loaded(card_mac_loaded), .link_up(link_c),
     .tx_clk(clk_tx), .tx_clk90(clk_tx90), .tx_rst(rst_order_tx),
-    .dst_mac(template_tx[191:144]), .src_mac(template_tx[143:96]),
-    .src_ip(template_tx[95:64]), .dst_ip(template_tx[63:32]),
-    .src_port(template_tx[31:16]), .dst_port(template_tx[15:0]),
+    .dst_mac(template_tx[207:160]), .src_mac(template_tx[159:112]),
+    .src_ip(template_tx[111:80]), .dst_ip(template_tx[79:48]),
+    .src_port(template_tx[47:32]), .dst_port(template_tx[31:16]), .ip_checksum(template_tx[15:0]),
     .rgmii_txd(rgmii_c_txd), .rgmii_tx_ctl(rgmii_c_tx_ctl), .rgmii_txc(rgmii_c_txc),
     .frame_sent(),
     .core_clk(clk_core), .core_rst(rst_core),
@@ -372,7 +381,7 @@ module tenorite_top (
     .rb_valid, .rb_ready, .rb_write, .rb_addr, .rb_wdata, .rb_rvalid, .rb_rdata, .rb_rerr,
     .ts(ts_core),
     .cfg_feed_a_ip, .cfg_feed_b_ip, .cfg_feed_a_port, .cfg_feed_b_port, .cfg_card_mac,
-    .cfg_dst_mac, .cfg_src_mac, .cfg_src_ip, .cfg_dst_ip, .cfg_src_port, .cfg_dst_port,
+    .cfg_dst_mac, .cfg_src_mac, .cfg_src_ip, .cfg_dst_ip, .cfg_src_port, .cfg_dst_port, .cfg_commit,
     .rst_req(reset_pulse), .rst_state(reset_state_core),
     .snap_a_req_valid, .snap_a_req_ready, .snap_a_req_index, .snap_a_resp_valid, .snap_a_resp_data, .snap_a_resp_error,
     .snap_b_req_valid, .snap_b_req_ready, .snap_b_req_index, .snap_b_resp_valid, .snap_b_resp_data, .snap_b_resp_error,
