@@ -965,7 +965,7 @@ Floorplan
 
 The bank table fixes where each interface meets the die. The block RAM sites lie in
 four rows of 52 (Y22, Y46, Y70 and Y82) and the multipliers in three rows (Y10, Y34 and
-Y58), at the columns listed in flow/floorplan.py. The script binds 184 block RAMs and
+Y58), at the columns listed in flow/floorplan.py. The script binds 204 block RAMs and
 multipliers and the 32 SDRAM data registers to fixed sites before placement, and the
 placer arranges every other cell around them. Left free, the static placer spread the
 four EBRs of port A's feed FIFO over 67 columns, put those of port B more than 100
@@ -980,6 +980,9 @@ group                                  cells  sites
 feed FIFO, port A                      4 EBR  row 46, columns 4 to 10, beside the A and B
                                               receive pins on the left edge
 feed FIFO, port B                      4 EBR  row 46, columns 13 to 19
+book rows and rebuild buffer           18 EBR  row 46, columns 22 to 60, right of the feed
+                                              FIFOs
+scheduler queue and conflation counts  2 EBR  row 46, columns 62 and 64
 journal ring                           7 EBR  row 70, columns 105 to 118, beside the SDRAM
                                               data pins on the right edge
 reciprocal tables                      5 EBR  row 22, columns 51 to 75
@@ -1015,10 +1018,12 @@ and 6 and 7, which the plan places side by side or one above the other, and grou
 joins only at the sixth level. The split tables
 take the open sites of row 22 around the reciprocal tables, so that the feature engine's
 output registers, the binning compare logic and the tables share the upper middle of
-the die, and the 27 columns left of them stay free for the arbiter, the book and the
-receive paths. With the tables from column 15 on, the arbiter was squeezed into
-columns 3 to 11 over 35 rows, and its fast decision into feed A's copy of E missed by
-up to 0.947 ns on trial routes of the 560-tree scorer (tenth place and route record).
+the die, and the 27 columns left of them stay free for the arbiter and the receive
+paths. With the tables from column 15 on, the arbiter was squeezed into columns 3 to
+11 over 35 rows, and its fast decision into feed A's copy of E missed by up to
+0.947 ns on trial routes of the 560-tree scorer. With the book left free, the placer
+split its RAMs between rows 22 and 46 and moved the arbiter to the top left corner, 40
+rows from its feed FIFOs (tenth place and route record).
 
 The lanes' group registers, node and leaf address registers and set RAM write data are
 left to the placer too, because they drive block RAM and LUT RAM inputs straight from
@@ -1026,10 +1031,10 @@ a flip-flop. Bound beside its RAM, such a register can reach the input within th
 time plus less clock skew than the assumed bound. nextpnr's Python API offers region
 constraints, but the static placer's solver does not see them and only its legaliser
 keeps a cell inside its region, moving it to the region's edge after placement, so the
-floorplan binds sites only. The remaining 28 EBR (book, scheduler, order builder and
-one journal block) are placed freely on the 51 sites that stay open: columns 4 to 28
-and 116 to 120 of row 22, 22 to 64 and 116 to 120 of row 46, 87 to 102 and 120 of row
-70, and 114 to 120 of row 82.
+floorplan binds sites only. The remaining 8 EBR (the order builder's tables and the
+loader's trigger mirrors) are placed freely on the 31 sites that stay open: columns 4
+to 28 and 116 to 120 of row 22, 116 to 120 of row 46, 87 to 102 and 120 of row 70, and
+114 to 120 of row 82.
 
 The script stops the run when a group matches a different number of cells than it has
 sites, so a renamed memory or a changed lane count cannot go unplaced, and when a data

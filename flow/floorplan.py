@@ -43,6 +43,15 @@ RECIPROCAL_COLUMNS = (51, 60, 64, 73, 75)
 GROUPS.append((EBR, r"core\.u_scorer\.u_binning\.pair\[\d+\]\.split_table\.",
                [(x, 22) for x in EBR_COLUMNS if 31 <= x <= 114 and x not in RECIPROCAL_COLUMNS]))
 
+# the book's row RAMs and rebuild buffer, then the scheduler's queue and conflation
+# counts, right of the feed fifos in row 46. left free, the placer split the book
+# between rows 22 and 46 and pushed the arbiter into the top left corner, 40 rows from
+# its feed fifos
+GROUPS += [
+    (EBR, r"core\.u_book\.(g_row_ram\[\d\]|u_buffer)\.", run(EBR_COLUMNS, 22, 18, 46)),
+    (EBR, r"core\.u_scheduler\.", run(EBR_COLUMNS, 62, 2, 46)),
+]
+
 # lane groups of four lanes, each lane's two node EBRs and its leaf bank side by side.
 # groups 0 to 3 fill row 82, 4 to 6 row 70 left of the journal ring and 7 and 8 row 46
 # right of the book, so that the adder tree's pairs of groups are neighbours
