@@ -220,9 +220,11 @@ until the scorer takes it, and the next evaluation starts its steps only then, w
 sets the occupancy of 15 cycles. Its row may arrive meanwhile. The steps read beat b no
 later than step b + 8, so the next row is admitted once the current one has reached step
 6, which is when its beat 6 arrives if the book streams without a gap. The step and its
-run enable are kept in one copy per group of registers (eleven copies and the control),
-and every copy follows the handshakes on its own from its own copy of the admission
-valid and of the beat number, so that no enable has to reach across the engine. Each
+run enable are kept in one copy per group of registers (thirteen copies and the
+control), and every copy follows the handshakes on its own from its own copy of the
+admission valid and of the beat number, so that no enable has to reach across the
+engine. Four of the copies write the output register, 16 features each, and each holds
+its step 9 write enable in a register of its own. Each
 copy of the admission valid is cleared by the ready of its own sequence copy, which
 equals the engine's ready because every copy follows the same handshakes; the feature
 engine testbench checks that equality in every cycle. The row
@@ -422,7 +424,9 @@ and are taken in the next cycle only if nothing changed in between. A word that 
 the other feed's read port meanwhile still stops a skip. The outcome of every decision
 is the one that the rules above give for the heads and E of that cycle. The registered
 compares are kept in one copy for the slow decisions and one beside each copy of the
-fast decision, so that each decision reads registers placed next to its own view. The
+fast decision, so that each decision reads registers placed next to its own view. Each
+feed's copy of E is written in two halves of 32 bits, each enabled by a fast decision
+copy of its own, so that no decision drives more than 64 enables. The
 message register holds both heads whenever it is free and the choice of feed beside
 them, so a fast decision reaches a single flip-flop. A wait ends a cycle after the
 decision that ends it. That decision changed a head, E or a mark, so no slow decision
@@ -896,7 +900,10 @@ match. The figure is taken from the routed report.
 On transmit, data leave ODDRX1F registers on tx and TXC leaves an ODDRX1F on tx_90, so
 the clock edge sits 2.0 ns after each data edge. With 0.5 ns of skew between outputs of
 one bank (assumed) the PHY sees 1.5 ns of setup and of hold against its 1.0 ns
-requirement (assumed).
+requirement (assumed). Port C's MAC keeps TX_EN and the falling-edge TX_CTL value (TX_EN
+xor TX_ER) in registers of its own, which feed the output registers with no gate
+between, because the MAC is placed by the order builder and its path to the pins can
+cross the die (5.7 ns of route on seed 4 of 6d452a9).
 
 SDRAM
 -----
@@ -1093,13 +1100,16 @@ bank  VCCIO  IO standard  pins  ports                                           
 Floorplan
 =========
 
-The bank table fixes where each interface meets the die. The scorer holds 60 % of the
-placed cells and spreads over most of the die, and the other units are placed around it.
-flow/floorplan.py binds 47 block RAMs and multipliers and the 32 SDRAM data registers
-to fixed sites before placement, and the placer arranges every other cell around them. Left free, the static placer spread
-the four EBRs of port A's feed FIFO over 67 columns, put those of port B more than 100
+The bank table fixes where each interface meets the die. The block RAM sites lie in
+four rows of 52 (Y22, Y46, Y70 and Y82) and the multipliers in three rows (Y10, Y34 and
+Y58), at the columns listed in flow/floorplan.py. The script binds 204 block RAMs and
+multipliers and the 32 SDRAM data registers to fixed sites before placement, and the
+placer arranges every other cell around them. Left free, the static placer spread the
+four EBRs of port A's feed FIFO over 67 columns, put those of port B more than 100
 columns from its receive pins, and scattered the journal ring and the feature engine's
 tables and multipliers across the die.
+
+The first groups tie a unit to its pins or to each other.
 
 =====================================  =====  ===============================================
 group                                  cells  sites
@@ -1107,6 +1117,9 @@ group                                  cells  sites
 feed FIFO, port A                      4 EBR  row 46, columns 4 to 10, beside the A and B
                                               receive pins on the left edge
 feed FIFO, port B                      4 EBR  row 46, columns 13 to 19
+book rows and rebuild buffer           18 EBR  row 46, columns 22 to 60, right of the feed
+                                              FIFOs
+scheduler queue and conflation counts  2 EBR  row 46, columns 62 and 64
 journal ring                           7 EBR  row 70, columns 105 to 118, beside the SDRAM
                                               data pins on the right edge
 reciprocal tables                      5 EBR  row 22, columns 51 to 75
@@ -1118,10 +1131,52 @@ registers                                     per slice, each tile holding regis
                                               clock and set or reset only
 =====================================  =====  ===============================================
 
+The scorer takes 137 of the 185 EBR and 33,000 of the 62,000 flip-flops. Its RAMs are
+bound by unit, so that each lane's logic lies between its own RAMs and its neighbours
+in the adder tree. Within a lane group each lane takes three neighbouring sites, its two
+node EBRs and then its leaf bank, and the lanes follow in order.
+
+=================================  ======  ===  ==================================
+group                              EBR     row  columns
+=================================  ======  ===  ==================================
+split tables, pairs 0 to 31        32      22   every open site from 31 to 114
+lane groups 0, 1, 2 and 3          4 x 12  82   4 to 28, 31 to 55, 58 to 84, 87 to 111
+lane groups 4, 5 and 6             3 x 12  70   4 to 28, 31 to 55, 58 to 84
+lane group 7                       12      46   69 to 93
+lane group 8 (lanes 32 to 34)      9       46   96 to 114
+=================================  ======  ===  ==================================
+
+A lane synthesizes to about 730 flip-flops, 260 LUT4, 29 CCU2C and 48 DPR16X4, so a
+group of four holds about 3,100 flip-flops with its group registers. At 8 flip-flops a
+PFU tile that is 390 tiles when full, or 25 columns by 16 rows, which is about the space
+that each group has beside its own row. The adder tree is left to the placer. Its first
+two levels add the lanes of one group, the third adds groups 0 and 1, 2 and 3, 4 and 5,
+and 6 and 7, which the plan places side by side or one above the other, and group 8
+joins only at the sixth level. The split tables
+take the open sites of row 22 around the reciprocal tables, so that the feature engine's
+output registers, the binning compare logic and the tables share the upper middle of
+the die, and the 27 columns left of them stay free for the arbiter and the receive
+paths. With the tables from column 15 on, the arbiter was squeezed into columns 3 to
+11 over 35 rows, and its fast decision into feed A's copy of E missed by up to
+0.947 ns on trial routes of the 560-tree scorer. With the book left free, the placer
+split its RAMs between rows 22 and 46 and moved the arbiter to the top left corner, 40
+rows from its feed FIFOs (tenth place and route record).
+
+The lanes' group registers, node and leaf address registers and set RAM write data are
+left to the placer too, because they drive block RAM and LUT RAM inputs straight from
+a flip-flop. Bound beside its RAM, such a register can reach the input within the hold
+time plus less clock skew than the assumed bound. nextpnr's Python API offers region
+constraints, but the static placer's solver does not see them and only its legaliser
+keeps a cell inside its region, moving it to the region's edge after placement, so the
+floorplan binds sites only. The remaining 8 EBR (the order builder's tables and the
+loader's trigger mirrors) are placed freely on the 31 sites that stay open: columns 4
+to 28 and 116 to 120 of row 22, 116 to 120 of row 46, 87 to 102 and 120 of row 70, and
+114 to 120 of row 82.
+
 The script stops the run when a group matches a different number of cells than it has
-sites, so a renamed memory cannot go unplaced, and when a data pad is not driven straight
-from a register. Left free, the SDRAM output enables were placed up to 8.7 ns of route
-from their pads.
+sites, so a renamed memory or a changed lane count cannot go unplaced, and when a data
+pad is not driven straight from a register. Left free, the SDRAM output enables were
+placed up to 8.7 ns of route from their pads.
 
 .. figure:: ../runs/img/pnr_ninth_placed.png
 

@@ -15,6 +15,10 @@ MULT_COLUMNS = [4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36, 40, 
                 96, 97, 100, 101, 105, 106, 109, 110, 114, 115, 118, 119]
 
 
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
 def run(columns, first, count, row):
     start = columns.index(first)
     return [(x, row) for x in columns[start:start + count]]
@@ -32,6 +36,32 @@ GROUPS = [
     (MULT, r"core\.u_feature_engine\.(ratio\[4\]|gap_copy|logn_part)", run(MULT_COLUMNS, 49, 14, 34)),
 ]
 
+# split tables in every open site of row 22 from column 31 to 114, pairs in order,
+# around the reciprocal tables. the columns left of 31 stay free for the arbiter, which
+# was squeezed against the left edge with the tables from column 15 on
+RECIPROCAL_COLUMNS = (51, 60, 64, 73, 75)
+GROUPS.append((EBR, r"core\.u_scorer\.u_binning\.pair\[\d+\]\.split_table\.",
+               [(x, 22) for x in EBR_COLUMNS if 31 <= x <= 114 and x not in RECIPROCAL_COLUMNS]))
+
+# the book's row RAMs and rebuild buffer, then the scheduler's queue and conflation
+# counts, right of the feed fifos in row 46. left free, the placer split the book
+# between rows 22 and 46 and pushed the arbiter into the top left corner, 40 rows from
+# its feed fifos
+GROUPS += [
+    (EBR, r"core\.u_book\.(g_row_ram\[\d\]|u_buffer)\.", run(EBR_COLUMNS, 22, 18, 46)),
+    (EBR, r"core\.u_scheduler\.", run(EBR_COLUMNS, 62, 2, 46)),
+]
+
+# lane groups of four lanes, each lane's two node EBRs and its leaf bank side by side.
+# groups 0 to 3 fill row 82, 4 to 6 row 70 left of the journal ring and 7 and 8 row 46
+# right of the book, so that the adder tree's pairs of groups are neighbours
+LANE_GROUPS = [(82, 4), (82, 31), (82, 58), (82, 87), (70, 4), (70, 31), (70, 58), (46, 69), (46, 96)]
+LANES = 35
+for group, (row, first) in enumerate(LANE_GROUPS):
+    lanes = min(4, LANES - 4 * group)
+    GROUPS.append((EBR, rf"core\.u_scorer\.group\[{group}\]\.lane\[\d\]\.u_lane\.(node|leaf)_ram\.",
+                   run(EBR_COLUMNS, first, 3 * lanes, row)))
+
 sites = {}
 for bel in ctx.getBels():
     kind = str(ctx.getBelType(bel))
@@ -47,8 +77,8 @@ for name, cell in ctx.cells:
 
 bound = set()
 for kind, pattern, places in GROUPS:
-    cells = sorted((name, cell) for name, (cell_kind, cell) in placed_kinds.items()
-                   if cell_kind == kind and re.match(pattern, name))
+    cells = sorted(((name, cell) for name, (cell_kind, cell) in placed_kinds.items()
+                    if cell_kind == kind and re.match(pattern, name)), key=lambda item: natural(item[0]))
     if len(cells) != len(places):
         raise RuntimeError(f"floorplan: {pattern} matches {len(cells)} {kind} cells, "
                            f"{len(places)} sites are planned")
