@@ -681,8 +681,13 @@ scenario, and the README gives which scenarios pass and which are listed misses.
        data, set RAM data) in the next slice, 0.072 ns short of hold against the
        assumed 0.30 ns skew, and a read or a stored bin code is corrupted.
      - serious
-     - HOLD_FIX
-     - HOLD_RUN
+     - flow/ram_hold.py puts buffer LUTs in front of every block RAM input that a
+       flip-flop drives straight and that only its route would keep past the bound
+       (1,846 inputs behind 1,284 LUT4 at 35 lanes), and the floorplan binds none of
+       those registers. The hold check counts the inputs still exposed on every seed
+       and fails on a short one.
+     - hold check of every seed of make pnr, tests/test_ram_hold.py,
+       runs/hold_ram_inputs.md
    * - G3
      - The two orders from the end of a largest frame (a listed miss at 3,415 ns) go to
        about 3,426 ns with the added scorer cycle, so the covered class statement did
@@ -695,8 +700,10 @@ scenario, and the README gives which scenarios pass and which are listed misses.
      - The device's block RAMs lie in four rows of 52 sites, not in columns, so 35
        lanes and 32 split tables need at least three rows.
      - minor
-     - FLOOR_FIX
-     - FLOOR_RUN
+     - The floorplan binds the lanes, by groups of four, and the split tables by row
+       and site range around the fixed sites (the specification's Floorplan section).
+     - flow/floorplan.py, the placement picture of the committed seed
+       (runs/pnr_tenth.md)
    * - G5
      - Three lanes take about 1,900 LUT sites with their LUT RAM, not 1,500 LUT4.
      - minor
