@@ -71,7 +71,10 @@ NETWORK_COMMIT and form the order header checksum in core (6dd9e42, b52ab8a). On
 the lint, the unit testbenches they touch, the pytest suite, the short testbench,
 synthesis and packing pass. Place and route meets every clock on seeds 3 and 4, but
 the core misses on the committed seed 1 (92.10 MHz) and on seed 2
-(runs/network_settings.md). The rows below that name 6d452a9 were not repeated.
+(runs/network_settings.md). On fb4b2c7, which merges the 560-tree scorer and binds its
+lanes, split tables, book and scheduler to the floorplan of the specification, `make
+pnr` meets every clock and hold on all four seeds, the core at 98.22 to 103.54 MHz
+(runs/pnr_tenth.md). The rows below that name 6d452a9 were not repeated.
 
 | item | target | figure | commit, record |
 |---|---|---|---|
@@ -108,7 +111,7 @@ are listed there with their cases.
 
 | issue | reason and best figure |
 |---|---|
-| Timing margin on every seed | The settings change (b52ab8a) moved the core to 92.10 and 91.05 MHz on seeds 1 and 2, with the worst path of seed 1 in the feature engine, while seeds 3 and 4 meet every clock (runs/network_settings.md). `make pnr` on 6d452a9 meets the core on all four seeds (95.32 to 100.24 MHz against 93.75 MHz) and every clock on the committed seed 1 and on seeds 2 and 3, but seed 4 misses tx at 120.69 MHz against 125 MHz: port C's transmit MAC register was placed beside the order builder at X122 and its path to the RGMII output register at X4 crossed the die (runs/pnr_ninth.md). Port C's transmit path is not floorplanned. The core clears its period by 0.17 to 0.69 ns, so a netlist change still moves the seeds: three trial netlists that fixed the binning compare, the feature engine's output enables and the scorer's split write each met fewer seeds, at the arbiter's fast decision and the kind write instead (runs/pnr_ninth.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
+| Timing margin on every seed | `make pnr` on fb4b2c7 (560 trees) meets every clock on all four seeds, and the core clears its period by 0.485 to 1.008 ns, where 6d452a9 cleared 0.17 to 0.69 ns. The closest core paths lie in the arbiter, the scheduler, the book and the binning write, and the arbiter still sits mostly above row 20, away from its feed FIFOs in row 46 (runs/pnr_tenth.md). Port C's transmit MAC feeds the RGMII output registers with no gate between (7a2d10c), so tx met on every seed although the path is not floorplanned; on 6d452a9 seed 4 missed tx at 120.69 MHz (runs/pnr_ninth.md). With the book's EBRs left to the placer the arbiter moved to the top left corner and the core missed on every seed (85.68 to 90.83 MHz on 398c38c, runs/pnr_tenth.md). The settings change (b52ab8a) had moved the 512-tree core to 92.10 and 91.05 MHz on seeds 1 and 2 (runs/network_settings.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
 | Gate-level build time | The gate-level testbench builds in 7 to 8 minutes only at -O1 with ungrouped output (7ee3e9e); at -O2 with grouped output one file did not compile in 80 minutes. The smoke scenario is the only gate-level run. |
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
 | Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). With the scorer idle, an update behind 5 and 6 of them at the end of a largest frame left at 2,779 and 2,805 ns in the short run of 2999931 (ignored_ahead_5 and ignored_ahead_6, in the run record "Top-level testbench at 560 trees"). |
@@ -122,4 +125,4 @@ are listed there with their cases.
 | Synthesis tool messages | Yosys reports that yosys-abc aborts with an assertion in its &mfs step and continues. Identical registers are merged across instances unless each is written in a process of its own with `(* keep *)`, which this release does for the crossing resets, the handshakes' and the scorer's out-of-reset flags, the book's slice and beat copies and the feature engine's sequence copies. |
 | Crossing check by names | tools/check_crossings.py finds each crossing by the names of its registers, which synthesis may take from another unit's nets. Since e56939f it also reads a flip-flop's data net; a crossing whose registers lose every name is reported as unexplained and fails the check, as it did on ad92960 before that change. |
 | Port C receive | Frames to the card are counted and dropped; the host cannot read them. |
-| Growth to 560 trees | Not started. 35 lanes pass the scorer's unit test, but they are not timed, and they would take 185 EBR. |
+| Growth to 560 trees | The 35-lane scorer takes 185 EBR and meets every clock on four seeds of fb4b2c7 (runs/pnr_tenth.md). `make release` and a bitstream of fb4b2c7 were not run. |
