@@ -996,8 +996,8 @@ registers                                     per slice, each tile holding regis
 
 The scorer takes 137 of the 185 EBR and 33,000 of the 62,000 flip-flops. Its RAMs are
 bound by unit, so that each lane's logic lies between its own RAMs and its neighbours
-in the adder tree. Within a lane group each lane takes three neighbouring sites, its two
-node EBRs and then its leaf bank, and the lanes follow in order.
+in the adder tree. Within a lane group each lane takes three neighbouring sites, its leaf
+bank and then its two node EBRs, and the lanes follow in order.
 
 =================================  ======  ===  ==================================
 group                              EBR     row  columns
