@@ -111,7 +111,7 @@ are listed there with their cases.
 
 | issue | reason and best figure |
 |---|---|
-| Timing margin on every seed | `make pnr` on fb4b2c7 (560 trees) meets every clock on all four seeds, and the core clears its period by 0.485 to 1.008 ns, where 6d452a9 cleared 0.17 to 0.69 ns. The closest core paths lie in the arbiter, the scheduler, the book and the binning write, and the arbiter still sits mostly above row 20, away from its feed FIFOs in row 46 (runs/pnr_tenth.md). Port C's transmit MAC feeds the RGMII output registers with no gate between (7a2d10c), so tx met on every seed although the path is not floorplanned; on 6d452a9 seed 4 missed tx at 120.69 MHz (runs/pnr_ninth.md). With the book's EBRs left to the placer the arbiter moved to the top left corner and the core missed on every seed (85.68 to 90.83 MHz on 398c38c, runs/pnr_tenth.md). The settings change (b52ab8a) had moved the 512-tree core to 92.10 and 91.05 MHz on seeds 1 and 2 (runs/network_settings.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
+| Timing margin on every seed | `make pnr` on fb4b2c7 (560 trees) meets every clock on all four seeds, and the core clears its period by 0.485 to 1.008 ns, where 6d452a9 cleared 0.17 to 0.69 ns. The closest core paths lie in the arbiter, the scheduler, the book and the binning write, and half of the arbiter's cells still lie above row 20, far from its feed FIFOs in row 46 (runs/pnr_tenth.md). Port C's transmit MAC feeds the RGMII output registers with no gate between (7a2d10c), so tx met on every seed although the path is not floorplanned; on 6d452a9 seed 4 missed tx at 120.69 MHz (runs/pnr_ninth.md). With the book's EBRs left to the placer the arbiter moved to the top left corner and the core missed on every seed (85.68 to 90.83 MHz on 398c38c, runs/pnr_tenth.md). The settings change (b52ab8a) had moved the 512-tree core to 92.10 and 91.05 MHz on seeds 1 and 2 (runs/network_settings.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
 | Gate-level build time | The gate-level testbench builds in 7 to 8 minutes only at -O1 with ungrouped output (7ee3e9e); at -O2 with grouped output one file did not compile in 80 minutes. The smoke scenario is the only gate-level run. |
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
 | Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). With the scorer idle, an update behind 5 and 6 of them at the end of a largest frame left at 2,779 and 2,805 ns in the short run of 2999931 (ignored_ahead_5 and ignored_ahead_6, in the run record "Top-level testbench at 560 trees"). |

@@ -180,6 +180,9 @@ build/pnr/seed2: 5 core endpoints below 0.600 ns of slack, period 10.666 ns
   0.496     1  core.u_book.current -> core.u_book.next_action
 build/pnr/seed3: 1 core endpoints below 0.600 ns of slack, period 10.666 ns
   0.507     1  core.u_scorer.u_binning.write_pair[1] -> core.u_scorer.u_binning
+build/pnr/seed4: 4 core endpoints below 1.000 ns of slack, period 10.666 ns
+  0.965     1  core.u_arbiter.claim -> core.u_arbiter.empty[0]
+  0.970     1  core.u_arbiter.claim -> core.u_arbiter.for_e
 ```
 
 Crossings and hold pass on all four seeds: 1,167 timed crossing paths and 735
@@ -216,9 +219,9 @@ lines are the EBR rows.
 ## Not done
 
 The USB outputs miss the bridge's assumed setup on every seed, by up to 0.922 ns, and
-the phase-advanced clock that would fix them is not built. The arbiter still sits
-mostly above row 20, away from its feed FIFOs in row 46, and holds the closest core
-paths on seeds 2 and 4. Port C's transmit path was not floorplanned. The kind write,
+the phase-advanced clock that would fix them is not built. Half of the arbiter's cells
+still lie above row 20, far from its feed FIFOs in row 46, and it holds the closest
+core paths of seeds 2 and 4 and one within 0.1 ns of the closest on seed 1. Port C's transmit path was not floorplanned. The kind write,
 the hold exposure of the lanes' and split tables' address registers and the placer's
 region constraints were not tried. Seed 4 of 398c38c was stopped before its route
 finished. The full-length testbench, `make release` and the interface budgets of the
