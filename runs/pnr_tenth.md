@@ -9,10 +9,13 @@ runs add only --timing-allow-fail.
 
 ## Floorplan
 
-flow/floorplan.py binds 184 block RAMs and multipliers before placement: the 47 of the
-first release, the 32 split tables in row 22, and the 105 lane EBRs by lane group in
-rows 82, 70 and 46. The specification's Floorplan section gives the sites. With the
-lane count set to 34 in a copy of the script, nextpnr stopped before placement:
+In its final form (fb4b2c7) flow/floorplan.py binds 204 block RAMs and multipliers
+before placement: the 47 of the first release, the 32 split tables in row 22, the
+book's and the scheduler's 20 EBRs in row 46, and the 105 lane EBRs by lane group in
+rows 82, 70 and 46. The specification's Floorplan section gives the sites. Its first
+form (f6eceb5) bound 184 cells, with the book and the scheduler left free. With the
+lane count set to 34 in a copy of the script, nextpnr stopped on the trial netlist
+below before placement:
 
 ```
 RuntimeError: floorplan: core\.u_scorer\.group\[8\]\.lane\[\d\]\.u_lane\.(node|leaf)_ram\. matches 9 DP16KD cells, 6 sites are planned
@@ -39,8 +42,8 @@ scorer without its tree count: 38,934 LUT4, 5,604 CCU2C, 61,177 FF, 185 EBR.
 Crossings and hold passed on all four seeds, with 0.363 ns of tolerated skew in every
 domain. The closest hold end is a lane's leaf address into its leaf bank (0.456 ns
 against 0.093 ns of hold), the same exposure as in the first release. No scorer,
-binning or feature engine endpoint failed on any seed. Every failing core endpoint
-starts at the arbiter:
+binning or feature engine endpoint failed on any seed. All failing core endpoints but
+one start at the arbiter:
 
 ```
 seed2: 62 core endpoints below 0.000 ns of slack, period 10.666 ns
@@ -129,8 +132,8 @@ seed3: 26 core endpoints below 0.000 ns of slack, period 10.666 ns
 No endpoint ends at a copy of E any more, and none lies in the scorer, the binning or
 the feature engine. On seed 1 the feed A word leaves its slice at X5/Y56, is compared
 at X4/Y60 and reaches a compare copy at X15/Y9, 51 rows up. The book's 18 EBRs, left to
-the placer, went to the eleven sites of row 22 left of column 31 and to columns 22 to
-33 of row 46. The book's logic filled columns 8 to 28 from row 21 to 52, and the
+the placer, went to the twelve sites of row 22 left of column 31 and to six sites
+between columns 22 and 33 of row 46. The book's logic filled columns 8 to 28 from row 21 to 52, and the
 arbiter moved above it into the top left corner (half of its cells above row 16),
 while its feed FIFOs sit in row 46. The floorplan of fb4b2c7 binds the book's RAMs and
 the scheduler's to row 46, right of the feed FIFOs.
@@ -138,11 +141,11 @@ the scheduler's to row 46, right of the feed FIFOs.
 ## Checks of the RTL changes
 
 The changes of this record keep the cycle timing. On the RTL of fb4b2c7, which has the
-560-tree RTL and the network settings merged in, the 11 unit testbenches pass and the short
-testbench passes 28 of its 29 scenarios, late_pair being the listed miss at 3,421 ns,
-with burst_frames at 2,967 ns and long_frame at 2,934 ns, as in the 560-tree
-testbench record. Applied to the first release's RTL (594980f, 32 lanes), they pass the 11
-unit testbenches and 23 of 24 short scenarios with burst_frames at 2,954 ns and
+560-tree RTL and the network settings merged in, the 11 unit testbenches pass and the
+short testbench passes 28 of its 29 scenarios, late_pair being the listed miss at
+3,421 ns, with burst_frames at 2,967 ns and long_frame at 2,934 ns, as in the 560-tree
+testbench record. Applied to the first release's RTL (594980f, 32 lanes), they pass
+the 11 unit testbenches and 23 of 24 short scenarios with burst_frames at 2,954 ns and
 late_pair at 3,405 ns, the figures of 594980f.
 
 ## make pnr on fb4b2c7
