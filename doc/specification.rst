@@ -974,25 +974,25 @@ tables and multipliers across the die.
 
 The first groups tie a unit to its pins or to each other.
 
-=====================================  =====  ===============================================
-group                                  cells  sites
-=====================================  =====  ===============================================
-feed FIFO, port A                      4 EBR  row 46, columns 4 to 10, beside the A and B
-                                              receive pins on the left edge
-feed FIFO, port B                      4 EBR  row 46, columns 13 to 19
+=====================================  ======  ===============================================
+group                                  cells   sites
+=====================================  ======  ===============================================
+feed FIFO, port A                      4 EBR   row 46, columns 4 to 10, beside the A and B
+                                               receive pins on the left edge
+feed FIFO, port B                      4 EBR   row 46, columns 13 to 19
 book rows and rebuild buffer           18 EBR  row 46, columns 22 to 60, right of the feed
-                                              FIFOs
-scheduler queue and conflation counts  2 EBR  row 46, columns 62 and 64
-journal ring                           7 EBR  row 70, columns 105 to 118, beside the SDRAM
-                                              data pins on the right edge
-reciprocal tables                      5 EBR  row 22, columns 51 to 75
-NORM and MICRO multipliers             13     row 10, columns 49 to 78, each ratio unit's
-                                              together
-VWAP and notional multipliers          14     row 34, columns 49 to 82
-SDRAM data and output enable           32 FF  the slices nearest each data pad, one register
-registers                                     per slice, each tile holding registers of one
-                                              clock and set or reset only
-=====================================  =====  ===============================================
+                                               FIFOs
+scheduler queue and conflation counts  2 EBR   row 46, columns 62 and 64
+journal ring                           7 EBR   row 70, columns 105 to 118, beside the SDRAM
+                                               data pins on the right edge
+reciprocal tables                      5 EBR   row 22, columns 51 to 75
+NORM and MICRO multipliers             13      row 10, columns 49 to 78, each ratio unit's
+                                               together
+VWAP and notional multipliers          14      row 34, columns 49 to 82
+SDRAM data and output enable           32 FF   the slices nearest each data pad, one register
+registers                                      per slice, each tile holding registers of one
+                                               clock and set or reset only
+=====================================  ======  ===============================================
 
 The scorer takes 137 of the 185 EBR and 33,000 of the 62,000 flip-flops. Its RAMs are
 bound by unit, so that each lane's logic lies between its own RAMs and its neighbours
@@ -1015,11 +1015,10 @@ PFU tile that is 390 tiles when full, or 25 columns by 16 rows, which is about t
 that each group has beside its own row. The adder tree is left to the placer. Its first
 two levels add the lanes of one group, the third adds groups 0 and 1, 2 and 3, 4 and 5,
 and 6 and 7, which the plan places side by side or one above the other, and group 8
-joins only at the sixth level. The split tables
-take the open sites of row 22 around the reciprocal tables, so that the feature engine's
-output registers, the binning compare logic and the tables share the upper middle of
-the die, and the 27 columns left of them stay free for the arbiter and the receive
-paths. With the tables from column 15 on, the arbiter was squeezed into columns 3 to
+joins only at the sixth level. The split tables take the open sites of row 22 around
+the reciprocal tables, so that the feature engine's output registers, the binning
+compare logic and the tables share the upper middle of the die, and the 27 columns
+left of them stay free for the arbiter and the receive paths. With the tables from column 15 on, the arbiter was squeezed into columns 3 to
 11 over 35 rows, and its fast decision into feed A's copy of E missed by up to
 0.947 ns on trial routes of the 560-tree scorer. With the book left free, the placer
 split its RAMs between rows 22 and 46 and moved the arbiter to the top left corner, 40
