@@ -34,6 +34,7 @@ Longer runs, outside continuous integration:
 | make pnr | place and route of the whole design on four seeds side by side, the crossing, hold and interface checks of every seed, and the verdict: the committed seed (COMMITTED_SEED in the Makefile) and at least one other must meet every clock and pass the checks |
 | make pnr-trial | the same on seeds 2 and 3 with failing timing allowed, to record routed figures |
 | make paths | placement of seed 1 and the slowest paths of every clock (tools/placed_paths.py) |
+| make resources | resources by unit from a synthesis that keeps the hierarchy (tools/unit_resources.py) |
 | make bitstream | bitstream of the committed seed |
 | make sim-full | every testbench scenario at full length, including the rate run |
 | make million | the million-vector trigger comparison of fixed-point against floating-point scoring |
@@ -64,12 +65,39 @@ Python 3.11 with numpy and pytest, and Debian's rumur for the Murphi models.
 
 ## Status
 
-The release commit is 6d452a9. `make release` passed on it as one command from a clean
-clone with an empty HOME (runs/release_1_3.md), and every figure names the commit and
+The first release scores 512-tree models. Its release commit is 6d452a9, `make release`
+passed on it as one command from a clean clone with an empty HOME
+(runs/release_1_3.md), and the second table keeps its figures as they were measured.
+The design has since grown to 560 trees (35 lanes, a tree count per bank, new image
+windows), and the first table gives the figures of that design with the commit and run
+record of each. It is not released. `make pnr` closes timing on 1944398, but `make release` has
+not been run on the 560-tree design, so its bitstream, line coverage, netlist smoke
+test, four-state run and Murphi models have no figure at 560 trees yet.
 
-the run record that made it. 9b47119 moves the usb domain to PLL2 so that the USB
-outputs meet the bridge's setup. Its figures come from a trial place and route on four
-seeds (runs/interface_budget.md), and the release checks have not been run on it.
+### 560 trees
+
+| item | target | figure | commit, record |
+|---|---|---|---|
+| short top-level testbench (CI) | every scenario passes or is a listed miss | 28 of 29 pass with 560-, 547- and 512-tree images, 8,974 evaluations and 2,786 orders checked; late_pair is the listed miss (3,421 ns) | ee6fa27, runs/testbench_560.md |
+| full-length testbench | every scenario passes or is a listed miss | 29 of 30 pass, 70,448 evaluations and 20,543 orders checked; late_pair is the listed miss (3,425 ns) | bee04f0 and ee6fa27, runs/testbench_560.md |
+| live swaps between 560 and 512 trees | every score checked, the count of the evaluation's own bank | count_swap swaps 560 to 512 and back with evaluations of the former bank in the lanes, the 512-tree image loaded over a 560-tree bank without writing lanes 32 to 34; partial_lane scores 547 trees; all match | ee6fa27, runs/testbench_560.md |
+| stale tree (review G1) | a bank's earlier trees never count | stale_tree passes with the writer rule, and fails with the first release's writer (26 of 26 evaluations 16,384 LSB high) | bee04f0, ee6fa27, runs/testbench_560.md |
+| wire-to-wire latency, covered class | 3 µs | 2,968 ns worst (one evaluation ahead, 32 ns of margin), 2,183 ns idle in the short run, with 600 ns of assumed PHY allowances | bee04f0, ee6fa27, runs/testbench_560.md |
+| latency table, idle case | the specification's table bounds the testbench | 2,185 ns in the table at 35 lanes; the traced table at 32 lanes gave 2,174 ns against 2,130 to 2,170 ns measured, every line within its figure | a52e0da, runs/latency_idle.md |
+| update behind 5 or 6 book messages that raise no evaluation (review W9) | 3 µs | 2,779 and 2,805 ns with the scorer idle | 2999931, runs/testbench_560.md |
+| admission rate | 500,000 a second, conflation above | 501,341 a second admitted, 4,480 of 20,000 requests conflated | bee04f0, runs/testbench_560.md |
+| model load under full scoring | every write accepted within 187 core cycles | a whole 560-tree image, 65,781 writes in 49.20 ms at 501,333 evaluations a second, at most 41 cycles | bee04f0, runs/testbench_560.md |
+| fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.907 % on 560-tree models (933 misses, all listed with their cause) | a63d5cc, runs/million_vectors.md |
+| unit testbenches | pass | 11 of 11, the scorer at 35 lanes with tree counts per bank and the loader's windows and check causes | 1944398, `make test` |
+| network settings | a setting never crosses half-updated | 961 commits of four settings taken whole, none half-updated, every template checksum right | a52e0da, runs/network_settings.md |
+| synthesis | about 50,000 LUT (estimate) | 54,521 LUT4 with carry cells (42,887 LUT4 with 1,284 hold buffers, 5,817 CCU2C), 1,909 LUT-RAM cells, 62,222 FF (74 %), 185 EBR, 27 MULT18X18D, 3 PLL; by unit in the specification's resource table | 1944398, `make synth`, `make resources` |
+| timing closure | every clock, hold too, on the committed seed and one of three others | closed: the committed seed 1 meets every clock (core 98.28 MHz, rx 138.48 to 140.10, tx 141.54, sdram 139.02, usb 129.75) and hold, and so does seed 2 (core 99.63 MHz); seed 3 misses the core at 93.45 MHz and rx_a at 122.73 MHz, seed 4 the core at 91.98 MHz. The floorplanned netlist before the hold buffers and PLL2 (fb4b2c7) met every clock on all four seeds, core 98.22 to 103.54 MHz | 1944398, runs/pnr_eleventh.md; fb4b2c7, runs/pnr_tenth.md |
+| clock crossings and hold | every crossing bounded, hold on every seed | on every seed 1,167 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes with 0.394 ns of unseen skew tolerated, and no block RAM input is left exposed (1,846 behind buffer LUTs) | 1944398, runs/pnr_eleventh.md, runs/hold_ram_inputs.md |
+| interface budgets | every margin positive, a negative one fails `make pnr` | every margin positive on all four seeds: USB outputs 2.077 ns of setup or more with the usb domain on PLL2, USB inputs 1.638 ns, SDRAM write data 1.981 ns, output enable 1.586 ns; on 6d452a9 the USB outputs missed by 0.012 ns, which the routed checks now fail | 1944398, runs/pnr_eleventh.md, runs/interface_budget.md |
+| floorplan | the lanes, code-load groups and split tables by row and site range | 204 block RAMs and multipliers and 32 SDRAM pad registers bound before placement, the lane groups in rows 82, 70 and 46 and the split tables in row 22 | fb4b2c7, the specification's Floorplan section, runs/img/pnr_eleventh_placed.png |
+| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | PLACEHOLDER_CI | PLACEHOLDER_CI_COMMIT |
+
+### First release, 512 trees
 
 | item | target | figure | commit, record |
 |---|---|---|---|
@@ -77,8 +105,6 @@ seeds (runs/interface_budget.md), and the release checks have not been run on it
 | short top-level testbench (CI) | every scenario passes or is a listed miss | 23 of 24 pass, late_pair is the listed miss | 6d452a9, runs/release_1_3.md |
 | full-length testbench | every scenario passes or is a listed miss | 24 of 25 pass with 512-tree images, 59,567 evaluations and 16,354 orders checked; late_pair is the listed miss | 6d452a9, runs/release_1_3.md |
 | wire-to-wire latency, covered class | 3 µs | 2,957 ns worst (one evaluation ahead), 2,173 ns idle, with 600 ns of assumed PHY allowances | 6d452a9, runs/release_1_3.md |
-| latency table, idle case | the specification's table bounds the testbench | 2,174 ns in the table, 2,130 to 2,170 ns over 16 traced orders, every line within its figure | a52e0da, runs/latency_idle.md |
-| network settings | a setting never crosses half-updated | 961 commits of four settings taken whole, none half-updated, every template checksum right | a52e0da, runs/network_settings.md |
 | update last in a largest frame (44 sequence-only messages ahead) | 3 µs | 2,610 ns idle, 2,925 ns with one evaluation ahead | 6d452a9, runs/release_1_3.md |
 | two orders from the last two messages of a largest frame | 3 µs | 3,415 ns, not met (review W2, V8) | 6d452a9, runs/release_1_3.md |
 | admission rate | 500,000 a second, conflation above | 501,341 a second admitted, 4,480 of 20,000 requests conflated | 6d452a9, runs/release_1_3.md |
@@ -94,7 +120,7 @@ seeds (runs/interface_budget.md), and the release checks have not been run on it
 | arbiter out of context | 125 MHz, a third above the core clock | 129.60 to 133.37 MHz on three seeds | c0e0a33, runs/ooc_arbiter.md |
 | timing closure | every clock, hold too, on the committed seed and one of three others | closed: the committed seed 1 meets every clock (core 95.32 MHz, rx 145.86 to 163.03, tx 141.82, sdram 135.14, usb 118.30) and hold, and so do seeds 2 and 3 (core 100.24 and 95.68 MHz); seed 4 meets the core (95.88 MHz) and misses tx at 120.69 MHz | 6d452a9, runs/pnr_ninth.md |
 | clock crossings | every crossing bounded in the routed design | on every seed, 1,151 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes on all four seeds with up to 0.363 ns of unseen skew | 6d452a9, runs/pnr_ninth.md |
-| interface budgets | every margin positive, a negative one fails `make pnr` | every margin positive on seeds 1 to 4 of a trial route: USB outputs 2.077 ns and inputs 1.638 ns of setup or more, SDRAM output enable 1.931 ns or more (on 6d452a9 the USB outputs missed by 0.012 ns, which now fails the routed checks) | 9b47119, runs/interface_budget.md |
+| interface budgets | every margin positive | every margin positive on the committed seed except the USB strobes and data outputs, -0.012 ns at the bridge's assumed setup; the SDRAM output enable keeps 1.838 ns or more on every seed | 6d452a9, runs/interface_budget.md, runs/pnr_ninth.md |
 | bitstream | packs | `make release` packs seed 1 (1,758,870 bytes compressed) after place and route reports timing closed; not loaded into a device | 6d452a9, runs/release_1_3.md |
 | continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | every stage passed from a clean clone of 6d452a9 with an empty HOME in 19 min 6 s, beside two other runs: 138 pytest cases and one listed expected failure, 11 of 11 unit testbenches, 23 of 24 short scenarios (late_pair listed), synthesis, packing and 4 of 4 planted faults caught | 6d452a9, clean-clone CI run |
 | pin plan | every port placed with its IO standard | 101 ports on the fixed banks, checked against the Trellis database by tools/check_pins.py | 6d452a9, clean-clone CI run |
@@ -106,18 +132,18 @@ are listed there with their cases.
 
 | issue | reason and best figure |
 |---|---|
-| Timing margin on every seed | The settings change (b52ab8a) moved the core to 92.10 and 91.05 MHz on seeds 1 and 2, with the worst path of seed 1 in the feature engine, while seeds 3 and 4 meet every clock (runs/network_settings.md). `make pnr` on 6d452a9 meets the core on all four seeds (95.32 to 100.24 MHz against 93.75 MHz) and every clock on the committed seed 1 and on seeds 2 and 3, but seed 4 misses tx at 120.69 MHz against 125 MHz: port C's transmit MAC register was placed beside the order builder at X122 and its path to the RGMII output register at X4 crossed the die (runs/pnr_ninth.md). Port C's transmit path is not floorplanned. The core clears its period by 0.17 to 0.69 ns, so a netlist change still moves the seeds: three trial netlists that fixed the binning compare, the feature engine's output enables and the scorer's split write each met fewer seeds, at the arbiter's fast decision and the kind write instead (runs/pnr_ninth.md). Earlier attempts that moved the core: domain resets on global networks (runs/pnr_second.md), registered unit interfaces and retimed internals (runs/pnr_fourth.md, runs/pnr_fifth.md), copies of merged registers (runs/pnr_sixth.md), fewer flip-flops, a floorplan and a shorter feature engine control (runs/pnr_seventh.md), local copies of the admission, E-enable and binning decisions (runs/pnr_eighth.md), and the scheduler's own copy of the admission slice's full flag (runs/pnr_ninth.md). |
+| Timing margin on every seed | `make pnr` on 1944398 (560 trees) closes timing on the committed seed 1 and seed 2 (core 98.28 and 99.63 MHz), but seed 3 misses the core by 0.035 ns at the binning write (write_pair) and rx_a by 0.148 ns at port A's decoder (message_count), and seed 4 the core by 0.206 ns at the arbiter's landing flags (runs/pnr_eleventh.md). Before the hold buffers and PLL2 the same floorplan met every clock on all four seeds (fb4b2c7, runs/pnr_tenth.md), so those two changes moved the seeds. The first release met the core on all four seeds of 6d452a9 and missed tx on seed 4, on the port C transmit path that 7a2d10c now registers (runs/pnr_ninth.md). Earlier attempts that moved the core are in runs/pnr_second.md to runs/pnr_ninth.md. |
 | Gate-level build time | The gate-level testbench builds in 7 to 8 minutes only at -O1 with ungrouped output (7ee3e9e); at -O2 with grouped output one file did not compile in 80 minutes. The smoke scenario is the only gate-level run. |
-| Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,630 ns and the second waits 784 ns for port C behind it, 3,415 ns in the full run (review W2 and V8, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
-| Book messages that raise no evaluation | A message behind more than 5 book messages that raise no evaluation can miss 3 µs (review W9). With the scorer idle, an update behind 5 and 6 of them at the end of a largest frame left at 2,779 and 2,805 ns in the short run of 2999931 (ignored_ahead_5 and ignored_ahead_6, in the run record "Top-level testbench at 560 trees"). |
-| USB clock from PLL2 | 9b47119 clocks the usb domain from PLL2, fed by usb_clkout and fed back through the usb global network. On a trial route of seeds 1 to 4 every interface margin is positive and seeds 1, 3 and 4 meet every clock, but seed 2 misses the core at 91.43 MHz, and `make pnr` itself has not been run on it. The clock sits 0.33 ns early in the window of the bridge pins, because a phase-shifted output would need a seventeenth global network. PLL2's phase offset and jitter are not modelled, and the usb I/O registers hold their configuration value until PLL2 starts (review R7, runs/interface_budget.md). |
-| Hold and pad timing rest on assumptions | nextpnr gives the global networks zero delay, and the Trellis timing data have no delay class for their wires, so tools/check_hold.py bounds the skew it leaves out with an assumed 0.30 ns. A flip-flop placed beside a block RAM once reached a DIB input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short of that bound (the journal ring on a trial route of 7d6aebe, the trigger table on seed 2 of e545095). Since 401453c every block RAM input that a flip-flop drives straight and that only its route kept past the bound has buffer LUTs after synthesis (1,747 inputs, 1,218 LUT4 on the RTL of 6d452a9), and the hold check counts the inputs still exposed on every seed (runs/hold_ram_inputs.md). Register-to-register paths and LUT RAM write inputs still rely on their routes for part of the bound. The pad, bridge, PHY and SDRAM figures of the interface budgets are assumed. |
+| Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,640 ns and the second waits 784 ns for port C behind it, 3,425 ns in the full run at 560 trees (3,415 ns at 512 trees; review W2, V8 and G3, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
+| Book messages that raise no evaluation | The bound counts up to 5 book messages ahead in a largest frame (review W9). With the scorer idle, an update behind 5 and 6 book messages that raise no evaluation, last in a largest frame, left at 2,779 and 2,805 ns in the short run of 2999931 (ignored_ahead_5, ignored_ahead_6), so the measured case keeps 3 µs, but the same case with an evaluation ahead in the scorer was not measured, and the book still spends 5 cycles on each such message. |
+| USB clock from PLL2 | 9b47119 clocks the usb domain from PLL2, fed by usb_clkout and fed back through the usb global network, in place of the specification's phase-advanced second output, which would need a seventeenth global network (nextpnr stops with an assertion on a test design that uses one). The clock therefore sits 0.33 ns early in the window of the bridge pins. PLL2's phase offset and jitter are not modelled, and the usb I/O registers hold their configuration value until PLL2 starts (review R7, runs/interface_budget.md). |
+| Hold and pad timing rest on assumptions | nextpnr gives the global networks zero delay, and the Trellis timing data have no delay class for their wires, so tools/check_hold.py bounds the skew it leaves out with an assumed 0.30 ns. A flip-flop placed beside a block RAM once reached a DIB input 0.456 ns after the edge against 0.228 ns of hold, 0.072 ns short of that bound (the journal ring on a trial route of 7d6aebe, the trigger table on seed 2 of e545095). Since 401453c every block RAM input that a flip-flop drives straight and that only its route kept past the bound has buffer LUTs after synthesis (1,747 inputs and 1,218 LUT4 on the RTL of 6d452a9, 1,846 inputs and 1,284 LUT4 at 560 trees on 1944398), and the hold check counts the inputs still exposed on every seed (runs/hold_ram_inputs.md). Register-to-register paths and LUT RAM write inputs still rely on their routes for part of the bound. The pad, bridge, PHY and SDRAM figures of the interface budgets are assumed. |
 | Crossing reads of distributed RAM | The feed and command FIFOs and the order payload store are written in one domain and read in another from LUT RAM. nextpnr has no arc from the write clock to the read data, so the check lists these reads without a delay. Each entry is read at least two destination cycles after its write. |
 | A feed FIFO reset drops more than the specification says | A FIFO reset also drops a complete entry waiting behind the arbiter's head, where the specification names only the FIFO's messages and a partly read one. |
-| Image check of an empty image | An empty image has CRC 0, which a check against 0 accepts. |
-| Testbench details | The reset_usb check of the byte in flight depends on timing, and the loader probe uses internal names. |
-| LUT and EBR against the estimates | Binning takes about 7,000 LUT against 3,000 and the book 18 EBR. The whole design is 49,677 LUT4 with carry cells and 176 EBR (6d452a9). Nothing was padded or cut. |
+| Writer rule not enforced by the card | Every image into a bank that has held an image must write every node and leaf below its tree count (review G1). The card cannot tell whether a bank is fresh, so an image that leaves out zero trees in a used bank passes its check, and stale_tree shows what that scores. A check that every entry below the count was written since the restart would close this. A tree count that the check refuses still reaches the scorer's count of the shadow bank, which cannot be swapped in until a passing check. |
+| Testbench details | The reset_usb check of the byte in flight depends on timing, and the loader probe and the active-bank probe use internal names. The timed swaps of count_swap and partial_lane rely on the measured 0.33 to 0.94 us from the SWAP write to its effect. CHECK_RESULT bits 3 to 5 are driven by the loader's unit test, not by a top-level scenario. |
+| LUT and EBR against the estimates | Binning takes about 7,900 LUT4 against 3,000 and the book 18 EBR. The 560-tree design is 54,521 LUT4 sites with carry cells, of which 1,284 are hold buffers, and 185 EBR (1944398); the first release was 49,677 and 176 (6d452a9). Nothing was padded or cut. |
 | Synthesis tool messages | Yosys reports that yosys-abc aborts with an assertion in its &mfs step and continues. Identical registers are merged across instances unless each is written in a process of its own with `(* keep *)`, which this release does for the crossing resets, the handshakes' and the scorer's out-of-reset flags, the book's slice and beat copies and the feature engine's sequence copies. |
 | Crossing check by names | tools/check_crossings.py finds each crossing by the names of its registers, which synthesis may take from another unit's nets. Since e56939f it also reads a flip-flop's data net; a crossing whose registers lose every name is reported as unexplained and fails the check, as it did on ad92960 before that change. |
 | Port C receive | Frames to the card are counted and dropped; the host cannot read them. |
-| Growth to 560 trees | Not started. 35 lanes pass the scorer's unit test, but they are not timed, and they would take 185 EBR. |
+| Release at 560 trees | `make release` has not been run on the 560-tree design. Its bitstream, line coverage, netlist smoke test, four-state run and Murphi models have figures only from the first release, and the full-length testbench and the million-vector comparison ran on earlier commits of the growth (bee04f0, ee6fa27, a63d5cc), not on 1944398. |
