@@ -146,7 +146,9 @@ short testbench passes 28 of its 29 scenarios, late_pair being the listed miss a
 3,421 ns, with burst_frames at 2,967 ns and long_frame at 2,934 ns, as in the 560-tree
 testbench record. Applied to the first release's RTL (594980f, 32 lanes), they pass
 the 11 unit testbenches and 23 of 24 short scenarios with burst_frames at 2,954 ns and
-late_pair at 3,405 ns, the figures of 594980f.
+late_pair at 3,405 ns, the figures of 594980f. The other stages of `make test` pass on
+fb4b2c7's RTL too: lint, the pin and clock checks, pytest (167 passed, 2 expected
+failures), synthesis, packing and the planted faults (4 of 4 caught).
 
 ## make pnr on fb4b2c7
 
