@@ -1177,9 +1177,9 @@ sites, so a renamed memory or a changed lane count cannot go unplaced, and when 
 pad is not driven straight from a register. Left free, the SDRAM output enables were
 placed up to 8.7 ns of route from their pads.
 
-.. figure:: ../runs/img/pnr_tenth_placed.png
+.. figure:: ../runs/img/pnr_eleventh_placed.png
 
-   Placement of the committed seed of the tenth place and route (fb4b2c7), each tile in
+   Placement of the committed seed of the eleventh place and route (1944398), each tile in
    the colour of its largest group: lane groups in alternating blues and greens,
    binning red, feature engine orange, adder tree black, book and scheduler brown,
    arbiter purple, order builder teal, port C magenta, other cells grey.
