@@ -24,7 +24,7 @@ def main():
 
     # same stimulus and limits as a short run of tb/run.py, with a wall-clock limit sized
     # for gate-level speed instead of its 420 s
-    name, count, limit_us = run.generate(args.scenario, False, args.seed, runs)
+    name, count, limit_us = run.generate(args.scenario, False, args.seed, runs, "rule")
     print(f"generated {name}: {count} messages, limit {limit_us} us")
     name, code, seconds = run.simulate(args.binary, runs, args.scenario, args.timeout_s, limit_us)
     print(f"simulated {name}: exit {code}, {seconds:.0f} s")

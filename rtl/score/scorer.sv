@@ -289,12 +289,17 @@ module scorer
     for (genvar i = 0; i < COUNT; i++) begin : lane
       logic [1:0][4:0] tree_limit;
 
-      // trees of this lane below each bank's tree count
-      always_ff @(posedge clk)
-        for (int b = 0; b < 2; b++)
-          if (bank_count[b][9:4] > 6'(FIRST + i)) tree_limit[b] <= 5'd16;
-          else if (bank_count[b][9:4] == 6'(FIRST + i)) tree_limit[b] <= {1'b0, bank_count[b][3:0]};
-          else tree_limit[b] <= 5'd0;
+      // trees of this lane below each bank's tree count. the banks are written out
+      // because icarus takes no variable index ahead of a part select
+      always_ff @(posedge clk) begin
+        if (bank_count[0][9:4] > 6'(FIRST + i)) tree_limit[0] <= 5'd16;
+        else if (bank_count[0][9:4] == 6'(FIRST + i)) tree_limit[0] <= {1'b0, bank_count[0][3:0]};
+        else tree_limit[0] <= 5'd0;
+
+        if (bank_count[1][9:4] > 6'(FIRST + i)) tree_limit[1] <= 5'd16;
+        else if (bank_count[1][9:4] == 6'(FIRST + i)) tree_limit[1] <= {1'b0, bank_count[1][3:0]};
+        else tree_limit[1] <= 5'd0;
+      end
 
       node_lane u_lane (
         .clk,
