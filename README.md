@@ -70,9 +70,12 @@ passed on it as one command from a clean clone with an empty HOME
 (runs/release_1_3.md), and the second table keeps its figures as they were measured.
 The design has since grown to 560 trees (35 lanes, a tree count per bank, new image
 windows), and the first table gives the figures of that design with the commit and run
-record of each. It is not released. `make pnr` closes timing on 1944398, but `make release` has
-not been run on the 560-tree design, so its bitstream, line coverage, netlist smoke
-test, four-state run and Murphi models have no figure at 560 trees yet.
+record of each. It is not released. `make pnr` closes timing on 1944398, and the bitstream, the
+million-vector comparison, the Murphi models, the four-state run, the netlist smoke
+test and line coverage ran one by one on that commit's RTL or on be156a2, which writes
+out a loop that Icarus refused and synthesizes the same lanes. `make release` has not
+been run on the 560-tree design as one command, and the place and route was not
+repeated on be156a2.
 
 ### 560 trees
 
@@ -87,7 +90,7 @@ test, four-state run and Murphi models have no figure at 560 trees yet.
 | update behind 5 or 6 book messages that raise no evaluation (review W9) | 3 µs | 2,779 and 2,805 ns with the scorer idle | 2999931, runs/testbench_560.md |
 | admission rate | 500,000 a second, conflation above | 501,341 a second admitted, 4,480 of 20,000 requests conflated | bee04f0, runs/testbench_560.md |
 | model load under full scoring | every write accepted within 187 core cycles | a whole 560-tree image, 65,781 writes in 49.20 ms at 501,333 evaluations a second, at most 41 cycles | bee04f0, runs/testbench_560.md |
-| fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.907 % on 560-tree models (933 misses, all listed with their cause) | a63d5cc, runs/million_vectors.md |
+| fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.907 % on 560-tree models (933 misses, all listed with their cause), the same on 1944398 | a63d5cc, runs/million_vectors.md; 1944398, runs/release_checks_560.md |
 | unit testbenches | pass | 11 of 11, the scorer at 35 lanes with tree counts per bank and the loader's windows and check causes | 1944398, `make test` |
 | network settings | a setting never crosses half-updated | 961 commits of four settings taken whole, none half-updated, every template checksum right | a52e0da, runs/network_settings.md |
 | synthesis | about 50,000 LUT (estimate) | 54,521 LUT4 with carry cells (42,887 LUT4 with 1,284 hold buffers, 5,817 CCU2C), 1,909 LUT-RAM cells, 62,222 FF (74 %), 185 EBR, 27 MULT18X18D, 3 PLL; by unit in the specification's resource table | 1944398, `make synth`, `make resources` |
@@ -95,6 +98,11 @@ test, four-state run and Murphi models have no figure at 560 trees yet.
 | clock crossings and hold | every crossing bounded, hold on every seed | on every seed 1,167 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes with 0.394 ns of unseen skew tolerated, and no block RAM input is left exposed (1,846 behind buffer LUTs) | 1944398, runs/pnr_eleventh.md, runs/hold_ram_inputs.md |
 | interface budgets | every margin positive, a negative one fails `make pnr` | every margin positive on all four seeds: USB outputs 2.077 ns of setup or more with the usb domain on PLL2, USB inputs 1.638 ns, SDRAM write data 1.981 ns, output enable 1.586 ns; on 6d452a9 the USB outputs missed by 0.012 ns, which the routed checks now fail | 1944398, runs/pnr_eleventh.md, runs/interface_budget.md |
 | floorplan | the lanes, code-load groups and split tables by row and site range | 204 block RAMs and multipliers and 32 SDRAM pad registers bound before placement, the lane groups in rows 82, 70 and 46 and the split tables in row 22 | fb4b2c7, the specification's Floorplan section, runs/img/pnr_eleventh_placed.png |
+| bitstream | packs | seed 1 of 1944398 packs after place and route reports timing closed (1,842,815 bytes compressed); not loaded into a device | 1944398, runs/release_checks_560.md |
+| Murphi models | no error | A/B messages 2,186,028 states, arbiter fast path 1,495,741, book pipeline 2,678,193, all clean (the protocols did not change) | 1944398, runs/release_checks_560.md |
+| four-state run after reset (Icarus) | no unknown control output | none in 20 µs on the RTL as written and on Yosys's elaboration of it; 1944398 failed on the RTL as written because Icarus refused a loop index ahead of a part select, which be156a2 writes out | be156a2, runs/release_checks_560.md |
+| netlist smoke test | burst_frames passes on gates | passes on the synthesized netlist with the hold buffers, covered class 2,966 ns | 1944398, runs/release_checks_560.md |
+| line coverage of rtl/ | 90 % | 97.4 % of 3,966 lines under the 29 short scenarios | 1944398, runs/release_checks_560.md |
 | continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | PLACEHOLDER_CI | PLACEHOLDER_CI_COMMIT |
 
 ### First release, 512 trees
@@ -146,4 +154,4 @@ are listed there with their cases.
 | Synthesis tool messages | Yosys reports that yosys-abc aborts with an assertion in its &mfs step and continues. Identical registers are merged across instances unless each is written in a process of its own with `(* keep *)`, which this release does for the crossing resets, the handshakes' and the scorer's out-of-reset flags, the book's slice and beat copies and the feature engine's sequence copies. |
 | Crossing check by names | tools/check_crossings.py finds each crossing by the names of its registers, which synthesis may take from another unit's nets. Since e56939f it also reads a flip-flop's data net; a crossing whose registers lose every name is reported as unexplained and fails the check, as it did on ad92960 before that change. |
 | Port C receive | Frames to the card are counted and dropped; the host cannot read them. |
-| Release at 560 trees | `make release` has not been run on the 560-tree design. Its bitstream, line coverage, netlist smoke test, four-state run and Murphi models have figures only from the first release, and the full-length testbench and the million-vector comparison ran on earlier commits of the growth (bee04f0, ee6fa27, a63d5cc), not on 1944398. |
+| Release at 560 trees | `make release` has not been run on the 560-tree design as one command from a clean checkout. Its steps ran one by one on 1944398 and be156a2 (the 560 trees table), the full-length testbench on bee04f0 and ee6fa27, and the place and route was not repeated on be156a2, whose only RTL change writes out the tree limit of both banks in the lanes. |
