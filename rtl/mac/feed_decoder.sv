@@ -34,7 +34,7 @@ module feed_decoder #(
   // frame offset and captured header fields
   logic [10:0] offset;
   logic [15:0] udp_length, session;
-  logic [5:0]  message_count;
+  logic [5:0]  message_count, message_count_next;
   logic        filter_fail, header_bad;
   logic [7:0]  previous_byte;
 
@@ -247,8 +247,8 @@ module feed_decoder #(
       udp_length <= {previous_byte, frame_data};
     if (field_byte && at_session)
       session <= {previous_byte, frame_data};
+    message_count <= message_count_next;
     if (field_byte && at_count) begin
-      message_count <= count_byte;
       count_high <= frame_data[7:6] != 2'd0;
     end
   end
@@ -261,6 +261,8 @@ module feed_decoder #(
   // that message.
   logic [4:0] message_byte;
   logic [5:0] messages_seen;
+  logic [5:0] messages_seen_next;
+  logic       more_messages, message_step;
   logic [191:0] message;
   logic [1:0] write_step;
   logic in_messages;
@@ -271,19 +273,35 @@ module feed_decoder #(
     else if (frame_valid)
       in_messages <= !frame_first && (at_messages || in_messages);
 
+  // whether messages remain, messages_seen != message_count, is kept in a register of
+  // its own formed from both registers' next values, so that the six-bit compare is off
+  // the byte counters' enables; it missed port A's 125 MHz by 0.148 ns on a route.
+  // Under reset in_messages is low, so the next count of messages seen is zero as the
+  // register is.
+  assign message_step = frame_valid && !frame_first && in_messages && more_messages;
+
+  always_comb begin
+    message_count_next = field_byte && at_count ? count_byte : message_count;
+    messages_seen_next = messages_seen;
+    if (frame_valid && frame_first)
+      messages_seen_next = '0;
+    else if (message_step && message_byte == 5'd31)
+      messages_seen_next = messages_seen + 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    more_messages <= messages_seen_next != message_count_next;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       message_byte <= '0;
       messages_seen <= '0;
-    end else if (frame_valid) begin
-      if (frame_first) begin
+    end else begin
+      messages_seen <= messages_seen_next;
+      if (frame_valid && frame_first)
         message_byte <= '0;
-        messages_seen <= '0;
-      end else if (in_messages && messages_seen != message_count) begin
+      else if (message_step)
         message_byte <= message_byte + 1'b1;
-        if (message_byte == 5'd31)
-          messages_seen <= messages_seen + 1'b1;
-      end
     end
 
   always_ff @(posedge clk)
@@ -301,8 +319,7 @@ module feed_decoder #(
       write_first <= 1'b0;
     end else begin
       write_first <= 1'b0;
-      if (frame_valid && !frame_first && in_messages && messages_seen != message_count
-          && message_byte == 5'd23 && !filter_fail && !header_bad) begin
+      if (message_step && message_byte == 5'd23 && !filter_fail && !header_bad) begin
         write_armed <= 1'b1;
         write_first <= messages_seen == 6'd0;
         write_step <= '0;
@@ -360,7 +377,7 @@ module feed_decoder #(
       complete <= 1'b0;
     else
       complete <= !filter_fail && !header_bad && message_count != 6'd0
-                  && messages_seen == message_count && offset > 11'(PAYLOAD + 5);
+                  && !more_messages && offset > 11'(PAYLOAD + 5);
   assign frame_filtered = filter_fail;
   assign fifo_commit = frame_end && frame_good && complete;
   assign fifo_abort = frame_end && !(frame_good && complete);

@@ -36,7 +36,6 @@ module binning (
 
   logic        taken;
   logic        write_valid;
-  logic [4:0]  write_pair;
   logic [9:0]  write_addr;
   logic [15:0] write_data;
 
@@ -86,7 +85,6 @@ module binning (
 
   always_ff @(posedge clk)
     if (split_write) begin
-      write_pair <= split_addr[13:9];
       write_addr <= {split_bank, split_addr[8:0]};
       write_data <= split_data;
     end
@@ -114,7 +112,7 @@ module binning (
     logic [2:0]  local_step;
     logic [1:0]  local_phase;
     logic        local_compare, local_reload, local_write;
-    logic        local_write_valid;
+    logic        local_write_valid, local_write_pair;
 
     // each pair runs its own sequencer copy, with its own copy of the held write, and
     // decides acceptance itself, because the search control would otherwise fan out
@@ -148,7 +146,12 @@ module binning (
 
     assign local_compare = local_searching && local_phase == 2'd2;
     assign local_reload = local_compare && local_step != 3'd7;
-    assign local_write = local_write_valid && write_pair == k && !local_reload;
+    assign local_write = local_write_valid && local_write_pair && !local_reload;
+
+    // the pair of a held write is decoded as it is taken, in each pair's own register,
+    // because one five-bit register compared in all 32 pairs missed by 0.035 ns on a route
+    always_ff @(posedge clk)
+      if (split_write) local_write_pair <= split_addr[13:9] == 5'(k);
 
     (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst) local_write_valid <= 1'b0;
