@@ -52,6 +52,7 @@ module arbiter
     logic below_now;
     logic at_next;
     logic current;
+    logic ahead;
     logic newer;
     logic older;
     logic rejoins;
@@ -136,6 +137,9 @@ module arbiter
     result.at_now = counted && !below && !above;
     result.below_now = counted && below;
     result.at_next = counted && above && !above_next;
+    // ahead of E in the current session, formed here beside the compares so that the
+    // slow decisions take it from the slot copy without a gate of their own
+    result.ahead = result.current && !result.at_now && !result.below_now;
     result.newer = !started || (!same && !older_session);
     result.older = started && older_session;
     result.rejoins = snapshot_known[3] && seq >= snapshot[3];
@@ -500,10 +504,8 @@ module arbiter
 
   always_comb
     for (int f = 0; f < 2; f++) begin
-      logic current;
-      current = head_present[f] && head_view[f].current;
       head_at[f] = head_present[f] && head_view[f].at_now;
-      ahead[f] = current && !head_view[f].at_now && !head_view[f].below_now;
+      ahead[f] = head_present[f] && head_view[f].ahead;
       newer[f] = head_present[f] && head_view[f].newer;
       older[f] = head_present[f] && head_view[f].older;
     end
