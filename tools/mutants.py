@@ -172,28 +172,34 @@ def run_checks(copy, checks, handle):
     return None
 
 
-def run_baseline(_row=None):
-    # the same checks on an unchanged copy must pass, or a catch means nothing
-    copy = make_copy("baseline")
+BASELINE = "baseline"
+
+
+def run_baseline(checks):
+    # the same checks on an unchanged copy must pass, or a catch means nothing. the copy
+    # is made once and kept, so that checks asked for later run on the same tree
+    copy = os.path.join(WORK, BASELINE)
+    if not os.path.isdir(copy):
+        copy = make_copy(BASELINE)
     log = os.path.join(WORK, "baseline.log")
-    with open(log, "w") as handle:
-        failed = run_checks(copy, CONSTRAINT_CHECKS + RTL_CHECKS, handle)
+    with open(log, "a") as handle:
+        failed = run_checks(copy, checks, handle)
     if failed:
-        return "baseline", False, f"the unchanged copy fails {failed}, see {log}"
-    return "baseline", True, "the unchanged copy passes every check"
+        return False, f"the unchanged copy fails {failed}, see {log}"
+    return True, f"the unchanged copy passes {', '.join(checks)}"
 
 
 def run_row(row):
     index, how = locate(row)
     if index is None:
-        return row["id"], False, f"cannot place: {how}"
+        return row["id"], False, f"cannot place: {how}", None
     copy = make_copy(row["id"])
     with open(os.path.join(copy, row["file"])) as handle:
         lines = handle.read().split("\n")
     original = lines[index]
     lines[index] = mutate(row["operator"], original, row["file"])
     if lines[index] == original:
-        return row["id"], False, "operator changed nothing"
+        return row["id"], False, "operator changed nothing", None
     with open(os.path.join(copy, row["file"]), "w") as handle:
         handle.write("\n".join(lines))
     checks = CONSTRAINT_CHECKS if kind_of(row["file"]) == "constraints" else RTL_CHECKS
@@ -202,8 +208,8 @@ def run_row(row):
         handle.write(f"{row['file']}:{index + 1} ({how})\n- {original}\n+ {lines[index]}\n")
         failed = run_checks(copy, checks, handle)
     if failed:
-        return row["id"], True, f"caught by {failed} at {row['file']}:{index + 1} ({how})"
-    return row["id"], False, f"survived {', '.join(checks)} at {row['file']}:{index + 1} ({how}), see {log}"
+        return row["id"], True, f"caught by {failed} at {row['file']}:{index + 1} ({how})", failed
+    return row["id"], False, f"survived {', '.join(checks)} at {row['file']}:{index + 1} ({how}), see {log}", None
 
 
 def draw(arguments):
@@ -247,13 +253,24 @@ def run(arguments):
         if row["status"] != "active":
             print(f"{row['id']}: listed as {row['status']}, not run")
     os.makedirs(WORK, exist_ok=True)
+    shutil.rmtree(os.path.join(WORK, BASELINE), ignore_errors=True)
+    open(os.path.join(WORK, "baseline.log"), "w").close()
+    # the unchanged copy runs the cheap checks beside the rows, and afterwards every
+    # later check that caught a row, each in the order the rows run them, so that every
+    # catch is judged against the same check passing on the unchanged tree
+    cheap = CONSTRAINT_CHECKS + RTL_CHECKS[:-1]
     with ThreadPoolExecutor(max_workers=min(len(active) + 1, 6)) as pool:
-        baseline = pool.submit(run_baseline)
+        baseline = pool.submit(run_baseline, cheap)
         results = list(pool.map(run_row, active))
-        base_name, base_ok, base_message = baseline.result()
-    print(f"{base_name}: {base_message}")
+        base_ok, base_message = baseline.result()
+    catching = {check for _, ok, _, check in results if ok}
+    later = [check for check in RTL_CHECKS if check in catching and check not in cheap]
+    if base_ok and later:
+        base_ok, later_message = run_baseline(later)
+        base_message = f"{base_message}; {later_message}"
+    print(f"{BASELINE}: {base_message}")
     caught = 0
-    for identifier, ok, message in results:
+    for identifier, ok, message, _ in results:
         print(f"{identifier}: {message}")
         caught += ok
     if not base_ok:
