@@ -1177,9 +1177,9 @@ sites, so a renamed memory or a changed lane count cannot go unplaced, and when 
 pad is not driven straight from a register. Left free, the SDRAM output enables were
 placed up to 8.7 ns of route from their pads.
 
-.. figure:: ../runs/img/pnr_eleventh_placed.png
+.. figure:: ../runs/img/pnr_twelfth_placed.png
 
-   Placement of the committed seed of the eleventh place and route (1944398), each tile in
+   Placement of the committed seed of the twelfth place and route (43fda8d), each tile in
    the colour of its largest group: lane groups in alternating blues and greens,
    binning red, feature engine orange, adder tree black, book and scheduler brown,
    arbiter purple, order builder teal, port C magenta, other cells grey.
@@ -1187,11 +1187,11 @@ placed up to 8.7 ns of route from their pads.
 Resources
 =========
 
-The figures below come from `make resources` on 1944398, a Yosys synthesis with
+The figures below come from `make resources` on feb08fd, a Yosys synthesis with
 -nowidelut that keeps the hierarchy, so that every unit is counted with what lies below
-it. The flat synthesis of the same commit, which the place and route uses, comes to
-42,887 LUT4, 5,817 CCU2C, 1,909 DPR16X4, 62,222 FF, 185 EBR and 27 MULT18X18D, which is
-54,521 LUT4 sites with the carry cells (65 % of the device's 83,640). That count
+it. The flat synthesis of the same RTL (43fda8d), which the place and route uses, comes
+to 42,950 LUT4, 5,815 CCU2C, 1,909 DPR16X4, 62,279 FF, 185 EBR and 27 MULT18X18D, which
+is 54,580 LUT4 sites with the carry cells (65 % of the device's 83,640). That count
 includes the 1,284 buffer LUTs that flow/ram_hold.py puts in front of block RAM inputs
 after synthesis (see Hold), which are not in the unit rows. A CCU2C takes two LUT
 sites, and a DPR16X4 takes a slice's two LUTs as RAM.
@@ -1199,20 +1199,20 @@ sites, and a DPR16X4 takes a slice's two LUTs as RAM.
 =====================================  ======  =====  =======  ======  ===  ======
 unit                                   LUT4    CCU2C  DPR16X4  FF      EBR  MULT18
 =====================================  ======  =====  =======  ======  ===  ======
-port A or B receive path, each         938     207    0        1,122   4    0
+port A or B receive path, each         932     207    0        1,123   4    0
 feed filter A or B, card MAC, each     140     0      0        303     0    0
 port C, receive and transmit           1,428   156    129      1,480   0    0
 order template and checksum            523     45     0        1,167   0    0
-arbiter                                1,986   931    0        2,536   0    0
-book                                   3,105   345    36       2,840   18   0
+arbiter                                1,997   931    0        2,564   0    0
+book                                   3,093   345    36       2,840   18   0
 scheduler                              1,129   73     0        577     2    0
 feature engine                         8,486   1,122  0        10,028  5    27
-scorer, binning                        7,922   512    0        3,753   32   0
+scorer, binning                        7,997   512    0        3,780   32   0
 scorer, 35 lanes                       10,500  1,085  1,680    25,690  105  0
 scorer, adder tree                     27      433    0        943     0    0
-scorer, code load and writes           1,071   131    0        3,504   0    0
+scorer, code load and writes           1,070   133    0        3,504   0    0
 order builder                          712     277    0        1,251   6    0
-model loader                           878     64     3        687     2    0
+model loader                           876     64     3        687     2    0
 register bus                           1,860   2      0        1,267   0    0
 core slices                            263     0      0        1,013   0    0
 journal and SDRAM controller           725     103    64       1,528   8    0
@@ -1223,7 +1223,7 @@ timestamps, resets, watchdogs, glue    576     139    0        812     0    0
 A lane takes 300 LUT4, 31 CCU2C, 48 DPR16X4, 734 FF and 3 EBR, so the three lanes of
 the growth added about 1,000 LUT4, 150 LUT RAM and 2,200 FF, and the tree count about
 25 LUT4 a lane. The rows add up to within 8 LUT4 and 72 FF of the hierarchical
-synthesis's total (44,153 LUT4, 63,109 FF), which keeps one more EBR in the journal
+synthesis's total (44,212 LUT4, 63,166 FF), which keeps one more EBR in the journal
 FIFO than the flat one (8 against 7), because the flat synthesis removes bits that are
 never read. Flip-flops are the
 scarcer resource, with 74 % of the device's 83,640 in use.

@@ -93,11 +93,11 @@ repeated on be156a2.
 | fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.907 % on 560-tree models (933 misses, all listed with their cause), the same on 1944398 | a63d5cc, runs/million_vectors.md; 1944398, runs/release_checks_560.md |
 | unit testbenches | pass | 11 of 11, the scorer at 35 lanes with tree counts per bank and the loader's windows and check causes | 1944398, `make test` |
 | network settings | a setting never crosses half-updated | 961 commits of four settings taken whole, none half-updated, every template checksum right | a52e0da, runs/network_settings.md |
-| synthesis | about 50,000 LUT (estimate) | 54,521 LUT4 with carry cells (42,887 LUT4 with 1,284 hold buffers, 5,817 CCU2C), 1,909 LUT-RAM cells, 62,222 FF (74 %), 185 EBR, 27 MULT18X18D, 3 PLL; by unit in the specification's resource table | 1944398, `make synth`, `make resources` |
-| timing closure | every clock, hold too, on the committed seed and one of three others | closed: the committed seed 1 meets every clock (core 98.28 MHz, rx 138.48 to 140.10, tx 141.54, sdram 139.02, usb 129.75) and hold, and so does seed 2 (core 99.63 MHz); seed 3 misses the core at 93.45 MHz and rx_a at 122.73 MHz, seed 4 the core at 91.98 MHz. The floorplanned netlist before the hold buffers and PLL2 (fb4b2c7) met every clock on all four seeds, core 98.22 to 103.54 MHz | 1944398, runs/pnr_eleventh.md; fb4b2c7, runs/pnr_tenth.md |
-| clock crossings and hold | every crossing bounded, hold on every seed | on every seed 1,167 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes with 0.394 ns of unseen skew tolerated, and no block RAM input is left exposed (1,846 behind buffer LUTs) | 1944398, runs/pnr_eleventh.md, runs/hold_ram_inputs.md |
-| interface budgets | every margin positive, a negative one fails `make pnr` | every margin positive on all four seeds: USB outputs 2.077 ns of setup or more with the usb domain on PLL2, USB inputs 1.638 ns, SDRAM write data 1.981 ns, output enable 1.586 ns; on 6d452a9 the USB outputs missed by 0.012 ns, which the routed checks now fail | 1944398, runs/pnr_eleventh.md, runs/interface_budget.md |
-| floorplan | the lanes, code-load groups and split tables by row and site range | 204 block RAMs and multipliers and 32 SDRAM pad registers bound before placement, the lane groups in rows 82, 70 and 46 and the split tables in row 22 | fb4b2c7, the specification's Floorplan section, runs/img/pnr_eleventh_placed.png |
+| synthesis | about 50,000 LUT (estimate) | 54,580 LUT4 with carry cells (42,950 LUT4 with 1,284 hold buffers, 5,815 CCU2C), 1,909 LUT-RAM cells, 62,279 FF (74 %), 185 EBR, 27 MULT18X18D, 3 PLL; by unit in the specification's resource table | 43fda8d, `make synth`, runs/pnr_twelfth.md; feb08fd, `make resources` |
+| timing closure | every clock, hold too, on the committed seed and one of three others | closed on all four seeds: every clock and hold met on each, core 96.91, 99.20, 94.88 and 100.31 MHz against 93.75, rx 132.03 to 167.36, tx 137.61 to 145.75, sdram 133.37 to 142.05, usb 121.07 to 133.98. 1944398 met on seeds 1 and 2 and missed on seeds 3 and 4 at three paths, each fixed at its cause in c33c84b and 43fda8d | 43fda8d, runs/pnr_twelfth.md; 1944398, runs/pnr_eleventh.md |
+| clock crossings and hold | every crossing bounded, hold on every seed | on every seed 1,167 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes with 0.394 ns of unseen skew tolerated, and no block RAM input is left exposed (1,846 behind buffer LUTs) | 43fda8d, runs/pnr_twelfth.md, runs/hold_ram_inputs.md |
+| interface budgets | every margin positive, a negative one fails `make pnr` | every margin positive on all four seeds: USB outputs 2.248 ns of setup with the usb domain on PLL2, USB inputs 1.638 ns, SDRAM write data 1.723 ns or more, output enable 1.714 ns or more; on 6d452a9 the USB outputs missed by 0.012 ns, which the routed checks now fail | 43fda8d, runs/pnr_twelfth.md, runs/interface_budget.md |
+| floorplan | the lanes, code-load groups and split tables by row and site range | 204 block RAMs and multipliers and 32 SDRAM pad registers bound before placement, the lane groups in rows 82, 70 and 46 and the split tables in row 22 | fb4b2c7, the specification's Floorplan section, runs/img/pnr_twelfth_placed.png |
 | bitstream | packs | seed 1 of 1944398 packs after place and route reports timing closed (1,842,815 bytes compressed); not loaded into a device | 1944398, runs/release_checks_560.md |
 | Murphi models | no error | A/B messages 2,186,028 states, arbiter fast path 1,495,741, book pipeline 2,678,193, all clean (the protocols did not change) | 1944398, runs/release_checks_560.md |
 | four-state run after reset (Icarus) | no unknown control output | none in 20 µs on the RTL as written and on Yosys's elaboration of it; 1944398 failed on the RTL as written because Icarus refused a loop index ahead of a part select, which be156a2 writes out | be156a2, runs/release_checks_560.md |
@@ -140,7 +140,7 @@ are listed there with their cases.
 
 | issue | reason and best figure |
 |---|---|
-| Timing margin on every seed | `make pnr` on 1944398 (560 trees) closes timing on the committed seed 1 and seed 2 (core 98.28 and 99.63 MHz), but seed 3 misses the core by 0.035 ns at the binning write (write_pair) and rx_a by 0.148 ns at port A's decoder (message_count), and seed 4 the core by 0.206 ns at the arbiter's landing flags (runs/pnr_eleventh.md). Before the hold buffers and PLL2 the same floorplan met every clock on all four seeds (fb4b2c7, runs/pnr_tenth.md), so those two changes moved the seeds. The first release met the core on all four seeds of 6d452a9 and missed tx on seed 4, on the port C transmit path that 7a2d10c now registers (runs/pnr_ninth.md). Earlier attempts that moved the core are in runs/pnr_second.md to runs/pnr_ninth.md. |
+| Core timing margin | Every seed of 43fda8d meets every clock, but the core keeps only 0.126 ns on seed 3 (94.88 MHz against 93.75), on the order builder's path from a side's position to its clear flags, which spans 22 rows, and 0.347 ns on the committed seed on the same path (runs/pnr_twelfth.md). A change that moves the placement can make a seed miss again, as the hold buffers and PLL2 did between fb4b2c7 and 1944398 (runs/pnr_tenth.md, runs/pnr_eleventh.md). Earlier attempts that moved the core are in runs/pnr_second.md to runs/pnr_ninth.md. |
 | Gate-level build time | The gate-level testbench builds in 7 to 8 minutes only at -O1 with ungrouped output (7ee3e9e); at -O2 with grouped output one file did not compile in 80 minutes. The smoke scenario is the only gate-level run. |
 | Two orders from the end of a largest frame miss 3 µs | late_pair: the first order leaves at about 2,640 ns and the second waits 784 ns for port C behind it, 3,425 ns in the full run at 560 trees (3,415 ns at 512 trees; review W2, V8 and G3, a listed miss). Two orders of one frame keep the bound only when the first comes from the frame's first message. |
 | Book messages that raise no evaluation | The bound counts up to 5 book messages ahead in a largest frame (review W9). With the scorer idle, an update behind 5 and 6 book messages that raise no evaluation, last in a largest frame, left at 2,779 and 2,805 ns in the short run of 2999931 (ignored_ahead_5, ignored_ahead_6), so the measured case keeps 3 µs, but the same case with an evaluation ahead in the scorer was not measured, and the book still spends 5 cycles on each such message. |
