@@ -11,11 +11,21 @@ RTL := $(shell grep -v '^\s*\(//\|$$\)' rtl/files.f 2>/dev/null)
 LPF := constraints/tenorite.lpf
 
 PHONY_EXTRA := tb-build unit coverage netlist-sim xcheck
-.PHONY: $(PHONY_EXTRA) test lint check-pins pytest sim synth resources pack pnr pnr-trial routed-checks crossings hold paths release model million mutants ooc clean
+.PHONY: $(PHONY_EXTRA) test test-logic test-netlist lint check-pins pytest sim synth resources pack pnr pnr-trial routed-checks crossings hold paths release model million mutants ooc clean
 
-# the continuous-integration set, in order of cost
-test: lint check-pins pytest unit sim synth pack mutants
+# the continuous-integration set. The unit and top-level testbenches and the synthesis
+# share no file, so the two halves run side by side, each printed whole when it ends
+test:
+	$(MAKE) --no-print-directory lint check-pins pytest
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse test-logic test-netlist
+	$(MAKE) --no-print-directory mutants
 	@echo "make test: every stage passed"
+
+test-logic:
+	$(MAKE) --no-print-directory -j1 unit sim
+
+test-netlist:
+	$(MAKE) --no-print-directory -j1 pack
 
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP -Wno-PINCONNECTEMPTY --timescale 1ps/1ps --top-module tenorite_top \
@@ -35,7 +45,7 @@ SHORT_SCENARIOS := skew_duplicates gap_one_feed gap_both_feeds silent_feed windo
 TB_SOURCES := $(wildcard tb/*.sv tb/prims/*.sv tb/*.py) tb/Makefile
 
 unit:
-	PYTHON=$(PYTHON) tools/run_units.sh
+	UNITS="$(UNITS)" PYTHON=$(PYTHON) tools/run_units.sh
 
 tb-build:
 	$(STAGE) tb-build --in $(RTL) rtl/files.f $(TB_SOURCES) --out build/tb/obj/Vtenorite_tb -- \

@@ -163,10 +163,32 @@ def make_copy(name):
     return copy
 
 
-def run_checks(copy, checks, handle):
+def covering_units(path):
+    """Unit testbenches whose folder names the file, from tools/run_units.sh's table.
+
+    A row's unit check runs these alone; with none, it runs every unit testbench."""
+    with open("tools/run_units.sh") as handle:
+        table = re.findall(r'\[(\w+)\]="[^"]*?(tb/unit/\w+)/', handle.read())
+    if not table:
+        sys.exit("mutants.py: no unit testbench found in tools/run_units.sh")
+    name = os.path.basename(path)
+    units = []
+    for unit, folder in table:
+        for root, _, files in os.walk(folder):
+            if any(name in open(os.path.join(root, file), errors="replace").read() for file in files):
+                units.append(unit)
+                break
+    return units
+
+
+def run_checks(copy, checks, handle, units=()):
     for check in checks:
-        result = subprocess.run(["make", "-C", copy, check, f"PYTHON={sys.executable}"],
-                                stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
+        command = ["make", "-C", copy, check, f"PYTHON={sys.executable}"]
+        if check == "unit" and units:
+            command.append(f"UNITS={' '.join(units)}")
+        handle.write(f"mutants: {' '.join(command[3:])}\n")
+        handle.flush()
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
         if result.returncode != 0:
             return check
     return None
@@ -203,12 +225,14 @@ def run_row(row):
     with open(os.path.join(copy, row["file"]), "w") as handle:
         handle.write("\n".join(lines))
     checks = CONSTRAINT_CHECKS if kind_of(row["file"]) == "constraints" else RTL_CHECKS
+    units = covering_units(row["file"]) if "unit" in checks else []
     log = os.path.join(WORK, row["id"] + ".log")
     with open(log, "w") as handle:
         handle.write(f"{row['file']}:{index + 1} ({how})\n- {original}\n+ {lines[index]}\n")
-        failed = run_checks(copy, checks, handle)
+        failed = run_checks(copy, checks, handle, units)
     if failed:
-        return row["id"], True, f"caught by {failed} at {row['file']}:{index + 1} ({how})", failed
+        by = f"unit ({', '.join(units)})" if failed == "unit" and units else failed
+        return row["id"], True, f"caught by {by} at {row['file']}:{index + 1} ({how})", failed
     return row["id"], False, f"survived {', '.join(checks)} at {row['file']}:{index + 1} ({how}), see {log}", None
 
 

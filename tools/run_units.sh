@@ -20,14 +20,20 @@ declare -A units=(
   [slices]="bash tb/unit/slices/run.sh"
 )
 
-for name in "${!units[@]}"; do
+# UNITS, when set, names the units to run; a name that is not a unit fails
+selected=${UNITS:-${!units[@]}}
+for name in $selected; do
+  [ -n "${units[$name]+set}" ] || { echo "unit $name: no such unit testbench"; exit 1; }
+done
+for name in $selected; do
+  rm -f $out/$name.rc
   ( timeout 1800 ${units[$name]} > $out/$name.log 2>&1; echo $? > $out/$name.rc ) &
 done
 wait
 
 passed=0
 failed=0
-for name in $(printf '%s\n' "${!units[@]}" | sort); do
+for name in $(printf '%s\n' $selected | sort); do
   rc=$(cat $out/$name.rc 2>/dev/null || echo missing)
   if [ "$rc" = 0 ]; then
     passed=$((passed + 1))
