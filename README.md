@@ -20,10 +20,11 @@ The test command is
     make test
 
 It lints the RTL with Verilator, checks the pin plan and clock constraints against the
-Trellis database, runs the reference model's pytest suite and every unit testbench,
-runs the short top-level testbench (29 scenarios in Verilator), synthesizes the whole
-design with Yosys, packs it with nextpnr-ecp5 and shows that each planted fault of
-tests/mutants.tsv is caught. `.ci/run` installs the Python packages into build/venv
+Trellis database and runs the reference model's pytest suite. Then it runs every unit
+testbench and the short top-level testbench (29 scenarios in Verilator) beside the
+synthesis of the whole design with Yosys and its packing with nextpnr-ecp5, each half
+printed whole when it ends, and last shows that each planted fault of tests/mutants.tsv
+is caught (a fault's unit check runs the unit testbenches whose folder names its file). `.ci/run` installs the Python packages into build/venv
 and calls it. A failing scenario passes CI only when tests/known_misses.txt lists it
 with its reason (late_pair is listed, see the known issues).
 
@@ -70,40 +71,44 @@ passed on it as one command from a clean clone with an empty HOME
 (runs/release_1_3.md), and the second table keeps its figures as they were measured.
 The design has since grown to 560 trees (35 lanes, a tree count per bank, new image
 windows), and the first table gives the figures of that design with the commit and run
-record of each. It is not released. `make pnr` closes timing on 1944398, and the bitstream, the
-million-vector comparison, the Murphi models, the four-state run, the netlist smoke
-test and line coverage ran one by one on that commit's RTL or on be156a2, which writes
-out a loop that Icarus refused and synthesizes the same lanes. `make release` has not
-been run on the 560-tree design as one command, and the place and route was not
-repeated on be156a2.
+record of each. Its release commit is feb08fd: `make release` passed on it as one
+command from a clean clone with an empty HOME in 140 min 7 s (runs/release_560.md),
+and every seed of its place and route meets every clock and hold. Later commits change
+how `make test` runs its stages and the documents, not the RTL or the constraints.
+Met at 560 trees: every clock and hold on all four seeds, every interface margin,
+the covered class within 3 µs (2,969 ns), 500,000 evaluations a second, a whole image
+loaded under full scoring, the million-vector comparison, coverage and the release
+checks. Open: late_pair (3,425 ns, a listed miss), the LUT and EBR estimates, and the
+rest of the known issues below.
 
 ### 560 trees
 
 | item | target | figure | commit, record |
 |---|---|---|---|
-| short top-level testbench (CI) | every scenario passes or is a listed miss | 28 of 29 pass with 560-, 547- and 512-tree images, 8,974 evaluations and 2,786 orders checked; late_pair is the listed miss (3,421 ns) | ee6fa27, runs/testbench_560.md |
-| full-length testbench | every scenario passes or is a listed miss | 29 of 30 pass, 70,448 evaluations and 20,543 orders checked; late_pair is the listed miss (3,425 ns) | bee04f0 and ee6fa27, runs/testbench_560.md |
+| release checks | `make release` passes from a clean checkout | passed in 140 min 7 s | feb08fd, runs/release_560.md |
+| short top-level testbench (CI) | every scenario passes or is a listed miss | 28 of 29 pass with 560-, 547- and 512-tree images; late_pair is the listed miss (3,418 ns); 8,974 evaluations and 2,786 orders checked on ee6fa27 | feb08fd, runs/release_560.md; ee6fa27, runs/testbench_560.md |
+| full-length testbench | every scenario passes or is a listed miss | 29 of 30 pass, 70,452 evaluations and 20,524 orders checked; late_pair is the listed miss (3,425 ns) | feb08fd, runs/release_560.md |
 | live swaps between 560 and 512 trees | every score checked, the count of the evaluation's own bank | count_swap swaps 560 to 512 and back with evaluations of the former bank in the lanes, the 512-tree image loaded over a 560-tree bank without writing lanes 32 to 34; partial_lane scores 547 trees; all match | ee6fa27, runs/testbench_560.md |
 | stale tree (review G1) | a bank's earlier trees never count | stale_tree passes with the writer rule, and fails with the first release's writer (26 of 26 evaluations 16,384 LSB high) | bee04f0, ee6fa27, runs/testbench_560.md |
-| wire-to-wire latency, covered class | 3 µs | 2,968 ns worst (one evaluation ahead, 32 ns of margin), 2,183 ns idle in the short run, with 600 ns of assumed PHY allowances | bee04f0, ee6fa27, runs/testbench_560.md |
+| wire-to-wire latency, covered class | 3 µs | 2,969 ns worst (one evaluation ahead, 31 ns of margin), 2,185 ns idle, with 600 ns of assumed PHY allowances | feb08fd, runs/release_560.md |
 | latency table, idle case | the specification's table bounds the testbench | 2,185 ns in the table at 35 lanes; the traced table at 32 lanes gave 2,174 ns against 2,130 to 2,170 ns measured, every line within its figure | a52e0da, runs/latency_idle.md |
-| update behind 5 or 6 book messages that raise no evaluation (review W9) | 3 µs | 2,779 and 2,805 ns with the scorer idle | 2999931, runs/testbench_560.md |
-| admission rate | 500,000 a second, conflation above | 501,341 a second admitted, 4,480 of 20,000 requests conflated | bee04f0, runs/testbench_560.md |
-| model load under full scoring | every write accepted within 187 core cycles | a whole 560-tree image, 65,781 writes in 49.20 ms at 501,333 evaluations a second, at most 41 cycles | bee04f0, runs/testbench_560.md |
-| fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.907 % on 560-tree models (933 misses, all listed with their cause), the same on 1944398 | a63d5cc, runs/million_vectors.md; 1944398, runs/release_checks_560.md |
-| unit testbenches | pass | 11 of 11, the scorer at 35 lanes with tree counts per bank and the loader's windows and check causes | 1944398, `make test` |
+| update behind 5 or 6 book messages that raise no evaluation (review W9) | 3 µs | 2,780 and 2,813 ns with the scorer idle in the full run | feb08fd, runs/release_560.md; 2999931, runs/testbench_560.md |
+| admission rate | 500,000 a second, conflation above | 501,341 a second admitted, 4,480 of 20,000 requests conflated | feb08fd, runs/release_560.md |
+| model load under full scoring | every write accepted within 187 core cycles | a whole 560-tree image, 65,781 writes in 49.22 ms at 501,329 evaluations a second, at most 41 cycles | feb08fd, runs/release_560.md |
+| fixed-point against floating-point trigger decisions | at least 99.9 % of 1,000,000 | 99.907 % on 560-tree models (933 misses, all listed with their cause) | a63d5cc, runs/million_vectors.md; feb08fd, runs/release_560.md |
+| unit testbenches | pass | 11 of 11, the scorer at 35 lanes with tree counts per bank and the loader's windows and check causes | feb08fd, runs/release_560.md |
 | network settings | a setting never crosses half-updated | 961 commits of four settings taken whole, none half-updated, every template checksum right | a52e0da, runs/network_settings.md |
 | synthesis | about 50,000 LUT (estimate) | 54,580 LUT4 with carry cells (42,950 LUT4 with 1,284 hold buffers, 5,815 CCU2C), 1,909 LUT-RAM cells, 62,279 FF (74 %), 185 EBR, 27 MULT18X18D, 3 PLL; by unit in the specification's resource table | 43fda8d, `make synth`, runs/pnr_twelfth.md; feb08fd, `make resources` |
 | timing closure | every clock, hold too, on the committed seed and one of three others | closed on all four seeds: every clock and hold met on each, core 96.91, 99.20, 94.88 and 100.31 MHz against 93.75, rx 132.03 to 167.36, tx 137.61 to 145.75, sdram 133.37 to 142.05, usb 121.07 to 133.98. 1944398 met on seeds 1 and 2 and missed on seeds 3 and 4 at three paths, each fixed at its cause in c33c84b and 43fda8d | 43fda8d, runs/pnr_twelfth.md; 1944398, runs/pnr_eleventh.md |
 | clock crossings and hold | every crossing bounded, hold on every seed | on every seed 1,167 timed crossing paths and 735 distributed RAM reads within their bounds, none unexplained; hold passes with 0.394 ns of unseen skew tolerated, and no block RAM input is left exposed (1,846 behind buffer LUTs) | 43fda8d, runs/pnr_twelfth.md, runs/hold_ram_inputs.md |
 | interface budgets | every margin positive, a negative one fails `make pnr` | every margin positive on all four seeds: USB outputs 2.248 ns of setup with the usb domain on PLL2, USB inputs 1.638 ns, SDRAM write data 1.723 ns or more, output enable 1.714 ns or more; on 6d452a9 the USB outputs missed by 0.012 ns, which the routed checks now fail | 43fda8d, runs/pnr_twelfth.md, runs/interface_budget.md |
 | floorplan | the lanes, code-load groups and split tables by row and site range | 204 block RAMs and multipliers and 32 SDRAM pad registers bound before placement, the lane groups in rows 82, 70 and 46 and the split tables in row 22 | fb4b2c7, the specification's Floorplan section, runs/img/pnr_twelfth_placed.png |
-| bitstream | packs | seed 1 of 1944398 packs after place and route reports timing closed (1,842,815 bytes compressed); not loaded into a device | 1944398, runs/release_checks_560.md |
-| Murphi models | no error | A/B messages 2,186,028 states, arbiter fast path 1,495,741, book pipeline 2,678,193, all clean (the protocols did not change) | 1944398, runs/release_checks_560.md |
-| four-state run after reset (Icarus) | no unknown control output | none in 20 µs on the RTL as written and on Yosys's elaboration of it; 1944398 failed on the RTL as written because Icarus refused a loop index ahead of a part select, which be156a2 writes out | be156a2, runs/release_checks_560.md |
-| netlist smoke test | burst_frames passes on gates | passes on the synthesized netlist with the hold buffers, covered class 2,966 ns | 1944398, runs/release_checks_560.md |
-| line coverage of rtl/ | 90 % | 97.4 % of 3,966 lines under the 29 short scenarios | 1944398, runs/release_checks_560.md |
-| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | PLACEHOLDER_CI | PLACEHOLDER_CI_COMMIT |
+| bitstream | packs | `make release` packs seed 1 after place and route reports timing closed (1,843,436 bytes compressed); not loaded into a device | feb08fd, runs/release_560.md |
+| Murphi models | no error | A/B messages 2,186,028 states, arbiter fast path 1,495,741, book pipeline 2,678,193, all clean (the protocols did not change) | feb08fd, runs/release_560.md |
+| four-state run after reset (Icarus) | no unknown control output | none in 20 µs on the RTL as written and on Yosys's elaboration of it; 1944398 failed on the RTL as written because Icarus refused a loop index ahead of a part select, which be156a2 writes out | feb08fd, runs/release_560.md; be156a2, runs/release_checks_560.md |
+| netlist smoke test | burst_frames passes on gates | passes on the synthesized netlist with the hold buffers, covered class 2,966 ns | feb08fd, runs/release_560.md |
+| line coverage of rtl/ | 90 % | 97.4 % of 3,975 lines under the 29 short scenarios | feb08fd, runs/release_560.md |
+| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | passed in 1,335 s (22 min 15 s) beside a release run's testbench and place and route; 2,449 s on feb08fd, whose `make test` ran its stages one after another, beside a second run of the same stages | 830ed92, runs/release_560.md |
 
 ### First release, 512 trees
 
@@ -150,8 +155,8 @@ are listed there with their cases.
 | A feed FIFO reset drops more than the specification says | A FIFO reset also drops a complete entry waiting behind the arbiter's head, where the specification names only the FIFO's messages and a partly read one. |
 | Writer rule not enforced by the card | Every image into a bank that has held an image must write every node and leaf below its tree count (review G1). The card cannot tell whether a bank is fresh, so an image that leaves out zero trees in a used bank passes its check, and stale_tree shows what that scores. A check that every entry below the count was written since the restart would close this. A tree count that the check refuses still reaches the scorer's count of the shadow bank, which cannot be swapped in until a passing check. |
 | Testbench details | The reset_usb check of the byte in flight depends on timing, and the loader probe and the active-bank probe use internal names. The timed swaps of count_swap and partial_lane rely on the measured 0.33 to 0.94 us from the SWAP write to its effect. CHECK_RESULT bits 3 to 5 are driven by the loader's unit test, not by a top-level scenario. |
-| LUT and EBR against the estimates | Binning takes about 7,900 LUT4 against 3,000 and the book 18 EBR. The 560-tree design is 54,521 LUT4 sites with carry cells, of which 1,284 are hold buffers, and 185 EBR (1944398); the first release was 49,677 and 176 (6d452a9). Nothing was padded or cut. |
+| LUT and EBR against the estimates | Binning takes about 8,000 LUT4 against 3,000 and the book 18 EBR. The 560-tree design is 54,580 LUT4 sites with carry cells, of which 1,284 are hold buffers, and 185 EBR (43fda8d); the first release was 49,677 and 176 (6d452a9). Nothing was padded or cut. |
 | Synthesis tool messages | Yosys reports that yosys-abc aborts with an assertion in its &mfs step and continues. Identical registers are merged across instances unless each is written in a process of its own with `(* keep *)`, which this release does for the crossing resets, the handshakes' and the scorer's out-of-reset flags, the book's slice and beat copies and the feature engine's sequence copies. |
 | Crossing check by names | tools/check_crossings.py finds each crossing by the names of its registers, which synthesis may take from another unit's nets. Since e56939f it also reads a flip-flop's data net; a crossing whose registers lose every name is reported as unexplained and fails the check, as it did on ad92960 before that change. |
 | Port C receive | Frames to the card are counted and dropped; the host cannot read them. |
-| Release at 560 trees | `make release` has not been run on the 560-tree design as one command from a clean checkout. Its steps ran one by one on 1944398 and be156a2 (the 560 trees table), the full-length testbench on bee04f0 and ee6fa27, and the place and route was not repeated on be156a2, whose only RTL change writes out the tree limit of both banks in the lanes. |
+| Release commit and the commits after it | `make release` passed on feb08fd. 830ed92 changes how `make test` runs its stages and was checked by `.ci/run` alone; `make release` on it was stopped during its planted-fault stage and has no result (runs/release_560.md). |
