@@ -108,7 +108,7 @@ rest of the known issues below.
 | four-state run after reset (Icarus) | no unknown control output | none in 20 µs on the RTL as written and on Yosys's elaboration of it; 1944398 failed on the RTL as written because Icarus refused a loop index ahead of a part select, which be156a2 writes out | feb08fd, runs/release_560.md; be156a2, runs/release_checks_560.md |
 | netlist smoke test | burst_frames passes on gates | passes on the synthesized netlist with the hold buffers, covered class 2,966 ns | feb08fd, runs/release_560.md |
 | line coverage of rtl/ | 90 % | 97.4 % of 3,975 lines under the 29 short scenarios | feb08fd, runs/release_560.md |
-| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | passed in 1,335 s (22 min 15 s) beside a release run's testbench and place and route; 2,449 s on feb08fd, whose `make test` ran its stages one after another, beside a second run of the same stages | 830ed92, runs/release_560.md |
+| continuous integration | `.ci/run` passes from a clean clone with an empty HOME, about 20 minutes | passed in 1,194 s (19 min 54 s) with nothing else running, 1,335 s on 830ed92 beside a release run; 2,449 s on feb08fd, whose `make test` ran its stages one after another, beside a second run of the same stages | 52de5e5, runs/release_560.md |
 
 ### First release, 512 trees
 

@@ -95,7 +95,9 @@ run's and is not comparable with 2,969 ns.
 planted fault against the unit testbenches of its file) and neither the RTL nor the
 constraints. `.ci/run` passed on it from a clean clone in 1,335 s beside the end of this release's
 full-length testbench and its place and route. `make release` was started on 830ed92 as well and stopped during
-its planted-fault stage, so it has no result.
+its planted-fault stage, so it has no result. On 52de5e5, which adds only this record
+and the README to 830ed92, `.ci/run` passed from a clean clone in 1,194 s with nothing
+else running on the machine.
 
 ## Not checked
 
