@@ -900,10 +900,15 @@ setting write and frame in reception       The frame is judged by the old or the
 two rebuild opens                          The second is refused while the first is open.
 session restart during a rebuild           The rebuild stays open until its commit or abort,
                                            and then closes with the instrument gapped and
-                                           REBUILD_STATUS bit 8 set. A restart in the cycle
-                                           in which the close decides the mark is left out of
-                                           REBUILD_STATUS, and its own restart mark leaves the
-                                           instrument gapped.
+                                           REBUILD_STATUS bit 8 set. The messages buffered
+                                           before the restart and those diverted after it are
+                                           dropped unreplayed as the book reaches them, so
+                                           REBUILD_STATUS bits 23:16 fall to 0 and the commit
+                                           replays nothing. REBUILD_FIRST and REBUILD_LAST
+                                           still give the range that was diverted. A restart
+                                           in the cycle in which the close decides the mark is
+                                           left out of REBUILD_STATUS, and its own restart mark
+                                           leaves the instrument gapped.
 rebuild abort after the commit             The abort is taken while the rebuild is open and its
                                            close has not yet decided the mark, and is refused
                                            from that cycle on. The committed row stays written,

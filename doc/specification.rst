@@ -523,7 +523,9 @@ A rebuild handles one instrument at a time.
    words and the arrival timestamp are kept, because they name the last message the
    book itself applied. The book then replays the buffered messages, dropping those at
    or below S and stopping at the first that does not follow on. A message of the
-   instrument that passes during the replay is appended to the buffer.
+   instrument that passes during the replay is appended to the buffer. After a session
+   restart nothing is replayed (see "session restart during a rebuild" in Requests that
+   meet, in the interface reference).
 4. When the buffer is empty the rebuild closes. The mark is cleared only if the buffer
    did not overflow, the replay ran without a break from S + 1, no session restart or
    abort came before the cycle in which the close decides, and the final number (S if
